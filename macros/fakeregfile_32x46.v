@@ -1,0 +1,35 @@
+module fakeregfile_32x46 (
+  rdata_out,
+  raddr_in,
+  ren_in,
+  wdata_in,
+  waddr_in,
+  wen_in,
+  wmask_in,
+  rclk,
+  wclk
+);
+
+  output reg [45:0] rdata_out;
+  input      [4:0]  raddr_in;
+  input             ren_in;
+  input      [45:0] wdata_in;
+  input      [4:0]  waddr_in;
+  input             wen_in;
+  input      [45:0] wmask_in;
+  input             rclk;
+  input             wclk;
+
+  reg [45:0] memory [0:31];
+
+  // masked bits are replaced
+  always @(posedge wclk)
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+  // a read of the word written at the same edge returns the old word
+  always @(posedge rclk)
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+
+endmodule

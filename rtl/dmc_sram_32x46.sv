@@ -1,0 +1,24 @@
+module dmc_sram_32x46 (
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [4:0]  raddr,
+  output logic [45:0] rdata,
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [4:0]  waddr,
+  input  logic [45:0] wdata
+);
+
+  fakeregfile_32x46 u_macro (
+    .rdata_out (rdata),
+    .raddr_in  (raddr),
+    .ren_in    (ren),
+    .wdata_in  (wdata),
+    .waddr_in  (waddr),
+    .wen_in    (wen),
+    .wmask_in  ({46{1'b1}}),
+    .rclk      (rclk),
+    .wclk      (wclk)
+  );
+
+endmodule
