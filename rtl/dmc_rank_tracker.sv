@@ -1,0 +1,461 @@
+module dmc_rank_tracker #(
+  parameter bit RANK = 1'b0
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+  // verilator lint_off UNUSEDSIGNAL
+  input  dmc_pkg::tset_t                    tset,
+  // verilator lint_on UNUSEDSIGNAL
+  // verilator lint_off UNUSEDSIGNAL
+  input  dmc_pkg::pick_t                    pick,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                              ctrl_start,
+  input  logic                              refresh_enable,
+  input  logic                              powerdown_enable,
+  input  logic                              selfrefresh_enable,
+  input  logic                              clockstop_enable,
+  input  logic                              dfs_drain,
+  input  logic                              has_work,
+  input  logic                              data_idle,
+  input  logic                              mrw_request,
+  input  logic                              sync_write,
+  input  logic [dmc_pkg::BANKS-1:0]         bank_open_next,
+  input  logic [dmc_pkg::BANKS-1:0]         bank_pre_ready_next,
+  input  logic [dmc_pkg::BANKS-1:0]         bank_precharged_next,
+  input  logic [dmc_pkg::BANKS-1:0]         bank_has_hit,
+  output logic                              rank_ready_next,
+  output logic                              act_ready_next,
+  output logic [dmc_pkg::BANK_GROUPS-1:0]   read_ready_next,
+  output logic [dmc_pkg::BANK_GROUPS-1:0]   write_ready_next,
+  output logic [dmc_pkg::PAIRS-1:0]         pair_act_ready_next,
+  output logic [dmc_pkg::PAIRS-1:0]         pair_cas_block_next,
+  output logic                              urgent_valid,
+  output dmc_pkg::command_t                 urgent_command,
+  output logic [dmc_pkg::BANK_BITS-1:0]     urgent_bank,
+  output logic                              command_valid,
+  output dmc_pkg::command_t                 command,
+  output logic                              command_write,
+  output logic                              refresh_valid,
+  output dmc_pkg::command_t                 refresh_command,
+  output logic [dmc_pkg::BANK_BITS-1:0]     refresh_bank,
+  output logic                              wck_on_next,
+  output logic                              self_refresh,
+  output logic                              clock_disable,
+  output logic                              bank_quiet
+);
+
+  import dmc_pkg::*;
+
+  // pick decode
+  logic       mine;
+  logic       pick_act1;
+  logic       pick_refresh;
+  logic       pick_read;
+  logic       pick_write;
+  logic       pick_cas;
+  logic [1:0] pick_group;
+
+  assign mine = pick.valid & (pick.rank == RANK);
+  assign pick_act1 = mine & (pick.command == CMD_ACT1);
+  assign pick_refresh = mine & (pick.command == CMD_REFPB);
+  assign pick_read = mine & (pick.command == CMD_RD16);
+  assign pick_write = mine & (pick.command == CMD_WR16);
+  assign pick_cas = pick_read | pick_write;
+  assign pick_group = pick.bank[3:2];
+
+  // activate spacing
+  logic trrd_ready;
+  logic pbr_ready;
+
+  dmc_timer #(.WIDTH(5)) u_trrd (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (pick_act1 | pick_refresh),
+    .limit      (tset.trrd),
+    .ready_next (trrd_ready)
+  );
+
+  dmc_timer #(.WIDTH(8)) u_tpbr2pbr (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (pick_refresh),
+    .limit      (tset.tpbr2pbr),
+    .ready_next (pbr_ready)
+  );
+
+  // four-activate window, one count per recent activate
+  logic [6:0] faw_count [4];
+  logic [6:0] faw_next [4];
+  logic [3:0] faw_load;
+  logic [3:0] faw_ready;
+
+  always_comb begin
+    faw_load = '0;
+    for (int t = 3; t >= 0; t--) begin
+      if (faw_count[t] <= 7'd1) begin
+        faw_load = 4'b0001 << t;
+      end
+    end
+    if (!(pick_act1 | pick_refresh)) begin
+      faw_load = '0;
+    end
+    for (int t = 0; t < 4; t++) begin
+      faw_next[t] = (faw_count[t] != '0) ? faw_count[t] - 7'd1 : '0;
+      if (faw_load[t]) begin
+        faw_next[t] = tset.tfaw;
+      end
+      faw_ready[t] = faw_load[t] ? (tset.tfaw <= 7'd2) : (faw_count[t] <= 7'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (rst) begin
+        faw_count[t] <= '0;
+      end else begin
+        faw_count[t] <= faw_next[t];
+      end
+    end
+  end
+
+  // refresh pairs
+  logic [PAIRS-1:0] pair_ready;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    dmc_timer #(.WIDTH(9)) u_trfcpb (
+      .clk        (clk),
+      .rst        (rst),
+      .load       (pick_refresh & (pick.bank[2:0] == 3'(p))),
+      .limit      (tset.trfcpb),
+      .ready_next (pair_ready[p])
+    );
+  end
+
+  // column spacing and turnaround
+  logic [5:0] read_limit;
+  logic [5:0] write_limit;
+  logic       read_rank_ready;
+  logic       write_rank_ready;
+
+  always_comb begin
+    read_limit = {2'b00, tset.tccd_s};
+    if (pick_write && tset.twtr_s > read_limit) begin
+      read_limit = tset.twtr_s;
+    end
+    write_limit = {2'b00, tset.tccd_s};
+    if (pick_read && tset.trtw > write_limit) begin
+      write_limit = tset.trtw;
+    end
+  end
+
+  dmc_timer #(.WIDTH(6)) u_read_rank (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (pick_cas),
+    .limit      (read_limit),
+    .ready_next (read_rank_ready)
+  );
+
+  dmc_timer #(.WIDTH(6)) u_write_rank (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (pick_cas),
+    .limit      (write_limit),
+    .ready_next (write_rank_ready)
+  );
+
+  logic [BANK_GROUPS-1:0] read_group_ready;
+  logic [BANK_GROUPS-1:0] write_group_ready;
+  logic [5:0]             read_group_limit;
+
+  always_comb begin
+    read_group_limit = {1'b0, tset.tccd_l};
+    if (pick_write && tset.twtr_l > read_group_limit) begin
+      read_group_limit = tset.twtr_l;
+    end
+  end
+
+  for (genvar g = 0; g < BANK_GROUPS; g++) begin : g_group
+    dmc_timer #(.WIDTH(6)) u_read_group (
+      .clk        (clk),
+      .rst        (rst),
+      .load       (pick_cas & (pick_group == 2'(g))),
+      .limit      (read_group_limit),
+      .ready_next (read_group_ready[g])
+    );
+
+    dmc_timer #(.WIDTH(5)) u_write_group (
+      .clk        (clk),
+      .rst        (rst),
+      .load       (pick_cas & (pick_group == 2'(g))),
+      .limit      (tset.tccd_l),
+      .ready_next (write_group_ready[g])
+    );
+  end
+
+  // WCK sync, exit and residency timers
+  logic       sync_ready;
+  logic       command_ready;
+  logic       residency_ready;
+  logic [8:0] exit_limit;
+  logic [6:0] residency_limit;
+
+  dmc_timer #(.WIDTH(5)) u_twcksync (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (mine & (pick.command == CMD_CASWS)),
+    .limit      (tset.twcksync),
+    .ready_next (sync_ready)
+  );
+
+  assign exit_limit = (pick.command == CMD_SRX) ? tset.txsr : {4'b0000, tset.txp};
+
+  dmc_timer #(.WIDTH(9)) u_exit (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (mine & ((pick.command == CMD_PDX) | (pick.command == CMD_SRX))),
+    .limit      (exit_limit),
+    .ready_next (command_ready)
+  );
+
+  assign residency_limit = (pick.command == CMD_SRE) ? tset.tsr : {2'b00, tset.tcspd};
+
+  dmc_timer #(.WIDTH(7)) u_residency (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (mine & ((pick.command == CMD_PDE) | (pick.command == CMD_SRE))),
+    .limit      (residency_limit),
+    .ready_next (residency_ready)
+  );
+
+  // low-power state
+  logic        powered_down;
+  logic        wck_on;
+  logic        powered_down_next;
+  logic        self_refresh_next;
+  logic        dfs_refresh;
+  logic        dfs_refresh_next;
+  logic [11:0] idle_count;
+  logic [11:0] idle_count_next;
+  logic        low_power_next;
+
+  assign wck_on_next = (mine & (pick.command == CMD_CASWS))
+                     | (wck_on & ~(mine & ((pick.command == CMD_WCKSTOP) | (pick.command == CMD_PDE)
+                                           | (pick.command == CMD_SRE))));
+  assign powered_down_next = (mine & (pick.command == CMD_PDE)) | (powered_down & ~(mine & (pick.command == CMD_PDX)));
+  assign self_refresh_next = (mine & (pick.command == CMD_SRE)) | (self_refresh & ~(mine & (pick.command == CMD_SRX)));
+  assign dfs_refresh_next = (mine & (pick.command == CMD_SRE) & dfs_drain)
+                          | (dfs_refresh & ~(mine & (pick.command == CMD_SRX)));
+  assign low_power_next = powered_down_next | self_refresh_next;
+  assign idle_count_next = has_work ? '0 : (idle_count == 12'hfff) ? idle_count : idle_count + 12'd1;
+
+  // refresh interval and debt
+  logic [11:0] interval;
+  logic [11:0] interval_next;
+  logic        interval_tick;
+  logic [3:0]  debt;
+  logic [3:0]  debt_next;
+  logic [2:0]  pointer;
+  logic [2:0]  pointer_next;
+  logic        counting;
+
+  assign counting = refresh_enable & ctrl_start & ~self_refresh;
+  assign interval_tick = counting & (interval >= tset.trefipb - 12'd1);
+  assign interval_next = (!counting || interval_tick) ? '0 : interval + 12'd1;
+
+  always_comb begin
+    debt_next = debt;
+    if (interval_tick && debt != 4'(REFRESH_DEBT_MAX)) begin
+      debt_next = debt_next + 4'd1;
+    end
+    if (pick_refresh && debt_next != '0) begin
+      debt_next = debt_next - 4'd1;
+    end
+    if (mine && pick.command == CMD_SRE) begin
+      debt_next = '0;
+    end
+  end
+
+  assign pointer_next = pointer + 3'(pick_refresh);
+
+  // what the rank wants next
+  logic refresh_pending;
+  logic refresh_urgent;
+  logic self_refresh_wanted;
+  logic powerdown_wanted;
+  logic wck_stop_wanted;
+  logic exit_wanted;
+  logic any_open;
+  logic all_pre_ready;
+  logic all_precharged;
+  logic rank_ready;
+
+  assign refresh_pending = (debt_next != '0) & refresh_enable & ctrl_start;
+  assign refresh_urgent = refresh_pending & (debt_next >= 4'(REFRESH_DEBT_URGENT));
+  assign self_refresh_wanted = dfs_drain
+                             | (selfrefresh_enable & ctrl_start & ~has_work & ~mrw_request
+                                & (idle_count_next >= tset.tsridle));
+  assign powerdown_wanted = powerdown_enable & ctrl_start & ~has_work & ~mrw_request & ~refresh_urgent
+                          & ~self_refresh_wanted & (idle_count_next >= {4'h0, tset.tpdidle});
+  assign wck_stop_wanted = wck_on_next & ~has_work & data_idle & (idle_count_next >= {4'h0, tset.twckidle});
+
+  always_comb begin
+    exit_wanted = 1'b0;
+    if (powered_down_next) begin
+      exit_wanted = has_work | mrw_request | refresh_urgent | self_refresh_wanted;
+    end else if (self_refresh_next) begin
+      exit_wanted = ~dfs_drain & (has_work | mrw_request | dfs_refresh_next);
+    end
+  end
+
+  assign any_open = |bank_open_next;
+  assign all_pre_ready = &(~bank_open_next | bank_pre_ready_next);
+  assign all_precharged = &bank_precharged_next;
+  assign rank_ready = ~low_power_next & command_ready;
+  assign rank_ready_next = rank_ready;
+
+  // flags for queue commands
+  logic synced;
+
+  assign synced = wck_on_next & sync_ready;
+  assign act_ready_next = rank_ready & trrd_ready & |faw_ready & ~self_refresh_wanted;
+
+  always_comb begin
+    for (int g = 0; g < BANK_GROUPS; g++) begin
+      read_ready_next[g] = rank_ready & synced & read_rank_ready & read_group_ready[g];
+      write_ready_next[g] = rank_ready & synced & write_rank_ready & write_group_ready[g];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_cas_block_next[p] = refresh_urgent & (pointer_next == 3'(p));
+      pair_act_ready_next[p] = pair_ready[p] & ~pair_cas_block_next[p];
+    end
+  end
+
+  // refresh requests
+  logic       refresh_ok;
+  logic       urgent_valid_next;
+  command_t   urgent_command_next;
+  logic [3:0] urgent_bank_next;
+
+  // self-refresh takes over, so no new REFpb holds off its entry
+  assign refresh_ok = refresh_pending & ~self_refresh_wanted & rank_ready & trrd_ready & |faw_ready & pbr_ready
+                    & pair_ready[pointer_next]
+                    & bank_precharged_next[{1'b0, pointer_next}] & bank_precharged_next[{1'b1, pointer_next}];
+
+  always_comb begin
+    urgent_valid_next = 1'b0;
+    urgent_command_next = CMD_REFPB;
+    urgent_bank_next = {1'b0, pointer_next};
+    if (refresh_urgent && refresh_ok) begin
+      urgent_valid_next = 1'b1;
+    end else if (refresh_urgent && rank_ready) begin
+      urgent_command_next = CMD_PREPB;
+      if (bank_open_next[{1'b0, pointer_next}]) begin
+        urgent_valid_next = bank_pre_ready_next[{1'b0, pointer_next}];
+      end else begin
+        urgent_bank_next = {1'b1, pointer_next};
+        urgent_valid_next = bank_open_next[{1'b1, pointer_next}] & bank_pre_ready_next[{1'b1, pointer_next}];
+      end
+    end
+  end
+
+  // an ordinary refresh closes a pair bank only when no row hit waits for it
+  logic       refresh_valid_next;
+  command_t   refresh_command_next;
+  logic [3:0] refresh_bank_next;
+
+  always_comb begin
+    refresh_valid_next = 1'b0;
+    refresh_command_next = CMD_REFPB;
+    refresh_bank_next = {1'b0, pointer_next};
+    if (!refresh_urgent && refresh_ok) begin
+      refresh_valid_next = 1'b1;
+    end else if (!refresh_urgent && refresh_pending && !self_refresh_wanted && rank_ready) begin
+      refresh_command_next = CMD_PREPB;
+      if (bank_open_next[{1'b0, pointer_next}]) begin
+        refresh_valid_next = bank_pre_ready_next[{1'b0, pointer_next}] & ~bank_has_hit[{1'b0, pointer_next}];
+      end else begin
+        refresh_bank_next = {1'b1, pointer_next};
+        refresh_valid_next = bank_open_next[{1'b1, pointer_next}] & bank_pre_ready_next[{1'b1, pointer_next}]
+                           & ~bank_has_hit[{1'b1, pointer_next}];
+      end
+    end
+  end
+
+  // rank commands, most pressing first
+  logic     command_valid_next;
+  command_t command_next;
+
+  always_comb begin
+    command_valid_next = 1'b1;
+    command_next = CMD_NOP;
+    if (powered_down_next && exit_wanted && residency_ready && !clock_disable) begin
+      command_next = CMD_PDX;
+    end else if (self_refresh_next && exit_wanted && residency_ready && !clock_disable) begin
+      command_next = CMD_SRX;
+    end else if (rank_ready && self_refresh_wanted && any_open && all_pre_ready) begin
+      command_next = CMD_PREAB;
+    end else if (rank_ready && self_refresh_wanted && all_precharged && &pair_ready && data_idle) begin
+      command_next = CMD_SRE;
+    end else if (rank_ready && mrw_request) begin
+      command_next = CMD_MRW1;
+    end else if (rank_ready && !wck_on_next && has_work && ctrl_start && !dfs_drain) begin
+      command_next = CMD_CASWS;
+    end else if (!low_power_next && wck_stop_wanted) begin
+      command_next = CMD_WCKSTOP;
+    end else if (rank_ready && powerdown_wanted && data_idle) begin
+      command_next = CMD_PDE;
+    end else begin
+      command_valid_next = 1'b0;
+    end
+  end
+
+  // registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wck_on <= 1'b0;
+      powered_down <= 1'b0;
+      self_refresh <= 1'b0;
+      dfs_refresh <= 1'b0;
+      idle_count <= '0;
+      interval <= '0;
+      debt <= '0;
+      pointer <= '0;
+      clock_disable <= 1'b0;
+      bank_quiet <= 1'b0;
+      urgent_valid <= 1'b0;
+      urgent_command <= CMD_NOP;
+      urgent_bank <= '0;
+      command_valid <= 1'b0;
+      command <= CMD_NOP;
+      command_write <= 1'b0;
+      refresh_valid <= 1'b0;
+      refresh_command <= CMD_NOP;
+      refresh_bank <= '0;
+    end else begin
+      wck_on <= wck_on_next;
+      powered_down <= powered_down_next;
+      self_refresh <= self_refresh_next;
+      dfs_refresh <= dfs_refresh_next;
+      idle_count <= idle_count_next;
+      interval <= interval_next;
+      debt <= debt_next;
+      pointer <= pointer_next;
+      clock_disable <= clockstop_enable & low_power_next & ~exit_wanted;
+      bank_quiet <= low_power_next & ~exit_wanted;
+      urgent_valid <= urgent_valid_next;
+      urgent_command <= urgent_command_next;
+      urgent_bank <= urgent_bank_next;
+      command_valid <= command_valid_next;
+      command <= command_next;
+      command_write <= sync_write;
+      refresh_valid <= refresh_valid_next;
+      refresh_command <= refresh_command_next;
+      refresh_bank <= refresh_bank_next;
+    end
+  end
+
+endmodule
