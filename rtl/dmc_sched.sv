@@ -1,5 +1,5 @@
 module dmc_sched #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic        mclk,
   input  logic        aclk,
