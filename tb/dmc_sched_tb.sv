@@ -1,0 +1,1533 @@
+module dmc_sched_tb;
+
+  import dmc_ref_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_CTRL = 12'h008;
+  localparam logic [11:0] REG_PHY = 12'h00C;
+  localparam logic [11:0] REG_DFS = 12'h010;
+  localparam logic [11:0] REG_POLICY0 = 12'h014;
+  localparam logic [11:0] REG_POLICY1 = 12'h018;
+  localparam logic [11:0] REG_POLICY2 = 12'h01C;
+  localparam logic [11:0] REG_MRW = 12'h020;
+  localparam logic [11:0] REG_QSTAT = 12'h024;
+  localparam logic [31:0] ID_VALUE = 32'h444D_4353;
+
+  localparam logic [31:0] CTRL_START = 32'h01;
+  localparam logic [31:0] CTRL_DRAM_RESET_N = 32'h02;
+  localparam logic [31:0] CTRL_PHY_INIT = 32'h04;
+  localparam logic [31:0] CTRL_REFRESH = 32'h08;
+  localparam logic [31:0] CTRL_POWERDOWN = 32'h10;
+  localparam logic [31:0] CTRL_SELFREFRESH = 32'h20;
+  localparam logic [31:0] CTRL_CLOCKSTOP = 32'h40;
+
+  // minimum reset lengths, 8 cycles of the slowest clock that each reset reaches
+  localparam realtime MRST_MIN_NS = 80.0;
+  localparam realtime ARST_MIN_NS = 40.0;
+  localparam realtime PRST_MIN_NS = 80.0;
+
+  // clocks
+  real mclk_period = 1.111;
+  real base_period = 1.111;
+  bit mclk_stopped = 0;
+  logic mclk = 1'b0;
+  logic aclk = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) begin
+      mclk_period = value;
+      base_period = value;
+    end
+    #0.2ns;
+    forever begin
+      longint high_ps;
+      longint low_ps;
+      high_ps = longint'(mclk_period * 500.0);
+      low_ps = longint'(mclk_period * 1000.0) - high_ps;
+      if (mclk_stopped)
+        wait (!mclk_stopped);
+      mclk = 1'b1;
+      #(high_ps * 1ps);
+      mclk = 1'b0;
+      #(low_ps * 1ps);
+    end
+  end
+
+  initial begin
+    #0.13ns;
+    forever begin
+      aclk = 1'b1;
+      #0.5ns;
+      aclk = 1'b0;
+      #0.5ns;
+    end
+  end
+
+  initial begin
+    #0.37ns;
+    forever begin
+      pclk = 1'b1;
+      #5ns;
+      pclk = 1'b0;
+      #5ns;
+    end
+  end
+
+  // scan_clk runs at its own period, although only the shift mode uses it
+  initial begin
+    #2.71ns;
+    forever begin
+      scan_clk = 1'b1;
+      #5ns;
+      scan_clk = 1'b0;
+      #5ns;
+    end
+  end
+
+  // resets and scan
+  logic mrst_n = 1'b0;
+  logic arst_n = 1'b0;
+  logic prst_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  wire  [31:0] scan_out;
+
+  // apb
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+
+  // channel 0
+  wire        ch0_req_valid;
+  wire        ch0_req_ready;
+  wire        ch0_req_write;
+  wire        ch0_req_rank;
+  wire [3:0]  ch0_req_bank;
+  wire [17:0] ch0_req_row;
+  wire [5:0]  ch0_req_col;
+  wire [11:0] ch0_req_id;
+  wire [3:0]  ch0_req_qos;
+  wire        ch0_cpl_valid;
+  wire        ch0_cpl_ready;
+  wire [11:0] ch0_cpl_id;
+  wire        ch0_cpl_write;
+  wire        ch0_dp_valid;
+  wire        ch0_dp_write;
+  wire        ch0_dp_stale;
+  wire [11:0] ch0_dp_id;
+  wire        ch0_dp_rank;
+  wire        ch0_dp_credit;
+  wire [13:0] ch0_dfi_address;
+  wire [1:0]  ch0_dfi_cs;
+  wire        ch0_dfi_reset_n;
+  wire        ch0_dfi_wrdata_en;
+  wire        ch0_dfi_rddata_en;
+  wire [1:0]  ch0_dfi_wck_en;
+  wire [1:0]  ch0_dfi_dram_clk_disable;
+  wire        ch0_dfi_init_start;
+  wire [1:0]  ch0_dfi_frequency;
+  wire        ch0_dfi_init_complete;
+
+  // channel 1
+  wire        ch1_req_valid;
+  wire        ch1_req_ready;
+  wire        ch1_req_write;
+  wire        ch1_req_rank;
+  wire [3:0]  ch1_req_bank;
+  wire [17:0] ch1_req_row;
+  wire [5:0]  ch1_req_col;
+  wire [11:0] ch1_req_id;
+  wire [3:0]  ch1_req_qos;
+  wire        ch1_cpl_valid;
+  wire        ch1_cpl_ready;
+  wire [11:0] ch1_cpl_id;
+  wire        ch1_cpl_write;
+  wire        ch1_dp_valid;
+  wire        ch1_dp_write;
+  wire        ch1_dp_stale;
+  wire [11:0] ch1_dp_id;
+  wire        ch1_dp_rank;
+  wire        ch1_dp_credit;
+  wire [13:0] ch1_dfi_address;
+  wire [1:0]  ch1_dfi_cs;
+  wire        ch1_dfi_reset_n;
+  wire        ch1_dfi_wrdata_en;
+  wire        ch1_dfi_rddata_en;
+  wire [1:0]  ch1_dfi_wck_en;
+  wire [1:0]  ch1_dfi_dram_clk_disable;
+  wire        ch1_dfi_init_start;
+  wire [1:0]  ch1_dfi_frequency;
+  wire        ch1_dfi_init_complete;
+
+  dmc_sched dut (
+    .mclk                     (mclk),
+    .aclk                     (aclk),
+    .pclk                     (pclk),
+    .scan_clk                 (scan_clk),
+    .mrst_n                   (mrst_n),
+    .arst_n                   (arst_n),
+    .prst_n                   (prst_n),
+    .scan_mode                (scan_mode),
+    .scan_en                  (scan_en),
+    .scan_in                  (scan_in),
+    .scan_out                 (scan_out),
+    .ch0_req_valid            (ch0_req_valid),
+    .ch0_req_ready            (ch0_req_ready),
+    .ch0_req_write            (ch0_req_write),
+    .ch0_req_rank             (ch0_req_rank),
+    .ch0_req_bank             (ch0_req_bank),
+    .ch0_req_row              (ch0_req_row),
+    .ch0_req_col              (ch0_req_col),
+    .ch0_req_id               (ch0_req_id),
+    .ch0_req_qos              (ch0_req_qos),
+    .ch0_cpl_valid            (ch0_cpl_valid),
+    .ch0_cpl_ready            (ch0_cpl_ready),
+    .ch0_cpl_id               (ch0_cpl_id),
+    .ch0_cpl_write            (ch0_cpl_write),
+    .ch0_dp_valid             (ch0_dp_valid),
+    .ch0_dp_write             (ch0_dp_write),
+    .ch0_dp_stale             (ch0_dp_stale),
+    .ch0_dp_id                (ch0_dp_id),
+    .ch0_dp_rank              (ch0_dp_rank),
+    .ch0_dp_credit            (ch0_dp_credit),
+    .ch0_dfi_address          (ch0_dfi_address),
+    .ch0_dfi_cs               (ch0_dfi_cs),
+    .ch0_dfi_reset_n          (ch0_dfi_reset_n),
+    .ch0_dfi_wrdata_en        (ch0_dfi_wrdata_en),
+    .ch0_dfi_rddata_en        (ch0_dfi_rddata_en),
+    .ch0_dfi_wck_en           (ch0_dfi_wck_en),
+    .ch0_dfi_dram_clk_disable (ch0_dfi_dram_clk_disable),
+    .ch0_dfi_init_start       (ch0_dfi_init_start),
+    .ch0_dfi_frequency        (ch0_dfi_frequency),
+    .ch0_dfi_init_complete    (ch0_dfi_init_complete),
+    .ch1_req_valid            (ch1_req_valid),
+    .ch1_req_ready            (ch1_req_ready),
+    .ch1_req_write            (ch1_req_write),
+    .ch1_req_rank             (ch1_req_rank),
+    .ch1_req_bank             (ch1_req_bank),
+    .ch1_req_row              (ch1_req_row),
+    .ch1_req_col              (ch1_req_col),
+    .ch1_req_id               (ch1_req_id),
+    .ch1_req_qos              (ch1_req_qos),
+    .ch1_cpl_valid            (ch1_cpl_valid),
+    .ch1_cpl_ready            (ch1_cpl_ready),
+    .ch1_cpl_id               (ch1_cpl_id),
+    .ch1_cpl_write            (ch1_cpl_write),
+    .ch1_dp_valid             (ch1_dp_valid),
+    .ch1_dp_write             (ch1_dp_write),
+    .ch1_dp_stale             (ch1_dp_stale),
+    .ch1_dp_id                (ch1_dp_id),
+    .ch1_dp_rank              (ch1_dp_rank),
+    .ch1_dp_credit            (ch1_dp_credit),
+    .ch1_dfi_address          (ch1_dfi_address),
+    .ch1_dfi_cs               (ch1_dfi_cs),
+    .ch1_dfi_reset_n          (ch1_dfi_reset_n),
+    .ch1_dfi_wrdata_en        (ch1_dfi_wrdata_en),
+    .ch1_dfi_rddata_en        (ch1_dfi_rddata_en),
+    .ch1_dfi_wck_en           (ch1_dfi_wck_en),
+    .ch1_dfi_dram_clk_disable (ch1_dfi_dram_clk_disable),
+    .ch1_dfi_init_start       (ch1_dfi_init_start),
+    .ch1_dfi_frequency        (ch1_dfi_frequency),
+    .ch1_dfi_init_complete    (ch1_dfi_init_complete),
+    .apb_psel                 (apb_psel),
+    .apb_penable              (apb_penable),
+    .apb_pwrite               (apb_pwrite),
+    .apb_paddr                (apb_paddr),
+    .apb_pwdata               (apb_pwdata),
+    .apb_prdata               (apb_prdata),
+    .apb_pready               (apb_pready),
+    .apb_pslverr              (apb_pslverr)
+  );
+
+  dmc_channel_bench #(.CHANNEL(0)) bench0 (
+    .mclk                 (mclk),
+    .aclk                 (aclk),
+    .mrst_n               (mrst_n),
+    .arst_n               (arst_n),
+    .req_valid            (ch0_req_valid),
+    .req_ready            (ch0_req_ready),
+    .req_write            (ch0_req_write),
+    .req_rank             (ch0_req_rank),
+    .req_bank             (ch0_req_bank),
+    .req_row              (ch0_req_row),
+    .req_col              (ch0_req_col),
+    .req_id               (ch0_req_id),
+    .req_qos              (ch0_req_qos),
+    .cpl_valid            (ch0_cpl_valid),
+    .cpl_ready            (ch0_cpl_ready),
+    .cpl_id               (ch0_cpl_id),
+    .cpl_write            (ch0_cpl_write),
+    .dp_valid             (ch0_dp_valid),
+    .dp_write             (ch0_dp_write),
+    .dp_stale             (ch0_dp_stale),
+    .dp_id                (ch0_dp_id),
+    .dp_rank              (ch0_dp_rank),
+    .dp_credit            (ch0_dp_credit),
+    .dfi_address          (ch0_dfi_address),
+    .dfi_cs               (ch0_dfi_cs),
+    .dfi_reset_n          (ch0_dfi_reset_n),
+    .dfi_wrdata_en        (ch0_dfi_wrdata_en),
+    .dfi_rddata_en        (ch0_dfi_rddata_en),
+    .dfi_wck_en           (ch0_dfi_wck_en),
+    .dfi_dram_clk_disable (ch0_dfi_dram_clk_disable),
+    .dfi_init_start       (ch0_dfi_init_start),
+    .dfi_frequency        (ch0_dfi_frequency),
+    .dfi_init_complete    (ch0_dfi_init_complete)
+  );
+
+  dmc_channel_bench #(.CHANNEL(1)) bench1 (
+    .mclk                 (mclk),
+    .aclk                 (aclk),
+    .mrst_n               (mrst_n),
+    .arst_n               (arst_n),
+    .req_valid            (ch1_req_valid),
+    .req_ready            (ch1_req_ready),
+    .req_write            (ch1_req_write),
+    .req_rank             (ch1_req_rank),
+    .req_bank             (ch1_req_bank),
+    .req_row              (ch1_req_row),
+    .req_col              (ch1_req_col),
+    .req_id               (ch1_req_id),
+    .req_qos              (ch1_req_qos),
+    .cpl_valid            (ch1_cpl_valid),
+    .cpl_ready            (ch1_cpl_ready),
+    .cpl_id               (ch1_cpl_id),
+    .cpl_write            (ch1_cpl_write),
+    .dp_valid             (ch1_dp_valid),
+    .dp_write             (ch1_dp_write),
+    .dp_stale             (ch1_dp_stale),
+    .dp_id                (ch1_dp_id),
+    .dp_rank              (ch1_dp_rank),
+    .dp_credit            (ch1_dp_credit),
+    .dfi_address          (ch1_dfi_address),
+    .dfi_cs               (ch1_dfi_cs),
+    .dfi_reset_n          (ch1_dfi_reset_n),
+    .dfi_wrdata_en        (ch1_dfi_wrdata_en),
+    .dfi_rddata_en        (ch1_dfi_rddata_en),
+    .dfi_wck_en           (ch1_dfi_wck_en),
+    .dfi_dram_clk_disable (ch1_dfi_dram_clk_disable),
+    .dfi_init_start       (ch1_dfi_init_start),
+    .dfi_frequency        (ch1_dfi_frequency),
+    .dfi_init_complete    (ch1_dfi_init_complete)
+  );
+
+  // bench state
+  dmc_random random;
+  dmc_timing sets [4];
+  real set_period [4];
+  int active_set = 0;
+  logic [31:0] ctrl_value = '0;
+  string test;
+  longint seed = 1;
+  realtime watchdog_ns = 200000.0;
+  bit traffic_on [2];
+  bit init_seen [2];
+  bit check_restart_errors = 0;
+
+  function automatic dmc_channel_model model_of(int channel);
+    return channel == 0 ? bench0.model : bench1.model;
+  endfunction
+
+  function automatic dmc_scoreboard board_of(int channel);
+    return channel == 0 ? bench0.board : bench1.board;
+  endfunction
+
+  function automatic dmc_request send(int channel, bit write, int rank, int bank, int row, int col,
+                                      int qos = 0);
+    if (channel == 0)
+      return bench0.send(write, rank, bank, row, col, qos);
+    return bench1.send(write, rank, bank, row, col, qos);
+  endfunction
+
+  function automatic int backlog(int channel);
+    return channel == 0 ? bench0.backlog() : bench1.backlog();
+  endfunction
+
+  function automatic void set_credit_hold(int channel, bit hold);
+    if (channel == 0)
+      bench0.credit_hold = hold;
+    else
+      bench1.credit_hold = hold;
+  endfunction
+
+  function automatic void set_cpl_hold(int channel, bit hold);
+    if (channel == 0)
+      bench0.cpl_hold_low = hold;
+    else
+      bench1.cpl_hold_low = hold;
+  endfunction
+
+  function automatic void set_front_end(int channel, int valid_gap, int cpl_ready_percent,
+                                        int credit_delay, int credit_jitter);
+    if (channel == 0) begin
+      bench0.valid_gap_percent = valid_gap;
+      bench0.cpl_ready_percent = cpl_ready_percent;
+      bench0.credit_delay = credit_delay;
+      bench0.credit_jitter = credit_jitter;
+    end else begin
+      bench1.valid_gap_percent = valid_gap;
+      bench1.cpl_ready_percent = cpl_ready_percent;
+      bench1.credit_delay = credit_delay;
+      bench1.credit_jitter = credit_jitter;
+    end
+  endfunction
+
+  task automatic drain_all(input realtime limit_ns, input string what);
+    fork
+      bench0.drain(limit_ns, what);
+      bench1.drain(limit_ns, what);
+    join
+  endtask
+
+  task automatic delay_ns(input real length);
+    longint picoseconds;
+    picoseconds = longint'(length * 1000.0);
+    #(picoseconds * 1ps);
+  endtask
+
+  task automatic mclk_cycles(input int count);
+    repeat (count)
+      @(posedge mclk);
+  endtask
+
+  task automatic aclk_cycles(input int count);
+    repeat (count)
+      @(posedge aclk);
+  endtask
+
+  // retune mclk at a frequency change and apply the new set to the protocol checker
+  always @(negedge mclk) begin
+    if (ch0_dfi_init_start === 1'b1 && !init_seen[0]) begin
+      bench0.model.swap(sets[ch0_dfi_frequency]);
+      fork
+        retune(set_period[ch0_dfi_frequency]);
+      join_none
+    end
+    if (ch1_dfi_init_start === 1'b1 && !init_seen[1])
+      bench1.model.swap(sets[ch1_dfi_frequency]);
+    init_seen[0] = ch0_dfi_init_start === 1'b1;
+    init_seen[1] = ch1_dfi_init_start === 1'b1;
+  end
+
+  task automatic retune(input real period);
+    mclk_cycles(4);
+    mclk_period = period;
+  endtask
+
+  // pready and pslverr rest while prst_n is asserted
+  realtime pclk_rise = 0.0;
+  realtime prst_fall = 25.0;
+
+  always @(posedge pclk)
+    pclk_rise = $realtime;
+
+  always @(negedge prst_n)
+    prst_fall = $realtime;
+
+  always @(negedge pclk) begin
+    if (!prst_n && pclk_rise > prst_fall && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail("apb_pready or apb_pslverr high while prst_n is asserted");
+  end
+
+  // apb master
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output int cycles);
+    cycles = 0;
+    read_data = '0;
+    error = 1'b0;
+    @(negedge pclk);
+    if (!prst_n)
+      return;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      cycles++;
+      if (!prst_n)
+        break;
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      if (cycles > 600) begin
+        fail($sformatf("APB access to 0x%03h has no pready after %0d pclk cycles", address, cycles));
+        break;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input bit refused = 0);
+    logic [31:0] unused;
+    bit error;
+    int cycles;
+    apb_access(1'b1, address, data, unused, error, cycles);
+    if (error != refused)
+      fail($sformatf("APB write 0x%08h to 0x%03h: pslverr %b, expected %b", data, address, error, refused));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input bit refused = 0);
+    bit error;
+    int cycles;
+    apb_access(1'b0, address, '0, data, error, cycles);
+    if (error != refused)
+      fail($sformatf("APB read of 0x%03h: pslverr %b, expected %b", address, error, refused));
+  endtask
+
+  function automatic logic [11:0] set_address(int set, int index);
+    return 12'h100 + 12'(set * 128) + 12'(index * 4);
+  endfunction
+
+  task automatic write_ctrl(input logic [31:0] value);
+    ctrl_value = value;
+    if (value[2]) begin
+      bench0.model.control_written(bench0.model.dram_reset_expected, 1'b1);
+      bench1.model.control_written(bench1.model.dram_reset_expected, 1'b1);
+    end
+    // while the write crosses into mclk either setting may be in force
+    bench0.model.dram_reset_since = bench0.model.now + 1000000;
+    bench1.model.dram_reset_since = bench1.model.now + 1000000;
+    bench0.model.policy_grace_until = bench0.model.now + 1000000;
+    bench1.model.policy_grace_until = bench1.model.now + 1000000;
+    reg_write(REG_CTRL, value);
+    for (int channel = 0; channel < 2; channel++) begin
+      dmc_channel_model model;
+      model = model_of(channel);
+      model.dram_reset_since = model.now;
+      model.control_written(value[1], value[2]);
+      model.refresh_enable = value[3];
+      model.powerdown_enable = value[4];
+      model.selfrefresh_enable = value[5];
+      model.clockstop_enable = value[6];
+    end
+  endtask
+
+  task automatic write_set(input int set, input dmc_timing timing, input real period);
+    for (int index = 0; index < PARAMS; index++)
+      reg_write(set_address(set, index), timing.value[index]);
+    sets[set] = timing.copy();
+    set_period[set] = period;
+  endtask
+
+  task automatic mode_register_write(input int channel, input int rank, input int address, input int data);
+    logic [31:0] value;
+    dmc_channel_model model;
+    model = model_of(channel);
+    model.mrw_expected.push_back((channel << 16) | (rank << 15) | (address << 8) | data);
+    reg_write(REG_MRW, 32'h8000_0000 | (channel << 17) | (rank << 16) | (data << 8) | address);
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(REG_MRW, value);
+      if (!value[31])
+        return;
+    end
+    fail($sformatf("MRW to ch%0d rank %0d MR%0d still busy", channel, rank, address));
+  endtask
+
+  // software restart after mrst_n
+  task automatic restart_memory();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      polls++;
+      if (polls > 200) begin
+        fail("STATUS shows mclk in reset long after mrst_n was released");
+        return;
+      end
+    end while (value[0]);
+    if (check_restart_errors)
+      reg_write(REG_DFS, 32'h11, 1'b1);
+    write_ctrl(CTRL_REFRESH | CTRL_PHY_INIT);
+    polls = 0;
+    do begin
+      reg_read(REG_PHY, value);
+      polls++;
+      if (polls > 200) begin
+        fail("PHY register never shows init_complete on both channels");
+        return;
+      end
+    end while (value[1:0] != 2'b11);
+    write_ctrl(CTRL_REFRESH);
+    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH);
+    #200ns;
+    for (int channel = 0; channel < 2; channel++)
+      for (int rank = 0; rank < 2; rank++)
+        mode_register_write(channel, rank, 2 + rank, 8'h50 + channel);
+    write_set(1, timing_for(base_period), base_period);
+    switch_set(1);
+    bench0.open_ports();
+    bench1.open_ports();
+    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START);
+  endtask
+
+  function automatic void forget_sets();
+    for (int set = 0; set < 4; set++) begin
+      sets[set] = new();
+      set_period[set] = base_period;
+    end
+    active_set = 0;
+  endfunction
+
+  task automatic memory_reset_pulse(input realtime length_ns);
+    note($sformatf("mrst_n asserted for %0.1f ns", length_ns));
+    mrst_n = 1'b0;
+    bench0.memory_reset_begin();
+    bench1.memory_reset_begin();
+    forget_sets();
+    delay_ns(length_ns);
+    mrst_n = 1'b1;
+    bench0.memory_reset_end();
+    bench1.memory_reset_end();
+  endtask
+
+  task automatic fabric_reset_pulse(input realtime length_ns);
+    note($sformatf("arst_n asserted for %0.1f ns", length_ns));
+    arst_n = 1'b0;
+    bench0.fabric_reset_begin(mclk_period);
+    bench1.fabric_reset_begin(mclk_period);
+    delay_ns(length_ns);
+    arst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    mrst_n = 1'b0;
+    arst_n = 1'b0;
+    prst_n = 1'b0;
+    bench0.memory_reset_begin();
+    bench1.memory_reset_begin();
+    bench0.model.mask_slots = 4;
+    bench1.model.mask_slots = 4;
+    forget_sets();
+    #100ns;
+    prst_n = 1'b1;
+    arst_n = 1'b1;
+    mrst_n = 1'b1;
+    bench0.memory_reset_end();
+    bench1.memory_reset_end();
+    #200ns;
+    restart_memory();
+  endtask
+
+  // frequency change to a programmed set
+  task automatic switch_set(input int target);
+    logic [31:0] value;
+    realtime start;
+    bench0.model.frequency_change(1, target);
+    bench1.model.frequency_change(1, target);
+    reg_write(REG_DFS, 32'h10 | target);
+    start = $realtime;
+    do begin
+      reg_read(REG_DFS, value);
+      if ($realtime - start > 60000.0) begin
+        fail($sformatf("frequency change to set %0d not finished after 60 us", target));
+        return;
+      end
+    end while (value[12] || value[9:8] != target[1:0]);
+    bench0.model.frequency_change(0, target);
+    bench1.model.frequency_change(0, target);
+    active_set = target;
+  endtask
+
+  function automatic dmc_timing timing_for(real period);
+    dmc_timing timing;
+    timing = new();
+    timing.derive(period);
+    return timing;
+  endfunction
+
+  // random traffic over a few rows of every bank, so reads find earlier writes
+  function automatic dmc_request random_request(int channel, int write_percent, int rank_mask,
+                                                int rows, int cols, bit any_qos);
+    int rank;
+    int bank;
+    rank = rank_mask == 3 ? random.range(0, 1) : (rank_mask == 2 ? 1 : 0);
+    bank = random.range(0, 15);
+    return send(channel, random.chance(write_percent), rank, bank, 16'h100 + bank * 8 + random.range(0, rows - 1),
+                random.range(0, cols - 1), any_qos ? random.range(0, 15) : 0);
+  endfunction
+
+  task automatic mixed_traffic(input int channel, input int write_percent, input int rank_mask,
+                               input int depth, input int rows, input int cols, input bit any_qos);
+    while (traffic_on[channel]) begin
+      @(posedge aclk);
+      if (arst_n && backlog(channel) < depth)
+        void'(random_request(channel, write_percent, rank_mask, rows, cols, any_qos));
+    end
+  endtask
+
+  // bank groups rotate every request and each bank changes row every eighth visit
+  task automatic read_stream(input int channel, input int depth, input int rank);
+    int index;
+    index = 0;
+    while (traffic_on[channel]) begin
+      @(posedge aclk);
+      if (arst_n && backlog(channel) < depth) begin
+        int order;
+        int bank;
+        int visit;
+        order = index % 16;
+        bank = ((order & 3) << 2) | (order >> 2);
+        visit = index / 16 + (order % 8);
+        void'(send(channel, 1'b0, rank, bank, 16'h100 + bank * 8 + (visit / 8) % 4, visit % 8));
+        index++;
+      end
+    end
+  endtask
+
+  function automatic void report_counts();
+    for (int channel = 0; channel < 2; channel++) begin
+      dmc_channel_model model;
+      dmc_scoreboard board;
+      model = model_of(channel);
+      board = board_of(channel);
+      $display("ch%0d: %0d accepted, %0d lost in mrst_n, %0d completed, %0d reads checked, %0d stale CAS, %0d CAS, %0d ACT, %0d REFpb, %0d PDE, %0d SRE, %0d clock stops, %0d WCK stops",
+               channel, board.accepted, channel == 0 ? bench0.lost_requests : bench1.lost_requests,
+               board.completed, board.reads_checked, board.stale_issued,
+               model.count_cas, model.count_act, model.count_refresh, model.count_pde, model.count_sre,
+               model.count_clock_stop, model.count_wck_stop);
+    end
+  endfunction
+
+  // sustained rate and power activity
+  task automatic test_workload();
+    int figure;
+
+    // the data path returns each credit in the slot of its descriptor
+    set_front_end(0, 0, 100, 0, 0);
+    set_front_end(1, 0, 100, 0, 0);
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    fork
+      mixed_traffic(0, 40, 3, 24, 4, 16, 1);
+      mixed_traffic(1, 40, 3, 24, 4, 16, 1);
+      #6000ns;
+    join_any
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    drain_all(5000.0, "mixed phase");
+
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    fork
+      read_stream(0, 40, 0);
+      read_stream(1, 40, 0);
+      begin
+        mclk_cycles(1500);
+        bench0.window_open = 1;
+        bench1.window_open = 1;
+        mclk_cycles(10000);
+        bench0.window_open = 0;
+        bench1.window_open = 0;
+      end
+    join_any
+    wait (!bench0.window_open && bench0.window_slots > 0);
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    drain_all(5000.0, "read stream");
+    figure = bench0.window_cas * 1000 / bench0.window_slots;
+    if (bench1.window_cas * 1000 / bench1.window_slots < figure)
+      figure = bench1.window_cas * 1000 / bench1.window_slots;
+    $display("window: ch0 %0d CAS, ch1 %0d CAS in %0d cycles", bench0.window_cas, bench1.window_cas,
+             bench0.window_slots);
+    $display("FIGURE cas_per_kcycle %0d", figure);
+
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    fork
+      mixed_traffic(0, 30, 3, 24, 8, 64, 1);
+      mixed_traffic(1, 30, 3, 24, 8, 64, 1);
+      #8000ns;
+    join_any
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    drain_all(5000.0, "final phase");
+  endtask
+
+  // activate latency for requests to idle banks of synced ranks
+  task automatic latency_probe(input int channel, input int rank, input int bank, input int row,
+                               inout int worst, inout int samples);
+    dmc_channel_model model;
+    dmc_request warm;
+    dmc_request probe;
+    longint edge0;
+    longint earliest;
+    int latency;
+    model = model_of(channel);
+
+    warm = send(channel, 1'b0, rank, 0, 16'h200, bank);
+    while (!warm.done)
+      @(posedge aclk);
+    if (!model.rank_synced(rank))
+      return;
+
+    probe = send(channel, 1'b0, rank, bank, row, 5);
+    model.probe_hit = 0;
+    model.probe_armed = 1;
+    model.probe_rank = rank;
+    model.probe_bank = bank;
+    model.probe_row = row;
+    if (channel == 0)
+      bench0.probe_request = probe;
+    else
+      bench1.probe_request = probe;
+    while (!probe.done)
+      @(posedge aclk);
+    model.probe_armed = 0;
+    if (!model.probe_hit) begin
+      fail($sformatf("ch%0d no ACT-1 seen for the probe to rank %0d bank %0d", channel, rank, bank));
+      return;
+    end
+
+    edge0 = (channel == 0 ? bench0.probe_first_edge : bench1.probe_first_edge) + 3;
+    earliest = edge0 + 4;
+    latency = int'(model.probe_act_slot - edge0);
+    if (model.probe_prior + model.timing.value[TRRD] > earliest ||
+        model.probe_faw + model.timing.value[TFAW] > earliest ||
+        model.probe_refresh + model.timing.value[TRFCPB] > earliest ||
+        model.probe_precharge + model.timing.value[TRP] > earliest ||
+        model.probe_sync > edge0 ||
+        model.probe_last_ref >= edge0 - 3 ||
+        model.probe_other_act >= edge0 - 2) begin
+      $display("ch%0d rank %0d bank %0d: ACT-1 %0d cycles after edge 0, held by an earlier command", channel,
+               rank, bank, latency);
+      return;
+    end
+    $display("ch%0d rank %0d bank %0d: ACT-1 %0d cycles after edge 0", channel, rank, bank, latency);
+    samples++;
+    if (latency > worst)
+      worst = latency;
+  endtask
+
+  task automatic test_latency();
+    int worst [2];
+    int samples [2];
+    int figure;
+    worst = '{0, 0};
+    samples = '{0, 0};
+    for (int channel = 0; channel < 2; channel++)
+      set_front_end(channel, 0, 100, 2, 0);
+    fork
+      for (int k = 0; k < 30; k++)
+        latency_probe(0, k % 2, 1 + k / 2, 16'h300 + k, worst[0], samples[0]);
+      for (int k = 0; k < 30; k++)
+        latency_probe(1, (k + 1) % 2, 1 + k / 2, 16'h340 + k, worst[1], samples[1]);
+    join
+    drain_all(5000.0, "latency");
+    figure = worst[0] > worst[1] ? worst[0] : worst[1];
+    $display("latency samples: ch0 %0d, ch1 %0d", samples[0], samples[1]);
+    if (samples[0] < 16 || samples[1] < 16)
+      fail("too few unheld activates to measure the idle latency");
+    $display("FIGURE idle_act_latency %0d", figure);
+  endtask
+
+  // resets
+  task automatic background_traffic(input bit on);
+    traffic_on[0] = on;
+    traffic_on[1] = on;
+    if (on) begin
+      fork
+        mixed_traffic(0, 35, 3, 20, 4, 16, 1);
+        mixed_traffic(1, 35, 3, 20, 4, 16, 1);
+      join_none
+    end
+  endtask
+
+  bit apb_polling = 0;
+
+  task automatic apb_poller();
+    logic [31:0] value;
+    bit error;
+    int cycles;
+    while (apb_polling) begin
+      apb_access(1'b0, REG_QSTAT, '0, value, error, cycles);
+      if (!prst_n)
+        @(posedge prst_n);
+    end
+  endtask
+
+  task automatic check_id_register();
+    logic [31:0] value;
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID register 0x%08h", value));
+  endtask
+
+  task automatic test_resets_alone();
+    background_traffic(1);
+    #2000ns;
+
+    // mrst_n alone
+    memory_reset_pulse(MRST_MIN_NS);
+    restart_memory();
+    #2000ns;
+
+    // arst_n alone, a request waiting at the first edge after release
+    fabric_reset_pulse(ARST_MIN_NS);
+    void'(send(0, 1'b1, 0, 3, 16'h101, 1));
+    void'(send(1, 1'b0, 1, 4, 16'h102, 2));
+    #2000ns;
+
+    // prst_n alone, during an apb access
+    apb_polling = 1;
+    fork
+      apb_poller();
+    join_none
+    #1234ns;
+    prst_n = 1'b0;
+    delay_ns(PRST_MIN_NS);
+    apb_polling = 0;
+    prst_n = 1'b1;
+    check_id_register();
+    #1000ns;
+    background_traffic(0);
+    drain_all(10000.0, "after single resets");
+  endtask
+
+  task automatic test_resets_together();
+    background_traffic(1);
+    for (int round = 0; round < 3; round++) begin
+      delay_ns(random.range(300, 3000));
+      mrst_n = 1'b0;
+      arst_n = 1'b0;
+      prst_n = 1'b0;
+      bench0.memory_reset_begin();
+      bench1.memory_reset_begin();
+      bench0.fabric_reset_begin(mclk_period);
+      bench1.fabric_reset_begin(mclk_period);
+      forget_sets();
+      delay_ns(PRST_MIN_NS);
+      mrst_n = 1'b1;
+      arst_n = 1'b1;
+      prst_n = 1'b1;
+      bench0.memory_reset_end();
+      bench1.memory_reset_end();
+      check_id_register();
+      restart_memory();
+    end
+    #2000ns;
+    background_traffic(0);
+    drain_all(10000.0, "after joint resets");
+  endtask
+
+  // sweep the reset across the clock crossing of one request or completion
+  task automatic crossing_round(input bit memory, input bit completion_side, input real offset_ns);
+    dmc_request request;
+    dmc_request check;
+    int row;
+    row = 16'h400 + random.range(0, 255);
+    request = send(0, completion_side, 0, 6, row, 2);
+    void'(send(1, 1'b1, 1, 6, row, 2));
+    if (completion_side) begin
+      while (!request.issued)
+        @(posedge mclk);
+    end else begin
+      while (board_of(0).accepted == 0 || request.accept_time == 0.0)
+        @(posedge aclk);
+    end
+    delay_ns(offset_ns);
+    if (memory) begin
+      memory_reset_pulse(MRST_MIN_NS);
+      restart_memory();
+    end else begin
+      fabric_reset_pulse(ARST_MIN_NS);
+    end
+
+    // first access after the reset, then read it back
+    check = send(0, 1'b1, 1, 7, row, 3);
+    void'(send(0, 1'b0, 1, 7, row, 3));
+    void'(send(1, 1'b0, 1, 6, row, 2));
+    drain_all(8000.0, "crossing round");
+  endtask
+
+  task automatic test_reset_crossing();
+    for (int side = 0; side < 2; side++)
+      for (int memory = 0; memory < 2; memory++)
+        for (int step = 0; step < 10; step++)
+          crossing_round(memory[0], side[0], step * 0.7);
+  endtask
+
+  // frequency changes
+  task automatic fill_queues(input int count);
+    for (int channel = 0; channel < 2; channel++) begin
+      set_credit_hold(channel, 1);
+      for (int k = 0; k < count; k++)
+        void'(random_request(channel, 50, 3, 4, 16, 1));
+    end
+  endtask
+
+  task automatic test_dfs();
+    real slow_period;
+    slow_period = 5.0;
+    write_set(3, timing_for(slow_period), slow_period);
+
+    // fast to slow under traffic
+    background_traffic(1);
+    #1500ns;
+    switch_set(3);
+    #3000ns;
+    background_traffic(0);
+    drain_all(20000.0, "after change to the slowest set");
+
+    // slow to fast with full queues
+    fill_queues(40);
+    fork
+      switch_set(1);
+      begin
+        #2000ns;
+        set_credit_hold(0, 0);
+        set_credit_hold(1, 0);
+      end
+    join
+    drain_all(10000.0, "after change to the fastest set");
+
+    // with stopped regions, ranks in self-refresh and queues empty
+    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START | CTRL_POWERDOWN | CTRL_SELFREFRESH |
+               CTRL_CLOCKSTOP);
+    void'(send(0, 1'b0, 0, 2, 16'h111, 1));
+    void'(send(1, 1'b0, 1, 2, 16'h111, 1));
+    drain_all(5000.0, "before idle");
+    for (int wait_round = 0; model_of(0).count_sre == 0 || model_of(1).count_sre == 0; wait_round++) begin
+      if (wait_round > 200) begin
+        fail("idle ranks did not enter self-refresh");
+        break;
+      end
+      #100ns;
+    end
+    #500ns;
+    switch_set(3);
+    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START);
+    background_traffic(1);
+    #2000ns;
+    background_traffic(0);
+    drain_all(20000.0, "after change from idle");
+    switch_set(1);
+
+    // row misses keep an ACT-1 every few cycles, and the request moves by one cycle a round
+    for (int step = 0; step < 12; step++) begin
+      traffic_on[0] = 1;
+      traffic_on[1] = 1;
+      fork
+        mixed_traffic(0, 30, 3, 16, 64, 64, 0);
+        mixed_traffic(1, 30, 3, 16, 64, 64, 0);
+      join_none
+      #400ns;
+      mclk_cycles(step);
+      switch_set(active_set == 1 ? 3 : 1);
+      traffic_on[0] = 0;
+      traffic_on[1] = 0;
+      drain_all(20000.0, "change after ACT-1");
+    end
+    if (active_set != 1)
+      switch_set(1);
+    background_traffic(1);
+    #2000ns;
+    background_traffic(0);
+    drain_all(10000.0, "after frequency changes");
+  endtask
+
+  // ordering
+  task automatic test_ordering();
+    dmc_request first;
+    dmc_request read1;
+    reg_write(REG_POLICY0, 32'h0008_1008);
+
+    // same rows across queues with mixed qos
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    fork
+      mixed_traffic(0, 50, 1, 16, 1, 4, 1);
+      mixed_traffic(1, 50, 3, 16, 2, 2, 1);
+      #4000ns;
+    join_any
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    drain_all(10000.0, "same-row traffic");
+
+    // one address, both queues, mixed qos
+    for (int round = 0; round < 20; round++) begin
+      for (int k = 0; k < 6; k++) begin
+        void'(send(0, random.chance(50), 0, 9, 16'h777, 7, random.chance(50) ? 15 : 0));
+        void'(send(1, random.chance(50), 1, 9, 16'h777, 7, random.chance(50) ? 15 : 0));
+      end
+      drain_all(5000.0, "one address");
+    end
+
+    // held reads and a drain on an open row
+    for (int channel = 0; channel < 2; channel++) begin
+      void'(send(channel, 1'b1, 0, 10, 16'h123, 3));
+      void'(send(channel, 1'b1, 0, 10, 16'h123, 9));
+    end
+    drain_all(5000.0, "held-read setup");
+    reg_write(REG_POLICY0, 32'h0000_0108);
+    for (int channel = 0; channel < 2; channel++) begin
+      void'(send(channel, 1'b0, 0, 10, 16'h123, 0));
+      set_credit_hold(channel, 1);
+      void'(send(channel, 1'b0, 0, 10, 16'h123, 3));
+      void'(send(channel, 1'b0, 0, 10, 16'h123, 9));
+      void'(send(channel, 1'b1, 0, 10, 16'h123, 3));
+    end
+    #300ns;
+    set_credit_hold(0, 0);
+    set_credit_hold(1, 0);
+    drain_all(5000.0, "held-read drain");
+    reg_write(REG_POLICY0, 32'h0008_1008);
+
+    // a same-row read arriving as the write is picked
+    for (int step = 0; step < 16; step++) begin
+      for (int channel = 0; channel < 2; channel++)
+        void'(send(channel, 1'b1, step % 2, 11, 16'h600 + step, 4));
+      aclk_cycles(step);
+      for (int channel = 0; channel < 2; channel++)
+        void'(send(channel, 1'b0, step % 2, 11, 16'h600 + step, 4));
+      drain_all(5000.0, "read at the pick edge");
+    end
+
+    // writes A, B, C, D in successive cycles to an idle bank, C and D to one column
+    for (int round = 0; round < 4; round++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        void'(send(channel, 1'b1, round % 2, 12 + round, 16'h700, 1));
+        void'(send(channel, 1'b1, round % 2, 12 + round, 16'h700, 2));
+        void'(send(channel, 1'b1, round % 2, 12 + round, 16'h700, 3));
+        void'(send(channel, 1'b1, round % 2, 12 + round, 16'h700, 3));
+        for (int col = 1; col <= 3; col++)
+          void'(send(channel, 1'b0, round % 2, 12 + round, 16'h700, col));
+      end
+      drain_all(5000.0, "successive writes");
+    end
+
+    // mode register writes between queued requests
+    background_traffic(1);
+    for (int round = 0; round < 4; round++) begin
+      #300ns;
+      mode_register_write(round % 2, round / 2, 11, 8'hA0 + round);
+    end
+    background_traffic(0);
+    drain_all(5000.0, "after mode register writes");
+  endtask
+
+  // refresh against open partner banks and row-hit streams
+  task automatic test_refresh();
+    dmc_request miss [2];
+    reg_write(REG_POLICY2, 32'h0000_0040);
+
+    // partner banks 1 and 9 kept open by row hits
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    fork
+      while (traffic_on[0]) begin
+        @(posedge aclk);
+        for (int channel = 0; channel < 2; channel++)
+          if (backlog(channel) < 8) begin
+            void'(send(channel, random.chance(20), 0, random.chance(50) ? 1 : 9, 16'h40, random.range(0, 15)));
+          end
+      end
+      #5000ns;
+    join_any
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    drain_all(5000.0, "partner banks");
+
+    // an older row miss behind a stream of row hits to its bank
+    for (int channel = 0; channel < 2; channel++)
+      void'(send(channel, 1'b0, 0, 5, 16'h50, 0));
+    drain_all(5000.0, "open row");
+    traffic_on[0] = 1;
+    fork
+      while (traffic_on[0]) begin
+        @(posedge aclk);
+        for (int channel = 0; channel < 2; channel++)
+          if (backlog(channel) < 6)
+            void'(send(channel, 1'b0, 0, 5, 16'h50, random.range(0, 31)));
+      end
+      begin
+        #300ns;
+        for (int channel = 0; channel < 2; channel++)
+          miss[channel] = send(channel, 1'b0, 0, 5, 16'h51, 1);
+        #4000ns;
+      end
+    join_any
+    traffic_on[0] = 0;
+    drain_all(5000.0, "row miss behind hits");
+    for (int channel = 0; channel < 2; channel++) begin
+      if (miss[channel].done_time - miss[channel].accept_time > 1500.0)
+        fail($sformatf("ch%0d row-miss read waited %0.0f ns behind row hits", channel,
+                       miss[channel].done_time - miss[channel].accept_time));
+      if (model_of(channel).count_refresh == 0)
+        fail($sformatf("ch%0d no refresh issued", channel));
+    end
+  endtask
+
+  // power-down, self-refresh and clock stop
+  task automatic test_lowpower();
+    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START | CTRL_POWERDOWN | CTRL_SELFREFRESH |
+               CTRL_CLOCKSTOP);
+    for (int round = 0; round < 3; round++) begin
+      background_traffic(1);
+      #800ns;
+      background_traffic(0);
+      drain_all(5000.0, "before idle");
+      #1500ns;
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      dmc_channel_model model;
+      model = model_of(channel);
+      if (model.count_pde == 0 || model.count_sre == 0 || model.count_clock_stop == 0 ||
+          model.count_wck_stop == 0)
+        fail($sformatf("ch%0d idle ranks did not reach power-down, self-refresh, clock stop and WCK stop",
+                       channel));
+    end
+
+    // a new request racing the entry
+    for (int step = 0; step < 24; step++) begin
+      void'(send(0, 1'b0, 0, 3, 16'h90, 1));
+      void'(send(1, 1'b1, 1, 3, 16'h90, 1));
+      drain_all(5000.0, "race setup");
+      delay_ns(20 + step * 6);
+      void'(send(0, 1'b1, 0, 4, 16'h91, step % 16));
+      void'(send(1, 1'b0, 1, 4, 16'h91, step % 16));
+      drain_all(5000.0, "race with power-down entry");
+    end
+    for (int step = 0; step < 8; step++) begin
+      delay_ns(380 + step * 20);
+      void'(send(0, 1'b0, step % 2, 4, 16'h91, step));
+      void'(send(1, 1'b0, step % 2, 4, 16'h91, step));
+      drain_all(5000.0, "race with self-refresh entry");
+    end
+    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START);
+    background_traffic(1);
+    #1000ns;
+    background_traffic(0);
+    drain_all(5000.0, "after low power");
+  endtask
+
+  // writes among a continuous read stream
+  task automatic test_starvation();
+    dmc_request writes [$];
+    realtime limit;
+    reg_write(REG_POLICY0, 32'h0008_100F);
+    reg_write(REG_POLICY1, 32'h0040_0080);
+    reg_write(REG_POLICY2, 32'h0000_0080);
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    fork
+      read_stream(0, 24, 0);
+      read_stream(1, 24, 0);
+      for (int k = 0; k < 12; k++) begin
+        #400ns;
+        writes.push_back(send(0, 1'b1, 0, k, 16'h800 + k, k));
+        writes.push_back(send(1, 1'b1, 0, k, 16'h800 + k, k));
+      end
+    join_any
+    #1000ns;
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    drain_all(5000.0, "read stream");
+    // the write age limit, a PRE that may wait pre_age, a refresh of the pair, then PRE, ACT, turnaround,
+    // the pipeline and both crossings
+    limit = (128 + 128 + sets[active_set].value[TRAS] + sets[active_set].value[TRP] + sets[active_set].value[TRCD] +
+             sets[active_set].value[TRTW] + sets[active_set].value[TRFCPB] + 40) * base_period + 30.0;
+    foreach (writes[k])
+      if (writes[k].done_time - writes[k].accept_time > limit)
+        fail($sformatf("write %s completed %0.0f ns after it was accepted, limit %0.0f ns",
+                       writes[k].text(), writes[k].done_time - writes[k].accept_time, limit));
+  endtask
+
+  // register interface
+  task automatic expect_value(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, value, expected));
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit error;
+    int cycles;
+    dmc_timing timing;
+
+    // pclk registers answer after one wait state
+    apb_access(1'b0, REG_ID, '0, value, error, cycles);
+    if (value != ID_VALUE || error || cycles != 1)
+      fail($sformatf("ID read 0x%08h, pslverr %b, %0d cycles", value, error, cycles));
+    apb_access(1'b0, REG_STATUS, '0, value, error, cycles);
+    if (value != {26'd0, 2'(active_set), 4'd0} || error || cycles != 1)
+      fail($sformatf("STATUS read 0x%08h, pslverr %b, %0d cycles", value, error, cycles));
+
+    // read-only registers refuse writes
+    reg_write(REG_ID, 32'h0, 1'b1);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF, 1'b1);
+    reg_write(REG_PHY, 32'h0, 1'b1);
+    reg_write(REG_QSTAT, 32'hFFFF_FFFF, 1'b1);
+    check_id_register();
+
+    // control and policy registers
+    expect_value(REG_CTRL, ctrl_value, "CTRL");
+    expect_value(REG_PHY, 32'h3, "PHY");
+    expect_value(REG_DFS, {19'd0, 1'b0, 2'd0, 2'(active_set), 6'd0, 2'(active_set)}, "DFS");
+    expect_value(REG_POLICY0, 32'h0008_100C, "POLICY0 reset value");
+    expect_value(REG_POLICY1, 32'h0040_0100, "POLICY1 reset value");
+    expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 reset value");
+    expect_value(REG_QSTAT, 32'h0, "QSTAT with empty queues");
+    reg_write(REG_POLICY0, 32'hFF12_DA07);
+    reg_write(REG_POLICY1, 32'hFD55_FEAA);
+    reg_write(REG_POLICY2, 32'hFFFF_FB33);
+    expect_value(REG_POLICY0, 32'h0012_1A07, "POLICY0");
+    expect_value(REG_POLICY1, 32'h0155_02AA, "POLICY1");
+    expect_value(REG_POLICY2, 32'h0000_0333, "POLICY2");
+    reg_write(REG_POLICY0, 32'h0008_100C);
+    reg_write(REG_POLICY1, 32'h0040_0100);
+    reg_write(REG_POLICY2, 32'h0000_0080);
+
+    // timing sets, with reset values, masks and refused writes
+    for (int index = 0; index < PARAMS; index++) begin
+      expect_value(set_address(0, index), param_reset(index), $sformatf("set 0 %s", param_name(index)));
+      expect_value(set_address(1, index), sets[1].value[index], $sformatf("set 1 %s", param_name(index)));
+    end
+    timing = new();
+    for (int index = 0; index < PARAMS; index++)
+      timing.value[index] = random.range(param_minimum(index), (1 << param_width(index)) - 1);
+    write_set(2, timing, base_period);
+    for (int index = 0; index < PARAMS; index++)
+      expect_value(set_address(2, index), timing.value[index], $sformatf("set 2 %s", param_name(index)));
+    reg_write(set_address(2, TRRD), 32'hFFFF_FFE0 | 32'd9);
+    expect_value(set_address(2, TRRD), 9, "set 2 trrd written with bits above its width");
+    reg_write(set_address(2, TRCD), 2, 1'b1);
+    reg_write(set_address(2, TRAS), 2, 1'b1);
+    reg_write(set_address(2, TRP), 1, 1'b1);
+    reg_write(set_address(2, TREFIPB), 15, 1'b1);
+    expect_value(set_address(2, TRCD), timing.value[TRCD], "set 2 trcd after a refused write");
+    expect_value(set_address(2, TREFIPB), timing.value[TREFIPB], "set 2 trefipb after a refused write");
+    reg_write(set_address(1, TRP), 25, 1'b1);
+    expect_value(set_address(1, TRP), sets[1].value[TRP], "active set after a refused write");
+    reg_read(12'h0FC, value, 1'b1);
+    if (value != 0)
+      fail($sformatf("unmapped address reads 0x%08h", value));
+    reg_read(set_address(2, 26), value, 1'b1);
+    reg_write(12'h0F0, 32'h1, 1'b1);
+
+    // refused writes while a swap is in progress, with a slow PHY to keep it busy
+    write_set(2, timing_for(base_period), base_period);
+    bench0.phy_delay = 3000;
+    bench1.phy_delay = 3000;
+    bench0.model.frequency_change(1, 2);
+    bench1.model.frequency_change(1, 2);
+    reg_write(REG_DFS, 32'h12);
+    reg_read(REG_STATUS, value);
+    if (!value[1])
+      fail("STATUS shows no swap right after a DFS request");
+    reg_write(set_address(2, TRAS), 40, 1'b1);
+    reg_write(set_address(1, TRAS), 40, 1'b1);
+    reg_write(REG_DFS, 32'h13, 1'b1);
+    reg_write(REG_POLICY2, 32'h0000_0080);
+    expect_value(set_address(3, TRAS), param_reset(TRAS), "set 3 tras during a swap");
+    reg_read(REG_STATUS, value);
+    if (!value[1])
+      fail("the swap ended before the refused writes were checked");
+    bench0.phy_delay = 16;
+    bench1.phy_delay = 16;
+    do
+      reg_read(REG_DFS, value);
+    while (value[12]);
+    bench0.model.frequency_change(0, 2);
+    bench1.model.frequency_change(0, 2);
+    active_set = 2;
+    expect_value(set_address(2, TRAS), sets[2].value[TRAS], "target set after a refused write");
+    expect_value(REG_STATUS, 32'h20, "STATUS after the swap");
+
+    // prst_n during a write, which lands whole or not at all
+    for (int step = 0; step < 8; step++) begin
+      logic [31:0] written;
+      reg_read(set_address(0, TRTW), previous);
+      written = previous == 20 ? 21 : 20;
+      fork
+        apb_access(1'b1, set_address(0, TRTW), written, value, error, cycles);
+        begin
+          delay_ns(5 + step * 10);
+          prst_n = 1'b0;
+          delay_ns(PRST_MIN_NS);
+          prst_n = 1'b1;
+        end
+      join
+      reg_read(set_address(0, TRTW), value);
+      if (value != previous && value != written)
+        fail($sformatf("set 0 trtw reads %0d after prst_n, neither %0d nor %0d", value, previous, written));
+    end
+
+    // handshake timeout with mclk stopped
+    mclk_stopped = 1;
+    apb_access(1'b0, REG_CTRL, '0, value, error, cycles);
+    if (!error || cycles < 249 || cycles > 261)
+      fail($sformatf("access with mclk stopped ended after %0d pclk cycles with pslverr %b", cycles, error));
+    reg_read(REG_STATUS, value);
+    if (!value[2])
+      fail("STATUS.access_pending is 0 after a timed-out access");
+    #300ns;
+    mclk_stopped = 0;
+    #300ns;
+    reg_read(REG_STATUS, value);
+    if (value[2])
+      fail("STATUS.access_pending still 1 after mclk restarted");
+    expect_value(REG_CTRL, ctrl_value, "CTRL after a timeout");
+
+    // access with mclk held in reset
+    mrst_n = 1'b0;
+    bench0.memory_reset_begin();
+    bench1.memory_reset_begin();
+    forget_sets();
+    #200ns;
+    reg_read(REG_STATUS, value);
+    if (!value[0])
+      fail("STATUS does not show mclk in reset");
+    apb_access(1'b1, REG_POLICY2, 32'h55, value, error, cycles);
+    if (!error || cycles > 262)
+      fail($sformatf("write with mclk in reset ended after %0d pclk cycles with pslverr %b", cycles, error));
+    delay_ns(MRST_MIN_NS);
+    mrst_n = 1'b1;
+    bench0.memory_reset_end();
+    bench1.memory_reset_end();
+    check_id_register();
+    do
+      reg_read(REG_STATUS, value);
+    while (value[0]);
+    expect_value(REG_CTRL, CTRL_REFRESH, "CTRL after mrst_n");
+    expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 after mrst_n");
+    expect_value(set_address(0, TRTW), param_reset(TRTW), "set 0 trtw after mrst_n");
+    expect_value(set_address(2, TRAS), param_reset(TRAS), "set 2 tras after mrst_n");
+    check_restart_errors = 1;
+    restart_memory();
+    check_restart_errors = 0;
+    background_traffic(1);
+    #1000ns;
+    background_traffic(0);
+    drain_all(5000.0, "after apb");
+  endtask
+
+  // queue occupancy never exceeds what the channel has accepted and not issued
+  task automatic check_queue_status();
+    logic [31:0] value;
+    int earlier [2];
+    earlier[0] = board_of(0).unissued();
+    earlier[1] = board_of(1).unissued();
+    reg_read(REG_QSTAT, value);
+    for (int channel = 0; channel < 2; channel++) begin
+      int reads;
+      int writes;
+      int limit;
+      reads = int'(value[16 * channel +: 6]);
+      writes = int'(value[16 * channel + 8 +: 6]);
+      limit = earlier[channel] > board_of(channel).unissued() ? earlier[channel] : board_of(channel).unissued();
+      if (reads > 32 || writes > 32 || reads + writes > limit + 8)
+        fail($sformatf("QSTAT ch%0d shows %0d reads and %0d writes with %0d requests waiting", channel,
+                       reads, writes, limit));
+    end
+  endtask
+
+  // completion and data-path backpressure
+  task automatic test_backpressure();
+    for (int channel = 0; channel < 2; channel++)
+      set_front_end(channel, 30, 60, 6, 12);
+    background_traffic(1);
+    for (int round = 0; round < 4; round++) begin
+      #800ns;
+      set_cpl_hold(round % 2, 1);
+      #2000ns;
+      set_cpl_hold(round % 2, 0);
+      #500ns;
+      check_queue_status();
+      for (int stall = 0; stall < 5; stall++) begin
+        set_credit_hold(0, 1);
+        set_credit_hold(1, 1);
+        mclk_cycles(40);
+        set_credit_hold(0, 0);
+        set_credit_hold(1, 0);
+        mclk_cycles(random.range(10, 60));
+      end
+    end
+    background_traffic(0);
+    drain_all(10000.0, "after backpressure");
+  endtask
+
+  // watchdog
+  initial begin
+    #1ns;
+    while ($realtime < watchdog_ns)
+      #100ns;
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test, watchdog_ns));
+  end
+
+  initial begin
+    int limit;
+    random = new(1);
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    init_seen[0] = 0;
+    init_seen[1] = 0;
+    for (int set = 0; set < 4; set++) begin
+      sets[set] = new();
+      set_period[set] = 1.111;
+    end
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed)) begin
+      random = new(seed);
+      bench0.seed(seed);
+      bench1.seed(seed);
+    end
+    if ($value$plusargs("max_errors=%d", limit))
+      error_limit = limit;
+    case (test)
+      "workload": watchdog_ns = 80000.0;
+      "reset_crossing", "dfs": watchdog_ns = 150000.0;
+      default: watchdog_ns = 60000.0;
+    endcase
+    $display("test %s, seed %0d", test, seed);
+    #1ps;
+
+    power_on();
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "resets_alone": test_resets_alone();
+      "resets_together": test_resets_together();
+      "reset_crossing": test_reset_crossing();
+      "dfs": test_dfs();
+      "ordering": test_ordering();
+      "refresh": test_refresh();
+      "lowpower": test_lowpower();
+      "starvation": test_starvation();
+      "apb": test_apb();
+      "backpressure": test_backpressure();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    mclk_cycles(50);
+    report_counts();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
