@@ -53,17 +53,17 @@ package dmc_pkg;
   // minimum delays at 900 MHz, intervals at 200 MHz
   localparam tset_t TSET_RESET = '{
     trcd:     6'd17,
-    trp:      6'd17,
+    trp:      6'd19,
     tras:     7'd38,
     trrd:     5'd5,
     tfaw:     7'd18,
     tccd_s:   4'd2,
     tccd_l:   5'd4,
-    twtr_s:   6'd9,
-    twtr_l:   6'd18,
+    twtr_s:   6'd19,
+    twtr_l:   6'd24,
     trtw:     6'd14,
-    twr:      7'd40,
-    trtp:     5'd7,
+    twr:      7'd44,
+    trtp:     5'd9,
     trfcpb:   9'd126,
     tpbr2pbr: 8'd81,
     trefipb:  12'd97,
@@ -75,7 +75,7 @@ package dmc_pkg;
     tcspd:    5'd7,
     tsridle:  12'd400,
     tsr:      7'd14,
-    txsr:     9'd135,
+    txsr:     9'd259,
     rl:       6'd20,
     wl:       6'd11
   };
@@ -144,6 +144,35 @@ package dmc_pkg;
   } pick_t;
 
   localparam pick_t PICK_IDLE = '0;
+
+  // pick without its row and column, for the replicas that only decode it
+  typedef struct packed {
+    logic                 valid;
+    command_t             command;
+    logic                 is_cas;
+    logic                 is_act1;
+    logic                 is_pre;
+    logic                 is_refresh;
+    logic                 is_rank_command;
+    logic                 rank;
+    logic [BANK_BITS-1:0] bank;
+    logic                 write;
+  } pick_control_t;
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic pick_control_t pick_control(input pick_t pick);
+    pick_control.valid = pick.valid;
+    pick_control.command = pick.command;
+    pick_control.is_cas = pick.is_cas;
+    pick_control.is_act1 = pick.is_act1;
+    pick_control.is_pre = pick.is_pre;
+    pick_control.is_refresh = pick.is_refresh;
+    pick_control.is_rank_command = pick.is_rank_command;
+    pick_control.rank = pick.rank;
+    pick_control.bank = pick.bank;
+    pick_control.write = pick.write;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // per channel geometry
   localparam int BANKS = 16;
