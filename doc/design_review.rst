@@ -1,0 +1,117 @@
+=======================
+dmc_sched design review
+=======================
+
+The plan of dmc_sched was reviewed before design work by reviewers who had
+only the requirements and the plan, in three passes: ordinary operation (O),
+limits, errors and mode changes (L), and budgets (B). A second review worked
+six cases of the ordering and reset rules through the pipeline (S). Each row
+gives the failing case, its severity, the fix now in the dmc_sched
+specification or the reason for none, and the test or run that covers it.
+Tests are runs of the testbench (``test=NAME``), and models are the
+configurations of ``make model`` and ``make model-counterexamples``.
+
+Plan review
+===========
+
+=====  ===========================================================  ========  ===========================================================  ==================================================
+id     failing case                                                 severity  fix or reason                                                test or run
+=====  ===========================================================  ========  ===========================================================  ==================================================
+O1     A CAS that read its column from the queue SRAM reached DFI   serious   Column in entry flops, every command one edge after its      test=workload (cas_per_kcycle >= 500) with the
+       a cycle late and collided with the next ACT-1, or cost a               pick, timers in DFI slots, ID one cycle behind for the       DRAM protocol checker on every run
+       pick cycle and the CAS rate fell below 500 per 1,000                   completion and descriptor
+O2     An urgent write passed an older write to its address, and    serious   A new urgent entry marks the older entries of its row in     test=ordering (same address, mixed QoS in both
+       an urgent read let a later write pass an older read                    its queue urgent                                             queues), model picker_no_urgent_marks
+O3     A single-bank refresh of bank 0 hit open bank 8, since       serious   Refresh per bank pair, both banks precharged, ACT-1 held     test=refresh with the partner bank open
+       REFpb in bank-group mode refreshes BGx BAy with BGx+2 BAy              for trfcpb, REFpb counted in trrd and tfaw
+O4     Three writes below the high watermark waited as long as a    serious   Write age limit starts a drain. A read-triggered drain       test=starvation (read stream with a few writes),
+       read stream lasted, and a read-triggered drain ended at                lasts until the awaited write issues, with the reads that a  model picker_pipeline (quiet run)
+       once below the low watermark                                           write waits on eligible
+O5     The second of two idle-bank requests one cycle apart had     serious   The 6-cycle limit is stated for an ACT-1 held by nothing     test=latency (idle_act_latency <= 6)
+       its ACT-1 held by tRRD and missed 6 cycles                             but the pipeline, and is met in 4
+L1/B1  A swap copied the new set into stopped bank-state regions,   serious   Swap-pending opens every bank-state gate a cycle before the  test=dfs in both directions with stopped regions
+       so the copy and the 64 timer reloads were lost                         copy until the reload ends                                   and full queues
+L2     A frequency change one cycle after an ACT-1 left its ACT-2   serious   ACT-2 has the highest priority, and a change stops only new  test=dfs with the request in each cycle after an
+       unsent and tAAD expired                                                ACT-1                                                        ACT-1
+L3     After arst_n alone, completions of old requests reached the  serious   Each request carries the fabric epoch and old completions    test=resets_alone (arst_n in mid-traffic)
+       new front end and matched new requests with the same ID                are dropped
+L4     Gates closed during reset kept gated flops (timing sets,     serious   Enable flops reset to 1 and every gate is held open while    test=resets_together (set registers read back),
+       age matrix) at old or unknown values                                   its region is in reset                                       the four-state reset simulation
+L5     mrst_n mid-traffic cleared bank state but not the DRAM, so   serious   mrst_n is a full restart with the DRAM held in reset, ports  test=resets_alone (mrst_n, restart, first access
+       the next ACT hit an open bank and refresh debt was lost                closed until software restarts the memory                    in the cycle after start)
+B2     The picker loop needed about 300 um of wire if spread, and   serious   Loop as one placed cluster per half, LVT loop flops, budget  placed timing at the slow corner, with the loop's
+       the clock derate of 15 ps was half the recomputed 27 ps                restated with 27 ps derate and 150 ps wire                   worst path in runs/
+B3     Enable flops on the ungated trunk arrived 130 to 170 ps      serious   Enable flops clocked at leaf arrival, with no logic to the   the project's insertion and skew script per
+       early on real register paths                                           gate                                                         region, gating checks at both corners
+B4     IR drop was judged at the typical corner, and mclk setup     serious   Power corner SS, mclk setup uncertainty 0.0334 ns            sign-off validation of the limits, IR and power
+       uncertainty was below 3% of the period                                                                                              checks at SS
+B5     56% counted with repair buffers gave 48% at freeze, or 65%   serious   Utilization defined at freeze before the tree, confirmed by  the project's utilization script in CI
+       before repair for a die sized at freeze                                a trial placement, 6 to 8 points of growth budgeted
+=====  ===========================================================  ========  ===========================================================  ==================================================
+
+Lesser findings adopted
+-----------------------
+
+=====  ===========================================================  ========  ===========================================================  ==================================================
+id     failing case                                                 severity  fix or reason                                                test or run
+=====  ===========================================================  ========  ===========================================================  ==================================================
+M1     Power-down entry raced a request still in the ingress FIFO   minor     A rank is idle only when the FIFO, pipeline and queues hold  test=lowpower
+                                                                              nothing for it
+M2     A port accepted a transfer while the far domain was still    minor     Ports ready only when both domains are out of reset, seen    test=resets_alone, test=reset_crossing
+       in reset                                                               through a synchronized flag
+M3     A timed-out APB access dropped its data while mclk could     minor     Request and data held until the acknowledge falls, no new    test=apb
+       still sample it                                                        access before then, hold registers without reset
+M4     A write to the active or target set during a swap changed    minor     Such writes are refused in mclk with PSLVERR                 test=apb, test=dfs
+       counts in use
+M5     Leaving shift mode through muxes that are not glitch-free    minor     All three resets asserted at every mode change, scan_en      scan shift simulation through every chain
+       left registers corrupt                                                 left free in the constraints so shift hold is repaired
+M6     Reset timing values too short for the top frequency, pops    minor     Reset values safe at every frequency, pop needs three free   test=dfs, test=backpressure, test=refresh
+       that overran a queue, refresh debt lost in a stopped region            entries, debt in the ungated rank tracker
+M7     Ready flags, dependency clearing and slot reuse in the same  minor     Ready flags qualified late by the registered pick,           test=ordering, model picker_no_late_qualify
+       cycle as a pick                                                        dependents cleared from it, no reuse in that cycle
+M8     One rank with ready work waited without limit behind the     minor     Rank-switch age limit                                        test=starvation
+       other
+M9     The kit's fakeregfile model does not parse and ORs writes    minor     The project's own macro model with read-during-write stated  every testbench run uses it
+M10    Too few chains, channel 0's skid buffer far from its pins,   minor     At least 22 chains, skid buffer at the south edge, macros    scan shift simulation, the project's floorplan
+       R90 macros, clock cells and age matrix size unstated                   never R90, LVT clock cells, age matrix stated as square      and scan check in CI
+=====  ===========================================================  ========  ===========================================================  ==================================================
+
+Findings not adopted
+--------------------
+
+=====  ===========================================================  ===========================================================
+id     finding                                                      reason
+=====  ===========================================================  ===========================================================
+N1     Set the cell limit to 50,000                                 The limit is a ceiling at twice the planned size, because
+                                                                    synthesis settings alone move the count by half. The
+                                                                    planned size stays 50,000 and QUEUE_DEPTH is set to reach it
+N2     Goals on the sign-off clock latency and skew figures         Those figures cover every clock and a level's registers,
+                                                                    while the target is mclk flops by region at the slow corner.
+                                                                    The project's own script measures it
+=====  ===========================================================  ===========================================================
+
+Second review
+=============
+
+=====  ===========================================================  ========  ===========================================================  ==================================================
+id     failing case                                                 severity  fix or reason                                                test or run
+=====  ===========================================================  ========  ===========================================================  ==================================================
+S1     In a drain, only the read that a write waited on was         serious   A write with a read dependency marks every read of its row   test=ordering (two reads and a write to one row,
+       eligible, so it passed an older read of its row and the                held-for-write                                               then a forced drain), model picker_no_held_marks
+       write then passed that read too
+S2     An entry written at the edge after a CAS pick depended on    serious   The registered pick is applied to the entry being written,   test=ordering (arrival swept over the cycles
+       the freed slot, and one written after a PRE pick kept a                in its open-row lookup and its dependency search             around a CAS, a PRE and an ACT-1 to its bank),
+       stale row-hit and never got its ACT-1                                                                                               model picker_no_pick_to_new_entry
+S3     A reset asserted on one side of a two-clock FIFO cleared     serious   Both sides block, acknowledge and then clear their pointers  test=reset_crossing (each reset in each cycle of a
+       its pointer while the other side still transferred, which              by handshake                                                 transfer), test=resets_together
+       read as a full or non-empty FIFO
+S4     After arst_n, old requests with reused IDs completed into    serious   Stale descriptors, ports closed until old requests are       test=resets_alone (two arst_n while old requests
+       the new front end, and a second arst_n made them current               gone, epoch changed only when none remain                    wait), models protocol_no_epoch_hold and
+       again through the one-bit epoch                                                                                                     protocol_no_port_hold
+S5     A CAS issued while the descriptor skid buffer or the         serious   Four descriptor credits and room for 8 completions are held  test=backpressure (credits withheld, cpl_ready
+       completion FIFO had no room lost its descriptor or                     at the pick                                                  low), models protocol_no_credit and
+       completion                                                                                                                          protocol_no_completion_room
+S6     Row hits kept restarting tWR and tRTP, so a waiting PRE      serious   Urgent refresh blocks ACT-1 and CAS to its pair and          test=starvation, test=refresh (row-hit stream),
+       and an urgent refresh of the pair never got their slot                 precharges it at its own priority. An overdue PRE stops CAS  models picker_waits and picker_no_overdue_block
+                                                                              to its bank
+=====  ===========================================================  ========  ===========================================================  ==================================================

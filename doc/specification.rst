@@ -1,0 +1,596 @@
+========================
+dmc_sched specification
+========================
+
+dmc_sched is a dual-channel LPDDR5X command scheduler for a mobile application
+processor. It takes mapped requests (rank, bank, row, column, ID, QoS) from
+the controller front end, orders them, and drives an LPDDR5X PHY over DFI at
+1:1 with CK. The processor has four x16 channels of two ranks each and places
+the block twice. The block holds two identical channels (``u_ch0``, ``u_ch1``),
+four shadow timing sets that both channels share, an APB register interface,
+and the clock, reset and scan structure. It is implemented flat in ASAP7 as one
+level, at about 50,000 cells with eight fakeregfile_32x46 macros, with a
+regionally gated mclk trunk.
+
+Every port, register, timing parameter and command encoding, and the behaviour
+that the testbench checks at the ports, are given in the dmc_sched interface
+manual. This document gives the architecture behind them, the floorplan and
+clocking, and the derivation of the main sizes and margins.
+
+Overview
+========
+
+Each channel moves a request through these units:
+
+=====================  ========================================================================
+unit                   contents
+=====================  ========================================================================
+ingress FIFO           32 entries in one fakeregfile_32x46, written on aclk, read on mclk
+request register       the SRAM output, registered at edge 1
+read and write queues  QUEUE_DEPTH entries each (16). Valid, rank, bank, row, column, row-hit,
+                       urgent, held-for-write, dependency valid and index in flops, with an age
+                       matrix. ID, QoS and reset epoch in one fakeregfile_32x46 per queue
+bank state             one instance per rank, 16 banks each: open flag, open row, ACT, CAS and
+                       PRE timers
+rank tracker           per rank: WCK sync, power-down, self-refresh and clock-stop state,
+                       tRRD and tFAW window, tCCD by bank group, turnaround, refresh interval
+                       counter, refresh debt and per-pair refresh state
+picker                 one command per cycle from refresh, rank tracker and queue candidates
+DFI encoder            command to CA bits, chip selects, WCK controls, data enables
+data-path port         4-entry descriptor skid buffer on the south edge
+completion FIFO        32 entries in one fakeregfile_32x46, written on mclk, read on aclk
+=====================  ========================================================================
+
+Each channel sustains one command per cycle and one CAS every second cycle
+(one BL16 burst per two CK). The plan sized the queues at 24 entries and
+accepts 16 to 32 at the same throughput. The first synthesis gave 77,942
+cells at QUEUE_DEPTH 24 and 61,636 at 16, so QUEUE_DEPTH is 16, the value
+nearest the planned 50,000 cells (run record Queue depth from the first
+synthesis). The workload run of the testbench measures the throughput at
+that depth.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+========  ==================  =====  =========================================================
+clock     period              edge   domain
+========  ==================  =====  =========================================================
+mclk      1.111 ns (900 MHz)  east   queues, bank state, rank trackers, pickers, DFI, timing
+                                     sets, FIFO read side of ingress, write side of completion
+aclk      1.000 ns            west   request and completion ports, FIFO write side of ingress,
+                                     read side of completion
+pclk      10 ns               north  APB slave
+scan_clk  10 ns               north  every register in shift mode, through a mux at each root
+========  ==================  =====  =========================================================
+
+The three functional clocks are asynchronous to each other. Setup uncertainty
+is 3% of each period (33.4 ps on mclk) and hold uncertainty 8 ps. mclk is the
+CK of the top timing set (7,200 MT/s with WCK at four times CK). A frequency
+change retunes it, and every rule that counts mclk cycles below takes the
+lowest set as 200 MHz.
+
+Resets
+------
+
+Each functional clock has its own active-low reset (``mrst_n``, ``arst_n``,
+``prst_n``). A reset is asserted asynchronously into its synchronizer stages
+and released through two synchronizer flops in each domain that it reaches.
+Functional registers use a synchronous reset from the synchronizer output,
+because no ASAP7 scan flop has an asynchronous reset. Every regional clock
+gate is held open while its region's reset is asserted, so that the
+synchronous reset reaches gated flops. The enable flops of the gates reset to
+1.
+
+========  ===========================================================================
+reset     effect
+========  ===========================================================================
+mrst_n    full memory restart. The mclk domain, timing sets included, returns to its
+          reset state, DFI holds the DRAM in reset with CS low, both FIFOs of each
+          channel are emptied on both sides, and the request ports stay closed until
+          software has restarted the memory. APB accesses to mclk registers end with
+          PSLVERR
+arst_n    the aclk domain returns to its reset state and both FIFOs of each channel
+          are emptied on both sides. Requests already in the queues still issue. Their
+          descriptors are marked stale and their completions are dropped
+prst_n    the APB slave returns to its reset state. A write in flight to an mclk
+          register completes whole or not at all, because the handshake's address
+          and data hold registers have no reset and stay stable while mclk samples them
+========  ===========================================================================
+
+The port-level outcome of each reset alone, and of an access in the first cycle
+after it, is given in the interface manual, section Resets.
+
+**Minimum length.** A reset must be seen by every domain that it clears or
+whose handshake it ends, through a two-flop synchronizer, and the far side
+must answer through another. Eight cycles of the slowest clock reached cover
+one synchronizer and one register stage each way (six cycles) with two to
+spare. With mclk at 200 MHz:
+
+=======  ==================================================  ========  =======
+reset    reaches                                             slowest   minimum
+=======  ==================================================  ========  =======
+mrst_n   mclk, aclk (FIFO sides), pclk (register bridge)     10 ns     80 ns
+arst_n   aclk, mclk (FIFO sides, epoch, old-request flag)    5 ns      40 ns
+prst_n   pclk, mclk (request line of the register bridge)    10 ns     80 ns
+=======  ==================================================  ========  =======
+
+The FIFO reset handshake below completes on its own after a reset of this
+length, so a longer reset changes nothing but the time that the port stays
+closed.
+
+**Two-clock FIFO reset.** A pointer cleared on one side alone reads as a full
+or non-empty FIFO on the other side, so either domain's reset empties both
+sides in this order:
+
+#. The side whose reset is asserted raises its block flag. The flag resets to 1
+   and its synchronized copy stops every transfer on the other side.
+#. The other side, seeing the block through its synchronizer, stops its own
+   transfers and raises an acknowledge, which crosses back.
+#. Each side clears its pointers only when it sees both the block and the
+   acknowledge. The pointer registers are cleared by this step and not by the
+   domain reset, so no side sees a pointer jump while it may still transfer.
+#. The blocking side lowers its block flag once its reset has ended and it has
+   seen the acknowledge. The other side lowers its acknowledge, and transfers
+   resume when both flags are low.
+
+A request port opens only when both sides have finished this sequence and the
+other conditions of the interface manual hold.
+
+**Fabric epoch.** Each request carries one epoch bit, taken at edge 1 from the
+current fabric epoch. The epoch toggles when arst_n is seen in mclk, but only
+if no request of an older epoch remains in the channel. When one does, every
+request in the channel is already old (the ports have been closed since the
+previous reset) and the epoch keeps its value, so that a second arst_n can
+never make old requests current again. The aclk side counts old requests as
+pending from its own reset until mclk has reported the new epoch and no old
+request, since its synchronized copy of that flag is stale for a few cycles.
+The mclk side changes the epoch only while the ingress FIFO is blocked and at
+least two cycles after the block began, so every word read from the FIFO
+before the reset carries the old epoch. A descriptor of an old request has
+``dp_stale`` set, and its completion is dropped at the completion FIFO.
+
+**Register bridge after mrst_n.** The mclk side of the four-phase handshake
+takes a request only on a rising edge of its synchronized request line seen
+after its reset has ended, with the previous value reset to 1. A request still
+raised when mrst_n ends is therefore never performed.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In shift mode ``scan_mode`` and
+``scan_en`` are 1, the root muxes select scan_clk, every regional gate is
+forced open through its test enable, and each reset synchronizer is bypassed
+to its port. The root muxes are not glitch-free, so all three resets must be
+asserted when the block enters or leaves shift mode.
+
+Channel pipeline
+================
+
+A request word is 46 bits: write (1), rank (1), bank (4, bank group and bank),
+row (18), column (6, one BL16 burst), ID (12) and QoS (4). Edges are counted
+on mclk from the edge that reads the word out of the ingress FIFO:
+
+====  ====================================================================================
+edge  action
+====  ====================================================================================
+0     ingress FIFO read (``ren`` was set in the cycle before)
+1     request register loaded from the SRAM output, epoch attached
+2     entry written: row-hit from the open-row lookup, dependency search, urgency and
+      held-for-write marking, ID, QoS and epoch written into the queue SRAM
+3     picker registers its choice, here ACT-1
+4     DFI output registers show ACT-1
+====  ====================================================================================
+
+Every command reaches DFI one edge after its pick, and every timer counts DFI
+slots. A CAS is encoded from entry flops. Its ID is read from the queue SRAM at
+the edge after the pick, the entry's slot is freed at that read, and the ID
+reaches the completion FIFO and the descriptor port two edges after the CAS
+slot. A request to an idle bank of a synced rank whose ACT-1 is held by
+nothing but the pipeline has its ACT-1 on DFI 4 cycles after edge 0, two
+cycles inside the requirement of 6.
+
+**Pop rule.** The request type is known only after the SRAM read, so a pop is
+made only when each queue has more free entries than there are requests
+between edge 0 and edge 2. With the free count taken from a register, as the
+picker loop needs, the check is at least three free entries in each queue.
+
+**Row-hit bits.** An ACT-1 or PRE updates the row-hit bits of all entries of
+its bank one cycle after its pick, with the DFI slot. The bits are briefly
+stale, which is harmless because readiness is also gated by the bank's own
+state and timers, and ``trcd`` and ``tras`` are at least 3 in every set.
+
+**Registered pick.** The picker's inputs are registered. Each bank and rank
+timer produces its ready flags for the next cycle, and every ready flag is
+qualified late by the registered pick of the current cycle: a command is not a
+candidate if the registered pick makes it illegal (a CAS to a bank whose PRE
+is registered, a second refresh of a pair whose REFpb is registered, an entry
+whose CAS is registered). The data-path, completion-FIFO and DFI inputs reach
+the picker only as registered credit or status flags.
+
+The same registered pick is applied to the entry being written at edge 2. Its
+open-row lookup sees the bank as the registered ACT-1 or PRE leaves it, and
+its dependency search skips the entry whose CAS is registered, since that
+entry's dependents are cleared at this edge and its slot is freed. A slot is
+not reused in the cycle in which its dependents are cleared.
+
+Picker
+======
+
+The picker issues one command per cycle, chosen by class in this order:
+
+========  ========================================================================
+priority  class
+========  ========================================================================
+1         ACT-2, always in the slot after its ACT-1
+2         urgent refresh: REFpb, or PRE of an open bank of the pair that is due
+3         rank tracker: CAS-WS, PDE, PDX, SRE, SRX, PREab for a frequency change, MRW
+4         CAS (RD16, WR16)
+5         ACT-1
+6         PRE
+7         ordinary refresh
+========  ========================================================================
+
+Within a class, urgent entries go before others and then the oldest ready entry
+wins. An entry is urgent when its QoS is at or above POLICY0.urgent_qos, or
+when a younger urgent entry of its row in the same queue has marked it. Urgent
+requests go first without limit, so a saturating stream of urgent requests can
+hold back non-urgent ones. The age limits below hold among requests of equal
+urgency.
+
+A CAS candidate must have its row-hit bit set, its bank open with ``trcd``
+met, no dependency, a descriptor credit, room for 8 completion words, and the
+tCCD, turnaround and rank-switch gaps met. Outside a write drain reads go
+before writes, and a write is chosen only when no read is ready. During a
+drain writes go first and a read is eligible only when it is marked
+held-for-write. A CAS to a rank other than the last one waits for ``trank``,
+and a CAS to an unsynced rank waits for a CAS-WS and ``twcksync``. A rank with
+ready work that has waited ``rank_age`` cycles behind the other rank wins the
+next rank switch.
+
+An ACT-1 candidate is a row miss to a precharged bank whose ``trp`` and
+``trfcpb`` are met, within the ``trrd`` and ``tfaw`` window of its rank. A PRE
+is chosen for the bank of the oldest waiting row miss. During a drain, ACT-1
+and PRE serve only the entries that may take their CAS in the drain, because
+activating for a read that the drain holds back would be precharged again for
+the write and activated again for the read without end. For the same reason a
+row hit holds its row open against a miss only while it could issue, and a
+miss counts as waiting for its PRE only while it could issue. Once a miss has
+waited ``pre_age`` cycles for its PRE, no further CAS goes to its bank until
+the PRE has issued, because every CAS to the bank restarts its ``twr`` or
+``trtp`` and row hits could otherwise hold the PRE back for ever.
+
+Writes are drained in three cases: the write count reaches ``wr_high`` (the
+drain ends at ``wr_low``), the oldest write has waited ``wr_age`` cycles (the
+drain lasts until that write has issued), or a new read depends on a write (the
+drain lasts until that write has issued).
+
+Ordering and completion
+=======================
+
+Requests of one channel to the same rank, bank and row issue their CAS in
+arrival order, across both queues and whatever their QoS. Four rules keep it:
+
+* A new entry records the youngest older entry of the other queue on its row
+  and is not ready until that entry's CAS has issued.
+* Entries of one queue on the same row keep their order through the age rule,
+  because they are equally ready and the oldest wins.
+* A new urgent entry marks every older entry of its row in its own queue
+  urgent, so urgency cannot reorder a row.
+* A new write that records a dependency on a read marks that read and every
+  other read of its row held-for-write, so that during a drain the reads of a
+  row stay eligible together and in order.
+
+Completions carry ID and write flag, one per request of the current epoch, in
+CAS order. A CAS is picked only with a descriptor credit in hand and room for
+8 words in the completion FIFO, which covers every CAS between the pick and
+the FIFO write.
+
+Refresh
+=======
+
+Refresh is per bank pair. In bank-group mode a REFpb refreshes BGx BAy with
+BGx+2 BAy, so each rank has 8 pairs. The rank tracker adds one owed REFpb
+every ``trefipb`` slots and refreshes the pairs in order 0 to 7. A REFpb needs
+both banks of its pair precharged, holds ACT-1 to both for ``trfcpb``, and
+counts as an activate for ``trrd`` and ``tfaw``. Ordinary refresh takes a slot
+only when nothing else is ready. At 6 owed REFpb the refresh becomes urgent:
+no ACT-1 or CAS goes to the banks of the due pair, its open banks are
+precharged with the priority of urgent refresh, and the REFpb follows. At most
+8 REFpb are owed. The debt lives in the ungated rank tracker, so it keeps
+counting while bank state is stopped, and it is cleared at SRE. Refresh starts
+with the first setting of CTRL.start after mrst_n.
+
+Low power
+=========
+
+A rank counts as idle only when the ingress FIFO, the pipeline and both queues
+hold nothing for it. A synced rank idle for ``twckidle`` slots stops WCK. A
+rank idle for ``tpdidle`` slots enters power-down (PDE) when enabled, and one
+idle for ``tsridle`` slots enters self-refresh (SRE) with every bank
+precharged when enabled. PDX is sent as soon as work for the rank appears, and
+the next command follows after ``txp``. Residency is at least ``tcspd`` in
+power-down and ``tsr`` in self-refresh, and ``txsr`` separates SRX from the
+next command. CK is stopped (``dram_clk_disable``) only in power-down or
+self-refresh and only when enabled. A request that arrives while a PDE or SRE
+is already picked is served after the exit.
+
+Frequency change
+================
+
+The four shadow sets of 26 parameters are held in mclk registers behind their
+own regional gate and are written over APB. Each channel keeps a registered
+copy of the active set in its bank-state regions. A frequency change runs as
+follows, and the queues keep their contents throughout:
+
+#. Both channels stop issuing new ACT-1, finish every started activate and
+   issued CAS, precharge all banks and enter self-refresh. ACT-2 has the
+   highest priority, so a change requested in the cycle after an ACT-1 still
+   sends its ACT-2.
+#. The DFI initialization handshake retunes mclk (interface manual, section
+   Frequency change).
+#. A swap-pending flag opens every bank-state gate one cycle before the new
+   set is copied into both channels, and holds them open until every one of
+   the 64 bank timers has been reloaded.
+#. The ranks leave self-refresh and work resumes.
+
+Whatever writes a gated region opens its gate one cycle ahead. APB writes to
+the active or the target set during a change are refused in mclk. Every reset
+value of a set is safe at every frequency, because minimum delays reset to
+their 900 MHz counts and intervals to their 200 MHz counts.
+
+Clock trunk and regional gates
+==============================
+
+mclk enters at the middle of the east edge, passes the root scan mux, and runs
+west as a buffered trunk along the boundary between the two channels. Each tap
+carries one regional gate, an ICG behind the ``dmc_clock_gate`` wrapper:
+
+==========================  ===================================  =======================================
+gate                        region                               stopped when
+==========================  ===================================  =======================================
+ch0 rank0, ch0 rank1,       bank state of that rank              rank in power-down or self-refresh, all
+ch1 rank0, ch1 rank1                                             its timers expired, no swap pending
+ch0 queue, ch1 queue        both queues, their SRAMs, matchers   both queues and the ingress FIFO empty
+timing sets                 four shadow sets                     no APB access and no swap in progress
+==========================  ===================================  =======================================
+
+Each enable is registered one cycle early in a flop beside its gate, reset to
+1, with no logic between that flop and the gate. The enable flop is clocked at
+leaf arrival like every other flop, so it keeps the skew target. Its path to
+the gate then loses the leaf tree's delay (about 170 ps) against the gate's
+earlier clock, which it can afford because it holds no logic. The pickers, DFI
+registers, rank trackers, FIFO pointers and APB handshake sit on ungated
+branches.
+
+The plan put about 8,700 of 9,600 mclk flops behind a regional gate at
+QUEUE_DEPTH 24 (about 90%) and 87% at QUEUE_DEPTH 16, against a target of
+85%. These shares are estimates, and the project's clock script measures the
+share on the placed design. Insertion
+delay is at most 350 ps and skew at most 80 ps at the slow corner over gated
+and ungated flops alike, so the ungated branches are padded to the gated ones.
+The same script reports insertion and skew per region. The trunk and tree use
+LVT cells. aclk and pclk have small trees of their own.
+
+Floorplan
+=========
+
+The core is a 1.5:1 rectangle with its long edges east and west, sized in
+section Size. Channel 0 takes the north half and channel 1 the south half, mirrored
+about the trunk. Each half is laid out west to east in data-flow order:
+
+#. aclk port registers at the west edge, then the ingress and completion FIFO
+   macros,
+#. the queue row bits, comparators and the two queue payload macros,
+#. the picker loop as one placed cluster: per-entry control flops, age
+   matrices, select logic, bank ready flags and the picker,
+#. the DFI output registers at the east edge.
+
+The timing sets sit in the middle of the trunk and the APB slave in the north
+band. Channel 0's descriptor skid buffer sits at the south edge in channel 1's
+half, one register stage from its picker. The picker clusters are kept below
+the average placement density.
+
+The fakeregfile_32x46 macro is 6.08 x 16.8 um with all its pins on one
+vertical edge on M4. Macros are never turned R90. Each is placed with its pin
+edge facing the logic that it serves, east toward the channel's logic (MY in
+channel 0, R180 in the mirrored channel 1), with room for about five hold
+buffers at every input pin. Signals route on M1 to M7.
+
+==========  =========================================================  ============
+edge        pins                                                       clock
+==========  =========================================================  ============
+east        ch0_dfi_* (north half), ch1_dfi_* (south half), mclk at    mclk
+            the middle, mrst_n
+west        ch0_req_*, ch0_cpl_* (north half), ch1_req_*, ch1_cpl_*    aclk
+            (south half), aclk, arst_n
+south       ch0_dp_*, ch1_dp_*                                         mclk
+north       apb_*, pclk, prst_n, scan_*, scan_clk                      pclk, scan
+==========  =========================================================  ============
+
+Every input is registered in the first register after its pin and every
+output comes from a register, each placed within a few microns of its pin.
+
+Size
+====
+
+=========================================  ==================
+unit                                       cells (plan estimate)
+=========================================  ==================
+queues, per channel                        10,000
+bank state, per channel                    3,900
+rank trackers, picker, DFI encoder, each   3,500
+FIFOs and data-path port, per channel      1,000
+timing sets, APB, clock and reset          2,200
+total, with 20% for buffers and repair     about 47,000
+=========================================  ==================
+
+The plan's estimate at QUEUE_DEPTH 24 gave about 96 x 144 um at 56%. The
+first synthesis found the channel core about twice its estimate, and at
+QUEUE_DEPTH 16 it gave 61,636 cells with 10,434 registers in 8,857 um² of
+standard cells, before scan and without macros.
+
+**Outline.** Utilization at RTL freeze is the area of the placed,
+scan-inserted standard cells, taps included, plus the macros, over the core
+area, before the clock tree. It is set to 56%. From the synthesized area:
+
+========================================================  ===========
+item                                                      um²
+========================================================  ===========
+standard cells after synthesis                            8,857
+scan flops, 10,434 x (1.35 - 1.08) x 0.27 (SDFHx1 for     761
+DFFHQNx1)
+tap cells (estimate)                                      about 90
+eight macros, 6.08 x 16.8 each                            817
+total at freeze                                           about 10,530
+core area at 56%                                          about 18,800
+========================================================  ===========
+
+At 1.5:1 that is about 112 x 168 um, in place of the plan's 96 x 144 um. The
+floorplan takes a core of 112.86 x 171.45 um inside a die of 117.18 x
+175.77 um, and the trial placement measures the utilization that it gives.
+The clock tree, hold buffers and repair add about 6 to 8 points after freeze,
+and the picker clusters are kept below the average density.
+
+Margins
+=======
+
+**Picker loop.** The loop is one cycle by architecture: the oldest ready entry
+among the QUEUE_DEPTH entries of each queue, with bank timers and rank sync,
+back into the valid and row-hit bits. At the slow corner:
+
+=========================================  ==========
+item                                       ps
+=========================================  ==========
+mclk period                                1,111
+setup uncertainty (3%)                     -33
+clock derate on the uncommon branches      -27
+LVT scan flop clock-to-output and setup    -95
+left for data                              956
+after the 5% data derate (956 / 1.05)      910
+wire inside the cluster                    -150
+left for gates                             760
+=========================================  ==========
+
+At about 27 ps a level for LVT gates at the slow corner, the loop holds about
+28 gate levels. Loop flops are LVT. Placed timing at the slow corner will show
+the loop's worst path and its wire share.
+
+**DFI outputs.** A DFI output register has 1,111 less 440 ps of output delay,
+33 ps of uncertainty, 27 ps of derate and about 45 ps of clock-to-output,
+about 570 ps to its pin.
+
+Cells are RVT and LVT, with SLVT only where repair needs it, at most 32% of
+cells.
+
+Scan
+====
+
+Full scan uses SDFH flops, swapped in after the floorplan and stitched by
+placement. A chain holds at most 500 flops and stays on one clock tree.
+Synchronizer and reset-synchronizer stages stay out of the chains. At about
+9,600 mclk, 300 aclk and 150 pclk flops (estimates) at least 22 chains are
+needed. The top has 32 ``scan_in`` and ``scan_out`` pins, and all 32 are
+used: 28 chains on mclk, 2 on aclk and 2 on pclk. At the 10,434 registers of
+the first synthesis this is about 330 flops a chain on mclk. The counts are
+set from the scan-inserted netlist, and a scan shift simulation through every
+chain checks the stitching.
+
+Power grid and IR budget
+========================
+
+The grid uses M1 and M2 rails along the cell rows, with M5 vertical and M6
+horizontal straps, and the block's power pins lie on M6, the top layer of its
+grid. Static drop is held to 3% of each rail (18.9 mV at 0.63 V) at the slow
+corner, measured from the block's power pins. Because the chip grid's drop to
+those pins adds to it, the block's own grid is designed for 2% (12.6 mV),
+leaving 1% to the chip level. The drop analysis takes 1.0 mW for each SRAM
+(8 mW in all), an estimate since the macro model is typical-only. The logic's
+power will be taken from the activity of the workload run at sign-off.
+
+LPDDR5X facts
+=============
+
+The design relies on these facts of Low Power Double Data Rate 5 (LPDDR5),
+JESD209-5. The full text of the standard was not available to the project, so
+none of them, and none of the section names below, could be checked against
+it. Each is stated as the project understands it, and the device datasheet
+must confirm it before tape-out.
+
+===========================================  ===============================================
+fact                                         JESD209-5 (section as understood)
+===========================================  ===============================================
+bank-group mode with 4 bank groups of 4      Bank architecture and modes (BG, 8B, 16B)
+banks, used at 7,200 MT/s (WCK:CK 4:1)
+REFpb in bank-group mode refreshes BGx BAy   Refresh command, per-bank refresh
+with BGx+2 BAy, both banks precharged
+ACT-1 and ACT-2 form one activate, with      Activate command, tAAD
+ACT-2 within tAAD of ACT-1
+tRRD and tFAW count REFpb as an activate     Refresh command, per-bank refresh
+tCCD_L between CAS of one bank group and     Burst operation in bank-group mode
+tCCD_S (2 CK for BL16) between bank groups
+a CAS with WCK2CK sync (CAS-WS) starts       WCK2CK synchronization
+WCK, and read or write follows after the
+WCK lead time
+power-down entry and exit (tCSPD, tXP),      Power-down, self-refresh
+self-refresh entry and exit (tSR, tXSR),
+all banks precharged before SRE
+timing figures of the reset set              AC timing tables
+===========================================  ===============================================
+
+The project's CA encoding in the interface manual was not checked against the
+command truth table of JESD209-5, which was not available here.
+
+DFI facts
+=========
+
+The DFI port follows the DDR PHY Interface (DFI) specification at a 1:1
+frequency ratio. The LPDDR5 CA bus is carried on ``dfi_address`` with the
+rising-edge half in the low 7 bits and the falling-edge half in the high 7
+bits. A frequency change uses the initialization handshake: the controller
+raises ``dfi_init_start`` with ``dfi_frequency``, the PHY lowers
+``dfi_init_complete``, the controller lowers ``dfi_init_start``, and the PHY
+raises ``dfi_init_complete`` when it is ready at the new frequency. These
+statements follow public descriptions of DFI 4.0 and 5.1 and were not checked
+against the DFI specification's own text or section numbers.
+
+Model checking
+==============
+
+The ordering rules are a main job of this block, so the request protocol and
+the picker pipeline were model-checked in Murphi (the rumur checker) before the
+RTL. ``make model`` runs the checked configurations, and the models, their
+sizes, what they leave out and their run times are described in Murphi models
+of ordering, the notes kept with the models. The models settled these points,
+each written into the sections above:
+
+* Urgency must reach the older entries of the row in the same queue, or an
+  urgent request passes an older one on its row.
+* Held-for-write marking must cover every read of the row and not only the
+  read that the write depends on, or during a drain a younger read passes an
+  older one. This needs three entries in the read queue to show.
+* The registered pick must be applied to the entry being written, or the new
+  entry depends on a slot that has just been freed.
+* The refresh request must be qualified by the registered pick like every
+  other ready flag, or a pair gets a second REFpb while in refresh. The same
+  rule keeps a PRE out of the slot after a CAS to its bank.
+* A row hit that cannot issue must not hold its row open. A drain blocked an
+  urgent read's hit while that hit blocked the write's precharge, and only the
+  ``pre_age`` limit ended the wait.
+* During a drain, ACT-1 and PRE must serve only entries that the drain lets
+  issue. Otherwise the urgent read's ACT-1 and the write's PRE took turns
+  without end.
+* A miss that the drain holds back must not count toward ``pre_age``. When it
+  did, the overdue flag stopped the CAS of the write that the drain waited
+  for, and neither could move.
+* A PRE goes to the bank of the oldest waiting miss. Choosing by bank number
+  let one bank's precharge wait behind the other bank's traffic.
+* An overdue precharge must stop further CAS to its bank, or row hits delay it
+  without bound.
+* The fabric epoch may toggle only when no older request remains, and the
+  ports stay closed until then, or a second arst_n makes old completions
+  current again.
+* Descriptor credits and completion room must be held at the pick, or the data
+  path or completion FIFO overflows.

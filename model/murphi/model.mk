@@ -1,0 +1,97 @@
+MODEL_DIR := model/murphi
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+
+# checked configurations, each a model with some of its constants changed
+model_configs := request_protocol picker_pipeline picker_depth3 picker_waits
+
+request_protocol_source := request_protocol
+picker_pipeline_source := picker_pipeline
+picker_depth3_source := picker_pipeline
+picker_depth3_settings := DEPTH=3 ALLOW_DFS=false ALLOW_REFRESH=false ALLOW_URGENT=false
+picker_waits_source := picker_pipeline
+picker_waits_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false
+
+# longer run, outside make model: the precharge of one bank against commands to the other
+picker_waits_two_banks_source := picker_pipeline
+picker_waits_two_banks_settings := $(picker_waits_settings) BANKS=2 WAIT_LIMIT=16
+picker_waits_two_banks_timeout := 900
+
+# each rule of the specification taken out, with the error that the checker must report
+model_faults := \
+  protocol_no_dependency protocol_no_credit protocol_no_completion_room \
+  protocol_no_epoch_hold protocol_no_port_hold \
+  picker_no_late_qualify picker_no_pick_to_new_entry picker_no_urgent_marks \
+  picker_no_held_marks picker_no_overdue_block
+
+protocol_no_dependency_source := request_protocol
+protocol_no_dependency_settings := ROW_DEPENDENCY=false
+protocol_no_dependency_expect := read does not return the last write
+
+protocol_no_credit_source := request_protocol
+protocol_no_credit_settings := CREDIT_CHECK=false
+protocol_no_credit_expect := descriptor with no room in the data path
+
+protocol_no_completion_room_source := request_protocol
+protocol_no_completion_room_settings := COMPLETION_CHECK=false
+protocol_no_completion_room_expect := completion with no room in the completion FIFO
+
+protocol_no_epoch_hold_source := request_protocol
+protocol_no_epoch_hold_settings := EPOCH_HOLD=false
+protocol_no_epoch_hold_expect := completion of a request from before the fabric reset
+
+protocol_no_port_hold_source := request_protocol
+protocol_no_port_hold_settings := PORT_HOLD=false
+protocol_no_port_hold_expect := completion of a request from before the fabric reset
+
+picker_no_late_qualify_source := picker_pipeline
+picker_no_late_qualify_settings := LATE_QUALIFY=false
+picker_no_late_qualify_expect := REFpb to a pair with a bank not precharged
+
+picker_no_pick_to_new_entry_source := picker_pipeline
+picker_no_pick_to_new_entry_settings := PICK_TO_NEW_ENTRY=false
+picker_no_pick_to_new_entry_expect := dependency names a live entry of the other queue
+
+picker_no_urgent_marks_source := picker_pipeline
+picker_no_urgent_marks_settings := URGENT_MARKS_ROW=false
+picker_no_urgent_marks_expect := CAS passes an older request on its row
+
+picker_no_held_marks_source := picker_pipeline
+picker_no_held_marks_settings := $(picker_depth3_settings) HELD_MARKS_ROW=false
+picker_no_held_marks_expect := CAS passes an older request on its row
+
+picker_no_overdue_block_source := picker_pipeline
+picker_no_overdue_block_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false OVERDUE_PRE_BLOCKS_CAS=false
+picker_no_overdue_block_expect := overdue precharge waits a bounded time
+
+model_setting = -e 's/^  $(word 1,$(subst =, ,$(1))): .*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
+
+define model_build
+$(MODEL_BUILD)/$(1).m: $(MODEL_DIR)/$($(1)_source).m
+	mkdir -p $(MODEL_BUILD)
+	sed -e '' $(foreach s,$($(1)_settings),$(call model_setting,$(s))) $$< > $$@
+
+$(MODEL_BUILD)/$(1): $(MODEL_BUILD)/$(1).m
+	rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck --output $$@.c $$<
+	cc -O2 -mcx16 -o $$@ $$@.c -lpthread
+
+.PHONY: model-$(1)
+model-$(1): $(MODEL_BUILD)/$(1)
+	timeout $(or $($(1)_timeout),$(MODEL_TIMEOUT)) $$< > $(MODEL_BUILD)/$(1).log 2>&1; \
+	status=$$$$?; \
+	tail -n 3 $(MODEL_BUILD)/$(1).log; \
+	if [ -n "$($(1)_expect)" ]; then \
+	  grep -q "$($(1)_expect)" $(MODEL_BUILD)/$(1).log; \
+	else \
+	  test $$$$status -eq 0 && grep -q "No error found" $(MODEL_BUILD)/$(1).log && \
+	  ! grep -q "^[[:space:]]*0 states" $(MODEL_BUILD)/$(1).log; \
+	fi
+endef
+
+$(foreach c,$(model_configs) $(model_faults) picker_waits_two_banks,$(eval $(call model_build,$(c))))
+
+.PHONY: model model-counterexamples
+model: $(addprefix model-,$(model_configs))
+
+model-counterexamples: $(addprefix model-,$(model_faults))

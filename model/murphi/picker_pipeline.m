@@ -1,0 +1,1006 @@
+const
+  DEPTH: 2;
+  WRITE_DEPTH: 2;
+  BANKS: 1;
+  WRITE_HIGH: 2;
+  WRITE_LOW: 0;
+  WAIT_LIMIT: 6;
+  ALLOW_DFS: true;
+  ALLOW_REFRESH: true;
+  ALLOW_URGENT: true;
+  CHECK_WAITS: false;
+  CHECK_PROGRESS: true;
+  QUIET_LIMIT: 16;
+
+  -- each switch turns off one rule of the specification, to reproduce its counterexample
+  LATE_QUALIFY: true;
+  PICK_TO_NEW_ENTRY: true;
+  URGENT_MARKS_ROW: true;
+  HELD_MARKS_ROW: true;
+  REFRESH_BLOCKS_PAIR: true;
+  OVERDUE_PRE_BLOCKS_CAS: true;
+
+type
+  Queue: 0..1;
+  Slot: 0..DEPTH-1;
+  EntryIndex: 0..2*DEPTH-1;
+  Bank: 0..BANKS-1;
+  Row: 0..1;
+  WaitCount: 0..WAIT_LIMIT;
+  Expiry: 0..BANKS;
+  Count: 0..DEPTH;
+  QuietCount: 0..QUIET_LIMIT;
+
+  Entry: record
+    valid: boolean;
+    bank: Bank;
+    row: Row;
+    row_hit: boolean;
+    urgent: boolean;
+    held: boolean;
+    awaited: boolean;
+    dep_valid: boolean;
+    dep_slot: Slot;
+  end;
+
+  Request: record
+    valid: boolean;
+    write: boolean;
+    bank: Bank;
+    row: Row;
+    urgent: boolean;
+  end;
+
+  Command: enum { NOP, ACT1, ACT2, CAS, PRE, PREAB, REF, SRE, SRX };
+
+  Pick: record
+    command: Command;
+    queue: Queue;
+    slot: Slot;
+    bank: Bank;
+    row: Row;
+  end;
+
+  BankState: enum { IDLE, ACTIVATING, OPEN, REFRESHING };
+
+  BankRecord: record
+    state: BankState;
+    row: Row;
+  end;
+
+  DfsState: enum { RUN, DRAIN, PARKED, RESUME };
+
+  Event: enum { NO_EVENT, REFRESH_DUE, REFRESH_URGENT, PRE_OVERDUE, WRITE_AGE, DFS_REQUEST, DFS_DONE };
+
+const
+  READS: 0;
+  WRITES: 1;
+
+var
+  staged: Request;
+  queue: array [Queue] of array [Slot] of Entry;
+  older: array [EntryIndex] of array [EntryIndex] of boolean;
+  pick: Pick;
+  quiet: boolean;
+  quiet_steps: QuietCount;
+  bank: array [Bank] of BankRecord;
+  timer_done: array [Bank] of boolean;
+  watermark_drain: boolean;
+  draining: boolean;
+  refresh_due: boolean;
+  refresh_urgent: boolean;
+  pre_overdue: array [Bank] of boolean;
+  dfs: DfsState;
+  urgent_wait: WaitCount;
+  overdue_wait: array [Bank] of WaitCount;
+
+function index(q: Queue; s: Slot): EntryIndex;
+begin
+  return q * DEPTH + s;
+end;
+
+function other(q: Queue): Queue;
+begin
+  if q = READS then
+    return WRITES;
+  end;
+  return READS;
+end;
+
+-- the write queue may be shorter than the read queue
+
+function slot_exists(q: Queue; s: Slot): boolean;
+begin
+  return q = READS | s < WRITE_DEPTH;
+end;
+
+procedure clear_entry(q: Queue; s: Slot);
+var
+  i: EntryIndex;
+begin
+  undefine queue[q][s];
+  queue[q][s].valid := false;
+  for i: EntryIndex do
+    older[index(q, s)][i] := false;
+    older[i][index(q, s)] := false;
+  end;
+end;
+
+procedure clear_request(var r: Request);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+procedure clear_pick();
+begin
+  undefine pick;
+  pick.command := NOP;
+end;
+
+-- bank state as the DFI will see it once the registered pick is out
+
+function effective_state(b: Bank): BankState;
+begin
+  if LATE_QUALIFY then
+    if pick.command = ACT1 then
+      if pick.bank = b then
+        return ACTIVATING;
+      end;
+    elsif pick.command = ACT2 then
+      if pick.bank = b then
+        return OPEN;
+      end;
+    elsif pick.command = PRE then
+      if pick.bank = b then
+        return IDLE;
+      end;
+    elsif pick.command = PREAB then
+      return IDLE;
+    elsif pick.command = REF then
+      return REFRESHING;
+    end;
+  end;
+  return bank[b].state;
+end;
+
+function picked(q: Queue; s: Slot): boolean;
+begin
+  if pick.command = CAS then
+    if pick.queue = q & pick.slot = s then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function better(q: Queue; s: Slot; bq: Queue; bs: Slot): boolean;
+begin
+  if queue[q][s].urgent & !queue[bq][bs].urgent then
+    return true;
+  end;
+  if !queue[q][s].urgent & queue[bq][bs].urgent then
+    return false;
+  end;
+  return older[index(q, s)][index(bq, bs)];
+end;
+
+-- candidates
+
+-- during a drain only writes and held reads may take a CAS, an ACT-1 or a PRE
+
+function drain_eligible(q: Queue; s: Slot): boolean;
+begin
+  return !(q = READS & draining & !queue[q][s].held);
+end;
+
+function cas_ready(q: Queue; s: Slot; timer_ready: array [Bank] of boolean): boolean;
+var
+  b: Bank;
+begin
+  if !queue[q][s].valid then
+    return false;
+  end;
+  b := queue[q][s].bank;
+  if pick.command = CAS | dfs != RUN then
+    return false;
+  end;
+  if LATE_QUALIFY & picked(q, s) then
+    return false;
+  end;
+  if queue[q][s].dep_valid | !queue[q][s].row_hit then
+    return false;
+  end;
+  if effective_state(b) != OPEN | !timer_ready[b] then
+    return false;
+  end;
+  if REFRESH_BLOCKS_PAIR & refresh_urgent then
+    return false;
+  end;
+  if OVERDUE_PRE_BLOCKS_CAS & pre_overdue[b] then
+    return false;
+  end;
+  return drain_eligible(q, s);
+end;
+
+function act_ready(q: Queue; s: Slot; timer_ready: array [Bank] of boolean): boolean;
+var
+  b: Bank;
+begin
+  if !queue[q][s].valid then
+    return false;
+  end;
+  b := queue[q][s].bank;
+  if queue[q][s].row_hit | dfs != RUN | pick.command = ACT1 then
+    return false;
+  end;
+  if effective_state(b) != IDLE | !timer_ready[b] then
+    return false;
+  end;
+  if REFRESH_BLOCKS_PAIR & refresh_urgent then
+    return false;
+  end;
+  return drain_eligible(q, s);
+end;
+
+-- a miss waits for its PRE only while it could take its CAS, so a read held back by a drain
+-- neither asks for a precharge nor counts toward the precharge age limit
+
+function bank_has_miss(b: Bank): boolean;
+begin
+  for q: Queue do
+    for s: Slot do
+      if queue[q][s].valid then
+        if queue[q][s].bank = b & !queue[q][s].row_hit & drain_eligible(q, s) then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- a hit holds its row open only while it could issue, so a read held back by a drain does not
+-- keep a waiting miss from its precharge
+
+function bank_has_eligible_hit(b: Bank): boolean;
+begin
+  for q: Queue do
+    for s: Slot do
+      if queue[q][s].valid then
+        if queue[q][s].bank = b & queue[q][s].row_hit then
+          if drain_eligible(q, s) then
+            return true;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function pre_ready(b: Bank; timer_ready: array [Bank] of boolean): boolean;
+begin
+  if dfs != RUN | effective_state(b) != OPEN | !timer_ready[b] then
+    return false;
+  end;
+  if refresh_urgent then
+    return true;
+  end;
+  if !bank_has_miss(b) then
+    return false;
+  end;
+  return !bank_has_eligible_hit(b) | pre_overdue[b];
+end;
+
+-- picker: ACT-2, urgent refresh, rank tracker, CAS, ACT-1, PRE, refresh
+
+procedure choose(var next: Pick; timer_ready: array [Bank] of boolean);
+var
+  found: boolean;
+  best_queue: Queue;
+  best_slot: Slot;
+  any_read: boolean;
+  all_idle: boolean;
+  any_open: boolean;
+  any_activating: boolean;
+  all_ready: boolean;
+begin
+  undefine next;
+  next.command := NOP;
+
+  if pick.command = ACT1 then
+    next.command := ACT2;
+    next.bank := pick.bank;
+    next.row := pick.row;
+    return;
+  end;
+
+  all_idle := true;
+  any_open := false;
+  any_activating := false;
+  all_ready := true;
+  for b: Bank do
+    if !timer_ready[b] then
+      all_ready := false;
+    end;
+    if effective_state(b) != IDLE then
+      all_idle := false;
+    end;
+    if effective_state(b) = OPEN then
+      any_open := true;
+    end;
+    if effective_state(b) = ACTIVATING then
+      any_activating := true;
+    end;
+  end;
+
+  -- urgent refresh
+  if refresh_urgent & (dfs = RUN | dfs = DRAIN) then
+    if all_idle & all_ready then
+      next.command := REF;
+      return;
+    end;
+    if REFRESH_BLOCKS_PAIR then
+      for b: Bank do
+        if next.command = NOP & effective_state(b) = OPEN & timer_ready[b] then
+          next.command := PRE;
+          next.bank := b;
+        end;
+      end;
+      if next.command != NOP then
+        return;
+      end;
+    end;
+  end;
+
+  -- frequency change
+  if dfs = DRAIN & !any_activating then
+    if any_open & all_ready then
+      next.command := PREAB;
+      return;
+    end;
+    if all_idle & all_ready then
+      next.command := SRE;
+      return;
+    end;
+  end;
+  if dfs = RESUME then
+    next.command := SRX;
+    return;
+  end;
+
+  -- CAS, reads before writes outside a drain
+  found := false;
+  any_read := false;
+  for s: Slot do
+    if cas_ready(READS, s, timer_ready) then
+      any_read := true;
+    end;
+  end;
+  for q: Queue do
+    for s: Slot do
+      if cas_ready(q, s, timer_ready) & (q = READS | draining | !any_read) then
+        if !found then
+          found := true;
+          best_queue := q;
+          best_slot := s;
+        elsif better(q, s, best_queue, best_slot) then
+          best_queue := q;
+          best_slot := s;
+        end;
+      end;
+    end;
+  end;
+  if found then
+    next.command := CAS;
+    next.queue := best_queue;
+    next.slot := best_slot;
+    next.bank := queue[best_queue][best_slot].bank;
+    next.row := queue[best_queue][best_slot].row;
+    return;
+  end;
+
+  -- ACT-1
+  for q: Queue do
+    for s: Slot do
+      if act_ready(q, s, timer_ready) then
+        if !found then
+          found := true;
+          best_queue := q;
+          best_slot := s;
+        elsif better(q, s, best_queue, best_slot) then
+          best_queue := q;
+          best_slot := s;
+        end;
+      end;
+    end;
+  end;
+  if found then
+    next.command := ACT1;
+    next.bank := queue[best_queue][best_slot].bank;
+    next.row := queue[best_queue][best_slot].row;
+    return;
+  end;
+
+  -- PRE for the oldest waiting miss, then for a refresh
+  for q: Queue do
+    for s: Slot do
+      if queue[q][s].valid then
+        if !queue[q][s].row_hit & drain_eligible(q, s) & pre_ready(queue[q][s].bank, timer_ready) then
+          if !found then
+            found := true;
+            best_queue := q;
+            best_slot := s;
+          elsif better(q, s, best_queue, best_slot) then
+            best_queue := q;
+            best_slot := s;
+          end;
+        end;
+      end;
+    end;
+  end;
+  if found then
+    next.command := PRE;
+    next.bank := queue[best_queue][best_slot].bank;
+    return;
+  end;
+  for b: Bank do
+    if next.command = NOP & refresh_urgent & pre_ready(b, timer_ready) then
+      next.command := PRE;
+      next.bank := b;
+    end;
+  end;
+  if next.command != NOP then
+    return;
+  end;
+
+  -- ordinary refresh
+  if refresh_due & dfs = RUN & all_idle & all_ready then
+    next.command := REF;
+  end;
+end;
+
+-- registered pick reaches the DFI and updates the tables
+
+procedure set_row_hits(b: Bank; open: boolean; r: Row);
+begin
+  for q: Queue do
+    for s: Slot do
+      if queue[q][s].valid then
+        if queue[q][s].bank = b then
+          queue[q][s].row_hit := open & queue[q][s].row = r;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure apply_pick();
+var
+  q: Queue;
+  s: Slot;
+  b: Bank;
+begin
+  if pick.command = ACT1 then
+    b := pick.bank;
+    assert bank[b].state = IDLE "ACT-1 to a bank that is not idle";
+    bank[b].state := ACTIVATING;
+    bank[b].row := pick.row;
+    set_row_hits(b, true, pick.row);
+  elsif pick.command = ACT2 then
+    b := pick.bank;
+    assert bank[b].state = ACTIVATING "ACT-2 without its ACT-1";
+    bank[b].state := OPEN;
+  elsif pick.command = CAS then
+    q := pick.queue;
+    s := pick.slot;
+    assert queue[q][s].valid "CAS of a free entry";
+    b := queue[q][s].bank;
+    assert bank[b].state = OPEN "CAS to a bank that is not open";
+    assert bank[b].row = queue[q][s].row "CAS to a bank open on another row";
+    assert !queue[q][s].dep_valid "CAS before the entry it depends on";
+    for oq: Queue do
+      for os: Slot do
+        if queue[oq][os].valid & !(oq = q & os = s) then
+          if queue[oq][os].bank = b & queue[oq][os].row = queue[q][s].row then
+            assert !older[index(oq, os)][index(q, s)] "CAS passes an older request on its row";
+          end;
+        end;
+      end;
+    end;
+    for os: Slot do
+      if queue[other(q)][os].valid then
+        if queue[other(q)][os].dep_valid then
+          if queue[other(q)][os].dep_slot = s then
+            queue[other(q)][os].dep_valid := false;
+            undefine queue[other(q)][os].dep_slot;
+          end;
+        end;
+      end;
+    end;
+    clear_entry(q, s);
+  elsif pick.command = PRE then
+    b := pick.bank;
+    assert bank[b].state = OPEN "PRE to a bank that is not open";
+    bank[b].state := IDLE;
+    undefine bank[b].row;
+    pre_overdue[b] := false;
+    overdue_wait[b] := 0;
+    set_row_hits(b, false, 0);
+  elsif pick.command = PREAB then
+    for ob: Bank do
+      assert bank[ob].state = IDLE | bank[ob].state = OPEN "PREAB during an activate or refresh";
+      bank[ob].state := IDLE;
+      undefine bank[ob].row;
+      pre_overdue[ob] := false;
+      overdue_wait[ob] := 0;
+      set_row_hits(ob, false, 0);
+    end;
+  elsif pick.command = REF then
+    for ob: Bank do
+      assert bank[ob].state = IDLE "REFpb to a pair with a bank not precharged";
+      bank[ob].state := REFRESHING;
+    end;
+    refresh_due := false;
+    refresh_urgent := false;
+    urgent_wait := 0;
+  elsif pick.command = SRE then
+    for ob: Bank do
+      assert bank[ob].state = IDLE "SRE with a bank not precharged";
+    end;
+    dfs := PARKED;
+    refresh_due := false;
+    refresh_urgent := false;
+    urgent_wait := 0;
+  elsif pick.command = SRX then
+    dfs := RUN;
+  end;
+end;
+
+function cas_to_bank(b: Bank): boolean;
+begin
+  if pick.command = CAS then
+    return queue[pick.queue][pick.slot].bank = b;
+  end;
+  return false;
+end;
+
+function pick_reaches(b: Bank): boolean;
+begin
+  if pick.command = ACT1 | pick.command = ACT2 | pick.command = PRE then
+    return pick.bank = b;
+  end;
+  if pick.command = CAS then
+    return cas_to_bank(b);
+  end;
+  return pick.command != NOP;
+end;
+
+-- a command starts new timing on every bank that it reaches
+
+procedure restart_timers();
+begin
+  if pick.command = ACT1 | pick.command = ACT2 | pick.command = PRE then
+    timer_done[pick.bank] := false;
+  elsif pick.command = CAS then
+    timer_done[queue[pick.queue][pick.slot].bank] := false;
+  elsif pick.command != NOP then
+    for ob: Bank do
+      timer_done[ob] := false;
+    end;
+  end;
+end;
+
+-- request register written into its queue at edge 2
+
+procedure write_entry(saved_bank: array [Bank] of BankRecord; saved_pick: Pick; saved_valid: array [Queue] of array [Slot] of boolean);
+var
+  q: Queue;
+  n: Slot;
+  found: boolean;
+  hit: boolean;
+  dep_found: boolean;
+  dep: Slot;
+  youngest: boolean;
+  lookup: BankRecord;
+begin
+  if staged.write then
+    q := WRITES;
+  else
+    q := READS;
+  end;
+
+  found := false;
+  for s: Slot do
+    if !found & !saved_valid[q][s] & slot_exists(q, s) then
+      found := true;
+      n := s;
+    end;
+  end;
+  assert found "request register written into a full queue";
+
+  -- open-row lookup
+  if PICK_TO_NEW_ENTRY then
+    lookup := bank[staged.bank];
+  else
+    lookup := saved_bank[staged.bank];
+  end;
+  hit := false;
+  if lookup.state = ACTIVATING | lookup.state = OPEN then
+    hit := lookup.row = staged.row;
+  end;
+
+  -- youngest older entry of the other queue on the same row
+  dep_found := false;
+  for s: Slot do
+    if queue[other(q)][s].valid then
+      if queue[other(q)][s].bank = staged.bank & queue[other(q)][s].row = staged.row then
+        youngest := true;
+        for t: Slot do
+          if t != s & queue[other(q)][t].valid then
+            if queue[other(q)][t].bank = staged.bank & queue[other(q)][t].row = staged.row then
+              if older[index(other(q), s)][index(other(q), t)] then
+                youngest := false;
+              end;
+            end;
+          end;
+        end;
+        if youngest then
+          dep_found := true;
+          dep := s;
+        end;
+      end;
+    end;
+  end;
+
+  -- without the registered pick the search still sees the entry that left at this edge
+  if !PICK_TO_NEW_ENTRY & !dep_found & saved_pick.command = CAS then
+    if saved_pick.queue = other(q) & saved_pick.bank = staged.bank & saved_pick.row = staged.row then
+      dep_found := true;
+      dep := saved_pick.slot;
+    end;
+  end;
+
+  undefine queue[q][n];
+  queue[q][n].valid := true;
+  queue[q][n].bank := staged.bank;
+  queue[q][n].row := staged.row;
+  queue[q][n].row_hit := hit;
+  queue[q][n].urgent := staged.urgent;
+  queue[q][n].held := false;
+  queue[q][n].awaited := false;
+  queue[q][n].dep_valid := dep_found;
+  if dep_found then
+    queue[q][n].dep_slot := dep;
+  end;
+
+  for oq: Queue do
+    for s: Slot do
+      if queue[oq][s].valid & !(oq = q & s = n) then
+        older[index(oq, s)][index(q, n)] := true;
+        older[index(q, n)][index(oq, s)] := false;
+      end;
+    end;
+  end;
+
+  -- urgency reaches the older entries of the row in the same queue
+  if staged.urgent & URGENT_MARKS_ROW then
+    for s: Slot do
+      if queue[q][s].valid & s != n then
+        if queue[q][s].bank = staged.bank & queue[q][s].row = staged.row then
+          queue[q][s].urgent := true;
+        end;
+      end;
+    end;
+  end;
+
+  if dep_found then
+    if queue[other(q)][dep].valid then
+      if q = WRITES then
+        queue[READS][dep].held := true;
+        if HELD_MARKS_ROW then
+          for s: Slot do
+            if queue[READS][s].valid then
+              if queue[READS][s].bank = staged.bank & queue[READS][s].row = staged.row then
+                queue[READS][s].held := true;
+              end;
+            end;
+          end;
+        end;
+      else
+        queue[WRITES][dep].awaited := true;
+      end;
+    end;
+  end;
+end;
+
+function write_count(): Count;
+var
+  count: Count;
+begin
+  count := 0;
+  for s: Slot do
+    if queue[WRITES][s].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function free_after_pipeline(q: Queue): boolean;
+var
+  free: Count;
+  in_flight: 0..1;
+begin
+  free := 0;
+  for s: Slot do
+    if !queue[q][s].valid & slot_exists(q, s) then
+      free := free + 1;
+    end;
+  end;
+  in_flight := 0;
+  if staged.valid then
+    in_flight := 1;
+  end;
+  return free >= in_flight + 1;
+end;
+
+function all_empty(): boolean;
+begin
+  if staged.valid then
+    return false;
+  end;
+  for q: Queue do
+    for s: Slot do
+      if queue[q][s].valid then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+startstate
+begin
+  clear_request(staged);
+  for q: Queue do
+    for s: Slot do
+      clear_entry(q, s);
+    end;
+  end;
+  clear_pick();
+  quiet := false;
+  undefine quiet_steps;
+  for b: Bank do
+    undefine bank[b];
+    bank[b].state := IDLE;
+    timer_done[b] := true;
+    pre_overdue[b] := false;
+    overdue_wait[b] := 0;
+  end;
+  watermark_drain := false;
+  draining := false;
+  refresh_due := false;
+  refresh_urgent := false;
+  dfs := RUN;
+  urgent_wait := 0;
+end;
+
+-- events
+
+function oldest_write_not_awaited(var slot: Slot): boolean;
+var
+  found: boolean;
+begin
+  found := false;
+  for s: Slot do
+    if queue[WRITES][s].valid then
+      if !queue[WRITES][s].awaited then
+        if !found then
+          found := true;
+          slot := s;
+        elsif older[index(WRITES, s)][index(WRITES, slot)] then
+          slot := s;
+        end;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+function event_possible(event: Event; event_bank: Bank): boolean;
+var
+  slot: Slot;
+begin
+  if event = REFRESH_DUE then
+    return ALLOW_REFRESH & !refresh_due & dfs = RUN;
+  elsif event = REFRESH_URGENT then
+    return refresh_due & !refresh_urgent;
+  elsif event = PRE_OVERDUE then
+    return !pre_overdue[event_bank] & bank[event_bank].state = OPEN & bank_has_miss(event_bank);
+  elsif event = WRITE_AGE then
+    return oldest_write_not_awaited(slot);
+  elsif event = DFS_REQUEST then
+    return ALLOW_DFS & dfs = RUN;
+  elsif event = DFS_DONE then
+    return dfs = PARKED;
+  end;
+  return true;
+end;
+
+-- events that arise between edges are taken at the next edge
+
+procedure take_event(event: Event; event_bank: Bank);
+var
+  slot: Slot;
+begin
+  if event = REFRESH_DUE then
+    refresh_due := true;
+  elsif event = REFRESH_URGENT then
+    refresh_urgent := true;
+  elsif event = PRE_OVERDUE then
+    pre_overdue[event_bank] := true;
+  elsif event = WRITE_AGE then
+    if oldest_write_not_awaited(slot) then
+      queue[WRITES][slot].awaited := true;
+    end;
+  elsif event = DFS_REQUEST then
+    dfs := DRAIN;
+  elsif event = DFS_DONE then
+    dfs := RESUME;
+  end;
+end;
+
+-- one mclk edge, with the arriving request, the bank timers and an event as inputs. In a quiet
+-- run no request arrives, no event but the end of a frequency change occurs, and the timers are
+-- always ready, so every waiting request must issue within a bounded number of edges.
+
+ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expire: Expiry; event: Event; event_bank: Bank do
+  rule "clock"
+    (arrive | (!write & b = 0 & r = 0 & !urgent)) &
+    (ALLOW_URGENT | !urgent) &
+    (!arrive | (free_after_pipeline(READS) & free_after_pipeline(WRITES))) &
+    (event = PRE_OVERDUE | event_bank = 0) &
+    event_possible(event, event_bank) &
+    (!quiet | (!arrive & expire = BANKS & (event = DFS_DONE | (event = NO_EVENT & dfs != PARKED))))
+  ==>
+  var
+    timer_ready: array [Bank] of boolean;
+    next: Pick;
+    saved_bank: array [Bank] of BankRecord;
+    saved_pick: Pick;
+    saved_valid: array [Queue] of array [Slot] of boolean;
+    count: Count;
+    any_awaited: boolean;
+    issued: boolean;
+    all_ready: boolean;
+  begin
+    all_ready := true;
+    for ob: Bank do
+      timer_ready[ob] := quiet | timer_done[ob] | expire = ob;
+      if LATE_QUALIFY & pick_reaches(ob) then
+        timer_ready[ob] := false;
+      end;
+      if !timer_ready[ob] then
+        all_ready := false;
+      end;
+    end;
+    take_event(event, event_bank);
+
+    if CHECK_WAITS then
+      if refresh_urgent & dfs != PARKED & all_ready then
+        urgent_wait := urgent_wait + 1;
+      end;
+      -- a CAS to the bank restarts its precharge timer, so it counts as a cycle lost
+      for ob: Bank do
+        if pre_overdue[ob] & dfs = RUN & (timer_ready[ob] | cas_to_bank(ob)) then
+          overdue_wait[ob] := overdue_wait[ob] + 1;
+        end;
+      end;
+    end;
+
+    choose(next, timer_ready);
+
+    saved_bank := bank;
+    saved_pick := pick;
+    for q: Queue do
+      for s: Slot do
+        saved_valid[q][s] := queue[q][s].valid;
+      end;
+    end;
+
+    for ob: Bank do
+      timer_done[ob] := timer_ready[ob];
+      if bank[ob].state = REFRESHING & timer_ready[ob] then
+        bank[ob].state := IDLE;
+        timer_done[ob] := false;
+      end;
+    end;
+    issued := pick.command = CAS;
+    restart_timers();
+    apply_pick();
+    pick := next;
+
+    if staged.valid then
+      write_entry(saved_bank, saved_pick, saved_valid);
+    end;
+    if arrive then
+      staged.valid := true;
+      staged.write := write;
+      staged.bank := b;
+      staged.row := r;
+      staged.urgent := urgent;
+    else
+      clear_request(staged);
+    end;
+
+    -- drain state for the next cycle
+    count := write_count();
+    if count >= WRITE_HIGH then
+      watermark_drain := true;
+    elsif count <= WRITE_LOW then
+      watermark_drain := false;
+    end;
+    any_awaited := false;
+    for s: Slot do
+      if queue[WRITES][s].valid then
+        if queue[WRITES][s].awaited then
+          any_awaited := true;
+        end;
+      end;
+    end;
+    draining := watermark_drain | any_awaited;
+    for ob: Bank do
+      if pre_overdue[ob] & !bank_has_miss(ob) then
+        pre_overdue[ob] := false;
+        overdue_wait[ob] := 0;
+      end;
+    end;
+
+    if quiet then
+      if all_empty() then
+        quiet := false;
+        undefine quiet_steps;
+      elsif issued then
+        quiet_steps := 0;
+      else
+        assert quiet_steps < QUIET_LIMIT "a request waits without end in a quiet run";
+        quiet_steps := quiet_steps + 1;
+      end;
+    end;
+  end;
+end;
+
+rule "quiet run"
+  CHECK_PROGRESS & !quiet & !all_empty()
+==>
+begin
+  quiet := true;
+  quiet_steps := 0;
+end;
+
+invariant "urgent refresh waits a bounded time"
+  urgent_wait < WAIT_LIMIT;
+
+invariant "overdue precharge waits a bounded time"
+  forall ob: Bank do overdue_wait[ob] < WAIT_LIMIT end;
+
+function dependency_live(): boolean;
+begin
+  for q: Queue do
+    for s: Slot do
+      if queue[q][s].valid then
+        if queue[q][s].dep_valid then
+          if !queue[other(q)][queue[q][s].dep_slot].valid then
+            return false;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "dependency names a live entry of the other queue"
+  dependency_live();
