@@ -103,7 +103,8 @@ four descriptor credits after mrst_n and issues a RD16 or WR16 only when it
 holds a credit. Each ``chN_dp_valid`` spends one credit and each cycle with
 ``chN_dp_credit`` at 1 returns one. At every edge, the number of descriptors
 given out minus the number of credit pulses taken since mrst_n is at most 4.
-Credit pulses while mrst_n is asserted are ignored, and the data path must be
+To sustain one RD16 or WR16 every second slot, the data path must return each
+credit within 2 slots of the descriptor that spent it. Credit pulses while mrst_n is asserted are ignored, and the data path must be
 reset together with mrst_n. For a stale descriptor the data path discards the
 read data, and the write data that it supplies is written to the DRAM but has
 no owner, so the contents of that address are undefined afterwards.
@@ -172,7 +173,7 @@ RD16        001     col[3:0]      {0, col[5:4], bank[3:0]}
 PREpb       100     0000          {000, bank[3:0]}
 PREab       100     0001          0000000
 REFpb       100     0010          {0000, pair[2:0]}
-CAS-WS      000     0001          {000000, write}
+CAS-WS      000     0001          0000000
 MRW-1       101     addr[3:0]     {0000, addr[6:4]}
 MRW-2       110     data[7:4]     {000, data[3:0]}
 SRE         000     0010          0000000
@@ -201,7 +202,7 @@ refer to the active timing set (see `Timing-set parameters`_).
   after ``twckidle`` slots without a CAS to that rank. No RD16 or WR16 goes
   to a rank earlier than ``twcksync`` slots after its CAS-WS, and none while
   its wck_en is 0.
-* The CAS-WS write bit gives the direction of the first CAS that follows it.
+* CAS-WS is the fast-sync form, so it serves reads and writes alike.
 * A rank in power-down receives only PDX. A rank in self-refresh receives
   only SRX. PDE and SRE are issued only to a rank with every bank precharged.
 * ``chN_dfi_dram_clk_disable`` is 1 for a rank only between its PDE or SRE
@@ -328,7 +329,7 @@ index  name       width  range     reset  meaning                               
 6      tccd_l     5      2-31      4      CAS to CAS, same rank, same bank group          tCCD_L 4 CK
 7      twtr_s     6      1-63      19     write CAS to read CAS, other bank group         WL + 2 + tWTR_S 6.25 ns, at WL 11
 8      twtr_l     6      1-63      24     write CAS to read CAS, same bank group          WL + 2 + tWTR_L 12 ns, at WL 11
-9      trtw       6      1-63      14     read CAS to write CAS, same rank                RL + 2 + tWCKDQO 2 CK - WL + 1, at RL 20, WL 11
+9      trtw       6      1-63      14     read CAS to write CAS, either rank             RL + 2 + tWCKDQO 2 CK - WL + 1, at RL 20, WL 11
 10     twr        7      1-127     44     write CAS to PRE, same bank                     WL + 2 + tWR 34 ns, at WL 11
 11     trtp       5      1-31      9      read CAS to PRE, same bank                      2 + tRTP 7.5 ns
 12     trfcpb     9      1-511     126    REFpb to ACT-1 of either bank of the pair       tRFCpb 140 ns

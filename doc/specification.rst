@@ -224,7 +224,7 @@ The picker issues one command per cycle, chosen by class in this order:
 ========  ========================================================================
 priority  class
 ========  ========================================================================
-1         ACT-2, always in the slot after its ACT-1
+1         ACT-2, in the slot after its ACT-1, or one slot later when a ready CAS takes that slot
 2         urgent refresh: REFpb, or PRE of an open bank of the pair that is due
 3         rank tracker: CAS-WS, PDE, PDX, SRE, SRX, PREab for a frequency change, MRW
 4         CAS (RD16, WR16)
