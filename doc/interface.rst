@@ -329,7 +329,7 @@ index  name       width  range     reset  meaning                               
 6      tccd_l     5      2-31      4      CAS to CAS, same rank, same bank group          tCCD_L 4 CK
 7      twtr_s     6      1-63      19     write CAS to read CAS, other bank group         WL + 2 + tWTR_S 6.25 ns, at WL 11
 8      twtr_l     6      1-63      24     write CAS to read CAS, same bank group          WL + 2 + tWTR_L 12 ns, at WL 11
-9      trtw       6      1-63      14     read CAS to write CAS, either rank             RL + 2 + tWCKDQO 2 CK - WL + 1, at RL 20, WL 11
+9      trtw       6      1-63      14     read CAS to write CAS, either rank              RL + 2 + tWCKDQO 2 CK - WL + 1, at RL 20, WL 11
 10     twr        7      1-127     44     write CAS to PRE, same bank                     WL + 2 + tWR 34 ns, at WL 11
 11     trtp       5      1-31      9      read CAS to PRE, same bank                      2 + tRTP 7.5 ns
 12     trfcpb     9      1-511     126    REFpb to ACT-1 of either bank of the pair       tRFCpb 140 ns
