@@ -72,12 +72,16 @@ module dmc_apb_slave #(
   end
 
   // access decode
-  logic        setup;
+  logic        waiting;
+  logic        start;
+  logic        finished;
   logic        local_access;
   logic [31:0] local_data;
   logic        local_error;
 
-  assign setup = select & ~enable;
+  // An access also starts from its access phase, because the port registers are held in
+  // reset through the setup phase of an access that begins right after prst_n.
+  assign start = select & ~waiting & (~enable | ~finished);
   assign local_access = address < 12'h008;
 
   always_comb begin
@@ -92,7 +96,6 @@ module dmc_apb_slave #(
 
   // A timed-out access keeps its request and data until the acknowledge has come and gone,
   // and the next mclk access waits for that, with its own timeout.
-  logic       waiting;
   logic       issued;
   logic [7:0] wait_count;
   logic       handshake_idle;
@@ -105,6 +108,7 @@ module dmc_apb_slave #(
     if (rst) begin
       request <= 1'b0;
       waiting <= 1'b0;
+      finished <= 1'b0;
       issued <= 1'b0;
       wait_count <= 8'd0;
       apb_pready <= 1'b0;
@@ -118,11 +122,17 @@ module dmc_apb_slave #(
         request <= 1'b0;
       end
 
-      if (setup && local_access) begin
+      // the ended access stays on the port until the master has seen pready
+      if (!enable) begin
+        finished <= 1'b0;
+      end
+
+      if (start && local_access) begin
+        finished <= 1'b1;
         apb_pready <= 1'b1;
         apb_pslverr <= local_error;
         apb_prdata <= local_data;
-      end else if (setup) begin
+      end else if (start) begin
         waiting <= 1'b1;
         issued <= 1'b0;
         wait_count <= 8'd0;
@@ -130,11 +140,13 @@ module dmc_apb_slave #(
         wait_count <= wait_count + 8'd1;
         if (issued && request && acknowledge_seen) begin
           waiting <= 1'b0;
+          finished <= 1'b1;
           apb_pready <= 1'b1;
           apb_pslverr <= response_error;
           apb_prdata <= response_data;
         end else if (timed_out) begin
           waiting <= 1'b0;
+          finished <= 1'b1;
           apb_pready <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata <= 32'd0;

@@ -253,6 +253,7 @@ module dmc_channel #(
   );
 
   // completion port, dropping words of an old epoch
+  logic        completion_flush;
   logic        completion_in_flight;
   logic        completion_keep;
   logic        skid_valid;
@@ -266,8 +267,11 @@ module dmc_channel #(
   assign held_count = {1'b0, cpl_valid} + {1'b0, skid_valid} + {1'b0, completion_in_flight};
   assign completion_pop = completion_not_empty & (held_count <= 2'd1);
 
+  // a memory restart withdraws an offered completion without waiting for the FIFO reset
+  assign completion_flush = aclk_reset | aclk_sees_mclk_reset;
+
   always_ff @(posedge aclk) begin
-    if (aclk_reset) begin
+    if (completion_flush) begin
       completion_in_flight <= 1'b0;
       cpl_valid <= 1'b0;
       skid_valid <= 1'b0;

@@ -5,7 +5,10 @@ module dmc_reg_bridge (
   // qualified crossing from pclk
   input  logic        request,
   input  logic [11:0] hold_address,
+  // bits 30 to 26 belong to no register field
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] hold_data,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        hold_write,
   output logic        acknowledge,
   output logic [31:0] response_data,
@@ -98,6 +101,7 @@ module dmc_reg_bridge (
   logic        tset_index_valid;
   logic [11:0] tset_minimum;
   logic [3:0]  tset_width;
+  logic [11:0] tset_field;
   logic        tset_value_legal;
   logic        tset_refused;
   logic        aligned;
@@ -109,7 +113,8 @@ module dmc_reg_bridge (
   assign tset_index_valid = tset_index < 5'(dmc_pkg::TSET_PARAMS);
   assign tset_minimum = dmc_pkg::tset_minimum(tset_index);
   assign tset_width = dmc_pkg::tset_width(tset_index);
-  assign tset_value_legal = (hold_data[31:12] == 20'd0) && (12'(hold_data[11:0] >> tset_width) == 12'd0) && (hold_data[11:0] >= tset_minimum);
+  assign tset_field = hold_data[11:0] & ~(12'hFFF << tset_width);
+  assign tset_value_legal = tset_field >= tset_minimum;
   assign tset_refused = (tset_set == active_set) || (dfs_busy && (tset_set == dfs_target)) || !tset_value_legal;
   assign aligned = hold_address[1:0] == 2'b00;
 
@@ -132,7 +137,7 @@ module dmc_reg_bridge (
         end
         ADDRESS_DFS: begin
           decode_data = {19'd0, dfs_busy, 2'd0, active_set, 6'd0, dfs_target};
-          decode_error = hold_write && dfs_busy;
+          decode_error = hold_write && (dfs_busy || (hold_data[4] && (ctrl_phy_init_start || !ctrl_dram_reset_n)));
         end
         ADDRESS_POLICY0: begin
           decode_data = {10'd0, pol_wr_low, 2'd0, pol_wr_high, 4'd0, pol_urgent_qos};
@@ -221,8 +226,8 @@ module dmc_reg_bridge (
       pol_wr_high <= 6'd16;
       pol_wr_low <= 6'd8;
       pol_wr_age <= 10'd256;
-      pol_rank_age <= 10'd128;
-      pol_pre_age <= 10'd256;
+      pol_rank_age <= 10'd64;
+      pol_pre_age <= 10'd128;
     end else begin
       dfs_request <= 1'b0;
       if (execute_write) begin
