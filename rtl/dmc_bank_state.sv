@@ -8,9 +8,7 @@ module dmc_bank_state #(
   input  logic [6:0]                       tras,
   input  logic [6:0]                       twr,
   input  logic [4:0]                       trtp,
-  // verilator lint_off UNUSEDSIGNAL
-  input  dmc_pkg::pick_t                   pick,
-  // verilator lint_on UNUSEDSIGNAL
+  input  dmc_pkg::pick_t                   pick_next,
   input  logic [dmc_pkg::BANKS-1:0]        has_miss,
   input  logic [9:0]                       pre_age_limit,
   output logic [dmc_pkg::BANKS-1:0]        open_next,
@@ -26,17 +24,32 @@ module dmc_bank_state #(
 
   logic                this_rank;
   logic [BANKS-1:0]    activate;
+  logic [BANKS-1:0]    open;
   logic [BANKS-1:0]    read_cas;
   logic [BANKS-1:0]    write_cas;
   logic [BANKS-1:0]    precharge;
-  logic [BANKS-1:0]    open;
   logic [BANKS-1:0]    row_timer_ready;
   logic [BANKS-1:0]    pre_timer_ready;
   logic [BANKS-1:0]    timer_running;
   logic [9:0]          miss_age [BANKS];
+  logic [BANKS-1:0]    age_reached;
+
+  // own copy of the pick, holding only the commands of this rank
+  // verilator lint_off UNUSEDSIGNAL
+  pick_t pick;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick <= PICK_IDLE;
+    end else begin
+      pick <= pick_next;
+      pick.valid <= pick_next.valid & (pick_next.rank == RANK);
+    end
+  end
 
   // pick decode
-  assign this_rank = pick.valid & (pick.rank == RANK);
+  assign this_rank = pick.valid;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -50,6 +63,7 @@ module dmc_bank_state #(
 
   // per-bank timers, counted in DFI slots from the ACT-1 slot
   // a region may stop with a count of one left, which reads as expired either way
+  // verilator lint_off PINCONNECTEMPTY
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [7:0] pre_limit;
 
@@ -59,7 +73,9 @@ module dmc_bank_state #(
       .rst        (rst),
       .load       (activate[b] | precharge[b]),
       .limit      (activate[b] ? {1'b0, trcd} + 7'd1 : {1'b0, trp}),
-      .ready_next (row_timer_ready[b])
+      .limit_short(activate[b] ? (trcd <= 6'd1) : (trp <= 6'd2)),
+      .ready_next (row_timer_ready[b]),
+      .running    ()
     );
 
     always_comb begin
@@ -77,11 +93,14 @@ module dmc_bank_state #(
       .rst        (rst),
       .load       (activate[b] | read_cas[b] | write_cas[b]),
       .limit      (pre_limit),
-      .ready_next (pre_timer_ready[b])
+      .limit_short(activate[b] ? (tras <= 7'd1) : write_cas[b] ? (twr <= 7'd2) : (trtp <= 5'd2)),
+      .ready_next (pre_timer_ready[b]),
+      .running    ()
     );
 
     assign timer_running[b] = ~(row_timer_ready[b] & pre_timer_ready[b]);
   end
+  // verilator lint_on PINCONNECTEMPTY
 
   // open rows
   always_comb begin
@@ -106,20 +125,25 @@ module dmc_bank_state #(
     end
   end
 
-  // how long a row miss has waited on an open bank
+  // how long a row miss has waited on an open bank, with the age limit compared against
+  // the next age and registered beside it
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (rst || !open[b] || !has_miss[b]) begin
         miss_age[b] <= '0;
+        age_reached[b] <= (pre_age_limit == '0);
       end else if (miss_age[b] != 10'h3ff) begin
         miss_age[b] <= miss_age[b] + 10'd1;
+        age_reached[b] <= (11'(miss_age[b]) + 11'd1 >= 11'(pre_age_limit));
+      end else begin
+        age_reached[b] <= 1'b1;
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      aged[b] = open[b] & has_miss[b] & (miss_age[b] >= pre_age_limit);
+      aged[b] = open[b] & has_miss[b] & age_reached[b];
     end
   end
 

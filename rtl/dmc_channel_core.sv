@@ -119,16 +119,77 @@ module dmc_channel_core #(
 
   // registered pick and its decode
   pick_t                  pick;
+  pick_t                  pick_next;
   logic [QUEUE_DEPTH-1:0] pick_read_cas;
   logic [QUEUE_DEPTH-1:0] pick_write_cas;
   logic [4:0]             pick_read_index;
   logic [4:0]             pick_write_index;
 
+  // pick replicas, each placed in the region that it serves
+  // a copy in a gated region keeps the last pick before its region stopped. That pick never
+  // addresses the region (no entry is valid, or the rank is in power-down or self-refresh)
+  pick_t         read_queue_pick [2];
+  pick_t         write_queue_pick [2];
+  pick_control_t occupancy_pick;
+  pick_control_t tracker_pick [2];
+
+  always_ff @(posedge queue_clk) begin
+    if (rst) begin
+      read_queue_pick[0] <= PICK_IDLE;
+      read_queue_pick[1] <= PICK_IDLE;
+      write_queue_pick[0] <= PICK_IDLE;
+      write_queue_pick[1] <= PICK_IDLE;
+      occupancy_pick <= '0;
+    end else begin
+      read_queue_pick[0] <= pick_next;
+      read_queue_pick[1] <= pick_next;
+      write_queue_pick[0] <= pick_next;
+      write_queue_pick[1] <= pick_next;
+      occupancy_pick <= pick_control(pick_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (rst) begin
+        tracker_pick[r] <= '0;
+      end else begin
+        tracker_pick[r] <= pick_control(pick_next);
+      end
+    end
+  end
+
+  // fabric epoch changes
+  // every request already popped when the epoch moves is marked stale and keeps the mark
+  logic epoch_last;
+  logic mark_stale;
+
+  always_ff @(posedge clk) begin
+    epoch_last <= ing_epoch;
+  end
+
+  assign mark_stale = ing_epoch ^ epoch_last;
+
   // edge 0 reads the ingress FIFO, edge 1 loads the request register
   logic     popped;
   logic     request_valid;
+  // verilator lint_off UNUSEDSIGNAL
   request_t request;
   logic     request_epoch;
+  logic     request_stale;
+  logic     read_request_valid;
+  logic     write_request_valid;
+  request_t read_request;
+  request_t write_request;
+  request_t read_match_request [2];
+  request_t write_match_request [2];
+  logic [SLOTS-1:0] read_request_slot;
+  logic [SLOTS-1:0] write_request_slot;
+  request_t incoming;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [SLOTS-1:0] request_slot;
+
+  assign incoming = ing_data;
 
   assign ing_pop = ing_not_empty & accept_ok;
 
@@ -143,12 +204,26 @@ module dmc_channel_core #(
   always_ff @(posedge queue_clk) begin
     if (rst) begin
       request_valid <= 1'b0;
+      read_request_valid <= 1'b0;
+      write_request_valid <= 1'b0;
     end else begin
       request_valid <= popped;
+      read_request_valid <= popped;
+      write_request_valid <= popped;
     end
     if (popped) begin
       request <= ing_data;
+      read_request <= ing_data;
+      write_request <= ing_data;
+      request_slot <= SLOTS'(1) << {incoming.rank, incoming.bank};
+      read_match_request[0] <= ing_data;
+      read_match_request[1] <= ing_data;
+      write_match_request[0] <= ing_data;
+      write_match_request[1] <= ing_data;
+      read_request_slot <= SLOTS'(1) << {incoming.rank, incoming.bank};
+      write_request_slot <= SLOTS'(1) << {incoming.rank, incoming.bank};
       request_epoch <= ing_epoch;
+      request_stale <= mark_stale;
     end
   end
 
@@ -161,11 +236,22 @@ module dmc_channel_core #(
   logic                request_activated;
   logic                request_urgent;
 
-  assign request_open = bank_open_next[request.rank][request.bank];
+  // the bank is selected by a one-hot copy of the request's rank and bank, to keep the
+  // row lookup off the request register's own fan-out
+  logic [ROW_BITS-1:0] request_bank_row;
+
+  always_comb begin
+    request_open = |(request_slot & {bank_open_next[1], bank_open_next[0]});
+    request_bank_row = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      request_bank_row = request_bank_row | ({ROW_BITS{request_slot[slot]}} & bank_row[slot / BANKS][slot % BANKS]);
+    end
+  end
+
   assign request_activated = pick.valid & (pick.command == CMD_ACT1) & (pick.rank == request.rank)
                            & (pick.bank == request.bank);
   assign request_hit = request_open & (request_activated ? (pick.row == request.row)
-                                                         : (bank_row[request.rank][request.bank] == request.row));
+                                                         : (request_bank_row == request.row));
   assign request_urgent = (request.qos >= pol_urgent_qos);
 
   // queues
@@ -173,11 +259,19 @@ module dmc_channel_core #(
   logic [4:0]             read_match_index;
   logic                   write_match_valid;
   logic [4:0]             write_match_index;
-  logic [SLOTS-1:0]       read_cas_ok;
-  logic [SLOTS-1:0]       write_cas_ok;
-  logic [SLOTS-1:0]       miss_ok;
+  logic [SLOTS-1:0]       cas_bank_ok;
+  logic [SLOTS-1:0]       act_bank_ok;
+  logic [SLOTS-1:0]       pre_bank_ok;
+  logic [2*BANK_GROUPS-1:0] read_group_ok;
+  logic [2*BANK_GROUPS-1:0] write_group_ok;
+  logic [1:0]             act_rank_ok;
+  logic [1:0]             pre_rank_ok;
+  logic [1:0]             refresh_block;
+  logic [2:0]             refresh_pair [2];
   logic                   drain;
   logic                   drain_next;
+  logic [5:0]             read_count_next;
+  logic [5:0]             write_count_next;
   logic                   age_mark;
   logic [QUEUE_DEPTH-1:0] read_cas_flag;
   logic [QUEUE_DEPTH-1:0] read_act_flag;
@@ -185,6 +279,8 @@ module dmc_channel_core #(
   logic [QUEUE_DEPTH-1:0] read_precedence [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] read_rank;
   logic [BANK_BITS-1:0]   read_bank [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] read_late_rank;
+  logic [BANK_BITS-1:0]   read_late_bank [QUEUE_DEPTH];
   logic [ROW_BITS-1:0]    read_row [QUEUE_DEPTH];
   logic [COL_BITS-1:0]    read_col [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] write_cas_flag;
@@ -193,6 +289,8 @@ module dmc_channel_core #(
   logic [QUEUE_DEPTH-1:0] write_precedence [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] write_rank;
   logic [BANK_BITS-1:0]   write_bank [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] write_late_rank;
+  logic [BANK_BITS-1:0]   write_late_bank [QUEUE_DEPTH];
   logic [ROW_BITS-1:0]    write_row [QUEUE_DEPTH];
   logic [COL_BITS-1:0]    write_col [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] read_activated;
@@ -203,6 +301,10 @@ module dmc_channel_core #(
   logic [1:0]             write_rank_ready_work;
   logic                   read_waiting;
   logic                   write_waiting;
+  logic                   read_stale_pending;
+  logic                   write_stale_pending;
+  logic                   read_pick_stale;
+  logic                   write_pick_stale;
   logic                   read_payload_epoch;
   logic [ID_BITS-1:0]     read_payload_id;
   logic                   write_payload_epoch;
@@ -214,9 +316,13 @@ module dmc_channel_core #(
   ) u_read_queue (
     .clk               (queue_clk),
     .rst               (rst),
-    .request_valid     (request_valid),
-    .request           (request),
+    .request_valid     (read_request_valid),
+    .request           (read_request),
+    .match_request     (read_match_request),
+    .request_slot      (read_request_slot),
     .request_epoch     (request_epoch),
+    .request_stale     (request_stale),
+    .mark_stale        (mark_stale),
     .request_hit       (request_hit),
     .request_open      (request_open),
     .request_urgent    (request_urgent),
@@ -224,28 +330,39 @@ module dmc_channel_core #(
     .other_match_index (write_match_index),
     .match_valid       (read_match_valid),
     .match_index       (read_match_index),
-    .pick              (pick),
+    .pick              (read_queue_pick),
     .pick_cas          (pick_read_cas),
     .other_cas_valid   (|pick_write_cas),
     .other_cas_index   (pick_write_index),
     .pick_cas_index    (pick_read_index),
-    .cas_ok            (read_cas_ok),
-    .miss_ok           (miss_ok),
+    .cas_bank_ok       (cas_bank_ok),
+    .cas_group_ok      (read_group_ok),
+    .act_bank_ok       (act_bank_ok),
+    .act_rank_ok       (act_rank_ok),
+    .pre_bank_ok       (pre_bank_ok),
+    .pre_rank_ok       (pre_rank_ok),
+    .refresh_block     (refresh_block),
+    .refresh_pair      (refresh_pair),
     .drain             (drain_next),
     .age_mark          (1'b0),
     .cas_flag          (read_cas_flag),
     .act_flag          (read_act_flag),
     .pre_flag          (read_pre_flag),
-    .precedence            (read_precedence),
+    .precedence        (read_precedence),
     .entry_rank        (read_rank),
     .entry_bank        (read_bank),
+    .late_rank         (read_late_rank),
+    .late_bank         (read_late_bank),
     .entry_row         (read_row),
     .entry_col         (read_col),
     .count             (read_count),
+    .count_next        (read_count_next),
     .activated         (read_activated),
     .rank_work         (read_rank_work),
     .rank_ready_work   (read_rank_ready_work),
     .waiting           (read_waiting),
+    .stale_pending     (read_stale_pending),
+    .pick_stale        (read_pick_stale),
     .payload_epoch     (read_payload_epoch),
     .payload_id        (read_payload_id)
   );
@@ -256,9 +373,13 @@ module dmc_channel_core #(
   ) u_write_queue (
     .clk               (queue_clk),
     .rst               (rst),
-    .request_valid     (request_valid),
-    .request           (request),
+    .request_valid     (write_request_valid),
+    .request           (write_request),
+    .match_request     (write_match_request),
+    .request_slot      (write_request_slot),
     .request_epoch     (request_epoch),
+    .request_stale     (request_stale),
+    .mark_stale        (mark_stale),
     .request_hit       (request_hit),
     .request_open      (request_open),
     .request_urgent    (request_urgent),
@@ -266,28 +387,39 @@ module dmc_channel_core #(
     .other_match_index (read_match_index),
     .match_valid       (write_match_valid),
     .match_index       (write_match_index),
-    .pick              (pick),
+    .pick              (write_queue_pick),
     .pick_cas          (pick_write_cas),
     .other_cas_valid   (|pick_read_cas),
     .other_cas_index   (pick_read_index),
     .pick_cas_index    (pick_write_index),
-    .cas_ok            (write_cas_ok),
-    .miss_ok           (miss_ok),
+    .cas_bank_ok       (cas_bank_ok),
+    .cas_group_ok      (write_group_ok),
+    .act_bank_ok       (act_bank_ok),
+    .act_rank_ok       (act_rank_ok),
+    .pre_bank_ok       (pre_bank_ok),
+    .pre_rank_ok       (pre_rank_ok),
+    .refresh_block     (refresh_block),
+    .refresh_pair      (refresh_pair),
     .drain             (drain_next),
     .age_mark          (age_mark),
     .cas_flag          (write_cas_flag),
     .act_flag          (write_act_flag),
     .pre_flag          (write_pre_flag),
-    .precedence            (write_precedence),
+    .precedence        (write_precedence),
     .entry_rank        (write_rank),
     .entry_bank        (write_bank),
+    .late_rank         (write_late_rank),
+    .late_bank         (write_late_bank),
     .entry_row         (write_row),
     .entry_col         (write_col),
     .count             (write_count),
+    .count_next        (write_count_next),
     .activated         (write_activated),
     .rank_work         (write_rank_work),
     .rank_ready_work   (write_rank_ready_work),
     .waiting           (write_waiting),
+    .stale_pending     (write_stale_pending),
+    .pick_stale        (write_pick_stale),
     .payload_epoch     (write_payload_epoch),
     .payload_id        (write_payload_id)
   );
@@ -301,8 +433,8 @@ module dmc_channel_core #(
     if (rst) begin
       accept_ok <= 1'b0;
     end else begin
-      accept_ok <= (7'(read_count) + in_flight + 7'd3 <= 7'(QUEUE_DEPTH))
-                 & (7'(write_count) + in_flight + 7'd3 <= 7'(QUEUE_DEPTH));
+      accept_ok <= (7'(read_count) + in_flight <= 7'(QUEUE_DEPTH - 3))
+                 & (7'(write_count) + in_flight <= 7'(QUEUE_DEPTH - 3));
     end
   end
 
@@ -318,9 +450,9 @@ module dmc_channel_core #(
   dmc_bank_occupancy #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_occupancy (
     .clk           (queue_clk),
     .rst           (rst),
-    .pick          (pick),
+    .pick          (occupancy_pick),
     .allocate      (request_valid),
-    .allocate_slot ({request.rank, request.bank}),
+    .allocate_slot (request_slot),
     .allocate_hit  (request_hit),
     .activated     ({write_activated, read_activated}),
     .has_hit       (has_hit),
@@ -335,7 +467,7 @@ module dmc_channel_core #(
     .tras            (tset.tras),
     .twr             (tset.twr),
     .trtp            (tset.trtp),
-    .pick            (pick),
+    .pick_next       (pick_next),
     .has_miss        (has_miss[BANKS-1:0]),
     .pre_age_limit   (pol_pre_age),
     .open_next       (bank_open_next[0]),
@@ -355,7 +487,7 @@ module dmc_channel_core #(
     .tras            (tset.tras),
     .twr             (tset.twr),
     .trtp            (tset.trtp),
-    .pick            (pick),
+    .pick_next       (pick_next),
     .has_miss        (has_miss[SLOTS-1:BANKS]),
     .pre_age_limit   (pol_pre_age),
     .open_next       (bank_open_next[1]),
@@ -402,8 +534,7 @@ module dmc_channel_core #(
   logic                   act_ready_next [2];
   logic [BANK_GROUPS-1:0] read_ready_next [2];
   logic [BANK_GROUPS-1:0] write_ready_next [2];
-  logic [PAIRS-1:0]       pair_act_ready_next [2];
-  logic [PAIRS-1:0]       pair_cas_block_next [2];
+  logic [PAIRS-1:0]       pair_ready_next [2];
   logic [1:0]             urgent_valid;
   command_t               urgent_command [2];
   logic [BANK_BITS-1:0]   urgent_bank [2];
@@ -418,6 +549,10 @@ module dmc_channel_core #(
   logic [1:0]             clock_disable;
   logic [1:0]             bank_quiet;
   logic [1:0]             self_refresh;
+  logic [1:0]             tracker_busy;
+  logic [1:0]             rank_clk;
+
+  assign rank_clk = {rank1_clk, rank0_clk};
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
@@ -432,9 +567,10 @@ module dmc_channel_core #(
   for (genvar r = 0; r < 2; r++) begin : g_rank
     dmc_rank_tracker #(.RANK(1'(r))) u_tracker (
       .clk                  (clk),
+      .bank_clk             (rank_clk[r]),
       .rst                  (rst),
       .tset                 (tset),
-      .pick                 (pick),
+      .pick                 (tracker_pick[r]),
       .ctrl_start           (ctrl_start),
       .refresh_enable       (pol_refresh_enable),
       .powerdown_enable     (pol_powerdown_enable),
@@ -453,8 +589,9 @@ module dmc_channel_core #(
       .act_ready_next       (act_ready_next[r]),
       .read_ready_next      (read_ready_next[r]),
       .write_ready_next     (write_ready_next[r]),
-      .pair_act_ready_next  (pair_act_ready_next[r]),
-      .pair_cas_block_next  (pair_cas_block_next[r]),
+      .pair_ready_next      (pair_ready_next[r]),
+      .refresh_block_next   (refresh_block[r]),
+      .refresh_pair_next    (refresh_pair[r]),
       .urgent_valid         (urgent_valid[r]),
       .urgent_command       (urgent_command[r]),
       .urgent_bank          (urgent_bank[r]),
@@ -467,7 +604,8 @@ module dmc_channel_core #(
       .wck_on_next          (wck_on_next[r]),
       .self_refresh         (self_refresh[r]),
       .clock_disable        (clock_disable[r]),
-      .bank_quiet           (bank_quiet[r])
+      .bank_quiet           (bank_quiet[r]),
+      .timers_busy          (tracker_busy[r])
     );
   end
 
@@ -484,13 +622,17 @@ module dmc_channel_core #(
   assign rank_ready_work = read_rank_ready_work | write_rank_ready_work;
   assign last_rank_next = pick.is_cas ? pick.rank : last_rank;
 
+  // verilator lint_off PINCONNECTEMPTY
   dmc_timer #(.WIDTH(4)) u_rank_switch (
     .clk        (clk),
     .rst        (rst),
     .load       (pick.is_cas),
     .limit      (tset.trank),
-    .ready_next (switch_gap_ready)
+    .limit_short(tset.trank <= 4'd2),
+    .ready_next (switch_gap_ready),
+    .running    ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   always_comb begin
     rank_wait_next = rank_wait;
@@ -501,7 +643,11 @@ module dmc_channel_core #(
     end
   end
 
-  assign rank_hold_next = rank_ready_work[~last_rank_next] & (rank_wait_next >= pol_rank_age);
+  // the age limit is compared a cycle early against the wait that the next cycle will count
+  logic rank_age_reached;
+
+  assign rank_hold_next = rank_ready_work[~last_rank_next]
+                        & ((last_rank_next != last_rank) ? (pol_rank_age == '0) : rank_age_reached);
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -513,25 +659,45 @@ module dmc_channel_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // rank switch and drain state follows the queue contents and is all at rest when the queue
+  // region stops, so it sits in that region
+  always_ff @(posedge queue_clk) begin
     if (rst) begin
       last_rank <= 1'b0;
       rank_wait <= '0;
+      rank_age_reached <= (pol_rank_age <= 10'd1);
     end else begin
       last_rank <= last_rank_next;
       rank_wait <= rank_wait_next;
+      rank_age_reached <= (11'(rank_wait_next) + 11'd1 >= 11'(pol_rank_age));
     end
   end
 
   // write drain
   logic [9:0] write_wait;
 
+  // watermarks are compared against the next count and registered beside it
+  logic write_at_high;
+  logic write_above_low;
+  logic read_empty;
+
+  always_ff @(posedge queue_clk) begin
+    if (rst) begin
+      write_at_high <= (pol_wr_high == '0);
+      write_above_low <= 1'b0;
+      read_empty <= 1'b1;
+    end else begin
+      write_at_high <= (write_count_next >= pol_wr_high);
+      write_above_low <= (write_count_next > pol_wr_low);
+      read_empty <= (read_count_next == '0);
+    end
+  end
+
   assign drain_next = (write_count != '0)
-                    & ((write_count >= pol_wr_high) | read_waiting | write_waiting | (read_count == '0)
-                       | (drain & (write_count > pol_wr_low)));
+                    & (write_at_high | read_waiting | write_waiting | read_empty | (drain & write_above_low));
   assign age_mark = ~drain & (write_count != '0) & (write_wait >= pol_wr_age);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (rst) begin
       drain <= 1'b0;
       write_wait <= '0;
@@ -545,21 +711,20 @@ module dmc_channel_core #(
     end
   end
 
-  // readiness per rank and bank for the next pick
+  // readiness for the next pick, split into bank terms and rank or group terms
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int b = 0; b < BANKS; b++) begin
-        read_cas_ok[r*BANKS+b] = bank_cas_ready_next[r][b] & ~pair_cas_block_next[r][b%PAIRS] & ~bank_aged[r][b]
-                               & read_ready_next[r][b/4] & switch_ok_next[r] & ~dfs_drain;
-        write_cas_ok[r*BANKS+b] = bank_cas_ready_next[r][b] & ~pair_cas_block_next[r][b%PAIRS] & ~bank_aged[r][b]
-                                & write_ready_next[r][b/4] & switch_ok_next[r] & ~dfs_drain;
-        if (bank_open_next[r][b]) begin
-          miss_ok[r*BANKS+b] = bank_pre_ready_next[r][b] & rank_ready_next[r] & (~has_hit[r*BANKS+b] | bank_aged[r][b]);
-        end else begin
-          miss_ok[r*BANKS+b] = bank_precharged_next[r][b] & pair_act_ready_next[r][b%PAIRS] & act_ready_next[r]
-                             & ~dfs_drain;
-        end
+        cas_bank_ok[r*BANKS+b] = bank_cas_ready_next[r][b] & ~bank_aged[r][b];
+        act_bank_ok[r*BANKS+b] = bank_precharged_next[r][b] & pair_ready_next[r][b%PAIRS];
+        pre_bank_ok[r*BANKS+b] = bank_pre_ready_next[r][b] & (~has_hit[r*BANKS+b] | bank_aged[r][b]);
       end
+      for (int g = 0; g < BANK_GROUPS; g++) begin
+        read_group_ok[r*BANK_GROUPS+g] = read_ready_next[r][g] & switch_ok_next[r] & ~dfs_drain;
+        write_group_ok[r*BANK_GROUPS+g] = write_ready_next[r][g] & switch_ok_next[r] & ~dfs_drain;
+      end
+      act_rank_ok[r] = act_ready_next[r] & ~dfs_drain;
+      pre_rank_ok[r] = rank_ready_next[r];
     end
   end
 
@@ -581,21 +746,26 @@ module dmc_channel_core #(
   // picker
   dmc_picker #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_picker (
     .clk            (clk),
+    .queue_clk      (queue_clk),
     .rst            (rst),
     .read_cas_flag  (read_cas_flag),
     .read_act_flag  (read_act_flag),
     .read_pre_flag  (read_pre_flag),
-    .read_precedence    (read_precedence),
+    .read_precedence  (read_precedence),
     .read_rank      (read_rank),
     .read_bank      (read_bank),
+    .read_late_rank (read_late_rank),
+    .read_late_bank (read_late_bank),
     .read_row       (read_row),
     .read_col       (read_col),
     .write_cas_flag (write_cas_flag),
     .write_act_flag (write_act_flag),
     .write_pre_flag (write_pre_flag),
-    .write_precedence   (write_precedence),
+    .write_precedence (write_precedence),
     .write_rank     (write_rank),
     .write_bank     (write_bank),
+    .write_late_rank (write_late_rank),
+    .write_late_bank (write_late_bank),
     .write_row      (write_row),
     .write_col      (write_col),
     .urgent_valid   (urgent_valid),
@@ -610,6 +780,7 @@ module dmc_channel_core #(
     .cas_enable     (cas_enable),
     .write_first    (drain),
     .pick           (pick),
+    .pick_next      (pick_next),
     .pick_read_cas  (pick_read_cas),
     .pick_write_cas (pick_write_cas)
   );
@@ -618,7 +789,8 @@ module dmc_channel_core #(
   logic               done_valid;
   logic               done_write;
   logic               done_rank;
-  logic               done_epoch;
+  logic               done_stale;
+  logic               completion_stale;
   logic [ID_BITS-1:0] done_id;
   logic               completion_busy;
   logic               descriptor_busy;
@@ -629,6 +801,9 @@ module dmc_channel_core #(
     .cas_picked  (pick.is_cas),
     .cas_write   (pick.write),
     .cas_rank    (pick.rank),
+    .mark_stale  (mark_stale),
+    .read_stale  (read_pick_stale),
+    .write_stale (write_pick_stale),
     .read_epoch  (read_payload_epoch),
     .read_id     (read_payload_id),
     .write_epoch (write_payload_epoch),
@@ -636,9 +811,10 @@ module dmc_channel_core #(
     .done_valid  (done_valid),
     .done_write  (done_write),
     .done_rank   (done_rank),
-    .done_epoch  (done_epoch),
-    .done_id     (done_id),
-    .busy        (completion_busy),
+    .done_stale    (done_stale),
+    .done_id       (done_id),
+    .busy          (completion_busy),
+    .stale_pending (completion_stale),
     .cpl_push    (cpl_push),
     .cpl_data    (cpl_data)
   );
@@ -650,9 +826,8 @@ module dmc_channel_core #(
     .done_valid        (done_valid),
     .done_write        (done_write),
     .done_rank         (done_rank),
-    .done_epoch        (done_epoch),
+    .done_stale        (done_stale),
     .done_id           (done_id),
-    .epoch             (ing_epoch),
     .credit            (dp_credit),
     .credit_ready_next (credit_ready_next),
     .busy              (descriptor_busy),
@@ -663,25 +838,13 @@ module dmc_channel_core #(
     .dp_rank           (dp_rank)
   );
 
-  // requests per fabric epoch, counted from the request register to the payload read
-  logic [6:0] epoch_count [2];
-  logic [6:0] epoch_count_next [2];
-
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      epoch_count_next[e] = epoch_count[e] + 7'(popped & (ing_epoch == 1'(e))) - 7'(done_valid & (done_epoch == 1'(e)));
-    end
-  end
-
+  // ports stay closed while a stale request is anywhere between the request register and the completion
   always_ff @(posedge clk) begin
     if (rst) begin
-      epoch_count[0] <= '0;
-      epoch_count[1] <= '0;
       old_epoch_pending <= 1'b0;
     end else begin
-      epoch_count[0] <= epoch_count_next[0];
-      epoch_count[1] <= epoch_count_next[1];
-      old_epoch_pending <= (epoch_count_next[~ing_epoch] != '0);
+      old_epoch_pending <= mark_stale | (request_valid & request_stale) | read_stale_pending | write_stale_pending
+                         | completion_stale;
     end
   end
 
@@ -723,8 +886,8 @@ module dmc_channel_core #(
   end
 
   // gate enables, one cycle ahead of every write into their region
-  assign rank0_gate_next = rst | swap_pending | dfs_drain | ~bank_quiet[0] | bank_busy[0];
-  assign rank1_gate_next = rst | swap_pending | dfs_drain | ~bank_quiet[1] | bank_busy[1];
+  assign rank0_gate_next = rst | swap_pending | dfs_drain | ~bank_quiet[0] | bank_busy[0] | tracker_busy[0];
+  assign rank1_gate_next = rst | swap_pending | dfs_drain | ~bank_quiet[1] | bank_busy[1] | tracker_busy[1];
   assign queue_gate_next = rst | ing_not_empty | popped | request_valid | (read_count != '0) | (write_count != '0);
 
 endmodule

@@ -5,9 +5,8 @@ module dmc_dp_port (
   input  logic                        done_valid,
   input  logic                        done_write,
   input  logic                        done_rank,
-  input  logic                        done_epoch,
+  input  logic                        done_stale,
   input  logic [dmc_pkg::ID_BITS-1:0] done_id,
-  input  logic                        epoch,
   input  logic                        credit,
   output logic                        credit_ready_next,
   output logic                        busy,
@@ -69,7 +68,7 @@ module dmc_dp_port (
         stage_valid[k] <= done_valid;
         stage_write[k] <= done_write;
         stage_rank[k] <= done_rank;
-        stage_stale[k] <= done_valid & (done_epoch != epoch);
+        stage_stale[k] <= done_valid & done_stale;
         stage_id[k] <= done_id;
       end else begin
         stage_valid[k] <= stage_valid[k-1];

@@ -2,6 +2,7 @@ module dmc_picker #(
   parameter int QUEUE_DEPTH = 24
 ) (
   input  logic                              clk,
+  input  logic                              queue_clk,
   input  logic                              rst,
   input  logic [QUEUE_DEPTH-1:0]            read_cas_flag,
   input  logic [QUEUE_DEPTH-1:0]            read_act_flag,
@@ -9,6 +10,8 @@ module dmc_picker #(
   input  logic [QUEUE_DEPTH-1:0]            read_precedence [QUEUE_DEPTH],
   input  logic [QUEUE_DEPTH-1:0]            read_rank,
   input  logic [dmc_pkg::BANK_BITS-1:0]     read_bank [QUEUE_DEPTH],
+  input  logic [QUEUE_DEPTH-1:0]            read_late_rank,
+  input  logic [dmc_pkg::BANK_BITS-1:0]     read_late_bank [QUEUE_DEPTH],
   input  logic [dmc_pkg::ROW_BITS-1:0]      read_row [QUEUE_DEPTH],
   input  logic [dmc_pkg::COL_BITS-1:0]      read_col [QUEUE_DEPTH],
   input  logic [QUEUE_DEPTH-1:0]            write_cas_flag,
@@ -17,6 +20,8 @@ module dmc_picker #(
   input  logic [QUEUE_DEPTH-1:0]            write_precedence [QUEUE_DEPTH],
   input  logic [QUEUE_DEPTH-1:0]            write_rank,
   input  logic [dmc_pkg::BANK_BITS-1:0]     write_bank [QUEUE_DEPTH],
+  input  logic [QUEUE_DEPTH-1:0]            write_late_rank,
+  input  logic [dmc_pkg::BANK_BITS-1:0]     write_late_bank [QUEUE_DEPTH],
   input  logic [dmc_pkg::ROW_BITS-1:0]      write_row [QUEUE_DEPTH],
   input  logic [dmc_pkg::COL_BITS-1:0]      write_col [QUEUE_DEPTH],
   input  logic [1:0]                        urgent_valid,
@@ -31,14 +36,25 @@ module dmc_picker #(
   input  logic                              cas_enable,
   input  logic                              write_first,
   output dmc_pkg::pick_t                    pick,
+  output dmc_pkg::pick_t                    pick_next,
   output logic [QUEUE_DEPTH-1:0]            pick_read_cas,
   output logic [QUEUE_DEPTH-1:0]            pick_write_cas
 );
 
   import dmc_pkg::*;
 
+  // replicas of the registered pick, each with one group of loads: one per half queue for
+  // the late qualification, and one for the class decision
+  localparam int HALF = QUEUE_DEPTH / 2;
+
+  // verilator lint_off UNUSEDSIGNAL
+  pick_control_t read_pick [2];
+  pick_control_t write_pick [2];
+  pick_control_t class_pick;
+  // verilator lint_on UNUSEDSIGNAL
+  logic          forced;
+
   // late qualification by the pick now on its way to DFI
-  logic                   rank_block;
   logic [QUEUE_DEPTH-1:0] read_same_rank;
   logic [QUEUE_DEPTH-1:0] read_same_bank;
   logic [QUEUE_DEPTH-1:0] write_same_rank;
@@ -50,27 +66,31 @@ module dmc_picker #(
   logic [QUEUE_DEPTH-1:0] write_act_ready;
   logic [QUEUE_DEPTH-1:0] write_pre_ready;
 
-  assign rank_block = pick.is_rank_command;
-
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      read_same_rank[i] = (read_rank[i] == pick.rank);
-      read_same_bank[i] = read_same_rank[i] & (read_bank[i] == pick.bank);
-      write_same_rank[i] = (write_rank[i] == pick.rank);
-      write_same_bank[i] = write_same_rank[i] & (write_bank[i] == pick.bank);
+      // verilator lint_off UNUSEDSIGNAL
+      pick_control_t read_copy;
+      pick_control_t write_copy;
+      // verilator lint_on UNUSEDSIGNAL
+      read_copy = read_pick[(i < HALF) ? 0 : 1];
+      write_copy = write_pick[(i < HALF) ? 0 : 1];
+      read_same_rank[i] = (read_late_rank[i] == read_copy.rank);
+      read_same_bank[i] = read_same_rank[i] & (read_late_bank[i] == read_copy.bank);
+      write_same_rank[i] = (write_late_rank[i] == write_copy.rank);
+      write_same_bank[i] = write_same_rank[i] & (write_late_bank[i] == write_copy.bank);
+      read_cas_ready[i] = read_cas_flag[i] & ~(read_same_bank[i] & read_copy.is_pre)
+                        & ~(read_same_rank[i] & read_copy.is_rank_command);
+      read_act_ready[i] = read_act_flag[i] & ~(read_same_bank[i] & read_copy.is_pre)
+                        & ~(read_same_rank[i] & (read_copy.is_rank_command | read_copy.is_refresh));
+      read_pre_ready[i] = read_pre_flag[i] & ~(read_same_bank[i] & (read_copy.is_pre | read_copy.is_cas))
+                        & ~(read_same_rank[i] & read_copy.is_rank_command);
+      write_cas_ready[i] = write_cas_flag[i] & ~(write_same_bank[i] & write_copy.is_pre)
+                         & ~(write_same_rank[i] & write_copy.is_rank_command);
+      write_act_ready[i] = write_act_flag[i] & ~(write_same_bank[i] & write_copy.is_pre)
+                         & ~(write_same_rank[i] & (write_copy.is_rank_command | write_copy.is_refresh));
+      write_pre_ready[i] = write_pre_flag[i] & ~(write_same_bank[i] & (write_copy.is_pre | write_copy.is_cas))
+                         & ~(write_same_rank[i] & write_copy.is_rank_command);
     end
-    read_cas_ready = read_cas_flag & ~(read_same_bank & {QUEUE_DEPTH{pick.is_pre}})
-                   & ~(read_same_rank & {QUEUE_DEPTH{rank_block}});
-    read_act_ready = read_act_flag & ~(read_same_bank & {QUEUE_DEPTH{pick.is_pre}})
-                   & ~(read_same_rank & {QUEUE_DEPTH{rank_block | pick.is_refresh}});
-    read_pre_ready = read_pre_flag & ~(read_same_bank & {QUEUE_DEPTH{pick.is_pre | pick.is_cas}})
-                   & ~(read_same_rank & {QUEUE_DEPTH{rank_block}});
-    write_cas_ready = write_cas_flag & ~(write_same_bank & {QUEUE_DEPTH{pick.is_pre}})
-                    & ~(write_same_rank & {QUEUE_DEPTH{rank_block}});
-    write_act_ready = write_act_flag & ~(write_same_bank & {QUEUE_DEPTH{pick.is_pre}})
-                    & ~(write_same_rank & {QUEUE_DEPTH{rank_block | pick.is_refresh}});
-    write_pre_ready = write_pre_flag & ~(write_same_bank & {QUEUE_DEPTH{pick.is_pre | pick.is_cas}})
-                    & ~(write_same_rank & {QUEUE_DEPTH{rank_block}});
   end
 
   // oldest ready entry per queue and class
@@ -137,18 +157,20 @@ module dmc_picker #(
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       logic same;
-      same = (pick.rank == 1'(r));
-      urgent_ok[r] = urgent_valid[r] & ~(same & (pick.is_act1 | pick.is_refresh | pick.is_rank_command
-                                                 | ((pick.is_cas | pick.is_pre) & (pick.bank == urgent_bank[r]))));
-      command_ok[r] = command_valid[r] & ~(same & (pick.is_cas | pick.is_pre | pick.is_act1 | pick.is_refresh
-                                                   | pick.is_rank_command));
-      refresh_ok[r] = refresh_valid[r] & ~(same & (pick.is_act1 | pick.is_refresh | pick.is_rank_command
-                                                   | ((pick.is_cas | pick.is_pre) & (pick.bank == refresh_bank[r]))));
+      same = (class_pick.rank == 1'(r));
+      urgent_ok[r] = urgent_valid[r]
+                   & ~(same & (class_pick.is_act1 | class_pick.is_refresh | class_pick.is_rank_command
+                               | ((class_pick.is_cas | class_pick.is_pre) & (class_pick.bank == urgent_bank[r]))));
+      command_ok[r] = command_valid[r]
+                    & ~(same & (class_pick.is_cas | class_pick.is_pre | class_pick.is_act1 | class_pick.is_refresh
+                                | class_pick.is_rank_command));
+      refresh_ok[r] = refresh_valid[r]
+                    & ~(same & (class_pick.is_act1 | class_pick.is_refresh | class_pick.is_rank_command
+                                | ((class_pick.is_cas | class_pick.is_pre) & (class_pick.bank == refresh_bank[r]))));
     end
   end
 
   // class priority
-  logic forced;
   logic take_urgent;
   logic take_command;
   logic take_cas;
@@ -159,10 +181,9 @@ module dmc_picker #(
   logic act_from_write;
   logic pre_from_write;
 
-  assign forced = pick.is_act1 | (pick.valid & (pick.command == CMD_MRW1));
   assign take_urgent = ~forced & |urgent_ok;
   assign take_command = ~forced & ~|urgent_ok & |command_ok;
-  assign take_cas = ~forced & ~|urgent_ok & ~|command_ok & cas_enable & ~pick.is_cas & (read_cas_any | write_cas_any);
+  assign take_cas = ~forced & ~|urgent_ok & ~|command_ok & cas_enable & ~class_pick.is_cas & (read_cas_any | write_cas_any);
   assign take_act = ~forced & ~|urgent_ok & ~|command_ok & ~take_cas & (read_act_any | write_act_any);
   assign take_pre = ~forced & ~|urgent_ok & ~|command_ok & ~take_cas & ~take_act & (read_pre_any | write_pre_any);
   assign take_refresh = ~forced & ~|urgent_ok & ~|command_ok & ~take_cas & ~take_act & ~take_pre & |refresh_ok;
@@ -172,38 +193,87 @@ module dmc_picker #(
   assign act_from_write = write_first ? write_act_any : ~read_act_any;
   assign pre_from_write = write_first ? write_pre_any : ~read_pre_any;
 
-  logic [QUEUE_DEPTH-1:0] read_take;
-  logic [QUEUE_DEPTH-1:0] write_take;
+  // fields of the oldest entry of every class, formed beside the class decision so that
+  // the decision only selects among them. Row is kept for ACT-1 and column for CAS alone
+  logic                 read_cas_rank;
+  logic                 write_cas_rank;
+  logic                 read_act_rank;
+  logic                 write_act_rank;
+  logic                 read_pre_rank;
+  logic                 write_pre_rank;
+  logic [BANK_BITS-1:0] read_cas_bank;
+  logic [BANK_BITS-1:0] write_cas_bank;
+  logic [BANK_BITS-1:0] read_act_bank;
+  logic [BANK_BITS-1:0] write_act_bank;
+  logic [BANK_BITS-1:0] read_pre_bank;
+  logic [BANK_BITS-1:0] write_pre_bank;
+  logic [COL_BITS-1:0]  read_cas_col;
+  logic [COL_BITS-1:0]  write_cas_col;
+  logic [ROW_BITS-1:0]  read_act_row;
+  logic [ROW_BITS-1:0]  write_act_row;
 
   always_comb begin
-    read_take = (read_cas_grant & {QUEUE_DEPTH{take_cas & ~cas_from_write}})
-              | (read_act_grant & {QUEUE_DEPTH{take_act & ~act_from_write}})
-              | (read_pre_grant & {QUEUE_DEPTH{take_pre & ~pre_from_write}});
-    write_take = (write_cas_grant & {QUEUE_DEPTH{take_cas & cas_from_write}})
-               | (write_act_grant & {QUEUE_DEPTH{take_act & act_from_write}})
-               | (write_pre_grant & {QUEUE_DEPTH{take_pre & pre_from_write}});
+    read_cas_rank = |(read_cas_grant & read_rank);
+    write_cas_rank = |(write_cas_grant & write_rank);
+    read_act_rank = |(read_act_grant & read_rank);
+    write_act_rank = |(write_act_grant & write_rank);
+    read_pre_rank = |(read_pre_grant & read_rank);
+    write_pre_rank = |(write_pre_grant & write_rank);
+    read_cas_bank = '0;
+    write_cas_bank = '0;
+    read_act_bank = '0;
+    write_act_bank = '0;
+    read_pre_bank = '0;
+    write_pre_bank = '0;
+    read_cas_col = '0;
+    write_cas_col = '0;
+    read_act_row = '0;
+    write_act_row = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      read_cas_bank = read_cas_bank | ({BANK_BITS{read_cas_grant[i]}} & read_bank[i]);
+      write_cas_bank = write_cas_bank | ({BANK_BITS{write_cas_grant[i]}} & write_bank[i]);
+      read_act_bank = read_act_bank | ({BANK_BITS{read_act_grant[i]}} & read_bank[i]);
+      write_act_bank = write_act_bank | ({BANK_BITS{write_act_grant[i]}} & write_bank[i]);
+      read_pre_bank = read_pre_bank | ({BANK_BITS{read_pre_grant[i]}} & read_bank[i]);
+      write_pre_bank = write_pre_bank | ({BANK_BITS{write_pre_grant[i]}} & write_bank[i]);
+      read_cas_col = read_cas_col | ({COL_BITS{read_cas_grant[i]}} & read_col[i]);
+      write_cas_col = write_cas_col | ({COL_BITS{write_cas_grant[i]}} & write_col[i]);
+      read_act_row = read_act_row | ({ROW_BITS{read_act_grant[i]}} & read_row[i]);
+      write_act_row = write_act_row | ({ROW_BITS{write_act_grant[i]}} & write_row[i]);
+    end
   end
 
-  // fields of the chosen entry
+  // the chosen class and queue
+  logic                 take_read_cas;
+  logic                 take_write_cas;
+  logic                 take_read_act;
+  logic                 take_write_act;
+  logic                 take_read_pre;
+  logic                 take_write_pre;
   logic                 entry_rank;
   logic [BANK_BITS-1:0] entry_bank;
   logic [ROW_BITS-1:0]  entry_row;
   logic [COL_BITS-1:0]  entry_col;
 
+  assign take_read_cas = take_cas & ~cas_from_write;
+  assign take_write_cas = take_cas & cas_from_write;
+  assign take_read_act = take_act & ~act_from_write;
+  assign take_write_act = take_act & act_from_write;
+  assign take_read_pre = take_pre & ~pre_from_write;
+  assign take_write_pre = take_pre & pre_from_write;
+
   always_comb begin
-    entry_rank = |(read_take & read_rank) | |(write_take & write_rank);
-    entry_bank = '0;
-    entry_row = '0;
-    entry_col = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      entry_bank = entry_bank | ({BANK_BITS{read_take[i]}} & read_bank[i]) | ({BANK_BITS{write_take[i]}} & write_bank[i]);
-      entry_row = entry_row | ({ROW_BITS{read_take[i]}} & read_row[i]) | ({ROW_BITS{write_take[i]}} & write_row[i]);
-      entry_col = entry_col | ({COL_BITS{read_take[i]}} & read_col[i]) | ({COL_BITS{write_take[i]}} & write_col[i]);
-    end
+    entry_rank = (take_read_cas & read_cas_rank) | (take_write_cas & write_cas_rank)
+               | (take_read_act & read_act_rank) | (take_write_act & write_act_rank)
+               | (take_read_pre & read_pre_rank) | (take_write_pre & write_pre_rank);
+    entry_bank = ({BANK_BITS{take_read_cas}} & read_cas_bank) | ({BANK_BITS{take_write_cas}} & write_cas_bank)
+               | ({BANK_BITS{take_read_act}} & read_act_bank) | ({BANK_BITS{take_write_act}} & write_act_bank)
+               | ({BANK_BITS{take_read_pre}} & read_pre_bank) | ({BANK_BITS{take_write_pre}} & write_pre_bank);
+    entry_row = ({ROW_BITS{take_read_act}} & read_act_row) | ({ROW_BITS{take_write_act}} & write_act_row);
+    entry_col = ({COL_BITS{take_read_cas}} & read_cas_col) | ({COL_BITS{take_write_cas}} & write_cas_col);
   end
 
   // next pick
-  pick_t pick_next;
   logic  urgent_rank;
   logic  command_rank;
   logic  refresh_rank;
@@ -214,7 +284,7 @@ module dmc_picker #(
 
   always_comb begin
     pick_next = PICK_IDLE;
-    if (pick.is_act1) begin
+    if (class_pick.is_act1) begin
       pick_next = pick;
       pick_next.command = CMD_ACT2;
       pick_next.is_act1 = 1'b0;
@@ -265,12 +335,31 @@ module dmc_picker #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pick <= PICK_IDLE;
+      read_pick[0] <= '0;
+      read_pick[1] <= '0;
+      write_pick[0] <= '0;
+      write_pick[1] <= '0;
+      class_pick <= '0;
+      forced <= 1'b0;
+    end else begin
+      pick <= pick_next;
+      read_pick[0] <= pick_control(pick_next);
+      read_pick[1] <= pick_control(pick_next);
+      write_pick[0] <= pick_control(pick_next);
+      write_pick[1] <= pick_control(pick_next);
+      class_pick <= pick_control(pick_next);
+      forced <= pick_next.is_act1 | (pick_next.valid & (pick_next.command == CMD_MRW1));
+    end
+  end
+
+  // the entry of a CAS exists only while the queue region runs
+  always_ff @(posedge queue_clk) begin
+    if (rst) begin
       pick_read_cas <= '0;
       pick_write_cas <= '0;
     end else begin
-      pick <= pick_next;
-      pick_read_cas <= read_take & {QUEUE_DEPTH{take_cas}};
-      pick_write_cas <= write_take & {QUEUE_DEPTH{take_cas}};
+      pick_read_cas <= read_cas_grant & {QUEUE_DEPTH{take_read_cas}};
+      pick_write_cas <= write_cas_grant & {QUEUE_DEPTH{take_write_cas}};
     end
   end
 

@@ -2,12 +2,13 @@ module dmc_rank_tracker #(
   parameter bit RANK = 1'b0
 ) (
   input  logic                              clk,
+  input  logic                              bank_clk,
   input  logic                              rst,
   // verilator lint_off UNUSEDSIGNAL
   input  dmc_pkg::tset_t                    tset,
   // verilator lint_on UNUSEDSIGNAL
   // verilator lint_off UNUSEDSIGNAL
-  input  dmc_pkg::pick_t                    pick,
+  input  dmc_pkg::pick_control_t            pick,
   // verilator lint_on UNUSEDSIGNAL
   input  logic                              ctrl_start,
   input  logic                              refresh_enable,
@@ -27,8 +28,9 @@ module dmc_rank_tracker #(
   output logic                              act_ready_next,
   output logic [dmc_pkg::BANK_GROUPS-1:0]   read_ready_next,
   output logic [dmc_pkg::BANK_GROUPS-1:0]   write_ready_next,
-  output logic [dmc_pkg::PAIRS-1:0]         pair_act_ready_next,
-  output logic [dmc_pkg::PAIRS-1:0]         pair_cas_block_next,
+  output logic [dmc_pkg::PAIRS-1:0]         pair_ready_next,
+  output logic                              refresh_block_next,
+  output logic [2:0]                        refresh_pair_next,
   output logic                              urgent_valid,
   output dmc_pkg::command_t                 urgent_command,
   output logic [dmc_pkg::BANK_BITS-1:0]     urgent_bank,
@@ -41,7 +43,8 @@ module dmc_rank_tracker #(
   output logic                              wck_on_next,
   output logic                              self_refresh,
   output logic                              clock_disable,
-  output logic                              bank_quiet
+  output logic                              bank_quiet,
+  output logic                              timers_busy
 );
 
   import dmc_pkg::*;
@@ -66,21 +69,27 @@ module dmc_rank_tracker #(
   // activate spacing
   logic trrd_ready;
   logic pbr_ready;
+  logic trrd_running;
 
   dmc_timer #(.WIDTH(5)) u_trrd (
-    .clk        (clk),
+    .clk        (bank_clk),
     .rst        (rst),
     .load       (pick_act1 | pick_refresh),
     .limit      (tset.trrd),
-    .ready_next (trrd_ready)
+    .limit_short(tset.trrd <= 5'd2),
+    .ready_next (trrd_ready),
+    .running    (trrd_running)
   );
 
+  // verilator lint_off PINCONNECTEMPTY
   dmc_timer #(.WIDTH(8)) u_tpbr2pbr (
     .clk        (clk),
     .rst        (rst),
     .load       (pick_refresh),
     .limit      (tset.tpbr2pbr),
-    .ready_next (pbr_ready)
+    .limit_short(tset.tpbr2pbr <= 8'd2),
+    .ready_next (pbr_ready),
+    .running    ()
   );
 
   // four-activate window, one count per recent activate
@@ -108,7 +117,7 @@ module dmc_rank_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     for (int t = 0; t < 4; t++) begin
       if (rst) begin
         faw_count[t] <= '0;
@@ -127,15 +136,20 @@ module dmc_rank_tracker #(
       .rst        (rst),
       .load       (pick_refresh & (pick.bank[2:0] == 3'(p))),
       .limit      (tset.trfcpb),
-      .ready_next (pair_ready[p])
+      .limit_short(tset.trfcpb <= 9'd2),
+      .ready_next (pair_ready[p]),
+      .running    ()
     );
   end
+  // verilator lint_on PINCONNECTEMPTY
 
   // column spacing and turnaround
   logic [5:0] read_limit;
   logic [5:0] write_limit;
   logic       read_rank_ready;
   logic       write_rank_ready;
+  logic       read_rank_running;
+  logic       write_rank_running;
 
   always_comb begin
     read_limit = {2'b00, tset.tccd_s};
@@ -149,24 +163,30 @@ module dmc_rank_tracker #(
   end
 
   dmc_timer #(.WIDTH(6)) u_read_rank (
-    .clk        (clk),
+    .clk        (bank_clk),
     .rst        (rst),
     .load       (pick_cas),
     .limit      (read_limit),
-    .ready_next (read_rank_ready)
+    .limit_short((tset.tccd_s <= 4'd2) & (!pick_write || tset.twtr_s <= 6'd2)),
+    .ready_next (read_rank_ready),
+    .running    (read_rank_running)
   );
 
   dmc_timer #(.WIDTH(6)) u_write_rank (
-    .clk        (clk),
+    .clk        (bank_clk),
     .rst        (rst),
     .load       (pick_cas),
     .limit      (write_limit),
-    .ready_next (write_rank_ready)
+    .limit_short((tset.tccd_s <= 4'd2) & (!pick_read || tset.trtw <= 6'd2)),
+    .ready_next (write_rank_ready),
+    .running    (write_rank_running)
   );
 
   logic [BANK_GROUPS-1:0] read_group_ready;
   logic [BANK_GROUPS-1:0] write_group_ready;
   logic [5:0]             read_group_limit;
+  logic [BANK_GROUPS-1:0] read_group_running;
+  logic [BANK_GROUPS-1:0] write_group_running;
 
   always_comb begin
     read_group_limit = {1'b0, tset.tccd_l};
@@ -177,45 +197,55 @@ module dmc_rank_tracker #(
 
   for (genvar g = 0; g < BANK_GROUPS; g++) begin : g_group
     dmc_timer #(.WIDTH(6)) u_read_group (
-      .clk        (clk),
+      .clk        (bank_clk),
       .rst        (rst),
       .load       (pick_cas & (pick_group == 2'(g))),
       .limit      (read_group_limit),
-      .ready_next (read_group_ready[g])
+      .limit_short((tset.tccd_l <= 5'd2) & (!pick_write || tset.twtr_l <= 6'd2)),
+      .ready_next (read_group_ready[g]),
+      .running    (read_group_running[g])
     );
 
     dmc_timer #(.WIDTH(5)) u_write_group (
-      .clk        (clk),
+      .clk        (bank_clk),
       .rst        (rst),
       .load       (pick_cas & (pick_group == 2'(g))),
       .limit      (tset.tccd_l),
-      .ready_next (write_group_ready[g])
+      .limit_short(tset.tccd_l <= 5'd2),
+      .ready_next (write_group_ready[g]),
+      .running    (write_group_running[g])
     );
   end
 
   // WCK sync, exit and residency timers
   logic       sync_ready;
+  logic       sync_running;
   logic       command_ready;
   logic       residency_ready;
   logic [8:0] exit_limit;
   logic [6:0] residency_limit;
 
   dmc_timer #(.WIDTH(5)) u_twcksync (
-    .clk        (clk),
+    .clk        (bank_clk),
     .rst        (rst),
     .load       (mine & (pick.command == CMD_CASWS)),
     .limit      (tset.twcksync),
-    .ready_next (sync_ready)
+    .limit_short(tset.twcksync <= 5'd2),
+    .ready_next (sync_ready),
+    .running    (sync_running)
   );
 
   assign exit_limit = (pick.command == CMD_SRX) ? tset.txsr : {4'b0000, tset.txp};
 
+  // verilator lint_off PINCONNECTEMPTY
   dmc_timer #(.WIDTH(9)) u_exit (
     .clk        (clk),
     .rst        (rst),
     .load       (mine & ((pick.command == CMD_PDX) | (pick.command == CMD_SRX))),
     .limit      (exit_limit),
-    .ready_next (command_ready)
+    .limit_short(exit_limit <= 9'd2),
+    .ready_next (command_ready),
+    .running    ()
   );
 
   assign residency_limit = (pick.command == CMD_SRE) ? tset.tsr : {2'b00, tset.tcspd};
@@ -225,8 +255,17 @@ module dmc_rank_tracker #(
     .rst        (rst),
     .load       (mine & ((pick.command == CMD_PDE) | (pick.command == CMD_SRE))),
     .limit      (residency_limit),
-    .ready_next (residency_ready)
+    .limit_short(residency_limit <= 7'd2),
+    .ready_next (residency_ready),
+    .running    ()
   );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // spacing timers sit in the bank-state region, which stops only once every count is zero.
+  // The refresh timers stay on the free-running clock because refresh keeps them busy.
+  assign timers_busy = trrd_running | read_rank_running | write_rank_running
+                     | |read_group_running | |write_group_running | sync_running
+                     | (faw_count[0] != '0) | (faw_count[1] != '0) | (faw_count[2] != '0) | (faw_count[3] != '0);
 
   // low-power state
   logic        powered_down;
@@ -249,6 +288,23 @@ module dmc_rank_tracker #(
   assign low_power_next = powered_down_next | self_refresh_next;
   assign idle_count_next = has_work ? '0 : (idle_count == 12'hfff) ? idle_count : idle_count + 12'd1;
 
+  // idle thresholds compared a cycle early, against the count that the next idle cycle will have
+  logic idle_sr_reached;
+  logic idle_pd_reached;
+  logic idle_wck_reached;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_sr_reached <= (tset.tsridle <= 12'd1);
+      idle_pd_reached <= (tset.tpdidle <= 8'd1);
+      idle_wck_reached <= (tset.twckidle <= 8'd1);
+    end else begin
+      idle_sr_reached <= has_work ? (tset.tsridle <= 12'd1) : (13'(idle_count) + 13'd2 >= 13'(tset.tsridle));
+      idle_pd_reached <= has_work ? (tset.tpdidle <= 8'd1) : (13'(idle_count) + 13'd2 >= 13'(tset.tpdidle));
+      idle_wck_reached <= has_work ? (tset.twckidle <= 8'd1) : (13'(idle_count) + 13'd2 >= 13'(tset.twckidle));
+    end
+  end
+
   // refresh interval and debt
   logic [11:0] interval;
   logic [11:0] interval_next;
@@ -260,7 +316,10 @@ module dmc_rank_tracker #(
   logic        counting;
 
   assign counting = refresh_enable & ctrl_start & ~self_refresh;
-  assign interval_tick = counting & (interval >= tset.trefipb - 12'd1);
+  // the interval end is compared a cycle early against the next count
+  logic interval_due;
+
+  assign interval_tick = counting & interval_due;
   assign interval_next = (!counting || interval_tick) ? '0 : interval + 12'd1;
 
   always_comb begin
@@ -294,10 +353,10 @@ module dmc_rank_tracker #(
   assign refresh_urgent = refresh_pending & (debt_next >= 4'(REFRESH_DEBT_URGENT));
   assign self_refresh_wanted = dfs_drain
                              | (selfrefresh_enable & ctrl_start & ~has_work & ~mrw_request
-                                & (idle_count_next >= tset.tsridle));
+                                & idle_sr_reached);
   assign powerdown_wanted = powerdown_enable & ctrl_start & ~has_work & ~mrw_request & ~refresh_urgent
-                          & ~self_refresh_wanted & (idle_count_next >= {4'h0, tset.tpdidle});
-  assign wck_stop_wanted = wck_on_next & ~has_work & data_idle & (idle_count_next >= {4'h0, tset.twckidle});
+                          & ~self_refresh_wanted & idle_pd_reached;
+  assign wck_stop_wanted = wck_on_next & ~has_work & data_idle & idle_wck_reached;
 
   always_comb begin
     exit_wanted = 1'b0;
@@ -327,12 +386,10 @@ module dmc_rank_tracker #(
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < PAIRS; p++) begin
-      pair_cas_block_next[p] = refresh_urgent & (pointer_next == 3'(p));
-      pair_act_ready_next[p] = pair_ready[p] & ~pair_cas_block_next[p];
-    end
-  end
+  // an urgent refresh holds CAS and ACT-1 to both banks of its pair
+  assign pair_ready_next = pair_ready;
+  assign refresh_block_next = refresh_urgent;
+  assign refresh_pair_next = pointer_next;
 
   // refresh requests
   logic       refresh_ok;
@@ -422,6 +479,7 @@ module dmc_rank_tracker #(
       dfs_refresh <= 1'b0;
       idle_count <= '0;
       interval <= '0;
+      interval_due <= (tset.trefipb <= 12'd1);
       debt <= '0;
       pointer <= '0;
       clock_disable <= 1'b0;
@@ -442,6 +500,7 @@ module dmc_rank_tracker #(
       dfs_refresh <= dfs_refresh_next;
       idle_count <= idle_count_next;
       interval <= interval_next;
+      interval_due <= (interval_next >= tset.trefipb - 12'd1);
       debt <= debt_next;
       pointer <= pointer_next;
       clock_disable <= clockstop_enable & low_power_next & ~exit_wanted;

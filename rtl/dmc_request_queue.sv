@@ -6,7 +6,13 @@ module dmc_request_queue #(
   input  logic                              rst,
   input  logic                              request_valid,
   input  dmc_pkg::request_t                 request,
+  // verilator lint_off UNUSEDSIGNAL
+  input  dmc_pkg::request_t                 match_request [2],
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [2*dmc_pkg::BANKS-1:0]       request_slot,
   input  logic                              request_epoch,
+  input  logic                              request_stale,
+  input  logic                              mark_stale,
   input  logic                              request_hit,
   input  logic                              request_open,
   input  logic                              request_urgent,
@@ -15,14 +21,20 @@ module dmc_request_queue #(
   output logic                              match_valid,
   output logic [4:0]                        match_index,
   // verilator lint_off UNUSEDSIGNAL
-  input  dmc_pkg::pick_t                    pick,
+  input  dmc_pkg::pick_t                    pick [2],
   // verilator lint_on UNUSEDSIGNAL
   input  logic [QUEUE_DEPTH-1:0]            pick_cas,
   input  logic                              other_cas_valid,
   input  logic [4:0]                        other_cas_index,
   output logic [4:0]                        pick_cas_index,
-  input  logic [2*dmc_pkg::BANKS-1:0]       cas_ok,
-  input  logic [2*dmc_pkg::BANKS-1:0]       miss_ok,
+  input  logic [2*dmc_pkg::BANKS-1:0]       cas_bank_ok,
+  input  logic [2*dmc_pkg::BANK_GROUPS-1:0] cas_group_ok,
+  input  logic [2*dmc_pkg::BANKS-1:0]       act_bank_ok,
+  input  logic [1:0]                        act_rank_ok,
+  input  logic [2*dmc_pkg::BANKS-1:0]       pre_bank_ok,
+  input  logic [1:0]                        pre_rank_ok,
+  input  logic [1:0]                        refresh_block,
+  input  logic [2:0]                        refresh_pair [2],
   input  logic                              drain,
   input  logic                              age_mark,
   output logic [QUEUE_DEPTH-1:0]            cas_flag,
@@ -31,18 +43,26 @@ module dmc_request_queue #(
   output logic [QUEUE_DEPTH-1:0]            precedence [QUEUE_DEPTH],
   output logic [QUEUE_DEPTH-1:0]            entry_rank,
   output logic [dmc_pkg::BANK_BITS-1:0]     entry_bank [QUEUE_DEPTH],
+  output logic [QUEUE_DEPTH-1:0]            late_rank,
+  output logic [dmc_pkg::BANK_BITS-1:0]     late_bank [QUEUE_DEPTH],
   output logic [dmc_pkg::ROW_BITS-1:0]      entry_row [QUEUE_DEPTH],
   output logic [dmc_pkg::COL_BITS-1:0]      entry_col [QUEUE_DEPTH],
   output logic [5:0]                        count,
+  output logic [5:0]                        count_next,
   output logic [QUEUE_DEPTH-1:0]            activated,
   output logic [1:0]                        rank_work,
   output logic [1:0]                        rank_ready_work,
   output logic                              waiting,
+  output logic                              stale_pending,
+  output logic                              pick_stale,
   output logic                              payload_epoch,
   output logic [dmc_pkg::ID_BITS-1:0]       payload_id
 );
 
   import dmc_pkg::*;
+
+  // the request and pick copies are split by half queue to bound their loads
+  localparam int HALF = QUEUE_DEPTH / 2;
 
   logic [QUEUE_DEPTH-1:0] valid;
   logic [QUEUE_DEPTH-1:0] open;
@@ -51,6 +71,7 @@ module dmc_request_queue #(
   logic [QUEUE_DEPTH-1:0] dependent;
   logic [4:0]             dependency [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] marked;
+  logic [QUEUE_DEPTH-1:0] stale;
   logic [QUEUE_DEPTH-1:0] younger [QUEUE_DEPTH];
 
   function automatic logic [4:0] encode(input logic [QUEUE_DEPTH-1:0] onehot);
@@ -86,8 +107,12 @@ module dmc_request_queue #(
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      match[i] = valid[i] & ~pick_cas[i] & (entry_rank[i] == request.rank)
-               & (entry_bank[i] == request.bank) & (entry_row[i] == request.row);
+      // verilator lint_off UNUSEDSIGNAL
+      request_t near;
+      // verilator lint_on UNUSEDSIGNAL
+      near = match_request[(i < HALF) ? 0 : 1];
+      match[i] = valid[i] & ~pick_cas[i] & (entry_rank[i] == near.rank)
+               & (entry_bank[i] == near.bank) & (entry_row[i] == near.row);
     end
   end
 
@@ -108,11 +133,15 @@ module dmc_request_queue #(
   logic [QUEUE_DEPTH-1:0] urgent_next;
   logic [QUEUE_DEPTH-1:0] dependent_next;
   logic [QUEUE_DEPTH-1:0] marked_next;
+  logic [QUEUE_DEPTH-1:0] stale_next;
   logic [QUEUE_DEPTH-1:0] eligible_next;
   logic [QUEUE_DEPTH-1:0] cas_ready;
-  logic [QUEUE_DEPTH-1:0] miss_ready;
+  logic [QUEUE_DEPTH-1:0] act_ready;
+  logic [QUEUE_DEPTH-1:0] pre_ready;
+  logic                   request_blocked;
   logic                   request_cas_ready;
-  logic                   request_miss_ready;
+  logic                   request_act_ready;
+  logic                   request_pre_ready;
   logic                   mark_held;
 
   // a new write that waits on a read holds every read of that row for the drain
@@ -120,16 +149,21 @@ module dmc_request_queue #(
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      // verilator lint_off UNUSEDSIGNAL
+      pick_t near_pick;
+      // verilator lint_on UNUSEDSIGNAL
       valid_next[i] = allocate[i] | (valid[i] & ~pick_cas[i]);
 
       // open and hit follow every ACT-1 and precharge of the entry's bank
       open_next[i] = open[i];
       hit_next[i] = hit[i];
-      if (pick.valid && pick.rank == entry_rank[i]) begin
-        if (pick.command == CMD_ACT1 && pick.bank == entry_bank[i]) begin
+      near_pick = pick[(i < HALF) ? 0 : 1];
+      if (near_pick.valid && near_pick.rank == entry_rank[i]) begin
+        if (near_pick.command == CMD_ACT1 && near_pick.bank == entry_bank[i]) begin
           open_next[i] = 1'b1;
-          hit_next[i] = (pick.row == entry_row[i]);
-        end else if ((pick.command == CMD_PREPB && pick.bank == entry_bank[i]) || pick.command == CMD_PREAB) begin
+          hit_next[i] = (near_pick.row == entry_row[i]);
+        end else if ((near_pick.command == CMD_PREPB && near_pick.bank == entry_bank[i])
+                     || near_pick.command == CMD_PREAB) begin
           open_next[i] = 1'b0;
           hit_next[i] = 1'b0;
         end
@@ -143,7 +177,9 @@ module dmc_request_queue #(
         urgent_next[i] = request_urgent;
         dependent_next[i] = other_match_valid;
         marked_next[i] = 1'b0;
+        stale_next[i] = request_stale | mark_stale;
       end else begin
+        stale_next[i] = stale[i] | mark_stale;
         urgent_next[i] = urgent[i] | (request_here & request_urgent & match[i]);
         dependent_next[i] = dependent[i] & ~(other_cas_valid & (dependency[i] == other_cas_index));
         if (WRITE_QUEUE) begin
@@ -162,13 +198,28 @@ module dmc_request_queue #(
   end
 
   // readiness of the bank and rank behind each entry for the next pick
-  assign request_cas_ready = cas_ok[{request.rank, request.bank}];
-  assign request_miss_ready = miss_ok[{request.rank, request.bank}];
+  // bank terms come through the entry's bank select, the later rank and group terms
+  // through short selects of their own
+  assign request_blocked = refresh_block[request.rank] & (refresh_pair[request.rank] == request.bank[2:0]);
+  assign request_cas_ready = |(request_slot & cas_bank_ok) & cas_group_ok[{request.rank, request.bank[3:2]}]
+                           & ~request_blocked;
+  assign request_act_ready = |(request_slot & act_bank_ok) & act_rank_ok[request.rank] & ~request_blocked;
+  assign request_pre_ready = |(request_slot & pre_bank_ok) & pre_rank_ok[request.rank];
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      cas_ready[i] = allocate[i] ? request_cas_ready : cas_ok[{entry_rank[i], entry_bank[i]}];
-      miss_ready[i] = allocate[i] ? request_miss_ready : miss_ok[{entry_rank[i], entry_bank[i]}];
+      logic blocked;
+      blocked = refresh_block[entry_rank[i]] & (refresh_pair[entry_rank[i]] == entry_bank[i][2:0]);
+      if (allocate[i]) begin
+        cas_ready[i] = request_cas_ready;
+        act_ready[i] = request_act_ready;
+        pre_ready[i] = request_pre_ready;
+      end else begin
+        cas_ready[i] = cas_bank_ok[{entry_rank[i], entry_bank[i]}] & cas_group_ok[{entry_rank[i], entry_bank[i][3:2]}]
+                     & ~blocked;
+        act_ready[i] = act_bank_ok[{entry_rank[i], entry_bank[i]}] & act_rank_ok[entry_rank[i]] & ~blocked;
+        pre_ready[i] = pre_bank_ok[{entry_rank[i], entry_bank[i]}] & pre_rank_ok[entry_rank[i]];
+      end
     end
   end
 
@@ -181,6 +232,7 @@ module dmc_request_queue #(
         urgent[i] <= 1'b0;
         dependent[i] <= 1'b0;
         marked[i] <= 1'b0;
+        stale[i] <= 1'b0;
         cas_flag[i] <= 1'b0;
         act_flag[i] <= 1'b0;
         pre_flag[i] <= 1'b0;
@@ -191,13 +243,16 @@ module dmc_request_queue #(
         urgent[i] <= urgent_next[i];
         dependent[i] <= dependent_next[i];
         marked[i] <= marked_next[i];
+        stale[i] <= stale_next[i];
         cas_flag[i] <= valid_next[i] & hit_next[i] & ~dependent_next[i] & eligible_next[i] & cas_ready[i];
-        act_flag[i] <= valid_next[i] & ~open_next[i] & miss_ready[i];
-        pre_flag[i] <= valid_next[i] & open_next[i] & ~hit_next[i] & miss_ready[i];
+        act_flag[i] <= valid_next[i] & ~open_next[i] & act_ready[i];
+        pre_flag[i] <= valid_next[i] & open_next[i] & ~hit_next[i] & pre_ready[i];
       end
       if (allocate[i]) begin
         entry_rank[i] <= request.rank;
         entry_bank[i] <= request.bank;
+        late_rank[i] <= request.rank;
+        late_bank[i] <= request.bank;
         entry_row[i] <= request.row;
         entry_col[i] <= request.col;
         dependency[i] <= other_match_index;
@@ -205,11 +260,13 @@ module dmc_request_queue #(
     end
   end
 
+  assign count_next = count + 6'(|allocate) - 6'(|pick_cas);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
     end else begin
-      count <= count + 6'(|allocate) - 6'(|pick_cas);
+      count <= count_next;
     end
   end
 
@@ -225,8 +282,12 @@ module dmc_request_queue #(
   // entries that an ACT-1 now turns into row hits
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      activated[i] = valid[i] & pick.valid & (pick.command == CMD_ACT1) & (pick.rank == entry_rank[i])
-                   & (pick.bank == entry_bank[i]) & (pick.row == entry_row[i]);
+      // verilator lint_off UNUSEDSIGNAL
+      pick_t near;
+      // verilator lint_on UNUSEDSIGNAL
+      near = pick[(i < HALF) ? 0 : 1];
+      activated[i] = valid[i] & near.valid & (near.command == CMD_ACT1) & (near.rank == entry_rank[i])
+                   & (near.bank == entry_bank[i]) & (near.row == entry_row[i]);
     end
   end
 
@@ -244,6 +305,10 @@ module dmc_request_queue #(
   end
 
   assign waiting = WRITE_QUEUE ? |(valid & marked) : |(valid & dependent);
+
+  // requests of an earlier fabric epoch
+  assign stale_pending = |(valid & stale);
+  assign pick_stale = |(pick_cas & stale);
 
   // payload of id, qos and epoch
   logic [REQUEST_BITS-1:0] payload_write;

@@ -6,7 +6,9 @@ module dmc_timer #(
   input  logic             rst,
   input  logic             load,
   input  logic [WIDTH-1:0] limit,
-  output logic             ready_next
+  input  logic             limit_short,
+  output logic             ready_next,
+  output logic             running
 );
 
   logic [WIDTH-1:0] count;
@@ -26,14 +28,17 @@ module dmc_timer #(
 
   // the count starts at the limit on the edge after the pick, so the next pick is
   // allowed once the count behind the registered flag is at most two. The flag is
-  // formed from the present count to keep the compare off the pick path
+  // formed from the present count, and limit_short (limit of two or less) comes from
+  // the timing set, to keep both compares off the pick path
   always_comb begin
     if (load) begin
-      ready_next = (limit <= WIDTH'(2)) & (!LONGEST || count <= WIDTH'(3));
+      ready_next = limit_short & (!LONGEST || count <= WIDTH'(3));
     end else begin
       ready_next = (count <= WIDTH'(3));
     end
   end
+
+  assign running = (count != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
