@@ -139,18 +139,17 @@ sides in this order:
 A request port opens only when both sides have finished this sequence and the
 other conditions of the interface manual hold.
 
-**Fabric epoch.** Each request carries one epoch bit, taken at edge 1 from the
-current fabric epoch. The epoch toggles when arst_n is seen in mclk, but only
-if no request of an older epoch remains in the channel. When one does, every
-request in the channel is already old (the ports have been closed since the
-previous reset) and the epoch keeps its value, so that a second arst_n can
-never make old requests current again. The aclk side counts old requests as
-pending from its own reset until mclk has reported the new epoch and no old
-request, since its synchronized copy of that flag is stale for a few cycles.
-The mclk side changes the epoch only while the ingress FIFO is blocked and at
-least two cycles after the block began, so every word read from the FIFO
-before the reset carries the old epoch. A descriptor of an old request has
-``dp_stale`` set, and its completion is dropped at the completion FIFO.
+**Fabric epoch.** The aclk side toggles a one-bit fabric epoch at each
+arst_n, and the mclk side sees it through a synchronizer, changing its copy
+only while the ingress FIFO is blocked and at least two cycles after the block
+began. Every change of the mclk copy sets a sticky stale mark on every request
+then in the channel, from the pop stage to the completion stage. A stale
+request still issues, in its place among the others, with ``dp_stale`` set on
+its descriptor, and it pushes no completion. A mark is never cleared, so a
+second arst_n before the old requests have issued cannot make them current
+again. Each completion word also carries the epoch, and the aclk side drops a
+word of another epoch, which covers a completion pushed before mclk has seen
+the change. The request ports stay closed while any stale request remains.
 
 **Register bridge after mrst_n.** The mclk side of the four-phase handshake
 takes a request only on a rising edge of its synchronized request line seen
@@ -589,8 +588,9 @@ each written into the sections above:
   let one bank's precharge wait behind the other bank's traffic.
 * An overdue precharge must stop further CAS to its bank, or row hits delay it
   without bound.
-* The fabric epoch may toggle only when no older request remains, and the
-  ports stay closed until then, or a second arst_n makes old completions
-  current again.
+* Old requests must not become current again after a second arst_n, and the
+  ports stay closed until they have issued. The model holds the epoch while
+  old requests remain. The RTL marks every old request stale instead, which
+  gives the same outcome at the ports.
 * Descriptor credits and completion room must be held at the pick, or the data
   path or completion FIFO overflows.
