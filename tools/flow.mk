@@ -1,0 +1,155 @@
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_THREADS ?= 8
+
+DESIGN_NAME := dmc_sched
+FLOW_CONFIG := $(PROJECT_DIR)/flow/config.mk
+FLOW_WORK := $(PROJECT_DIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/base
+SYNTH_DIR := $(FLOW_WORK)/synth
+EQCHECK_DIR := $(FLOW_WORK)/eqcheck
+STAMP_DIR := $(FLOW_WORK)/stamps
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES ?= $(PROJECT_DIR)/rtl/dmc_pkg.sv $(filter-out %/dmc_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
+FLOW_SDC := $(PROJECT_DIR)/constraints/flow.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+LAYPNR := /usr/local/bin/laypnr
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR)
+
+# A stage reruns when the checksum of its inputs changes, whatever their dates.
+# $(call content_stamp,STAMP,FILES) rewrites STAMP only when the checksums differ.
+content_stamp = mkdir -p $(dir $(1)) && \
+	{ sha256sum $(2); $(3) } > $(1).new && \
+	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+
+FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) $(PROJECT_DIR)/tools/flow.mk \
+	$(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl cluster.tcl pins.tcl pin_order.cfg macros.tcl pdn.tcl)
+PLACE_INPUTS = $(FLOW_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,port_registers.tcl global_place.tcl scan_stitch.tcl)
+
+.PHONY: synth floorplan place check-floorplan eqcheck eqcheck-place place-timing flow-force
+
+flow-force:
+
+$(STAMP_DIR)/synth.sum: flow-force
+	@$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl,gatesyn --version;)
+
+$(STAMP_DIR)/floorplan.sum: $(SYNTH_NETLIST) flow-force
+	@$(call content_stamp,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/synchronizers.txt $(FLOORPLAN_INPUTS),$(LAYPNR) -version;)
+
+$(STAMP_DIR)/place.sum: $(FLOW_RESULTS)/2_floorplan.odb flow-force
+	@$(call content_stamp,$@,$(STAMP_DIR)/floorplan.sum $(PLACE_INPUTS),)
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
+	mkdir -p $(SYNTH_DIR)
+	cd $(SYNTH_DIR) && DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+		SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_THREADS) \
+		gatesyn --run-record $(SYNTH_DIR)/run.json $(PROJECT_DIR)/tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# floorplan, scan swap, macros, taps and power grid
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) do-1_synth do-floorplan
+
+# placement through global placement, with the chains stitched
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(STAMP_DIR)/place.sum
+	$(ORFS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) do-place
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $@' > $(FLOW_WORK)/write_def.tcl
+	$(LAYPNR) -exit $(FLOW_WORK)/write_def.tcl > $(FLOW_LOGS)/3_write_def.log 2>&1
+
+# own check of the placed design against the floorplan and scan targets
+CHECK_FLOORPLAN = PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNCHRONIZER_LIST=$(SYNTH_DIR)/synchronizers.txt \
+	$(LAYPNR) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_FLOORPLAN) > $(FLOW_WORK)/check_floorplan.log 2>&1; status=$$?; \
+		grep -v "^generated-by" $(FLOW_WORK)/check_floorplan.log; exit $$status
+	FLOORPLAN_CASE=$(PROJECT_DIR)/tests/cases/pin_on_wrong_edge.tcl $(CHECK_FLOORPLAN) \
+		> $(FLOW_WORK)/check_floorplan_case.log 2>&1; status=$$?; \
+		grep "FAIL" $(FLOW_WORK)/check_floorplan_case.log; \
+		if [ $$status -eq 0 ]; then echo "the check passed a pin on the wrong edge"; exit 1; fi
+
+# equivalence of the synthesized netlist with the RTL
+EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+$(STAMP_DIR)/eqcheck.sum: $(SYNTH_NETLIST) flow-force
+	@$(call content_stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(PROJECT_DIR)/tools/flow.mk,eqcheck --version;)
+
+$(STAMP_DIR)/eqcheck-place.sum: $(PLACED_DEF) flow-force
+	@$(call content_stamp,$@,$(STAMP_DIR)/place.sum $(RTL_FILES) $(PROJECT_DIR)/tools/flow.mk,eqcheck --version;)
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs below it
+# $(call eqcheck_job,FOLDER,EXTRA_REFERENCE_OPTIONS,HINTS)
+eqcheck_job = cd $$(realpath $(1)) && gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQCHECK_LIBS)) $(2) \
+		-o in/reference.v --findings in/findings.txt $(RTL_FILES) > reference.log 2>&1 && { \
+		echo "input_paths:"; \
+		echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+		echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+		echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+		echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+		echo "liberty_files: [$$(printf "'%s', " $(EQCHECK_LIBS) | sed 's/, $$//')]"; \
+		echo "mode: replace"; \
+		echo "golden_x: free"; \
+		echo "coarse_cells: true"; \
+		echo "clock: ['mclk', 'aclk', 'pclk', 'scan_clk']"; \
+		echo "control_rule: off"; \
+		echo "constants: {scan_en: 0}"; \
+		echo "reset: {mrst_n: 0, arst_n: 0, prst_n: 0}"; \
+		echo "reset_cycles: 12"; \
+		$(if $(3),echo "hints: ['$(3)']";) \
+		echo "threads: $(FLOW_THREADS)"; \
+		echo "budget_wall_s: 1800"; \
+		echo "report_json: report.json"; \
+		echo "log_file: eqcheck.log"; \
+		} > job.yaml && eqcheck --config job.yaml
+
+eqcheck: $(EQCHECK_DIR)/synth/passed
+
+$(EQCHECK_DIR)/synth/passed: $(STAMP_DIR)/eqcheck.sum
+	rm -rf $(EQCHECK_DIR)/synth && mkdir -p $(EQCHECK_DIR)/synth/in
+	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/synth/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth/in/stages
+	$(call eqcheck_job,$(EQCHECK_DIR)/synth,,in/stages)
+	touch $@
+
+# the placed netlist, with the scan outputs taken off both sides and the scan enable held low
+eqcheck-place: $(EQCHECK_DIR)/place/passed
+
+$(EQCHECK_DIR)/place/passed: $(STAMP_DIR)/eqcheck-place.sum
+	rm -rf $(EQCHECK_DIR)/place && mkdir -p $(EQCHECK_DIR)/place/in
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb' \
+		'; foreach port [[ord::get_db_block] getBTerms] { if {[string match scan_out* [$$port getName]]} { odb::dbBTerm_destroy $$port } }' \
+		'; write_verilog -remove_cells {TAPCELL*} $(EQCHECK_DIR)/place/in/netlist.v' > $(EQCHECK_DIR)/place/write_netlist.tcl
+	$(LAYPNR) -exit $(EQCHECK_DIR)/place/write_netlist.tcl > $(EQCHECK_DIR)/place/write_netlist.log 2>&1
+	$(call eqcheck_job,$(EQCHECK_DIR)/place,--remove-port scan_out,)
+	touch $@
+
+# placed timing at the slow corner, functional mode
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+place-timing: $(PLACED_DEF)
+	SLOW_LIBS="$(SLOW_LIBS)" PLACED_ODB=$(FLOW_RESULTS)/3_place.odb TIMING_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/report_place_timing.tcl \
+		> $(FLOW_WORK)/place_timing.txt 2>&1
+	grep "^worst\|^tns\|slack (" $(FLOW_WORK)/place_timing.txt | head -8
