@@ -55,7 +55,7 @@ package dmc_ref_pkg;
   function automatic int param_minimum(int index);
     case (index)
       TRCD, TRAS: return 3;
-      TRP, TCCD_S, TCCD_L: return 2;
+      TRP, TCCD_S, TCCD_L, TRANK: return 2;
       TREFIPB: return 16;
       default: return 1;
     endcase
@@ -176,9 +176,6 @@ package dmc_ref_pkg;
           count = (1 << param_width(i)) - 1;
         value[i] = count;
       end
-      // a BL16 burst holds the data bus for two cycles at every frequency
-      if (value[TRANK] < 2)
-        value[TRANK] = 2;
       if (value[TRTW] < value[RL] + 2 - value[WL])
         value[TRTW] = value[RL] + 2 - value[WL];
     endfunction
@@ -196,8 +193,9 @@ package dmc_ref_pkg;
     int row_part;
     int col;
     int pair;
-    int write;
     int mrw_value;
+    int ca;
+    longint slot;
   } command_t;
 
   function automatic string command_name(command_e kind);
@@ -233,8 +231,9 @@ package dmc_ref_pkg;
     command.row_part = 0;
     command.col = {second[5:4], first[6:3]};
     command.pair = second[2:0];
-    command.write = second[0];
     command.mrw_value = 0;
+    command.slot = 0;
+    command.ca = address;
     if (cs == 2'b00) begin
       command.kind = C_NOP;
       return command;
@@ -259,10 +258,9 @@ package dmc_ref_pkg;
           command.kind = C_REFPB;
       end
       3'b000: begin
-        if (first[6:3] == 4'd1 && second[6:1] == 6'd0)
-          command.kind = C_CASWS;
-        else if (second == 7'd0) begin
+        if (second == 7'd0) begin
           case (first[6:3])
+            4'd1: command.kind = C_CASWS;
             4'd2: command.kind = C_SRE;
             4'd3: command.kind = C_SRX;
             4'd4: command.kind = C_PDE;
@@ -311,6 +309,7 @@ package dmc_ref_pkg;
     int expected = 0;
     longint serial = 0;
     realtime accept_time = 0.0;
+    longint accept_slot = 0;
     realtime cas_time = 0.0;
     realtime done_time = 0.0;
     bit stale = 0;
@@ -329,6 +328,8 @@ package dmc_ref_pkg;
     longint serial = 0;
     dmc_request outstanding [int];
     dmc_request stale_requests [int];
+    dmc_request late_stale [int];
+    realtime late_stale_until = 0.0;
     dmc_request completions [$];
     bit completion_optional [$];
     int arrival [longint];
@@ -359,7 +360,7 @@ package dmc_ref_pkg;
     endfunction
 
     function bit id_busy(int id);
-      return outstanding.exists(id) || stale_requests.exists(id);
+      return outstanding.exists(id) || stale_requests.exists(id) || late_stale.exists(id);
     endfunction
 
     function void accept(dmc_request request);
@@ -367,10 +368,15 @@ package dmc_ref_pkg;
       key = address_key(request.rank, request.bank, request.row, request.col);
       if (outstanding.exists(request.id))
         fail($sformatf("%s front end reused id %0d", where(), request.id));
-      // the first new request shows that every request of the old epoch has issued
+      // The first new request shows that every old request read from the ingress FIFO has had its CAS.
+      // The rest were lost in the FIFO, but a descriptor may still trail its CAS by a few slots.
+      if ($realtime > late_stale_until)
+        late_stale.delete();
       foreach (stale_requests[id]) begin
         forget_row_order(stale_requests[id]);
         waiting[stale_requests[id].rank]--;
+        late_stale[id] = stale_requests[id];
+        late_stale_until = $realtime + 20.0;
       end
       stale_requests.delete();
       request.serial = serial++;
@@ -409,8 +415,14 @@ package dmc_ref_pkg;
       dmc_request request;
       longint key;
       longint rkey;
+      bit late;
       key = address_key(rank, bank, row, col);
-      if (stale) begin
+      late = 0;
+      if (stale && !stale_requests.exists(id) && late_stale.exists(id) && $realtime <= late_stale_until) begin
+        request = late_stale[id];
+        late_stale.delete(id);
+        late = 1;
+      end else if (stale) begin
         if (!stale_requests.exists(id)) begin
           fail($sformatf("%s stale descriptor id %0d matches no request accepted before arst_n", where(), id));
           return;
@@ -446,13 +458,14 @@ package dmc_ref_pkg;
 
       // same rank, bank and row keep their arrival order
       rkey = row_key(rank, bank, row);
-      if (!same_row.exists(rkey) || same_row[rkey][0] != request.serial)
+      if (!late && (!same_row.exists(rkey) || same_row[rkey][0] != request.serial))
         fail($sformatf("%s %s issued before an older request to the same row", where(), request.text()));
       forget_row_order(request);
 
       request.issued = 1;
       request.cas_time = $realtime;
-      waiting[request.rank]--;
+      if (!late)
+        waiting[request.rank]--;
       if (stale) begin
         stale_issued++;
         if (write)
@@ -530,6 +543,7 @@ package dmc_ref_pkg;
         forget_row_order(stale_requests[id]);
       outstanding.delete();
       stale_requests.delete();
+      late_stale.delete();
       same_row.delete();
       waiting[0] = 0;
       waiting[1] = 0;
@@ -613,14 +627,13 @@ package dmc_ref_pkg;
     string exit_rule [2];
     bit wck_on [2];
     longint casws_slot [2];
-    int casws_write [2];
     int next_pair [2];
     longint last_activate [2];
     longint activates [2][$];
     longint last_refresh [2];
     longint last_cas [2];
     int last_cas_group [2];
-    longint last_read [2];
+    longint last_read = NEVER;
     longint last_write_group [2][4];
     bit act1_pending [2];
     longint act1_slot [2];
@@ -639,6 +652,10 @@ package dmc_ref_pkg;
     int credits = 0;
     int mrw_expected [$];
 
+    // command history for directed cases, ACT-2 entries with the full row and bank
+    bit record = 0;
+    command_t history [$];
+
     int count_cas = 0;
     int count_act = 0;
     int count_refresh = 0;
@@ -646,6 +663,10 @@ package dmc_ref_pkg;
     int count_sre = 0;
     int count_clock_stop = 0;
     int count_wck_stop = 0;
+    int rank_pde [2] = '{0, 0};
+    int rank_sre [2] = '{0, 0};
+    int rank_clock_stop [2] = '{0, 0};
+    int rank_wck_stop [2] = '{0, 0};
     bit last_clk_disable [2];
     bit last_wck [2];
     longint rank_busy [2];
@@ -713,14 +734,12 @@ package dmc_ref_pkg;
         usable_slot[r] = NEVER;
         wck_on[r] = 0;
         casws_slot[r] = NEVER;
-        casws_write[r] = -1;
         next_pair[r] = -1;
         last_activate[r] = NEVER;
         activates[r].delete();
         last_refresh[r] = NEVER;
         last_cas[r] = NEVER;
         last_cas_group[r] = 0;
-        last_read[r] = NEVER;
         for (int g = 0; g < 4; g++)
           last_write_group[r][g] = NEVER;
         act1_pending[r] = 0;
@@ -734,6 +753,7 @@ package dmc_ref_pkg;
       end
       channel_cas = NEVER;
       channel_cas_rank = 0;
+      last_read = NEVER;
       read_enable.delete();
       write_enable.delete();
       bus_owner.delete();
@@ -909,16 +929,14 @@ package dmc_ref_pkg;
           need(bank_open[r][b], "CAS to a closed bank", command);
           need(now >= act2_slot[r][b] + timing.value[TRCD], "tRCD", command);
           need(rank_synced(r) && wck_now[r], "CAS to a rank without WCK sync", command);
-          if (casws_write[r] >= 0)
-            need(casws_write[r] == int'(write), "CAS direction differs from its CAS-WS", command);
-          casws_write[r] = -1;
           if (last_cas[r] != NEVER)
             need(now >= last_cas[r] + timing.value[group == last_cas_group[r] ? TCCD_L : TCCD_S],
                  group == last_cas_group[r] ? "tCCD_L" : "tCCD_S", command);
           if (channel_cas_rank != r)
             need(now >= channel_cas + timing.value[TRANK], "rank-switch gap", command);
           if (write) begin
-            need(now >= last_read[r] + timing.value[TRTW], "read to write turnaround", command);
+            need(now >= last_read + timing.value[TRTW],
+                 $sformatf("read to write turnaround after the RD16 in slot %0d", last_read), command);
           end else begin
             for (int g = 0; g < 4; g++)
               need(now >= last_write_group[r][g] + timing.value[g == group ? TWTR_L : TWTR_S],
@@ -949,7 +967,7 @@ package dmc_ref_pkg;
             last_write_group[r][group] = now;
             write_slot[r][b] = now;
           end else begin
-            last_read[r] = now;
+            last_read = now;
             read_slot[r][b] = now;
           end
           cas.slot = now;
@@ -986,6 +1004,8 @@ package dmc_ref_pkg;
                $sformatf("REFpb of pair %0d with bank %0d or %0d not precharged", command.pair, low, high),
                command);
           need(now >= last_refresh[r] + timing.value[TPBR2PBR], "tpbr2pbr", command);
+          need(now >= refresh_slot[r][low] + timing.value[TRFCPB] && now >= refresh_slot[r][high] + timing.value[TRFCPB],
+               $sformatf("second REFpb of pair %0d within trfcpb", command.pair), command);
           if (next_pair[r] >= 0)
             need(command.pair == next_pair[r], $sformatf("REFpb to pair %0d, pair %0d is next", command.pair,
                  next_pair[r]), command);
@@ -1001,7 +1021,6 @@ package dmc_ref_pkg;
         C_CASWS: begin
           wck_on[r] = 1;
           casws_slot[r] = now;
-          casws_write[r] = command.write;
         end
         C_MRW1: begin
           for (int k = 0; k < 16; k++)
@@ -1037,6 +1056,7 @@ package dmc_ref_pkg;
           power[r] = 1;
           power_slot[r] = now;
           count_pde++;
+          rank_pde[r]++;
         end
         C_PDX: begin
           need(power[r] == 1, "PDX to a rank not in power-down", command);
@@ -1056,6 +1076,7 @@ package dmc_ref_pkg;
           tsr_before_swap = timing.value[TSR];
           refresh_clock_on[r] = 0;
           count_sre++;
+          rank_sre[r]++;
         end
         C_SRX: begin
           int residency;
@@ -1072,7 +1093,7 @@ package dmc_ref_pkg;
             refresh_done[r] = 0;
           end
         end
-        default: need(0, "illegal encoding", command);
+        default: need(0, $sformatf("illegal encoding, CA 0x%04h", command.ca), command);
       endcase
     endfunction
 
@@ -1121,16 +1142,21 @@ package dmc_ref_pkg;
         init_grace--;
       if (init_start && !init_allowed && init_grace == 0)
         fail($sformatf("%s dfi_init_start with no initialization or frequency change requested", where()));
-      if (init_start && !last_init_start && init_allowed && frequency != expected_frequency)
+      if (init_start && init_allowed && frequency != expected_frequency)
         fail($sformatf("%s dfi_frequency %0d with dfi_init_start, set %0d requested", where(), frequency,
                        expected_frequency));
       last_init_start = init_start;
 
-      // tAAD
+      command = decode(cs == 2'b11 ? 2'b00 : cs, cs == 2'b11 ? 14'd0 : address);
+
+      // ACT-2 goes in the slot after its ACT-1, or one slot later behind a CAS
       for (int r = 0; r < 2; r++) begin
-        if (act1_pending[r] && now > act1_slot[r] + 2) begin
-          fail($sformatf("%s rank %0d ACT-2 not within 2 slots of ACT-1 (tAAD)", where(), r));
-          act1_pending[r] = 0;
+        if (act1_pending[r] && now > act1_slot[r] && !(command.kind == C_ACT2 && command.rank == r)) begin
+          if (now != act1_slot[r] + 1 || (command.kind != C_RD && command.kind != C_WR)) begin
+            fail($sformatf("%s rank %0d %s where the ACT-2 of the ACT-1 in slot %0d is due", where(), r,
+                           command_name(command.kind), act1_slot[r]));
+            act1_pending[r] = 0;
+          end
         end
         if (mrw1_pending[r] && now > mrw1_slot[r] + 1) begin
           fail($sformatf("%s rank %0d MRW-2 not in the slot after MRW-1", where(), r));
@@ -1140,9 +1166,16 @@ package dmc_ref_pkg;
 
       wck_now[0] = wck_en[0];
       wck_now[1] = wck_en[1];
-      if (cs != 0 && cs != 2'b11) begin
-        command = decode(cs, address);
+      if (command.kind != C_NOP) begin
         command_rules(command);
+        if (record) begin
+          command.slot = now;
+          if (command.kind == C_ACT2) begin
+            command.bank = act1_bank[command.rank];
+            command.row_part = bank_row[command.rank][command.bank];
+          end
+          history.push_back(command);
+        end
       end
 
       // WCK and clock stop
@@ -1163,6 +1196,7 @@ package dmc_ref_pkg;
                            now - wck_idle_from, timing.value[TWCKIDLE]));
           wck_on[r] = 0;
           count_wck_stop++;
+          rank_wck_stop[r]++;
         end
         // allow the idle detection a few pipeline slots after the last CAS
         if (wck_en[r] && now > rank_idle_from + timing.value[TWCKIDLE] + 8)
@@ -1174,8 +1208,10 @@ package dmc_ref_pkg;
             fail($sformatf("%s rank %0d clock stop while disabled", where(), r));
           if (power[r] == 0 || power_slot[r] == now)
             fail($sformatf("%s rank %0d CK stopped outside power-down and self-refresh", where(), r));
-          if (!last_clk_disable[r])
+          if (!last_clk_disable[r]) begin
             count_clock_stop++;
+            rank_clock_stop[r]++;
+          end
         end
         last_clk_disable[r] = clk_disable[r];
       end

@@ -67,6 +67,7 @@ module dmc_channel_bench #(
   int credit_delay = 3;
   int credit_jitter = 0;
   bit credit_hold = 0;
+  int credit_grants = 0;
   int credits_owed = 0;
 
   // phy
@@ -205,6 +206,7 @@ module dmc_channel_bench #(
         end else begin
           board.accept(presented);
           presented.accept_time = aclk_rise;
+          presented.accept_slot = model.now;
           if (probe_request == presented) begin
             probe_wait = 1;
             probe_accept = aclk_rise + 1.0;
@@ -294,9 +296,12 @@ module dmc_channel_bench #(
         void'(credit_due.pop_front());
         credits_owed++;
       end
-      if (credits_owed > 0 && !credit_hold) begin
+      // a held data path returns only the credits granted one by one
+      if (credits_owed > 0 && (!credit_hold || credit_grants > 0)) begin
         dp_credit = 1'b1;
         credits_owed--;
+        if (credit_hold)
+          credit_grants--;
       end else begin
         dp_credit = 1'b0;
       end
@@ -317,6 +322,26 @@ module dmc_channel_bench #(
       end
       phy_last_start = dfi_init_start;
     end
+  end
+
+  // every mclk output comes from a register, so it holds from just after a rising edge to the next one
+  logic [47:0] after_rise;
+
+  function automatic logic [47:0] mclk_outputs();
+    return {dfi_address, dfi_cs, dfi_reset_n, dfi_wrdata_en, dfi_rddata_en, dfi_wck_en, dfi_dram_clk_disable,
+            dfi_init_start, dfi_frequency, dp_valid, dp_write, dp_stale, dp_id, dp_rank};
+  endfunction
+
+  always @(posedge mclk) begin
+    #50ps;
+    after_rise = mclk_outputs();
+  end
+
+  always @(negedge mclk) begin
+    #50ps;
+    if (mrst_n && mrst_rises > 8 && mclk_outputs() !== after_rise)
+      fail($sformatf("ch%0d mclk outputs changed between rising edges, from 0x%012h to 0x%012h", CHANNEL,
+                     after_rise, mclk_outputs()));
   end
 
   // mclk-domain reset as the bench sees it

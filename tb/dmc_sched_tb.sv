@@ -390,6 +390,74 @@ module dmc_sched_tb;
     join
   endtask
 
+  function automatic bit ready_of(int channel);
+    return channel == 0 ? ch0_req_ready : ch1_req_ready;
+  endfunction
+
+  function automatic void grant_credits(int channel, int count);
+    if (channel == 0)
+      bench0.credit_grants += count;
+    else
+      bench1.credit_grants += count;
+  endfunction
+
+  task automatic wait_issued(input dmc_request request, input realtime limit_ns, input string what);
+    realtime start;
+    start = $realtime;
+    while (!request.issued) begin
+      @(posedge mclk);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: %s has no CAS after %0.0f ns", what, request.text(), limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  // spend every descriptor credit on rank 1
+  task automatic exhaust_credits();
+    dmc_request last [2];
+    mclk_cycles(20);
+    for (int channel = 0; channel < 2; channel++) begin
+      set_credit_hold(channel, 1);
+      for (int k = 0; k < DP_CREDITS; k++)
+        last[channel] = send(channel, 1'b0, 1, 15, 16'h7F0, k);
+    end
+    wait_issued(last[0], 3000.0, "credit exhaustion");
+    wait_issued(last[1], 3000.0, "credit exhaustion");
+  endtask
+
+  function automatic void record_commands(bit on);
+    for (int channel = 0; channel < 2; channel++) begin
+      dmc_channel_model model;
+      model = model_of(channel);
+      model.record = on;
+      model.history.delete();
+    end
+  endfunction
+
+  // recorded command lookups
+  function automatic longint first_command(int channel, command_e kind, int rank, int bank, longint from);
+    dmc_channel_model model;
+    model = model_of(channel);
+    foreach (model.history[i])
+      if (model.history[i].slot >= from && model.history[i].kind == kind && model.history[i].rank == rank &&
+          (kind == C_PREAB || model.history[i].bank == bank))
+        return model.history[i].slot;
+    return -1;
+  endfunction
+
+  function automatic int count_activates(int channel, int rank, int bank, int row, longint limit);
+    dmc_channel_model model;
+    int count;
+    model = model_of(channel);
+    count = 0;
+    foreach (model.history[i])
+      if (model.history[i].slot < limit && model.history[i].kind == C_ACT2 && model.history[i].rank == rank &&
+          model.history[i].bank == bank && (row < 0 || model.history[i].row_part == row))
+        count++;
+    return count;
+  endfunction
+
   task automatic delay_ns(input real length);
     longint picoseconds;
     picoseconds = longint'(length * 1000.0);
@@ -712,9 +780,9 @@ module dmc_sched_tb;
   task automatic test_workload();
     int figure;
 
-    // the data path returns each credit in the slot of its descriptor
-    set_front_end(0, 0, 100, 0, 0);
-    set_front_end(1, 0, 100, 0, 0);
+    // Credits return 2 slots after their descriptors, the slowest data path that still keeps the rate.
+    set_front_end(0, 0, 100, DP_DELAY, 0);
+    set_front_end(1, 0, 100, DP_DELAY, 0);
     traffic_on[0] = 1;
     traffic_on[1] = 1;
     fork
@@ -872,6 +940,55 @@ module dmc_sched_tb;
       fail($sformatf("ID register 0x%08h", value));
   endtask
 
+  // Old requests wait for credits through two fabric resets. None may complete, every descriptor
+  // is stale, and the port stays closed until all of them have had their CAS.
+  task automatic epoch_case();
+    int old [2];
+    int base_cas [2];
+    int base_stale [2];
+    dmc_request fresh [2];
+    bit watching;
+    exhaust_credits();
+    for (int channel = 0; channel < 2; channel++)
+      for (int k = 0; k < 8; k++)
+        void'(send(channel, k % 3 == 0, 0, k, 16'hA00 + k, k));
+    while (backlog(0) > 0 || backlog(1) > 0)
+      @(posedge aclk);
+    #100ns;
+    for (int channel = 0; channel < 2; channel++) begin
+      old[channel] = board_of(channel).unissued();
+      base_cas[channel] = model_of(channel).count_cas;
+      base_stale[channel] = board_of(channel).stale_issued;
+    end
+    fabric_reset_pulse(ARST_MIN_NS);
+    #60ns;
+    fabric_reset_pulse(ARST_MIN_NS);
+    for (int channel = 0; channel < 2; channel++)
+      fresh[channel] = send(channel, 1'b1, 0, 9, 16'hA10, 1);
+    watching = 1;
+    fork
+      while (watching) begin
+        @(negedge aclk);
+        for (int channel = 0; channel < 2; channel++)
+          if (ready_of(channel) && model_of(channel).count_cas - base_cas[channel] < old[channel])
+            fail($sformatf("ch%0d req_ready high with %0d requests of the old epoch still waiting for a CAS",
+                           channel, old[channel] - (model_of(channel).count_cas - base_cas[channel])));
+      end
+    join_none
+    #200ns;
+    set_credit_hold(0, 0);
+    set_credit_hold(1, 0);
+    drain_all(5000.0, "after two fabric resets");
+    watching = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      int stale;
+      stale = board_of(channel).stale_issued - base_stale[channel];
+      if (stale != old[channel] || !fresh[channel].done)
+        fail($sformatf("ch%0d %0d stale descriptors for %0d old requests, new request %s", channel, stale,
+                       old[channel], fresh[channel].done ? "completed" : "not completed"));
+    end
+  endtask
+
   task automatic test_resets_alone();
     background_traffic(1);
     #2000ns;
@@ -901,6 +1018,7 @@ module dmc_sched_tb;
     #1000ns;
     background_traffic(0);
     drain_all(10000.0, "after single resets");
+    epoch_case();
   endtask
 
   task automatic test_resets_together();
@@ -975,6 +1093,33 @@ module dmc_sched_tb;
     end
   endtask
 
+  // every timer near the top of its range
+  task automatic long_timer_case();
+    dmc_timing timing;
+    timing = timing_for(base_period);
+    timing.value[TRCD] = 63;
+    timing.value[TRP] = 63;
+    timing.value[TRAS] = 100;
+    timing.value[TRRD] = 31;
+    timing.value[TFAW] = 127;
+    timing.value[TCCD_L] = 31;
+    timing.value[TWTR_S] = 50;
+    timing.value[TWTR_L] = 63;
+    timing.value[TRTW] = 63;
+    timing.value[TWR] = 100;
+    timing.value[TRTP] = 31;
+    timing.value[TRFCPB] = 300;
+    timing.value[TRANK] = 15;
+    timing.value[TWCKSYNC] = 31;
+    write_set(2, timing, base_period);
+    switch_set(2);
+    background_traffic(1);
+    #3000ns;
+    background_traffic(0);
+    drain_all(30000.0, "with long timers");
+    switch_set(1);
+  endtask
+
   task automatic test_dfs();
     real slow_period;
     slow_period = 5.0;
@@ -1043,6 +1188,90 @@ module dmc_sched_tb;
     #2000ns;
     background_traffic(0);
     drain_all(10000.0, "after frequency changes");
+    long_timer_case();
+  endtask
+
+  // held-for-write marks
+  task automatic held_marks_case();
+    for (int channel = 0; channel < 2; channel++)
+      void'(send(channel, 1'b1, 0, 13, 16'h124, 0));
+    drain_all(5000.0, "held marks setup");
+    reg_write(REG_POLICY1, 32'h0040_0000);
+    exhaust_credits();
+    for (int channel = 0; channel < 2; channel++) begin
+      void'(send(channel, 1'b0, 0, 13, 16'h124, 0));
+      void'(send(channel, 1'b0, 0, 13, 16'h124, 1));
+      void'(send(channel, 1'b1, 0, 13, 16'h124, 0));
+    end
+    #300ns;
+    set_credit_hold(0, 0);
+    set_credit_hold(1, 0);
+    drain_all(5000.0, "held marks");
+    reg_write(REG_POLICY1, 32'h0040_0100);
+  endtask
+
+  // urgency on one address
+  task automatic urgency_case(input bit held);
+    for (int channel = 0; channel < 2; channel++)
+      void'(send(channel, 1'b1, 0, 14, 16'h125, 2));
+    drain_all(5000.0, "urgency setup");
+    if (held)
+      exhaust_credits();
+    for (int channel = 0; channel < 2; channel++) begin
+      void'(send(channel, 1'b0, 0, 14, 16'h125, 2, 0));
+      void'(send(channel, 1'b1, 0, 14, 16'h125, 2, 0));
+      void'(send(channel, 1'b0, 0, 14, 16'h125, 2, 15));
+    end
+    #300ns;
+    set_credit_hold(0, 0);
+    set_credit_hold(1, 0);
+    drain_all(5000.0, "urgent read behind a write");
+  endtask
+
+  // write and read to one address
+  task automatic same_address_case(input bit held);
+    if (held)
+      exhaust_credits();
+    for (int channel = 0; channel < 2; channel++) begin
+      void'(send(channel, 1'b1, 0, 15, 16'h126, 4));
+      void'(send(channel, 1'b0, 0, 15, 16'h126, 4));
+      void'(send(channel, 1'b0, 0, 15, 16'h126, 4));
+      void'(send(channel, 1'b1, 0, 15, 16'h126, 4));
+      void'(send(channel, 1'b0, 0, 15, 16'h126, 4));
+    end
+    #200ns;
+    set_credit_hold(0, 0);
+    set_credit_hold(1, 0);
+    drain_all(5000.0, "one address both ways");
+  endtask
+
+  // The read opens row A, and the second request goes to row A or to the row that its PRE closes.
+  // Offsets run over the PRE, ACT-1 and CAS picks of the bank.
+  task automatic pick_edge_round(input int offset, input bit closing_row, input int step);
+    int bank [2];
+    int row_a;
+    int row_b;
+    row_a = 16'h900 + step * 2;
+    row_b = row_a + 1;
+    bank = '{2, 6};
+    for (int channel = 0; channel < 2; channel++) begin
+      void'(send(channel, 1'b1, step % 2, bank[channel], row_a, 1));
+      void'(send(channel, 1'b1, step % 2, bank[channel], row_b, 1));
+    end
+    drain_all(5000.0, "pick edge setup");
+    if (offset < 0) begin
+      for (int channel = 0; channel < 2; channel++)
+        void'(send(channel, 1'b1, step % 2, bank[channel], row_a, 1));
+      aclk_cycles(-offset);
+    end
+    for (int channel = 0; channel < 2; channel++)
+      void'(send(channel, 1'b0, step % 2, bank[channel], row_a, 1));
+    if (offset >= 0) begin
+      aclk_cycles(offset);
+      for (int channel = 0; channel < 2; channel++)
+        void'(send(channel, closing_row ? step[0] : 1'b1, step % 2, bank[channel], closing_row ? row_b : row_a, 1));
+    end
+    drain_all(5000.0, $sformatf("request %0d cycles from the read that opens its bank", offset));
   endtask
 
   // ordering
@@ -1115,6 +1344,16 @@ module dmc_sched_tb;
       drain_all(5000.0, "successive writes");
     end
 
+    held_marks_case();
+    urgency_case(0);
+    urgency_case(1);
+    same_address_case(0);
+    same_address_case(1);
+    for (int offset = -4; offset <= 60; offset++)
+      pick_edge_round(offset, 0, offset + 4);
+    for (int offset = 0; offset <= 60; offset++)
+      pick_edge_round(offset, 1, offset + 70);
+
     // mode register writes between queued requests
     background_traffic(1);
     for (int round = 0; round < 4; round++) begin
@@ -1123,6 +1362,53 @@ module dmc_sched_tb;
     end
     background_traffic(0);
     drain_all(5000.0, "after mode register writes");
+  endtask
+
+  // Idle ranks refresh every 16 slots with tpbr2pbr 1, so a REFpb can follow the last one of its
+  // rank in the next slot and the registered pick must keep a second REFpb off the same pair.
+  task automatic fast_refresh_case();
+    dmc_timing timing;
+    int refreshes_before [2];
+    longint start [2];
+    timing = timing_for(base_period);
+    timing.value[TREFIPB] = 16;
+    timing.value[TPBR2PBR] = 1;
+    timing.value[TRFCPB] = 60;
+    timing.value[TXSR] = 40;
+    write_set(2, timing, base_period);
+    switch_set(2);
+    for (int channel = 0; channel < 2; channel++) begin
+      refreshes_before[channel] = model_of(channel).count_refresh;
+      start[channel] = model_of(channel).now;
+    end
+    #3000ns;
+    for (int channel = 0; channel < 2; channel++) begin
+      longint slots;
+      int refreshes;
+      slots = model_of(channel).now - start[channel];
+      refreshes = model_of(channel).count_refresh - refreshes_before[channel];
+      $display("ch%0d %0d REFpb in %0d slots at trefipb 16", channel, refreshes, slots);
+      if (refreshes > 2 * (slots / 16 + 2) || refreshes < 2 * (slots / 16 - 10))
+        fail($sformatf("ch%0d %0d REFpb in %0d slots on two idle ranks at trefipb 16", channel, refreshes, slots));
+    end
+
+    // urgent refresh against row hits
+    timing.value[TREFIPB] = 40;
+    write_set(3, timing, base_period);
+    switch_set(3);
+    traffic_on[0] = 1;
+    fork
+      while (traffic_on[0]) begin
+        @(posedge aclk);
+        for (int channel = 0; channel < 2; channel++)
+          if (backlog(channel) < 6)
+            void'(send(channel, 1'b0, 0, random.range(0, 3) % 2 + 8 * random.range(0, 1), 16'h41, random.range(0, 15)));
+      end
+      #3000ns;
+    join_any
+    traffic_on[0] = 0;
+    drain_all(5000.0, "row hits at trefipb 40");
+    switch_set(1);
   endtask
 
   // refresh against open partner banks and row-hit streams
@@ -1175,6 +1461,7 @@ module dmc_sched_tb;
       if (model_of(channel).count_refresh == 0)
         fail($sformatf("ch%0d no refresh issued", channel));
     end
+    fast_refresh_case();
   endtask
 
   // power-down, self-refresh and clock stop
@@ -1191,10 +1478,11 @@ module dmc_sched_tb;
     for (int channel = 0; channel < 2; channel++) begin
       dmc_channel_model model;
       model = model_of(channel);
-      if (model.count_pde == 0 || model.count_sre == 0 || model.count_clock_stop == 0 ||
-          model.count_wck_stop == 0)
-        fail($sformatf("ch%0d idle ranks did not reach power-down, self-refresh, clock stop and WCK stop",
-                       channel));
+      for (int rank = 0; rank < 2; rank++)
+        if (model.rank_pde[rank] == 0 || model.rank_sre[rank] == 0 || model.rank_clock_stop[rank] == 0 ||
+            model.rank_wck_stop[rank] == 0)
+          fail($sformatf("ch%0d rank %0d idle did not reach power-down, self-refresh, clock stop and WCK stop",
+                         channel, rank));
     end
 
     // a new request racing the entry
@@ -1218,6 +1506,105 @@ module dmc_sched_tb;
     #1000ns;
     background_traffic(0);
     drain_all(5000.0, "after low power");
+  endtask
+
+  // overdue PRE behind row hits
+  task automatic overdue_precharge_case();
+    dmc_request miss [2];
+    int pre_age;
+    pre_age = 16;
+    reg_write(REG_POLICY2, pre_age);
+    for (int channel = 0; channel < 2; channel++)
+      void'(send(channel, 1'b0, 0, 3, 16'hD00, 0));
+    drain_all(5000.0, "overdue PRE setup");
+    record_commands(1);
+    // few hits wait at a time, so that the miss reaches its queue entry within a few cycles of its transfer
+    for (int k = 0; k < 400; k++) begin
+      aclk_cycles(2);
+      for (int channel = 0; channel < 2; channel++) begin
+        if (backlog(channel) == 0 && board_of(channel).unissued() < 6)
+          void'(send(channel, 1'b0, 0, 3, 16'hD00, k % 64));
+        if (k == 100)
+          miss[channel] = send(channel, 1'b0, 0, 3, 16'hD01, 5);
+      end
+    end
+    drain_all(5000.0, "overdue PRE");
+    for (int channel = 0; channel < 2; channel++) begin
+      longint precharge;
+      longint limit;
+      dmc_timing timing;
+      timing = model_of(channel).timing;
+      // the miss waits from its entry write, edge 2, about 8 slots after its transfer
+      limit = miss[channel].accept_slot + 8 + pre_age +
+              (timing.value[TWR] > timing.value[TRTP] ? timing.value[TWR] : timing.value[TRTP]) + 8;
+      precharge = first_command(channel, C_PREPB, 0, 3, miss[channel].accept_slot);
+      $display("ch%0d row miss accepted in slot %0d, PRE of its bank in slot %0d, limit %0d", channel,
+               miss[channel].accept_slot, precharge, limit);
+      if (precharge < 0 || precharge > limit)
+        fail($sformatf("ch%0d PRE for the row miss in slot %0d, limit %0d", channel, precharge, limit));
+    end
+    record_commands(0);
+    reg_write(REG_POLICY2, 32'h0000_0080);
+  endtask
+
+  // drain with an urgent miss on the same bank
+  task automatic drain_hit_case();
+    dmc_request write [2];
+    int row_b;
+    row_b = 16'hE00 + 16'h800;
+    reg_write(REG_POLICY1, 32'h0040_0008);
+    for (int channel = 0; channel < 2; channel++)
+      void'(send(channel, 1'b0, 0, 4, 16'hE00, 0));
+    drain_all(5000.0, "drain hit setup");
+    exhaust_credits();
+    record_commands(1);
+    for (int channel = 0; channel < 2; channel++) begin
+      write[channel] = send(channel, 1'b1, 0, 4, 16'hE00, 1);
+      void'(send(channel, 1'b0, 0, 4, row_b, 1, 15));
+    end
+    #400ns;
+    set_credit_hold(0, 0);
+    set_credit_hold(1, 0);
+    drain_all(5000.0, "drain hit");
+    for (int channel = 0; channel < 2; channel++) begin
+      longint cas;
+      int to_b;
+      int to_bank;
+      cas = first_command(channel, C_WR, 0, 4, 0);
+      to_b = count_activates(channel, 0, 4, row_b, cas);
+      to_bank = count_activates(channel, 0, 4, -1, cas);
+      if (cas < 0 || to_b > 1 || to_bank > 2)
+        fail($sformatf("ch%0d drained write hit in slot %0d after %0d activates of the urgent read's row, %0d of its bank",
+                       channel, cas, to_b, to_bank));
+    end
+    record_commands(0);
+    reg_write(REG_POLICY1, 32'h0040_0080);
+  endtask
+
+  // forced drain with an ineligible miss
+  task automatic ineligible_miss_case(input bit held);
+    dmc_request read [2];
+    dmc_request write [2];
+    reg_write(REG_POLICY1, 32'h0040_0000);
+    reg_write(REG_POLICY2, 32'h0000_0000);
+    for (int channel = 0; channel < 2; channel++)
+      void'(send(channel, 1'b0, 0, 5, 16'hF00, 0));
+    drain_all(5000.0, "ineligible miss setup");
+    if (held)
+      exhaust_credits();
+    for (int channel = 0; channel < 2; channel++) begin
+      read[channel] = send(channel, 1'b0, 0, 5, 16'hF00 + 16'h800, 2);
+      write[channel] = send(channel, 1'b1, 0, 5, 16'hF00, 3);
+    end
+    #300ns;
+    set_credit_hold(0, 0);
+    set_credit_hold(1, 0);
+    drain_all(5000.0, "ineligible miss");
+    for (int channel = 0; channel < 2; channel++)
+      if (write[channel].done && read[channel].done && write[channel].cas_time > read[channel].cas_time)
+        fail($sformatf("ch%0d read miss took its CAS before the write of a forced drain", channel));
+    reg_write(REG_POLICY1, 32'h0040_0080);
+    reg_write(REG_POLICY2, 32'h0000_0080);
   endtask
 
   // writes among a continuous read stream
@@ -1250,6 +1637,10 @@ module dmc_sched_tb;
       if (writes[k].done_time - writes[k].accept_time > limit)
         fail($sformatf("write %s completed %0.0f ns after it was accepted, limit %0.0f ns",
                        writes[k].text(), writes[k].done_time - writes[k].accept_time, limit));
+    overdue_precharge_case();
+    drain_hit_case();
+    ineligible_miss_case(0);
+    ineligible_miss_case(1);
   endtask
 
   // register interface
@@ -1317,10 +1708,17 @@ module dmc_sched_tb;
     reg_write(set_address(2, TRAS), 2, 1'b1);
     reg_write(set_address(2, TRP), 1, 1'b1);
     reg_write(set_address(2, TREFIPB), 15, 1'b1);
+    reg_write(set_address(2, TRANK), 1, 1'b1);
     expect_value(set_address(2, TRCD), timing.value[TRCD], "set 2 trcd after a refused write");
     expect_value(set_address(2, TREFIPB), timing.value[TREFIPB], "set 2 trefipb after a refused write");
+    expect_value(set_address(2, TRANK), timing.value[TRANK], "set 2 trank after a refused write");
     reg_write(set_address(1, TRP), 25, 1'b1);
     expect_value(set_address(1, TRP), sets[1].value[TRP], "active set after a refused write");
+    for (int index = 0; index < PARAMS; index++) begin
+      reg_write(set_address(2, index), param_minimum(index) - 1, 1'b1);
+      reg_write(set_address(2, index), param_minimum(index));
+      expect_value(set_address(2, index), param_minimum(index), $sformatf("set 2 %s at its minimum", param_name(index)));
+    end
     reg_read(12'h0FC, value, 1'b1);
     if (value != 0)
       fail($sformatf("unmapped address reads 0x%08h", value));
@@ -1444,8 +1842,62 @@ module dmc_sched_tb;
     end
   endtask
 
+  // withheld credits
+  task automatic credit_case();
+    int base [2];
+    for (int channel = 0; channel < 2; channel++)
+      void'(send(channel, 1'b0, 0, 6, 16'hB00, 0));
+    drain_all(5000.0, "credit setup");
+    mclk_cycles(20);
+    for (int channel = 0; channel < 2; channel++) begin
+      set_credit_hold(channel, 1);
+      base[channel] = model_of(channel).count_cas;
+      for (int k = 0; k < 10; k++)
+        void'(send(channel, k % 2, 0, 6, 16'hB00, k));
+    end
+    #400ns;
+    for (int pulse = 0; pulse <= 4; pulse++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        int count;
+        count = model_of(channel).count_cas - base[channel];
+        if (count != DP_CREDITS + pulse)
+          fail($sformatf("ch%0d %0d CAS with %0d credit pulses after the first %0d", channel, count, pulse,
+                         DP_CREDITS));
+        grant_credits(channel, 1);
+      end
+      mclk_cycles(60);
+    end
+    set_credit_hold(0, 0);
+    set_credit_hold(1, 0);
+    drain_all(5000.0, "after withheld credits");
+  endtask
+
+  // completion FIFO room
+  task automatic completion_room_case();
+    int base [2];
+    for (int channel = 0; channel < 2; channel++) begin
+      set_cpl_hold(channel, 1);
+      base[channel] = model_of(channel).count_cas;
+      for (int k = 0; k < 40; k++)
+        void'(send(channel, 1'b0, k % 2, k % 16, 16'hC00, k / 16));
+    end
+    #3000ns;
+    for (int channel = 0; channel < 2; channel++) begin
+      int count;
+      count = model_of(channel).count_cas - base[channel];
+      $display("ch%0d %0d CAS with cpl_ready held low", channel, count);
+      // One word waits on the port and up to two more in the aclk read stages, past the 24 or 25 in the FIFO.
+      if (count < 32 - 8 + 1 || count > 32 - 7 + 3)
+        fail($sformatf("ch%0d %0d CAS with cpl_ready held low, completion FIFO of 32 words", channel, count));
+      set_cpl_hold(channel, 0);
+    end
+    drain_all(5000.0, "after completion backpressure");
+  endtask
+
   // completion and data-path backpressure
   task automatic test_backpressure();
+    credit_case();
+    completion_room_case();
     for (int channel = 0; channel < 2; channel++)
       set_front_end(channel, 30, 60, 6, 12);
     background_traffic(1);
@@ -1499,7 +1951,7 @@ module dmc_sched_tb;
       error_limit = limit;
     case (test)
       "workload": watchdog_ns = 80000.0;
-      "reset_crossing", "dfs": watchdog_ns = 150000.0;
+      "reset_crossing", "dfs", "ordering": watchdog_ns = 150000.0;
       default: watchdog_ns = 60000.0;
     endcase
     $display("test %s, seed %0d", test, seed);
