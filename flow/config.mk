@@ -40,3 +40,9 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+
+# scan: one chain for each of the 32 scan port pairs, shared out by clock tree
+export SCAN_CHAINS = mclk 28 aclk 2 pclk 2
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -1,7 +1,6 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set max_length 500
-set least_chains 22
 set functional_clocks {mclk aclk pclk}
 
 # functional clock ports behind a clock net, through buffers, clock gates and the root muxes
@@ -99,33 +98,31 @@ foreach inst [$block getInsts] {
     dict lappend domains [lindex $roots 0] [list $inst $x $y]
 }
 
-# chains per tree: at most 500 flops, and more chains where fewer than 22 would do
-set chain_counts {}
-set total 0
-dict for {clock flops} $domains {
-    set count [expr {([llength $flops] + $max_length - 1) / $max_length}]
-    dict set chain_counts $clock $count
-    incr total $count
-}
-while {$total < $least_chains} {
-    set longest ""
-    set longest_length 0
-    dict for {clock flops} $domains {
-        set length [expr {double([llength $flops]) / [dict get $chain_counts $clock]}]
-        if {$length > $longest_length} {
-            set longest $clock
-            set longest_length $length
-        }
-    }
-    dict incr chain_counts $longest
-    incr total
-}
+# chains per tree, one for each scan port pair, at most 500 flops each
+set chain_counts $::env(SCAN_CHAINS)
 set port_count 0
 while {[$block findBTerm "scan_in\[$port_count\]"] ne "NULL"} {
     incr port_count
 }
-if {$total > $port_count} {
-    error "scan stitch: $total chains need more than the $port_count scan ports"
+set total 0
+dict for {clock count} $chain_counts {
+    incr total $count
+}
+if {$total != $port_count} {
+    error "scan stitch: SCAN_CHAINS gives $total chains for $port_count scan port pairs"
+}
+dict for {clock flops} $domains {
+    if {![dict exists $chain_counts $clock]} {
+        error "scan stitch: SCAN_CHAINS has no chains for the [llength $flops] flops on $clock"
+    }
+    if {[llength $flops] > $max_length * [dict get $chain_counts $clock]} {
+        error "scan stitch: [llength $flops] flops on $clock do not fit in [dict get $chain_counts $clock] chains of $max_length"
+    }
+}
+dict for {clock count} $chain_counts {
+    if {![dict exists $domains $clock]} {
+        error "scan stitch: SCAN_CHAINS gives chains to $clock, which clocks no scan flop"
+    }
 }
 
 # order by location: each tree is cut into stripes of equal count from west to east, and each

@@ -247,18 +247,18 @@ foreach inst [$block getInsts] {
         incr scan_flops
     }
 }
-set chains 0
+set port_count 0
 set chained 0
 set longest 0
+set unused {}
 set faults {}
+set lengths {}
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    incr port_count
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
     set length 0
     set clocks {}
-    while {1} {
+    while {$net ne "NULL"} {
         set loads [scan_loads $net]
         if {[llength $loads] == 0} {
             break
@@ -277,23 +277,42 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
         }
     }
     if {$length == 0} {
+        lappend unused $index
         continue
     }
-    incr chains
     incr chained $length
     set longest [expr {max($longest, $length)}]
     set clocks [lsort -unique $clocks]
     if {[llength $clocks] != 1} {
         lappend faults "scan_in\[$index\] crosses clock trees {$clocks}"
+    } else {
+        dict lappend lengths [lindex $clocks 0] $length
     }
     if {[scan_ports $net] ne [list "scan_out\[$index\]"]} {
         lappend faults "scan_in\[$index\] ends at {[scan_ports $net]}"
     }
 }
-verdict [expr {$chains >= 22}] scan_chain_count "$chains chains (at least 22)"
+set chains [expr {$port_count - [llength $unused]}]
+verdict [expr {$port_count == 32 && $chains == 32}] scan_chain_count "$chains chains on $port_count scan port pairs (32)"
+verdict [expr {[llength $unused] == 0}] scan_ports \
+    "[llength $unused] scan port pairs without a chain[expr {[llength $unused] ? " (scan_in [join $unused {, }])" : ""}]"
 verdict [expr {$longest <= 500}] scan_chain_length "longest chain $longest flops (at most 500)"
 verdict [expr {$chained == $scan_flops}] scan_coverage "$chained of $scan_flops scan flops in a chain"
 verdict [expr {[llength $faults] == 0}] scan_chain_shape "[llength $faults] broken or mixed chains[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : ""}]"
+
+# chains by clock tree, as the specification shares them out, and even within each tree
+foreach {clock expected} {mclk 28 aclk 2 pclk 2} {
+    set clock_lengths [expr {[dict exists $lengths $clock] ? [dict get $lengths $clock] : {}}]
+    set count [llength $clock_lengths]
+    if {$count == 0} {
+        verdict 0 scan_chains_$clock "no chains on $clock ($expected)"
+        continue
+    }
+    set shortest_chain [tcl::mathfunc::min {*}$clock_lengths]
+    set longest_chain [tcl::mathfunc::max {*}$clock_lengths]
+    verdict [expr {$count == $expected && $longest_chain - $shortest_chain <= 1}] scan_chains_$clock \
+        "$count chains on $clock ($expected), of $shortest_chain to $longest_chain flops"
+}
 
 # synchronizer stages stay out of the chains
 set listing [open $::env(SYNCHRONIZER_LIST)]
