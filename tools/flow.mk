@@ -17,6 +17,7 @@ FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
 FLOW_SDC := $(PROJECT_DIR)/constraints/flow.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+GATE_CASE := $(PROJECT_DIR)/tests/cases/swapped_gate_input.tcl
 
 LAYPNR := /usr/local/bin/laypnr
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
@@ -32,7 +33,7 @@ FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) $(PROJECT_DIR)/tools/f
 	$(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl cluster.tcl pins.tcl pin_order.cfg macros.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,port_registers.tcl global_place.tcl scan_stitch.tcl)
 
-.PHONY: synth floorplan place check-floorplan eqcheck eqcheck-place place-timing flow-force
+.PHONY: synth floorplan place check-floorplan derive-outline eqcheck eqcheck-place place-timing flow-force
 
 flow-force:
 
@@ -81,10 +82,18 @@ CHECK_FLOORPLAN = PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_D
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) > $(FLOW_WORK)/check_floorplan.log 2>&1; status=$$?; \
 		grep -v "^generated-by" $(FLOW_WORK)/check_floorplan.log; exit $$status
-	FLOORPLAN_CASE=$(PROJECT_DIR)/tests/cases/pin_on_wrong_edge.tcl $(CHECK_FLOORPLAN) \
-		> $(FLOW_WORK)/check_floorplan_case.log 2>&1; status=$$?; \
-		grep "FAIL" $(FLOW_WORK)/check_floorplan_case.log; \
-		if [ $$status -eq 0 ]; then echo "the check passed a pin on the wrong edge"; exit 1; fi
+	for case in pin_on_wrong_edge scan_port_unused; do \
+		FLOORPLAN_CASE=$(PROJECT_DIR)/tests/cases/$$case.tcl $(CHECK_FLOORPLAN) \
+			> $(FLOW_WORK)/check_floorplan_$$case.log 2>&1; status=$$?; \
+		grep "FAIL" $(FLOW_WORK)/check_floorplan_$$case.log; \
+		if [ $$status -eq 0 ]; then echo "the check passed the case $$case"; exit 1; fi; \
+	done
+
+# die and core sizes that give 56% at 1.5:1 from the placed areas, for flow/config.mk
+derive-outline: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit $(PROJECT_DIR)/scripts/derive_outline.tcl \
+		> $(FLOW_WORK)/derive_outline.log 2>&1 || { tail -20 $(FLOW_WORK)/derive_outline.log; exit 1; }
+	grep -v "generated-by" $(FLOW_WORK)/derive_outline.log
 
 # equivalence of the synthesized netlist with the RTL
 EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
@@ -95,12 +104,19 @@ $(STAMP_DIR)/eqcheck.sum: $(SYNTH_NETLIST) flow-force
 	@$(call content_stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(PROJECT_DIR)/tools/flow.mk,eqcheck --version;)
 
 $(STAMP_DIR)/eqcheck-place.sum: $(PLACED_DEF) flow-force
-	@$(call content_stamp,$@,$(STAMP_DIR)/place.sum $(RTL_FILES) $(PROJECT_DIR)/tools/flow.mk,eqcheck --version;)
+	@$(call content_stamp,$@,$(STAMP_DIR)/place.sum $(RTL_FILES) $(PROJECT_DIR)/tools/flow.mk $(GATE_CASE),eqcheck --version;)
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs below it
-# $(call eqcheck_job,FOLDER,EXTRA_REFERENCE_OPTIONS,HINTS)
-eqcheck_job = cd $$(realpath $(1)) && gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQCHECK_LIBS)) $(2) \
-		-o in/reference.v --findings in/findings.txt $(RTL_FILES) > reference.log 2>&1 && { \
+# $(call eqcheck_reference,FOLDER,EXTRA_REFERENCE_OPTIONS)
+eqcheck_reference = cd $$(realpath $(1)) && gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQCHECK_LIBS)) $(2) \
+		-o in/reference.v --findings in/findings.txt $(RTL_FILES) > reference.log 2>&1 \
+		|| { tail -20 reference.log; exit 1; }
+
+# The stages of synthesis go with every run as hints. Without them the search must find by itself that
+# each register is held inverted behind QN, and on a placed netlist it ended with no answer after 15 minutes.
+# $(call eqcheck_job,FOLDER)
+EQCHECK_BUDGET ?= 600
+eqcheck_job = cd $$(realpath $(1)) && { \
 		echo "input_paths:"; \
 		echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 		echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -115,9 +131,9 @@ eqcheck_job = cd $$(realpath $(1)) && gatesyn ref --top $(DESIGN_NAME) $(addpref
 		echo "constants: {scan_en: 0}"; \
 		echo "reset: {mrst_n: 0, arst_n: 0, prst_n: 0}"; \
 		echo "reset_cycles: 12"; \
-		$(if $(3),echo "hints: ['$(3)']";) \
+		echo "hints: ['in/stages']"; \
 		echo "threads: $(FLOW_THREADS)"; \
-		echo "budget_wall_s: 1800"; \
+		echo "budget_wall_s: $(EQCHECK_BUDGET)"; \
 		echo "report_json: report.json"; \
 		echo "log_file: eqcheck.log"; \
 		} > job.yaml && eqcheck --config job.yaml
@@ -128,19 +144,40 @@ $(EQCHECK_DIR)/synth/passed: $(STAMP_DIR)/eqcheck.sum
 	rm -rf $(EQCHECK_DIR)/synth && mkdir -p $(EQCHECK_DIR)/synth/in
 	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/synth/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth/in/stages
-	$(call eqcheck_job,$(EQCHECK_DIR)/synth,,in/stages)
+	$(call eqcheck_reference,$(EQCHECK_DIR)/synth,)
+	$(call eqcheck_job,$(EQCHECK_DIR)/synth)
 	touch $@
 
 # the placed netlist, with the scan outputs taken off both sides and the scan enable held low
-eqcheck-place: $(EQCHECK_DIR)/place/passed
+# $(call write_placed_netlist,FOLDER,CASE)
+write_placed_netlist = \
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb' \
+		'$(if $(2),; source $(2))' \
+		'; foreach port [[ord::get_db_block] getBTerms] { if {[string match scan_out* [$$port getName]]} { odb::dbBTerm_destroy $$port } }' \
+		'; write_verilog -remove_cells {TAPCELL*} $(1)/in/netlist.v' > $(1)/write_netlist.tcl && \
+	$(LAYPNR) -exit $(1)/write_netlist.tcl > $(1)/write_netlist.log 2>&1 \
+		|| { tail -20 $(1)/write_netlist.log; exit 1; }
+
+eqcheck-place: $(EQCHECK_DIR)/place/passed $(EQCHECK_DIR)/place_case/refused
 
 $(EQCHECK_DIR)/place/passed: $(STAMP_DIR)/eqcheck-place.sum
 	rm -rf $(EQCHECK_DIR)/place && mkdir -p $(EQCHECK_DIR)/place/in
-	echo 'read_db $(FLOW_RESULTS)/3_place.odb' \
-		'; foreach port [[ord::get_db_block] getBTerms] { if {[string match scan_out* [$$port getName]]} { odb::dbBTerm_destroy $$port } }' \
-		'; write_verilog -remove_cells {TAPCELL*} $(EQCHECK_DIR)/place/in/netlist.v' > $(EQCHECK_DIR)/place/write_netlist.tcl
-	$(LAYPNR) -exit $(EQCHECK_DIR)/place/write_netlist.tcl > $(EQCHECK_DIR)/place/write_netlist.log 2>&1
-	$(call eqcheck_job,$(EQCHECK_DIR)/place,--remove-port scan_out,)
+	$(call write_placed_netlist,$(EQCHECK_DIR)/place,)
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/place/in/stages
+	$(call eqcheck_reference,$(EQCHECK_DIR)/place,--remove-port scan_out)
+	$(call eqcheck_job,$(EQCHECK_DIR)/place)
+	touch $@
+
+# the same check on a copy with one gate's inputs swapped, which must find the difference (exit 1)
+$(EQCHECK_DIR)/place_case/refused: $(EQCHECK_DIR)/place/passed
+	rm -rf $(EQCHECK_DIR)/place_case && mkdir -p $(EQCHECK_DIR)/place_case/in
+	$(call write_placed_netlist,$(EQCHECK_DIR)/place_case,$(GATE_CASE))
+	grep "^case:" $(EQCHECK_DIR)/place_case/write_netlist.log
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/place_case/in/stages
+	cp $(EQCHECK_DIR)/place/in/reference.v $(EQCHECK_DIR)/place/in/reference.v.boxes $(EQCHECK_DIR)/place_case/in/
+	$(call eqcheck_job,$(EQCHECK_DIR)/place_case) > $(EQCHECK_DIR)/place_case/run.log 2>&1; status=$$?; \
+		grep "Verdict" $(EQCHECK_DIR)/place_case/run.log; \
+		if [ $$status -ne 1 ]; then echo "the check did not refuse the netlist with swapped gate inputs (exit $$status)"; exit 1; fi
 	touch $@
 
 # placed timing at the slow corner, functional mode
