@@ -208,8 +208,15 @@ refer to the active timing set (see `Timing-set parameters`_).
 * ``chN_dfi_dram_clk_disable`` is 1 for a rank only between its PDE or SRE
   and its PDX or SRX, never in the slot of either command or the slot before
   the exit command.
+* PDE and SRE go out only after the data enables of every earlier RD16 and
+  WR16 of the channel have fallen.
 * MRW-2 follows MRW-1 in the next slot to the same rank, which has every bank
   precharged. That rank receives no other command for 16 slots after MRW-2.
+* Once an MRW is pending, no RD16, WR16 or ACT-1 goes to its rank until its
+  MRW-2, so the MRW-2 reaches DFI within ``tras`` + ``twr`` + 32 slots of the
+  end of the APB write to MRW, whatever the traffic.
+* A rank with no queued work, out of power-down and self-refresh, owes at most
+  2 REFpb intervals at any time.
 * No command is issued while ``chN_dfi_reset_n`` is 0.
 
 Register map
