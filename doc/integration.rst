@@ -96,8 +96,8 @@ buffered as a tree inside the block.
 Power
 =====
 
-The block's VDD and VSS pins are the M6 straps of its grid, the top layer of
-the grid, across the whole block. The chip grid must connect to every strap
+The block's VDD and VSS pins are the M9 straps of its grid, the top layer of
+the grid, across the whole block (1.6 um wide at a 21.6 um pitch). The chip grid must connect to every strap
 from above. The block's static IR-drop figure is computed with ideal supplies
 at these pins. Of the 3% drop allowed on each rail (18.9 mV at 0.63 V), the
 block's own grid is designed for 2%, and 1% (6.3 mV) is left to the chip

@@ -394,9 +394,12 @@ the average placement density.
 
 The fakeregfile_32x46 macro is 6.08 x 16.8 um with all its pins on one
 vertical edge on M4. Macros are never turned R90. Each is placed with its pin
-edge facing the logic that it serves, east toward the channel's logic (MY in
-channel 0, R180 in the mirrored channel 1), with room for about five hold
-buffers at every input pin. Signals route on M1 to M7.
+edge facing the logic that it serves. The pins face west (R0 in channel 0, MX
+in the mirrored channel 1): a FIFO macro toward the port registers, and a
+payload macro toward the request register and the entry flops that write it.
+Each keeps 4 um of free core in front of its pins, room for about five hold
+buffers at every input pin. Signals route on M2 to M7, M1 being taken by the
+cell pins and rails.
 
 ==========  =========================================================  ============
 edge        pins                                                       clock
@@ -500,9 +503,9 @@ chain checks the stitching.
 Power grid and IR budget
 ========================
 
-The grid uses M1 and M2 rails along the cell rows, with M5 vertical and M6
-horizontal straps, and the block's power pins lie on M6, the top layer of its
-grid. Static drop is held to 3% of each rail (18.9 mV at 0.63 V) at the slow
+The grid uses M1 and M2 rails along the cell rows, M5, M6 and M7 straps,
+and a mesh of 1.6 um straps on M8 and M9 at a 21.6 um pitch above the signal
+layers. The block's power pins lie on M9, the top layer of its grid. Static drop is held to 3% of each rail (18.9 mV at 0.63 V) at the slow
 corner, measured from the block's power pins. Because the chip grid's drop to
 those pins adds to it, the block's own grid is designed for 2% (12.6 mV),
 leaving 1% to the chip level. The drop analysis takes 1.0 mW for each SRAM
