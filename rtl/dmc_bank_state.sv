@@ -61,6 +61,22 @@ module dmc_bank_state #(
     end
   end
 
+  // an ACT-2 that waits one slot behind a CAS restarts its bank's row timer, so that trcd
+  // still counts from the ACT-2. tras is counted from the latest slot that the ACT-2 can
+  // take, which keeps the restart off the precharge timer's compare
+  logic [BANKS-1:0] activated;
+  logic [BANKS-1:0] act2_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      activated <= '0;
+    end else begin
+      activated <= activate;
+    end
+  end
+
+  assign act2_wait = activated & {BANKS{~(this_rank & (pick.command == CMD_ACT2))}};
+
   // per-bank timers, counted in DFI slots from the ACT-1 slot
   // a region may stop with a count of one left, which reads as expired either way
   // verilator lint_off PINCONNECTEMPTY
@@ -72,15 +88,16 @@ module dmc_bank_state #(
       .clk        (clk),
       .rst        (rst),
       .load       (activate[b] | precharge[b]),
-      .limit      (activate[b] ? {1'b0, trcd} + 7'd1 : {1'b0, trp}),
-      .limit_short(activate[b] ? (trcd <= 6'd1) : (trp <= 6'd2)),
+      .restart    (act2_wait[b]),
+      .limit      (precharge[b] ? {1'b0, trp} : {1'b0, trcd} + 7'd1),
+      .limit_short(precharge[b] ? (trp <= 6'd2) : (trcd <= 6'd1)),
       .ready_next (row_timer_ready[b]),
       .running    ()
     );
 
     always_comb begin
       if (activate[b]) begin
-        pre_limit = {1'b0, tras} + 8'd1;
+        pre_limit = {1'b0, tras} + 8'd2;
       end else if (write_cas[b]) begin
         pre_limit = {1'b0, twr};
       end else begin
@@ -92,6 +109,7 @@ module dmc_bank_state #(
       .clk        (clk),
       .rst        (rst),
       .load       (activate[b] | read_cas[b] | write_cas[b]),
+      .restart    (1'b0),
       .limit      (pre_limit),
       .limit_short(activate[b] ? (tras <= 7'd1) : write_cas[b] ? (twr <= 7'd2) : (trtp <= 5'd2)),
       .ready_next (pre_timer_ready[b]),

@@ -130,7 +130,6 @@ module dmc_channel_core #(
   // addresses the region (no entry is valid, or the rank is in power-down or self-refresh)
   pick_t         read_queue_pick [2];
   pick_t         write_queue_pick [2];
-  pick_control_t occupancy_pick;
   pick_control_t tracker_pick [2];
 
   always_ff @(posedge queue_clk) begin
@@ -139,13 +138,11 @@ module dmc_channel_core #(
       read_queue_pick[1] <= PICK_IDLE;
       write_queue_pick[0] <= PICK_IDLE;
       write_queue_pick[1] <= PICK_IDLE;
-      occupancy_pick <= '0;
     end else begin
       read_queue_pick[0] <= pick_next;
       read_queue_pick[1] <= pick_next;
       write_queue_pick[0] <= pick_next;
       write_queue_pick[1] <= pick_next;
-      occupancy_pick <= pick_control(pick_next);
     end
   end
 
@@ -266,6 +263,8 @@ module dmc_channel_core #(
   logic [2*BANK_GROUPS-1:0] write_group_ok;
   logic [1:0]             act_rank_ok;
   logic [1:0]             pre_rank_ok;
+  logic [1:0]             write_act_rank_ok;
+  logic [1:0]             write_pre_rank_ok;
   logic [1:0]             refresh_block;
   logic [2:0]             refresh_pair [2];
   logic                   drain;
@@ -293,8 +292,10 @@ module dmc_channel_core #(
   logic [BANK_BITS-1:0]   write_late_bank [QUEUE_DEPTH];
   logic [ROW_BITS-1:0]    write_row [QUEUE_DEPTH];
   logic [COL_BITS-1:0]    write_col [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] read_activated;
-  logic [QUEUE_DEPTH-1:0] write_activated;
+  logic [SLOTS-1:0]       read_has_hit;
+  logic [SLOTS-1:0]       read_has_miss;
+  logic [SLOTS-1:0]       write_has_hit;
+  logic [SLOTS-1:0]       write_has_miss;
   logic [1:0]             read_rank_work;
   logic [1:0]             write_rank_work;
   logic [1:0]             read_rank_ready_work;
@@ -357,7 +358,8 @@ module dmc_channel_core #(
     .entry_col         (read_col),
     .count             (read_count),
     .count_next        (read_count_next),
-    .activated         (read_activated),
+    .bank_hit          (read_has_hit),
+    .bank_miss         (read_has_miss),
     .rank_work         (read_rank_work),
     .rank_ready_work   (read_rank_ready_work),
     .waiting           (read_waiting),
@@ -395,9 +397,9 @@ module dmc_channel_core #(
     .cas_bank_ok       (cas_bank_ok),
     .cas_group_ok      (write_group_ok),
     .act_bank_ok       (act_bank_ok),
-    .act_rank_ok       (act_rank_ok),
+    .act_rank_ok       (write_act_rank_ok),
     .pre_bank_ok       (pre_bank_ok),
-    .pre_rank_ok       (pre_rank_ok),
+    .pre_rank_ok       (write_pre_rank_ok),
     .refresh_block     (refresh_block),
     .refresh_pair      (refresh_pair),
     .drain             (drain_next),
@@ -414,7 +416,8 @@ module dmc_channel_core #(
     .entry_col         (write_col),
     .count             (write_count),
     .count_next        (write_count_next),
-    .activated         (write_activated),
+    .bank_hit          (write_has_hit),
+    .bank_miss         (write_has_miss),
     .rank_work         (write_rank_work),
     .rank_ready_work   (write_rank_ready_work),
     .waiting           (write_waiting),
@@ -424,7 +427,8 @@ module dmc_channel_core #(
     .payload_id        (write_payload_id)
   );
 
-  // a pop needs three free entries in each queue beyond the requests in flight
+  // a pop needs a free entry in each queue beyond the requests still in the pipeline. The
+  // check is registered, so the pop of its own cycle counts as in flight
   logic [6:0] in_flight;
 
   assign in_flight = 7'(popped) + 7'(request_valid) + 7'(ing_pop);
@@ -433,8 +437,8 @@ module dmc_channel_core #(
     if (rst) begin
       accept_ok <= 1'b0;
     end else begin
-      accept_ok <= (7'(read_count) + in_flight <= 7'(QUEUE_DEPTH - 3))
-                 & (7'(write_count) + in_flight <= 7'(QUEUE_DEPTH - 3));
+      accept_ok <= (7'(read_count) + in_flight <= 7'(QUEUE_DEPTH - 1))
+                 & (7'(write_count) + in_flight <= 7'(QUEUE_DEPTH - 1));
     end
   end
 
@@ -445,19 +449,15 @@ module dmc_channel_core #(
   logic [BANKS-1:0] bank_aged [2];
   logic [1:0]       bank_busy;
   logic [SLOTS-1:0] has_miss;
-  logic [SLOTS-1:0] has_hit;
+  logic [SLOTS-1:0] hit_holds_row;
+  logic [SLOTS-1:0] bank_has_work;
 
-  dmc_bank_occupancy #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_occupancy (
-    .clk           (queue_clk),
-    .rst           (rst),
-    .pick          (occupancy_pick),
-    .allocate      (request_valid),
-    .allocate_slot (request_slot),
-    .allocate_hit  (request_hit),
-    .activated     ({write_activated, read_activated}),
-    .has_hit       (has_hit),
-    .has_miss      (has_miss)
-  );
+  // during a drain only the entries that may take their CAS hold a row open or wait for its
+  // precharge. A read held for a write is always matched by that younger write on its row and
+  // bank, so the write queue alone tells both
+  assign has_miss = drain ? write_has_miss : read_has_miss | write_has_miss;
+  assign hit_holds_row = drain_next ? write_has_hit : read_has_hit | write_has_hit;
+  assign bank_has_work = read_has_hit | read_has_miss | write_has_hit | write_has_miss;
 
   dmc_bank_state #(.RANK(1'b0)) u_rank0_banks (
     .clk             (rank0_clk),
@@ -540,7 +540,6 @@ module dmc_channel_core #(
   logic [BANK_BITS-1:0]   urgent_bank [2];
   logic [1:0]             command_valid;
   command_t               command [2];
-  logic [1:0]             command_write;
   logic [1:0]             refresh_valid;
   command_t               refresh_command [2];
   logic [BANK_BITS-1:0]   refresh_bank [2];
@@ -554,12 +553,19 @@ module dmc_channel_core #(
 
   assign rank_clk = {rank1_clk, rank0_clk};
 
+  // work of unknown rank in the ingress FIFO and the pipeline counts for both ranks, except for
+  // WCK sync and stop, which follow only the requests known to be for the rank
+  logic rank_known_work [2];
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       if (rst) begin
         rank_has_work[r] <= 1'b0;
+        rank_known_work[r] <= 1'b0;
       end else begin
         rank_has_work[r] <= read_rank_work[r] | write_rank_work[r] | ing_not_empty | popped | request_valid;
+        rank_known_work[r] <= read_rank_work[r] | write_rank_work[r] | (popped & (incoming.rank == 1'(r)))
+                            | (request_valid & (request.rank == 1'(r)));
       end
     end
   end
@@ -578,13 +584,13 @@ module dmc_channel_core #(
       .clockstop_enable     (pol_clockstop_enable),
       .dfs_drain            (dfs_drain),
       .has_work             (rank_has_work[r]),
+      .known_work           (rank_known_work[r]),
       .data_idle            (data_idle),
       .mrw_request          (mrw_pending & (mrw_target == 1'(r)) & ~mrw_in_flight),
-      .sync_write           (drain),
       .bank_open_next       (bank_open_next[r]),
       .bank_pre_ready_next  (bank_pre_ready_next[r]),
       .bank_precharged_next (bank_precharged_next[r]),
-      .bank_has_hit         (has_hit[r*BANKS +: BANKS]),
+      .bank_has_work        (bank_has_work[r*BANKS +: BANKS]),
       .rank_ready_next      (rank_ready_next[r]),
       .act_ready_next       (act_ready_next[r]),
       .read_ready_next      (read_ready_next[r]),
@@ -597,7 +603,6 @@ module dmc_channel_core #(
       .urgent_bank          (urgent_bank[r]),
       .command_valid        (command_valid[r]),
       .command              (command[r]),
-      .command_write        (command_write[r]),
       .refresh_valid        (refresh_valid[r]),
       .refresh_command      (refresh_command[r]),
       .refresh_bank         (refresh_bank[r]),
@@ -627,6 +632,7 @@ module dmc_channel_core #(
     .clk        (clk),
     .rst        (rst),
     .load       (pick.is_cas),
+    .restart    (1'b0),
     .limit      (tset.trank),
     .limit_short(tset.trank <= 4'd2),
     .ready_next (switch_gap_ready),
@@ -658,6 +664,22 @@ module dmc_channel_core #(
       end
     end
   end
+
+  // read to write turnaround on the shared data bus, whatever the ranks
+  logic write_bus_ready;
+
+  // verilator lint_off PINCONNECTEMPTY
+  dmc_timer #(.WIDTH(6)) u_read_to_write (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (pick.is_cas & ~pick.write),
+    .restart    (1'b0),
+    .limit      (tset.trtw),
+    .limit_short(tset.trtw <= 6'd2),
+    .ready_next (write_bus_ready),
+    .running    ()
+  );
+  // verilator lint_on PINCONNECTEMPTY
 
   // rank switch and drain state follows the queue contents and is all at rest when the queue
   // region stops, so it sits in that region
@@ -717,14 +739,16 @@ module dmc_channel_core #(
       for (int b = 0; b < BANKS; b++) begin
         cas_bank_ok[r*BANKS+b] = bank_cas_ready_next[r][b] & ~bank_aged[r][b];
         act_bank_ok[r*BANKS+b] = bank_precharged_next[r][b] & pair_ready_next[r][b%PAIRS];
-        pre_bank_ok[r*BANKS+b] = bank_pre_ready_next[r][b] & (~has_hit[r*BANKS+b] | bank_aged[r][b]);
+        pre_bank_ok[r*BANKS+b] = bank_pre_ready_next[r][b] & (~hit_holds_row[r*BANKS+b] | bank_aged[r][b]);
       end
       for (int g = 0; g < BANK_GROUPS; g++) begin
         read_group_ok[r*BANK_GROUPS+g] = read_ready_next[r][g] & switch_ok_next[r] & ~dfs_drain;
-        write_group_ok[r*BANK_GROUPS+g] = write_ready_next[r][g] & switch_ok_next[r] & ~dfs_drain;
+        write_group_ok[r*BANK_GROUPS+g] = write_ready_next[r][g] & switch_ok_next[r] & write_bus_ready & ~dfs_drain;
       end
       act_rank_ok[r] = act_ready_next[r] & ~dfs_drain;
       pre_rank_ok[r] = rank_ready_next[r];
+      write_act_rank_ok[r] = act_ready_next[r] & ~dfs_drain & drain_next;
+      write_pre_rank_ok[r] = rank_ready_next[r] & drain_next;
     end
   end
 
@@ -773,7 +797,6 @@ module dmc_channel_core #(
     .urgent_bank    (urgent_bank),
     .command_valid  (command_valid),
     .command        (command),
-    .command_write  (command_write),
     .refresh_valid   (refresh_valid),
     .refresh_command (refresh_command),
     .refresh_bank    (refresh_bank),

@@ -51,9 +51,12 @@ module dmc_completion_port (
       done_valid <= issued_valid;
       done_write <= issued_write;
       done_rank <= issued_rank;
-      done_epoch <= issued_write ? write_epoch : read_epoch;
       done_stale <= issued_stale | (issued_valid & mark_stale);
-      done_id <= issued_write ? write_id : read_id;
+      // the payload SRAM output is unknown until its first read, so it is taken only with a CAS
+      if (issued_valid) begin
+        done_epoch <= issued_write ? write_epoch : read_epoch;
+        done_id <= issued_write ? write_id : read_id;
+      end
     end
   end
 

@@ -66,7 +66,6 @@ module dmc_dfi_encoder (
       end
       CMD_CASWS: begin
         rise = {4'b0001, 3'b000};
-        fall = {6'b000000, pick.write};
       end
       CMD_MRW1: begin
         rise = {mrw_addr[3:0], 3'b101};

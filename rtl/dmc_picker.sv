@@ -29,7 +29,6 @@ module dmc_picker #(
   input  logic [dmc_pkg::BANK_BITS-1:0]     urgent_bank [2],
   input  logic [1:0]                        command_valid,
   input  dmc_pkg::command_t                 command [2],
-  input  logic [1:0]                        command_write,
   input  logic [1:0]                        refresh_valid,
   input  dmc_pkg::command_t                 refresh_command [2],
   input  logic [dmc_pkg::BANK_BITS-1:0]     refresh_bank [2],
@@ -53,6 +52,9 @@ module dmc_picker #(
   pick_control_t class_pick;
   // verilator lint_on UNUSEDSIGNAL
   logic          forced;
+  logic          act2_late;
+  logic          act2_rank;
+  logic [10:0]   act2_row;
 
   // late qualification by the pick now on its way to DFI
   logic [QUEUE_DEPTH-1:0] read_same_rank;
@@ -181,12 +183,22 @@ module dmc_picker #(
   logic act_from_write;
   logic pre_from_write;
 
-  assign take_urgent = ~forced & |urgent_ok;
-  assign take_command = ~forced & ~|urgent_ok & |command_ok;
-  assign take_cas = ~forced & ~|urgent_ok & ~|command_ok & cas_enable & ~class_pick.is_cas & (read_cas_any | write_cas_any);
-  assign take_act = ~forced & ~|urgent_ok & ~|command_ok & ~take_cas & (read_act_any | write_act_any);
-  assign take_pre = ~forced & ~|urgent_ok & ~|command_ok & ~take_cas & ~take_act & (read_pre_any | write_pre_any);
-  assign take_refresh = ~forced & ~|urgent_ok & ~|command_ok & ~take_cas & ~take_act & ~take_pre & |refresh_ok;
+  // in the slot after an ACT-1 only a ready CAS may go ahead of its ACT-2. An ACT-1 in the
+  // pick register disqualifies no CAS, so the raw flags decide it, straight from registers
+  logic open_slot;
+  logic cas_candidate;
+  logic act2_defer;
+
+  assign open_slot = ~forced & ~act2_late & ~class_pick.is_act1;
+  assign cas_candidate = cas_enable & ~class_pick.is_cas & (read_cas_any | write_cas_any);
+  assign act2_defer = class_pick.is_act1 & cas_enable & (|read_cas_flag | |write_cas_flag);
+
+  assign take_urgent = open_slot & |urgent_ok;
+  assign take_command = open_slot & ~|urgent_ok & |command_ok;
+  assign take_cas = act2_defer | (open_slot & ~|urgent_ok & ~|command_ok & cas_candidate);
+  assign take_act = open_slot & ~|urgent_ok & ~|command_ok & ~take_cas & (read_act_any | write_act_any);
+  assign take_pre = open_slot & ~|urgent_ok & ~|command_ok & ~take_cas & ~take_act & (read_pre_any | write_pre_any);
+  assign take_refresh = open_slot & ~|urgent_ok & ~|command_ok & ~take_cas & ~take_act & ~take_pre & |refresh_ok;
 
   // reads that a waiting write depends on go first during a drain
   assign cas_from_write = ~read_cas_any;
@@ -282,53 +294,76 @@ module dmc_picker #(
   assign command_rank = ~command_ok[0];
   assign refresh_rank = ~refresh_ok[0];
 
+  // second halves of ACT and MRW come from registers alone, and a CAS that goes ahead of an
+  // ACT-2 only switches between the two picks at the end
+  pick_t fixed_pick;
+  pick_t open_pick;
+  logic  fixed_valid;
+
+  assign fixed_valid = act2_late | forced | class_pick.is_act1;
+
   always_comb begin
-    pick_next = PICK_IDLE;
-    if (class_pick.is_act1) begin
-      pick_next = pick;
-      pick_next.command = CMD_ACT2;
-      pick_next.is_act1 = 1'b0;
+    fixed_pick = pick;
+    if (act2_late) begin
+      fixed_pick = PICK_IDLE;
+      fixed_pick.valid = 1'b1;
+      fixed_pick.command = CMD_ACT2;
+      fixed_pick.rank = act2_rank;
+      fixed_pick.row[10:0] = act2_row;
     end else if (forced) begin
-      pick_next = pick;
-      pick_next.command = CMD_MRW2;
-      pick_next.is_rank_command = 1'b1;
-    end else if (take_urgent) begin
-      pick_next.valid = 1'b1;
-      pick_next.command = urgent_command[urgent_rank];
-      pick_next.rank = urgent_rank;
-      pick_next.bank = urgent_bank[urgent_rank];
-      pick_next.is_pre = (urgent_command[urgent_rank] == CMD_PREPB);
-      pick_next.is_refresh = (urgent_command[urgent_rank] == CMD_REFPB);
+      fixed_pick.command = CMD_MRW2;
+      fixed_pick.is_rank_command = 1'b1;
+    end else begin
+      fixed_pick.command = CMD_ACT2;
+      fixed_pick.is_act1 = 1'b0;
+    end
+  end
+
+  // ACT-2 and MRW-2 carry no bank or column, so those fields skip the last select
+  always_comb begin
+    pick_next = (fixed_valid & ~act2_defer) ? fixed_pick : open_pick;
+    pick_next.bank = open_pick.bank;
+    pick_next.col = open_pick.col;
+  end
+
+  always_comb begin
+    open_pick = PICK_IDLE;
+    if (take_urgent) begin
+      open_pick.valid = 1'b1;
+      open_pick.command = urgent_command[urgent_rank];
+      open_pick.rank = urgent_rank;
+      open_pick.bank = urgent_bank[urgent_rank];
+      open_pick.is_pre = (urgent_command[urgent_rank] == CMD_PREPB);
+      open_pick.is_refresh = (urgent_command[urgent_rank] == CMD_REFPB);
     end else if (take_command) begin
-      pick_next.valid = 1'b1;
-      pick_next.command = command[command_rank];
-      pick_next.rank = command_rank;
-      pick_next.write = command_write[command_rank];
-      pick_next.is_rank_command = 1'b1;
+      open_pick.valid = 1'b1;
+      open_pick.command = command[command_rank];
+      open_pick.rank = command_rank;
+      open_pick.is_rank_command = 1'b1;
     end else if (take_cas | take_act | take_pre) begin
-      pick_next.valid = 1'b1;
-      pick_next.rank = entry_rank;
-      pick_next.bank = entry_bank;
-      pick_next.row = entry_row;
-      pick_next.col = entry_col;
-      pick_next.is_cas = take_cas;
-      pick_next.is_act1 = take_act;
-      pick_next.is_pre = take_pre;
-      pick_next.write = take_cas & cas_from_write;
+      open_pick.valid = 1'b1;
+      open_pick.rank = entry_rank;
+      open_pick.bank = entry_bank;
+      open_pick.row = entry_row;
+      open_pick.col = entry_col;
+      open_pick.is_cas = take_cas;
+      open_pick.is_act1 = take_act;
+      open_pick.is_pre = take_pre;
+      open_pick.write = take_cas & cas_from_write;
       if (take_cas) begin
-        pick_next.command = cas_from_write ? CMD_WR16 : CMD_RD16;
+        open_pick.command = cas_from_write ? CMD_WR16 : CMD_RD16;
       end else if (take_act) begin
-        pick_next.command = CMD_ACT1;
+        open_pick.command = CMD_ACT1;
       end else begin
-        pick_next.command = CMD_PREPB;
+        open_pick.command = CMD_PREPB;
       end
     end else if (take_refresh) begin
-      pick_next.valid = 1'b1;
-      pick_next.command = refresh_command[refresh_rank];
-      pick_next.rank = refresh_rank;
-      pick_next.bank = refresh_bank[refresh_rank];
-      pick_next.is_pre = (refresh_command[refresh_rank] == CMD_PREPB);
-      pick_next.is_refresh = (refresh_command[refresh_rank] == CMD_REFPB);
+      open_pick.valid = 1'b1;
+      open_pick.command = refresh_command[refresh_rank];
+      open_pick.rank = refresh_rank;
+      open_pick.bank = refresh_bank[refresh_rank];
+      open_pick.is_pre = (refresh_command[refresh_rank] == CMD_PREPB);
+      open_pick.is_refresh = (refresh_command[refresh_rank] == CMD_REFPB);
     end
   end
 
@@ -341,6 +376,7 @@ module dmc_picker #(
       write_pick[1] <= '0;
       class_pick <= '0;
       forced <= 1'b0;
+      act2_late <= 1'b0;
     end else begin
       pick <= pick_next;
       read_pick[0] <= pick_control(pick_next);
@@ -348,7 +384,16 @@ module dmc_picker #(
       write_pick[0] <= pick_control(pick_next);
       write_pick[1] <= pick_control(pick_next);
       class_pick <= pick_control(pick_next);
-      forced <= pick_next.is_act1 | (pick_next.valid & (pick_next.command == CMD_MRW1));
+      forced <= pick_next.valid & (pick_next.command == CMD_MRW1);
+      act2_late <= act2_defer;
+    end
+  end
+
+  // an ACT-2 behind a CAS keeps only what its encoding carries
+  always_ff @(posedge clk) begin
+    if (act2_defer) begin
+      act2_rank <= pick.rank;
+      act2_row <= pick.row[10:0];
     end
   end
 

@@ -89,6 +89,7 @@ package dmc_pkg;
       5'd5:    tset_minimum = 12'd2;
       5'd6:    tset_minimum = 12'd2;
       5'd14:   tset_minimum = 12'd16;
+      5'd15:   tset_minimum = 12'd2;
       default: tset_minimum = 12'd1;
     endcase
   endfunction

@@ -17,13 +17,13 @@ module dmc_rank_tracker #(
   input  logic                              clockstop_enable,
   input  logic                              dfs_drain,
   input  logic                              has_work,
+  input  logic                              known_work,
   input  logic                              data_idle,
   input  logic                              mrw_request,
-  input  logic                              sync_write,
   input  logic [dmc_pkg::BANKS-1:0]         bank_open_next,
   input  logic [dmc_pkg::BANKS-1:0]         bank_pre_ready_next,
   input  logic [dmc_pkg::BANKS-1:0]         bank_precharged_next,
-  input  logic [dmc_pkg::BANKS-1:0]         bank_has_hit,
+  input  logic [dmc_pkg::BANKS-1:0]         bank_has_work,
   output logic                              rank_ready_next,
   output logic                              act_ready_next,
   output logic [dmc_pkg::BANK_GROUPS-1:0]   read_ready_next,
@@ -36,7 +36,6 @@ module dmc_rank_tracker #(
   output logic [dmc_pkg::BANK_BITS-1:0]     urgent_bank,
   output logic                              command_valid,
   output dmc_pkg::command_t                 command,
-  output logic                              command_write,
   output logic                              refresh_valid,
   output dmc_pkg::command_t                 refresh_command,
   output logic [dmc_pkg::BANK_BITS-1:0]     refresh_bank,
@@ -75,6 +74,7 @@ module dmc_rank_tracker #(
     .clk        (bank_clk),
     .rst        (rst),
     .load       (pick_act1 | pick_refresh),
+    .restart    (1'b0),
     .limit      (tset.trrd),
     .limit_short(tset.trrd <= 5'd2),
     .ready_next (trrd_ready),
@@ -83,9 +83,10 @@ module dmc_rank_tracker #(
 
   // verilator lint_off PINCONNECTEMPTY
   dmc_timer #(.WIDTH(8)) u_tpbr2pbr (
-    .clk        (clk),
+    .clk        (bank_clk),
     .rst        (rst),
     .load       (pick_refresh),
+    .restart    (1'b0),
     .limit      (tset.tpbr2pbr),
     .limit_short(tset.tpbr2pbr <= 8'd2),
     .ready_next (pbr_ready),
@@ -132,9 +133,10 @@ module dmc_rank_tracker #(
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     dmc_timer #(.WIDTH(9)) u_trfcpb (
-      .clk        (clk),
+      .clk        (bank_clk),
       .rst        (rst),
       .load       (pick_refresh & (pick.bank[2:0] == 3'(p))),
+      .restart    (1'b0),
       .limit      (tset.trfcpb),
       .limit_short(tset.trfcpb <= 9'd2),
       .ready_next (pair_ready[p]),
@@ -156,16 +158,16 @@ module dmc_rank_tracker #(
     if (pick_write && tset.twtr_s > read_limit) begin
       read_limit = tset.twtr_s;
     end
-    write_limit = {2'b00, tset.tccd_s};
-    if (pick_read && tset.trtw > write_limit) begin
-      write_limit = tset.trtw;
-    end
   end
+
+  // read to write turnaround is kept per channel, since both ranks share the data bus
+  assign write_limit = {2'b00, tset.tccd_s};
 
   dmc_timer #(.WIDTH(6)) u_read_rank (
     .clk        (bank_clk),
     .rst        (rst),
     .load       (pick_cas),
+    .restart    (1'b0),
     .limit      (read_limit),
     .limit_short((tset.tccd_s <= 4'd2) & (!pick_write || tset.twtr_s <= 6'd2)),
     .ready_next (read_rank_ready),
@@ -176,8 +178,9 @@ module dmc_rank_tracker #(
     .clk        (bank_clk),
     .rst        (rst),
     .load       (pick_cas),
+    .restart    (1'b0),
     .limit      (write_limit),
-    .limit_short((tset.tccd_s <= 4'd2) & (!pick_read || tset.trtw <= 6'd2)),
+    .limit_short(tset.tccd_s <= 4'd2),
     .ready_next (write_rank_ready),
     .running    (write_rank_running)
   );
@@ -200,6 +203,7 @@ module dmc_rank_tracker #(
       .clk        (bank_clk),
       .rst        (rst),
       .load       (pick_cas & (pick_group == 2'(g))),
+      .restart    (1'b0),
       .limit      (read_group_limit),
       .limit_short((tset.tccd_l <= 5'd2) & (!pick_write || tset.twtr_l <= 6'd2)),
       .ready_next (read_group_ready[g]),
@@ -210,6 +214,7 @@ module dmc_rank_tracker #(
       .clk        (bank_clk),
       .rst        (rst),
       .load       (pick_cas & (pick_group == 2'(g))),
+      .restart    (1'b0),
       .limit      (tset.tccd_l),
       .limit_short(tset.tccd_l <= 5'd2),
       .ready_next (write_group_ready[g]),
@@ -229,19 +234,30 @@ module dmc_rank_tracker #(
     .clk        (bank_clk),
     .rst        (rst),
     .load       (mine & (pick.command == CMD_CASWS)),
+    .restart    (1'b0),
     .limit      (tset.twcksync),
     .limit_short(tset.twcksync <= 5'd2),
     .ready_next (sync_ready),
     .running    (sync_running)
   );
 
-  assign exit_limit = (pick.command == CMD_SRX) ? tset.txsr : {4'b0000, tset.txp};
+  // MRW-2 is followed by 16 quiet slots, counted on the exit timer
+  always_comb begin
+    if (pick.command == CMD_SRX) begin
+      exit_limit = tset.txsr;
+    end else if (pick.command == CMD_MRW2) begin
+      exit_limit = 9'd17;
+    end else begin
+      exit_limit = {4'b0000, tset.txp};
+    end
+  end
 
   // verilator lint_off PINCONNECTEMPTY
   dmc_timer #(.WIDTH(9)) u_exit (
     .clk        (clk),
     .rst        (rst),
-    .load       (mine & ((pick.command == CMD_PDX) | (pick.command == CMD_SRX))),
+    .load       (mine & ((pick.command == CMD_PDX) | (pick.command == CMD_SRX) | (pick.command == CMD_MRW2))),
+    .restart    (1'b0),
     .limit      (exit_limit),
     .limit_short(exit_limit <= 9'd2),
     .ready_next (command_ready),
@@ -254,6 +270,7 @@ module dmc_rank_tracker #(
     .clk        (clk),
     .rst        (rst),
     .load       (mine & ((pick.command == CMD_PDE) | (pick.command == CMD_SRE))),
+    .restart    (1'b0),
     .limit      (residency_limit),
     .limit_short(residency_limit <= 7'd2),
     .ready_next (residency_ready),
@@ -262,7 +279,9 @@ module dmc_rank_tracker #(
   // verilator lint_on PINCONNECTEMPTY
 
   // spacing timers sit in the bank-state region, which stops only once every count is zero.
-  // The refresh timers stay on the free-running clock because refresh keeps them busy.
+  // The pair refresh timers sit there too but may stop with a count left, which only delays
+  // the next REFpb or ACT-1 of that pair, so that refresh in power-down does not keep the
+  // region running. The refresh interval and debt stay on the free-running clock
   assign timers_busy = trrd_running | read_rank_running | write_rank_running
                      | |read_group_running | |write_group_running | sync_running
                      | (faw_count[0] != '0) | (faw_count[1] != '0) | (faw_count[2] != '0) | (faw_count[3] != '0);
@@ -288,20 +307,38 @@ module dmc_rank_tracker #(
   assign low_power_next = powered_down_next | self_refresh_next;
   assign idle_count_next = has_work ? '0 : (idle_count == 12'hfff) ? idle_count : idle_count + 12'd1;
 
+  // WCK stops twckidle slots after the last CAS or CAS-WS of the rank. The count is zero in the
+  // cycle after that pick and the stop takes three more cycles to reach DFI. It sits in the
+  // bank-state region, whose clock runs whenever the rank is out of power-down and
+  // self-refresh, and WCK is stopped before either is entered
+  logic [7:0] wck_idle;
+  logic [7:0] wck_idle_next;
+  logic       wck_idle_reached;
+
+  assign wck_idle_next = (mine & (pick_cas | (pick.command == CMD_CASWS))) ? '0
+                       : (wck_idle == 8'hff) ? wck_idle : wck_idle + 8'd1;
+
+  always_ff @(posedge bank_clk) begin
+    if (rst) begin
+      wck_idle <= '0;
+      wck_idle_reached <= 1'b0;
+    end else begin
+      wck_idle <= wck_idle_next;
+      wck_idle_reached <= (9'(wck_idle_next) + 9'd3 >= 9'(tset.twckidle));
+    end
+  end
+
   // idle thresholds compared a cycle early, against the count that the next idle cycle will have
   logic idle_sr_reached;
   logic idle_pd_reached;
-  logic idle_wck_reached;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       idle_sr_reached <= (tset.tsridle <= 12'd1);
       idle_pd_reached <= (tset.tpdidle <= 8'd1);
-      idle_wck_reached <= (tset.twckidle <= 8'd1);
     end else begin
       idle_sr_reached <= has_work ? (tset.tsridle <= 12'd1) : (13'(idle_count) + 13'd2 >= 13'(tset.tsridle));
       idle_pd_reached <= has_work ? (tset.tpdidle <= 8'd1) : (13'(idle_count) + 13'd2 >= 13'(tset.tpdidle));
-      idle_wck_reached <= has_work ? (tset.twckidle <= 8'd1) : (13'(idle_count) + 13'd2 >= 13'(tset.twckidle));
     end
   end
 
@@ -356,7 +393,7 @@ module dmc_rank_tracker #(
                                 & idle_sr_reached);
   assign powerdown_wanted = powerdown_enable & ctrl_start & ~has_work & ~mrw_request & ~refresh_urgent
                           & ~self_refresh_wanted & idle_pd_reached;
-  assign wck_stop_wanted = wck_on_next & ~has_work & data_idle & idle_wck_reached;
+  assign wck_stop_wanted = wck_on_next & ~known_work & wck_idle_reached;
 
   always_comb begin
     exit_wanted = 1'b0;
@@ -377,18 +414,32 @@ module dmc_rank_tracker #(
   logic synced;
 
   assign synced = wck_on_next & sync_ready;
-  assign act_ready_next = rank_ready & trrd_ready & |faw_ready & ~self_refresh_wanted;
+  assign act_ready_next = rank_ready & trrd_ready & |faw_ready & ~self_refresh_wanted & ~mrw_request;
 
   always_comb begin
     for (int g = 0; g < BANK_GROUPS; g++) begin
-      read_ready_next[g] = rank_ready & synced & read_rank_ready & read_group_ready[g];
-      write_ready_next[g] = rank_ready & synced & write_rank_ready & write_group_ready[g];
+      read_ready_next[g] = rank_ready & synced & ~mrw_request & read_rank_ready & read_group_ready[g];
+      write_ready_next[g] = rank_ready & synced & ~mrw_request & write_rank_ready & write_group_ready[g];
     end
   end
 
-  // an urgent refresh holds CAS and ACT-1 to both banks of its pair
+  // an urgent refresh holds CAS and ACT-1 to both banks of its pair, and so does an ordinary
+  // one whose pair is closed and may take its REFpb, since an ACT-1 would go ahead of it.
+  // The second case is registered to keep the bank state off the queue flags, so it may
+  // hold a pair for one cycle too many
+  logic refresh_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refresh_armed <= 1'b0;
+    end else begin
+      refresh_armed <= refresh_pending & pbr_ready & pair_ready[pointer_next]
+                     & ~bank_open_next[{1'b0, pointer_next}] & ~bank_open_next[{1'b1, pointer_next}];
+    end
+  end
+
   assign pair_ready_next = pair_ready;
-  assign refresh_block_next = refresh_urgent;
+  assign refresh_block_next = refresh_urgent | refresh_armed;
   assign refresh_pair_next = pointer_next;
 
   // refresh requests
@@ -419,7 +470,8 @@ module dmc_rank_tracker #(
     end
   end
 
-  // an ordinary refresh closes a pair bank only when no row hit waits for it
+  // an ordinary refresh closes its pair only when no request waits for either bank and the
+  // REFpb may follow
   logic       refresh_valid_next;
   command_t   refresh_command_next;
   logic [3:0] refresh_bank_next;
@@ -430,14 +482,16 @@ module dmc_rank_tracker #(
     refresh_bank_next = {1'b0, pointer_next};
     if (!refresh_urgent && refresh_ok) begin
       refresh_valid_next = 1'b1;
-    end else if (!refresh_urgent && refresh_pending && !self_refresh_wanted && rank_ready) begin
+    end else if (!refresh_urgent && refresh_pending && !self_refresh_wanted && rank_ready && pbr_ready
+                 && pair_ready[pointer_next]
+                 && !bank_has_work[{1'b0, pointer_next}] && !bank_has_work[{1'b1, pointer_next}]) begin
       refresh_command_next = CMD_PREPB;
       if (bank_open_next[{1'b0, pointer_next}]) begin
-        refresh_valid_next = bank_pre_ready_next[{1'b0, pointer_next}] & ~bank_has_hit[{1'b0, pointer_next}];
+        refresh_valid_next = bank_pre_ready_next[{1'b0, pointer_next}] & ~bank_has_work[{1'b0, pointer_next}];
       end else begin
         refresh_bank_next = {1'b1, pointer_next};
         refresh_valid_next = bank_open_next[{1'b1, pointer_next}] & bank_pre_ready_next[{1'b1, pointer_next}]
-                           & ~bank_has_hit[{1'b1, pointer_next}];
+                           & ~bank_has_work[{1'b1, pointer_next}];
       end
     end
   end
@@ -453,22 +507,28 @@ module dmc_rank_tracker #(
       command_next = CMD_PDX;
     end else if (self_refresh_next && exit_wanted && residency_ready && !clock_disable) begin
       command_next = CMD_SRX;
-    end else if (rank_ready && self_refresh_wanted && any_open && all_pre_ready) begin
+    end else if (rank_ready && (self_refresh_wanted || powerdown_wanted || mrw_request) && any_open && all_pre_ready) begin
       command_next = CMD_PREAB;
-    end else if (rank_ready && self_refresh_wanted && all_precharged && &pair_ready && data_idle) begin
+    end else if (rank_ready && self_refresh_wanted && all_precharged && &pair_ready && data_idle
+                 && (dfs_drain || !wck_on_next)) begin
       command_next = CMD_SRE;
-    end else if (rank_ready && mrw_request) begin
+    end else if (rank_ready && mrw_request && !any_open) begin
       command_next = CMD_MRW1;
-    end else if (rank_ready && !wck_on_next && has_work && ctrl_start && !dfs_drain) begin
+    end else if (rank_ready && !wck_on_next && known_work && ctrl_start && !dfs_drain) begin
       command_next = CMD_CASWS;
     end else if (!low_power_next && wck_stop_wanted) begin
       command_next = CMD_WCKSTOP;
-    end else if (rank_ready && powerdown_wanted && data_idle) begin
+    end else if (rank_ready && powerdown_wanted && data_idle && !any_open && !wck_on_next) begin
       command_next = CMD_PDE;
     end else begin
       command_valid_next = 1'b0;
     end
   end
+
+  // CK runs again from the cycle that registers an exit, even if the reason for it goes away
+  logic exit_registered;
+
+  assign exit_registered = command_valid & ((command == CMD_PDX) | (command == CMD_SRX));
 
   // registers
   always_ff @(posedge clk) begin
@@ -489,7 +549,6 @@ module dmc_rank_tracker #(
       urgent_bank <= '0;
       command_valid <= 1'b0;
       command <= CMD_NOP;
-      command_write <= 1'b0;
       refresh_valid <= 1'b0;
       refresh_command <= CMD_NOP;
       refresh_bank <= '0;
@@ -503,14 +562,13 @@ module dmc_rank_tracker #(
       interval_due <= (interval_next >= tset.trefipb - 12'd1);
       debt <= debt_next;
       pointer <= pointer_next;
-      clock_disable <= clockstop_enable & low_power_next & ~exit_wanted;
+      clock_disable <= clockstop_enable & low_power_next & ~exit_wanted & ~exit_registered;
       bank_quiet <= low_power_next & ~exit_wanted;
       urgent_valid <= urgent_valid_next;
       urgent_command <= urgent_command_next;
       urgent_bank <= urgent_bank_next;
       command_valid <= command_valid_next;
       command <= command_next;
-      command_write <= sync_write;
       refresh_valid <= refresh_valid_next;
       refresh_command <= refresh_command_next;
       refresh_bank <= refresh_bank_next;

@@ -49,7 +49,8 @@ module dmc_request_queue #(
   output logic [dmc_pkg::COL_BITS-1:0]      entry_col [QUEUE_DEPTH],
   output logic [5:0]                        count,
   output logic [5:0]                        count_next,
-  output logic [QUEUE_DEPTH-1:0]            activated,
+  output logic [2*dmc_pkg::BANKS-1:0]       bank_hit,
+  output logic [2*dmc_pkg::BANKS-1:0]       bank_miss,
   output logic [1:0]                        rank_work,
   output logic [1:0]                        rank_ready_work,
   output logic                              waiting,
@@ -245,8 +246,9 @@ module dmc_request_queue #(
         marked[i] <= marked_next[i];
         stale[i] <= stale_next[i];
         cas_flag[i] <= valid_next[i] & hit_next[i] & ~dependent_next[i] & eligible_next[i] & cas_ready[i];
-        act_flag[i] <= valid_next[i] & ~open_next[i] & act_ready[i];
-        pre_flag[i] <= valid_next[i] & open_next[i] & ~hit_next[i] & pre_ready[i];
+        // the write queue takes its drain term in the rank flags, ahead of their fan-out
+        act_flag[i] <= valid_next[i] & ~open_next[i] & (WRITE_QUEUE | eligible_next[i]) & act_ready[i];
+        pre_flag[i] <= valid_next[i] & open_next[i] & ~hit_next[i] & (WRITE_QUEUE | eligible_next[i]) & pre_ready[i];
       end
       if (allocate[i]) begin
         entry_rank[i] <= request.rank;
@@ -260,7 +262,13 @@ module dmc_request_queue #(
     end
   end
 
-  assign count_next = count + 6'(|allocate) - 6'(|pick_cas);
+  // the count moves by the request and the CAS alone, away from the allocation select
+  logic count_up;
+  logic count_down;
+
+  assign count_up = request_here & ~&valid;
+  assign count_down = |pick_cas;
+  assign count_next = count + 6'(count_up) - 6'(count_down);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,17 +287,20 @@ module dmc_request_queue #(
     .precedence (precedence)
   );
 
-  // entries that an ACT-1 now turns into row hits
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      // verilator lint_off UNUSEDSIGNAL
-      pick_t near;
-      // verilator lint_on UNUSEDSIGNAL
-      near = pick[(i < HALF) ? 0 : 1];
-      activated[i] = valid[i] & near.valid & (near.command == CMD_ACT1) & (near.rank == entry_rank[i])
-                   & (near.bank == entry_bank[i]) & (near.row == entry_row[i]);
-    end
-  end
+  // banks with a hit or a miss waiting in this queue
+  dmc_bank_occupancy #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_occupancy (
+    .clk           (clk),
+    .rst           (rst),
+    .allocate      (count_up),
+    .allocate_slot (request_slot),
+    .allocate_hit  (request_hit),
+    .entry_rank    (entry_rank),
+    .entry_bank    (entry_bank),
+    .kept          (valid & ~pick_cas),
+    .hit           (hit),
+    .has_hit       (bank_hit),
+    .has_miss      (bank_miss)
+  );
 
   // summaries for rank idle and drain
   logic [QUEUE_DEPTH-1:0] ready_work;

@@ -5,6 +5,7 @@ module dmc_timer #(
   input  logic             clk,
   input  logic             rst,
   input  logic             load,
+  input  logic             restart,
   input  logic [WIDTH-1:0] limit,
   input  logic             limit_short,
   output logic             ready_next,
@@ -21,11 +22,12 @@ module dmc_timer #(
   // falls below the old one. LONGEST keeps the later of two overlapping limits
   always_comb begin
     count_next = count_decremented;
-    if (load && (!LONGEST || limit > count_decremented)) begin
+    if ((load || restart) && (!LONGEST || limit > count_decremented)) begin
       count_next = limit;
     end
   end
 
+  // restart reloads a count that is known to be above three, so it leaves the flag alone
   // the count starts at the limit on the edge after the pick, so the next pick is
   // allowed once the count behind the registered flag is at most two. The flag is
   // formed from the present count, and limit_short (limit of two or less) comes from
