@@ -20,7 +20,8 @@ flow_source $platform/setRC.tcl
 
 # cells the layout does not take
 # DFFHQx4 and the negative-edge flops have no scan twin, so every register maps to DFFHQN and is swapped for SDFH in layout
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL*}
+# registers are LVT, as the picker loop needs their clock-to-output
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # registers as written
