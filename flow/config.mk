@@ -24,8 +24,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # floorplan: a 1.5:1 outline with the long edges east and west, at 56% utilization once placed
-export DIE_AREA = 0 0 121.5 182.25
-export CORE_AREA = 2.16 2.16 119.34 180.09
+export DIE_AREA = 0 0 120.960 181.440
+export CORE_AREA = 2.160 2.160 118.800 179.280
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
