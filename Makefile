@@ -32,5 +32,5 @@ clean:
 PICTURE ?= $(BUILD)/pictures/dmc_sched_place.png
 picture: $(PLACED_DEF)
 	mkdir -p $(dir $(PICTURE))
-	LAYOUT_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$(PICTURE) PICTURE_RESOLUTION=0.15 \
+	LAYOUT_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$(PICTURE) PICTURE_RESOLUTION=0.25 \
 		QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD)/pictures/picture.log 2>&1

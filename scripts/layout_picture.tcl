@@ -6,6 +6,4 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(LAYOUT_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
