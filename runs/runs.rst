@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run that decided something. Slack is mclk at the slow corner
+in functional mode. Synthesis rows give the synthesis estimate (ideal clocks,
+fan-out wires, before repair). Placement rows give the placed design with
+placement parasitics and ideal clocks. Area is standard cells after synthesis,
+without the eight macros. No run has reached the clock tree, so overflow and
+DRC counts do not exist yet.
+
+=====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
+run                    stage reached   WNS (ps)    TNS (ps)    hold (ps)  overflow  DRC    area um2   record
+=====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
+depth 24               synthesis       -150        -36,660     n/a        n/a       n/a    10,943     Queue depth from the first
+                                                                                                      synthesis
+depth 16               synthesis       -245        -62,758     n/a        n/a       n/a    8,857      Queue depth from the first
+                                                                                                      synthesis
+core timing pass       synthesis       -37         -2,657      n/a        n/a       n/a    10,065     commit dd3d9dc
+place 1                placement       -2.8        -2.8        +20.5      n/a       n/a    10,065     Trial placements of the full
+                                                                                                      RTL
+place 2                placement       +92.9       0           +20.5      n/a       n/a    10,296     Trial placements of the full
+                                                                                                      RTL
+place 3                placement       -38.7       -93.1       +20.7      n/a       n/a    9,979      Trial placements of the full
+                                                                                                      RTL
+place 4, RVT flops     placement       -100.8      -2,083      +20.5      n/a       n/a    9,979      LVT registers
+place 5, LVT flops     placement       +65.0       0           +18.7      n/a       n/a    9,976      LVT registers
+=====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
