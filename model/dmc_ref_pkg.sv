@@ -308,6 +308,7 @@ package dmc_ref_pkg;
     int token = 0;
     int expected = 0;
     longint serial = 0;
+    realtime queued_time = 0.0;
     realtime accept_time = 0.0;
     longint accept_slot = 0;
     realtime cas_time = 0.0;
@@ -642,6 +643,14 @@ package dmc_ref_pkg;
     bit mrw1_pending [2];
     longint mrw1_slot [2];
     int mrw1_value [2];
+    bit mrw_armed [2];
+    realtime mrw_written_at [2];
+    bit mrw_blocking [2];
+    longint mrw_deadline [2];
+    longint mrw_written_slot [2];
+    int refresh_limit [2];
+    bit rank_was_idle [2];
+    longint idle_since [2];
     longint channel_cas = 0;
     int channel_cas_rank = 0;
 
@@ -745,6 +754,9 @@ package dmc_ref_pkg;
         act1_pending[r] = 0;
         last_act1[r] = NEVER;
         mrw1_pending[r] = 0;
+        mrw_armed[r] = 0;
+        mrw_blocking[r] = 0;
+        rank_was_idle[r] = 0;
         refresh_clock_on[r] = 0;
         refresh_done[r] = 0;
         last_clk_disable[r] = 0;
@@ -805,6 +817,12 @@ package dmc_ref_pkg;
         init_allowed = 0;
         init_grace = 16;
       end
+    endfunction
+
+    // the APB write to MRW ended at this time, so the rank's MRW is pending from there on
+    function void mode_register_written(int rank, realtime at);
+      mrw_armed[rank] = 1;
+      mrw_written_at[rank] = at;
     endfunction
 
     function void start_refresh_clock();
@@ -880,6 +898,8 @@ package dmc_ref_pkg;
       if (power[r] == 0 && command.kind != C_ACT2 && command.kind != C_MRW2)
         need(now >= usable_slot[r], $sformatf("%s, command allowed from slot %0d", exit_rule[r], usable_slot[r]),
              command);
+      if (mrw_blocking[r] && now >= mrw_written_slot[r] && (command.kind == C_ACT1 || command.kind == C_RD || command.kind == C_WR))
+        need(0, $sformatf("rank has an MRW pending since slot %0d", mrw_written_slot[r]), command);
 
       case (command.kind)
         C_ACT1: begin
@@ -1037,6 +1057,7 @@ package dmc_ref_pkg;
             int seen;
             seen = (channel << 16) | (r << 15) | (mrw1_value[r] << 8) | command.mrw_value;
             mrw1_pending[r] = 0;
+            mrw_blocking[r] = 0;
             usable_slot[r] = now + 17;
             exit_rule[r] = $sformatf("16 quiet slots after MRW-2 in slot %0d", now);
             if (mrw_expected.size() == 0) begin
@@ -1051,6 +1072,7 @@ package dmc_ref_pkg;
         C_PDE: begin
           need(powerdown_enable || now < policy_grace_until, "PDE with power-down disabled", command);
           need(now >= last_cas[r] + timing.value[TPDIDLE], "PDE before tpdidle idle slots", command);
+          need(read_enable.size() == 0 && write_enable.size() == 0, "PDE with a data burst still due", command);
           for (int k = 0; k < 16; k++)
             need(!bank_open[r][k], $sformatf("PDE with bank %0d open", k), command);
           power[r] = 1;
@@ -1069,6 +1091,7 @@ package dmc_ref_pkg;
           need(selfrefresh_enable || dfs_active || now < policy_grace_until, "SRE with self-refresh disabled", command);
           if (!dfs_active)
             need(now >= last_cas[r] + timing.value[TSRIDLE], "SRE before tsridle idle slots", command);
+          need(read_enable.size() == 0 && write_enable.size() == 0, "SRE with a data burst still due", command);
           for (int k = 0; k < 16; k++)
             need(bank_idle(r, k), $sformatf("SRE with bank %0d not precharged", k), command);
           power[r] = 2;
@@ -1164,6 +1187,25 @@ package dmc_ref_pkg;
         end
       end
 
+      // an MRW pending since the end of its APB write
+      for (int r = 0; r < 2; r++) begin
+        // The command of this slot was picked before the write ended, so the rule holds from the next slot.
+        // The MRW-2 may already have gone out while the acknowledge crossed back.
+        if (mrw_armed[r] && $realtime >= mrw_written_at[r]) begin
+          mrw_armed[r] = 0;
+          foreach (mrw_expected[k])
+            if (((mrw_expected[k] >> 15) & 1) == r)
+              mrw_blocking[r] = 1;
+          mrw_written_slot[r] = now + 1;
+          mrw_deadline[r] = now + timing.value[TRAS] + timing.value[TWR] + 32;
+        end
+        if (mrw_blocking[r] && now > mrw_deadline[r]) begin
+          fail($sformatf("%s rank %0d no MRW-2 within tras + twr + 32 slots of the MRW write in slot %0d", where(),
+                         r, mrw_written_slot[r]));
+          mrw_blocking[r] = 0;
+        end
+      end
+
       wck_now[0] = wck_en[0];
       wck_now[1] = wck_en[1];
       if (command.kind != C_NOP) begin
@@ -1223,6 +1265,26 @@ package dmc_ref_pkg;
           owed = (now - refresh_base[r]) / timing.value[TREFIPB] - refresh_done[r];
           if (owed > 9)
             fail($sformatf("%s rank %0d refresh %0d intervals behind", where(), r, owed));
+          // A rank without work owes at most 2. Debt left from busy time, or from the tXSR after SRX,
+          // is paid at one REFpb per tpbr2pbr, and one more interval may end before the first of them.
+          // So an idle rank may owe one more than it did when it fell idle, and at most 2 once it has
+          // owed less than 2.
+          if (power[r] == 0 && board.waiting[r] == 0 && now >= usable_slot[r] && !dfs_active) begin
+            if (!rank_was_idle[r]) begin
+              idle_since[r] = now;
+              refresh_limit[r] = owed < 2 ? 2 : int'(owed) + 1;
+            end
+            if (owed < 2)
+              refresh_limit[r] = 2;
+            if (owed > refresh_limit[r])
+              fail($sformatf("%s rank %0d owes %0d REFpb with no work queued since slot %0d", where(), r, owed,
+                             idle_since[r]));
+            rank_was_idle[r] = 1;
+          end else begin
+            rank_was_idle[r] = 0;
+          end
+        end else begin
+          rank_was_idle[r] = 0;
         end
       end
 

@@ -44,7 +44,10 @@ module dmc_channel_bench #(
 
   dmc_scoreboard board = new(CHANNEL);
   dmc_channel_model model = new(CHANNEL, board);
-  dmc_random random = new(64'd1 + CHANNEL);
+  // one generator for each process, since processes on one edge run in no fixed order
+  dmc_random request_random = new(64'd1 + CHANNEL);
+  dmc_random completion_random = new(64'd11 + CHANNEL);
+  dmc_random credit_random = new(64'd21 + CHANNEL);
 
   // front end
   dmc_request send_queue [$];
@@ -110,7 +113,9 @@ module dmc_channel_bench #(
   end
 
   function void seed(longint value);
-    random = new(value * 2 + CHANNEL);
+    request_random = new(value * 8 + CHANNEL);
+    completion_random = new(value * 8 + 2 + CHANNEL);
+    credit_random = new(value * 8 + 4 + CHANNEL);
   endfunction
 
   function int take_id();
@@ -141,6 +146,7 @@ module dmc_channel_bench #(
       write_serial++;
     end
     request.expected = UNKNOWN;
+    request.queued_time = $realtime;
     queued_ids[request.id] = 1;
     send_queue.push_back(request);
     return request;
@@ -216,7 +222,9 @@ module dmc_channel_bench #(
         presented = null;
       end
 
-      if (presented == null && send_queue.size() > 0 && !random.chance(valid_gap_percent))
+      // a request queued at this very edge waits for the next one, whatever the order of processes
+      if (presented == null && send_queue.size() > 0 && send_queue[0].queued_time < $realtime &&
+          !request_random.chance(valid_gap_percent))
         presented = send_queue.pop_front();
       if (presented != null) begin
         req_valid = 1'b1;
@@ -254,7 +262,7 @@ module dmc_channel_bench #(
       cpl_valid_before = cpl_valid;
       cpl_held_id = cpl_id;
       cpl_held_write = cpl_write;
-      cpl_ready = !cpl_hold_low && random.chance(cpl_ready_percent);
+      cpl_ready = !cpl_hold_low && completion_random.chance(cpl_ready_percent);
     end
   end
 
@@ -291,7 +299,7 @@ module dmc_channel_bench #(
       phy_last_start = 0;
     end else begin
       if (dp_valid && !model.in_reset && model.mask_slots == 0)
-        credit_due.push_back(model.now + credit_delay + random.range(0, credit_jitter));
+        credit_due.push_back(model.now + credit_delay + credit_random.range(0, credit_jitter));
       while (credit_due.size() > 0 && credit_due[0] <= model.now) begin
         void'(credit_due.pop_front());
         credits_owed++;

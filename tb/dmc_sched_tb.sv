@@ -32,6 +32,8 @@ module dmc_sched_tb;
   real mclk_period = 1.111;
   real base_period = 1.111;
   bit mclk_stopped = 0;
+  realtime mclk_last_edge = 0.0;
+  realtime mclk_next_edge = 0.2;
   logic mclk = 1'b0;
   logic aclk = 1'b0;
   logic pclk = 1'b0;
@@ -52,8 +54,12 @@ module dmc_sched_tb;
       if (mclk_stopped)
         wait (!mclk_stopped);
       mclk = 1'b1;
+      mclk_last_edge = $realtime;
+      mclk_next_edge = $realtime + high_ps / 1000.0;
       #(high_ps * 1ps);
       mclk = 1'b0;
+      mclk_last_edge = $realtime;
+      mclk_next_edge = $realtime + low_ps / 1000.0;
       #(low_ps * 1ps);
     end
   end
@@ -324,6 +330,7 @@ module dmc_sched_tb;
 
   // bench state
   dmc_random random;
+  dmc_random traffic_random [2];
   dmc_timing sets [4];
   real set_period [4];
   int active_set = 0;
@@ -464,6 +471,28 @@ module dmc_sched_tb;
     #(picoseconds * 1ps);
   endtask
 
+  // aclk has edges every 0.5 ns from 0.13 ns, pclk every 5 ns from 0.37 ns
+  function automatic bit near_clock_edge();
+    longint now_ps;
+    longint aclk_phase;
+    longint pclk_phase;
+    now_ps = longint'($realtime * 1000.0);
+    aclk_phase = (now_ps - 130) % 500;
+    pclk_phase = (now_ps - 370) % 5000;
+    if (aclk_phase < 20 || aclk_phase > 480 || pclk_phase < 20 || pclk_phase > 4980)
+      return 1;
+    if (mclk_stopped)
+      return 0;
+    return $realtime - mclk_last_edge < 0.02 || mclk_next_edge - $realtime < 0.02;
+  endfunction
+
+  // Resets and APB accesses start away from every clock edge, so that no simulator orders them
+  // against the processes of that edge.
+  task automatic clear_of_edges();
+    for (int tries = 0; tries < 20 && near_clock_edge(); tries++)
+      #(25ps);
+  endtask
+
   task automatic mclk_cycles(input int count);
     repeat (count)
       @(posedge mclk);
@@ -514,6 +543,7 @@ module dmc_sched_tb;
     cycles = 0;
     read_data = '0;
     error = 1'b0;
+    clear_of_edges();
     @(negedge pclk);
     if (!prst_n)
       return;
@@ -532,6 +562,9 @@ module dmc_sched_tb;
       if (apb_pready === 1'b1) begin
         read_data = apb_prdata;
         error = apb_pslverr;
+        // the transfer ends at the next rising pclk edge
+        if (write && address == REG_MRW && data[31] && !error)
+          model_of(int'(data[17])).mode_register_written(int'(data[16]), $realtime + 5.0);
         break;
       end
       if (cycles > 600) begin
@@ -657,23 +690,27 @@ module dmc_sched_tb;
   endfunction
 
   task automatic memory_reset_pulse(input realtime length_ns);
+    clear_of_edges();
     note($sformatf("mrst_n asserted for %0.1f ns", length_ns));
     mrst_n = 1'b0;
     bench0.memory_reset_begin();
     bench1.memory_reset_begin();
     forget_sets();
     delay_ns(length_ns);
+    clear_of_edges();
     mrst_n = 1'b1;
     bench0.memory_reset_end();
     bench1.memory_reset_end();
   endtask
 
   task automatic fabric_reset_pulse(input realtime length_ns);
+    clear_of_edges();
     note($sformatf("arst_n asserted for %0.1f ns", length_ns));
     arst_n = 1'b0;
     bench0.fabric_reset_begin(mclk_period);
     bench1.fabric_reset_begin(mclk_period);
     delay_ns(length_ns);
+    clear_of_edges();
     arst_n = 1'b1;
   endtask
 
@@ -723,15 +760,25 @@ module dmc_sched_tb;
     return timing;
   endfunction
 
-  // random traffic over a few rows of every bank, so reads find earlier writes
+  // Random traffic over a few rows of every bank, so reads find earlier writes. Each channel draws from
+  // its own generator, because the traffic processes of both channels run at the same edge.
   function automatic dmc_request random_request(int channel, int write_percent, int rank_mask,
                                                 int rows, int cols, bit any_qos);
+    dmc_random draw;
+    bit write;
     int rank;
     int bank;
-    rank = rank_mask == 3 ? random.range(0, 1) : (rank_mask == 2 ? 1 : 0);
-    bank = random.range(0, 15);
-    return send(channel, random.chance(write_percent), rank, bank, 16'h100 + bank * 8 + random.range(0, rows - 1),
-                random.range(0, cols - 1), any_qos ? random.range(0, 15) : 0);
+    int row;
+    int col;
+    int qos;
+    draw = traffic_random[channel];
+    write = draw.chance(write_percent);
+    rank = rank_mask == 3 ? draw.range(0, 1) : (rank_mask == 2 ? 1 : 0);
+    bank = draw.range(0, 15);
+    row = 16'h100 + bank * 8 + draw.range(0, rows - 1);
+    col = draw.range(0, cols - 1);
+    qos = any_qos ? draw.range(0, 15) : 0;
+    return send(channel, write, rank, bank, row, col, qos);
   endfunction
 
   task automatic mixed_traffic(input int channel, input int write_percent, input int rank_mask,
@@ -1010,9 +1057,11 @@ module dmc_sched_tb;
       apb_poller();
     join_none
     #1234ns;
+    clear_of_edges();
     prst_n = 1'b0;
     delay_ns(PRST_MIN_NS);
     apb_polling = 0;
+    clear_of_edges();
     prst_n = 1'b1;
     check_id_register();
     #1000ns;
@@ -1025,6 +1074,7 @@ module dmc_sched_tb;
     background_traffic(1);
     for (int round = 0; round < 3; round++) begin
       delay_ns(random.range(300, 3000));
+      clear_of_edges();
       mrst_n = 1'b0;
       arst_n = 1'b0;
       prst_n = 1'b0;
@@ -1034,6 +1084,7 @@ module dmc_sched_tb;
       bench1.fabric_reset_begin(mclk_period);
       forget_sets();
       delay_ns(PRST_MIN_NS);
+      clear_of_edges();
       mrst_n = 1'b1;
       arst_n = 1'b1;
       prst_n = 1'b1;
@@ -1077,7 +1128,39 @@ module dmc_sched_tb;
     drain_all(8000.0, "crossing round");
   endtask
 
+  // arst_n in steps of an eighth of an mclk period from the aclk edge that writes a marked request, with
+  // requests of the same burst in the ingress FIFO, the pop stage, the request register and the queues
+  task automatic epoch_sweep_round(input int step);
+    dmc_request marker;
+    realtime target;
+    for (int k = 0; k < 10; k++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        dmc_request request;
+        request = send(channel, k % 3 == 1, (k + channel) % 2, (k * 5 + step) % 16, 16'h500 + k, step % 64);
+        if (k == 4 && channel == 0)
+          marker = request;
+      end
+    end
+    while (marker.accept_time == 0.0)
+      @(posedge aclk);
+    target = marker.accept_time + 1.0 + (step % 96) * mclk_period / 8.0;
+    if (target > $realtime)
+      delay_ns(target - $realtime);
+    fabric_reset_pulse(ARST_MIN_NS);
+    if (step >= 96) begin
+      delay_ns(20.0 + (step % 32) * mclk_period / 2.0);
+      fabric_reset_pulse(ARST_MIN_NS);
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      void'(send(channel, 1'b1, channel, 3, 16'h520, step % 64));
+      void'(send(channel, 1'b0, channel, 3, 16'h520, step % 64));
+    end
+    drain_all(8000.0, $sformatf("fabric reset %0d eighths of an mclk period after the marked write", step % 96));
+  endtask
+
   task automatic test_reset_crossing();
+    for (int step = 0; step < 128; step++)
+      epoch_sweep_round(step);
     for (int side = 0; side < 2; side++)
       for (int memory = 0; memory < 2; memory++)
         for (int step = 0; step < 10; step++)
@@ -1274,6 +1357,31 @@ module dmc_sched_tb;
     drain_all(5000.0, $sformatf("request %0d cycles from the read that opens its bank", offset));
   endtask
 
+  // an MRW to a rank that a stream of row hits keeps busy
+  task automatic mode_register_stream_case(input int channel, input int rank, input bit write);
+    traffic_on[channel] = 1;
+    fork
+      begin
+        int col;
+        col = 0;
+        while (traffic_on[channel]) begin
+          @(posedge aclk);
+          if (backlog(channel) < 4 && board_of(channel).unissued() < 12) begin
+            void'(send(channel, write, rank, 6, 16'h1F0 + rank, col % 64));
+            col++;
+          end
+        end
+      end
+      begin
+        #700ns;
+        mode_register_write(channel, rank, 13, 8'h30 + rank);
+        #500ns;
+        traffic_on[channel] = 0;
+      end
+    join
+    drain_all(5000.0, "mode register write under a row-hit stream");
+  endtask
+
   // ordering
   task automatic test_ordering();
     dmc_request first;
@@ -1295,8 +1403,13 @@ module dmc_sched_tb;
     // one address, both queues, mixed qos
     for (int round = 0; round < 20; round++) begin
       for (int k = 0; k < 6; k++) begin
-        void'(send(0, random.chance(50), 0, 9, 16'h777, 7, random.chance(50) ? 15 : 0));
-        void'(send(1, random.chance(50), 1, 9, 16'h777, 7, random.chance(50) ? 15 : 0));
+        for (int channel = 0; channel < 2; channel++) begin
+          bit write;
+          int qos;
+          write = random.chance(50);
+          qos = random.chance(50) ? 15 : 0;
+          void'(send(channel, write, channel, 9, 16'h777, 7, qos));
+        end
       end
       drain_all(5000.0, "one address");
     end
@@ -1362,6 +1475,10 @@ module dmc_sched_tb;
     end
     background_traffic(0);
     drain_all(5000.0, "after mode register writes");
+    for (int channel = 0; channel < 2; channel++)
+      for (int rank = 0; rank < 2; rank++)
+        for (int write = 0; write < 2; write++)
+          mode_register_stream_case(channel, rank, write[0]);
   endtask
 
   // Idle ranks refresh every 16 slots with tpbr2pbr 1, so a REFpb can follow the last one of its
@@ -1401,8 +1518,14 @@ module dmc_sched_tb;
       while (traffic_on[0]) begin
         @(posedge aclk);
         for (int channel = 0; channel < 2; channel++)
-          if (backlog(channel) < 6)
-            void'(send(channel, 1'b0, 0, random.range(0, 3) % 2 + 8 * random.range(0, 1), 16'h41, random.range(0, 15)));
+          if (backlog(channel) < 6) begin
+            int bank;
+            int col;
+            bank = traffic_random[channel].range(0, 3) % 2;
+            bank += 8 * traffic_random[channel].range(0, 1);
+            col = traffic_random[channel].range(0, 15);
+            void'(send(channel, 1'b0, 0, bank, 16'h41, col));
+          end
       end
       #3000ns;
     join_any
@@ -1424,7 +1547,13 @@ module dmc_sched_tb;
         @(posedge aclk);
         for (int channel = 0; channel < 2; channel++)
           if (backlog(channel) < 8) begin
-            void'(send(channel, random.chance(20), 0, random.chance(50) ? 1 : 9, 16'h40, random.range(0, 15)));
+            bit write;
+            int bank;
+            int col;
+            write = traffic_random[channel].chance(20);
+            bank = traffic_random[channel].chance(50) ? 1 : 9;
+            col = traffic_random[channel].range(0, 15);
+            void'(send(channel, write, 0, bank, 16'h40, col));
           end
       end
       #5000ns;
@@ -1443,7 +1572,7 @@ module dmc_sched_tb;
         @(posedge aclk);
         for (int channel = 0; channel < 2; channel++)
           if (backlog(channel) < 6)
-            void'(send(channel, 1'b0, 0, 5, 16'h50, random.range(0, 31)));
+            void'(send(channel, 1'b0, 0, 5, 16'h50, traffic_random[channel].range(0, 31)));
       end
       begin
         #300ns;
@@ -1462,6 +1591,34 @@ module dmc_sched_tb;
         fail($sformatf("ch%0d no refresh issued", channel));
     end
     fast_refresh_case();
+  endtask
+
+  // Entry thresholds, WCK stop and precharge far below rl and wl, so that a rank is idle and precharged
+  // while its data bursts are still due.
+  task automatic quick_entry_case();
+    dmc_timing timing;
+    timing = timing_for(base_period);
+    timing.value[TRAS] = 3;
+    timing.value[TRP] = 2;
+    timing.value[TRTP] = 1;
+    timing.value[TWR] = 1;
+    timing.value[TWCKIDLE] = 1;
+    timing.value[TPDIDLE] = 1;
+    timing.value[TSRIDLE] = 2;
+    write_set(2, timing, base_period);
+    switch_set(2);
+    for (int mode = 0; mode < 2; mode++) begin
+      write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START | (mode == 0 ? CTRL_POWERDOWN : CTRL_SELFREFRESH));
+      for (int step = 0; step < 12; step++) begin
+        for (int channel = 0; channel < 2; channel++)
+          void'(send(channel, step % 3 == 1, (step + channel) % 2, step, 16'h1A0, step));
+        drain_all(5000.0, "entry soon after a CAS");
+        delay_ns(step * 7);
+      end
+      mclk_cycles(100);
+    end
+    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START);
+    switch_set(1);
   endtask
 
   // power-down, self-refresh and clock stop
@@ -1502,6 +1659,7 @@ module dmc_sched_tb;
       drain_all(5000.0, "race with self-refresh entry");
     end
     write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START);
+    quick_entry_case();
     background_traffic(1);
     #1000ns;
     background_traffic(0);
@@ -1607,6 +1765,82 @@ module dmc_sched_tb;
     reg_write(REG_POLICY2, 32'h0000_0080);
   endtask
 
+  // A row miss to an open bank that no queued hit keeps open gets its PRE as soon as the bank's timers
+  // allow. Other requests wait for credits in the slots below it, so the miss takes each slot in turn.
+  task automatic precharge_slot_case(input bit write);
+    for (int slot = 0; slot < 16; slot++) begin
+      dmc_request opener [2];
+      dmc_request miss [2];
+      longint ready_slot [2];
+      exhaust_credits();
+      for (int channel = 0; channel < 2; channel++)
+        opener[channel] = send(channel, write, 0, 7, 16'hC80 + slot, 0);
+      grant_credits(0, 1);
+      grant_credits(1, 1);
+      wait_issued(opener[0], 3000.0, "bank opener");
+      wait_issued(opener[1], 3000.0, "bank opener");
+      for (int channel = 0; channel < 2; channel++) begin
+        dmc_channel_model model;
+        model = model_of(channel);
+        ready_slot[channel] = write ? model.write_slot[0][7] + model.timing.value[TWR] :
+                                      model.read_slot[0][7] + model.timing.value[TRTP];
+        if (model.act2_slot[0][7] + model.timing.value[TRAS] > ready_slot[channel])
+          ready_slot[channel] = model.act2_slot[0][7] + model.timing.value[TRAS];
+        for (int k = 0; k < slot; k++)
+          void'(send(channel, write, 1, k % 15, 16'hCA0 + k, k));
+      end
+      record_commands(1);
+      for (int channel = 0; channel < 2; channel++)
+        miss[channel] = send(channel, write, 0, 7, 16'hCC0 + slot, 1);
+      while (miss[0].accept_time == 0.0 || miss[1].accept_time == 0.0)
+        @(posedge aclk);
+      mclk_cycles(200);
+      for (int channel = 0; channel < 2; channel++) begin
+        longint precharge;
+        longint limit;
+        longint closed;
+        closed = first_command(channel, C_PREPB, 0, 7, 0);
+        precharge = first_command(channel, C_PREPB, 0, 7, miss[channel].accept_slot);
+        // the entry is written about 7 slots after the bench sees the transfer
+        limit = miss[channel].accept_slot + 10;
+        if (ready_slot[channel] > limit)
+          limit = ready_slot[channel];
+        limit += 10;
+        if (closed >= 0 && closed < miss[channel].accept_slot)
+          note($sformatf("ch%0d bank 7 closed in slot %0d before the row miss in queue slot %0d arrived", channel,
+                         closed, slot));
+        else if (precharge < 0 || precharge > limit)
+          fail($sformatf("ch%0d %s row miss in queue slot %0d accepted in slot %0d, PRE of its bank in slot %0d, limit %0d",
+                         channel, write ? "write" : "read", slot, miss[channel].accept_slot, precharge, limit));
+      end
+      record_commands(0);
+      set_credit_hold(0, 0);
+      set_credit_hold(1, 0);
+      drain_all(5000.0, "row miss in each queue slot");
+    end
+  endtask
+
+  // A row hit and a row miss to one bank sit in adjacent queue slots, above requests that wait for credits.
+  // When the credits return, the miss's PRE follows the hit's CAS as soon as trtp or twr allows.
+  task automatic late_pick_case(input bit write);
+    for (int slot = 1; slot < 16; slot++) begin
+      exhaust_credits();
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int k = 0; k < slot - 1; k++)
+          void'(send(channel, write, 1, k % 15, 16'hD00 + k, k));
+        void'(send(channel, write, 0, 5, 16'hD40 + 2 * slot, 2));
+        void'(send(channel, write, 0, 5, 16'hD41 + 2 * slot, 3));
+      end
+      mclk_cycles(150);
+      grant_credits(0, slot);
+      grant_credits(1, slot);
+      mclk_cycles(100);
+      set_credit_hold(0, 0);
+      set_credit_hold(1, 0);
+      drain_all(5000.0, "row hit and row miss after credits return");
+    end
+  endtask
+
   // writes among a continuous read stream
   task automatic test_starvation();
     dmc_request writes [$];
@@ -1641,6 +1875,10 @@ module dmc_sched_tb;
     drain_hit_case();
     ineligible_miss_case(0);
     ineligible_miss_case(1);
+    precharge_slot_case(1'b0);
+    precharge_slot_case(1'b1);
+    late_pick_case(1'b0);
+    late_pick_case(1'b1);
   endtask
 
   // register interface
@@ -1763,8 +2001,10 @@ module dmc_sched_tb;
         apb_access(1'b1, set_address(0, TRTW), written, value, error, cycles);
         begin
           delay_ns(5 + step * 10);
+          clear_of_edges();
           prst_n = 1'b0;
           delay_ns(PRST_MIN_NS);
+          clear_of_edges();
           prst_n = 1'b1;
         end
       join
@@ -1790,6 +2030,7 @@ module dmc_sched_tb;
     expect_value(REG_CTRL, ctrl_value, "CTRL after a timeout");
 
     // access with mclk held in reset
+    clear_of_edges();
     mrst_n = 1'b0;
     bench0.memory_reset_begin();
     bench1.memory_reset_begin();
@@ -1802,6 +2043,7 @@ module dmc_sched_tb;
     if (!error || cycles > 262)
       fail($sformatf("write with mclk in reset ended after %0d pclk cycles with pslverr %b", cycles, error));
     delay_ns(MRST_MIN_NS);
+    clear_of_edges();
     mrst_n = 1'b1;
     bench0.memory_reset_end();
     bench1.memory_reset_end();
@@ -1932,6 +2174,8 @@ module dmc_sched_tb;
   initial begin
     int limit;
     random = new(1);
+    traffic_random[0] = new(101);
+    traffic_random[1] = new(102);
     traffic_on[0] = 0;
     traffic_on[1] = 0;
     init_seen[0] = 0;
@@ -1944,6 +2188,8 @@ module dmc_sched_tb;
       test = "workload";
     if ($value$plusargs("seed=%d", seed)) begin
       random = new(seed);
+      traffic_random[0] = new(seed * 100 + 1);
+      traffic_random[1] = new(seed * 100 + 2);
       bench0.seed(seed);
       bench1.seed(seed);
     end
@@ -1951,7 +2197,7 @@ module dmc_sched_tb;
       error_limit = limit;
     case (test)
       "workload": watchdog_ns = 80000.0;
-      "reset_crossing", "dfs", "ordering": watchdog_ns = 150000.0;
+      "reset_crossing", "dfs", "ordering", "starvation": watchdog_ns = 150000.0;
       default: watchdog_ns = 60000.0;
     endcase
     $display("test %s, seed %0d", test, seed);
