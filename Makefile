@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 CONFIG := signoff/dmc_sched.toml
+SIGNOFF_THREADS ?= 14
 
 .PHONY: all ci lock bench early signoff clean
 
@@ -16,7 +17,7 @@ lock:
 
 # testbench on the RTL with its mutants, and the lock and design checks
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
 # constraints and taps of the placed design
 early: $(PLACED_DEF)
