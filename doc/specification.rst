@@ -431,30 +431,31 @@ total, with 20% for buffers and repair     about 47,000
 
 The plan's estimate at QUEUE_DEPTH 24 gave about 96 x 144 um at 56%. The
 first synthesis found the channel core about twice its estimate, and at
-QUEUE_DEPTH 16 it gave 61,636 cells with 10,434 registers in 8,857 um² of
-standard cells, before scan and without macros.
+QUEUE_DEPTH 16 it gave 61,636 cells. The pick replicas and registered compares
+that closed the picker loop, and the later fixes, brought the synthesized
+design to 70,722 cells with 11,727 registers in 9,976 um² of standard cells
+(before scan, without macros).
 
 **Outline.** Utilization at RTL freeze is the area of the placed,
 scan-inserted standard cells, taps included, plus the macros, over the core
-area, before the clock tree. It is set to 56%. From the synthesized area:
+area, before the clock tree. It is set to 56%. The trial placement (run record
+LVT registers) measured:
 
 ========================================================  ===========
 item                                                      um²
 ========================================================  ===========
-standard cells after synthesis                            8,857
-scan flops, 10,434 x (1.35 - 1.08) x 0.27 (SDFHx1 for     761
-DFFHQNx1)
-tap cells (estimate)                                      about 90
+placed standard cells, scan flops included                10,656
+tap cells (3,592)                                         105
 eight macros, 6.08 x 16.8 each                            817
-total at freeze                                           about 10,530
-core area at 56%                                          about 18,800
+total                                                     11,578
+core area at 56%                                          20,676
 ========================================================  ===========
 
-At 1.5:1 that is about 112 x 168 um, in place of the plan's 96 x 144 um. The
-floorplan takes a core of 112.86 x 171.45 um inside a die of 117.18 x
-175.77 um, and the trial placement measures the utilization that it gives.
-The clock tree, hold buffers and repair add about 6 to 8 points after freeze,
-and the picker clusters are kept below the average density.
+At 1.5:1 on the placement grid this gives a core of 116.64 x 177.12 um inside
+a die of 120.96 x 181.44 um (2.16 um margin), at 55.9%. The outline is
+derived again by the flow's outline target whenever the RTL changes before
+freeze. The clock tree, hold buffers and repair add about 6 to 8 points after
+freeze, and the picker clusters are kept below the average density.
 
 Margins
 =======
@@ -495,10 +496,9 @@ placement. A chain holds at most 500 flops and stays on one clock tree.
 Synchronizer and reset-synchronizer stages stay out of the chains. At about
 9,600 mclk, 300 aclk and 150 pclk flops (estimates) at least 22 chains are
 needed. The top has 32 ``scan_in`` and ``scan_out`` pins, and all 32 are
-used: 28 chains on mclk, 2 on aclk and 2 on pclk. At the 10,434 registers of
-the first synthesis this is about 330 flops a chain on mclk. The counts are
-set from the scan-inserted netlist, and a scan shift simulation through every
-chain checks the stitching.
+used: 28 chains on mclk, 2 on aclk and 2 on pclk. The trial placement has
+11,569 scan flops in chains of 400 to 401 flops on mclk, 118 on aclk and 65 on
+pclk. A scan shift simulation through every chain is still to be written.
 
 Power grid and IR budget
 ========================
