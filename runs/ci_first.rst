@@ -2,7 +2,7 @@ First CI run from a clean checkout
 ==================================
 
 ``make ci`` was run on a fresh clone with an empty HOME, as CI runs it. It
-took 11 minutes at 14 cores for the testbench and mutants and 8 for the flow.
+took 11 minutes in all, 9 of them for the testbench and its mutants on 14 cores.
 Lines from its log:
 
 ::
