@@ -190,3 +190,8 @@ place-timing: $(PLACED_DEF)
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/report_place_timing.tcl \
 		> $(FLOW_WORK)/place_timing.txt 2>&1
 	grep "^worst\|^tns\|slack (" $(FLOW_WORK)/place_timing.txt | head -8
+
+# tool-neutral names for the top Makefile
+.PHONY: equivalence equivalence-place
+equivalence: eqcheck
+equivalence-place: eqcheck-place
