@@ -24,7 +24,7 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
 
 # what every landing must pass
-ci: bench place check-floorplan place-timing eqcheck-place early
+ci: bench place check-floorplan place-timing equivalence-place early
 
 clean:
 	rm -rf $(BUILD)/*
