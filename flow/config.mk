@@ -44,5 +44,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 # scan: one chain for each of the 32 scan port pairs, shared out by clock tree
 export SCAN_CHAINS = mclk 28 aclk 2 pclk 2
 
+# clock tree: own mclk trunk with regional taps, leaf trees below each tap, then timing repair
+# at both corners against the built tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
