@@ -32,6 +32,14 @@ content_stamp = mkdir -p $(dir $(1)) && \
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) $(PROJECT_DIR)/tools/flow.mk \
 	$(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl cluster.tcl pins.tcl pin_order.cfg macros.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,port_registers.tcl global_place.tcl scan_stitch.tcl)
+CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) $(addprefix $(PROJECT_DIR)/flow/,clock_trunk.tcl clock_balance.tcl post_cts.tcl)
+ROUTE_INPUTS = $(FLOW_CONFIG) $(wildcard $(PROJECT_DIR)/flow/*route*.tcl)
+FINAL_INPUTS = $(FLOW_CONFIG) $(PROJECT_DIR)/flow/final_report.tcl
+CTS_DB := $(FLOW_RESULTS)/4_cts.odb
+GRT_DB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_DB := $(FLOW_RESULTS)/5_route.odb
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
 .PHONY: synth floorplan place check-floorplan derive-outline eqcheck eqcheck-place place-timing flow-force
 
@@ -45,6 +53,18 @@ $(STAMP_DIR)/floorplan.sum: $(SYNTH_NETLIST) flow-force
 
 $(STAMP_DIR)/place.sum: $(FLOW_RESULTS)/2_floorplan.odb flow-force
 	@$(call content_stamp,$@,$(STAMP_DIR)/floorplan.sum $(PLACE_INPUTS),)
+
+$(STAMP_DIR)/cts.sum: $(PLACED_DEF) flow-force
+	@$(call content_stamp,$@,$(STAMP_DIR)/place.sum $(CTS_INPUTS),)
+
+$(STAMP_DIR)/grt.sum: $(CTS_DB) flow-force
+	@$(call content_stamp,$@,$(STAMP_DIR)/cts.sum $(ROUTE_INPUTS),)
+
+$(STAMP_DIR)/route.sum: $(GRT_DB) flow-force
+	@$(call content_stamp,$@,$(STAMP_DIR)/grt.sum $(ROUTE_INPUTS),)
+
+$(STAMP_DIR)/final.sum: $(ROUTED_DB) flow-force
+	@$(call content_stamp,$@,$(STAMP_DIR)/route.sum $(FINAL_INPUTS),)
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -73,6 +93,35 @@ $(PLACED_DEF): $(STAMP_DIR)/place.sum
 	$(ORFS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) do-place
 	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $@' > $(FLOW_WORK)/write_def.tcl
 	$(LAYPNR) -exit $(FLOW_WORK)/write_def.tcl > $(FLOW_LOGS)/3_write_def.log 2>&1
+
+# clock tree and timing repair against it
+.PHONY: cts grt route final gds
+cts: $(CTS_DB)
+
+$(CTS_DB): $(STAMP_DIR)/cts.sum
+	$(ORFS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SKIP_REPORT_METRICS=1 do-cts
+
+# global and detailed routing, with fill cells
+grt: $(GRT_DB)
+
+$(GRT_DB): $(STAMP_DIR)/grt.sum
+	$(ORFS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SKIP_REPORT_METRICS=1 do-grt
+
+route: $(ROUTED_DB)
+
+$(ROUTED_DB): $(STAMP_DIR)/route.sum
+	$(ORFS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SKIP_REPORT_METRICS=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final report, DEF and the merged GDS
+final: $(FINAL_GDS)
+
+$(FINAL_DEF): $(STAMP_DIR)/final.sum
+	$(ORFS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) do-finish
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) do-gds
+
+gds: $(FINAL_GDS)
 
 # own check of the placed design against the floorplan and scan targets
 CHECK_FLOORPLAN = PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
