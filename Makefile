@@ -10,6 +10,8 @@ SIGNOFF_THREADS ?= 14
 all: place
 
 include tools/flow.mk
+include tools/xcheck.mk
+include tools/scan_flush.mk
 -include model/murphi/model.mk
 
 lock:
@@ -24,7 +26,7 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
 
 # what every landing must pass
-ci: bench place check-floorplan place-timing equivalence-place early
+ci: bench place check-floorplan place-timing equivalence-place early xcheck scan-flush scan-flush-broken
 
 clean:
 	rm -rf $(BUILD)/*
