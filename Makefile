@@ -12,6 +12,7 @@ all: place
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/scan_flush.mk
+include tools/targets.mk
 -include model/murphi/model.mk
 
 lock:
