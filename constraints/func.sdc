@@ -77,41 +77,50 @@ set_output_delay {*}$outside -min 0 $apb_outputs
 # resets
 # mrst_n is asserted asynchronously at its own synchronizer, so one mclk period bounds it
 set_max_delay 1111 -ignore_clock_latency -from [get_ports mrst_n]
-# no hold check on the asynchronous set of a synchronizer
-set_false_path -hold -from [get_ports mrst_n]
+
 # arst_n is asserted asynchronously at its own synchronizer, so one aclk period bounds it
 set_max_delay 1000 -ignore_clock_latency -from [get_ports arst_n]
-# no hold check on the asynchronous set of a synchronizer
-set_false_path -hold -from [get_ports arst_n]
+
 # prst_n is asserted asynchronously at its own synchronizer, so one pclk period bounds it
 set_max_delay 10000 -ignore_clock_latency -from [get_ports prst_n]
-# no hold check on the asynchronous set of a synchronizer
-set_false_path -hold -from [get_ports prst_n]
+
+if {![info exists ::dmc_reset_removal_timed]} {
+    # no hold check on the asynchronous set of a synchronizer
+    set_false_path -hold -from [get_ports {mrst_n arst_n prst_n}]
+}
 
 # scan ports
 # the tester holds the shift clock and the scan inputs low in functional mode
 set_case_analysis 0 [get_ports scan_clk]
+
 # scan inputs are held low too, as only shift reads them
 set_case_analysis 0 [get_ports scan_in*]
+
 # a scan output shows the last flop of its chain, which nothing samples in functional mode, so it is only bounded
 set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
 
 # aclk and mclk crossings
 # gray pointers, reset flags and the epoch enter synchronizers, so each bit is held to one aclk period
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks mclk]
+
 # the first synchronizer stage takes no hold check
 set_false_path -hold -from [get_clocks aclk] -to [get_clocks mclk]
+
 # the same bound for the pointers and flags that go back to aclk
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks aclk]
+
 # the first synchronizer stage takes no hold check
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks aclk]
 
 # pclk and mclk crossings
 # the register handshake holds address and data until its request has passed the synchronizer, so one mclk period bounds them
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks mclk]
+
 # held data and the synchronized request take no hold check
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks mclk]
+
 # read data and status are held until the acknowledge has passed the pclk synchronizer
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks pclk]
+
 # held data and the synchronized acknowledge take no hold check
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks pclk]

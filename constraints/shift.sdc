@@ -8,6 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # shift mode
 # scan_mode high puts scan_clk on the mclk, aclk and pclk roots, opens every regional gate and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports scan_mode]
+
 # every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 

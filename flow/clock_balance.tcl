@@ -1,11 +1,11 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# taps of the mclk trunk, as the trunk script named them
+# taps of the mclk trunk and the aclk and pclk roots, as the trunk script named them
 set taps {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match clock_tap_* $name]} {
+    if {[string match clock_tap_* $name] || $name in {clock_aclk_root clock_pclk_root}} {
         lappend taps [list $inst A Y]
     } elseif {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
         lappend taps [list $inst CLK GCLK]
@@ -59,7 +59,7 @@ proc pad_tap {inst pin index} {
     lassign [$inst getLocation] x y
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     $trunk setDoNotTouch 0
     $input disconnect

@@ -53,19 +53,25 @@ set gates {
 }
 set root_net [[[$block findInst [lindex $gates 0]] findITerm CLK] getNet]
 set mux [[driver_of $root_net] getInst]
-set other_roots {}
-foreach port {aclk pclk} {
-    set net [[$block findBTerm $port] getNet]
+# aclk and pclk muxes, behind their port buffers
+proc clock_mux {net} {
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        foreach candidate [$inst getITerms] {
-            if {[$candidate isOutputSignal]} {
-                lappend other_roots [list $inst [$candidate getNet]]
-            }
+        if {[$iterm isOutputSignal]} {
+            continue
         }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        return [clock_mux [[$inst findITerm Y] getNet]]
     }
+    return NULL
 }
-foreach inst [concat [list $mux] [lmap root $other_roots {lindex $root 0}]] {
+set other_muxes {}
+foreach port {aclk pclk} {
+    lappend other_muxes [list $port [clock_mux [[$block findBTerm $port] getNet]]]
+}
+foreach inst [concat [list $mux] [lmap entry $other_muxes {lindex $entry 1}]] {
     set lvt [string map {_ASAP7_75t_R _ASAP7_75t_L} [[$inst getMaster] getName]]
     $inst swapMaster [$db findMaster $lvt]
 }
@@ -129,7 +135,7 @@ foreach {quadrant sinks} $quadrants {
     lassign [sink_centroid $sinks] x y
     set y [expr {[string match north* $quadrant] ? $trunk_y : $trunk_y - $row_height}]
     set tap [new_cell BUFx4f_ASAP7_75t_L clock_tap_$quadrant $x $y]
-    set net [odb::dbNet_create $block clock_tap_$quadrant]
+    set net [odb::dbNet_create $block clock_tap_${quadrant}_clk]
     $net setSigType CLOCK
     foreach iterm $sinks {
         $iterm disconnect
@@ -174,10 +180,10 @@ foreach side {east west} {
     set x [expr {[set ${side}_x] / $count}]
     set buffer [new_cell BUFx12f_ASAP7_75t_L clock_trunk_$side $x [expr {$trunk_y - $row_height}]]
     [$buffer findITerm A] connect $main
-    set net [odb::dbNet_create $block clock_trunk_$side]
+    set net [odb::dbNet_create $block clock_trunk_${side}_clk]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    lappend trunk_nets clock_trunk_$side
+    lappend trunk_nets clock_trunk_${side}_clk
     set trunk_buffer($side) $net
 }
 set leaf_nets {}
@@ -201,10 +207,33 @@ foreach name {clock_trunk_root clock_trunk_east clock_trunk_west} {
     }
 }
 
-# leaf trees below each tap, and the small aclk and pclk trees
+# aclk and pclk: a root buffer behind each mux, which the balance step pads to the mclk taps
+# so that the three trees meet in shift mode
 set tree_nets [lmap net $leaf_nets {$net getName}]
-foreach root $other_roots {
-    lappend tree_nets [[lindex $root 1] getName]
+foreach entry $other_muxes {
+    lassign $entry port other_mux
+    foreach iterm [$other_mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set root_net [$iterm getNet]
+        }
+    }
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    lassign [sink_centroid $loads] x y
+    set buffer [new_cell BUFx12f_ASAP7_75t_L clock_${port}_root $x $y]
+    set tree [odb::dbNet_create $block clock_${port}_tree]
+    $tree setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tree
+    }
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $tree
+    lappend tree_nets clock_${port}_tree
 }
 puts "clock trunk: [llength $taps] taps at y [expr {$trunk_y / double($dbu)}], trees on [llength $tree_nets] nets"
 foreach tap $taps {

@@ -46,7 +46,7 @@ export SCAN_CHAINS = mclk 28 aclk 2 pclk 2
 
 # clock tree: own mclk trunk with regional taps, leaf trees below each tap, then timing repair
 # at both corners against the built tree
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
