@@ -32,7 +32,7 @@ content_stamp = mkdir -p $(dir $(1)) && \
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) $(PROJECT_DIR)/tools/flow.mk \
 	$(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl cluster.tcl pins.tcl pin_order.cfg macros.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,port_registers.tcl global_place.tcl scan_stitch.tcl)
-CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) $(addprefix $(PROJECT_DIR)/flow/,clock_trunk.tcl clock_balance.tcl post_cts.tcl)
+CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) $(addprefix $(PROJECT_DIR)/flow/,pre_cts.tcl port_buffers.tcl clock_trunk.tcl clock_balance.tcl post_cts.tcl)
 ROUTE_INPUTS = $(FLOW_CONFIG) $(wildcard $(PROJECT_DIR)/flow/*route*.tcl)
 FINAL_INPUTS = $(FLOW_CONFIG) $(PROJECT_DIR)/flow/final_report.tcl
 CTS_DB := $(FLOW_RESULTS)/4_cts.odb
@@ -93,6 +93,10 @@ $(PLACED_DEF): $(STAMP_DIR)/place.sum
 	$(ORFS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) do-place
 	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $@' > $(FLOW_WORK)/write_def.tcl
 	$(LAYPNR) -exit $(FLOW_WORK)/write_def.tcl > $(FLOW_LOGS)/3_write_def.log 2>&1
+
+# databases that later targets name, made with their stage's DEF
+$(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/base/3_scan_chains.txt: $(PLACED_DEF)
+$(FLOW_RESULTS)/6_final.odb: $(FINAL_DEF)
 
 # clock tree and timing repair against it
 .PHONY: cts grt route final gds
