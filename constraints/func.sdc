@@ -16,9 +16,10 @@ set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # functional mode
-# scan_mode low selects the functional clock at each root mux and uses the reset synchronizers
-set_case_analysis 0 [get_ports scan_mode]
-if {![info exists ::dmc_scan_en_free]} {
+if {![info exists ::dmc_scan_free]} {
+    # scan_mode low selects the functional clock at each root mux and uses the reset synchronizers
+    set_case_analysis 0 [get_ports scan_mode]
+
     # shift is off in functional mode
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -90,11 +91,13 @@ if {![info exists ::dmc_reset_removal_timed]} {
 }
 
 # scan ports
-# the tester holds the shift clock and the scan inputs low in functional mode
-set_case_analysis 0 [get_ports scan_clk]
+if {![info exists ::dmc_scan_free]} {
+    # the tester holds the shift clock and the scan inputs low in functional mode
+    set_case_analysis 0 [get_ports scan_clk]
 
-# scan inputs are held low too, as only shift reads them
-set_case_analysis 0 [get_ports scan_in*]
+    # scan inputs are held low too, as only shift reads them
+    set_case_analysis 0 [get_ports scan_in*]
+}
 
 # a scan output shows the last flop of its chain, which nothing samples in functional mode, so it is only bounded
 set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]

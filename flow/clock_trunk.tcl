@@ -76,8 +76,62 @@ foreach inst [concat [list $mux] [lmap entry $other_muxes {lindex $entry 1}]] {
     $inst swapMaster [$db findMaster $lvt]
 }
 
+# scan_clk reaches each mux through a buffer of its own beside it, in place of the buffers
+# that placement put on the net
+set scan_net [[[$block findInst input_buffer_scan_clk] findITerm Y] getNet]
+proc from_scan_clock {net scan_net} {
+    if {$net eq $scan_net} {
+        return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    return [from_scan_clock [[[$driver getInst] findITerm A] getNet] $scan_net]
+}
+set scan_feeds {}
+foreach inst [concat [list $mux] [lmap entry $other_muxes {lindex $entry 1}]] {
+    set feed [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] scan_feed_[$inst getName]]
+    set feed_net [odb::dbNet_create $block scan_feed_[$inst getName]_clk]
+    $feed_net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [from_scan_clock $net $scan_net]} {
+            $iterm disconnect
+            $iterm connect $feed_net
+        }
+    }
+    [$feed findITerm A] connect $scan_net
+    [$feed findITerm Y] connect $feed_net
+    lappend scan_feeds [list $feed $inst]
+}
+set unloaded 1
+while {$unloaded} {
+    set unloaded 0
+    foreach iterm [$scan_net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match scan_feed_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] <= 1} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            set unloaded 1
+            break
+        }
+    }
+}
+
 # mux and trunk root at the mclk pin
 place_at $mux [expr {$core_east - 3 * $dbu}] $trunk_y
+foreach entry $scan_feeds {
+    lassign $entry feed inst
+    lassign [$inst getLocation] x y
+    place_at $feed $x [expr {$y + $row_height}]
+}
 
 # taps: the seven regional gates, and the ungated sinks by quadrant
 set ungated {}

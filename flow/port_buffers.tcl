@@ -31,6 +31,8 @@ proc buffer_input {port master} {
 foreach name {mclk aclk pclk} {
     buffer_input [$block findBTerm $name] BUFx4f_ASAP7_75t_L
 }
+# scan_clk runs to all three root muxes, so its pin buffer is a strong one
+buffer_input [$block findBTerm scan_clk] BUFx12f_ASAP7_75t_L
 foreach port [$block getBTerms] {
     if {[string match {scan_in*} [$port getName]] && [$port getNet] ne "NULL"} {
         buffer_input $port BUFx2_ASAP7_75t_R
