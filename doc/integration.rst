@@ -97,11 +97,27 @@ Power
 =====
 
 The block's VDD and VSS pins are the M9 straps of its grid, the top layer of
-the grid, across the whole block (1.6 um wide at a 21.6 um pitch). The chip grid must connect to every strap
-from above. The block's static IR-drop figure is computed with ideal supplies
-at these pins. Of the 3% drop allowed on each rail (18.9 mV at 0.63 V), the
-block's own grid is designed for 2%, and 1% (6.3 mV) is left to the chip
-grid between the bumps and these pins.
+the grid. They are 1.6 um wide and run north to south across the core, six
+for each net at a 21.6 um pitch. The chip grid must connect to every strap at
+the feed points below, four on each strap at a 50 um pitch, so that no point
+of a strap lies more than 25 um from a feed point. This suits chip straps that
+follow a 50 um bump grid. Coordinates are in um from the lower left corner of
+the die (120.96 x 181.44 um).
+
+=====  ============================================  ==============================
+net    strap centres, x                              feed points on each strap, y
+=====  ============================================  ==============================
+VDD    7.36, 28.96, 50.56, 72.16, 93.76, 115.36      15.72, 65.72, 115.72, 165.72
+VSS    4.16, 25.76, 47.36, 68.96, 90.56, 112.16      15.72, 65.72, 115.72, 165.72
+=====  ============================================  ==============================
+
+The block's static IR-drop figure is computed at the slow corner with ideal
+supplies at these 48 points. The logic's power is taken from the sustained
+read stream of the testbench workload run, and each register file adds
+1.0 mW. Of the 3% drop allowed on each rail (18.9 mV at 0.63 V), the block's
+own grid is designed for 2%, and 1% (6.3 mV) is left to the chip grid between
+the bumps and these points. Feed points at a wider pitch move drop from the
+chip's share into the block's.
 
 Start-up after mrst_n
 =====================
