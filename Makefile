@@ -5,7 +5,7 @@ BUILD ?= build
 CONFIG := signoff/dmc_sched.toml
 SIGNOFF_THREADS ?= 14
 
-.PHONY: all ci lock bench early signoff clean
+.PHONY: all ci lock bench early signoff signoff-scripts picture macro-views clean
 
 all: place
 
@@ -18,23 +18,46 @@ include tools/targets.mk
 lock:
 	signoff lock
 
-# testbench on the RTL with its mutants, and the lock and design checks
-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
+# register file view for sign-off, with the specification's power in place of the kit's placeholder
+MACRO_VIEW := $(BUILD)/macros/fakeregfile_32x46.lib
+macro-views: $(MACRO_VIEW)
+
+$(MACRO_VIEW): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib scripts/macro_power_view.py
+	mkdir -p $(dir $@)
+	python3 scripts/macro_power_view.py $< $@
+
+# testbench on the RTL with its coverage and mutants, and the lock and design checks
+bench: $(MACRO_VIEW)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
 # constraints and taps of the placed design
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(MACRO_VIEW)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
 
 # what every landing must pass
-ci: bench place check-floorplan place-timing equivalence-place early xcheck scan-flush scan-flush-broken
+ci: bench place check-floorplan place-timing equivalence-place early xcheck scan-flush scan-flush-broken \
+	gating-share vt-share utilization target-cases clock-report clock-cases
 
 clean:
 	rm -rf $(BUILD)/*
 
-# picture of the placed layout
-PICTURE ?= $(BUILD)/pictures/dmc_sched_place.png
-picture: $(PLACED_DEF)
+# the whole sign-off on the routed layout, then the project's own checks of it
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+signoff: $(FINAL_GDS) $(MACRO_VIEW)
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_run.log; \
+		status=$${PIPESTATUS[0]}; $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+
+signoff-scripts: $(FINAL_GDS)
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(abspath $(FINAL_ODB)) CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
+	$(MAKE) --no-print-directory gating-share vt-share utilization TARGET_DB=$(abspath $(FINAL_ODB))
+	$(MAKE) --no-print-directory scan-flush SCAN_DATABASE=$(abspath $(FINAL_ODB))
+	$(MAKE) --no-print-directory xcheck
+
+# picture of the routed layout, or of another stage with LAYOUT=
+LAYOUT ?= $(FINAL_DEF)
+PICTURE ?= $(BUILD)/pictures/dmc_sched.png
+picture: $(LAYOUT)
 	mkdir -p $(dir $(PICTURE))
-	LAYOUT_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$(PICTURE) PICTURE_RESOLUTION=0.25 \
+	LAYOUT_DEF=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$(PICTURE) PICTURE_RESOLUTION=0.25 \
 		QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD)/pictures/picture.log 2>&1

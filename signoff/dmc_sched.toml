@@ -6,9 +6,12 @@ synth = "build/flow/synth/dmc_sched.v"
 def = "build/flow/results/asap7/dmc_sched/base/6_final.def"
 gds = "build/flow/results/asap7/dmc_sched/base/6_final.gds"
 
+# the kit's view with its placeholder energy taken out, so that each register file draws the
+# specification's 1.0 mW (power.macro_mw); made by make macro-views
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
+lib = { slow = "build/macros/fakeregfile_32x46.lib", typical = "build/macros/fakeregfile_32x46.lib", fast = "build/macros/fakeregfile_32x46.lib" }
 
 [[mode]]
 name = "func"
