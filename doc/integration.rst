@@ -113,8 +113,10 @@ VSS    4.16, 25.76, 47.36, 68.96, 90.56, 112.16      15.72, 65.72, 115.72, 165.7
 
 The block's static IR-drop figure is computed at the slow corner with ideal
 supplies at these 48 points. The logic's power is taken from the sustained
-read stream of the testbench workload run, and each register file adds
-1.0 mW. Of the 3% drop allowed on each rail (18.9 mV at 0.63 V), the block's
+read stream of the testbench workload run, and each register file draws
+1.0 mW and its view's leakage. The kit's register file view is a placeholder
+whose clock pins alone would draw about 5 mW a macro, so its internal power is
+left out of the copy that the IR-drop run reads. Of the 3% drop allowed on each rail (18.9 mV at 0.63 V), the block's
 own grid is designed for 2%, and 1% (6.3 mV) is left to the chip grid between
 the bumps and these points. Feed points at a wider pitch move drop from the
 chip's share into the block's.

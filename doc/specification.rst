@@ -510,7 +510,8 @@ corner, measured from the block's power pins. Because the chip grid's drop to
 those pins adds to it, the block's own grid is designed for 2% (12.6 mV),
 leaving 1% to the chip level. The drop analysis takes 1.0 mW for each SRAM
 (8 mW in all), an estimate since the macro model is typical-only. The logic's
-power will be taken from the activity of the workload run at sign-off.
+power is taken from the activity of the read stream of the workload run, and
+the feed points are those of the integration notes, section Power.
 
 LPDDR5X facts
 =============
