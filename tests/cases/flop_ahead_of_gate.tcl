@@ -14,6 +14,8 @@ if {$flop eq ""} {
 set trunk_net [[[$block findInst u_ch0.u_core.u_rank0_gate.u_icg] findITerm CLK] getNet]
 set clock_pin [$flop findITerm CLK]
 set leaf_net [$clock_pin getNet]
+# the trunk's pad nets are dont-touch after the tree
+$trunk_net setDoNotTouch 0
 $clock_pin disconnect
 $clock_pin connect $trunk_net
 puts "case: CLK of [$flop getName] moved from [$leaf_net getName] to [$trunk_net getName] ahead of the rank 0 gate"
