@@ -43,9 +43,10 @@ clean:
 
 # the whole sign-off on the routed layout, then the project's own checks of it
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_FLAGS ?=
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 signoff: $(FINAL_GDS) $(MACRO_VIEW)
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_run.log; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_run.log; \
 		status=$${PIPESTATUS[0]}; $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 signoff-scripts: $(FINAL_GDS)

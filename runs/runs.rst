@@ -4,9 +4,11 @@ Runs
 One row for each run that decided something. Slack is mclk at the slow corner
 in functional mode. Synthesis rows give the synthesis estimate (ideal clocks,
 fan-out wires, before repair). Placement rows give the placed design with
-placement parasitics and ideal clocks. Area is standard cells after synthesis,
-without the eight macros. No run has reached the clock tree, so overflow and
-DRC counts do not exist yet.
+placement parasitics and ideal clocks. Routed rows give the sign-off
+command's slack with extracted parasitics, hold at the fast corner, the global
+router's edges short of tracks and the detailed router's violations. Area is
+standard cells without the eight macros, after synthesis or, for routed rows,
+as routed.
 
 =====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
 run                    stage reached   WNS (ps)    TNS (ps)    hold (ps)  overflow  DRC    area um2   record
@@ -24,4 +26,6 @@ place 3                placement       -38.7       -93.1       +20.7      n/a   
                                                                                                       RTL
 place 4, RVT flops     placement       -100.8      -2,083      +20.5      n/a       n/a    9,979      LVT registers
 place 5, LVT flops     placement       +65.0       0           +18.7      n/a       n/a    9,976      LVT registers
+sign-off 1             routed, GDS     +81.8       0           +9.1       0         0      11,158     First routed layout and full
+                                                                                                      sign-off
 =====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
