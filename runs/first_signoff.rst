@@ -99,3 +99,17 @@ not verified. Bits 30:26 of apb_pwdata are reserved and are listed as unread.
 
 Not checked in this run: the record check (no row yet), and the mutants and
 the sustained rate, which stand in ``signoff/pending``.
+
+Sign-off 2
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran on a clean checkout of
+commit 4433b78, with the crossing entries, the reserved bits and the register
+file view in place. It rebuilt the same layout (every figure equal to sign-off
+1 but power) in 25 minutes and wrote ``runs/signoff.csv``::
+
+  SIGNOFF OPEN dmc_sched (not signed off): 25 passed; open: mutants, goals
+  figures: ... power_mw=28.131 period_ns=1.111 setup_slack_ns=0.081774 hold_slack_ns=0.009142 ...
+
+The project's own checks on that routed database all passed (clock report,
+gated share, SLVT share, utilization, scan flush and reset check).

@@ -28,4 +28,6 @@ place 4, RVT flops     placement       -100.8      -2,083      +20.5      n/a   
 place 5, LVT flops     placement       +65.0       0           +18.7      n/a       n/a    9,976      LVT registers
 sign-off 1             routed, GDS     +81.8       0           +9.1       0         0      11,158     First routed layout and full
                                                                                                       sign-off
+sign-off 2             routed, GDS     +81.8       0           +9.1       0         0      11,158     First routed layout and full
+                                                                                                      sign-off
 =====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
