@@ -27,7 +27,7 @@ unit                   contents
 =====================  ========================================================================
 ingress FIFO           32 entries in one fakeregfile_32x46, written on aclk, read on mclk
 request register       the SRAM output, registered at edge 1
-read and write queues  QUEUE_DEPTH entries each (16). Valid, rank, bank, row, column, row-hit,
+read and write queues  QUEUE_DEPTH entries each (25). Valid, rank, bank, row, column, row-hit,
                        urgent, held-for-write, dependency valid and index in flops, with an age
                        matrix. ID, QoS and reset epoch in one fakeregfile_32x46 per queue
 bank state             one instance per rank, 16 banks each: open flag, open row, ACT, CAS and
@@ -44,10 +44,13 @@ completion FIFO        32 entries in one fakeregfile_32x46, written on mclk, rea
 Each channel sustains one command per cycle and one CAS every second cycle
 (one BL16 burst per two CK). The plan sized the queues at 24 entries and
 accepts 16 to 32 at the same throughput. The first synthesis gave 77,942
-cells at QUEUE_DEPTH 24 and 61,636 at 16, so QUEUE_DEPTH is 16, the value
-nearest the planned 50,000 cells (run record Queue depth from the first
-synthesis). The workload run of the testbench measures the throughput at
-that depth.
+cells at QUEUE_DEPTH 24 and 61,636 at 16, so QUEUE_DEPTH was first set to 16,
+the value nearest the planned 50,000 cells (run record Queue depth from the
+first synthesis). At 16 the workload reached only 483 CAS per 1,000 cycles,
+because the requests that wait through an urgent refresh of their pair fill
+the queue. QUEUE_DEPTH is now 25, the smallest depth that gives 500 with the
+refresh priority of the Picker section (run record Second freeze). The
+workload run of the testbench measures the throughput at that depth.
 
 Clocks, resets and modes
 ========================
@@ -224,13 +227,29 @@ The picker issues one command per cycle, chosen by class in this order:
 priority  class
 ========  ========================================================================
 1         ACT-2, in the slot after its ACT-1, or one slot later when a ready CAS takes that slot
-2         urgent refresh: REFpb, or PRE of an open bank of the pair that is due
-3         rank tracker: CAS-WS, PDE, PDX, SRE, SRX, PREab for a frequency change, MRW
-4         CAS (RD16, WR16)
+2         rank tracker: CAS-WS, PDE, PDX, SRE, SRX, PREab for a frequency change, MRW
+3         CAS (RD16, WR16)
+4         urgent refresh: REFpb, or PRE of an open bank of the pair that is due
 5         ACT-1
 6         PRE
 7         ordinary refresh
 ========  ========================================================================
+
+Urgent refresh ranks below CAS so that it never takes a slot from a ready CAS.
+It still cannot be held back for long. A CAS is picked at most every second
+slot, because ``tccd_s`` is at least 2 and no entry is a CAS candidate while a
+CAS is in the pick register, and no CAS or ACT-1 goes to the due pair. An
+urgent PRE or REFpb that stays ready is therefore picked within three slots
+(CAS, the ACT-2 of an ACT-1 picked just before, CAS), plus one slot for each
+rank command picked meanwhile. Rank commands of one rank are spaced by their
+own timers (``txp``, ``tcspd``, the MRW pair, one CAS-WS for each rank switch).
+With urgent refresh above CAS, each urgent PRE and REFpb cost the CAS stream a
+slot, and the workload lost 2% of its rate.
+
+An urgent refresh command of the channel that is ready counts as a hold by
+refresh for the activate latency of the Channel pipeline section. Each one
+ahead of an ACT-1 delays it by up to two slots, since a ready CAS may take the
+slot before it.
 
 Within a class, urgent entries go before others and then the oldest ready entry
 wins. An entry is urgent when its QoS is at or above POLICY0.urgent_qos, or
@@ -298,7 +317,13 @@ counts as an activate for ``trrd`` and ``tfaw``. Ordinary refresh takes a slot
 only when nothing else is ready. At 6 owed REFpb the refresh becomes urgent:
 no ACT-1 or CAS goes to the banks of the due pair, its open banks are
 precharged with the priority of urgent refresh, and the REFpb follows. At most
-8 REFpb are owed. The debt lives in the ungated rank tracker, so it keeps
+8 REFpb are owed, which is the DRAM's postponement limit, and the debt
+saturates there. An urgent refresh
+waits only for its pair's timers (``twr`` or ``trtp``, ``tras``, ``trp``,
+``tpbr2pbr``) and a few slots for each of its commands, far less than the
+two ``trefipb`` intervals (878 slots at 900 MHz) that would take the debt from
+6 to 8, provided ``trefipb`` is set at or above ``tpbr2pbr`` as the DRAM's
+own figures give. The debt lives in the ungated rank tracker, so it keeps
 counting while bank state is stopped, and it is cleared at SRE. Refresh starts
 with the first setting of CTRL.start after mrst_n.
 
@@ -309,7 +334,9 @@ A rank counts as idle only when the ingress FIFO, the pipeline and both queues
 hold nothing for it. A synced rank idle for ``twckidle`` slots stops WCK. A
 rank idle for ``tpdidle`` slots enters power-down (PDE) when enabled, and one
 idle for ``tsridle`` slots enters self-refresh (SRE) with every bank
-precharged when enabled. PDX is sent as soon as work for the rank appears, and
+precharged when enabled. A rank with an urgent refresh does not enter
+power-down, and one already in power-down exits, so that power-down cannot
+hold off its REFpb. PDX is sent as soon as work for the rank appears, and
 the next command follows after ``txp``. Residency is at least ``tcspd`` in
 power-down and ``tsr`` in self-refresh, and ``txsr`` separates SRX from the
 next command. CK is stopped (``dram_clk_disable``) only in power-down or
@@ -431,31 +458,37 @@ total, with 20% for buffers and repair     about 47,000
 
 The plan's estimate at QUEUE_DEPTH 24 gave about 96 x 144 um at 56%. The
 first synthesis found the channel core about twice its estimate, and at
-QUEUE_DEPTH 16 it gave 61,636 cells. The pick replicas and registered compares
-that closed the picker loop, and the later fixes, brought the synthesized
-design to 70,722 cells with 11,727 registers in 9,976 um² of standard cells
-(before scan, without macros).
+QUEUE_DEPTH 16 it gave 61,636 cells, later 70,722 with the pick replicas and
+registered compares that closed the picker loop. Depth 16 did not sustain the
+CAS rate against refresh, so the design moved to QUEUE_DEPTH 25, the smallest
+depth that gives 500 CAS per 1,000 cycles with the refresh priority of the
+Picker section (run record Second freeze). At that depth synthesis gives
+94,355 cells with 14,319 registers in 13,003 um² of standard cells (before
+scan, without macros). This is the planned size of the block, against the
+plan's 47,000.
 
 **Outline.** Utilization at RTL freeze is the area of the placed,
 scan-inserted standard cells, taps included, plus the macros, over the core
-area, before the clock tree. It is set to 56%. The trial placement (run record
-LVT registers) measured:
+area, before the clock tree. It is set to 56%. The placement at the second
+freeze measured:
 
 ========================================================  ===========
 item                                                      um²
 ========================================================  ===========
-placed standard cells, scan flops included                10,656
-tap cells (3,592)                                         105
+placed standard cells, scan flops included                14,086
+tap cells (4,326)                                         126
 eight macros, 6.08 x 16.8 each                            817
-total                                                     11,578
-core area at 56%                                          20,676
+total                                                     15,029
+core area at 56%                                          26,838
 ========================================================  ===========
 
-At 1.5:1 on the placement grid this gives a core of 116.64 x 177.12 um inside
-a die of 120.96 x 181.44 um (2.16 um margin), at 55.9%. The outline is
-derived again by the flow's outline target whenever the RTL changes before
-freeze. The clock tree, hold buffers and repair add about 6 to 8 points after
-freeze, and the picker clusters are kept below the average density.
+At 1.5:1 on the placement grid this gives a core of 133.002 x 201.690 um
+inside a die of 137.322 x 206.010 um (2.16 um margin), at 56.0%. The outline
+was derived by the flow's outline target from a trial placement of the same
+RTL and is fixed from the second freeze on. The first freeze, at QUEUE_DEPTH
+16, had a die of 120.96 x 181.44 um. The clock tree, hold buffers and repair
+add about 6 to 8 points after freeze, and the picker clusters are kept below
+the average density.
 
 Margins
 =======
@@ -478,8 +511,12 @@ left for gates                             760
 =========================================  ==========
 
 At about 27 ps a level for LVT gates at the slow corner, the loop holds about
-28 gate levels. Loop flops are LVT. Placed timing at the slow corner will show
-the loop's worst path and its wire share.
+28 gate levels. Loop flops are LVT. Placed timing at the slow corner shows
+the loop's worst path and its wire share. At QUEUE_DEPTH 25 the loop's worst
+path began with 310 ps of clock-to-output and buffering on the pick copy that
+qualifies half a queue. The late qualification therefore takes one copy of the
+pick for each quarter queue, which gave the routed loop 11 ps (run record
+Second freeze).
 
 **DFI outputs.** A DFI output register has 1,111 less 440 ps of output delay,
 33 ps of uncertainty, 27 ps of derate and about 45 ps of clock-to-output,

@@ -42,13 +42,14 @@ module dmc_picker #(
 
   import dmc_pkg::*;
 
-  // replicas of the registered pick, each with one group of loads: one per half queue for
+  // replicas of the registered pick, each with one group of loads: one per quarter queue for
   // the late qualification, and one for the class decision
-  localparam int HALF = QUEUE_DEPTH / 2;
+  localparam int COPIES = 4;
+  localparam int GROUP = (QUEUE_DEPTH + COPIES - 1) / COPIES;
 
   // verilator lint_off UNUSEDSIGNAL
-  pick_control_t read_pick [2];
-  pick_control_t write_pick [2];
+  pick_control_t read_pick [COPIES];
+  pick_control_t write_pick [COPIES];
   pick_control_t class_pick;
   // verilator lint_on UNUSEDSIGNAL
   logic          forced;
@@ -74,8 +75,8 @@ module dmc_picker #(
       pick_control_t read_copy;
       pick_control_t write_copy;
       // verilator lint_on UNUSEDSIGNAL
-      read_copy = read_pick[(i < HALF) ? 0 : 1];
-      write_copy = write_pick[(i < HALF) ? 0 : 1];
+      read_copy = read_pick[i / GROUP];
+      write_copy = write_pick[i / GROUP];
       read_same_rank[i] = (read_late_rank[i] == read_copy.rank);
       read_same_bank[i] = read_same_rank[i] & (read_late_bank[i] == read_copy.bank);
       write_same_rank[i] = (write_late_rank[i] == write_copy.rank);
@@ -193,9 +194,9 @@ module dmc_picker #(
   assign cas_candidate = cas_enable & ~class_pick.is_cas & (read_cas_any | write_cas_any);
   assign act2_defer = class_pick.is_act1 & cas_enable & (|read_cas_flag | |write_cas_flag);
 
-  assign take_urgent = open_slot & |urgent_ok;
-  assign take_command = open_slot & ~|urgent_ok & |command_ok;
-  assign take_cas = act2_defer | (open_slot & ~|urgent_ok & ~|command_ok & cas_candidate);
+  assign take_command = open_slot & |command_ok;
+  assign take_cas = act2_defer | (open_slot & ~|command_ok & cas_candidate);
+  assign take_urgent = open_slot & ~|command_ok & ~cas_candidate & |urgent_ok;
   assign take_act = open_slot & ~|urgent_ok & ~|command_ok & ~take_cas & (read_act_any | write_act_any);
   assign take_pre = open_slot & ~|urgent_ok & ~|command_ok & ~take_cas & ~take_act & (read_pre_any | write_pre_any);
   assign take_refresh = open_slot & ~|urgent_ok & ~|command_ok & ~take_cas & ~take_act & ~take_pre & |refresh_ok;
@@ -370,19 +371,15 @@ module dmc_picker #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pick <= PICK_IDLE;
-      read_pick[0] <= '0;
-      read_pick[1] <= '0;
-      write_pick[0] <= '0;
-      write_pick[1] <= '0;
+      read_pick <= '{default: '0};
+      write_pick <= '{default: '0};
       class_pick <= '0;
       forced <= 1'b0;
       act2_late <= 1'b0;
     end else begin
       pick <= pick_next;
-      read_pick[0] <= pick_control(pick_next);
-      read_pick[1] <= pick_control(pick_next);
-      write_pick[0] <= pick_control(pick_next);
-      write_pick[1] <= pick_control(pick_next);
+      read_pick <= '{default: pick_control(pick_next)};
+      write_pick <= '{default: pick_control(pick_next)};
       class_pick <= pick_control(pick_next);
       forced <= pick_next.valid & (pick_next.command == CMD_MRW1);
       act2_late <= act2_defer;

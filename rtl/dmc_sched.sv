@@ -1,5 +1,5 @@
 module dmc_sched #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 25
 ) (
   input  logic        mclk,
   input  logic        aclk,
