@@ -24,8 +24,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # floorplan: a 1.5:1 outline with the long edges east and west, at 56% utilization once placed
-export DIE_AREA = 0 0 120.960 181.440
-export CORE_AREA = 2.160 2.160 118.800 179.280
+export DIE_AREA = 0 0 137.322 206.010
+export CORE_AREA = 2.160 2.160 135.162 203.850
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -49,7 +49,7 @@ export SCAN_CHAINS = mclk 28 aclk 2 pclk 2
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 
 # final report
