@@ -55,10 +55,9 @@ signoff-scripts: $(FINAL_GDS)
 	$(MAKE) --no-print-directory scan-flush SCAN_DATABASE=$(abspath $(FINAL_ODB))
 	$(MAKE) --no-print-directory xcheck
 
-# picture of the routed layout, or of another stage with LAYOUT=
+# floorplan picture of the routed layout without its wiring, or of another stage with LAYOUT=
 LAYOUT ?= $(FINAL_DEF)
-PICTURE ?= $(BUILD)/pictures/dmc_sched.png
+PICTURE ?= $(BUILD)/pictures/dmc_sched_floorplan.png
 picture: $(LAYOUT)
 	mkdir -p $(dir $(PICTURE))
-	LAYOUT_DEF=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$(PICTURE) PICTURE_RESOLUTION=0.25 \
-		QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD)/pictures/picture.log 2>&1
+	$${PYTHON_EXE:-python3} scripts/floorplan_picture.py $(LAYOUT) $(PLATFORM_DIR)/lef $(PICTURE) 480
