@@ -50,3 +50,25 @@ xcheck-case:
 		grep -m 1 "$(XCHECK_CASE_FINDING)" $(XCHECK_DIR)/case/run.log; \
 		if [ $$status -eq 0 ] || ! grep -q "$(XCHECK_CASE_FINDING)" $(XCHECK_DIR)/case/run.log; then \
 			echo "the check did not find '$(XCHECK_CASE_FINDING)' in the case (exit $$status)"; exit 1; fi
+
+# The same check on the synthesized netlist from a start of x. Gates propagate an unknown select
+# or condition that an RTL if or case would resolve to one branch, so this run sees what the RTL
+# run may hide.
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: xcheck-netlist
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	@rm -rf $(XCHECK_DIR)/netlist && mkdir -p $(XCHECK_DIR)/netlist
+	tclsh $(XCHECK_ROOT)/scripts/scan_flush_cells.tcl $(XCHECK_DIR)/netlist/cells.v $(PLATFORM_DIR)/verilog/stdcell \
+		ICGx1_ASAP7_75t_L
+	@for period in $(XCHECK_PERIODS); do \
+		log=$(XCHECK_DIR)/netlist/start_x_mclk_$$period.log; \
+		$(POPPY_XCHECK) -nospecify +period_ns=$$period $(XCHECK_DIR)/netlist/cells.v $(XCHECK_NETLIST) $(XCHECK_BENCH) \
+			> $$log 2>&1; status=$$?; \
+		echo "netlist, start x, mclk $$period ns: $$(grep -o 'XCHECK .*' $$log | head -1)"; \
+		if [ $$status -ne 0 ] || ! grep -q "^XCHECK PASS" $$log; then \
+			grep -m 5 "ERROR" $$log || tail -5 $$log; \
+			exit 1; \
+		fi; \
+	done
