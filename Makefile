@@ -35,7 +35,7 @@ early: $(PLACED_DEF) $(MACRO_VIEW)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
 
 # what every landing must pass
-ci: bench place check-floorplan place-timing equivalence-place early xcheck scan-flush scan-flush-broken \
+ci: bench place check-floorplan place-timing equivalence-place early xcheck xcheck-netlist scan-flush scan-flush-broken \
 	gating-share vt-share utilization target-cases clock-report clock-cases
 
 clean:
@@ -53,7 +53,7 @@ signoff-scripts: $(FINAL_GDS)
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(abspath $(FINAL_ODB)) CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
 	$(MAKE) --no-print-directory gating-share vt-share utilization TARGET_DB=$(abspath $(FINAL_ODB))
 	$(MAKE) --no-print-directory scan-flush SCAN_DATABASE=$(abspath $(FINAL_ODB))
-	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck xcheck-netlist
 
 # floorplan picture of the routed layout without its wiring, or of another stage with LAYOUT=
 LAYOUT ?= $(FINAL_DEF)

@@ -85,6 +85,9 @@ module dmc_channel_bench #(
   longint probe_first_edge = -1;
   dmc_request probe_request;
 
+  // PREpb targets, checked against the banks that the model holds open
+  int precharges_checked = 0;
+
   // steady-window count
   bit window_open = 0;
   int window_cas = 0;
@@ -268,6 +271,19 @@ module dmc_channel_bench #(
 
   // dfi monitor, data path and phy
   always @(negedge mclk) begin
+    // Picker and refresh precharge only an open bank: the bank of a waiting row miss, or an open
+    // bank of the due pair. The model closes the bank in this slot, so it is asked first.
+    if (!model.in_reset && model.mask_slots == 0 && dfi_cs != 2'b00 && dfi_cs != 2'b11) begin
+      command_t issued;
+      issued = decode(dfi_cs, dfi_address);
+      if (issued.kind == C_PREPB) begin
+        if (!model.bank_open[issued.rank][issued.bank])
+          fail($sformatf("ch%0d slot %0d PREpb to rank %0d bank %0d, which is not open", CHANNEL, model.now + 1,
+                         issued.rank, issued.bank));
+        precharges_checked++;
+      end
+    end
+
     model.slot(dfi_cs, dfi_address, dfi_reset_n, dfi_wrdata_en, dfi_rddata_en, dfi_wck_en,
                dfi_dram_clk_disable, dfi_init_start, dfi_frequency, dp_valid, dp_write, dp_stale, dp_id, dp_rank,
                dp_credit);

@@ -809,17 +809,77 @@ module dmc_sched_tb;
     end
   endtask
 
+  // The read stream pattern over a list of banks, with the ranks taking turns when both are used
+  task automatic spread_stream(input int channel, input int depth, input bit both_ranks, input int avoided_pair);
+    int banks [$];
+    int index;
+    for (int bank_index = 0; bank_index < 4; bank_index++)
+      for (int group = 0; group < 4; group++)
+        if ((group * 4 + bank_index) % 8 != avoided_pair)
+          banks.push_back(group * 4 + bank_index);
+    index = 0;
+    while (traffic_on[channel]) begin
+      @(posedge aclk);
+      if (arst_n && backlog(channel) < depth) begin
+        int rank;
+        int step;
+        int order;
+        int visit;
+        rank = both_ranks ? index % 2 : 0;
+        step = both_ranks ? index / 2 : index;
+        order = step % banks.size();
+        visit = step / banks.size() + (order % 8);
+        void'(send(channel, 1'b0, rank, banks[order], 16'h100 + banks[order] * 8 + (visit / 8) % 4, visit % 8));
+        index++;
+      end
+    end
+  endtask
+
+  // a further stream after the measured window, counted the same way
+  task automatic stream_figure(input string name, input bit both_ranks, input int avoided_pair);
+    int figure;
+    bench0.window_cas = 0;
+    bench1.window_cas = 0;
+    bench0.window_slots = 0;
+    bench1.window_slots = 0;
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    fork
+      spread_stream(0, 40, both_ranks, avoided_pair);
+      spread_stream(1, 40, both_ranks, avoided_pair);
+      begin
+        mclk_cycles(1500);
+        bench0.window_open = 1;
+        bench1.window_open = 1;
+        mclk_cycles(5000);
+        bench0.window_open = 0;
+        bench1.window_open = 0;
+      end
+    join_any
+    wait (!bench0.window_open && bench0.window_slots > 0);
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    drain_all(5000.0, name);
+    figure = bench0.window_cas * 1000 / bench0.window_slots;
+    if (bench1.window_cas * 1000 / bench1.window_slots < figure)
+      figure = bench1.window_cas * 1000 / bench1.window_slots;
+    $display("window %s: ch0 %0d CAS, ch1 %0d CAS in %0d cycles", name, bench0.window_cas, bench1.window_cas,
+             bench0.window_slots);
+    $display("FIGURE %s %0d", name, figure);
+  endtask
+
   function automatic void report_counts();
     for (int channel = 0; channel < 2; channel++) begin
       dmc_channel_model model;
       dmc_scoreboard board;
       model = model_of(channel);
       board = board_of(channel);
-      $display("ch%0d: %0d accepted, %0d lost in mrst_n, %0d completed, %0d reads checked, %0d stale CAS, %0d CAS, %0d ACT, %0d REFpb, %0d PDE, %0d SRE, %0d clock stops, %0d WCK stops",
+      $display("ch%0d: %0d accepted, %0d lost in mrst_n, %0d completed, %0d reads checked, %0d stale CAS, %0d CAS, %0d ACT, %0d PREpb to open banks, %0d REFpb, %0d PDE, %0d SRE, %0d clock stops, %0d WCK stops",
                channel, board.accepted, channel == 0 ? bench0.lost_requests : bench1.lost_requests,
                board.completed, board.reads_checked, board.stale_issued,
-               model.count_cas, model.count_act, model.count_refresh, model.count_pde, model.count_sre,
-               model.count_clock_stop, model.count_wck_stop);
+               model.count_cas, model.count_act,
+               channel == 0 ? bench0.precharges_checked : bench1.precharges_checked, model.count_refresh,
+               model.count_pde, model.count_sre, model.count_clock_stop, model.count_wck_stop);
     end
   endfunction
 
@@ -876,6 +936,10 @@ module dmc_sched_tb;
     traffic_on[0] = 0;
     traffic_on[1] = 0;
     drain_all(5000.0, "final phase");
+
+    // pair 0 holds banks 0 and 8
+    stream_figure("cas_both_ranks", 1, -1);
+    stream_figure("cas_pair_avoided", 0, 0);
   endtask
 
   // activate latency for requests to idle banks of synced ranks
@@ -933,6 +997,31 @@ module dmc_sched_tb;
       worst = latency;
   endtask
 
+  // Walking ones, then walking zeros, over the row and column bits. A read and a write each open
+  // their bank from their own queue, and a read then returns the write.
+  task automatic address_bits_case();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int bit_index = 0; bit_index < 18; bit_index++) begin
+        for (int channel = 0; channel < 2; channel++) begin
+          int row;
+          int col;
+          int rank;
+          row = 1 << bit_index;
+          col = 1 << (bit_index % 6);
+          if (pass == 1) begin
+            row = row ^ 18'h3FFFF;
+            col = col ^ 6'h3F;
+          end
+          rank = (bit_index + channel) % 2;
+          void'(send(channel, 1'b0, rank, bit_index % 16, row, col));
+          void'(send(channel, 1'b1, 1 - rank, (bit_index + 5) % 16, row, col));
+          void'(send(channel, 1'b0, 1 - rank, (bit_index + 5) % 16, row, col));
+        end
+        drain_all(5000.0, "row and column bits");
+      end
+    end
+  endtask
+
   task automatic test_latency();
     int worst [2];
     int samples [2];
@@ -953,6 +1042,7 @@ module dmc_sched_tb;
     if (samples[0] < 16 || samples[1] < 16)
       fail("too few unheld activates to measure the idle latency");
     $display("FIGURE idle_act_latency %0d", figure);
+    address_bits_case();
   endtask
 
   // resets
@@ -1158,7 +1248,68 @@ module dmc_sched_tb;
     drain_all(8000.0, $sformatf("fabric reset %0d eighths of an mclk period after the marked write", step % 96));
   endtask
 
+  // first aclk edge after a fabric reset at which the request port is ready
+  task automatic wait_port_open(input int channel, output realtime opened);
+    opened = 0.0;
+    for (int cycles = 0; cycles < 10000 && opened == 0.0; cycles++) begin
+      @(negedge aclk);
+      if (arst_n && ready_of(channel))
+        opened = $realtime;
+    end
+  endtask
+
+  // arst_n in each half mclk cycle of one crossing of a lone request on each channel: from its transfer
+  // until its queue entry is written, or from its CAS until its completion has been offered. The request
+  // completes only if its completion was taken before the assertion. Otherwise it issues with dp_stale
+  // set and no completion, or is lost in the ingress FIFO, and the port stays closed until it has issued.
+  task automatic fabric_crossing_round(input bit completion_side, input int step);
+    dmc_request request [2];
+    dmc_request fresh [2];
+    realtime opened [2];
+    realtime asserted;
+    int row;
+    int cas_before;
+    row = 16'h460 + 2 * step + completion_side;
+    cas_before = model_of(0).count_cas;
+    for (int channel = 0; channel < 2; channel++)
+      request[channel] = send(channel, step % 2, channel, 7, row, step % 64);
+    if (completion_side) begin
+      while (model_of(0).count_cas == cas_before)
+        @(negedge mclk);
+      delay_ns(step * mclk_period / 2.0);
+    end else begin
+      while (request[0].accept_time == 0.0)
+        @(posedge aclk);
+      if (request[0].accept_time + step * mclk_period / 2.0 > $realtime)
+        delay_ns(request[0].accept_time + step * mclk_period / 2.0 - $realtime);
+    end
+    asserted = $realtime;
+    fabric_reset_pulse(ARST_MIN_NS);
+    for (int channel = 0; channel < 2; channel++)
+      fresh[channel] = send(channel, 1'b1, channel, 7, row, (step + 1) % 64);
+    fork
+      wait_port_open(0, opened[0]);
+      wait_port_open(1, opened[1]);
+      drain_all(8000.0, $sformatf("fabric reset %0d half cycles into the %s crossing", step,
+                                  completion_side ? "completion" : "request"));
+    join
+    for (int channel = 0; channel < 2; channel++) begin
+      if (request[channel].done && request[channel].done_time > asserted)
+        fail($sformatf("ch%0d %s completed after the fabric reset", channel, request[channel].text()));
+      if (request[channel].issued && request[channel].stale &&
+          request[channel].cas_time - DP_DELAY * mclk_period > opened[channel])
+        fail($sformatf("ch%0d request port ready at %0.3f ns, before the CAS of %s", channel, opened[channel],
+                       request[channel].text()));
+      if (!fresh[channel].done)
+        fail($sformatf("ch%0d %s, held at the port through the fabric reset, did not complete", channel,
+                       fresh[channel].text()));
+    end
+  endtask
+
   task automatic test_reset_crossing();
+    for (int side = 0; side < 2; side++)
+      for (int step = 0; step < 24; step++)
+        fabric_crossing_round(side[0], step);
     for (int step = 0; step < 128; step++)
       epoch_sweep_round(step);
     for (int side = 0; side < 2; side++)
@@ -1357,29 +1508,79 @@ module dmc_sched_tb;
     drain_all(5000.0, $sformatf("request %0d cycles from the read that opens its bank", offset));
   endtask
 
-  // an MRW to a rank that a stream of row hits keeps busy
-  task automatic mode_register_stream_case(input int channel, input int rank, input bit write);
-    traffic_on[channel] = 1;
-    fork
-      begin
-        int col;
-        col = 0;
-        while (traffic_on[channel]) begin
-          @(posedge aclk);
-          if (backlog(channel) < 4 && board_of(channel).unissued() < 12) begin
-            void'(send(channel, write, rank, 6, 16'h1F0 + rank, col % 64));
+  // Row hits to one bank of every bank group of both ranks, each group kept at up to three waiting
+  // requests, so that a held group never starves the others of new work.
+  task automatic group_stream(input int channel, input bit write);
+    dmc_request sent [$];
+    int turn;
+    int col;
+    turn = 0;
+    col = 0;
+    while (traffic_on[channel]) begin
+      @(posedge aclk);
+      if (arst_n && backlog(channel) < 2) begin
+        int waiting [8];
+        waiting = '{default: 0};
+        for (int i = sent.size() - 1; i >= 0; i--) begin
+          if (sent[i].issued)
+            sent.delete(i);
+          else
+            waiting[sent[i].rank * 4 + sent[i].bank / 4]++;
+        end
+        for (int tries = 0; tries < 8; tries++) begin
+          int target;
+          target = (turn + tries) % 8;
+          if (waiting[target] < 3) begin
+            sent.push_back(send(channel, write, target / 4, (target % 4) * 4 + 1, 16'h1F0 + target / 4, col % 64));
             col++;
+            turn = target + 1;
+            break;
           end
         end
       end
+    end
+  endtask
+
+  // An MRW to one rank while both channels stream to every bank group. From the end of the APB write
+  // until the MRW-2 the rank takes no RD16, WR16 or ACT-1, which the protocol checker enforces.
+  task automatic mode_register_stream_case(input int channel, input int rank, input bit write);
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    fork
+      group_stream(0, write);
+      group_stream(1, write);
       begin
         #700ns;
-        mode_register_write(channel, rank, 13, 8'h30 + rank);
+        mode_register_write(channel, rank, 13, 8'h30 + 2 * channel + rank);
         #500ns;
-        traffic_on[channel] = 0;
+        traffic_on[0] = 0;
+        traffic_on[1] = 0;
       end
     join
-    drain_all(5000.0, "mode register write under a row-hit stream");
+    drain_all(5000.0, "mode register write under streams to every bank group");
+  endtask
+
+  // Requests of one row fill entries 0 to count - 1 of one queue while the credits are held, and a
+  // request of the other direction to that row must wait for the youngest of them. A write waiting
+  // on reads is put first by the write age limit of 0 once it is free, and a read waiting on writes
+  // starts its own drain, so a dependency on an older entry shows as a CAS out of arrival order.
+  task automatic youngest_entry_case(input bit write_first);
+    reg_write(REG_POLICY1, 32'h0040_0000);
+    for (int count = 1; count <= 23; count++) begin
+      exhaust_credits();
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int k = 0; k < count; k++)
+          void'(send(channel, write_first, channel, 12, 16'h780 + count, k));
+        void'(send(channel, !write_first, channel, 12, 16'h780 + count, 0));
+      end
+      while (backlog(0) > 0 || backlog(1) > 0)
+        @(posedge aclk);
+      #100ns;
+      set_credit_hold(0, 0);
+      set_credit_hold(1, 0);
+      drain_all(5000.0, $sformatf("request behind %0d entries of its row", count));
+    end
+    reg_write(REG_POLICY1, 32'h0040_0100);
   endtask
 
   // ordering
@@ -1458,6 +1659,8 @@ module dmc_sched_tb;
     end
 
     held_marks_case();
+    youngest_entry_case(0);
+    youngest_entry_case(1);
     urgency_case(0);
     urgency_case(1);
     same_address_case(0);
@@ -1534,9 +1737,78 @@ module dmc_sched_tb;
     switch_set(1);
   endtask
 
+  // On idle ranks ordinary refresh takes each REFpb soon after it is owed. A frequency change clears the
+  // debt at SRE and restarts the interval at SRX, so the k-th REFpb after SRX is owed k intervals later.
+  // txsr is cut to 20 so that the first intervals end after it.
+  task automatic idle_refresh_case();
+    dmc_timing timing;
+    int interval;
+    int allowance;
+    timing = timing_for(base_period);
+    timing.value[TXSR] = 20;
+    write_set(2, timing, base_period);
+    interval = timing.value[TREFIPB];
+    allowance = 8;
+    record_commands(1);
+    switch_set(2);
+    mclk_cycles(18 * interval);
+    for (int channel = 0; channel < 2; channel++) begin
+      dmc_channel_model model;
+      model = model_of(channel);
+      for (int rank = 0; rank < 2; rank++) begin
+        longint exit_slot;
+        longint refreshes [$];
+        int pairs [$];
+        int pairs_seen;
+        exit_slot = -1;
+        foreach (model.history[i]) begin
+          if (model.history[i].rank != rank)
+            continue;
+          if (model.history[i].kind == C_SRX) begin
+            exit_slot = model.history[i].slot;
+            refreshes.delete();
+            pairs.delete();
+          end else if (model.history[i].kind == C_REFPB && exit_slot >= 0) begin
+            refreshes.push_back(model.history[i].slot);
+            pairs.push_back(model.history[i].pair);
+          end
+        end
+        if (exit_slot < 0) begin
+          fail($sformatf("ch%0d rank %0d no SRX seen in the frequency change", channel, rank));
+          continue;
+        end
+        for (int k = 1; exit_slot + (k + 1) * interval + allowance < model.now; k++) begin
+          longint deadline;
+          deadline = exit_slot + (k + 1) * interval + allowance;
+          if (refreshes.size() < k || refreshes[k - 1] > deadline) begin
+            fail($sformatf("ch%0d rank %0d idle: REFpb %0d after SRX in slot %0d, owed from slot %0d, due by slot %0d",
+                           channel, rank, k, exit_slot, exit_slot + k * interval, deadline));
+            break;
+          end
+        end
+        if (refreshes.size() > (model.now - exit_slot) / interval + 1)
+          fail($sformatf("ch%0d rank %0d idle: %0d REFpb in the %0d slots after SRX, trefipb %0d", channel, rank,
+                         refreshes.size(), model.now - exit_slot, interval));
+        pairs_seen = 0;
+        foreach (pairs[k]) begin
+          if (pairs[k] != (pairs[0] + k) % 8)
+            fail($sformatf("ch%0d rank %0d idle: REFpb %0d after SRX to pair %0d, pair %0d expected", channel,
+                           rank, k + 1, pairs[k], (pairs[0] + k) % 8));
+          pairs_seen |= 1 << pairs[k];
+        end
+        if (pairs_seen != 8'hFF)
+          fail($sformatf("ch%0d rank %0d idle: %0d REFpb after SRX reached pairs 0x%02h", channel, rank,
+                         refreshes.size(), pairs_seen));
+      end
+    end
+    record_commands(0);
+    switch_set(1);
+  endtask
+
   // refresh against open partner banks and row-hit streams
   task automatic test_refresh();
     dmc_request miss [2];
+    idle_refresh_case();
     reg_write(REG_POLICY2, 32'h0000_0040);
 
     // partner banks 1 and 9 kept open by row hits
@@ -1669,7 +1941,14 @@ module dmc_sched_tb;
   // overdue PRE behind row hits
   task automatic overdue_precharge_case();
     dmc_request miss [2];
+    dmc_timing timing;
     int pre_age;
+    // An urgent refresh of the bank's pair would close the bank in time without pre_age. A frequency
+    // change clears the debt that the read stream left, and a long interval keeps it low.
+    timing = timing_for(base_period);
+    timing.value[TREFIPB] = 400;
+    write_set(2, timing, base_period);
+    switch_set(2);
     pre_age = 16;
     reg_write(REG_POLICY2, pre_age);
     for (int channel = 0; channel < 2; channel++)
@@ -1703,6 +1982,7 @@ module dmc_sched_tb;
     end
     record_commands(0);
     reg_write(REG_POLICY2, 32'h0000_0080);
+    switch_set(1);
   endtask
 
   // drain with an urgent miss on the same bank
@@ -2197,7 +2477,8 @@ module dmc_sched_tb;
       error_limit = limit;
     case (test)
       "workload": watchdog_ns = 80000.0;
-      "reset_crossing", "dfs", "ordering", "starvation": watchdog_ns = 150000.0;
+      "dfs", "ordering", "starvation": watchdog_ns = 150000.0;
+      "reset_crossing": watchdog_ns = 200000.0;
       default: watchdog_ns = 60000.0;
     endcase
     $display("test %s, seed %0d", test, seed);

@@ -11,6 +11,13 @@ const
   CHECK_WAITS: false;
   CHECK_PROGRESS: true;
   QUIET_LIMIT: 16;
+  DEBT_URGENT: 6;
+  DEBT_LIMIT: 8;
+  CHECK_DEBT: false;
+  INTERVAL: 3 * WAIT_LIMIT;
+  STREAM: false;
+  STREAM_ROWS: false;
+  STREAM_AHEAD: 2;
 
   -- each switch turns off one rule of the specification, to reproduce its counterexample
   LATE_QUALIFY: true;
@@ -19,6 +26,8 @@ const
   HELD_MARKS_ROW: true;
   REFRESH_BLOCKS_PAIR: true;
   OVERDUE_PRE_BLOCKS_CAS: true;
+  URGENT_ABOVE_ACT: true;
+  CAS_GAP: true;
 
 type
   Queue: 0..1;
@@ -30,6 +39,11 @@ type
   Expiry: 0..BANKS;
   Count: 0..DEPTH;
   QuietCount: 0..QUIET_LIMIT;
+  Debt: 0..DEBT_LIMIT;
+  IntervalCount: 0..INTERVAL;
+  AheadCount: 0..STREAM_AHEAD;
+  StreamOffer: 0..(STREAM ? 1 : 0);
+  RowOffer: 0..(STREAM_ROWS ? 2 : 0);
 
   Entry: record
     valid: boolean;
@@ -41,6 +55,7 @@ type
     awaited: boolean;
     dep_valid: boolean;
     dep_slot: Slot;
+    stream_ahead: AheadCount;
   end;
 
   Request: record
@@ -53,8 +68,10 @@ type
 
   Command: enum { NOP, ACT1, ACT2, CAS, PRE, PREAB, REF, SRE, SRX };
 
+  -- outside marks a stream command to a bank outside the due pair, which has no entry
   Pick: record
     command: Command;
+    outside: boolean;
     queue: Queue;
     slot: Slot;
     bank: Bank;
@@ -70,7 +87,9 @@ type
 
   DfsState: enum { RUN, DRAIN, PARKED, RESUME };
 
-  Event: enum { NO_EVENT, REFRESH_DUE, REFRESH_URGENT, PRE_OVERDUE, WRITE_AGE, DFS_REQUEST, DFS_DONE };
+  Event: enum { NO_EVENT, REFRESH_INTERVAL, PRE_OVERDUE, WRITE_AGE, DFS_REQUEST, DFS_DONE };
+
+  RowCommand: enum { NO_ROW_COMMAND, OUTSIDE_ACT, OUTSIDE_PRE };
 
 const
   READS: 0;
@@ -81,14 +100,15 @@ var
   queue: array [Queue] of array [Slot] of Entry;
   older: array [EntryIndex] of array [EntryIndex] of boolean;
   pick: Pick;
+  late: Pick;
   quiet: boolean;
   quiet_steps: QuietCount;
   bank: array [Bank] of BankRecord;
   timer_done: array [Bank] of boolean;
   watermark_drain: boolean;
   draining: boolean;
-  refresh_due: boolean;
-  refresh_urgent: boolean;
+  debt: Debt;
+  interval_edges: IntervalCount;
   pre_overdue: array [Bank] of boolean;
   dfs: DfsState;
   urgent_wait: WaitCount;
@@ -132,17 +152,28 @@ begin
   r.valid := false;
 end;
 
-procedure clear_pick();
+procedure clear_pick(var p: Pick);
 begin
-  undefine pick;
-  pick.command := NOP;
+  undefine p;
+  p.command := NOP;
+  p.outside := false;
+end;
+
+function refresh_due(): boolean;
+begin
+  return debt > 0;
+end;
+
+function refresh_urgent(): boolean;
+begin
+  return debt >= DEBT_URGENT;
 end;
 
 -- bank state as the DFI will see it once the registered pick is out
 
 function effective_state(b: Bank): BankState;
 begin
-  if LATE_QUALIFY then
+  if LATE_QUALIFY & !pick.outside then
     if pick.command = ACT1 then
       if pick.bank = b then
         return ACTIVATING;
@@ -166,7 +197,7 @@ end;
 
 function picked(q: Queue; s: Slot): boolean;
 begin
-  if pick.command = CAS then
+  if pick.command = CAS & !pick.outside then
     if pick.queue = q & pick.slot = s then
       return true;
     end;
@@ -202,7 +233,7 @@ begin
     return false;
   end;
   b := queue[q][s].bank;
-  if pick.command = CAS | dfs != RUN then
+  if (CAS_GAP & pick.command = CAS) | dfs != RUN then
     return false;
   end;
   if LATE_QUALIFY & picked(q, s) then
@@ -214,7 +245,7 @@ begin
   if effective_state(b) != OPEN | !timer_ready[b] then
     return false;
   end;
-  if REFRESH_BLOCKS_PAIR & refresh_urgent then
+  if REFRESH_BLOCKS_PAIR & refresh_urgent() then
     return false;
   end;
   if OVERDUE_PRE_BLOCKS_CAS & pre_overdue[b] then
@@ -237,7 +268,7 @@ begin
   if effective_state(b) != IDLE | !timer_ready[b] then
     return false;
   end;
-  if REFRESH_BLOCKS_PAIR & refresh_urgent then
+  if REFRESH_BLOCKS_PAIR & refresh_urgent() then
     return false;
   end;
   return drain_eligible(q, s);
@@ -284,7 +315,7 @@ begin
   if dfs != RUN | effective_state(b) != OPEN | !timer_ready[b] then
     return false;
   end;
-  if refresh_urgent then
+  if refresh_urgent() then
     return true;
   end;
   if !bank_has_miss(b) then
@@ -293,26 +324,121 @@ begin
   return !bank_has_eligible_hit(b) | pre_overdue[b];
 end;
 
--- picker: ACT-2, urgent refresh, rank tracker, CAS, ACT-1, PRE, refresh
+-- the stream goes ahead of an entry while older stream requests remain, and outside a drain
+-- it is a read, which goes before every write
 
-procedure choose(var next: Pick; timer_ready: array [Bank] of boolean);
+function stream_first(q: Queue; s: Slot): boolean;
+begin
+  if queue[q][s].urgent then
+    return false;
+  end;
+  if q = WRITES & !draining then
+    return true;
+  end;
+  return queue[q][s].stream_ahead > 0;
+end;
+
+-- CAS, reads before writes outside a drain
+
+procedure choose_cas(var next: Pick; var found: boolean; timer_ready: array [Bank] of boolean; stream_cas: boolean);
+var
+  best_queue: Queue;
+  best_slot: Slot;
+  any_read: boolean;
+  stream_ready: boolean;
+begin
+  found := false;
+  any_read := false;
+  for s: Slot do
+    if cas_ready(READS, s, timer_ready) then
+      any_read := true;
+    end;
+  end;
+  for q: Queue do
+    for s: Slot do
+      if cas_ready(q, s, timer_ready) & (q = READS | draining | !any_read) then
+        if !found then
+          found := true;
+          best_queue := q;
+          best_slot := s;
+        elsif better(q, s, best_queue, best_slot) then
+          best_queue := q;
+          best_slot := s;
+        end;
+      end;
+    end;
+  end;
+
+  stream_ready := STREAM & stream_cas & dfs = RUN & !(CAS_GAP & pick.command = CAS);
+  if stream_ready then
+    if !found then
+      found := true;
+      next.command := CAS;
+      next.outside := true;
+      return;
+    end;
+    if stream_first(best_queue, best_slot) then
+      next.command := CAS;
+      next.outside := true;
+      return;
+    end;
+  end;
+
+  if found then
+    next.command := CAS;
+    next.queue := best_queue;
+    next.slot := best_slot;
+    next.bank := queue[best_queue][best_slot].bank;
+    next.row := queue[best_queue][best_slot].row;
+  end;
+end;
+
+-- urgent refresh: REFpb, or PRE of an open bank of the pair
+
+procedure choose_urgent(var next: Pick; timer_ready: array [Bank] of boolean; all_idle: boolean; all_ready: boolean);
+begin
+  if refresh_urgent() & (dfs = RUN | dfs = DRAIN) then
+    if all_idle & all_ready then
+      next.command := REF;
+      return;
+    end;
+    if REFRESH_BLOCKS_PAIR then
+      for b: Bank do
+        if next.command = NOP & effective_state(b) = OPEN & timer_ready[b] then
+          next.command := PRE;
+          next.bank := b;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- picker: ACT-2, rank tracker, CAS, urgent refresh, ACT-1, PRE, refresh
+
+procedure choose(var next: Pick; timer_ready: array [Bank] of boolean; stream_cas: boolean; row_command: RowCommand);
 var
   found: boolean;
   best_queue: Queue;
   best_slot: Slot;
-  any_read: boolean;
   all_idle: boolean;
   any_open: boolean;
   any_activating: boolean;
   all_ready: boolean;
 begin
-  undefine next;
-  next.command := NOP;
+  clear_pick(next);
 
+  -- ACT-2, or a ready CAS first and the ACT-2 in the slot after it
   if pick.command = ACT1 then
+    choose_cas(next, found, timer_ready, stream_cas);
+    if found then
+      return;
+    end;
     next.command := ACT2;
-    next.bank := pick.bank;
-    next.row := pick.row;
+    next.outside := pick.outside;
+    if !pick.outside then
+      next.bank := pick.bank;
+      next.row := pick.row;
+    end;
     return;
   end;
 
@@ -335,25 +461,6 @@ begin
     end;
   end;
 
-  -- urgent refresh
-  if refresh_urgent & (dfs = RUN | dfs = DRAIN) then
-    if all_idle & all_ready then
-      next.command := REF;
-      return;
-    end;
-    if REFRESH_BLOCKS_PAIR then
-      for b: Bank do
-        if next.command = NOP & effective_state(b) = OPEN & timer_ready[b] then
-          next.command := PRE;
-          next.bank := b;
-        end;
-      end;
-      if next.command != NOP then
-        return;
-      end;
-    end;
-  end;
-
   -- frequency change
   if dfs = DRAIN & !any_activating then
     if any_open & all_ready then
@@ -370,38 +477,24 @@ begin
     return;
   end;
 
-  -- CAS, reads before writes outside a drain
-  found := false;
-  any_read := false;
-  for s: Slot do
-    if cas_ready(READS, s, timer_ready) then
-      any_read := true;
-    end;
-  end;
-  for q: Queue do
-    for s: Slot do
-      if cas_ready(q, s, timer_ready) & (q = READS | draining | !any_read) then
-        if !found then
-          found := true;
-          best_queue := q;
-          best_slot := s;
-        elsif better(q, s, best_queue, best_slot) then
-          best_queue := q;
-          best_slot := s;
-        end;
-      end;
-    end;
-  end;
+  choose_cas(next, found, timer_ready, stream_cas);
   if found then
-    next.command := CAS;
-    next.queue := best_queue;
-    next.slot := best_slot;
-    next.bank := queue[best_queue][best_slot].bank;
-    next.row := queue[best_queue][best_slot].row;
     return;
   end;
 
-  -- ACT-1
+  if URGENT_ABOVE_ACT then
+    choose_urgent(next, timer_ready, all_idle, all_ready);
+    if next.command != NOP then
+      return;
+    end;
+  end;
+
+  -- ACT-1. An offered stream ACT-1 is older than every entry of the pair
+  if row_command = OUTSIDE_ACT & dfs = RUN then
+    next.command := ACT1;
+    next.outside := true;
+    return;
+  end;
   for q: Queue do
     for s: Slot do
       if act_ready(q, s, timer_ready) then
@@ -424,6 +517,11 @@ begin
   end;
 
   -- PRE for the oldest waiting miss, then for a refresh
+  if row_command = OUTSIDE_PRE & dfs = RUN then
+    next.command := PRE;
+    next.outside := true;
+    return;
+  end;
   for q: Queue do
     for s: Slot do
       if queue[q][s].valid then
@@ -446,7 +544,7 @@ begin
     return;
   end;
   for b: Bank do
-    if next.command = NOP & refresh_urgent & pre_ready(b, timer_ready) then
+    if next.command = NOP & refresh_urgent() & pre_ready(b, timer_ready) then
       next.command := PRE;
       next.bank := b;
     end;
@@ -455,8 +553,15 @@ begin
     return;
   end;
 
+  if !URGENT_ABOVE_ACT then
+    choose_urgent(next, timer_ready, all_idle, all_ready);
+    if next.command != NOP then
+      return;
+    end;
+  end;
+
   -- ordinary refresh
-  if refresh_due & dfs = RUN & all_idle & all_ready then
+  if refresh_due() & dfs = RUN & all_idle & all_ready then
     next.command := REF;
   end;
 end;
@@ -482,6 +587,22 @@ var
   s: Slot;
   b: Bank;
 begin
+  -- a stream CAS leaves one older stream request fewer ahead of every entry
+  if pick.outside then
+    if pick.command = CAS then
+      for oq: Queue do
+        for os: Slot do
+          if queue[oq][os].valid then
+            if queue[oq][os].stream_ahead > 0 then
+              queue[oq][os].stream_ahead := queue[oq][os].stream_ahead - 1;
+            end;
+          end;
+        end;
+      end;
+    end;
+    return;
+  end;
+
   if pick.command = ACT1 then
     b := pick.bank;
     assert bank[b].state = IDLE "ACT-1 to a bank that is not idle";
@@ -542,16 +663,20 @@ begin
       assert bank[ob].state = IDLE "REFpb to a pair with a bank not precharged";
       bank[ob].state := REFRESHING;
     end;
-    refresh_due := false;
-    refresh_urgent := false;
+    if debt > 0 then
+      debt := debt - 1;
+    end;
+    if debt < DEBT_URGENT then
+      undefine interval_edges;
+    end;
     urgent_wait := 0;
   elsif pick.command = SRE then
     for ob: Bank do
       assert bank[ob].state = IDLE "SRE with a bank not precharged";
     end;
     dfs := PARKED;
-    refresh_due := false;
-    refresh_urgent := false;
+    debt := 0;
+    undefine interval_edges;
     urgent_wait := 0;
   elsif pick.command = SRX then
     dfs := RUN;
@@ -560,7 +685,7 @@ end;
 
 function cas_to_bank(b: Bank): boolean;
 begin
-  if pick.command = CAS then
+  if pick.command = CAS & !pick.outside then
     return queue[pick.queue][pick.slot].bank = b;
   end;
   return false;
@@ -568,6 +693,9 @@ end;
 
 function pick_reaches(b: Bank): boolean;
 begin
+  if pick.outside then
+    return false;
+  end;
   if pick.command = ACT1 | pick.command = ACT2 | pick.command = PRE then
     return pick.bank = b;
   end;
@@ -581,6 +709,9 @@ end;
 
 procedure restart_timers();
 begin
+  if pick.outside then
+    return;
+  end;
   if pick.command = ACT1 | pick.command = ACT2 | pick.command = PRE then
     timer_done[pick.bank] := false;
   elsif pick.command = CAS then
@@ -669,10 +800,15 @@ begin
   queue[q][n].row_hit := hit;
   queue[q][n].urgent := staged.urgent;
   queue[q][n].held := false;
-  queue[q][n].awaited := false;
+  queue[q][n].awaited := STREAM & quiet & q = WRITES;
   queue[q][n].dep_valid := dep_found;
   if dep_found then
     queue[q][n].dep_slot := dep;
+  end;
+  if STREAM then
+    queue[q][n].stream_ahead := STREAM_AHEAD;
+  else
+    queue[q][n].stream_ahead := 0;
   end;
 
   for oq: Queue do
@@ -769,7 +905,8 @@ begin
       clear_entry(q, s);
     end;
   end;
-  clear_pick();
+  clear_pick(pick);
+  clear_pick(late);
   quiet := false;
   undefine quiet_steps;
   for b: Bank do
@@ -781,8 +918,8 @@ begin
   end;
   watermark_drain := false;
   draining := false;
-  refresh_due := false;
-  refresh_urgent := false;
+  debt := 0;
+  undefine interval_edges;
   dfs := RUN;
   urgent_wait := 0;
 end;
@@ -813,10 +950,17 @@ function event_possible(event: Event; event_bank: Bank): boolean;
 var
   slot: Slot;
 begin
-  if event = REFRESH_DUE then
-    return ALLOW_REFRESH & !refresh_due & dfs = RUN;
-  elsif event = REFRESH_URGENT then
-    return refresh_due & !refresh_urgent;
+  if event = REFRESH_INTERVAL then
+    if !ALLOW_REFRESH | !(dfs = RUN | dfs = DRAIN) then
+      return false;
+    end;
+    if !CHECK_DEBT then
+      return debt < DEBT_LIMIT;
+    end;
+    if debt < DEBT_URGENT then
+      return true;
+    end;
+    return interval_edges = INTERVAL;
   elsif event = PRE_OVERDUE then
     return !pre_overdue[event_bank] & bank[event_bank].state = OPEN & bank_has_miss(event_bank);
   elsif event = WRITE_AGE then
@@ -835,10 +979,12 @@ procedure take_event(event: Event; event_bank: Bank);
 var
   slot: Slot;
 begin
-  if event = REFRESH_DUE then
-    refresh_due := true;
-  elsif event = REFRESH_URGENT then
-    refresh_urgent := true;
+  if event = REFRESH_INTERVAL then
+    assert debt < DEBT_LIMIT "refresh debt past the postponement limit";
+    debt := debt + 1;
+    if CHECK_DEBT & debt >= DEBT_URGENT then
+      interval_edges := 0;
+    end;
   elsif event = PRE_OVERDUE then
     pre_overdue[event_bank] := true;
   elsif event = WRITE_AGE then
@@ -852,18 +998,21 @@ begin
   end;
 end;
 
--- one mclk edge, with the arriving request, the bank timers and an event as inputs. In a quiet
--- run no request arrives, no event but the end of a frequency change occurs, and the timers are
--- always ready, so every waiting request must issue within a bounded number of edges.
+-- one mclk edge, with the arriving request, the bank timers, an event and the stream as
+-- inputs. In a quiet run no request arrives, no event but the end of a frequency change occurs,
+-- the timers are always ready and the stream offers a CAS in every edge, so every waiting
+-- request must issue within a bounded number of edges.
 
-ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expire: Expiry; event: Event; event_bank: Bank do
+ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expire: Expiry; event: Event; event_bank: Bank;
+        stream_offer: StreamOffer; row_offer: RowOffer do
   rule "clock"
     (arrive | (!write & b = 0 & r = 0 & !urgent)) &
     (ALLOW_URGENT | !urgent) &
     (!arrive | (free_after_pipeline(READS) & free_after_pipeline(WRITES))) &
     (event = PRE_OVERDUE | event_bank = 0) &
     event_possible(event, event_bank) &
-    (!quiet | (!arrive & expire = BANKS & (event = DFS_DONE | (event = NO_EVENT & dfs != PARKED))))
+    (!quiet | (!arrive & expire = BANKS & (event = DFS_DONE | (event = NO_EVENT & dfs != PARKED)))) &
+    (!quiet | (stream_offer = (STREAM ? 1 : 0) & row_offer = 0))
   ==>
   var
     timer_ready: array [Bank] of boolean;
@@ -875,7 +1024,18 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
     any_awaited: boolean;
     issued: boolean;
     all_ready: boolean;
+    stream_cas: boolean;
+    row_command: RowCommand;
   begin
+    stream_cas := stream_offer = 1;
+    if row_offer = 1 then
+      row_command := OUTSIDE_ACT;
+    elsif row_offer = 2 then
+      row_command := OUTSIDE_PRE;
+    else
+      row_command := NO_ROW_COMMAND;
+    end;
+
     all_ready := true;
     for ob: Bank do
       timer_ready[ob] := quiet | timer_done[ob] | expire = ob;
@@ -886,21 +1046,40 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
         all_ready := false;
       end;
     end;
+    -- refresh interval, counted in the same edges as the urgent wait
+    if CHECK_DEBT & refresh_urgent() & dfs != PARKED & all_ready then
+      if interval_edges < INTERVAL then
+        interval_edges := interval_edges + 1;
+      end;
+    end;
     take_event(event, event_bank);
 
     if CHECK_WAITS then
-      if refresh_urgent & dfs != PARKED & all_ready then
+      if refresh_urgent() & dfs != PARKED & all_ready then
         urgent_wait := urgent_wait + 1;
       end;
-      -- a CAS to the bank restarts its precharge timer, so it counts as a cycle lost
-      for ob: Bank do
-        if pre_overdue[ob] & dfs = RUN & (timer_ready[ob] | cas_to_bank(ob)) then
-          overdue_wait[ob] := overdue_wait[ob] + 1;
+      -- a CAS to the bank restarts its precharge timer, so it counts as a cycle lost. Stream
+      -- ACT-1 and PRE have neither tRRD nor age here and could take every slot from the
+      -- precharge, so its wait is checked without them
+      if !STREAM_ROWS then
+        for ob: Bank do
+          if pre_overdue[ob] & dfs = RUN & (timer_ready[ob] | cas_to_bank(ob)) then
+            overdue_wait[ob] := overdue_wait[ob] + 1;
+          end;
         end;
       end;
     end;
 
-    choose(next, timer_ready);
+    if late.command = ACT2 then
+      next := late;
+      clear_pick(late);
+    else
+      choose(next, timer_ready, stream_cas, row_command);
+      if pick.command = ACT1 & next.command = CAS then
+        late := pick;
+        late.command := ACT2;
+      end;
+    end;
 
     saved_bank := bank;
     saved_pick := pick;
@@ -917,7 +1096,7 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
         timer_done[ob] := false;
       end;
     end;
-    issued := pick.command = CAS;
+    issued := pick.command = CAS & !pick.outside;
     restart_timers();
     apply_pick();
     pick := next;
@@ -972,12 +1151,22 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
   end;
 end;
 
+-- under a stream a write issues only in a drain, so a quiet run takes the write age limit as
+-- passed for every write, also for one still in the request register
+
 rule "quiet run"
   CHECK_PROGRESS & !quiet & !all_empty()
 ==>
 begin
   quiet := true;
   quiet_steps := 0;
+  if STREAM then
+    for s: Slot do
+      if queue[WRITES][s].valid then
+        queue[WRITES][s].awaited := true;
+      end;
+    end;
+  end;
 end;
 
 invariant "urgent refresh waits a bounded time"
