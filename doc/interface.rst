@@ -492,6 +492,37 @@ domains are both out of reset as seen through a synchronized flag, both FIFO
 reset handshakes of the channel have completed, and no request of an older
 fabric epoch remains in the channel.
 
+The edge at which a reset asserts
+---------------------------------
+
+A reset synchronizer's output asserts as soon as its reset input does, and it
+drives the synchronous resets of its domain's registers. An assertion that
+comes close to a clock edge therefore meets that edge without a setup margin,
+and at that one edge each register of the domain, port registers included,
+takes either its next value or its reset value, bit by bit. From the next
+edge on every register holds its reset value. The sign-off crossing check
+lists these paths as not verified, since no synchronizer stands on them.
+
+=================  ==========================================================================
+ports              what the edge at the assertion may show
+=================  ==========================================================================
+DFI, on mrst_n     one cycle in which a command, its chip select, the data enables and
+                   ``chN_dfi_reset_n`` may each keep their next value or fall to 0, so a
+                   command may be malformed. The DRAM is held in reset from the next edge,
+                   and mrst_n is a full restart that reinitializes the DRAM, so the
+                   command has no lasting effect. The PHY must accept one such cycle.
+descriptor, on     one more ``chN_dp_valid`` strobe with a mixed ID may appear. The data
+mrst_n             path is reset together with mrst_n, so it discards it.
+request and        ``chN_req_ready`` and ``chN_cpl_valid`` may stay at their old values
+completion, on     for one aclk edge, and ``chN_cpl_id`` may be mixed. arst_n is the
+arst_n or mrst_n   fabric's own reset, so the fabric takes no transfer in that cycle, and a
+                   request written then is lost with the ingress FIFO's contents.
+APB, on prst_n     ``apb_pready`` and ``apb_pslverr`` may keep their old values for one pclk
+                   edge. The APB master is reset by prst_n too.
+=================  ==========================================================================
+
+The rules below hold from the first edge after that one.
+
 mrst_n alone
 ------------
 
