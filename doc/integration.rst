@@ -98,21 +98,22 @@ Power
 
 The block's VDD and VSS pins are the M9 straps of its grid, the top layer of
 the grid. They are 1.6 um wide and run north to south across the core, six
-for each net at a 21.6 um pitch. The chip grid must connect to every strap at
-the feed points below, four on each strap at a 50 um pitch, so that no point
-of a strap lies more than 25 um from a feed point. This suits chip straps that
-follow a 50 um bump grid. Coordinates are in um from the lower left corner of
-the die (120.96 x 181.44 um).
+for VDD and seven for VSS, each net at a 21.6 um pitch. The chip grid must
+connect to every strap at the feed points below, four on each strap at a
+50 um pitch, so that no point of a strap lies more than 26 um from a feed
+point. This suits chip straps that follow a 50 um bump grid. Coordinates are
+in um from the lower left corner of the die (137.322 x 206.010 um).
 
 =====  ============================================  ==============================
 net    strap centres, x                              feed points on each strap, y
 =====  ============================================  ==============================
-VDD    7.36, 28.96, 50.56, 72.16, 93.76, 115.36      15.72, 65.72, 115.72, 165.72
-VSS    4.16, 25.76, 47.36, 68.96, 90.56, 112.16      15.72, 65.72, 115.72, 165.72
+VDD    7.36, 28.96, 50.56, 72.16, 93.76, 115.36      28.0, 78.0, 128.0, 178.0
+VSS    4.16, 25.76, 47.36, 68.96, 90.56, 112.16,     28.0, 78.0, 128.0, 178.0
+       133.76
 =====  ============================================  ==============================
 
 The block's static IR-drop figure is computed at the slow corner with ideal
-supplies at these 48 points. The logic's power is taken from the sustained
+supplies at these 52 points. The logic's power is taken from the sustained
 read stream of the testbench workload run, and each register file draws
 1.0 mW and its view's leakage. The kit's register file view is a placeholder
 whose clock pins alone would draw about 5 mW a macro, so its internal power is

@@ -43,16 +43,16 @@ from_ns = 12100
 to_ns = 23100
 # feed points where the chip grid meets each M9 strap, every 50 um along it (integration notes, Power)
 sources.VDD = [
-    ["M9", 7.36, 15.72], ["M9", 28.96, 15.72], ["M9", 50.56, 15.72], ["M9", 72.16, 15.72], ["M9", 93.76, 15.72], ["M9", 115.36, 15.72],
-    ["M9", 7.36, 65.72], ["M9", 28.96, 65.72], ["M9", 50.56, 65.72], ["M9", 72.16, 65.72], ["M9", 93.76, 65.72], ["M9", 115.36, 65.72],
-    ["M9", 7.36, 115.72], ["M9", 28.96, 115.72], ["M9", 50.56, 115.72], ["M9", 72.16, 115.72], ["M9", 93.76, 115.72], ["M9", 115.36, 115.72],
-    ["M9", 7.36, 165.72], ["M9", 28.96, 165.72], ["M9", 50.56, 165.72], ["M9", 72.16, 165.72], ["M9", 93.76, 165.72], ["M9", 115.36, 165.72],
+    ["M9", 7.36, 28.0], ["M9", 28.96, 28.0], ["M9", 50.56, 28.0], ["M9", 72.16, 28.0], ["M9", 93.76, 28.0], ["M9", 115.36, 28.0],
+    ["M9", 7.36, 78.0], ["M9", 28.96, 78.0], ["M9", 50.56, 78.0], ["M9", 72.16, 78.0], ["M9", 93.76, 78.0], ["M9", 115.36, 78.0],
+    ["M9", 7.36, 128.0], ["M9", 28.96, 128.0], ["M9", 50.56, 128.0], ["M9", 72.16, 128.0], ["M9", 93.76, 128.0], ["M9", 115.36, 128.0],
+    ["M9", 7.36, 178.0], ["M9", 28.96, 178.0], ["M9", 50.56, 178.0], ["M9", 72.16, 178.0], ["M9", 93.76, 178.0], ["M9", 115.36, 178.0],
 ]
 sources.VSS = [
-    ["M9", 4.16, 15.72], ["M9", 25.76, 15.72], ["M9", 47.36, 15.72], ["M9", 68.96, 15.72], ["M9", 90.56, 15.72], ["M9", 112.16, 15.72],
-    ["M9", 4.16, 65.72], ["M9", 25.76, 65.72], ["M9", 47.36, 65.72], ["M9", 68.96, 65.72], ["M9", 90.56, 65.72], ["M9", 112.16, 65.72],
-    ["M9", 4.16, 115.72], ["M9", 25.76, 115.72], ["M9", 47.36, 115.72], ["M9", 68.96, 115.72], ["M9", 90.56, 115.72], ["M9", 112.16, 115.72],
-    ["M9", 4.16, 165.72], ["M9", 25.76, 165.72], ["M9", 47.36, 165.72], ["M9", 68.96, 165.72], ["M9", 90.56, 165.72], ["M9", 112.16, 165.72],
+    ["M9", 4.16, 28.0], ["M9", 25.76, 28.0], ["M9", 47.36, 28.0], ["M9", 68.96, 28.0], ["M9", 90.56, 28.0], ["M9", 112.16, 28.0], ["M9", 133.76, 28.0],
+    ["M9", 4.16, 78.0], ["M9", 25.76, 78.0], ["M9", 47.36, 78.0], ["M9", 68.96, 78.0], ["M9", 90.56, 78.0], ["M9", 112.16, 78.0], ["M9", 133.76, 78.0],
+    ["M9", 4.16, 128.0], ["M9", 25.76, 128.0], ["M9", 47.36, 128.0], ["M9", 68.96, 128.0], ["M9", 90.56, 128.0], ["M9", 112.16, 128.0], ["M9", 133.76, 128.0],
+    ["M9", 4.16, 178.0], ["M9", 25.76, 178.0], ["M9", 47.36, 178.0], ["M9", 68.96, 178.0], ["M9", 90.56, 178.0], ["M9", 112.16, 178.0], ["M9", 133.76, 178.0],
 ]
 
 # reserved write-data bits: no register has a field in bits 30:26
