@@ -371,15 +371,19 @@ module dmc_picker #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pick <= PICK_IDLE;
-      read_pick <= '{default: '0};
-      write_pick <= '{default: '0};
+      for (int copy = 0; copy < COPIES; copy++) begin
+        read_pick[copy] <= '0;
+        write_pick[copy] <= '0;
+      end
       class_pick <= '0;
       forced <= 1'b0;
       act2_late <= 1'b0;
     end else begin
       pick <= pick_next;
-      read_pick <= '{default: pick_control(pick_next)};
-      write_pick <= '{default: pick_control(pick_next)};
+      for (int copy = 0; copy < COPIES; copy++) begin
+        read_pick[copy] <= pick_control(pick_next);
+        write_pick[copy] <= pick_control(pick_next);
+      end
       class_pick <= pick_control(pick_next);
       forced <= pick_next.valid & (pick_next.command == CMD_MRW1);
       act2_late <= act2_defer;
