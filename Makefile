@@ -13,6 +13,7 @@ include tools/flow.mk
 include tools/xcheck.mk
 include tools/scan_flush.mk
 include tools/targets.mk
+include tools/views.mk
 -include model/murphi/model.mk
 
 lock:
@@ -47,7 +48,8 @@ SIGNOFF_FLAGS ?=
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 signoff: $(FINAL_GDS) $(MACRO_VIEW)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_run.log; \
-		status=$${PIPESTATUS[0]}; $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+		status=$${PIPESTATUS[0]}; $(MAKE) --no-print-directory signoff-scripts || status=1; \
+		$(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(abspath $(SIGNOFF_OUT)) || status=1; exit $$status
 
 signoff-scripts: $(FINAL_GDS)
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(abspath $(FINAL_ODB)) CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
