@@ -400,6 +400,69 @@ and ungated flops alike, so the ungated branches are padded to the gated ones.
 The same script reports insertion and skew per region. The trunk and tree use
 LVT cells. aclk and pclk have small trees of their own.
 
+**Trunk as built.** mclk enters at the middle of the east edge, passes its
+input buffer and the root scan mux, and drives a BUFx12f root
+(``clock_trunk_root``, x 129.2 um) on the trunk row at y 102.9 um. The root
+feeds two BUFx12f trunk buffers, ``clock_trunk_east`` at x 85.1 um, which
+drives the six channel gates, and ``clock_trunk_west`` at x 27.1 um, which
+drives the timing-set gate and the western taps. Each of the eleven taps is
+a regional gate or, for the ungated flops, a BUFx4f tap buffer, and each has
+a leaf tree of its own:
+
+================================  ========  ========  =====================================
+tap                               x (um)    flops     pad buffers ahead of it
+================================  ========  ========  =====================================
+ch0 queue gate                    75.7      3,818     0
+ch0 rank0 gate                    81.1      1,120     2
+ch0 rank1 gate                    81.7      946       2
+ch1 queue gate                    80.7      3,818     0
+ch1 rank0 gate                    82.1      1,120     1
+ch1 rank1 gate                    75.5      946       2
+timing-set gate                   28.3      696       5
+ungated, north east               101.9     307       5
+ungated, north west               29.2      408       4
+ungated, south east               105.0     259       3
+ungated, south west               24.1      431       4
+================================  ========  ========  =====================================
+
+The balance step pads each tap that comes early with BUFx4f buffers, one a
+round, until it lies within 9 ps of the latest tap, as the placement
+parasitics give it. The register files' clock pins hang on the queue and
+FIFO branches. aclk enters at the middle of the west edge and pclk on the
+north edge. Each passes its root mux and a BUFx12f root buffer
+(``clock_aclk_root``, ``clock_pclk_root``), which the balance step pads
+towards the mclk taps, and a leaf tree of its own (312 and 142 sinks).
+scan_clk enters on the north edge through a BUFx12f pin buffer, and a BUFx4f
+beside each of the three root muxes takes it to the mux.
+
+Measured on the released layout with the project's clock script and the
+sign-off run's parasitics (run s4, commit of the second freeze):
+
+================================  ==============  ==========  ==============  ==========
+group                             SS insertion    SS skew     FF insertion    FF skew
+================================  ==============  ==========  ==============  ==========
+ch0 queue gate                    320 to 329 ps   8.3 ps      190 to 198 ps   7.9 ps
+ch0 rank0 gate                    321 to 329 ps   8.5 ps      186 to 196 ps   9.9 ps
+ch0 rank1 gate                    321 to 327 ps   6.4 ps      188 to 195 ps   6.9 ps
+ch1 queue gate                    317 to 329 ps   11.3 ps     186 to 197 ps   10.5 ps
+ch1 rank0 gate                    317 to 327 ps   10.7 ps     184 to 195 ps   10.7 ps
+ch1 rank1 gate                    330 to 335 ps   4.9 ps      195 to 200 ps   4.8 ps
+timing-set gate                   327 to 335 ps   7.2 ps      193 to 199 ps   6.1 ps
+ungated taps                      323 to 342 ps   3.3 to 6.8  190 to 204 ps   3.0 to 4.9
+all 13,869 mclk flops             317 to 342 ps   25.7 ps     184 to 204 ps   20.3 ps
+================================  ==============  ==========  ==============  ==========
+
+12,464 of the 13,869 mclk flops (89.9%) are behind a regional gate. The
+register files' clock pins arrive at 288 to 322 ps at SS. The worst clock
+slew at a register's clock pin is 28.4 ps at the typical corner (sign-off
+limit 60 ps). Sign-off gives mean arrivals at SS of 324 ps for mclk, 415 ps
+for aclk, 445 ps for pclk and 405 ps for scan_clk in shift mode. The balance
+step's placement estimate put the aclk and pclk roots about 100 ps ahead of
+the mclk taps, and it padded each with its limit of twelve buffers. With
+extracted parasitics they arrive 91 and 121 ps after mclk instead. The
+clocks are asynchronous to mclk, so this costs no timing, and the port
+budgets follow each clock's own arrival.
+
 Floorplan
 =========
 
