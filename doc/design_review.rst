@@ -115,3 +115,58 @@ S6     Row hits kept restarting tWR and tRTP, so a waiting PRE      serious   Ur
        and an urgent refresh of the pair never got their slot                 precharges it at its own priority. An overdue PRE stops CAS  models picker_waits and picker_no_overdue_block
                                                                               to its bank
 =====  ===========================================================  ========  ===========================================================  ==================================================
+
+Refresh priority review
+=======================
+
+The move of urgent refresh below CAS and the queue depth of 25 were reviewed
+once before the RTL change by a reviewer who had only the requirements, the
+plan and the changed Picker, Ordering and completion, and Refresh sections.
+The reviewer worked refresh debt under a CAS stream that never pauses,
+starvation of a pair, same-address order, the idle-bank activate latency and
+the picker loop at the new depth.
+
+=====  ===========================================================  ========  ===========================================================  ==================================================
+id     failing case                                                 severity  fix or reason                                                test or run
+=====  ===========================================================  ========  ===========================================================  ==================================================
+Q1     An idle rank in power-down with an urgent refresh: PDE now   major     No change to the design. The rank tracker already keeps a    test=lowpower and every run with refresh on, by
+       outranks the REFpb, so PDX, PDE, PDX could repeat and the              rank with an urgent refresh out of power-down and sends PDX  the reference model's check that no rank falls
+       debt pass 8                                                            for it. The Low power section now says so                    more than 9 intervals behind
+Q2     An urgent PRE of another pair ready when an idle-bank        major     Stated: a ready urgent refresh command counts as a hold by   test=latency (idle_act_latency), which runs
+       request's ACT-1 could go now costs it two slots, since a               refresh for the activate latency, at up to two slots each    without urgent refresh
+       ready CAS takes the slot first, and the ACT-1 misses 6
+Q3     ACT-1, CAS, ACT-2, CAS ahead of an urgent command makes its  minor     The Picker section gives three slots plus one for each rank  model picker_pipeline (bounded urgent wait with
+       wait three slots, not two, and rank commands add more                  command, with the timers that space rank commands            a CAS stream that never pauses)
+Q4     Rank commands delay an idle-bank ACT-1 past 6 cycles under   note      Not caused by this change. Rank commands come only with      test=latency
+       both orders                                                            power state changes, MRW and rank switches, which the
+                                                                              activate latency rule does not cover
+Q5     The urgent decision now waits for the CAS candidate, the     note      take_urgent feeds only the pick register, and the class      routed timing of the picker loop at the slow
+       deepest input of the class decision                                    decision is a one-hot select, so no level is added. The      corner (run record Second freeze)
+                                                                              late qualification takes a pick copy per quarter queue
+Q6     Nothing states what happens at a ninth owed REFpb            note      The debt saturates at 8, the DRAM's postponement limit. The  model picker_pipeline (debt invariant), and the
+                                                                              model shows that the debt stays within it                    reference model's interval check on every run
+=====  ===========================================================  ========  ===========================================================  ==================================================
+
+The reviewer also worked cases that found nothing: the debt peaked at 7
+under a saturating stream of writes to other banks (worst urgent wait about
+70 slots against 878), a pair's requests wait about 230 slots once per
+refresh and are released when the pointer moves on, and no ordering rule
+depends on refresh priority.
+
+Findings on the first routed layout
+===================================
+
+These came from reading the state of the first routed layout and its
+sign-off (run record First routed layout and full sign-off).
+
+=====  ===========================================================  ========  ===========================================================  ==================================================
+id     failing case                                                 severity  fix or reason                                                test or run
+=====  ===========================================================  ========  ===========================================================  ==================================================
+R1     Reset assertion reaches the synchronous resets without a     minor     No change to the design. The interface manual states what    sign-off crossings lists them as not verified
+       synchronizer, so at the asserting edge a port register                 each port may show at that edge and why the PHY and the
+       takes either its next or its reset value                               fabric are safe
+R2     The RTL reset check takes an unknown if or case condition    minor     The same check runs on the synthesized netlist from an      make xcheck-netlist, and a netlist copy with a
+       as false and can hide an unknown control output                        unknown start                                                 flop fed by its own output, which fails it
+R5     Hold slack at FF was +9.1 ps against a 10 ps repair margin   minor     The flow's hold margin is 15 ps, so that sign-off's          sign-off hold at FF and SS in both modes (run
+                                                                              extraction keeps at least 10 ps                              record Second freeze)
+=====  ===========================================================  ========  ===========================================================  ==================================================
