@@ -12,25 +12,34 @@ dmc_sched specification.
 Hand-off views
 ==============
 
-The top Makefile builds every view from a clean checkout.
+``make views`` writes every view into ``build/views`` from the routed
+database and committed files, and ``make signoff`` runs it after the sign-off
+run, whose parasitics it then takes. Each view is read back once: the LEF
+into an empty database (outline, pin count and pin sides), the functional
+Liberty models against the layout's own timing of a port, and the SPEF onto
+the netlist.
 
-=================  ==========================================================================
-view               contents
-=================  ==========================================================================
-GDS                the routed block, standard cells and the eight fakeregfile_32x46 macros
-                   merged
-LEF                abstract with the outline, pins and obstructions on M1 to M7, and the
-                   power pins
-Liberty            timing model of the block at the slow corner (SS, 0.63 V, 100 C) and the
-                   fast corner, with the port budgets as seen from outside
-netlist            routed gate-level netlist without fill and tap cells
-scan netlist       the same netlist with the 32 chains stitched, and the chain order
-SPEF               extracted parasitics of the routed block, one file per corner
-SDC                constraints of the func mode and of the shift mode
-pin order          the project's pin order by edge, which the LEF follows
-=================  ==========================================================================
+==============================  ==========================================================================
+view                            contents
+==============================  ==========================================================================
+``dmc_sched.gds``               the routed block with the kit's cells merged. The eight register files
+                                (fakeregfile_32x46) are empty cells, since the kit has no layout for them
+``dmc_sched.lef``               abstract: the outline, signal pins on M4 (east and west) and M5 (north
+                                and south), obstructions on M1 to M8 over the whole outline, and VDD
+                                and VSS as the M9 straps, with M9 blocked only between them
+``dmc_sched_func_slow.lib``,    timing models of each mode at SS and FF, written one session a corner
+``_func_fast``, ``_shift_*``    from the routed layout with its parasitics and no driving cell. They
+                                carry no on-chip-variation derate, which the chip applies
+``dmc_sched.v``                 the routed netlist with the 32 scan chains stitched, without tap, fill
+                                and decap cells
+``scan_chains.csv``             each chain's scan input and output, length, clock tree, inversions
+                                and flop order
+``dmc_sched_{SS,TT,FF}.spef``   extracted parasitics at each corner that sign-off uses
+``dmc_sched_{func,shift}.sdc``  the block's constraints of each mode, in ps and fF, with the clock
+                                definitions and port budgets
+==============================  ==========================================================================
 
-Figures that rest on the SRAM models are estimates, because the kit's
+Figures that rest on the register files are estimates, because the kit's
 fakeregfile_32x46 model is characterized at the typical corner only.
 
 Clocks
@@ -49,8 +58,65 @@ scan_clk  north edge       10 ns                            shift mode only
 The mclk insertion delay is at most 350 ps at the slow corner, with at most
 80 ps of skew across gated and ungated flops. Port budgets are counted from
 the mean clock arrival at the port registers, so the chip's clock tree must
-balance its mclk, aclk and pclk sinks at the block pins against the other
-ends of each interface with that insertion delay in mind.
+balance its sinks at the block pins against the other ends of each interface
+with these insertion delays in mind (mean arrival at the registers from the
+pin, sign-off run s4 of the second-freeze layout):
+
+========  ==========  ==========  ==========
+clock     SS          TT          FF
+========  ==========  ==========  ==========
+mclk      324 ps      240 ps      192 ps
+aclk      415 ps      303 ps      237 ps
+pclk      445 ps      323 ps      253 ps
+scan_clk  405 ps      307 ps      252 ps
+========  ==========  ==========  ==========
+
+mclk spreads over 317 to 342 ps at SS and 184 to 204 ps at FF across its
+13,869 flops. The trunk, its taps and the figures per region are in the
+specification, section Clock trunk and regional gates.
+
+Pin order
+=========
+
+The pin order is ``flow/pin_order.cfg``, and the layout places each group of
+ports evenly between two fractions of its edge, in the order listed. East
+and west pins are on M4 and count from south to north, north and south pins
+are on M5 and count from west to east. Within a bus the bits run from bit 0
+upwards in the direction of the group. Channel 1 mirrors channel 0 about the
+trunk, so its groups run from the trunk towards the south edge, and two
+copies of the block can be routed alike. Positions are the pin centres on
+the 137.322 x 206.010 um die.
+
+==========  =====  ====================  ==========  ===============================================
+edge        layer  span (um)             pitch (um)  ports in order
+==========  =====  ====================  ==========  ===============================================
+west        M4     109.9 to 199.1        1.44        ch0_req_valid, ch0_req_ready, ch0_req_write,
+                                                     ch0_req_rank, ch0_req_bank[3:0], ch0_req_row,
+                                                     ch0_req_col, ch0_req_id, ch0_req_qos,
+                                                     ch0_cpl_valid, ch0_cpl_ready, ch0_cpl_write,
+                                                     ch0_cpl_id
+west        M4     96.1 down to 6.9      1.44        the same ports of channel 1, from the trunk
+                                                     southwards
+west        M4     102.7, 103.3          0.63        aclk, arst_n
+east        M4     110.8 to 198.2        3.36        ch0_dfi_init_complete, ch0_dfi_init_start,
+                                                     ch0_dfi_frequency, ch0_dfi_reset_n,
+                                                     ch0_dfi_cs, ch0_dfi_address,
+                                                     ch0_dfi_wrdata_en, ch0_dfi_rddata_en,
+                                                     ch0_dfi_wck_en, ch0_dfi_dram_clk_disable
+east        M4     95.2 down to 7.8      3.36        the same ports of channel 1, from the trunk
+                                                     southwards
+east        M4     102.7, 103.3          0.63        mclk, mrst_n
+south       M5     41.8 to 61.2          1.21        ch0_dp_valid, ch0_dp_write, ch0_dp_stale,
+                                                     ch0_dp_rank, ch0_dp_credit, ch0_dp_id
+south       M5     76.1 to 95.5          1.21        the same ports of channel 1
+north       M5     41.5 to 95.8          0.66        pclk, prst_n, apb_psel, apb_penable,
+                                                     apb_pwrite, apb_pready, apb_pslverr,
+                                                     apb_paddr, then apb_pwdata and apb_prdata
+                                                     bit by bit in turn (1.32 um a pair)
+north       M5     3.3 to 134.0          1.0         scan_clk, scan_mode, scan_en, then scan_in
+                                                     and scan_out bit by bit in turn, 0 to 15
+                                                     west of the APB group and 16 to 31 east of it
+==========  =====  ====================  ==========  ===============================================
 
 Resets
 ======
@@ -72,6 +138,16 @@ together with every clock running. All three must be asserted whenever
 ``scan_mode`` changes, because the root clock muxes are not glitch-free. The
 data path behind the descriptor port must be reset with mrst_n, because the
 scheduler's descriptor credits return to 4 at mrst_n.
+
+Around shift mode the order is: assert mrst_n, arst_n and prst_n, set
+``scan_mode`` to 1, shift, set ``scan_mode`` to 0, and release the resets,
+each held for its minimum length with its functional clock running. In shift
+mode the reset synchronizers are bypassed, so the three resets reach their
+flops directly from the pins.
+
+What each port shows during and after each reset, and at the edge where a
+reset asserts, is given in the interface manual, section Resets. The
+register map is in the interface manual, section Register map.
 
 Scan
 ====
@@ -183,3 +259,14 @@ Every port is constrained with a BUFx2_ASAP7_75t_R driver and a 4 fF load.
 Every input goes into a register and every output comes from one, each within
 a few microns of its pin, so the chip's wire to the other end of each
 interface gets the remainder of the period less these delays.
+
+Register files
+==============
+
+The eight register files are the kit's fakeregfile_32x46, which has no layout
+and only a typical timing view. Sign-off derates every path through them by
+10% and marks those paths as estimates. The power and IR-drop figures give
+each register file 1.0 mW plus its view's leakage in place of the view's own
+energy (see Power). A product memory must replace them with the same pins on
+the left edge (M4), the same 6.08 x 16.8 um outline and a hold requirement of
+at most the kit view's, and the block must then be timed again.
