@@ -30,4 +30,9 @@ sign-off 1             routed, GDS     +81.8       0           +9.1       0     
                                                                                                       sign-off
 sign-off 2             routed, GDS     +81.8       0           +9.1       0         0      11,158     First routed layout and full
                                                                                                       sign-off
+depth 25               synthesis       -1          n/a         n/a        n/a       n/a    13,003     Second freeze: refresh
+                                                                                                      priority and queue depth 25
+place 6, half copies   placement       -29.6       -1,241      +18.6      n/a       n/a    13,003     Second freeze
+t25a, half copies      routed          +58.3       0           +7.5       0         0      n/a        Second freeze
+s4, second freeze      routed, GDS     +73.7       0           +12.3      0         0      14,840     Second freeze
 =====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
