@@ -1022,6 +1022,31 @@ module dmc_sched_tb;
     end
   endtask
 
+  // Every entry of each queue opens its own bank and issues its CAS with every row and column bit set,
+  // and then with every bit clear on the complementary rank and bank. The credits are held until each
+  // entry has been written, so that the requests take the entries in turn.
+  task automatic address_entries_case();
+    for (int write = 0; write < 2; write++) begin
+      for (int ones = 1; ones >= 0; ones--) begin
+        exhaust_credits();
+        for (int channel = 0; channel < 2; channel++) begin
+          for (int k = 0; k < 32; k++) begin
+            if (ones)
+              void'(send(channel, write[0], k / 16, k % 16, 18'h3FFFF, 6'h3F));
+            else
+              void'(send(channel, write[0], 1 - k / 16, 15 - k % 16, 0, 0));
+          end
+        end
+        while (backlog(0) > 0 || backlog(1) > 0)
+          @(posedge aclk);
+        #300ns;
+        set_credit_hold(0, 0);
+        set_credit_hold(1, 0);
+        drain_all(5000.0, "address bits in every entry");
+      end
+    end
+  endtask
+
   task automatic test_latency();
     int worst [2];
     int samples [2];
@@ -1043,6 +1068,7 @@ module dmc_sched_tb;
       fail("too few unheld activates to measure the idle latency");
     $display("FIGURE idle_act_latency %0d", figure);
     address_bits_case();
+    address_entries_case();
   endtask
 
   // resets
@@ -1122,7 +1148,7 @@ module dmc_sched_tb;
       stale = board_of(channel).stale_issued - base_stale[channel];
       if (stale != old[channel] || !fresh[channel].done)
         fail($sformatf("ch%0d %0d stale descriptors for %0d old requests, new request %s", channel, stale,
-                       old[channel], fresh[channel].done ? "completed" : "not completed"));
+                       old[channel], fresh[channel].done ? string'("completed") : string'("not completed")));
     end
   endtask
 
@@ -1291,7 +1317,7 @@ module dmc_sched_tb;
       wait_port_open(0, opened[0]);
       wait_port_open(1, opened[1]);
       drain_all(8000.0, $sformatf("fabric reset %0d half cycles into the %s crossing", step,
-                                  completion_side ? "completion" : "request"));
+                                  completion_side ? string'("completion") : string'("request")));
     join
     for (int channel = 0; channel < 2; channel++) begin
       if (request[channel].done && request[channel].done_time > asserted)
@@ -1560,26 +1586,100 @@ module dmc_sched_tb;
     drain_all(5000.0, "mode register write under streams to every bank group");
   endtask
 
-  // Requests of one row fill entries 0 to count - 1 of one queue while the credits are held, and a
-  // request of the other direction to that row must wait for the youngest of them. A write waiting
-  // on reads is put first by the write age limit of 0 once it is free, and a read waiting on writes
-  // starts its own drain, so a dependency on an older entry shows as a CAS out of arrival order.
-  task automatic youngest_entry_case(input bit write_first);
-    reg_write(REG_POLICY1, 32'h0040_0000);
-    for (int count = 1; count <= 23; count++) begin
+  // entries that one queue takes while the descriptor credits are held
+  task automatic queue_capacity(output int capacity);
+    logic [31:0] value;
+    exhaust_credits();
+    for (int k = 0; k < 40; k++)
+      void'(send(0, 1'b0, 0, 14, 16'h7E0, k));
+    while (backlog(0) > 0)
+      @(posedge aclk);
+    #200ns;
+    reg_read(REG_QSTAT, value);
+    capacity = int'(value[5:0]);
+    set_credit_hold(0, 0);
+    set_credit_hold(1, 0);
+    drain_all(5000.0, "queue capacity");
+    $display("read queue takes %0d entries", capacity);
+  endtask
+
+  // A request of one row waits for the youngest older entry of its row in the other queue, whatever
+  // the entry indices. With the credits held, fillers take entries 0 to young, older entries of the row
+  // take the entries above, and the fillers then issue, so that the younger entries of the row that
+  // follow reuse entries 0 to young. The request of the other direction comes last, and the credits let
+  // the older entries and the first younger one issue. Everything goes to rank 1, the rank of the
+  // credit-spending reads, so that no rank switch lets a younger entry issue before the fillers.
+  //
+  // A request freed too early is still held behind the rest of its row by the turnaround and by the
+  // rule that reads go first, so the set stretches tccd_l to 16 and cuts twtr to 8. A read waiting on
+  // writes starts a drain that ends when its awaited write has issued, and then meets twtr before the
+  // next write meets tccd_l. A write waiting on reads sits in a drain that a write count of 1 keeps on,
+  // and a write X to another bank group, sent once the first younger read has issued, takes the slot at
+  // trtw and holds the reads off by twtr. A dependency on any entry but the youngest therefore shows as
+  // a CAS out of arrival order.
+  task automatic youngest_entry_case(input bit write_first, input int capacity);
+    if (write_first) begin
+      reg_write(REG_POLICY0, 32'h0008_3F08);
+      reg_write(REG_POLICY1, 32'h0040_03FF);
+    end else begin
+      reg_write(REG_POLICY0, 32'h0000_0108);
+    end
+    for (int young = 0; young < capacity - 3; young++) begin
+      dmc_request fillers [2][$];
+      dmc_request first_younger [2];
+      int row;
+      row = 16'h780 + young;
+      // the bank of X opened ahead, so that X is ready in time
+      for (int channel = 0; channel < 2; channel++)
+        void'(send(channel, 1'b0, 1, 0, 16'h7A0, 0));
+      drain_all(5000.0, "bank of X");
       exhaust_credits();
       for (int channel = 0; channel < 2; channel++) begin
-        for (int k = 0; k < count; k++)
-          void'(send(channel, write_first, channel, 12, 16'h780 + count, k));
-        void'(send(channel, !write_first, channel, 12, 16'h780 + count, 0));
+        for (int k = 0; k <= young; k++)
+          fillers[channel].push_back(send(channel, write_first, 1, 13, 16'h7C0, k));
+        for (int k = young + 1; k < capacity - 3; k++)
+          void'(send(channel, write_first, 1, 12, row, k));
+      end
+      while (backlog(0) > 0 || backlog(1) > 0)
+        @(posedge aclk);
+      #150ns;
+      grant_credits(0, young + 1);
+      grant_credits(1, young + 1);
+      foreach (fillers[0][k])
+        wait_issued(fillers[0][k], 3000.0, "filler");
+      foreach (fillers[1][k])
+        wait_issued(fillers[1][k], 3000.0, "filler");
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int k = 0; k <= young; k++) begin
+          dmc_request younger;
+          younger = send(channel, write_first, 1, 12, row, 32 + k);
+          if (k == 0)
+            first_younger[channel] = younger;
+        end
+        void'(send(channel, !write_first, 1, 12, row, 0));
       end
       while (backlog(0) > 0 || backlog(1) > 0)
         @(posedge aclk);
       #100ns;
-      set_credit_hold(0, 0);
-      set_credit_hold(1, 0);
-      drain_all(5000.0, $sformatf("request behind %0d entries of its row", count));
+      grant_credits(0, capacity - 3 - young);
+      grant_credits(1, capacity - 3 - young);
+      fork
+        begin
+          wait_issued(first_younger[0], 3000.0, "first younger entry");
+          if (!write_first)
+            void'(send(0, 1'b1, 1, 0, 16'h7A0, young % 64));
+          set_credit_hold(0, 0);
+        end
+        begin
+          wait_issued(first_younger[1], 3000.0, "first younger entry");
+          if (!write_first)
+            void'(send(1, 1'b1, 1, 0, 16'h7A0, young % 64));
+          set_credit_hold(1, 0);
+        end
+      join
+      drain_all(5000.0, $sformatf("request behind entries 0 to %0d of its row", young));
     end
+    reg_write(REG_POLICY0, 32'h0008_1008);
     reg_write(REG_POLICY1, 32'h0040_0100);
   endtask
 
@@ -1587,6 +1687,8 @@ module dmc_sched_tb;
   task automatic test_ordering();
     dmc_request first;
     dmc_request read1;
+    dmc_timing timing;
+    int capacity;
     reg_write(REG_POLICY0, 32'h0008_1008);
 
     // same rows across queues with mixed qos
@@ -1659,8 +1761,16 @@ module dmc_sched_tb;
     end
 
     held_marks_case();
-    youngest_entry_case(0);
-    youngest_entry_case(1);
+    queue_capacity(capacity);
+    timing = timing_for(base_period);
+    timing.value[TCCD_L] = 16;
+    timing.value[TWTR_S] = 8;
+    timing.value[TWTR_L] = 8;
+    write_set(2, timing, base_period);
+    switch_set(2);
+    youngest_entry_case(0, capacity);
+    youngest_entry_case(1, capacity);
+    switch_set(1);
     urgency_case(0);
     urgency_case(1);
     same_address_case(0);
@@ -1739,13 +1849,15 @@ module dmc_sched_tb;
 
   // On idle ranks ordinary refresh takes each REFpb soon after it is owed. A frequency change clears the
   // debt at SRE and restarts the interval at SRX, so the k-th REFpb after SRX is owed k intervals later.
-  // txsr is cut to 20 so that the first intervals end after it.
+  // txsr is cut to 20 so that the first intervals end after it, and the interval to 128 to see every
+  // pair twice in a short run.
   task automatic idle_refresh_case();
     dmc_timing timing;
     int interval;
     int allowance;
     timing = timing_for(base_period);
     timing.value[TXSR] = 20;
+    timing.value[TREFIPB] = 128;
     write_set(2, timing, base_period);
     interval = timing.value[TREFIPB];
     allowance = 8;
@@ -1938,11 +2050,14 @@ module dmc_sched_tb;
     drain_all(5000.0, "after low power");
   endtask
 
-  // overdue PRE behind row hits
+  // Overdue PRE behind row hits, with the miss in each queue entry in turn. With the credits held,
+  // requests to rank 1 fill the entries below the miss and two hits of its bank come just before it.
+  // The hits hold the row open whether or not they can issue, so only pre_age lets the PRE through
+  // before the credits return.
   task automatic overdue_precharge_case();
-    dmc_request miss [2];
     dmc_timing timing;
     int pre_age;
+    int capacity;
     // An urgent refresh of the bank's pair would close the bank in time without pre_age. A frequency
     // change clears the debt that the read stream left, and a long interval keeps it low.
     timing = timing_for(base_period);
@@ -1951,36 +2066,64 @@ module dmc_sched_tb;
     switch_set(2);
     pre_age = 16;
     reg_write(REG_POLICY2, pre_age);
-    for (int channel = 0; channel < 2; channel++)
-      void'(send(channel, 1'b0, 0, 3, 16'hD00, 0));
-    drain_all(5000.0, "overdue PRE setup");
-    record_commands(1);
-    // few hits wait at a time, so that the miss reaches its queue entry within a few cycles of its transfer
-    for (int k = 0; k < 400; k++) begin
-      aclk_cycles(2);
-      for (int channel = 0; channel < 2; channel++) begin
-        if (backlog(channel) == 0 && board_of(channel).unissued() < 6)
-          void'(send(channel, 1'b0, 0, 3, 16'hD00, k % 64));
-        if (k == 100)
-          miss[channel] = send(channel, 1'b0, 0, 3, 16'hD01, 5);
+    queue_capacity(capacity);
+    for (int write = 0; write < 2; write++) begin
+      for (int entry = 2; entry <= capacity - 3; entry++) begin
+        dmc_request miss [2];
+        int hit_row;
+        hit_row = 16'hD00 + 2 * entry + 64 * write;
+        for (int channel = 0; channel < 2; channel++)
+          void'(send(channel, write[0], 0, 3, hit_row, 0));
+        drain_all(5000.0, "overdue PRE setup");
+        exhaust_credits();
+        record_commands(1);
+        for (int channel = 0; channel < 2; channel++) begin
+          for (int k = 0; k < entry - 2; k++)
+            void'(send(channel, write[0], 1, k % 16, 16'hDA0, k));
+          void'(send(channel, write[0], 0, 3, hit_row, 1));
+          void'(send(channel, write[0], 0, 3, hit_row, 2));
+          miss[channel] = send(channel, write[0], 0, 3, hit_row + 1, 5);
+        end
+        while (miss[0].accept_time == 0.0 || miss[1].accept_time == 0.0)
+          @(posedge aclk);
+        // a refresh between rounds may have closed the bank, so tras of its next activate counts too,
+        // and so does twr of the write that opened the row
+        for (int channel = 0; channel < 2; channel++) begin
+          dmc_channel_model model;
+          longint precharge;
+          longint opened;
+          longint limit;
+          model = model_of(channel);
+          timing = model.timing;
+          for (int cycles = 0; cycles < 1000; cycles++) begin
+            precharge = first_command(channel, C_PREPB, 0, 3, miss[channel].accept_slot);
+            opened = -1;
+            foreach (model.history[k])
+              if (model.history[k].kind == C_ACT2 && model.history[k].rank == 0 && model.history[k].bank == 3 &&
+                  (precharge < 0 || model.history[k].slot < precharge))
+                opened = model.history[k].slot;
+            // the miss waits from its entry write, edge 2, about 8 slots after its transfer
+            limit = miss[channel].accept_slot + 8 + pre_age;
+            if (opened + timing.value[TRAS] > limit)
+              limit = opened + timing.value[TRAS];
+            if (model.write_slot[0][3] + timing.value[TWR] > limit && model.write_slot[0][3] < miss[channel].accept_slot)
+              limit = model.write_slot[0][3] + timing.value[TWR];
+            limit += 8;
+            if (precharge >= 0 || (model.bank_open[0][3] && model.now > limit))
+              break;
+            @(posedge mclk);
+          end
+          if (precharge < 0 || precharge > limit)
+            fail($sformatf("ch%0d PRE for the %s row miss in entry %0d in slot %0d, accepted in slot %0d, limit %0d",
+                           channel, write ? string'("write") : string'("read"), entry, precharge,
+                           miss[channel].accept_slot, limit));
+        end
+        record_commands(0);
+        set_credit_hold(0, 0);
+        set_credit_hold(1, 0);
+        drain_all(5000.0, "overdue PRE");
       end
     end
-    drain_all(5000.0, "overdue PRE");
-    for (int channel = 0; channel < 2; channel++) begin
-      longint precharge;
-      longint limit;
-      dmc_timing timing;
-      timing = model_of(channel).timing;
-      // the miss waits from its entry write, edge 2, about 8 slots after its transfer
-      limit = miss[channel].accept_slot + 8 + pre_age +
-              (timing.value[TWR] > timing.value[TRTP] ? timing.value[TWR] : timing.value[TRTP]) + 8;
-      precharge = first_command(channel, C_PREPB, 0, 3, miss[channel].accept_slot);
-      $display("ch%0d row miss accepted in slot %0d, PRE of its bank in slot %0d, limit %0d", channel,
-               miss[channel].accept_slot, precharge, limit);
-      if (precharge < 0 || precharge > limit)
-        fail($sformatf("ch%0d PRE for the row miss in slot %0d, limit %0d", channel, precharge, limit));
-    end
-    record_commands(0);
     reg_write(REG_POLICY2, 32'h0000_0080);
     switch_set(1);
   endtask
@@ -2091,7 +2234,7 @@ module dmc_sched_tb;
                          closed, slot));
         else if (precharge < 0 || precharge > limit)
           fail($sformatf("ch%0d %s row miss in queue slot %0d accepted in slot %0d, PRE of its bank in slot %0d, limit %0d",
-                         channel, write ? "write" : "read", slot, miss[channel].accept_slot, precharge, limit));
+                         channel, write ? string'("write") : string'("read"), slot, miss[channel].accept_slot, precharge, limit));
       end
       record_commands(0);
       set_credit_hold(0, 0);
@@ -2477,8 +2620,8 @@ module dmc_sched_tb;
       error_limit = limit;
     case (test)
       "workload": watchdog_ns = 80000.0;
-      "dfs", "ordering", "starvation": watchdog_ns = 150000.0;
-      "reset_crossing": watchdog_ns = 200000.0;
+      "dfs", "starvation": watchdog_ns = 150000.0;
+      "reset_crossing", "ordering": watchdog_ns = 200000.0;
       default: watchdog_ns = 60000.0;
     endcase
     $display("test %s, seed %0d", test, seed);
