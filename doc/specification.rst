@@ -262,8 +262,8 @@ A CAS candidate must have its row-hit bit set, its bank open with ``trcd``
 met, no dependency, a descriptor credit, room for 8 completion words, and the
 tCCD, turnaround and rank-switch gaps met. Outside a write drain reads go
 before writes, and a write is chosen only when no read is ready. During a
-drain writes go first and a read is eligible only when it is marked
-held-for-write. A CAS to a rank other than the last one waits for ``trank``,
+drain a read is eligible only when it is marked held-for-write, and such
+reads go before writes, since the writes of their rows wait for them. A CAS to a rank other than the last one waits for ``trank``,
 and a CAS to an unsynced rank waits for a CAS-WS and ``twcksync``. A rank with
 ready work that has waited ``rank_age`` cycles behind the other rank wins the
 next rank switch.
