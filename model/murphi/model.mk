@@ -4,26 +4,37 @@ MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 
 # checked configurations, each a model with some of its constants changed
-model_configs := request_protocol picker_pipeline picker_depth3 picker_waits
+model_configs := request_protocol picker_pipeline picker_depth3 picker_waits picker_stream picker_stream_two_banks picker_stream_quiet
 
 request_protocol_source := request_protocol
 picker_pipeline_source := picker_pipeline
+picker_pipeline_settings := DEBT_URGENT=3 DEBT_LIMIT=4
 picker_depth3_source := picker_pipeline
 picker_depth3_settings := DEPTH=3 ALLOW_DFS=false ALLOW_REFRESH=false ALLOW_URGENT=false
 picker_waits_source := picker_pipeline
-picker_waits_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false
+picker_waits_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false CHECK_DEBT=true
+picker_stream_source := picker_pipeline
+picker_stream_settings := CHECK_WAITS=true CHECK_PROGRESS=false CHECK_DEBT=true ALLOW_DFS=false ALLOW_URGENT=false \
+  STREAM=true STREAM_ROWS=true WRITE_DEPTH=1 WAIT_LIMIT=10
+picker_stream_two_banks_source := picker_pipeline
+picker_stream_two_banks_settings := $(picker_stream_settings) BANKS=2 DEPTH=1
+picker_stream_quiet_source := picker_pipeline
+picker_stream_quiet_settings := CHECK_WAITS=true CHECK_PROGRESS=true ALLOW_DFS=false ALLOW_URGENT=false \
+  STREAM=true WRITE_DEPTH=1 WAIT_LIMIT=10 QUIET_LIMIT=21
 
 # longer run, outside make model: the precharge of one bank against commands to the other
 picker_waits_two_banks_source := picker_pipeline
-picker_waits_two_banks_settings := $(picker_waits_settings) BANKS=2 WAIT_LIMIT=16
-picker_waits_two_banks_timeout := 900
+picker_waits_two_banks_settings := $(picker_waits_settings) CHECK_DEBT=false DEBT_URGENT=3 DEBT_LIMIT=4 BANKS=2 WAIT_LIMIT=16
+picker_waits_two_banks_timeout := 1800
 
 # each rule of the specification taken out, with the error that the checker must report
 model_faults := \
   protocol_no_dependency protocol_no_credit protocol_no_completion_room \
   protocol_no_epoch_hold protocol_no_port_hold \
   picker_no_late_qualify picker_no_pick_to_new_entry picker_no_urgent_marks \
-  picker_no_held_marks picker_no_overdue_block
+  picker_no_held_marks picker_no_overdue_block \
+  picker_no_cas_gap picker_no_cas_gap_debt picker_no_cas_gap_quiet \
+  picker_urgent_below_act picker_urgent_below_act_debt
 
 protocol_no_dependency_source := request_protocol
 protocol_no_dependency_settings := ROW_DEPENDENCY=false
@@ -64,6 +75,26 @@ picker_no_held_marks_expect := CAS passes an older request on its row
 picker_no_overdue_block_source := picker_pipeline
 picker_no_overdue_block_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false OVERDUE_PRE_BLOCKS_CAS=false
 picker_no_overdue_block_expect := overdue precharge waits a bounded time
+
+picker_no_cas_gap_source := picker_pipeline
+picker_no_cas_gap_settings := $(picker_stream_settings) CAS_GAP=false DEPTH=1
+picker_no_cas_gap_expect := urgent refresh waits a bounded time
+
+picker_no_cas_gap_debt_source := picker_pipeline
+picker_no_cas_gap_debt_settings := $(picker_stream_settings) CAS_GAP=false CHECK_WAITS=false DEPTH=1
+picker_no_cas_gap_debt_expect := refresh debt past the postponement limit
+
+picker_no_cas_gap_quiet_source := picker_pipeline
+picker_no_cas_gap_quiet_settings := $(picker_stream_quiet_settings) CAS_GAP=false CHECK_WAITS=false
+picker_no_cas_gap_quiet_expect := a request waits without end in a quiet run
+
+picker_urgent_below_act_source := picker_pipeline
+picker_urgent_below_act_settings := $(picker_stream_settings) URGENT_ABOVE_ACT=false DEPTH=1
+picker_urgent_below_act_expect := urgent refresh waits a bounded time
+
+picker_urgent_below_act_debt_source := picker_pipeline
+picker_urgent_below_act_debt_settings := $(picker_stream_settings) URGENT_ABOVE_ACT=false CHECK_WAITS=false DEPTH=1
+picker_urgent_below_act_debt_expect := refresh debt past the postponement limit
 
 model_setting = -e 's/^  $(word 1,$(subst =, ,$(1))): .*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
 

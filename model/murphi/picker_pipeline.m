@@ -14,6 +14,9 @@ const
   DEBT_URGENT: 6;
   DEBT_LIMIT: 8;
   CHECK_DEBT: false;
+
+  -- once refresh is urgent, the next refresh interval ends no sooner than INTERVAL edges in
+  -- which the pair's timers allow commands, the measure of the urgent wait
   INTERVAL: 3 * WAIT_LIMIT;
   STREAM: false;
   STREAM_ROWS: false;
@@ -663,12 +666,6 @@ begin
       assert bank[ob].state = IDLE "REFpb to a pair with a bank not precharged";
       bank[ob].state := REFRESHING;
     end;
-    if debt > 0 then
-      debt := debt - 1;
-    end;
-    if debt < DEBT_URGENT then
-      undefine interval_edges;
-    end;
     urgent_wait := 0;
   elsif pick.command = SRE then
     for ob: Bank do
@@ -1046,6 +1043,15 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
         all_ready := false;
       end;
     end;
+
+    -- a REFpb reaching the DFI settles its owed refresh before an interval ends at this edge
+    if pick.command = REF & debt > 0 then
+      debt := debt - 1;
+      if debt < DEBT_URGENT then
+        undefine interval_edges;
+      end;
+    end;
+
     -- refresh interval, counted in the same edges as the urgent wait
     if CHECK_DEBT & refresh_urgent() & dfs != PARKED & all_ready then
       if interval_edges < INTERVAL then
