@@ -194,8 +194,12 @@ read stream of the testbench workload run, and each register file draws
 1.0 mW and its view's leakage. The kit's register file view is a placeholder
 whose clock pins alone would draw about 5 mW a macro, so its internal power is
 left out of the copy that the IR-drop run reads. Of the 3% drop allowed on each rail (18.9 mV at 0.63 V), the block's
-own grid is designed for 2%, and 1% (6.3 mV) is left to the chip grid between
-the bumps and these points. Feed points at a wider pitch move drop from the
+own grid was designed for 2%, leaving 1% (6.3 mV) to the chip grid between
+the bumps and these points. The released layout draws 33.2 mW in the read
+stream and drops 2.69% on VDD (16.9 mV) and 2.39% on VSS (run s3), so only
+0.31% (2.0 mV) is left to the chip grid on VDD. The block's drop adds to the
+chip's, and the chip must either feed the straps at these points with almost
+no drop of its own or add feed points between them. Feed points at a wider pitch move drop from the
 chip's share into the block's.
 
 Start-up after mrst_n
