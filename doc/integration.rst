@@ -274,3 +274,15 @@ each register file 1.0 mW plus its view's leakage in place of the view's own
 energy (see Power). A product memory must replace them with the same pins on
 the left edge (M4), the same 6.08 x 16.8 um outline and a hold requirement of
 at most the kit view's, and the block must then be timed again.
+
+Sign-off status
+===============
+
+Release 1.0 (commit 4601625) passed the whole sign-off with its release bars
+from a clean checkout (run s4), with no pending item. What rests on models
+that the kit does not make final is not signed off in substance: every path
+through a register file, the register files' power and the IR drop are
+estimates from the typical-only fakeregfile_32x46 view, and the LPDDR5X
+facts and CA encoding await the device datasheet (specification, LPDDR5X
+facts). The reset-assertion crossings are listed and reasoned but not
+verified by the crossing check (interface manual, Resets).

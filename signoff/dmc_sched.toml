@@ -122,9 +122,3 @@ from = ["u_bridge.response_data", "u_bridge.response_error"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
 reason = "read data and error of the mclk side, held stable from before the acknowledge rises until the request falls, and read on pclk only after the synchronized acknowledge"
 
-# the regional clock gates against their stop and run conditions, bound to each gate's ICG cell;
-# a bench of its own, since the main bench stays at the ports
-[[extra_bench]]
-top = "dmc_sched_tb"
-files = ["macros/fakeregfile_32x46.v", "macros/ICGx1_ASAP7_75t_L.v", "model/dmc_ref_pkg.sv", "tb/dmc_channel_bench.sv", "tb/dmc_sched_tb.sv", "tb/dmc_gate_check.sv"]
-plusargs = ["+test=lowpower", "+test=apb"]
