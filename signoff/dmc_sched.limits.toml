@@ -85,3 +85,8 @@ min = 500
 [[goal]]
 figure = "bench_max_idle_act_latency"
 max = 6
+
+# outline fixed at the second RTL freeze: 137.322 x 206.010 um, the 1.5:1 rectangle at 56% utilization (requirements: Interfaces and outline; Targets)
+[[goal]]
+figure = "die_area_um2"
+max = 28290
