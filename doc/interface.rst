@@ -241,6 +241,7 @@ address                     name         domain
 0x01C                       POLICY2      mclk
 0x020                       MRW          mclk
 0x024                       QSTAT        mclk
+0x028                       REFSTAT      mclk
 0x100 + 0x80*set + 4*index  TSET         mclk
 ==========================  ===========  =============================
 
@@ -283,8 +284,20 @@ QSTAT     [5:0]    ch0_read_count       RO      0           entries in the chann
 QSTAT     [13:8]   ch0_write_count      RO      0           entries in the channel 0 write queue
 QSTAT     [21:16]  ch1_read_count       RO      0           entries in the channel 1 read queue
 QSTAT     [29:24]  ch1_write_count      RO      0           entries in the channel 1 write queue
+REFSTAT   [0]      ch0_rank0_overrun    W1C     0           more than 8 REFpb owed to channel 0 rank 0
+REFSTAT   [1]      ch0_rank1_overrun    W1C     0           more than 8 REFpb owed to channel 0 rank 1
+REFSTAT   [2]      ch1_rank0_overrun    W1C     0           more than 8 REFpb owed to channel 1 rank 0
+REFSTAT   [3]      ch1_rank1_overrun    W1C     0           more than 8 REFpb owed to channel 1 rank 1
 TSET      [11:0]   value                RW      see below   timing parameter ``index`` of set ``set``
 ========  =======  ===================  ======  ==========  ====================================================
+
+A REFSTAT flag is set in the cycle in which an interval ends with 8 REFpb
+already owed to its rank and no REFpb is picked, and again in every cycle in
+which more than 8 are owed. Writing 1 to a flag clears it, unless the flag is
+set again in the cycle in which the clear takes effect, and the set wins. A
+read returns the flags as they stand when the access is decided in the mclk
+domain, so a flag set later in the same access shows at the next read. With every set in its legal range no
+flag is ever set (specification, Refresh debt).
 
 A TSET value has the width of its
 parameter, and bits above that width are ignored on writes and read as 0.
@@ -341,7 +354,7 @@ index  name       width  range     reset  meaning                               
 11     trtp       5      1-31      9      read CAS to PRE, same bank                      2 + tRTP 7.5 ns
 12     trfcpb     9      1-511     126    REFpb to ACT-1 of either bank of the pair       tRFCpb 140 ns
 13     tpbr2pbr   8      1-255     81     REFpb to REFpb, same rank                       tpbR2pbR 90 ns
-14     trefipb    12     16-4095   97     interval between REFpb commands of a rank       tREFI 3.9 us / 8 at 200 MHz
+14     trefipb    12     16-4095   97     interval between REFpb commands of a rank       tREFI 3.9 us / 8 at 200 MHz, legal from B
 15     trank      4      2-15      3      CAS to CAS on the other rank                    the project's rank-switch gap, set from the PHY
 16     twcksync   5      1-31      6      CAS-WS to the first CAS of that rank            the project's WCK lead, set from the PHY
 17     twckidle   8      1-255     40     idle slots of a synced rank before WCK stop     200 ns at 200 MHz
@@ -358,8 +371,10 @@ index  name       width  range     reset  meaning                               
 The minimums of ``trcd`` and ``tras`` keep the row-hit bits of the queues
 correct (see the specification, section Channel pipeline). The minimum of
 ``trank`` keeps two BL16 bursts of different ranks from overlapping on the
-data bus, and that of ``trefipb`` keeps slots free for other commands between
-refreshes.
+data bus. ``trefipb`` is legal only from the bound B that the specification
+derives from the other values of its set (section Refresh debt), which is 97
+for the reset values. The register accepts values from 16, and a set below B
+can owe the DRAM more than 8 REFpb, which REFSTAT reports.
 
 ``rl`` and ``wl`` have no value that is safe at every frequency, because they
 must equal the latencies programmed into the DRAM and the PHY. Their reset

@@ -316,16 +316,82 @@ both banks of its pair precharged, holds ACT-1 to both for ``trfcpb``, and
 counts as an activate for ``trrd`` and ``tfaw``. Ordinary refresh takes a slot
 only when nothing else is ready. At 6 owed REFpb the refresh becomes urgent:
 no ACT-1 or CAS goes to the banks of the due pair, its open banks are
-precharged with the priority of urgent refresh, and the REFpb follows. At most
-8 REFpb are owed, which is the DRAM's postponement limit, and the debt
-saturates there. An urgent refresh
-waits only for its pair's timers (``twr`` or ``trtp``, ``tras``, ``trp``,
-``tpbr2pbr``) and a few slots for each of its commands, far less than the
-two ``trefipb`` intervals (878 slots at 900 MHz) that would take the debt from
-6 to 8, provided ``trefipb`` is set at or above ``tpbr2pbr`` as the DRAM's
-own figures give. The debt lives in the ungated rank tracker, so it keeps
-counting while bank state is stopped, and it is cleared at SRE. Refresh starts
-with the first setting of CTRL.start after mrst_n.
+precharged with the priority of urgent refresh, and the REFpb follows. The
+debt lives in the ungated rank tracker, so it keeps counting while bank state
+is stopped. It is cleared at SRE, and counting starts again from the start of
+an interval at SRX. Refresh starts with the first setting of CTRL.start after
+mrst_n.
+
+Refresh debt
+------------
+
+The debt is counted exactly. An interval that ends in the slot of a REFpb
+leaves it unchanged, and the count runs up to 15. The DRAM may postpone at
+most 8 REFpb, so an interval that ends with 8 already owed, and without a
+REFpb in its slot, sets the rank's overrun flag in REFSTAT (interface manual,
+Register map). The flag stays set until software writes 1 to it, and it is
+set again at once while more than 8 are still owed. When the flag is set and
+cleared in the same cycle, it stays set. At 15 owed the interval is held at
+its end until the next REFpb, so the count never drops an owed REFpb, even
+with timings outside their legal range. An overrun means that the DRAM has
+gone without refreshes that it needed, and software must treat the rank's
+contents as lost.
+
+The wait of an urgent refresh is bounded by the timing set. Count from the
+interval end that makes the debt 6. The REFpb of the due pair then waits for
+three things, which run side by side:
+
+* ``tpbr2pbr`` from the rank's previous REFpb,
+* the precharge of each open bank of the pair, which waits for ``tras``,
+  ``twr`` or ``trtp`` of that bank's last command, and then ``trp``,
+* PDX when the rank is in power-down, after ``tcspd``, and then ``txp``.
+
+After these, ``trrd`` and ``tfaw`` can still hold it, because ACT-1 to other
+banks may be picked while the REFpb waits for its own timers. Four ACT-1 take
+at least 3 ``trrd``, so this adds at most the larger of ``trrd`` and ``tfaw``
+less 3 ``trrd``. Each urgent command that is ready is picked within 9 slots in
+which its timers allow it, which is the wait that the picker model proves
+under a CAS stream that never pauses (Model checking). The model has one rank,
+and 2 more slots are allowed for rank commands of the other rank. The wait is
+therefore at most
+
+  B = max(tpbr2pbr, max(tras, twr, trtp) + trp + 18, tcspd + txp + 9)
+  + max(trrd, tfaw - 3 trrd) + 11
+
+slots. When ``trefipb`` is at least B, each urgent REFpb issues before the next
+interval ends. The debt then never passes 6, since it falls to 5 with the
+REFpb and the next interval end brings it back to 6, and the overrun flag is
+never set. The two intervals between 6 and the DRAM's limit cover a frequency
+change, which holds refresh from the start of its drain until the SRE that
+clears the debt. The drain takes at most ``max(tras, twr, trtp) + trp`` and
+the data latency of the last CAS, which is less than one interval in every set
+below.
+
+The legal range of ``trefipb`` is therefore B to 4095 for the set's own
+values. The register accepts values from 16, and a set below its legal range
+can overrun, which the flag reports. B at the reset values is 97, so the reset
+value of 97 lies in the range with no slots to spare. The operating points of
+LPDDR5X from 200 to 900 MHz give the following, with every delay rounded up
+from the figures of the interface manual (Timing-set parameters), ``twr``
+taken at the write latency of 7,200 MT/s in every set, and ``trefipb`` as
+tREFI/8 (487.5 ns) rounded down.
+
+=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ====  ===  =======
+mclk     data rate   ``trefipb``  tpbr2pbr   tras   trp   twr    trtp  trrd  tfaw  B    spare
+=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ====  ===  =======
+900 MHz  7,200 MT/s  438          81         38     19    44     9     5     18    97   341
+800 MHz  6,400 MT/s  390          72         34     17    41     8     4     16    91   299
+688 MHz  5,500 MT/s  335          62         29     15    37     8     4     14    85   250
+533 MHz  4,266 MT/s  259          48         23     12    32     6     3     11    76   183
+400 MHz  3,200 MT/s  195          36         17     9     27     5     2     8     67   128
+267 MHz  2,133 MT/s  130          25         12     6     23     5     2     6     60   70
+200 MHz  1,600 MT/s  97           18         9      5     20     4     1     4     55   42
+reset    any         97           81         38     19    44     9     5     18    97   0
+=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ====  ===  =======
+
+``txp`` and ``tcspd`` are 7.5 ns in every set, which keeps their term below
+the others. A device with a longer ``tpbr2pbr`` or ``twr`` than these needs its
+own B checked against its ``trefipb``.
 
 Low power
 =========
