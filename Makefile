@@ -5,7 +5,7 @@ BUILD ?= build
 CONFIG := signoff/dmc_sched.toml
 SIGNOFF_THREADS ?= 14
 
-.PHONY: all ci lock bench early signoff signoff-scripts picture macro-views clean
+.PHONY: all ci lock bench early signoff signoff-scripts picture macro-views clean eco-src
 
 all: place
 
@@ -18,6 +18,23 @@ include tools/views.mk
 
 lock:
 	signoff lock
+
+# release 1.1: the frozen sources of release 1.0 with the patches of eco/ applied, in a copy
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model macros tests
+
+eco-src: $(ECO_SRC)/applied
+
+$(BUILD)/eco/src.sum: flow-force
+	@mkdir -p $(dir $@) && find $(ECO_COPIED) eco -type f | sort | xargs sha256sum > $@.new && \
+		if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO_SRC)/applied: $(BUILD)/eco/src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
 
 # register file view for sign-off, with the specification's power in place of the kit's placeholder
 MACRO_VIEW := $(BUILD)/macros/fakeregfile_32x46.lib

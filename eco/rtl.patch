@@ -1,0 +1,232 @@
+diff --git a/rtl/dmc_channel.sv b/rtl/dmc_channel.sv
+index d0dab18..4f7fcb8 100644
+--- a/rtl/dmc_channel.sv
++++ b/rtl/dmc_channel.sv
+@@ -73,7 +73,9 @@ module dmc_channel #(
+   input  logic [7:0]     mrw_data,
+   output logic           mrw_done,
+   output logic [5:0]     read_count,
+-  output logic [5:0]     write_count
++  output logic [5:0]     write_count,
++  input  logic [1:0]     overrun_clear,
++  output logic [1:0]     refresh_overrun
+ );
+ 
+   // Fabric epoch, toggled by each fabric reset. It is cleared only when both domains are
+@@ -213,6 +215,8 @@ module dmc_channel #(
+     .old_epoch_pending      (old_epoch_pending),
+     .read_count             (read_count),
+     .write_count            (write_count),
++    .overrun_clear          (overrun_clear),
++    .refresh_overrun        (refresh_overrun),
+     .dp_valid               (dp_valid),
+     .dp_write               (dp_write),
+     .dp_stale               (dp_stale),
+diff --git a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
+index 45af78c..dda9dd3 100644
+--- a/rtl/dmc_channel_core.sv
++++ b/rtl/dmc_channel_core.sv
+@@ -40,6 +40,8 @@ module dmc_channel_core #(
+   output logic                        old_epoch_pending,
+   output logic [5:0]                  read_count,
+   output logic [5:0]                  write_count,
++  input  logic [1:0]                  overrun_clear,
++  output logic [1:0]                  refresh_overrun,
+   output logic                        dp_valid,
+   output logic                        dp_write,
+   output logic                        dp_stale,
+@@ -610,7 +612,9 @@ module dmc_channel_core #(
+       .self_refresh         (self_refresh[r]),
+       .clock_disable        (clock_disable[r]),
+       .bank_quiet           (bank_quiet[r]),
+-      .timers_busy          (tracker_busy[r])
++      .timers_busy          (tracker_busy[r]),
++      .overrun_clear        (overrun_clear[r]),
++      .refresh_overrun      (refresh_overrun[r])
+     );
+   end
+ 
+diff --git a/rtl/dmc_pkg.sv b/rtl/dmc_pkg.sv
+index 9952c2f..7ac5bae 100644
+--- a/rtl/dmc_pkg.sv
++++ b/rtl/dmc_pkg.sv
+@@ -180,6 +180,7 @@ package dmc_pkg;
+   localparam int PAIRS = 8;
+   localparam int BANK_GROUPS = 4;
+   localparam int REFRESH_DEBT_MAX = 8;
++  localparam int REFRESH_DEBT_FULL = 15;
+   localparam int REFRESH_DEBT_URGENT = 6;
+ 
+   // data path
+diff --git a/rtl/dmc_rank_tracker.sv b/rtl/dmc_rank_tracker.sv
+index 38c14bc..abc37b3 100644
+--- a/rtl/dmc_rank_tracker.sv
++++ b/rtl/dmc_rank_tracker.sv
+@@ -43,7 +43,9 @@ module dmc_rank_tracker #(
+   output logic                              self_refresh,
+   output logic                              clock_disable,
+   output logic                              bank_quiet,
+-  output logic                              timers_busy
++  output logic                              timers_busy,
++  input  logic                              overrun_clear,
++  output logic                              refresh_overrun
+ );
+ 
+   import dmc_pkg::*;
+@@ -356,22 +358,36 @@ module dmc_rank_tracker #(
+   // the interval end is compared a cycle early against the next count
+   logic interval_due;
+ 
+-  assign interval_tick = counting & interval_due;
+-  assign interval_next = (!counting || interval_tick) ? '0 : interval + 12'd1;
++  // An interval that ends with the count full waits at its end for the next REFpb, so
++  // the count never drops an owed REFpb. The overrun flag has been set long before.
++  logic debt_full;
++  logic interval_hold;
++  logic refresh_taken;
++
++  assign debt_full = debt == 4'(REFRESH_DEBT_FULL);
++  assign interval_hold = interval_due & debt_full & ~pick_refresh;
++  assign interval_tick = counting & interval_due & ~interval_hold;
++  assign interval_next = (!counting || interval_tick) ? '0 : interval_hold ? interval : interval + 12'd1;
++  assign refresh_taken = pick_refresh & ((debt != '0) | interval_tick);
+ 
+   always_comb begin
+     debt_next = debt;
+-    if (interval_tick && debt != 4'(REFRESH_DEBT_MAX)) begin
+-      debt_next = debt_next + 4'd1;
++    if (interval_tick && !refresh_taken) begin
++      debt_next = debt + 4'd1;
+     end
+-    if (pick_refresh && debt_next != '0) begin
+-      debt_next = debt_next - 4'd1;
++    if (refresh_taken && !interval_tick) begin
++      debt_next = debt - 4'd1;
+     end
+     if (mine && pick.command == CMD_SRE) begin
+       debt_next = '0;
+     end
+   end
+ 
++  // overrun: more REFpb owed than the DRAM may postpone, held until software clears it
++  logic overrun_next;
++
++  assign overrun_next = (debt_next > 4'(REFRESH_DEBT_MAX)) | (refresh_overrun & ~overrun_clear);
++
+   assign pointer_next = pointer + 3'(pick_refresh);
+ 
+   // what the rank wants next
+@@ -541,6 +557,7 @@ module dmc_rank_tracker #(
+       interval <= '0;
+       interval_due <= (tset.trefipb <= 12'd1);
+       debt <= '0;
++      refresh_overrun <= 1'b0;
+       pointer <= '0;
+       clock_disable <= 1'b0;
+       bank_quiet <= 1'b0;
+@@ -561,6 +578,7 @@ module dmc_rank_tracker #(
+       interval <= interval_next;
+       interval_due <= (interval_next >= tset.trefipb - 12'd1);
+       debt <= debt_next;
++      refresh_overrun <= overrun_next;
+       pointer <= pointer_next;
+       clock_disable <= clockstop_enable & low_power_next & ~exit_wanted & ~exit_registered;
+       bank_quiet <= low_power_next & ~exit_wanted;
+diff --git a/rtl/dmc_reg_bridge.sv b/rtl/dmc_reg_bridge.sv
+index 5f1d436..9bb94a1 100644
+--- a/rtl/dmc_reg_bridge.sv
++++ b/rtl/dmc_reg_bridge.sv
+@@ -55,7 +55,10 @@ module dmc_reg_bridge (
+   input  logic [5:0]  ch0_read_count,
+   input  logic [5:0]  ch0_write_count,
+   input  logic [5:0]  ch1_read_count,
+-  input  logic [5:0]  ch1_write_count
++  input  logic [5:0]  ch1_write_count,
++  // refresh overrun flags, rank 0 and 1 of channel 0, then of channel 1
++  input  logic [3:0]  refresh_overrun,
++  output logic [3:0]  overrun_clear
+ );
+ 
+   localparam logic [11:0] ADDRESS_CTRL = 12'h008;
+@@ -66,6 +69,7 @@ module dmc_reg_bridge (
+   localparam logic [11:0] ADDRESS_POLICY2 = 12'h01C;
+   localparam logic [11:0] ADDRESS_MRW = 12'h020;
+   localparam logic [11:0] ADDRESS_QSTAT = 12'h024;
++  localparam logic [11:0] ADDRESS_REFSTAT = 12'h028;
+ 
+   typedef enum logic [1:0] {
+     IDLE,
+@@ -156,6 +160,9 @@ module dmc_reg_bridge (
+           decode_data = {2'd0, ch1_write_count, 2'd0, ch1_read_count, 2'd0, ch0_write_count, 2'd0, ch0_read_count};
+           decode_error = hold_write;
+         end
++        ADDRESS_REFSTAT: begin
++          decode_data = {28'd0, refresh_overrun};
++        end
+         default: begin
+           decode_error = 1'b1;
+         end
+@@ -257,6 +264,17 @@ module dmc_reg_bridge (
+     end
+   end
+ 
++  // refresh overrun flags, cleared by writing 1
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      overrun_clear <= 4'd0;
++    end else if (execute_write && (hold_address == ADDRESS_REFSTAT)) begin
++      overrun_clear <= hold_data[3:0];
++    end else begin
++      overrun_clear <= 4'd0;
++    end
++  end
++
+   // mode register write, busy until the addressed channel reports it sent
+   always_ff @(posedge clk) begin
+     if (rst) begin
+diff --git a/rtl/dmc_sched.sv b/rtl/dmc_sched.sv
+index c6868f8..445f419 100644
+--- a/rtl/dmc_sched.sv
++++ b/rtl/dmc_sched.sv
+@@ -186,6 +186,8 @@ module dmc_sched #(
+   logic [5:0]  ch0_write_count;
+   logic [5:0]  ch1_read_count;
+   logic [5:0]  ch1_write_count;
++  logic [3:0]  refresh_overrun;
++  logic [3:0]  overrun_clear;
+ 
+   dmc_reg_bridge u_bridge (
+     .clk                    (mclk_root),
+@@ -229,7 +231,9 @@ module dmc_sched #(
+     .ch0_read_count         (ch0_read_count),
+     .ch0_write_count        (ch0_write_count),
+     .ch1_read_count         (ch1_read_count),
+-    .ch1_write_count        (ch1_write_count)
++    .ch1_write_count        (ch1_write_count),
++    .refresh_overrun        (refresh_overrun),
++    .overrun_clear          (overrun_clear)
+   );
+ 
+   // timing sets and frequency change
+@@ -343,7 +347,9 @@ module dmc_sched #(
+     .mrw_data               (mrw_data),
+     .mrw_done               (mrw_done[0]),
+     .read_count             (ch0_read_count),
+-    .write_count            (ch0_write_count)
++    .write_count            (ch0_write_count),
++    .overrun_clear          (overrun_clear[1:0]),
++    .refresh_overrun        (refresh_overrun[1:0])
+   );
+ 
+   dmc_channel #(
+@@ -411,7 +417,9 @@ module dmc_sched #(
+     .mrw_data               (mrw_data),
+     .mrw_done               (mrw_done[1]),
+     .read_count             (ch1_read_count),
+-    .write_count            (ch1_write_count)
++    .write_count            (ch1_write_count),
++    .overrun_clear          (overrun_clear[3:2]),
++    .refresh_overrun        (refresh_overrun[3:2])
+   );
+ 
+ endmodule
