@@ -246,6 +246,9 @@ own timers (``txp``, ``tcspd``, the MRW pair, one CAS-WS for each rank switch).
 With urgent refresh above CAS, each urgent PRE and REFpb cost the CAS stream a
 slot, and the workload lost 2% of its rate.
 
+A critical refresh (section Refresh) holds every CAS and MRW of the channel
+and the rank commands of the other rank, so that class 4 takes the slot.
+
 An urgent refresh command of the channel that is ready counts as a hold by
 refresh for the activate latency of the Channel pipeline section. Each one
 ahead of an ACT-1 delays it by up to two slots, since a ready CAS may take the
@@ -318,9 +321,23 @@ only when nothing else is ready. At 6 owed REFpb the refresh becomes urgent:
 no ACT-1 or CAS goes to the banks of the due pair, its open banks are
 precharged with the priority of urgent refresh, and the REFpb follows. The
 debt lives in the ungated rank tracker, so it keeps counting while bank state
-is stopped. It is cleared at SRE, and counting starts again from the start of
-an interval at SRX. Refresh starts with the first setting of CTRL.start after
-mrst_n.
+is stopped. Refresh starts with the first setting of CTRL.start after mrst_n.
+
+At 7 owed the refresh becomes critical. From the cycle after the debt reaches
+7, the channel holds every CAS of both ranks, every MRW, and every rank
+command of the other rank, and the rank itself holds its ACT-1. Only ACT-2
+and MRW-2 of commands already picked, the rank's own rank commands (PDX, SRX,
+SRE, CAS-WS, WCK stop), refresh commands of either rank and ACT-1 of the other
+rank can then take a slot, so the REFpb waits only for its own timers. The
+holds end when a REFpb brings the debt below 7, or when the rank is to enter
+self-refresh.
+
+The debt is kept through self-refresh. Counting stops from SRE, since the
+DRAM refreshes itself, and starts again from the start of an interval at SRX,
+when the REFpb still owed are issued as ordinary or urgent refresh. Whether
+the DRAM carries postponed refreshes across self-refresh could not be checked
+here (LPDDR5X facts), and a REFpb issued after SRX is safe either way, as a
+pulled-in refresh.
 
 Refresh debt
 ------------
@@ -332,62 +349,56 @@ REFpb in its slot, sets the rank's overrun flag in REFSTAT (interface manual,
 Register map). The flag stays set until software writes 1 to it, and it is
 set again at once while more than 8 are still owed. When the flag is set and
 cleared in the same cycle, it stays set. At 15 owed the interval is held at
-its end until the next REFpb, so the count never drops an owed REFpb, even
-with timings outside their legal range. An overrun means that the DRAM has
-gone without refreshes that it needed, and software must treat the rank's
+its end until the next REFpb, so the count does not wrap. Interval ends past
+15 owed are then not counted, which can happen only with ``trefipb`` below its
+legal range, and the flag is set long before. An overrun means that the DRAM
+has gone without refreshes that it needed, and software must treat the rank's
 contents as lost.
 
-The wait of an urgent refresh is bounded by the timing set. Count from the
-interval end that makes the debt 6. The REFpb of the due pair then waits for
-three things, which run side by side:
+The wait of a critical refresh is bounded by the timing set. Count from the
+interval end that makes the debt 7. The holds act on the ready flags two
+cycles later. The REFpb of the due pair then waits for the longest of
 
 * ``tpbr2pbr`` from the rank's previous REFpb,
-* the precharge of each open bank of the pair, which waits for ``tras``,
-  ``twr`` or ``trtp`` of that bank's last command, and then ``trp``,
-* PDX when the rank is in power-down, after ``tcspd``, and then ``txp``.
+* the precharge of each open bank of the pair, after ``tras``, ``twr`` or
+  ``trtp`` of the bank's last command and, for a rank in power-down, after
+  ``tcspd``, PDX and ``txp``, then ``trp`` from the second PRE,
+* ``tfaw`` from the last ACT-1 of the rank picked before the holds.
 
-After these, ``trrd`` and ``tfaw`` can still hold it, because ACT-1 to other
-banks may be picked while the REFpb waits for its own timers. Four ACT-1 take
-at least 3 ``trrd``, so this adds at most the larger of ``trrd`` and ``tfaw``
-less 3 ``trrd``. Each urgent command that is ready is picked within 9 slots in
-which its timers allow it, which is the wait that the picker model proves
-under a CAS stream that never pauses (Model checking). The model has one rank,
-and 2 more slots are allowed for rank commands of the other rank. The wait is
-therefore at most
+Slots in which the REFpb is ready but another command is picked are at most
+two for ACT-2 and MRW-2, three for the other rank's own PRE, PRE and REFpb,
+which go first only when that rank is 0, and two for the rank's own CAS-WS and
+WCK stop. With the two cycles before the holds act, the wait is at most
 
-  B = max(tpbr2pbr, max(tras, twr, trtp) + trp + 18, tcspd + txp + 9)
-  + max(trrd, tfaw - 3 trrd) + 11
+  B = max(tpbr2pbr, max(tras, twr, trtp, tcspd + txp + 1) + trp + 2, tfaw + 2) + 9
 
-slots. When ``trefipb`` is at least B, each urgent REFpb issues before the next
-interval ends. The debt then never passes 6, since it falls to 5 with the
-REFpb and the next interval end brings it back to 6, and the overrun flag is
-never set. The two intervals between 6 and the DRAM's limit cover a frequency
-change, which holds refresh from the start of its drain until the SRE that
-clears the debt. The drain takes at most ``max(tras, twr, trtp) + trp`` and
-the data latency of the last CAS, which is less than one interval in every set
-below.
+slots. When ``trefipb`` is at least B, each critical REFpb issues at or before
+the next interval end, so the debt never passes 7 and the overrun flag is
+never set, whatever the traffic. The debt reaches 7 only when an urgent
+refresh, which ranks below CAS, has waited a whole interval. The interval
+between 7 and the DRAM's limit is left for what the bound does not count.
 
 The legal range of ``trefipb`` is therefore B to 4095 for the set's own
 values. The register accepts values from 16, and a set below its legal range
-can overrun, which the flag reports. B at the reset values is 97, so the reset
-value of 97 lies in the range with no slots to spare. The operating points of
+can overrun, which the flag reports. B at the reset values is 90, so the reset
+value of 97 lies in the range with 7 slots to spare. The operating points of
 LPDDR5X from 200 to 900 MHz give the following, with every delay rounded up
 from the figures of the interface manual (Timing-set parameters), ``twr``
 taken at the write latency of 7,200 MT/s in every set, and ``trefipb`` as
 tREFI/8 (487.5 ns) rounded down.
 
-=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ====  ===  =======
-mclk     data rate   ``trefipb``  tpbr2pbr   tras   trp   twr    trtp  trrd  tfaw  B    spare
-=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ====  ===  =======
-900 MHz  7,200 MT/s  438          81         38     19    44     9     5     18    97   341
-800 MHz  6,400 MT/s  390          72         34     17    41     8     4     16    91   299
-688 MHz  5,500 MT/s  335          62         29     15    37     8     4     14    85   250
-533 MHz  4,266 MT/s  259          48         23     12    32     6     3     11    76   183
-400 MHz  3,200 MT/s  195          36         17     9     27     5     2     8     67   128
-267 MHz  2,133 MT/s  130          25         12     6     23     5     2     6     60   70
-200 MHz  1,600 MT/s  97           18         9      5     20     4     1     4     55   42
-reset    any         97           81         38     19    44     9     5     18    97   0
-=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ====  ===  =======
+=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ===  =======
+mclk     data rate   ``trefipb``  tpbr2pbr   tras   trp   twr    trtp  tfaw  B    spare
+=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ===  =======
+900 MHz  7,200 MT/s  438          81         38     19    44     9     18    90   348
+800 MHz  6,400 MT/s  390          72         34     17    41     8     16    81   309
+688 MHz  5,500 MT/s  335          62         29     15    37     8     14    71   264
+533 MHz  4,266 MT/s  259          48         23     12    32     6     11    57   202
+400 MHz  3,200 MT/s  195          36         17     9     27     5     8     47   148
+267 MHz  2,133 MT/s  130          25         12     6     23     5     6     40   90
+200 MHz  1,600 MT/s  97           18         9      5     20     4     4     36   61
+reset    any         97           81         38     19    44     9     18    90   7
+=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ===  =======
 
 ``txp`` and ``tcspd`` are 7.5 ns in every set, which keeps their term below
 the others. A device with a longer ``tpbr2pbr`` or ``twr`` than these needs its
@@ -707,6 +718,11 @@ power-down entry and exit (tCSPD, tXP),      Power-down, self-refresh
 self-refresh entry and exit (tSR, tXSR),
 all banks precharged before SRE
 timing figures of the reset set              AC timing tables
+at most 8 REFpb may be postponed, and a      Refresh command, refresh postponement
+REFpb issued early counts as pulled in
+whether postponed REFpb carry across         Self-refresh
+self-refresh (the design keeps them, which
+is safe either way)
 ===========================================  ===============================================
 
 The project's CA encoding in the interface manual was not checked against the

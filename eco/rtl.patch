@@ -23,7 +23,7 @@ index d0dab18..4f7fcb8 100644
      .dp_write               (dp_write),
      .dp_stale               (dp_stale),
 diff --git a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
-index 45af78c..dda9dd3 100644
+index 45af78c..de6be73 100644
 --- a/rtl/dmc_channel_core.sv
 +++ b/rtl/dmc_channel_core.sv
 @@ -40,6 +40,8 @@ module dmc_channel_core #(
@@ -35,45 +35,68 @@ index 45af78c..dda9dd3 100644
    output logic                        dp_valid,
    output logic                        dp_write,
    output logic                        dp_stale,
-@@ -610,7 +612,9 @@ module dmc_channel_core #(
+@@ -549,6 +551,7 @@ module dmc_channel_core #(
+   logic [1:0]             bank_quiet;
+   logic [1:0]             self_refresh;
+   logic [1:0]             tracker_busy;
++  logic [1:0]             refresh_critical;
+   logic [1:0]             rank_clk;
+ 
+   assign rank_clk = {rank1_clk, rank0_clk};
+@@ -610,7 +613,11 @@ module dmc_channel_core #(
        .self_refresh         (self_refresh[r]),
        .clock_disable        (clock_disable[r]),
        .bank_quiet           (bank_quiet[r]),
 -      .timers_busy          (tracker_busy[r])
 +      .timers_busy          (tracker_busy[r]),
 +      .overrun_clear        (overrun_clear[r]),
-+      .refresh_overrun      (refresh_overrun[r])
++      .refresh_overrun      (refresh_overrun[r]),
++      .hold_for_refresh     (|refresh_critical),
++      .refresh_critical     (refresh_critical[r])
      );
    end
  
 diff --git a/rtl/dmc_pkg.sv b/rtl/dmc_pkg.sv
-index 9952c2f..7ac5bae 100644
+index 9952c2f..122725d 100644
 --- a/rtl/dmc_pkg.sv
 +++ b/rtl/dmc_pkg.sv
-@@ -180,6 +180,7 @@ package dmc_pkg;
+@@ -180,7 +180,9 @@ package dmc_pkg;
    localparam int PAIRS = 8;
    localparam int BANK_GROUPS = 4;
    localparam int REFRESH_DEBT_MAX = 8;
 +  localparam int REFRESH_DEBT_FULL = 15;
    localparam int REFRESH_DEBT_URGENT = 6;
++  localparam int REFRESH_DEBT_CRITICAL = 7;
  
    // data path
+   localparam int DP_CREDITS = 4;
 diff --git a/rtl/dmc_rank_tracker.sv b/rtl/dmc_rank_tracker.sv
-index 38c14bc..abc37b3 100644
+index 38c14bc..393a6ac 100644
 --- a/rtl/dmc_rank_tracker.sv
 +++ b/rtl/dmc_rank_tracker.sv
-@@ -43,7 +43,9 @@ module dmc_rank_tracker #(
+@@ -43,11 +43,20 @@ module dmc_rank_tracker #(
    output logic                              self_refresh,
    output logic                              clock_disable,
    output logic                              bank_quiet,
 -  output logic                              timers_busy
 +  output logic                              timers_busy,
 +  input  logic                              overrun_clear,
-+  output logic                              refresh_overrun
++  output logic                              refresh_overrun,
++  input  logic                              hold_for_refresh,
++  output logic                              refresh_critical
  );
  
    import dmc_pkg::*;
-@@ -356,22 +358,36 @@ module dmc_rank_tracker #(
+ 
++  // an MRW waits while a refresh of the channel is critical
++  logic mrw_wanted;
++
++  assign mrw_wanted = mrw_request & ~hold_for_refresh;
++
+   // pick decode
+   logic       mine;
+   logic       pick_act1;
+@@ -356,22 +365,33 @@ module dmc_rank_tracker #(
    // the interval end is compared a cycle early against the next count
    logic interval_due;
  
@@ -100,11 +123,11 @@ index 38c14bc..abc37b3 100644
      end
 -    if (pick_refresh && debt_next != '0) begin
 -      debt_next = debt_next - 4'd1;
+-    end
+-    if (mine && pick.command == CMD_SRE) begin
+-      debt_next = '0;
 +    if (refresh_taken && !interval_tick) begin
 +      debt_next = debt - 4'd1;
-     end
-     if (mine && pick.command == CMD_SRE) begin
-       debt_next = '0;
      end
    end
  
@@ -116,19 +139,95 @@ index 38c14bc..abc37b3 100644
    assign pointer_next = pointer + 3'(pick_refresh);
  
    // what the rank wants next
-@@ -541,6 +557,7 @@ module dmc_rank_tracker #(
+@@ -388,19 +408,28 @@ module dmc_rank_tracker #(
+ 
+   assign refresh_pending = (debt_next != '0) & refresh_enable & ctrl_start;
+   assign refresh_urgent = refresh_pending & (debt_next >= 4'(REFRESH_DEBT_URGENT));
++
+   assign self_refresh_wanted = dfs_drain
+-                             | (selfrefresh_enable & ctrl_start & ~has_work & ~mrw_request
++                             | (selfrefresh_enable & ctrl_start & ~has_work & ~mrw_wanted
+                                 & idle_sr_reached);
+-  assign powerdown_wanted = powerdown_enable & ctrl_start & ~has_work & ~mrw_request & ~refresh_urgent
++  assign powerdown_wanted = powerdown_enable & ctrl_start & ~has_work & ~mrw_wanted & ~refresh_urgent
+                           & ~self_refresh_wanted & idle_pd_reached;
+   assign wck_stop_wanted = wck_on_next & ~known_work & wck_idle_reached;
+ 
++  // A critical refresh holds every CAS, MRW and rank command of the other rank in the channel,
++  // and the ACT-1 of its own rank, so that its wait is bounded by its timers alone. Self-refresh
++  // ends it, since the DRAM then refreshes itself.
++  logic refresh_critical_next;
++
++  assign refresh_critical_next = refresh_pending & (debt_next >= 4'(REFRESH_DEBT_CRITICAL))
++                               & ~self_refresh_wanted & ~self_refresh_next;
++
+   always_comb begin
+     exit_wanted = 1'b0;
+     if (powered_down_next) begin
+-      exit_wanted = has_work | mrw_request | refresh_urgent | self_refresh_wanted;
++      exit_wanted = has_work | mrw_wanted | refresh_urgent | self_refresh_wanted;
+     end else if (self_refresh_next) begin
+-      exit_wanted = ~dfs_drain & (has_work | mrw_request | dfs_refresh_next);
++      exit_wanted = ~dfs_drain & (has_work | mrw_wanted | dfs_refresh_next);
+     end
+   end
+ 
+@@ -414,12 +443,12 @@ module dmc_rank_tracker #(
+   logic synced;
+ 
+   assign synced = wck_on_next & sync_ready;
+-  assign act_ready_next = rank_ready & trrd_ready & |faw_ready & ~self_refresh_wanted & ~mrw_request;
++  assign act_ready_next = rank_ready & trrd_ready & |faw_ready & ~self_refresh_wanted & ~mrw_wanted & ~refresh_critical;
+ 
+   always_comb begin
+     for (int g = 0; g < BANK_GROUPS; g++) begin
+-      read_ready_next[g] = rank_ready & synced & ~mrw_request & read_rank_ready & read_group_ready[g];
+-      write_ready_next[g] = rank_ready & synced & ~mrw_request & write_rank_ready & write_group_ready[g];
++      read_ready_next[g] = rank_ready & synced & ~mrw_wanted & ~hold_for_refresh & read_rank_ready & read_group_ready[g];
++      write_ready_next[g] = rank_ready & synced & ~mrw_wanted & ~hold_for_refresh & write_rank_ready & write_group_ready[g];
+     end
+   end
+ 
+@@ -507,12 +536,12 @@ module dmc_rank_tracker #(
+       command_next = CMD_PDX;
+     end else if (self_refresh_next && exit_wanted && residency_ready && !clock_disable) begin
+       command_next = CMD_SRX;
+-    end else if (rank_ready && (self_refresh_wanted || powerdown_wanted || mrw_request) && any_open && all_pre_ready) begin
++    end else if (rank_ready && (self_refresh_wanted || powerdown_wanted || mrw_wanted) && any_open && all_pre_ready) begin
+       command_next = CMD_PREAB;
+     end else if (rank_ready && self_refresh_wanted && all_precharged && &pair_ready && data_idle
+                  && (dfs_drain || !wck_on_next)) begin
+       command_next = CMD_SRE;
+-    end else if (rank_ready && mrw_request && !any_open) begin
++    end else if (rank_ready && mrw_wanted && !any_open) begin
+       command_next = CMD_MRW1;
+     end else if (rank_ready && !wck_on_next && known_work && ctrl_start && !dfs_drain) begin
+       command_next = CMD_CASWS;
+@@ -523,6 +552,9 @@ module dmc_rank_tracker #(
+     end else begin
+       command_valid_next = 1'b0;
+     end
++    if (hold_for_refresh && !refresh_critical) begin
++      command_valid_next = 1'b0;
++    end
+   end
+ 
+   // CK runs again from the cycle that registers an exit, even if the reason for it goes away
+@@ -541,6 +573,8 @@ module dmc_rank_tracker #(
        interval <= '0;
        interval_due <= (tset.trefipb <= 12'd1);
        debt <= '0;
 +      refresh_overrun <= 1'b0;
++      refresh_critical <= 1'b0;
        pointer <= '0;
        clock_disable <= 1'b0;
        bank_quiet <= 1'b0;
-@@ -561,6 +578,7 @@ module dmc_rank_tracker #(
+@@ -561,6 +595,8 @@ module dmc_rank_tracker #(
        interval <= interval_next;
        interval_due <= (interval_next >= tset.trefipb - 12'd1);
        debt <= debt_next;
 +      refresh_overrun <= overrun_next;
++      refresh_critical <= refresh_critical_next;
        pointer <= pointer_next;
        clock_disable <= clockstop_enable & low_power_next & ~exit_wanted & ~exit_registered;
        bank_quiet <= low_power_next & ~exit_wanted;
