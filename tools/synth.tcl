@@ -42,9 +42,16 @@ foreach instance [get_cells -hierarchical -filter "ref_name =~ dmc_sync* || ref_
 }
 close $listing
 
+# an ECO build follows the operators and polarities of the release it patches
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+
 set stages $output/stages
 file delete -force $stages
-synthesize -stages $stages
+synthesize -stages $stages {*}$like
+report_choices > $output/choices.txt
 
 report_results > $output/results.txt
 report_cell_usage > $output/cells.txt
