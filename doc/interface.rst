@@ -372,7 +372,7 @@ The minimums of ``trcd`` and ``tras`` keep the row-hit bits of the queues
 correct (see the specification, section Channel pipeline). The minimum of
 ``trank`` keeps two BL16 bursts of different ranks from overlapping on the
 data bus. ``trefipb`` is legal only from the bound B that the specification
-derives from the other values of its set (section Refresh debt), which is 90
+derives from the other values of its set (section Refresh debt), which is 95
 for the reset values. The register accepts values from 16, and a set below B
 can owe the DRAM more than 8 REFpb, which REFSTAT reports.
 

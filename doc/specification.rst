@@ -323,14 +323,14 @@ precharged with the priority of urgent refresh, and the REFpb follows. The
 debt lives in the ungated rank tracker, so it keeps counting while bank state
 is stopped. Refresh starts with the first setting of CTRL.start after mrst_n.
 
-At 7 owed the refresh becomes critical. From the cycle after the debt reaches
-7, the channel holds every CAS of both ranks, every MRW, and every rank
-command of the other rank, and the rank itself holds its ACT-1. Only ACT-2
-and MRW-2 of commands already picked, the rank's own rank commands (PDX, SRX,
-SRE, CAS-WS, WCK stop), refresh commands of either rank and ACT-1 of the other
-rank can then take a slot, so the REFpb waits only for its own timers. The
-holds end when a REFpb brings the debt below 7, or when the rank is to enter
-self-refresh.
+At 7 owed the refresh becomes critical. The channel then holds every CAS of
+both ranks, through the same enable that waits for descriptor credits, every
+MRW, and every rank command of the other rank. Only ACT-2 and MRW-2 of
+commands already picked, the rank's own rank commands (PDX, SRX, SRE, CAS-WS,
+WCK stop), refresh commands of either rank, ACT-1 and PRE can then take a
+slot, and ACT-1 and PRE rank below the urgent refresh, so the REFpb waits
+only for timers. The holds end when a REFpb brings the debt below 7, or when
+the rank is to enter self-refresh.
 
 The debt is kept through self-refresh. Counting stops from SRE, since the
 DRAM refreshes itself, and starts again from the start of an interval at SRX,
@@ -356,21 +356,26 @@ has gone without refreshes that it needed, and software must treat the rank's
 contents as lost.
 
 The wait of a critical refresh is bounded by the timing set. Count from the
-interval end that makes the debt 7. The holds act on the ready flags two
-cycles later. The REFpb of the due pair then waits for the longest of
+interval end that makes the debt 7. The holds act two cycles later, since the
+critical flag and the CAS enable are registers. The REFpb of the due pair
+then waits for the longer of
 
 * ``tpbr2pbr`` from the rank's previous REFpb,
 * the precharge of each open bank of the pair, after ``tras``, ``twr`` or
   ``trtp`` of the bank's last command and, for a rank in power-down, after
   ``tcspd``, PDX and ``txp``, then ``trp`` from the second PRE,
-* ``tfaw`` from the last ACT-1 of the rank picked before the holds.
 
-Slots in which the REFpb is ready but another command is picked are at most
-two for ACT-2 and MRW-2, three for the other rank's own PRE, PRE and REFpb,
-which go first only when that rank is 0, and two for the rank's own CAS-WS and
-WCK stop. With the two cycles before the holds act, the wait is at most
+and then for ``trrd`` and ``tfaw``. ACT-1 of the rank may still be picked
+while the REFpb waits for its own timers, and four ACT-1 take at least 3
+``trrd``, so this adds at most the larger of ``trrd`` and ``tfaw`` less 3
+``trrd``. Slots in which the REFpb is ready but another command is picked are
+at most two for ACT-2 and MRW-2, three for the other rank's own PRE, PRE and
+REFpb, which go first only when that rank is 0, and two for the rank's own
+CAS-WS and WCK stop. With the two cycles before the holds act, the wait is at
+most
 
-  B = max(tpbr2pbr, max(tras, twr, trtp, tcspd + txp + 1) + trp + 2, tfaw + 2) + 9
+  B = max(tpbr2pbr, max(tras, twr, trtp, tcspd + txp + 1) + trp + 2)
+  + max(trrd, tfaw - 3 trrd) + 9
 
 slots. When ``trefipb`` is at least B, each critical REFpb issues at or before
 the next interval end, so the debt never passes 7 and the overrun flag is
@@ -380,25 +385,25 @@ between 7 and the DRAM's limit is left for what the bound does not count.
 
 The legal range of ``trefipb`` is therefore B to 4095 for the set's own
 values. The register accepts values from 16, and a set below its legal range
-can overrun, which the flag reports. B at the reset values is 90, so the reset
-value of 97 lies in the range with 7 slots to spare. The operating points of
+can overrun, which the flag reports. B at the reset values is 95, so the reset
+value of 97 lies in the range with 2 slots to spare. The operating points of
 LPDDR5X from 200 to 900 MHz give the following, with every delay rounded up
 from the figures of the interface manual (Timing-set parameters), ``twr``
 taken at the write latency of 7,200 MT/s in every set, and ``trefipb`` as
 tREFI/8 (487.5 ns) rounded down.
 
-=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ===  =======
-mclk     data rate   ``trefipb``  tpbr2pbr   tras   trp   twr    trtp  tfaw  B    spare
-=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ===  =======
-900 MHz  7,200 MT/s  438          81         38     19    44     9     18    90   348
-800 MHz  6,400 MT/s  390          72         34     17    41     8     16    81   309
-688 MHz  5,500 MT/s  335          62         29     15    37     8     14    71   264
-533 MHz  4,266 MT/s  259          48         23     12    32     6     11    57   202
-400 MHz  3,200 MT/s  195          36         17     9     27     5     8     47   148
-267 MHz  2,133 MT/s  130          25         12     6     23     5     6     40   90
-200 MHz  1,600 MT/s  97           18         9      5     20     4     4     36   61
-reset    any         97           81         38     19    44     9     18    90   7
-=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ===  =======
+=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ====  ===  =======
+mclk     data rate   ``trefipb``  tpbr2pbr   tras   trp   twr    trtp  trrd  tfaw  B    spare
+=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ====  ===  =======
+900 MHz  7,200 MT/s  438          81         38     19    44     9     5     18    95   343
+800 MHz  6,400 MT/s  390          72         34     17    41     8     4     16    85   305
+688 MHz  5,500 MT/s  335          62         29     15    37     8     4     14    75   260
+533 MHz  4,266 MT/s  259          48         23     12    32     6     3     11    60   199
+400 MHz  3,200 MT/s  195          36         17     9     27     5     2     8     49   146
+267 MHz  2,133 MT/s  130          25         12     6     23     5     2     6     42   88
+200 MHz  1,600 MT/s  97           18         9      5     20     4     1     4     37   60
+reset    any         97           81         38     19    44     9     5     18    95   2
+=======  ==========  ===========  =========  =====  ====  =====  ====  ====  ====  ===  =======
 
 ``txp`` and ``tcspd`` are 7.5 ns in every set, which keeps their term below
 the others. A device with a longer ``tpbr2pbr`` or ``twr`` than these needs its

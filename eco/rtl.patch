@@ -23,7 +23,7 @@ index d0dab18..4f7fcb8 100644
      .dp_write               (dp_write),
      .dp_stale               (dp_stale),
 diff --git a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
-index 45af78c..de6be73 100644
+index 45af78c..ed2161a 100644
 --- a/rtl/dmc_channel_core.sv
 +++ b/rtl/dmc_channel_core.sv
 @@ -40,6 +40,8 @@ module dmc_channel_core #(
@@ -56,6 +56,24 @@ index 45af78c..de6be73 100644
      );
    end
  
+@@ -752,7 +759,7 @@ module dmc_channel_core #(
+     end
+   end
+ 
+-  // CAS only against a descriptor credit and completion space
++  // CAS only against a descriptor credit and completion space, and never while a refresh is critical
+   logic credit_ready_next;
+   logic cpl_space;
+   logic cas_enable;
+@@ -763,7 +770,7 @@ module dmc_channel_core #(
+       cas_enable <= 1'b0;
+     end else begin
+       cpl_space <= cpl_free;
+-      cas_enable <= credit_ready_next & cpl_space;
++      cas_enable <= credit_ready_next & cpl_space & ~|refresh_critical;
+     end
+   end
+ 
 diff --git a/rtl/dmc_pkg.sv b/rtl/dmc_pkg.sv
 index 9952c2f..122725d 100644
 --- a/rtl/dmc_pkg.sv
@@ -71,10 +89,10 @@ index 9952c2f..122725d 100644
    // data path
    localparam int DP_CREDITS = 4;
 diff --git a/rtl/dmc_rank_tracker.sv b/rtl/dmc_rank_tracker.sv
-index 38c14bc..393a6ac 100644
+index 38c14bc..47da17a 100644
 --- a/rtl/dmc_rank_tracker.sv
 +++ b/rtl/dmc_rank_tracker.sv
-@@ -43,11 +43,20 @@ module dmc_rank_tracker #(
+@@ -43,11 +43,16 @@ module dmc_rank_tracker #(
    output logic                              self_refresh,
    output logic                              clock_disable,
    output logic                              bank_quiet,
@@ -88,15 +106,11 @@ index 38c14bc..393a6ac 100644
  
    import dmc_pkg::*;
  
-+  // an MRW waits while a refresh of the channel is critical
-+  logic mrw_wanted;
-+
-+  assign mrw_wanted = mrw_request & ~hold_for_refresh;
 +
    // pick decode
    logic       mine;
    logic       pick_act1;
-@@ -356,22 +365,33 @@ module dmc_rank_tracker #(
+@@ -356,22 +361,49 @@ module dmc_rank_tracker #(
    // the interval end is compared a cycle early against the next count
    logic interval_due;
  
@@ -112,6 +126,12 @@ index 38c14bc..393a6ac 100644
 +  assign interval_hold = interval_due & debt_full & ~pick_refresh;
 +  assign interval_tick = counting & interval_due & ~interval_hold;
 +  assign interval_next = (!counting || interval_tick) ? '0 : interval_hold ? interval : interval + 12'd1;
++
++  // a held interval stays due, so the compare reads the count as if nothing were held, off the
++  // path from the pick
++  logic [11:0] interval_plain_next;
++
++  assign interval_plain_next = (!counting || interval_due) ? '0 : interval + 12'd1;
 +  assign refresh_taken = pick_refresh & ((debt != '0) | interval_tick);
  
    always_comb begin
@@ -131,64 +151,65 @@ index 38c14bc..393a6ac 100644
      end
    end
  
++  // The levels below read the count as if no interval were held, which differs only at 15 owed
++  // and keeps the hold off the path from the pick to the queue flags
++  logic       raw_tick;
++  logic       raw_taken;
++  logic [4:0] owed_next;
++
++  assign raw_tick = counting & interval_due;
++  assign raw_taken = pick_refresh & ((debt != '0) | raw_tick);
++  assign owed_next = 5'(debt) + 5'(raw_tick) - 5'(raw_taken);
++
 +  // overrun: more REFpb owed than the DRAM may postpone, held until software clears it
 +  logic overrun_next;
 +
-+  assign overrun_next = (debt_next > 4'(REFRESH_DEBT_MAX)) | (refresh_overrun & ~overrun_clear);
++  assign overrun_next = (owed_next > 5'(REFRESH_DEBT_MAX)) | (refresh_overrun & ~overrun_clear);
 +
    assign pointer_next = pointer + 3'(pick_refresh);
  
    // what the rank wants next
-@@ -388,19 +408,28 @@ module dmc_rank_tracker #(
+@@ -386,8 +418,9 @@ module dmc_rank_tracker #(
+   logic all_precharged;
+   logic rank_ready;
  
-   assign refresh_pending = (debt_next != '0) & refresh_enable & ctrl_start;
-   assign refresh_urgent = refresh_pending & (debt_next >= 4'(REFRESH_DEBT_URGENT));
+-  assign refresh_pending = (debt_next != '0) & refresh_enable & ctrl_start;
+-  assign refresh_urgent = refresh_pending & (debt_next >= 4'(REFRESH_DEBT_URGENT));
++  assign refresh_pending = (owed_next != '0) & refresh_enable & ctrl_start;
++  assign refresh_urgent = refresh_pending & (owed_next >= 5'(REFRESH_DEBT_URGENT));
 +
    assign self_refresh_wanted = dfs_drain
--                             | (selfrefresh_enable & ctrl_start & ~has_work & ~mrw_request
-+                             | (selfrefresh_enable & ctrl_start & ~has_work & ~mrw_wanted
+                              | (selfrefresh_enable & ctrl_start & ~has_work & ~mrw_request
                                  & idle_sr_reached);
--  assign powerdown_wanted = powerdown_enable & ctrl_start & ~has_work & ~mrw_request & ~refresh_urgent
-+  assign powerdown_wanted = powerdown_enable & ctrl_start & ~has_work & ~mrw_wanted & ~refresh_urgent
+@@ -395,6 +428,14 @@ module dmc_rank_tracker #(
                            & ~self_refresh_wanted & idle_pd_reached;
    assign wck_stop_wanted = wck_on_next & ~known_work & wck_idle_reached;
  
-+  // A critical refresh holds every CAS, MRW and rank command of the other rank in the channel,
-+  // and the ACT-1 of its own rank, so that its wait is bounded by its timers alone. Self-refresh
-+  // ends it, since the DRAM then refreshes itself.
++  // A critical refresh holds every CAS and MRW of the channel and the rank commands of the other
++  // rank, so that its wait is bounded by timers. Self-refresh ends it, since the DRAM then
++  // refreshes itself.
 +  logic refresh_critical_next;
 +
-+  assign refresh_critical_next = refresh_pending & (debt_next >= 4'(REFRESH_DEBT_CRITICAL))
++  assign refresh_critical_next = refresh_pending & (owed_next >= 5'(REFRESH_DEBT_CRITICAL))
 +                               & ~self_refresh_wanted & ~self_refresh_next;
 +
    always_comb begin
      exit_wanted = 1'b0;
      if (powered_down_next) begin
--      exit_wanted = has_work | mrw_request | refresh_urgent | self_refresh_wanted;
-+      exit_wanted = has_work | mrw_wanted | refresh_urgent | self_refresh_wanted;
-     end else if (self_refresh_next) begin
--      exit_wanted = ~dfs_drain & (has_work | mrw_request | dfs_refresh_next);
-+      exit_wanted = ~dfs_drain & (has_work | mrw_wanted | dfs_refresh_next);
+@@ -496,8 +537,11 @@ module dmc_rank_tracker #(
      end
    end
  
-@@ -414,12 +443,12 @@ module dmc_rank_tracker #(
-   logic synced;
- 
-   assign synced = wck_on_next & sync_ready;
--  assign act_ready_next = rank_ready & trrd_ready & |faw_ready & ~self_refresh_wanted & ~mrw_request;
-+  assign act_ready_next = rank_ready & trrd_ready & |faw_ready & ~self_refresh_wanted & ~mrw_wanted & ~refresh_critical;
+-  // rank commands, most pressing first
++  // rank commands, most pressing first. An MRW waits while a refresh of the channel is critical
++  logic     mrw_wanted;
+   logic     command_valid_next;
++
++  assign mrw_wanted = mrw_request & ~hold_for_refresh;
+   command_t command_next;
  
    always_comb begin
-     for (int g = 0; g < BANK_GROUPS; g++) begin
--      read_ready_next[g] = rank_ready & synced & ~mrw_request & read_rank_ready & read_group_ready[g];
--      write_ready_next[g] = rank_ready & synced & ~mrw_request & write_rank_ready & write_group_ready[g];
-+      read_ready_next[g] = rank_ready & synced & ~mrw_wanted & ~hold_for_refresh & read_rank_ready & read_group_ready[g];
-+      write_ready_next[g] = rank_ready & synced & ~mrw_wanted & ~hold_for_refresh & write_rank_ready & write_group_ready[g];
-     end
-   end
- 
-@@ -507,12 +536,12 @@ module dmc_rank_tracker #(
+@@ -507,12 +551,12 @@ module dmc_rank_tracker #(
        command_next = CMD_PDX;
      end else if (self_refresh_next && exit_wanted && residency_ready && !clock_disable) begin
        command_next = CMD_SRX;
@@ -203,7 +224,7 @@ index 38c14bc..393a6ac 100644
        command_next = CMD_MRW1;
      end else if (rank_ready && !wck_on_next && known_work && ctrl_start && !dfs_drain) begin
        command_next = CMD_CASWS;
-@@ -523,6 +552,9 @@ module dmc_rank_tracker #(
+@@ -523,6 +567,9 @@ module dmc_rank_tracker #(
      end else begin
        command_valid_next = 1'b0;
      end
@@ -213,7 +234,7 @@ index 38c14bc..393a6ac 100644
    end
  
    // CK runs again from the cycle that registers an exit, even if the reason for it goes away
-@@ -541,6 +573,8 @@ module dmc_rank_tracker #(
+@@ -541,6 +588,8 @@ module dmc_rank_tracker #(
        interval <= '0;
        interval_due <= (tset.trefipb <= 12'd1);
        debt <= '0;
@@ -222,9 +243,12 @@ index 38c14bc..393a6ac 100644
        pointer <= '0;
        clock_disable <= 1'b0;
        bank_quiet <= 1'b0;
-@@ -561,6 +595,8 @@ module dmc_rank_tracker #(
+@@ -559,8 +608,10 @@ module dmc_rank_tracker #(
+       dfs_refresh <= dfs_refresh_next;
+       idle_count <= idle_count_next;
        interval <= interval_next;
-       interval_due <= (interval_next >= tset.trefipb - 12'd1);
+-      interval_due <= (interval_next >= tset.trefipb - 12'd1);
++      interval_due <= interval_hold | (interval_plain_next >= tset.trefipb - 12'd1);
        debt <= debt_next;
 +      refresh_overrun <= overrun_next;
 +      refresh_critical <= refresh_critical_next;
