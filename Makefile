@@ -9,16 +9,6 @@ SIGNOFF_THREADS ?= 14
 
 all: place
 
-include tools/flow.mk
-include tools/xcheck.mk
-include tools/scan_flush.mk
-include tools/targets.mk
-include tools/views.mk
--include model/murphi/model.mk
-
-lock:
-	signoff lock
-
 # release 1.1: the frozen sources of release 1.0 with the patches of eco/ applied, in a copy
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -35,6 +25,18 @@ $(ECO_SRC)/applied: $(BUILD)/eco/src.sum
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
+
+include tools/flow.mk
+include tools/xcheck.mk
+include tools/scan_flush.mk
+include tools/targets.mk
+include tools/views.mk
+include tools/eco.mk
+-include model/murphi/model.mk
+
+lock:
+	signoff lock
+
 
 # register file view for sign-off, with the specification's power in place of the kit's placeholder
 MACRO_VIEW := $(BUILD)/macros/fakeregfile_32x46.lib

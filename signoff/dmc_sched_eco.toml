@@ -4,8 +4,8 @@ design = "designs/dmc_sched_eco.json"
 
 [files]
 synth = "build/eco/synth/dmc_sched.v"
-def = "build/eco/results/6_final.def"
-gds = "build/eco/results/6_final.gds"
+def = "build/flow/results/asap7/dmc_sched/eco/6_final.def"
+gds = "build/flow/results/asap7/dmc_sched/eco/6_final.gds"
 
 [frozen]
 start = "build/flow/results/asap7/dmc_sched/base/6_final.def"
