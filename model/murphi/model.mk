@@ -3,38 +3,64 @@ MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 
+# timing sets in slots, from the operating points of the specification and the reset values
+model_sets := 900 800 688 533 400 267 200 reset
+set_900 := TREFIPB=438 TPBR2PBR=81 TRAS=38 TRP=19 TWR=44 TRTP=9 TRRD=5 TFAW=18 TCSPD=7 TXP=7
+set_800 := TREFIPB=390 TPBR2PBR=72 TRAS=34 TRP=17 TWR=41 TRTP=8 TRRD=4 TFAW=16 TCSPD=6 TXP=6
+set_688 := TREFIPB=335 TPBR2PBR=62 TRAS=29 TRP=15 TWR=37 TRTP=8 TRRD=4 TFAW=14 TCSPD=6 TXP=6
+set_533 := TREFIPB=259 TPBR2PBR=48 TRAS=23 TRP=12 TWR=32 TRTP=6 TRRD=3 TFAW=11 TCSPD=4 TXP=4
+set_400 := TREFIPB=195 TPBR2PBR=36 TRAS=17 TRP=9 TWR=27 TRTP=5 TRRD=2 TFAW=8 TCSPD=3 TXP=3
+set_267 := TREFIPB=130 TPBR2PBR=25 TRAS=12 TRP=6 TWR=23 TRTP=5 TRRD=2 TFAW=6 TCSPD=3 TXP=3
+set_200 := TREFIPB=97 TPBR2PBR=18 TRAS=9 TRP=5 TWR=20 TRTP=4 TRRD=1 TFAW=4 TCSPD=2 TXP=2
+set_reset := TREFIPB=97 TPBR2PBR=81 TRAS=38 TRP=19 TWR=44 TRTP=9 TRRD=5 TFAW=18 TCSPD=7 TXP=7
+
 # checked configurations, each a model with some of its constants changed
-model_configs := request_protocol picker_pipeline picker_depth3 picker_waits picker_stream picker_stream_two_banks picker_stream_quiet
+model_configs := request_protocol picker_pipeline picker_depth3 picker_debt picker_waits picker_stream \
+  picker_stream_two_banks picker_stream_quiet $(addprefix picker_set_,$(model_sets)) picker_set_reset_two_banks
 
 request_protocol_source := request_protocol
 picker_pipeline_source := picker_pipeline
-picker_pipeline_settings := DEBT_URGENT=3 DEBT_LIMIT=4
+picker_pipeline_settings := DEBT_URGENT=3 DEBT_LIMIT=4 DEBT_FULL=4
 picker_depth3_source := picker_pipeline
 picker_depth3_settings := DEPTH=3 ALLOW_DFS=false ALLOW_REFRESH=false ALLOW_URGENT=false
+picker_debt_source := picker_pipeline
+picker_debt_settings := CHECK_PROGRESS=false ALLOW_URGENT=false
 picker_waits_source := picker_pipeline
-picker_waits_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false CHECK_DEBT=true
+picker_waits_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
+  SPACED_INTERVALS=true CHECK_DEBT=true CHECK_OVERRUN=true
 picker_stream_source := picker_pipeline
-picker_stream_settings := CHECK_WAITS=true CHECK_PROGRESS=false CHECK_DEBT=true ALLOW_DFS=false ALLOW_URGENT=false \
-  STREAM=true STREAM_ROWS=true WRITE_DEPTH=1 WAIT_LIMIT=10
+picker_stream_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
+  SPACED_INTERVALS=true CHECK_DEBT=true CHECK_OVERRUN=true STREAM=true STREAM_ROWS=true WRITE_DEPTH=1 WAIT_LIMIT=10
 picker_stream_two_banks_source := picker_pipeline
 picker_stream_two_banks_settings := $(picker_stream_settings) BANKS=2 DEPTH=1
 picker_stream_quiet_source := picker_pipeline
 picker_stream_quiet_settings := CHECK_WAITS=true CHECK_PROGRESS=true ALLOW_DFS=false ALLOW_URGENT=false \
-  STREAM=true WRITE_DEPTH=1 WAIT_LIMIT=10 QUIET_LIMIT=21
+  STREAM=true WRITE_DEPTH=1 WAIT_LIMIT=10 QUIET_LIMIT=21 DEBT_FULL=7
+
+# each set against a CAS stream with outside ACT-1 and PRE, the debt checked directly
+picker_set_settings := CHECK_WAITS=false CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
+  SPACED_INTERVALS=true CHECK_DEBT=true CHECK_OVERRUN=true STREAM=true STREAM_ROWS=true WRITE_DEPTH=1
+$(foreach s,$(model_sets),$(eval picker_set_$(s)_source := picker_pipeline))
+$(foreach s,$(model_sets),$(eval picker_set_$(s)_settings := $(picker_set_settings) $(set_$(s))))
+picker_set_reset_two_banks_source := picker_pipeline
+picker_set_reset_two_banks_settings := $(picker_set_settings) $(set_reset) BANKS=2 DEPTH=1
 
 # longer run, outside make model: the precharge of one bank against commands to the other
 picker_waits_two_banks_source := picker_pipeline
-picker_waits_two_banks_settings := $(picker_waits_settings) CHECK_DEBT=false DEBT_URGENT=3 DEBT_LIMIT=4 BANKS=2 WAIT_LIMIT=16
+picker_waits_two_banks_settings := $(picker_waits_settings) SPACED_INTERVALS=false CHECK_DEBT=false CHECK_OVERRUN=false \
+  DEBT_URGENT=3 DEBT_LIMIT=4 DEBT_FULL=4 BANKS=2 WAIT_LIMIT=16
 picker_waits_two_banks_timeout := 1800
 
-# each rule of the specification taken out, with the error that the checker must report
+# each rule of the specification taken out, or a set below its range, with the error that the
+# checker must report
 model_faults := \
   protocol_no_dependency protocol_no_credit protocol_no_completion_room \
   protocol_no_epoch_hold protocol_no_port_hold \
   picker_no_late_qualify picker_no_pick_to_new_entry picker_no_urgent_marks \
   picker_no_held_marks picker_no_overdue_block \
   picker_no_cas_gap picker_no_cas_gap_debt picker_no_cas_gap_quiet \
-  picker_urgent_below_act picker_urgent_below_act_debt
+  picker_urgent_below_act picker_urgent_below_act_debt \
+  picker_debt_saturated picker_set_one_below picker_set_below_range
 
 protocol_no_dependency_source := request_protocol
 protocol_no_dependency_settings := ROW_DEPENDENCY=false
@@ -81,8 +107,8 @@ picker_no_cas_gap_settings := $(picker_stream_settings) CAS_GAP=false DEPTH=1
 picker_no_cas_gap_expect := urgent refresh waits a bounded time
 
 picker_no_cas_gap_debt_source := picker_pipeline
-picker_no_cas_gap_debt_settings := $(picker_stream_settings) CAS_GAP=false CHECK_WAITS=false DEPTH=1
-picker_no_cas_gap_debt_expect := refresh debt past the postponement limit
+picker_no_cas_gap_debt_settings := $(picker_stream_settings) $(set_reset) CAS_GAP=false CHECK_WAITS=false CHECK_DEBT=false DEPTH=1
+picker_no_cas_gap_debt_expect := refresh overrun flag set
 
 picker_no_cas_gap_quiet_source := picker_pipeline
 picker_no_cas_gap_quiet_settings := $(picker_stream_quiet_settings) CAS_GAP=false CHECK_WAITS=false
@@ -93,8 +119,21 @@ picker_urgent_below_act_settings := $(picker_stream_settings) URGENT_ABOVE_ACT=f
 picker_urgent_below_act_expect := urgent refresh waits a bounded time
 
 picker_urgent_below_act_debt_source := picker_pipeline
-picker_urgent_below_act_debt_settings := $(picker_stream_settings) URGENT_ABOVE_ACT=false CHECK_WAITS=false DEPTH=1
-picker_urgent_below_act_debt_expect := refresh debt past the postponement limit
+picker_urgent_below_act_debt_settings := $(picker_stream_settings) $(set_reset) URGENT_ABOVE_ACT=false CHECK_WAITS=false \
+  CHECK_DEBT=false DEPTH=1
+picker_urgent_below_act_debt_expect := refresh overrun flag set
+
+picker_debt_saturated_source := picker_pipeline
+picker_debt_saturated_settings := $(picker_debt_settings) EXACT_DEBT=false
+picker_debt_saturated_expect := an owed REFpb is lost
+
+picker_set_one_below_source := picker_pipeline
+picker_set_one_below_settings := $(picker_set_settings) $(set_reset) TREFIPB=96
+picker_set_one_below_expect := refresh debt past the urgent level
+
+picker_set_below_range_source := picker_pipeline
+picker_set_below_range_settings := $(picker_set_settings) $(set_reset) TREFIPB=16 CHECK_DEBT=false
+picker_set_below_range_expect := refresh overrun flag set
 
 model_setting = -e 's/^  $(word 1,$(subst =, ,$(1))): .*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
 

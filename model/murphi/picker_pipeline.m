@@ -13,11 +13,35 @@ const
   QUIET_LIMIT: 16;
   DEBT_URGENT: 6;
   DEBT_LIMIT: 8;
+  DEBT_FULL: 15;
+  SPACED_INTERVALS: false;
   CHECK_DEBT: false;
+  CHECK_OVERRUN: false;
 
-  -- once refresh is urgent, the next refresh interval ends no sooner than INTERVAL edges in
-  -- which the pair's timers allow commands, the measure of the urgent wait
-  INTERVAL: 3 * WAIT_LIMIT;
+  -- timing set, in slots
+  TREFIPB: 438;
+  TPBR2PBR: 81;
+  TRAS: 38;
+  TRP: 19;
+  TWR: 44;
+  TRTP: 9;
+  TRRD: 5;
+  TFAW: 18;
+  TCSPD: 7;
+  TXP: 7;
+
+  -- slots of an interval in which the set's timers or the other rank can hold an urgent
+  -- refresh, counted as the specification's bound counts them
+  LAST_COMMAND: (TRAS > TWR ? (TRAS > TRTP ? TRAS : TRTP) : (TWR > TRTP ? TWR : TRTP));
+  PAIR_TIMERS: (TPBR2PBR > LAST_COMMAND + TRP ? TPBR2PBR : LAST_COMMAND + TRP);
+  OWN_TIMERS: (PAIR_TIMERS > TCSPD + TXP ? PAIR_TIMERS : TCSPD + TXP);
+  ACTIVATE_WINDOW: (TRRD > TFAW - 3 * TRRD ? TRRD : TFAW - 3 * TRRD);
+  OTHER_RANK: 2;
+  TIMER_HOLD: OWN_TIMERS + ACTIVATE_WINDOW + OTHER_RANK;
+
+  -- once refresh is urgent, the next interval ends no sooner than INTERVAL edges in which the
+  -- pair's timers allow commands, the measure of the urgent wait
+  INTERVAL: (TREFIPB > TIMER_HOLD ? TREFIPB - TIMER_HOLD : 0);
   STREAM: false;
   STREAM_ROWS: false;
   STREAM_AHEAD: 2;
@@ -31,6 +55,7 @@ const
   OVERDUE_PRE_BLOCKS_CAS: true;
   URGENT_ABOVE_ACT: true;
   CAS_GAP: true;
+  EXACT_DEBT: true;
 
 type
   Queue: 0..1;
@@ -42,7 +67,7 @@ type
   Expiry: 0..BANKS;
   Count: 0..DEPTH;
   QuietCount: 0..QUIET_LIMIT;
-  Debt: 0..DEBT_LIMIT;
+  Debt: 0..DEBT_FULL;
   IntervalCount: 0..INTERVAL;
   AheadCount: 0..STREAM_AHEAD;
   StreamOffer: 0..(STREAM ? 1 : 0);
@@ -111,6 +136,9 @@ var
   watermark_drain: boolean;
   draining: boolean;
   debt: Debt;
+  owed: Debt;
+  interval_held: boolean;
+  overrun: boolean;
   interval_edges: IntervalCount;
   pre_overdue: array [Bank] of boolean;
   dfs: DfsState;
@@ -673,6 +701,8 @@ begin
     end;
     dfs := PARKED;
     debt := 0;
+    owed := 0;
+    interval_held := false;
     undefine interval_edges;
     urgent_wait := 0;
   elsif pick.command = SRX then
@@ -894,6 +924,56 @@ begin
   return true;
 end;
 
+-- refresh debt, with an interval end and a REFpb reaching the DFI in the same edge
+
+procedure count_debt(interval_end: boolean; free: boolean);
+var
+  refresh: boolean;
+  ending: boolean;
+  taken: boolean;
+begin
+  refresh := pick.command = REF;
+  ending := interval_end | interval_held;
+  if EXACT_DEBT then
+    -- a full count holds the interval at its end until the next REFpb
+    taken := ending & (debt < DEBT_FULL | refresh);
+    interval_held := ending & !taken;
+    if taken & !refresh then
+      debt := debt + 1;
+    elsif refresh & !taken & debt > 0 then
+      debt := debt - 1;
+    end;
+  else
+    taken := ending;
+    if ending & debt != DEBT_LIMIT then
+      debt := debt + 1;
+    end;
+    if refresh & debt > 0 then
+      debt := debt - 1;
+    end;
+  end;
+
+  -- owed REFpb counted apart from the debt
+  if refresh then
+    assert owed > 0 | taken "REFpb with no refresh owed";
+  end;
+  if taken & !refresh then
+    owed := owed + 1;
+  elsif refresh & !taken then
+    owed := owed - 1;
+  end;
+  assert debt = owed "an owed REFpb is lost";
+
+  -- the interval is counted in the same edges as the urgent wait
+  if !SPACED_INTERVALS | debt < DEBT_URGENT then
+    undefine interval_edges;
+  elsif taken then
+    interval_edges := 0;
+  elsif free & interval_edges < INTERVAL then
+    interval_edges := interval_edges + 1;
+  end;
+end;
+
 startstate
 begin
   clear_request(staged);
@@ -916,6 +996,9 @@ begin
   watermark_drain := false;
   draining := false;
   debt := 0;
+  owed := 0;
+  interval_held := false;
+  overrun := false;
   undefine interval_edges;
   dfs := RUN;
   urgent_wait := 0;
@@ -948,13 +1031,10 @@ var
   slot: Slot;
 begin
   if event = REFRESH_INTERVAL then
-    if !ALLOW_REFRESH | !(dfs = RUN | dfs = DRAIN) then
+    if !ALLOW_REFRESH | !(dfs = RUN | dfs = DRAIN) | interval_held then
       return false;
     end;
-    if !CHECK_DEBT then
-      return debt < DEBT_LIMIT;
-    end;
-    if debt < DEBT_URGENT then
+    if !SPACED_INTERVALS | debt < DEBT_URGENT then
       return true;
     end;
     return interval_edges = INTERVAL;
@@ -976,13 +1056,7 @@ procedure take_event(event: Event; event_bank: Bank);
 var
   slot: Slot;
 begin
-  if event = REFRESH_INTERVAL then
-    assert debt < DEBT_LIMIT "refresh debt past the postponement limit";
-    debt := debt + 1;
-    if CHECK_DEBT & debt >= DEBT_URGENT then
-      interval_edges := 0;
-    end;
-  elsif event = PRE_OVERDUE then
+  if event = PRE_OVERDUE then
     pre_overdue[event_bank] := true;
   elsif event = WRITE_AGE then
     if oldest_write_not_awaited(slot) then
@@ -998,10 +1072,12 @@ end;
 -- one mclk edge, with the arriving request, the bank timers, an event and the stream as
 -- inputs. In a quiet run no request arrives, no event but the end of a frequency change occurs,
 -- the timers are always ready and the stream offers a CAS in every edge, so every waiting
--- request must issue within a bounded number of edges.
+-- request must issue within a bounded number of edges. Software may write the overrun clear in
+-- any edge, but the write is offered only where the flag is set or can be set, because
+-- elsewhere it changes nothing and would double the rules fired.
 
 ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expire: Expiry; event: Event; event_bank: Bank;
-        stream_offer: StreamOffer; row_offer: RowOffer do
+        stream_offer: StreamOffer; row_offer: RowOffer; overrun_clear: boolean do
   rule "clock"
     (arrive | (!write & b = 0 & r = 0 & !urgent)) &
     (ALLOW_URGENT | !urgent) &
@@ -1009,7 +1085,8 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
     (event = PRE_OVERDUE | event_bank = 0) &
     event_possible(event, event_bank) &
     (!quiet | (!arrive & expire = BANKS & (event = DFS_DONE | (event = NO_EVENT & dfs != PARKED)))) &
-    (!quiet | (stream_offer = (STREAM ? 1 : 0) & row_offer = 0))
+    (!quiet | (stream_offer = (STREAM ? 1 : 0) & row_offer = 0)) &
+    (!overrun_clear | overrun | (debt >= DEBT_LIMIT & debt < DEBT_FULL))
   ==>
   var
     timer_ready: array [Bank] of boolean;
@@ -1023,6 +1100,7 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
     all_ready: boolean;
     stream_cas: boolean;
     row_command: RowCommand;
+    was_overrun: boolean;
   begin
     stream_cas := stream_offer = 1;
     if row_offer = 1 then
@@ -1044,20 +1122,7 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
       end;
     end;
 
-    -- a REFpb reaching the DFI settles its owed refresh before an interval ends at this edge
-    if pick.command = REF & debt > 0 then
-      debt := debt - 1;
-      if debt < DEBT_URGENT then
-        undefine interval_edges;
-      end;
-    end;
-
-    -- refresh interval, counted in the same edges as the urgent wait
-    if CHECK_DEBT & refresh_urgent() & dfs != PARKED & all_ready then
-      if interval_edges < INTERVAL then
-        interval_edges := interval_edges + 1;
-      end;
-    end;
+    count_debt(event = REFRESH_INTERVAL, dfs != PARKED & all_ready);
     take_event(event, event_bank);
 
     if CHECK_WAITS then
@@ -1106,6 +1171,13 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
     restart_timers();
     apply_pick();
     pick := next;
+
+    -- overrun flag, where a set in the same edge wins over the clear
+    was_overrun := overrun;
+    overrun := debt > DEBT_LIMIT | (overrun & !overrun_clear);
+    assert owed <= DEBT_LIMIT | overrun "more than the limit owed and the overrun flag clear";
+    assert !overrun | was_overrun | owed > DEBT_LIMIT "overrun flag set with no more than the limit owed";
+    assert overrun | !was_overrun | overrun_clear "overrun flag cleared without a write";
 
     if staged.valid then
       write_entry(saved_bank, saved_pick, saved_valid);
@@ -1174,6 +1246,12 @@ begin
     end;
   end;
 end;
+
+invariant "refresh debt past the urgent level"
+  !CHECK_DEBT | debt <= DEBT_URGENT;
+
+invariant "refresh overrun flag set"
+  !CHECK_OVERRUN | !overrun;
 
 invariant "urgent refresh waits a bounded time"
   urgent_wait < WAIT_LIMIT;
