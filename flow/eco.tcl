@@ -213,7 +213,7 @@ foreach inst $added_registers {
                 set next $iterm
                 break
             }
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
                 lappend nets [output_net [$iterm getInst]]
             }
         }
@@ -359,5 +359,6 @@ global_connect
 check_placement
 
 close $report
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

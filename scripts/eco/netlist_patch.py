@@ -51,9 +51,9 @@ def build_patch(routed, new, changed, matches):
             if isinstance(match, tuple):
                 # the layout has the complement: one inverter serves
                 name = f"inverted_{net}"
-                if name not in added_cells:
-                    added_cells[name] = {"type": "INVx1_ASAP7_75t_R",
-                                         "pins": {"A": {"routed": match[1]}, "Y": {"new": name}}}
+                if f"inverter_{net}" not in added_cells:
+                    added_cells[f"inverter_{net}"] = {"type": "INVx1_ASAP7_75t_R",
+                                                      "pins": {"A": {"routed": match[1]}, "Y": {"new": name}}}
                 return {"new": name}
             return {"routed": match}
         if name not in added_cells:
