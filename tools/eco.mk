@@ -10,6 +10,7 @@ ECO_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/eco
 ECO_ROUTED := $(ECO_RESULTS)/5_route.odb
 ECO_DEF := $(ECO_RESULTS)/6_final.def
 ECO_GDS := $(ECO_RESULTS)/6_final.gds
+ECO_CHAINS := $(ECO_REPORTS)/scan_chains.txt
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
 
 .PHONY: eco-synth eco-patch eco-layout eco-final eco-netlist-check
@@ -59,8 +60,14 @@ eco-final: $(ECO_GDS)
 $(ECO_DEF): $(ECO_ROUTED)
 	$(ECO_ORFS) do-finish
 
-$(ECO_GDS): $(ECO_DEF)
+$(ECO_GDS): $(ECO_DEF) $(ECO_CHAINS)
 	$(ECO_ORFS) do-gds
+
+# the chains as the ECO left them, traced from each scan input, in the stitch's list format
+$(ECO_CHAINS): $(ECO_DEF) $(PROJECT_DIR)/flow/eco_chains.tcl
+	CHAIN_DB=$(ECO_RESULTS)/6_final.odb CHAIN_LIST=$(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/base/3_scan_chains.txt \
+		CHAIN_REPORT=$@ $(LAYPNR) -exit $(PROJECT_DIR)/flow/eco_chains.tcl > $(ECO_WORK)/chains.log 2>&1 \
+		|| { tail -5 $(ECO_WORK)/chains.log; exit 1; }
 
 # the ECO layout's netlist against the resynthesized patched RTL, at every register, macro and output pin
 eco-netlist-check: $(ECO_DEF)
