@@ -5,7 +5,9 @@ dmc_sched design review
 The plan of dmc_sched was reviewed before design work by reviewers who had
 only the requirements and the plan, in three passes: ordinary operation (O),
 limits, errors and mode changes (L), and budgets (B). A second review worked
-six cases of the ordering and reset rules through the pipeline (S). Each row
+six cases of the ordering and reset rules through the pipeline (S). Release
+1.1 changed the refresh debt, and its change was reviewed in the same way (D),
+together with findings on release 1.0 (F). Each row
 gives the failing case, its severity, the fix now in the dmc_sched
 specification or the reason for none, and the test or run that covers it.
 Tests are runs of the testbench (``test=NAME``), and models are the
@@ -169,4 +171,65 @@ R2     The RTL reset check takes an unknown if or case condition    minor     Th
        as false and can hide an unknown control output                        unknown start                                                 flop fed by its own output, which fails it
 R5     Hold slack at FF was +9.1 ps against a 10 ps repair margin   minor     The flow's hold margin is 15 ps, so that sign-off's          sign-off hold at FF and SS in both modes (run
                                                                               extraction keeps at least 10 ps                              record Second freeze)
+=====  ===========================================================  ========  ===========================================================  ==================================================
+
+Refresh debt review
+===================
+
+The change of release 1.1 (specification, sections Refresh and Refresh debt,
+and the REFSTAT register) was reviewed by a reviewer who had only the
+requirements, the plan and the changed sections. The reviewer worked the
+cases of an interval end and a REFpb in one slot at 7 and at 8 owed, a swap
+to the slowest set with 6 owed, SRE and SRX with debt owed, mrst_n in
+mid-interval, the flag read and cleared in the cycle that sets it, and an
+urgent refresh against a CAS stream that never pauses at the slowest set and
+at the reset set. The rows below are the reviewed text's faults. The table of
+B was recomputed and found right, and so were the same-slot cases, the flag's
+set against its clear, mrst_n, the drain of a frequency change and the pair's
+own ``trfcpb``.
+
+=====  ===========================================================  ========  ===========================================================  ==================================================
+id     failing case                                                 severity  fix or reason                                                test or run
+=====  ===========================================================  ========  ===========================================================  ==================================================
+D1     Both ranks reach 6 owed at one interval end. Within rank 0's serious   A refresh owed 7 times is critical: CAS of both ranks,       test=refresh (critical wait at the reset and the
+       wait, rank 1 issues MRW-1, MRW-2, a CAS-WS and its own                 every MRW and the other rank's commands are held, so the     200 MHz sets against B), models picker_set_*
+       urgent REFpb, which B allowed as 2 slots, so at the reset              REFpb waits for timers alone. B counts each remaining slot
+       values the wait reached 99 slots against a trefipb of 97               and is 95 at the reset values
+D2     A rank in power-down with the pair open needs PDX, txp, PRE  minor     The power-down term joins the precharge path in series:      table of B in the specification, recomputed; no
+       and trp in series, which B took as running side by side                max(tras, twr, trtp, tcspd + txp + 1) + trp + 2              test drives tcspd and txp to 31
+D3     A CAS at edge 3, a CAS-WS of the other rank at 4 and a CAS   serious   Not fixed in release 1.1. The fix changes the class         listed in the README as a known weakness; the
+       at 5 put an idle-bank ACT-1 on DFI at edge 7, since the                decision of the picker loop, which the functional ECO does   latency run covers only the cases that the
+       activate-latency holds leave out rank commands                         not touch. The case existed in release 1.0                   specification lists
+D4     The plan still ranks urgent refresh above rank commands and  editorial The specification's Picker section holds the order since   none
+       CAS, and its list of rank commands lacks MRW and PREab                 the second freeze, and the plan is not a project document
+D5     An idle rank entered self-refresh with 5 owed. If the DRAM   serious   The debt is kept through self-refresh and paid after SRX,    test=refresh (SRE and SRX with debt owed)
+       carries postponed refreshes across self-refresh, clearing              which is safe whichever the DRAM does. The device rule is
+       the debt at SRE let it reach 11 postponed                              listed among the LPDDR5X facts as not checked
+D6     With trefipb 16 and tpbr2pbr 81, intervals past 15 owed are  editorial The text says that interval ends past 15 owed are not      model picker_set_below_range
+       held, not counted, so "the count never drops an owed REFpb"            counted, which happens only below the legal range, and that
+       was false                                                              the flag is set long before
+D7     A read in the cycle that sets a flag, counting while         minor     The interface manual says a read returns the flags as they   test=refresh (flag read and cleared in the cycle
+       refresh_enable is 0, and the ACT-2 rule could each be read             stand when the access is decided. Counting needs             that sets it)
+       two ways                                                               refresh_enable and start. The frequency change text states
+                                                                              that only a ready CAS goes ahead of an ACT-2
+D8     At the reset values a REFpb at the limit of B falls in the   editorial The text says "at or before", and the same-slot rule keeps   model picker_set_reset
+       slot of the next interval end, so "before" was wrong                   the debt unchanged there
+=====  ===========================================================  ========  ===========================================================  ==================================================
+
+Findings on release 1.0
+=======================
+
+These came from reading release 1.0 (commit 06d733a) and its records.
+
+=====  ===========================================================  ========  ===========================================================  ==================================================
+id     failing case                                                 severity  fix or reason                                                test or run
+=====  ===========================================================  ========  ===========================================================  ==================================================
+F1     The regional-gate checker, which catches the three clock-    serious   It is an extra bench of both sign-off configurations again,  sign-off mutants of release 1.0 and 1.1
+       gate mutants that survive otherwise, was left out of the               and CI finds its time by running steps side by side
+       bench to save a minute of CI
+F2     The starvation run swept slots 0 to 15 of the 25 queue       minor     The sweeps cover every slot                                  test=starvation
+       entries, so a fault in the upper ten slots went unseen
+F4     The clock trunk script named the seven regional gates by     minor     The script finds the gates as the cells of the gate wrapper, make check-floorplan, and its case with a gate
+       instance path, so a renamed instance would leave a gate off            and the placed-design check fails when there are not seven   removed
+       the trunk without an error
 =====  ===========================================================  ========  ===========================================================  ==================================================

@@ -34,13 +34,24 @@ view                            contents
                                 and decap cells
 ``scan_chains.csv``             each chain's scan input and output, length, clock tree, inversions
                                 and flop order
-``dmc_sched_{SS,TT,FF}.spef``   extracted parasitics at each corner that sign-off uses
+``dmc_sched_{SS,TT,FF}.spef``   parasitics of the routed block, one file for each corner name that
+                                sign-off uses. The three files are one extraction (see below)
 ``dmc_sched_{func,shift}.sdc``  the block's constraints of each mode, in ps and fF, with the clock
                                 definitions and port budgets
 ==============================  ==========================================================================
 
 Figures that rest on the register files are estimates, because the kit's
 fakeregfile_32x46 model is characterized at the typical corner only.
+
+The kit's extraction rules hold one RC set, so the SS, TT and FF parasitics
+are the same extraction under three names, with the same wire capacitance on
+every net (163.39 pF in all, release 1.0). The block's own timing at SS and FF
+therefore varies the cells and not the wires. The chip's timing must apply its
+own wire corners, or a margin for them, to the nets inside the block as well
+as to its own.
+
+The views are those of release 1.1, the ECO on the routed layout of release
+1.0.
 
 Clocks
 ======

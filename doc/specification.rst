@@ -343,7 +343,10 @@ Refresh debt
 ------------
 
 The debt is counted exactly. An interval that ends in the slot of a REFpb
-leaves it unchanged, and the count runs up to 15. The DRAM may postpone at
+leaves it unchanged, and the count runs up to 15. Intervals are counted only
+while CTRL.refresh_enable and CTRL.start are both 1 and the rank is out of
+self-refresh. Software that clears refresh_enable takes over the DRAM's
+refresh. The DRAM may postpone at
 most 8 REFpb, so an interval that ends with 8 already owed, and without a
 REFpb in its slot, sets the rank's overrun flag in REFSTAT (interface manual,
 Register map). The flag stays set until software writes 1 to it, and it is
@@ -434,9 +437,9 @@ copy of the active set in its bank-state regions. A frequency change runs as
 follows, and the queues keep their contents throughout:
 
 #. Both channels stop issuing new ACT-1, finish every started activate and
-   issued CAS, precharge all banks and enter self-refresh. ACT-2 has the
-   highest priority, so a change requested in the cycle after an ACT-1 still
-   sends its ACT-2.
+   issued CAS, precharge all banks and enter self-refresh. ACT-2 ranks above
+   every class, and only a ready CAS may take the slot ahead of it, so a change
+   requested in the cycle after an ACT-1 still sends its ACT-2.
 #. The DFI initialization handshake retunes mclk (interface manual, section
    Frequency change).
 #. A swap-pending flag opens every bank-state gate one cycle before the new

@@ -34,7 +34,7 @@ depth 25               synthesis       -1          n/a         n/a        n/a   
                                                                                                       priority and queue depth 25
 place 6, half copies   placement       -29.6       -1,241      +18.6      n/a       n/a    13,003     Second freeze
 t25a, half copies      routed          +58.3       0           +7.5       0         0      n/a        Second freeze
-s4, second freeze      routed, GDS     +73.7       0           +12.3      0         0      14,840     Second freeze
+t25b, quarter copies   routed, GDS     +73.7       0           +12.3      0         0      14,840     Second freeze
 s3, clean checkout     routed, GDS     +73.7       0           +12.3      0         0      14,840     Sign-off of the second freeze
                                                                                                       and release 1.0
 s4, release            routed, GDS     +73.7       0           +12.3      0         0      14,840     Sign-off of the second freeze

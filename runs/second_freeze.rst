@@ -94,9 +94,9 @@ quarter copies, 137.322 x 206.010 +73.7 ps    +12.3 ps    +59.7 ps
 ================================  ==========  ==========  ==========
 
 Setup and hold are sign-off's: run t25a (``--only
-slack,electrical,parasitics``) for the first row, and run s4 (every layout,
+slack,electrical,parasitics``) for the first row, and run t25b (every layout,
 timing and equivalence check, without the testbench groups) for the last.
-Run s4 passed all 20 of its checks: hold at SS is +31.6 ps in functional and
+Run t25b passed all 20 of its checks: hold at SS is +31.6 ps in functional and
 +23.9 ps in shift mode, shift setup +3.58 ns, no DRC or router violation, and
 the register-transfer and gate equivalence checks hold. The project's scripts
 on the same database read:
