@@ -5,7 +5,7 @@ BUILD ?= build
 CONFIG := signoff/dmc_sched.toml
 SIGNOFF_THREADS ?= 14
 
-.PHONY: all ci lock bench early signoff signoff-scripts picture macro-views clean eco-src
+.PHONY: all ci lock bench early signoff signoff-scripts eco-signoff-scripts eco-frozen-check picture macro-views clean eco-src
 
 all: place
 
@@ -61,20 +61,46 @@ ci: bench place check-floorplan place-timing equivalence-place early xcheck xche
 clean:
 	rm -rf $(BUILD)/*
 
-# the whole sign-off on the routed layout, then the project's own checks of it
+# The whole sign-off of release 1.0 on its routed layout and of release 1.1, the ECO laid on it,
+# each followed by the project's own checks of that layout, then the hand-off views of release 1.1
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
+ECO_CONFIG := signoff/dmc_sched_eco.toml
 SIGNOFF_FLAGS ?=
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 signoff: $(FINAL_GDS) $(MACRO_VIEW)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_run.log; \
 		status=$${PIPESTATUS[0]}; $(MAKE) --no-print-directory signoff-scripts || status=1; \
-		$(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(abspath $(SIGNOFF_OUT)) || status=1; exit $$status
+		$(MAKE) --no-print-directory eco-final eco-netlist-check eco-frozen-check || status=1; \
+		signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) 2>&1 \
+			| tee $(BUILD)/signoff_eco_run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+		$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \
+		$(MAKE) --no-print-directory views FLOW_RESULTS=$(abspath $(ECO_RESULTS)) VIEWS_CHAIN_LIST=$(abspath $(ECO_CHAINS)) \
+			VIEWS_SIGNOFF=$(abspath $(ECO_SIGNOFF_OUT)) || status=1; exit $$status
 
 signoff-scripts: $(FINAL_GDS)
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(abspath $(FINAL_ODB)) CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
 	$(MAKE) --no-print-directory gating-share vt-share utilization TARGET_DB=$(abspath $(FINAL_ODB))
 	$(MAKE) --no-print-directory scan-flush SCAN_DATABASE=$(abspath $(FINAL_ODB))
 	$(MAKE) --no-print-directory xcheck xcheck-netlist
+
+# The ECO's [frozen] table names every cell that the stage removed and every register that it
+# added. It is committed for the sign-off run and must equal the one that this layout gives.
+ECO_FROZEN := signoff/dmc_sched_eco_frozen.toml
+eco-frozen-check: $(ECO_GDS)
+	python3 scripts/eco/frozen_table.py $(ECO_REPORTS)/eco.txt $(ECO_PATCH) $(BUILD)/eco/frozen.toml
+	cmp $(BUILD)/eco/frozen.toml $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from the one this layout gives"; exit 1; }
+
+# the same checks of the ECO layout, its patched RTL and its synthesized netlist
+ECO_TARGET_ENV = TARGETS_WORK=$(abspath $(BUILD))/targets_eco
+eco-signoff-scripts: $(ECO_GDS)
+	$(MAKE) --no-print-directory clock-report $(ECO_TARGET_ENV) CLOCK_DB=$(abspath $(ECO_RESULTS))/6_final.odb \
+		CLOCK_SPEF=$(abspath $(ECO_SIGNOFF_OUT))/parasitics/SS.spef
+	$(MAKE) --no-print-directory gating-share vt-share utilization $(ECO_TARGET_ENV) TARGET_DB=$(abspath $(ECO_RESULTS))/6_final.odb
+	$(MAKE) --no-print-directory scan-flush SCAN_DATABASE=$(abspath $(ECO_RESULTS))/6_final.odb \
+		SCAN_CHAIN_LIST=$(abspath $(ECO_CHAINS)) SCAN_FLUSH_DIR=$(abspath $(BUILD))/scan_flush_eco
+	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_DIR=$(abspath $(BUILD))/xcheck_eco \
+		XCHECK_RTL="$(ECO_RTL)" XCHECK_NETLIST=$(ECO_NETLIST)
 
 # floorplan picture of the routed layout without its wiring, or of another stage with LAYOUT=
 LAYOUT ?= $(FINAL_DEF)

@@ -293,6 +293,35 @@ proc repair_new_cells {} {
     detailed_placement
 }
 
+# the clock networks, from each clock port through buffers, muxes and gates to the registers,
+# are the release's tree and stay as they are
+set clock_nets {}
+foreach port {mclk aclk pclk scan_clk} {
+    lappend clock_nets [[$block findBTerm $port] getNet]
+}
+set seen {}
+while {[llength $clock_nets] > 0} {
+    set clock_nets [lassign $clock_nets net]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || [regexp {^(DFF|SDF|fakeregfile)} $master]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend clock_nets [$output getNet]
+            }
+        }
+    }
+}
+puts $report "clock nets held [dict size $seen]"
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 hold_release 1
