@@ -288,7 +288,7 @@ proc hold_release {held} {
 # works on them at placement and again at global routing
 proc repair_new_cells {} {
     repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     detailed_placement
 }
