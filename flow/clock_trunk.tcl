@@ -41,16 +41,23 @@ proc new_cell {master name x y} {
     return $inst
 }
 
-# root muxes: LVT like the rest of the clock network
-set gates {
-    u_ch0.u_core.u_rank0_gate.u_icg
-    u_ch0.u_core.u_rank1_gate.u_icg
-    u_ch0.u_core.u_queue_gate.u_icg
-    u_ch1.u_core.u_rank0_gate.u_icg
-    u_ch1.u_core.u_rank1_gate.u_icg
-    u_ch1.u_core.u_queue_gate.u_icg
-    u_timing_sets.u_gate.u_icg
+# regional gates, the ICG cell in each dmc_clock_gate
+set found {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *.u_icg [$inst getName]]} {
+        lappend found [$inst getName]
+    }
 }
+
+# The leaf trees are built in tap order and the router's result follows that order, so the gates
+# keep release 1.0's order, by hierarchy with each channel's rank gates ahead of its queue gate.
+set gates {}
+foreach name [lsort $found] {
+    lappend gates [list [file rootname [file rootname $name]] [string match *queue_gate* $name] $name]
+}
+set gates [lmap entry [lsort -index 0 [lsort -integer -index 1 $gates]] {lindex $entry 2}]
+
+# root muxes: LVT like the rest of the clock network
 set root_net [[[$block findInst [lindex $gates 0]] findITerm CLK] getNet]
 set mux [[driver_of $root_net] getInst]
 # aclk and pclk muxes, behind their port buffers

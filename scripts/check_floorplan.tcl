@@ -95,6 +95,15 @@ foreach macro $macros {
     verdict $clear pin_room "$name has 4 um of core free of macros in front of its pins"
 }
 
+# regional clock gates, the ICG cell in each dmc_clock_gate
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *.u_icg [$inst getName]]} {
+        lappend gates [$inst getName]
+    }
+}
+verdict [expr {[llength $gates] == 7}] regional_gates "[llength $gates] regional clock gates (7)"
+
 # every cell on the supplies
 set unpowered 0
 foreach inst [$block getInsts] {
