@@ -24,10 +24,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR)
 
 # A stage reruns when the checksum of its inputs changes, whatever their dates.
-# $(call content_stamp,STAMP,FILES) rewrites STAMP only when the checksums differ.
+# $(call content_stamp,STAMP,FILES) rewrites STAMP only when the checksums differ. The new sum goes
+# to a file of its own shell first, because checks that run side by side recompute the same stamps.
 content_stamp = mkdir -p $(dir $(1)) && \
-	{ sha256sum $(2); $(3) } > $(1).new && \
-	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+	{ sha256sum $(2); $(3) } > $(1).$$$$.new && \
+	if cmp -s $(1).$$$$.new $(1); then rm -f $(1).$$$$.new; else mv -f $(1).$$$$.new $(1); fi
 
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) $(PROJECT_DIR)/tools/flow.mk \
 	$(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl cluster.tcl pins.tcl pin_order.cfg macros.tcl pdn.tcl)
@@ -132,14 +133,18 @@ CHECK_FLOORPLAN = PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_D
 	SYNCHRONIZER_LIST=$(SYNTH_DIR)/synchronizers.txt \
 	$(LAYPNR) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
+# each spoiled copy with the item that must fail on it
+FLOORPLAN_CASES := pin_on_wrong_edge:pin_sides scan_port_unused:scan_ports regional_gate_removed:regional_gates
+
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) > $(FLOW_WORK)/check_floorplan.log 2>&1; status=$$?; \
 		grep -v "^generated-by" $(FLOW_WORK)/check_floorplan.log; exit $$status
-	for case in pin_on_wrong_edge scan_port_unused; do \
-		FLOORPLAN_CASE=$(PROJECT_DIR)/tests/cases/$$case.tcl $(CHECK_FLOORPLAN) \
-			> $(FLOW_WORK)/check_floorplan_$$case.log 2>&1; status=$$?; \
-		grep "FAIL" $(FLOW_WORK)/check_floorplan_$$case.log; \
-		if [ $$status -eq 0 ]; then echo "the check passed the case $$case"; exit 1; fi; \
+	for entry in $(FLOORPLAN_CASES); do \
+		name=$${entry%%:*}; item=$${entry#*:}; log=$(FLOW_WORK)/check_floorplan_$$name.log; \
+		FLOORPLAN_CASE=$(PROJECT_DIR)/tests/cases/$$name.tcl $(CHECK_FLOORPLAN) > $$log 2>&1; status=$$?; \
+		grep "^case:\|FAIL" $$log; \
+		if [ $$status -ne 1 ] || ! grep -q "^FAIL $$item:" $$log; then \
+			echo "the check did not refuse the case $$name on $$item (exit $$status)"; exit 1; fi; \
 	done
 
 # die and core sizes that give 56% at 1.5:1 from the placed areas, for flow/config.mk
