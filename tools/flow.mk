@@ -173,7 +173,7 @@ eqcheck_reference = cd $$(realpath $(1)) && gatesyn ref --top $(DESIGN_NAME) $(a
 # The stages of synthesis go with every run as hints. Without them the search must find by itself that
 # each register is held inverted behind QN, and on a placed netlist it ended with no answer after 15 minutes.
 # $(call eqcheck_job,FOLDER)
-EQCHECK_BUDGET ?= 600
+EQUIVALENCE_BUDGET ?= 600
 eqcheck_job = cd $$(realpath $(1)) && { \
 		echo "input_paths:"; \
 		echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -191,7 +191,7 @@ eqcheck_job = cd $$(realpath $(1)) && { \
 		echo "reset_cycles: 12"; \
 		echo "hints: ['in/stages']"; \
 		echo "threads: $(FLOW_THREADS)"; \
-		echo "budget_wall_s: $(EQCHECK_BUDGET)"; \
+		echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
 		echo "report_json: report.json"; \
 		echo "log_file: eqcheck.log"; \
 		} > job.yaml && eqcheck --config job.yaml
