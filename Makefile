@@ -5,7 +5,7 @@ BUILD ?= build
 CONFIG := signoff/dmc_sched.toml
 SIGNOFF_THREADS ?= 14
 
-.PHONY: all ci lock bench early signoff signoff-scripts picture macro-views clean eco-src
+.PHONY: all ci lock bench eco-bench early signoff signoff-scripts picture macro-views clean eco-src
 
 all: place
 
@@ -45,16 +45,80 @@ $(MACRO_VIEW): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib scripts/macro_powe
 	python3 scripts/macro_power_view.py $< $@
 
 # testbench on the RTL with its coverage and mutants, and the lock and design checks
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench: $(MACRO_VIEW)
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
+
+# the same on the patched copy of release 1.1
+ECO_CONFIG := signoff/dmc_sched_eco.toml
+eco-bench: $(ECO_SRC)/applied $(MACRO_VIEW)
+	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/eco_bench
 
 # constraints and taps of the placed design
 early: $(PLACED_DEF) $(MACRO_VIEW)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
 
-# what every landing must pass
-ci: bench place check-floorplan place-timing equivalence-place early xcheck xcheck-netlist scan-flush scan-flush-broken \
-	gating-share vt-share utilization target-cases clock-report clock-cases
+# What every landing must pass. Each step logs to build/ci/STEP.log with its time and exit status,
+# and steps that share no files run side by side, on thread counts that add up to the machine.
+CI_DIR := $(BUILD)/ci
+CI_STEPS := macro-views eco-function release-design synth floorplan place check-floorplan place-timing \
+	equivalence-place early cts clock-report targets scan-flush xcheck xcheck-netlist
+CI_STEP = scripts/ci_step.sh $(CI_DIR)
+CI_MAKE = $(MAKE) --no-print-directory -j1
+CI_FUNCTION_THREADS ?= 8
+CI_FLOW_THREADS ?= 4
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
+	@echo "ci: $$(nproc) cores, load average $$(cut -d ' ' -f 1-3 /proc/loadavg) at the start"
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(addprefix ci-,$(CI_STEPS)); status=$$?; \
+		scripts/ci_summary.sh $(CI_DIR) $(CI_STEPS) || status=1; exit $$status
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+# Release 1.1 ships next, so its patched copy gets the testbench, coverage and mutants. Release 1.0's
+# sources and bench are frozen and its whole sign-off passed, so it keeps only the lock and design
+# checks here, and make signoff runs the rest.
+ci-macro-views:
+	@$(CI_STEP) macro-views $(CI_MAKE) macro-views
+ci-eco-function: ci-macro-views
+	@$(CI_STEP) eco-function $(CI_MAKE) eco-bench SIGNOFF_THREADS=$(CI_FUNCTION_THREADS)
+ci-release-design: ci-macro-views
+	@$(CI_STEP) release-design $(CI_MAKE) bench BENCH_CHECKS=lock,design SIGNOFF_THREADS=1
+
+# release 1.0 through global placement
+ci-synth:
+	@$(CI_STEP) synth $(CI_MAKE) synth FLOW_THREADS=$(CI_FLOW_THREADS)
+ci-floorplan: ci-synth
+	@$(CI_STEP) floorplan $(CI_MAKE) floorplan FLOW_THREADS=$(CI_FLOW_THREADS)
+ci-place: ci-floorplan
+	@$(CI_STEP) place $(CI_MAKE) place FLOW_THREADS=$(CI_FLOW_THREADS)
+
+# checks of the placed design
+ci-check-floorplan: ci-place
+	@$(CI_STEP) check-floorplan $(CI_MAKE) check-floorplan
+ci-place-timing: ci-place
+	@$(CI_STEP) place-timing $(CI_MAKE) place-timing FLOW_THREADS=2
+ci-equivalence-place: ci-place
+	@$(CI_STEP) equivalence-place $(CI_MAKE) equivalence-place FLOW_THREADS=$(CI_FLOW_THREADS) EQUIVALENCE_BUDGET=1200
+ci-early: ci-place ci-macro-views
+	@$(CI_STEP) early $(CI_MAKE) early FLOW_THREADS=3
+ci-targets: ci-place
+	@$(CI_STEP) targets $(CI_MAKE) gating-share vt-share utilization target-cases FLOW_THREADS=1
+ci-scan-flush: ci-place
+	@$(CI_STEP) scan-flush $(CI_MAKE) scan-flush scan-flush-broken SCAN_FLUSH_THREADS=2
+
+# the clock tree, for the insertion and skew report
+ci-cts: ci-place
+	@$(CI_STEP) cts $(CI_MAKE) cts FLOW_THREADS=$(CI_FLOW_THREADS)
+ci-clock-report: ci-cts
+	@$(CI_STEP) clock-report $(CI_MAKE) clock-report clock-cases FLOW_THREADS=2
+
+# reset checks on the RTL and the synthesized netlist
+ci-xcheck:
+	@$(CI_STEP) xcheck $(CI_MAKE) xcheck XCHECK_THREADS=1
+ci-xcheck-netlist: ci-synth
+	@$(CI_STEP) xcheck-netlist $(CI_MAKE) xcheck-netlist XCHECK_THREADS=1
 
 clean:
 	rm -rf $(BUILD)/*
