@@ -27,8 +27,8 @@ ECO_COPIED := rtl tb model macros tests
 eco-src: $(ECO_SRC)/applied
 
 $(BUILD)/eco/src.sum: flow-force
-	@mkdir -p $(dir $@) && find $(ECO_COPIED) eco -type f | sort | xargs sha256sum > $@.new && \
-		if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@mkdir -p $(dir $@) && find $(ECO_COPIED) eco -type f | sort | xargs sha256sum > $@.$$$$.new && \
+		if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 $(ECO_SRC)/applied: $(BUILD)/eco/src.sum
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -51,21 +51,23 @@ bench: $(MACRO_VIEW)
 
 # the same on the patched copy of release 1.1
 ECO_CONFIG := signoff/dmc_sched_eco.toml
+ECO_BENCH_OUT ?= $(BUILD)/signoff/eco_bench
 eco-bench: $(ECO_SRC)/applied $(MACRO_VIEW)
-	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/eco_bench
+	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out $(ECO_BENCH_OUT)
 
 # constraints and taps of the placed design
 early: $(PLACED_DEF) $(MACRO_VIEW)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
 
-# What every landing must pass. Each step logs to build/ci/STEP.log with its time and exit status,
-# and steps that share no files run side by side, on thread counts that add up to the machine.
+# What every landing must pass. Each step logs to build/ci/STEP.log with its time, processor time
+# and exit status, and steps that share no files run side by side. The thread counts are set by what
+# each step keeps busy: a testbench build asks for four threads and mostly waits on one file, and the
+# equivalence search keeps about two busy whatever it is given.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := macro-views eco-function release-design synth floorplan place check-floorplan place-timing \
-	equivalence-place early cts clock-report targets scan-flush xcheck xcheck-netlist
+CI_STEPS := macro-views eco-src eco-bench eco-mutants release-design synth floorplan place check-floorplan \
+	place-timing equivalence-place early cts clock-report targets scan-flush xcheck xcheck-netlist
 CI_STEP = scripts/ci_step.sh $(CI_DIR)
 CI_MAKE = $(MAKE) --no-print-directory -j1
-CI_FUNCTION_THREADS ?= 8
 CI_FLOW_THREADS ?= 4
 
 ci:
@@ -76,13 +78,18 @@ ci:
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
-# Release 1.1 ships next, so its patched copy gets the testbench, coverage and mutants. Release 1.0's
-# sources and bench are frozen and its whole sign-off passed, so it keeps only the lock and design
-# checks here, and make signoff runs the rest.
+# Release 1.1 ships next, so its patched copy gets the testbench, coverage and mutants, in two runs
+# that build their benches at once. Release 1.0's sources and bench are frozen and its whole sign-off
+# passed, so it keeps only the lock and design checks here, and make signoff runs the rest.
 ci-macro-views:
 	@$(CI_STEP) macro-views $(CI_MAKE) macro-views
-ci-eco-function: ci-macro-views
-	@$(CI_STEP) eco-function $(CI_MAKE) eco-bench SIGNOFF_THREADS=$(CI_FUNCTION_THREADS)
+ci-eco-src:
+	@$(CI_STEP) eco-src $(CI_MAKE) eco-src
+ci-eco-bench: ci-macro-views ci-eco-src
+	@$(CI_STEP) eco-bench $(CI_MAKE) eco-bench BENCH_CHECKS=lock,design,bench,coverage SIGNOFF_THREADS=9
+ci-eco-mutants: ci-macro-views ci-eco-src
+	@$(CI_STEP) eco-mutants $(CI_MAKE) eco-bench BENCH_CHECKS=mutants SIGNOFF_THREADS=9 \
+		ECO_BENCH_OUT=$(BUILD)/signoff/eco_mutants
 ci-release-design: ci-macro-views
 	@$(CI_STEP) release-design $(CI_MAKE) bench BENCH_CHECKS=lock,design SIGNOFF_THREADS=1
 
@@ -100,9 +107,9 @@ ci-check-floorplan: ci-place
 ci-place-timing: ci-place
 	@$(CI_STEP) place-timing $(CI_MAKE) place-timing FLOW_THREADS=2
 ci-equivalence-place: ci-place
-	@$(CI_STEP) equivalence-place $(CI_MAKE) equivalence-place FLOW_THREADS=$(CI_FLOW_THREADS) EQUIVALENCE_BUDGET=1200
+	@$(CI_STEP) equivalence-place $(CI_MAKE) equivalence-place FLOW_THREADS=8 EQUIVALENCE_BUDGET=1200
 ci-early: ci-place ci-macro-views
-	@$(CI_STEP) early $(CI_MAKE) early FLOW_THREADS=3
+	@$(CI_STEP) early $(CI_MAKE) early FLOW_THREADS=6
 ci-targets: ci-place
 	@$(CI_STEP) targets $(CI_MAKE) gating-share vt-share utilization target-cases FLOW_THREADS=1
 ci-scan-flush: ci-place

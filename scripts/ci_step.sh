@@ -8,7 +8,13 @@ start=$(date +%s)
 "$@" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-echo "$status $seconds $start" > "$folder/$step.status"
+
+# processor time of the step's commands, user and system, from the shell's own count
+times > "$folder/$step.times"
+cpu=$(awk 'NR == 2 { for (i = 1; i <= 2; i++) { sub(/s$/, "", $i); split($i, part, "m"); total += part[1] * 60 + part[2] } }
+    END { printf "%d", total }' "$folder/$step.times")
+
+echo "$status $seconds $start $cpu" > "$folder/$step.status"
 if [ "$status" -eq 0 ]; then
     echo "ci: $step passed in $seconds s"
 else

@@ -5,7 +5,7 @@ begin=$(cat "$folder/start")
 passed=0
 failed=0
 skipped=0
-printf 'ci: %-18s %-8s %6s %8s\n' step result start seconds
+printf 'ci: %-18s %-8s %6s %8s %8s\n' step result start seconds cpu
 for step in "$@"; do
     # a step without a status did not start, because a step that it needs had failed
     if [ ! -f "$folder/$step.status" ]; then
@@ -13,7 +13,7 @@ for step in "$@"; do
         skipped=$((skipped + 1))
         continue
     fi
-    read -r status seconds start < "$folder/$step.status"
+    read -r status seconds start cpu < "$folder/$step.status"
     if [ "$status" -eq 0 ]; then
         result=passed
         passed=$((passed + 1))
@@ -21,7 +21,7 @@ for step in "$@"; do
         result=failed
         failed=$((failed + 1))
     fi
-    printf 'ci: %-18s %-8s %6d %8d\n' "$step" "$result" $((start - begin)) "$seconds"
+    printf 'ci: %-18s %-8s %6d %8d %8d\n' "$step" "$result" $((start - begin)) "$seconds" "$cpu"
 done
 echo "ci: wall time $(( $(date +%s) - begin )) s, load average $(cut -d ' ' -f 1-3 /proc/loadavg) at the end"
 echo "$passed passed, $failed failed, $skipped skipped"
