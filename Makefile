@@ -79,8 +79,9 @@ ci:
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 # Release 1.1 ships next, so its patched copy gets the testbench, coverage and mutants, in two runs
-# that build their benches at once. Release 1.0's sources and bench are frozen and its whole sign-off
-# passed, so it keeps only the lock and design checks here, and make signoff runs the rest.
+# that build their benches at once. The mutants get the most threads, because their simulations come
+# last, when the other steps have ended. Release 1.0's sources and bench are frozen and its whole
+# sign-off passed, so it keeps only the lock and design checks here, and make signoff runs the rest.
 ci-macro-views:
 	@$(CI_STEP) macro-views $(CI_MAKE) macro-views
 ci-eco-src:
@@ -88,7 +89,7 @@ ci-eco-src:
 ci-eco-bench: ci-macro-views ci-eco-src
 	@$(CI_STEP) eco-bench $(CI_MAKE) eco-bench BENCH_CHECKS=lock,design,bench,coverage SIGNOFF_THREADS=9
 ci-eco-mutants: ci-macro-views ci-eco-src
-	@$(CI_STEP) eco-mutants $(CI_MAKE) eco-bench BENCH_CHECKS=mutants SIGNOFF_THREADS=9 \
+	@$(CI_STEP) eco-mutants $(CI_MAKE) eco-bench BENCH_CHECKS=mutants SIGNOFF_THREADS=12 \
 		ECO_BENCH_OUT=$(BUILD)/signoff/eco_mutants
 ci-release-design: ci-macro-views
 	@$(CI_STEP) release-design $(CI_MAKE) bench BENCH_CHECKS=lock,design SIGNOFF_THREADS=1
