@@ -1,4 +1,4 @@
-include = ["signoff/dmc_sched.limits.toml", "signoff/dmc_sched_common.toml"]
+include = ["signoff/dmc_sched.limits.toml", "signoff/dmc_sched_common.toml", "signoff/dmc_sched_eco_frozen.toml"]
 name = "dmc_sched-eco"
 design = "designs/dmc_sched_eco.json"
 
@@ -7,7 +7,34 @@ synth = "build/eco/synth/dmc_sched.v"
 def = "build/flow/results/asap7/dmc_sched/eco/6_final.def"
 gds = "build/flow/results/asap7/dmc_sched/eco/6_final.gds"
 
-[frozen]
-start = "build/flow/results/asap7/dmc_sched/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes the refresh-debt logic of release 1.0 on its routed layout, which keeps its ports, pins, outline, placement and clock tree"
+# regional gate checker on the patched copy. Its files are taken by folder, so that bench files
+# which a test patch adds come along.
+[[extra_bench]]
+top = "dmc_sched_tb"
+files = ["build/eco/src/macros/*.v", "build/eco/src/model/*.sv", "build/eco/src/tb/*.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lowpower", "+test=apb"]
+
+# The patch adds 2,797 logic cells and 12 registers and reconnects 320 register pins (build/eco/patch.log).
+# Repair may add up to one buffer for each of them, no cell of the release may move or change size,
+# the cones that the patch replaces may go, and every net of a patch cell, a removed cell or a
+# reconnected pin may be routed again.
+[[goal]]
+figure = "cells_added"
+max = 5700
+
+[[goal]]
+figure = "cells_removed"
+max = 3500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12000
