@@ -173,8 +173,8 @@ eco-signoff-scripts: $(ECO_GDS)
 	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_DIR=$(abspath $(BUILD))/xcheck_eco \
 		XCHECK_RTL="$(ECO_RTL)" XCHECK_NETLIST=$(ECO_NETLIST)
 
-# floorplan picture of the routed layout without its wiring, or of another stage with LAYOUT=
-LAYOUT ?= $(FINAL_DEF)
+# floorplan picture of the release 1.1 layout without its wiring, or of another layout with LAYOUT=
+LAYOUT ?= $(ECO_DEF)
 PICTURE ?= $(BUILD)/pictures/dmc_sched_floorplan.png
 picture: $(LAYOUT)
 	mkdir -p $(dir $(PICTURE))

@@ -23,12 +23,13 @@ for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
                 sizes[macro] = (float(words[1]), float(words[3]))
 
 # what the picture shows, back to front
-kinds = ["core", "cell", "tap", "fence", "trunk", "macro", "gate", "pin"]
+kinds = ["core", "cell", "tap", "fence", "eco", "trunk", "macro", "gate", "pin"]
 style = {
     "core": (0xffffff, 0x606060, 1),
     "cell": (0xd8d8d8, 0xd8d8d8, 0),
     "tap": (0x9a9a9a, 0x9a9a9a, 0),
     "fence": (0xf2c14e, 0xc08a00, 1),
+    "eco": (0xff7f0e, 0xff7f0e, 0),
     "trunk": (0x1f8a3b, 0x1f8a3b, 0),
     "macro": (0x3b6fd0, 0x1d3f80, 0),
     "gate": (0xd62728, 0x7a0000, 0),
@@ -94,6 +95,10 @@ with open(def_path) as text:
                 # regional gates are drawn large enough to find
                 kind = "gate"
                 box = box.enlarged(1500, 1500)
+            elif name.startswith("eco_"):
+                # cells of a functional ECO's netlist patch
+                kind = "eco"
+                box = box.enlarged(300, 300)
             elif name.startswith("clock_trunk") or name.startswith("scan_feed"):
                 kind = "trunk"
                 box = box.enlarged(600, 600)
