@@ -138,12 +138,13 @@ clean:
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 signoff: $(FINAL_GDS) $(MACRO_VIEW)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_run.log; \
 		status=$${PIPESTATUS[0]}; $(MAKE) --no-print-directory signoff-scripts || status=1; \
 		$(MAKE) --no-print-directory eco-final eco-netlist-check eco-frozen-check || status=1; \
-		signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) 2>&1 \
+		signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) 2>&1 \
 			| tee $(BUILD)/signoff_eco_run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 		$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \
 		$(MAKE) --no-print-directory views FLOW_RESULTS=$(abspath $(ECO_RESULTS)) VIEWS_CHAIN_LIST=$(abspath $(ECO_CHAINS)) \
