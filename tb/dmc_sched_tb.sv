@@ -15,6 +15,9 @@ module dmc_sched_tb;
   localparam logic [11:0] REG_QSTAT = 12'h024;
   localparam logic [31:0] ID_VALUE = 32'h444D_4353;
 
+  // entries of each queue (QUEUE_DEPTH)
+  localparam int QUEUE_ENTRIES = 25;
+
   localparam logic [31:0] CTRL_START = 32'h01;
   localparam logic [31:0] CTRL_DRAM_RESET_N = 32'h02;
   localparam logic [31:0] CTRL_PHY_INIT = 32'h04;
@@ -2066,9 +2069,12 @@ module dmc_sched_tb;
     switch_set(2);
     pre_age = 16;
     reg_write(REG_POLICY2, pre_age);
+    // the per-entry sweeps below reach the top entries only in a full queue
     queue_capacity(capacity);
+    if (capacity != QUEUE_ENTRIES)
+      fail($sformatf("read queue takes %0d entries, QUEUE_DEPTH is %0d", capacity, QUEUE_ENTRIES));
     for (int write = 0; write < 2; write++) begin
-      for (int entry = 2; entry <= capacity - 3; entry++) begin
+      for (int entry = 2; entry < QUEUE_ENTRIES; entry++) begin
         dmc_request miss [2];
         int hit_row;
         hit_row = 16'hD00 + 2 * entry + 64 * write;
@@ -2118,6 +2124,8 @@ module dmc_sched_tb;
                            channel, write ? string'("write") : string'("read"), entry, precharge,
                            miss[channel].accept_slot, limit));
         end
+        if (entry == QUEUE_ENTRIES - 1)
+          expect_queue_count(write[0], QUEUE_ENTRIES, "row miss in the top entry behind hits");
         record_commands(0);
         set_credit_hold(0, 0);
         set_credit_hold(1, 0);
@@ -2191,7 +2199,7 @@ module dmc_sched_tb;
   // A row miss to an open bank that no queued hit keeps open gets its PRE as soon as the bank's timers
   // allow. Other requests wait for credits in the slots below it, so the miss takes each slot in turn.
   task automatic precharge_slot_case(input bit write);
-    for (int slot = 0; slot < 16; slot++) begin
+    for (int slot = 0; slot < QUEUE_ENTRIES; slot++) begin
       dmc_request opener [2];
       dmc_request miss [2];
       longint ready_slot [2];
@@ -2210,7 +2218,7 @@ module dmc_sched_tb;
         if (model.act2_slot[0][7] + model.timing.value[TRAS] > ready_slot[channel])
           ready_slot[channel] = model.act2_slot[0][7] + model.timing.value[TRAS];
         for (int k = 0; k < slot; k++)
-          void'(send(channel, write, 1, k % 15, 16'hCA0 + k, k));
+          void'(send(channel, write, 1, k % 15, 16'hCA0 + k % 15, k));
       end
       record_commands(1);
       for (int channel = 0; channel < 2; channel++)
@@ -2218,6 +2226,8 @@ module dmc_sched_tb;
       while (miss[0].accept_time == 0.0 || miss[1].accept_time == 0.0)
         @(posedge aclk);
       mclk_cycles(200);
+      if (slot == QUEUE_ENTRIES - 1)
+        expect_queue_count(write, QUEUE_ENTRIES, "row miss in the top queue slot");
       for (int channel = 0; channel < 2; channel++) begin
         longint precharge;
         longint limit;
@@ -2246,15 +2256,17 @@ module dmc_sched_tb;
   // A row hit and a row miss to one bank sit in adjacent queue slots, above requests that wait for credits.
   // When the credits return, the miss's PRE follows the hit's CAS as soon as trtp or twr allows.
   task automatic late_pick_case(input bit write);
-    for (int slot = 1; slot < 16; slot++) begin
+    for (int slot = 1; slot < QUEUE_ENTRIES; slot++) begin
       exhaust_credits();
       for (int channel = 0; channel < 2; channel++) begin
         for (int k = 0; k < slot - 1; k++)
-          void'(send(channel, write, 1, k % 15, 16'hD00 + k, k));
+          void'(send(channel, write, 1, k % 15, 16'hD00 + k % 15, k));
         void'(send(channel, write, 0, 5, 16'hD40 + 2 * slot, 2));
         void'(send(channel, write, 0, 5, 16'hD41 + 2 * slot, 3));
       end
       mclk_cycles(150);
+      if (slot == QUEUE_ENTRIES - 1)
+        expect_queue_count(write, QUEUE_ENTRIES, "row hit and row miss in the top queue slots");
       grant_credits(0, slot);
       grant_credits(1, slot);
       mclk_cycles(100);
@@ -2505,6 +2517,16 @@ module dmc_sched_tb;
         fail($sformatf("QSTAT ch%0d shows %0d reads and %0d writes with %0d requests waiting", channel,
                        reads, writes, limit));
     end
+  endtask
+
+  // a sweep's top entry is reached only when the queue of the swept direction is full
+  task automatic expect_queue_count(input bit write, input int count, input string what);
+    logic [31:0] value;
+    reg_read(REG_QSTAT, value);
+    for (int channel = 0; channel < 2; channel++)
+      if (int'(value[16 * channel + 8 * write +: 6]) != count)
+        fail($sformatf("%s: ch%0d %s queue holds %0d entries, expected %0d", what, channel,
+                       write ? string'("write") : string'("read"), value[16 * channel + 8 * write +: 6], count));
   endtask
 
   // withheld credits
