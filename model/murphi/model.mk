@@ -16,26 +16,35 @@ set_reset := TREFIPB=97 TPBR2PBR=81 TRAS=38 TRP=19 TWR=44 TRTP=9 TRRD=5 TFAW=18 
 
 # checked configurations, each a model with some of its constants changed
 model_configs := request_protocol picker_pipeline picker_depth3 picker_debt picker_waits picker_stream \
-  picker_stream_two_banks picker_stream_quiet $(addprefix picker_set_,$(model_sets)) picker_set_reset_two_banks
+  picker_stream_two_banks picker_stream_quiet picker_critical picker_critical_two_banks \
+  $(addprefix picker_set_,$(model_sets)) picker_set_reset_two_banks picker_set_reset_saturated \
+  picker_set_bound picker_set_model_bound
 
 request_protocol_source := request_protocol
 picker_pipeline_source := picker_pipeline
-picker_pipeline_settings := DEBT_URGENT=3 DEBT_LIMIT=4 DEBT_FULL=4
+picker_pipeline_settings := DEBT_URGENT=2 DEBT_CRITICAL=3 DEBT_LIMIT=3 DEBT_FULL=3 QUIET_LIMIT=19
 picker_depth3_source := picker_pipeline
 picker_depth3_settings := DEPTH=3 ALLOW_DFS=false ALLOW_REFRESH=false ALLOW_URGENT=false
 picker_debt_source := picker_pipeline
 picker_debt_settings := CHECK_PROGRESS=false ALLOW_URGENT=false
 picker_waits_source := picker_pipeline
 picker_waits_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
-  SPACED_INTERVALS=true CHECK_DEBT=true CHECK_OVERRUN=true
+  SPACED_INTERVALS=true SPACED_LEVEL=6 CHECK_DEBT=true CHECK_OVERRUN=true
 picker_stream_source := picker_pipeline
 picker_stream_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
-  SPACED_INTERVALS=true CHECK_DEBT=true CHECK_OVERRUN=true STREAM=true STREAM_ROWS=true WRITE_DEPTH=1 WAIT_LIMIT=10
+  SPACED_INTERVALS=true SPACED_LEVEL=6 CHECK_DEBT=true CHECK_OVERRUN=true STREAM=true STREAM_ROWS=true WRITE_DEPTH=1 \
+  WAIT_LIMIT=10
 picker_stream_two_banks_source := picker_pipeline
 picker_stream_two_banks_settings := $(picker_stream_settings) BANKS=2 DEPTH=1
 picker_stream_quiet_source := picker_pipeline
 picker_stream_quiet_settings := CHECK_WAITS=true CHECK_PROGRESS=true ALLOW_DFS=false ALLOW_URGENT=false \
-  STREAM=true WRITE_DEPTH=1 WAIT_LIMIT=10 QUIET_LIMIT=21 DEBT_FULL=7
+  STREAM=true WRITE_DEPTH=1 WAIT_LIMIT=6 QUIET_LIMIT=19 CRITICAL_LIMIT=4 DEBT_FULL=7
+
+# the wait of a critical refresh under the stream, intervals spaced from the critical level
+picker_critical_source := picker_pipeline
+picker_critical_settings := $(picker_stream_settings) SPACED_LEVEL=7 CRITICAL_LIMIT=6
+picker_critical_two_banks_source := picker_pipeline
+picker_critical_two_banks_settings := $(picker_critical_settings) BANKS=2 DEPTH=1 CRITICAL_LIMIT=6
 
 # each set against a CAS stream with outside ACT-1 and PRE, the debt checked directly
 picker_set_settings := CHECK_WAITS=false CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
@@ -44,6 +53,14 @@ $(foreach s,$(model_sets),$(eval picker_set_$(s)_source := picker_pipeline))
 $(foreach s,$(model_sets),$(eval picker_set_$(s)_settings := $(picker_set_settings) $(set_$(s))))
 picker_set_reset_two_banks_source := picker_pipeline
 picker_set_reset_two_banks_settings := $(picker_set_settings) $(set_reset) BANKS=2 DEPTH=1
+picker_set_reset_saturated_source := picker_pipeline
+picker_set_reset_saturated_settings := $(picker_set_settings) $(set_reset) CAS_GAP=false
+
+# the reset delays with trefipb at B, and at the least value that the model passes
+picker_set_bound_source := picker_pipeline
+picker_set_bound_settings := $(picker_set_settings) $(set_reset) TREFIPB=95
+picker_set_model_bound_source := picker_pipeline
+picker_set_model_bound_settings := $(picker_set_settings) $(set_reset) TREFIPB=91
 
 # longer run, outside make model: the precharge of one bank against commands to the other
 picker_waits_two_banks_source := picker_pipeline
@@ -58,8 +75,9 @@ model_faults := \
   protocol_no_epoch_hold protocol_no_port_hold \
   picker_no_late_qualify picker_no_pick_to_new_entry picker_no_urgent_marks \
   picker_no_held_marks picker_no_overdue_block \
-  picker_no_cas_gap picker_no_cas_gap_debt picker_no_cas_gap_quiet \
+  picker_no_cas_gap picker_no_cas_gap_quiet \
   picker_urgent_below_act picker_urgent_below_act_debt \
+  picker_no_critical_hold picker_no_critical_hold_saturated \
   picker_debt_saturated picker_set_one_below picker_set_below_range
 
 protocol_no_dependency_source := request_protocol
@@ -106,10 +124,6 @@ picker_no_cas_gap_source := picker_pipeline
 picker_no_cas_gap_settings := $(picker_stream_settings) CAS_GAP=false DEPTH=1
 picker_no_cas_gap_expect := urgent refresh waits a bounded time
 
-picker_no_cas_gap_debt_source := picker_pipeline
-picker_no_cas_gap_debt_settings := $(picker_stream_settings) $(set_reset) CAS_GAP=false CHECK_WAITS=false CHECK_DEBT=false DEPTH=1
-picker_no_cas_gap_debt_expect := refresh overrun flag set
-
 picker_no_cas_gap_quiet_source := picker_pipeline
 picker_no_cas_gap_quiet_settings := $(picker_stream_quiet_settings) CAS_GAP=false CHECK_WAITS=false
 picker_no_cas_gap_quiet_expect := a request waits without end in a quiet run
@@ -119,17 +133,25 @@ picker_urgent_below_act_settings := $(picker_stream_settings) URGENT_ABOVE_ACT=f
 picker_urgent_below_act_expect := urgent refresh waits a bounded time
 
 picker_urgent_below_act_debt_source := picker_pipeline
-picker_urgent_below_act_debt_settings := $(picker_stream_settings) $(set_reset) URGENT_ABOVE_ACT=false CHECK_WAITS=false \
-  CHECK_DEBT=false DEPTH=1
+picker_urgent_below_act_debt_settings := $(picker_set_settings) $(set_reset) URGENT_ABOVE_ACT=false CHECK_DEBT=false DEPTH=1
 picker_urgent_below_act_debt_expect := refresh overrun flag set
 
 picker_debt_saturated_source := picker_pipeline
 picker_debt_saturated_settings := $(picker_debt_settings) EXACT_DEBT=false
 picker_debt_saturated_expect := an owed REFpb is lost
 
+picker_no_critical_hold_source := picker_pipeline
+picker_no_critical_hold_settings := $(picker_set_settings) $(set_reset) TREFIPB=93 CRITICAL_HOLDS=false
+picker_no_critical_hold_expect := refresh debt past the critical level
+
+picker_no_critical_hold_saturated_source := picker_pipeline
+picker_no_critical_hold_saturated_settings := $(picker_set_settings) $(set_reset) CAS_GAP=false CRITICAL_HOLDS=false \
+  CHECK_DEBT=false DEPTH=1
+picker_no_critical_hold_saturated_expect := refresh overrun flag set
+
 picker_set_one_below_source := picker_pipeline
-picker_set_one_below_settings := $(picker_set_settings) $(set_reset) TREFIPB=96
-picker_set_one_below_expect := refresh debt past the urgent level
+picker_set_one_below_settings := $(picker_set_settings) $(set_reset) TREFIPB=90
+picker_set_one_below_expect := refresh debt past the critical level
 
 picker_set_below_range_source := picker_pipeline
 picker_set_below_range_settings := $(picker_set_settings) $(set_reset) TREFIPB=16 CHECK_DEBT=false

@@ -12,9 +12,12 @@ const
   CHECK_PROGRESS: true;
   QUIET_LIMIT: 16;
   DEBT_URGENT: 6;
+  DEBT_CRITICAL: 7;
   DEBT_LIMIT: 8;
   DEBT_FULL: 15;
   SPACED_INTERVALS: false;
+  SPACED_LEVEL: DEBT_CRITICAL;
+  CRITICAL_LIMIT: 16;
   CHECK_DEBT: false;
   CHECK_OVERRUN: false;
 
@@ -30,17 +33,17 @@ const
   TCSPD: 7;
   TXP: 7;
 
-  -- slots of an interval in which the set's timers or the other rank can hold an urgent
-  -- refresh, counted as the specification's bound counts them
-  LAST_COMMAND: (TRAS > TWR ? (TRAS > TRTP ? TRAS : TRTP) : (TWR > TRTP ? TWR : TRTP));
-  PAIR_TIMERS: (TPBR2PBR > LAST_COMMAND + TRP ? TPBR2PBR : LAST_COMMAND + TRP);
-  OWN_TIMERS: (PAIR_TIMERS > TCSPD + TXP ? PAIR_TIMERS : TCSPD + TXP);
+  -- slots of an interval in which the set's timers can hold a critical refresh, the timer
+  -- terms of the specification's bound
+  ROW_TIMER: (TRAS > TWR ? TRAS : TWR);
+  COLUMN_TIMER: (TRTP > TCSPD + TXP + 1 ? TRTP : TCSPD + TXP + 1);
+  LAST_COMMAND: (ROW_TIMER > COLUMN_TIMER ? ROW_TIMER : COLUMN_TIMER);
+  PAIR_TIMERS: (TPBR2PBR > LAST_COMMAND + TRP + 2 ? TPBR2PBR : LAST_COMMAND + TRP + 2);
   ACTIVATE_WINDOW: (TRRD > TFAW - 3 * TRRD ? TRRD : TFAW - 3 * TRRD);
-  OTHER_RANK: 2;
-  TIMER_HOLD: OWN_TIMERS + ACTIVATE_WINDOW + OTHER_RANK;
+  TIMER_HOLD: PAIR_TIMERS + ACTIVATE_WINDOW;
 
-  -- once refresh is urgent, the next interval ends no sooner than INTERVAL edges in which the
-  -- pair's timers allow commands, the measure of the urgent wait
+  -- once the debt reaches SPACED_LEVEL, the next interval ends no sooner than INTERVAL edges
+  -- in which the pair's timers allow commands, the measure of the refresh wait
   INTERVAL: (TREFIPB > TIMER_HOLD ? TREFIPB - TIMER_HOLD : 0);
   STREAM: false;
   STREAM_ROWS: false;
@@ -56,6 +59,7 @@ const
   URGENT_ABOVE_ACT: true;
   CAS_GAP: true;
   EXACT_DEBT: true;
+  CRITICAL_HOLDS: true;
 
 type
   Queue: 0..1;
@@ -64,6 +68,7 @@ type
   Bank: 0..BANKS-1;
   Row: 0..1;
   WaitCount: 0..WAIT_LIMIT;
+  CriticalCount: 0..CRITICAL_LIMIT;
   Expiry: 0..BANKS;
   Count: 0..DEPTH;
   QuietCount: 0..QUIET_LIMIT;
@@ -139,10 +144,13 @@ var
   owed: Debt;
   interval_held: boolean;
   overrun: boolean;
+  critical: boolean;
+  cas_hold: boolean;
   interval_edges: IntervalCount;
   pre_overdue: array [Bank] of boolean;
   dfs: DfsState;
   urgent_wait: WaitCount;
+  critical_wait: CriticalCount;
   overdue_wait: array [Bank] of WaitCount;
 
 function index(q: Queue; s: Slot): EntryIndex;
@@ -264,7 +272,7 @@ begin
     return false;
   end;
   b := queue[q][s].bank;
-  if (CAS_GAP & pick.command = CAS) | dfs != RUN then
+  if (CAS_GAP & pick.command = CAS) | dfs != RUN | (CRITICAL_HOLDS & cas_hold) then
     return false;
   end;
   if LATE_QUALIFY & picked(q, s) then
@@ -400,7 +408,7 @@ begin
     end;
   end;
 
-  stream_ready := STREAM & stream_cas & dfs = RUN & !(CAS_GAP & pick.command = CAS);
+  stream_ready := STREAM & stream_cas & dfs = RUN & !(CAS_GAP & pick.command = CAS) & !(CRITICAL_HOLDS & cas_hold);
   if stream_ready then
     if !found then
       found := true;
@@ -503,7 +511,7 @@ begin
       return;
     end;
   end;
-  if dfs = RESUME then
+  if dfs = RESUME & pick.command != SRX then
     next.command := SRX;
     return;
   end;
@@ -695,16 +703,18 @@ begin
       bank[ob].state := REFRESHING;
     end;
     urgent_wait := 0;
+    critical_wait := 0;
   elsif pick.command = SRE then
     for ob: Bank do
       assert bank[ob].state = IDLE "SRE with a bank not precharged";
     end;
     dfs := PARKED;
-    debt := 0;
-    owed := 0;
-    interval_held := false;
-    undefine interval_edges;
     urgent_wait := 0;
+    critical_wait := 0;
+    -- no interval ends in self-refresh, and the next one is counted from SRX
+    if SPACED_INTERVALS & debt >= SPACED_LEVEL then
+      interval_edges := 0;
+    end;
   elsif pick.command = SRX then
     dfs := RUN;
   end;
@@ -964,8 +974,8 @@ begin
   end;
   assert debt = owed "an owed REFpb is lost";
 
-  -- the interval is counted in the same edges as the urgent wait
-  if !SPACED_INTERVALS | debt < DEBT_URGENT then
+  -- the interval is counted in the same edges as the refresh waits
+  if !SPACED_INTERVALS | debt < SPACED_LEVEL then
     undefine interval_edges;
   elsif taken then
     interval_edges := 0;
@@ -999,9 +1009,12 @@ begin
   owed := 0;
   interval_held := false;
   overrun := false;
+  critical := false;
+  cas_hold := false;
   undefine interval_edges;
   dfs := RUN;
   urgent_wait := 0;
+  critical_wait := 0;
 end;
 
 -- events
@@ -1034,7 +1047,7 @@ begin
     if !ALLOW_REFRESH | !(dfs = RUN | dfs = DRAIN) | interval_held then
       return false;
     end;
-    if !SPACED_INTERVALS | debt < DEBT_URGENT then
+    if !SPACED_INTERVALS | debt < SPACED_LEVEL then
       return true;
     end;
     return interval_edges = INTERVAL;
@@ -1126,7 +1139,13 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
     take_event(event, event_bank);
 
     if CHECK_WAITS then
-      if refresh_urgent() & dfs != PARKED & all_ready then
+      -- a critical refresh counts its own wait from the interval end that made it critical
+      if debt >= DEBT_CRITICAL then
+        urgent_wait := 0;
+        if dfs != PARKED & all_ready then
+          critical_wait := critical_wait + 1;
+        end;
+      elsif refresh_urgent() & dfs != PARKED & all_ready then
         urgent_wait := urgent_wait + 1;
       end;
       -- a CAS to the bank restarts its precharge timer, so it counts as a cycle lost. Stream
@@ -1171,6 +1190,11 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
     restart_timers();
     apply_pick();
     pick := next;
+
+    -- the critical flag and the CAS enable are registers, so the holds act on the pick two
+    -- edges after the interval end that makes the debt critical
+    cas_hold := critical;
+    critical := debt >= DEBT_CRITICAL & dfs = RUN;
 
     -- overrun flag, where a set in the same edge wins over the clear
     was_overrun := overrun;
@@ -1247,14 +1271,17 @@ begin
   end;
 end;
 
-invariant "refresh debt past the urgent level"
-  !CHECK_DEBT | debt <= DEBT_URGENT;
+invariant "refresh debt past the critical level"
+  !CHECK_DEBT | debt <= DEBT_CRITICAL;
 
 invariant "refresh overrun flag set"
   !CHECK_OVERRUN | !overrun;
 
 invariant "urgent refresh waits a bounded time"
   urgent_wait < WAIT_LIMIT;
+
+invariant "critical refresh waits a bounded time"
+  critical_wait < CRITICAL_LIMIT;
 
 invariant "overdue precharge waits a bounded time"
   forall ob: Bank do overdue_wait[ob] < WAIT_LIMIT end;
