@@ -788,3 +788,20 @@ each written into the sections above:
   gives the same outcome at the ports.
 * Descriptor credits and completion room must be held at the pick, or the data
   path or completion FIFO overflows.
+
+The refresh debt of release 1.1 was checked with the critical level as built.
+The holds act on the pick two cycles after the interval end that brings 7
+owed, and the debt is kept through self-refresh. Against a CAS stream with
+ACT-1 and PRE to other banks, a critical REFpb waits at most 5 slots in which
+its timers allow it. Two of these are the pair's own PRE and REFpb, and three
+are taken by a CAS and an ACT-2 before the holds act and by one further ACT-2.
+With each set's ``trefipb`` less the timer terms of B as the spacing of
+intervals, the debt never passes 7 and the overrun flag is never set at any
+operating point from 900 to 200 MHz, at the reset values, and at ``trefipb``
+equal to B. The model passes down to B less 4 (91 at the reset delays) and
+fails at 90. Without the holds a critical REFpb waits up to 9 slots, and once
+a CAS may take every slot the overrun flag is set at the reset values. With
+the count of release 1.0, which stops at 8, an owed REFpb is lost. The models
+have one rank and no MRW, so the slots of B for MRW-2, the other rank's
+refresh commands and the rank's own CAS-WS and WCK stop, and the holds on MRW
+and on the other rank's rank commands, rest on the argument in Refresh debt.
