@@ -1,0 +1,776 @@
+diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
+index 6018624..ac3f85e 100644
+--- a/model/dmc_ref_pkg.sv
++++ b/model/dmc_ref_pkg.sv
+@@ -179,6 +179,31 @@ package dmc_ref_pkg;
+       if (value[TRTW] < value[RL] + 2 - value[WL])
+         value[TRTW] = value[RL] + 2 - value[WL];
+     endfunction
++
++    // longest wait of an urgent REFpb (B), which trefipb must reach for the set to be legal
++    function int urgent_bound();
++      int precharge;
++      int window;
++      int bound;
++      precharge = value[TRAS];
++      if (value[TWR] > precharge)
++        precharge = value[TWR];
++      if (value[TRTP] > precharge)
++        precharge = value[TRTP];
++      bound = value[TPBR2PBR];
++      if (precharge + value[TRP] + 18 > bound)
++        bound = precharge + value[TRP] + 18;
++      if (value[TCSPD] + value[TXP] + 9 > bound)
++        bound = value[TCSPD] + value[TXP] + 9;
++      window = value[TFAW] - 3 * value[TRRD];
++      if (value[TRRD] > window)
++        window = value[TRRD];
++      return bound + window + 11;
++    endfunction
++
++    function bit legal();
++      return value[TREFIPB] >= urgent_bound();
++    endfunction
+   endclass
+ 
+   typedef enum int {
+@@ -587,6 +612,180 @@ package dmc_ref_pkg;
+     int col = 0;
+   } cas_t;
+ 
++  localparam int DEBT_POSTPONE_MAX = 8;
++  localparam int DEBT_FULL = 15;
++  localparam int DEBT_URGENT = 6;
++  localparam int FLAG_UNKNOWN = 2;
++
++  // Refresh debt of one rank, counted exactly in DFI slots. An interval starts in the slot of
++  // the rank's SRX and ends every trefipb slots, and a REFpb in the slot where an interval ends
++  // leaves the debt unchanged. The overrun flag is kept as 0, 1 or unknown, because the bench
++  // knows an APB access only to within the slots that it spans.
++  class dmc_refresh_debt;
++    string name;
++    bit known = 0;
++    bit counting = 0;
++    int interval = 0;
++    longint next_end = 0;
++    bit held = 0;
++    int debt = 0;
++    int flag = 0;
++    int limit = DEBT_FULL;
++
++    int ends = 0;
++    int refreshes = 0;
++    int holds = 0;
++    int max_debt = 0;
++    int meets [DEBT_FULL + 1];
++    int owed_at_sre = 0;
++    int debt_after_refresh = 0;
++    longint urgent_from = -1;
++    int wait_max = -1;
++    int waits = 0;
++
++    // one APB access to REFSTAT
++    bit watching = 0;
++    bit clearing = 0;
++    bit seen [3];
++    bit window_set = 0;
++    bit window_maybe = 0;
++    bit last_set = 0;
++
++    function new(string rank_name);
++      name = rank_name;
++      forget();
++    endfunction
++
++    // mrst_n, or refresh with no known start
++    function void forget();
++      known = 0;
++      counting = 0;
++      held = 0;
++      debt = 0;
++      flag = 0;
++      urgent_from = -1;
++      watching = 0;
++    endfunction
++
++    function void clear_figures();
++      holds = 0;
++      max_debt = 0;
++      foreach (meets[i])
++        meets[i] = 0;
++      wait_max = -1;
++      waits = 0;
++    endfunction
++
++    function void begin_access(bit clear);
++      watching = 1;
++      clearing = clear;
++      seen = '{0, 0, 0};
++      seen[flag] = 1;
++      window_set = 0;
++      window_maybe = 0;
++      last_set = 0;
++    endfunction
++
++    // Returns the flag values that a read may show. A clear lands in one slot of the access: it
++    // loses to a set in that slot, and a set after it sets the flag again.
++    function bit [2:0] end_access();
++      watching = 0;
++      if (clearing) begin
++        if (last_set)
++          flag = 1;
++        else if (window_set || window_maybe)
++          flag = FLAG_UNKNOWN;
++        else
++          flag = 0;
++      end
++      return {seen[2], seen[1], seen[0]};
++    endfunction
++
++    function void slot(longint now, bit refresh, bit enter, bit leave, int trefipb, bit running);
++      int owed_before;
++      bit set;
++      if (!running) begin
++        forget();
++        return;
++      end
++      if (leave && !known) begin
++        known = 1;
++        flag = 0;
++        debt = 0;
++      end
++      if (!known)
++        return;
++      owed_before = debt;
++
++      if (counting && (held || now >= next_end)) begin
++        if (refresh) begin
++          meets[debt]++;
++          ends++;
++          next_end = now + interval;
++          held = 0;
++        end else if (debt == DEBT_FULL) begin
++          if (!held)
++            holds++;
++          held = 1;
++        end else begin
++          debt++;
++          ends++;
++          next_end = now + interval;
++          if (debt == DEBT_URGENT && urgent_from < 0)
++            urgent_from = now;
++        end
++      end else if (refresh) begin
++        if (debt == 0)
++          fail($sformatf("%s slot %0d REFpb with no REFpb owed (%0d intervals, %0d REFpb)", name, now, ends,
++                         refreshes));
++        else
++          debt--;
++      end
++      if (refresh) begin
++        refreshes++;
++        debt_after_refresh = debt;
++        if (urgent_from >= 0) begin
++          waits++;
++          if (now - urgent_from > wait_max)
++            wait_max = int'(now - urgent_from);
++          urgent_from = -1;
++        end
++      end
++      if (debt > max_debt)
++        max_debt = debt;
++      if (debt > limit)
++        fail($sformatf("%s slot %0d owes %0d REFpb, at most %0d with this set", name, now, debt, limit));
++
++      // overrun flag, set in every slot that leaves more than 8 owed
++      set = debt > DEBT_POSTPONE_MAX;
++      if (set)
++        flag = 1;
++      if (watching) begin
++        window_set |= set;
++        window_maybe |= owed_before > DEBT_POSTPONE_MAX;
++        last_set = set;
++        seen[flag] = 1;
++      end
++
++      // self-refresh clears the debt and stops the interval, and SRX starts a new one
++      if (enter) begin
++        owed_at_sre = debt;
++        debt = 0;
++        counting = 0;
++        held = 0;
++        urgent_from = -1;
++      end
++      if (leave) begin
++        ends = 0;
++        refreshes = 0;
++        counting = 1;
++        interval = trefipb;
++        next_end = now + trefipb;
++        held = 0;
++      end
++    endfunction
++  endclass
++
+   // LPDDR5X device state and protocol rules of one channel
+   class dmc_channel_model;
+     int channel = 0;
+@@ -649,6 +848,7 @@ package dmc_ref_pkg;
+     longint mrw_deadline [2];
+     longint mrw_written_slot [2];
+     int refresh_limit [2];
++    dmc_refresh_debt debt [2];
+     bit rank_was_idle [2];
+     longint idle_since [2];
+     longint channel_cas = 0;
+@@ -701,6 +901,8 @@ package dmc_ref_pkg;
+     function new(int channel_index, dmc_scoreboard scoreboard);
+       channel = channel_index;
+       board = scoreboard;
++      for (int r = 0; r < 2; r++)
++        debt[r] = new($sformatf("ch%0d rank %0d", channel_index, r));
+       timing = new();
+       now = 0;
+       mask_slots = 0;
+@@ -776,6 +978,8 @@ package dmc_ref_pkg;
+ 
+     function void memory_reset();
+       in_reset = 1;
++      debt[0].forget();
++      debt[1].forget();
+       mask_slots = 2;
+       timing = new();
+       dfs_active = 0;
+@@ -1220,6 +1424,12 @@ package dmc_ref_pkg;
+         end
+       end
+ 
++      // exact refresh debt
++      for (int r = 0; r < 2; r++)
++        debt[r].slot(now, command.kind == C_REFPB && command.rank == r, command.kind == C_SRE && command.rank == r,
++                     command.kind == C_SRX && command.rank == r, timing.value[TREFIPB],
++                     refresh_started && refresh_enable);
++
+       // WCK and clock stop
+       for (int r = 0; r < 2; r++) begin
+         longint wck_idle_from;
+@@ -1263,13 +1473,18 @@ package dmc_ref_pkg;
+         if (refresh_enable && refresh_clock_on[r] && power[r] != 2) begin
+           longint owed;
+           owed = (now - refresh_base[r]) / timing.value[TREFIPB] - refresh_done[r];
+-          if (owed > 9)
++          if (debt[r].known)
++            owed = debt[r].debt;
++          else if (owed > 9)
+             fail($sformatf("%s rank %0d refresh %0d intervals behind", where(), r, owed));
+           // A rank without work owes at most 2. Debt left from busy time, or from the tXSR after SRX,
+           // is paid at one REFpb per tpbr2pbr, and one more interval may end before the first of them.
+           // So an idle rank may owe one more than it did when it fell idle, and at most 2 once it has
+           // owed less than 2.
+-          if (power[r] == 0 && board.waiting[r] == 0 && now >= usable_slot[r] && !dfs_active) begin
++          // The rule holds only for a legal set. Below it, traffic to the other rank can hold ordinary
++          // refresh off an idle rank until its refresh turns urgent.
++          if (power[r] == 0 && board.waiting[r] == 0 && now >= usable_slot[r] && !dfs_active &&
++              (timing.legal() || !debt[r].known)) begin
+             if (!rank_was_idle[r]) begin
+               idle_since[r] = now;
+               refresh_limit[r] = owed < 2 ? 2 : int'(owed) + 1;
+diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
+index 6d159de..3c142ee 100644
+--- a/tb/dmc_sched_tb.sv
++++ b/tb/dmc_sched_tb.sv
+@@ -13,6 +13,7 @@ module dmc_sched_tb;
+   localparam logic [11:0] REG_POLICY2 = 12'h01C;
+   localparam logic [11:0] REG_MRW = 12'h020;
+   localparam logic [11:0] REG_QSTAT = 12'h024;
++  localparam logic [11:0] REG_REFSTAT = 12'h028;
+   localparam logic [31:0] ID_VALUE = 32'h444D_4353;
+ 
+   // entries of each queue (QUEUE_DEPTH)
+@@ -344,6 +345,7 @@ module dmc_sched_tb;
+   bit traffic_on [2];
+   bit init_seen [2];
+   bit check_restart_errors = 0;
++  longint start_written [2];
+ 
+   function automatic dmc_channel_model model_of(int channel);
+     return channel == 0 ? bench0.model : bench1.model;
+@@ -681,7 +683,9 @@ module dmc_sched_tb;
+     switch_set(1);
+     bench0.open_ports();
+     bench1.open_ports();
++    start_written[0] = bench0.model.now;
+     write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START);
++    start_written[1] = bench0.model.now;
+   endtask
+ 
+   function automatic void forget_sets();
+@@ -1978,6 +1982,441 @@ module dmc_sched_tb;
+         fail($sformatf("ch%0d no refresh issued", channel));
+     end
+     fast_refresh_case();
++    refresh_debt_cases();
++  endtask
++
++  // refresh debt trackers in REFSTAT bit order
++  function automatic dmc_refresh_debt debt_of(int flag);
++    return model_of(flag / 2).debt[flag % 2];
++  endfunction
++
++  function automatic void clear_debt_figures();
++    for (int flag = 0; flag < 4; flag++)
++      debt_of(flag).clear_figures();
++  endfunction
++
++  function automatic void debt_limit(int limit);
++    for (int flag = 0; flag < 4; flag++)
++      debt_of(flag).limit = limit;
++  endfunction
++
++  // A REFSTAT read may show any value that a flag takes while the access is in flight.
++  task automatic refstat_read(output logic [31:0] value, input string what);
++    for (int flag = 0; flag < 4; flag++)
++      debt_of(flag).begin_access(1'b0);
++    reg_read(REG_REFSTAT, value);
++    for (int flag = 0; flag < 4; flag++) begin
++      bit [2:0] allowed;
++      allowed = debt_of(flag).end_access();
++      if (!allowed[FLAG_UNKNOWN] && !allowed[value[flag]])
++        fail($sformatf("%s: REFSTAT reads 0x%0h, %s overrun flag %b with %0d REFpb owed", what, value,
++                       debt_of(flag).name, value[flag], debt_of(flag).debt));
++    end
++    if (value[31:4] != 0)
++      fail($sformatf("%s: REFSTAT reads 0x%08h, bits 31:4 set", what, value));
++  endtask
++
++  task automatic refstat_expect(input logic [3:0] expected, input string what);
++    logic [31:0] value;
++    refstat_read(value, what);
++    if (value[3:0] != expected)
++      fail($sformatf("%s: REFSTAT reads 0x%0h, expected 0x%0h", what, value[3:0], expected));
++  endtask
++
++  task automatic refstat_clear(input logic [3:0] mask);
++    for (int flag = 0; flag < 4; flag++)
++      if (mask[flag])
++        debt_of(flag).begin_access(1'b1);
++    reg_write(REG_REFSTAT, {28'd0, mask});
++    for (int flag = 0; flag < 4; flag++)
++      if (mask[flag])
++        void'(debt_of(flag).end_access());
++  endtask
++
++  task automatic wait_debt(input int flag, input int low, input int high, input int limit, input string what);
++    for (int cycles = 0; debt_of(flag).debt < low || debt_of(flag).debt > high; cycles++) begin
++      if (cycles > limit) begin
++        fail($sformatf("%s: %s owes %0d REFpb after %0d cycles, %0d to %0d awaited", what, debt_of(flag).name,
++                       debt_of(flag).debt, limit, low, high));
++        return;
++      end
++      @(posedge mclk);
++    end
++  endtask
++
++  // An idle rank pays each REFpb soon after its interval ends, so after its last REFpb it owes none.
++  task automatic expect_paid(input string what);
++    for (int flag = 0; flag < 4; flag++) begin
++      dmc_refresh_debt debt;
++      debt = debt_of(flag);
++      $display("%s %s: %0d intervals and %0d REFpb since SRX, at most %0d owed, REFpb met an interval end with 7 owed %0d times and with 8 owed %0d times, %0d intervals held",
++               what, debt.name, debt.ends, debt.refreshes, debt.max_debt, debt.meets[7], debt.meets[8], debt.holds);
++      if (!debt.known)
++        fail($sformatf("%s: %s refresh debt not tracked", what, debt.name));
++      else if (debt.debt_after_refresh != 0)
++        fail($sformatf("%s: %s still owes %0d REFpb after its last REFpb at idle, %0d intervals ended and %0d REFpb since SRX",
++                       what, debt.name, debt.debt_after_refresh, debt.ends, debt.refreshes));
++    end
++  endtask
++
++  // Traffic on rank 0 of the channels in the mask keeps ordinary refresh off that rank.
++  task automatic rank0_traffic(input bit [1:0] channels, input int write_percent);
++    for (int channel = 0; channel < 2; channel++)
++      traffic_on[channel] = channels[channel];
++    fork
++      if (channels[0])
++        mixed_traffic(0, write_percent, 1, 12, 4, 16, 0);
++      if (channels[1])
++        mixed_traffic(1, write_percent, 1, 12, 4, 16, 0);
++    join_none
++  endtask
++
++  task automatic traffic_stop(input string what);
++    traffic_on[0] = 0;
++    traffic_on[1] = 0;
++    drain_all(10000.0, what);
++  endtask
++
++  // sets below their legal range, on interval 16
++  function automatic dmc_timing short_interval_set(int twr, int trp, int tras);
++    dmc_timing timing;
++    timing = timing_for(base_period);
++    timing.value[TREFIPB] = 16;
++    timing.value[TPBR2PBR] = 5;
++    timing.value[TRFCPB] = 30;
++    timing.value[TRAS] = tras;
++    timing.value[TWR] = twr;
++    timing.value[TRTP] = 4;
++    timing.value[TRP] = trp;
++    timing.value[TRRD] = 2;
++    timing.value[TFAW] = 10;
++    timing.value[TXSR] = 20;
++    return timing;
++  endfunction
++
++  // REFpb in the slot of an interval end, with 7 and with 8 owed. tfaw of 60 with tpbr2pbr and trrd
++  // of 1 lets an idle rank refresh in bursts of four every 60 slots, which pays one REFpb in 240
++  // slots and moves the burst by 4 slots against the 16-slot interval each time, so the bursts meet
++  // interval ends on the way down. Before that, row hits on rank 0 hold each urgent REFpb for twr
++  // and raise the debt past 10.
++  task automatic debt_meet_case();
++    dmc_timing timing;
++    timing = short_interval_set(60, 10, 8);
++    timing.value[TPBR2PBR] = 1;
++    timing.value[TRRD] = 1;
++    timing.value[TFAW] = 60;
++    write_set(2, timing, base_period);
++    switch_set(2);
++    clear_debt_figures();
++    traffic_on[0] = 1;
++    traffic_on[1] = 1;
++    fork
++      mixed_traffic(0, 60, 1, 12, 1, 16, 0);
++      mixed_traffic(1, 60, 1, 12, 1, 16, 0);
++    join_none
++    wait_debt(0, 10, 15, 5000, "debt before the bursts");
++    wait_debt(2, 10, 15, 5000, "debt before the bursts");
++    traffic_stop("debt before the bursts");
++    wait_debt(0, 0, 0, 20000, "bursts of REFpb");
++    wait_debt(2, 0, 0, 20000, "bursts of REFpb");
++    expect_paid("interval 16, four REFpb in 60 slots");
++    for (int flag = 0; flag < 4; flag += 2) begin
++      if (debt_of(flag).meets[7] == 0 || debt_of(flag).meets[8] == 0)
++        fail($sformatf("%s: a REFpb met an interval end with 7 owed %0d times and with 8 owed %0d times, both needed",
++                       debt_of(flag).name, debt_of(flag).meets[7], debt_of(flag).meets[8]));
++    end
++    refstat_clear(4'hF);
++    refstat_expect(4'h0, "flags cleared after the debt was paid");
++    switch_set(1);
++  endtask
++
++  // Overrun on channel 0 rank 0 alone. twr of 100 holds each urgent REFpb for several intervals, so
++  // the debt passes 8 and reaches 15.
++  task automatic overrun_case();
++    logic [31:0] value;
++    write_set(3, short_interval_set(100, 20, 30), base_period);
++    switch_set(3);
++    clear_debt_figures();
++    refstat_clear(4'hF);
++    refstat_expect(4'h0, "before the overrun");
++    rank0_traffic(2'b01, 60);
++
++    // read and clear around the slot that sets the flag
++    wait_debt(0, 8, 15, 3000, "overrun");
++    for (int round = 0; round < 6 && debt_of(0).debt < 11; round++) begin
++      refstat_read(value, "across the first overrun");
++      refstat_clear(4'h1);
++    end
++    refstat_expect(4'h1, "channel 0 rank 0 owes more than 8");
++
++    // a clear while more than 8 are owed loses to the set of the same slot
++    wait_debt(0, 11, 15, 3000, "overrun");
++    refstat_clear(4'h1);
++    if (debt_of(0).flag != 1)
++      fail($sformatf("the clear did not land while more than 8 were owed, %0d owed", debt_of(0).debt));
++    refstat_expect(4'h1, "after a clear with more than 8 owed");
++
++    // the interval is held at 15 until a REFpb
++    for (int cycles = 0; debt_of(0).holds == 0; cycles++) begin
++      if (cycles > 5000) begin
++        fail($sformatf("channel 0 rank 0 did not reach 15 owed, at most %0d", debt_of(0).max_debt));
++        break;
++      end
++      @(posedge mclk);
++    end
++    traffic_stop("overrun");
++    wait_debt(0, 0, 8, 3000, "overrun paid back");
++    refstat_expect(4'h1, "flag stays set with 8 or fewer owed");
++    wait_debt(0, 0, 2, 3000, "overrun paid back");
++    refstat_clear(4'h1);
++    refstat_expect(4'h0, "after a clear with the debt paid");
++    mclk_cycles(16 * 12);
++    expect_paid("after an overrun that reached 15");
++    switch_set(1);
++  endtask
++
++  // the 200 MHz operating point of the specification's table, in set 3
++  function automatic dmc_timing slowest_set();
++    dmc_timing timing;
++    timing = timing_for(5.0);
++    timing.value[TREFIPB] = 97;
++    timing.value[TPBR2PBR] = 18;
++    timing.value[TRAS] = 9;
++    timing.value[TRP] = 5;
++    timing.value[TWR] = 20;
++    timing.value[TRTP] = 4;
++    timing.value[TRRD] = 1;
++    timing.value[TFAW] = 4;
++    return timing;
++  endfunction
++
++  // A frequency change to the slowest set that begins with 6 REFpb owed on rank 0 of both channels.
++  // The drain holds refresh until SRE, which clears the debt, and the intervals start again at SRX.
++  task automatic swap_debt_case();
++    write_set(3, slowest_set(), 5.0);
++    refstat_clear(4'hF);
++    refstat_expect(4'h0, "before the frequency change");
++    clear_debt_figures();
++    debt_limit(8);
++    traffic_on[0] = 1;
++    traffic_on[1] = 1;
++    fork
++      read_stream(0, 40, 0);
++      read_stream(1, 40, 0);
++    join_none
++    wait_debt(0, 5, 5, 20000, "debt before the frequency change");
++    // The DFS write takes some 60 slots to reach mclk, so a request 40 slots ahead of the interval
++    // end starts the drain just after the end that makes the debt 6.
++    while (debt_of(0).next_end - model_of(0).now > 40)
++      @(posedge mclk);
++    switch_set(3);
++    traffic_stop("frequency change with debt");
++    for (int flag = 0; flag < 4; flag += 2)
++      if (debt_of(flag).owed_at_sre != 6)
++        fail($sformatf("%s owed %0d REFpb at the SRE of the frequency change, 6 needed", debt_of(flag).name,
++                       debt_of(flag).owed_at_sre));
++    refstat_expect(4'h0, "after a frequency change with 6 owed");
++    clear_debt_figures();
++    mclk_cycles(97 * 6);
++    expect_paid("after the frequency change");
++    for (int flag = 0; flag < 4; flag++)
++      if (debt_of(flag).ends < 6 || debt_of(flag).refreshes < debt_of(flag).ends - 1)
++        fail($sformatf("%s %0d REFpb in %0d intervals after SRX", debt_of(flag).name, debt_of(flag).refreshes,
++                       debt_of(flag).ends));
++    debt_limit(DEBT_FULL);
++  endtask
++
++  // Longest wait from the interval end that makes the debt 6 to its REFpb, under a read stream on
++  // rank 0 that keeps a CAS ready in every second slot. The set is legal, so the debt never passes 6.
++  task automatic urgent_wait(input int set, input string name, output int longest);
++    int bound;
++    bound = sets[set].urgent_bound();
++    if (sets[set].value[TREFIPB] < bound)
++      fail($sformatf("%s set: trefipb %0d below its bound %0d", name, sets[set].value[TREFIPB], bound));
++    refstat_clear(4'hF);
++    clear_debt_figures();
++    debt_limit(DEBT_URGENT);
++    traffic_on[0] = 1;
++    traffic_on[1] = 1;
++    fork
++      read_stream(0, 40, 0);
++      read_stream(1, 40, 0);
++    join_none
++    for (int cycles = 0; debt_of(0).waits < 8 || debt_of(2).waits < 8; cycles++) begin
++      if (cycles > 30 * sets[set].value[TREFIPB]) begin
++        fail($sformatf("%s set: %0d and %0d urgent REFpb measured", name, debt_of(0).waits, debt_of(2).waits));
++        break;
++      end
++      @(posedge mclk);
++    end
++    traffic_stop("urgent refresh");
++    longest = debt_of(0).wait_max > debt_of(2).wait_max ? debt_of(0).wait_max : debt_of(2).wait_max;
++    $display("%s set: urgent REFpb waited at most %0d slots (ch0 %0d in %0d, ch1 %0d in %0d), bound %0d, trefipb %0d",
++             name, longest, debt_of(0).wait_max, debt_of(0).waits, debt_of(2).wait_max, debt_of(2).waits, bound,
++             sets[set].value[TREFIPB]);
++    if (longest > bound)
++      fail($sformatf("%s set: urgent REFpb waited %0d slots, bound %0d", name, longest, bound));
++    refstat_expect(4'h0, $sformatf("%s set under a CAS stream", name));
++    debt_limit(DEBT_FULL);
++  endtask
++
++  task automatic urgent_wait_case();
++    int longest [2];
++    dmc_timing reset_values;
++    reset_values = new();
++    urgent_wait(3, "slowest", longest[0]);
++    write_set(2, reset_values, base_period);
++    switch_set(2);
++    urgent_wait(2, "reset", longest[1]);
++    $display("FIGURE urgent_refresh_wait_max %0d", longest[0] > longest[1] ? longest[0] : longest[1]);
++    switch_set(1);
++  endtask
++
++  // a legal set (B of 43) on an interval of 48
++  function automatic dmc_timing quick_legal_set(int twckidle, int tsridle);
++    dmc_timing timing;
++    timing = timing_for(base_period);
++    timing.value[TREFIPB] = 48;
++    timing.value[TPBR2PBR] = 10;
++    timing.value[TRFCPB] = 30;
++    timing.value[TRAS] = 8;
++    timing.value[TWR] = 8;
++    timing.value[TRTP] = 4;
++    timing.value[TRP] = 4;
++    timing.value[TRRD] = 2;
++    timing.value[TFAW] = 8;
++    timing.value[TXSR] = 20;
++    timing.value[TWCKIDLE] = twckidle;
++    timing.value[TSRIDLE] = tsridle;
++    return timing;
++  endfunction
++
++  // Rank 0 enters self-refresh with REFpb owed, which SRE clears, and the intervals start again at
++  // SRX. tpbr2pbr of 45 keeps an idle rank from paying its debt before the entry, and WCK stops
++  // 2 slots after the rank falls idle, so self-refresh follows a slot later. B is 58.
++  task automatic self_refresh_debt_case();
++    dmc_timing timing;
++    timing = quick_legal_set(2, 3);
++    timing.value[TREFIPB] = 64;
++    timing.value[TPBR2PBR] = 45;
++    write_set(2, timing, base_period);
++    switch_set(2);
++    clear_debt_figures();
++    debt_limit(DEBT_URGENT);
++    rank0_traffic(2'b11, 30);
++    wait_debt(0, 4, 6, 3000, "debt before self-refresh");
++    traffic_stop("debt before self-refresh");
++    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START | CTRL_SELFREFRESH);
++    for (int cycles = 0; model_of(0).power[0] != 2 || model_of(1).power[0] != 2; cycles++) begin
++      if (cycles > 2000) begin
++        fail("rank 0 did not enter self-refresh");
++        break;
++      end
++      @(posedge mclk);
++    end
++    for (int flag = 0; flag < 4; flag += 2)
++      if (debt_of(flag).owed_at_sre == 0)
++        fail($sformatf("%s entered self-refresh owing no REFpb", debt_of(flag).name));
++      else
++        $display("%s entered self-refresh owing %0d REFpb", debt_of(flag).name, debt_of(flag).owed_at_sre);
++    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START);
++    for (int channel = 0; channel < 2; channel++)
++      for (int rank = 0; rank < 2; rank++)
++        void'(send(channel, 1'b0, rank, 3, 16'h1B0, 1));
++    drain_all(5000.0, "after self-refresh with debt");
++    mclk_cycles(64 * 8);
++    expect_paid("after self-refresh with debt");
++    refstat_expect(4'h0, "after self-refresh with debt");
++    debt_limit(DEBT_FULL);
++    switch_set(1);
++  endtask
++
++  // mrst_n in the middle of an interval, with an overrun flagged: the restart finds the flags and the
++  // debt cleared, and no REFpb goes out before CTRL.start or within one interval of it.
++  task automatic mrst_debt_case();
++    logic [31:0] value;
++    longint released;
++    int interval;
++    write_set(2, short_interval_set(100, 20, 30), base_period);
++    switch_set(2);
++    rank0_traffic(2'b10, 60);
++    wait_debt(2, 10, 15, 3000, "debt before mrst_n");
++    refstat_expect(4'h4, "before mrst_n");
++    traffic_on[0] = 0;
++    traffic_on[1] = 0;
++    while (backlog(1) > 0)
++      @(posedge aclk);
++    for (int cycles = 0; cycles < 64 && debt_of(2).next_end - model_of(1).now != 8; cycles++)
++      @(posedge mclk);
++    memory_reset_pulse(MRST_MIN_NS);
++    released = model_of(0).now;
++    do
++      reg_read(REG_STATUS, value);
++    while (value[0]);
++    expect_value(REG_REFSTAT, 32'h0, "REFSTAT after mrst_n");
++    record_commands(1);
++    restart_memory();
++    interval = sets[1].value[TREFIPB];
++    mclk_cycles(interval + 40);
++    for (int channel = 0; channel < 2; channel++) begin
++      for (int rank = 0; rank < 2; rank++) begin
++        dmc_channel_model model;
++        longint first;
++        model = model_of(channel);
++        first = -1;
++        foreach (model.history[i])
++          if (first < 0 && model.history[i].kind == C_REFPB && model.history[i].rank == rank &&
++              model.history[i].slot >= released)
++            first = model.history[i].slot;
++        if (first < start_written[0] + interval || first > start_written[1] + interval + 20)
++          fail($sformatf("ch%0d rank %0d first REFpb after mrst_n in slot %0d, CTRL.start written in slots %0d to %0d, trefipb %0d",
++                         channel, rank, first, start_written[0], start_written[1], interval));
++      end
++    end
++    record_commands(0);
++    refstat_expect(4'h0, "after the restart");
++  endtask
++
++  // Self-refresh enabled on a legal set (B of 43) with tsridle of 2 and twckidle of 255, while rank 0
++  // of each channel takes traffic and rank 1 is idle. Each rank enters self-refresh only after its
++  // WCK has stopped and the channel's data enables have fallen, and its debt stays at 6 or below
++  // meanwhile.
++  task automatic self_refresh_beside_traffic_case();
++    write_set(2, quick_legal_set(255, 2), base_period);
++    switch_set(2);
++    refstat_clear(4'hF);
++    clear_debt_figures();
++    debt_limit(DEBT_URGENT);
++    rank0_traffic(2'b11, 30);
++    #300ns;
++    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START | CTRL_SELFREFRESH);
++    #1200ns;
++    traffic_stop("rank 0 traffic beside an idle rank");
++    for (int cycles = 0; model_of(0).power[0] != 2 || model_of(1).power[0] != 2; cycles++) begin
++      if (cycles > 3000) begin
++        fail("rank 0 did not enter self-refresh");
++        break;
++      end
++      @(posedge mclk);
++    end
++    refstat_expect(4'h0, "self-refresh entry on a legal set");
++    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START);
++    for (int channel = 0; channel < 2; channel++)
++      for (int rank = 0; rank < 2; rank++)
++        void'(send(channel, 1'b0, rank, 3, 16'h1C0, 1));
++    drain_all(5000.0, "after self-refresh beside traffic");
++    debt_limit(DEBT_FULL);
++    switch_set(1);
++  endtask
++
++  task automatic refresh_debt_cases();
++    debt_meet_case();
++    overrun_case();
++    swap_debt_case();
++    urgent_wait_case();
++    self_refresh_debt_case();
++    mrst_debt_case();
++    self_refresh_beside_traffic_case();
+   endtask
+ 
+   // Entry thresholds, WCK stop and precharge far below rl and wl, so that a rank is idle and precharged
+@@ -2354,6 +2793,9 @@ module dmc_sched_tb;
+     expect_value(REG_POLICY1, 32'h0040_0100, "POLICY1 reset value");
+     expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 reset value");
+     expect_value(REG_QSTAT, 32'h0, "QSTAT with empty queues");
++    expect_value(REG_REFSTAT, 32'h0, "REFSTAT with every set legal");
++    reg_write(REG_REFSTAT, 32'hFFFF_FFFF);
++    expect_value(REG_REFSTAT, 32'h0, "REFSTAT after ones are written");
+     reg_write(REG_POLICY0, 32'hFF12_DA07);
+     reg_write(REG_POLICY1, 32'hFD55_FEAA);
+     reg_write(REG_POLICY2, 32'hFFFF_FB33);
+@@ -2488,6 +2930,7 @@ module dmc_sched_tb;
+     while (value[0]);
+     expect_value(REG_CTRL, CTRL_REFRESH, "CTRL after mrst_n");
+     expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 after mrst_n");
++    expect_value(REG_REFSTAT, 32'h0, "REFSTAT after mrst_n");
+     expect_value(set_address(0, TRTW), param_reset(TRTW), "set 0 trtw after mrst_n");
+     expect_value(set_address(2, TRAS), param_reset(TRAS), "set 2 tras after mrst_n");
+     check_restart_errors = 1;
+@@ -2642,7 +3085,7 @@ module dmc_sched_tb;
+       error_limit = limit;
+     case (test)
+       "workload": watchdog_ns = 80000.0;
+-      "dfs", "starvation": watchdog_ns = 150000.0;
++      "dfs", "starvation", "refresh": watchdog_ns = 150000.0;
+       "reset_crossing", "ordering": watchdog_ns = 200000.0;
+       default: watchdog_ns = 60000.0;
+     endcase
