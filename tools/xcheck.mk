@@ -38,11 +38,12 @@ xcheck: xcheck-case
 XCHECK_CASE := $(XCHECK_ROOT)/tests/cases/wck_on_no_reset.sed
 XCHECK_CASE_FILE := dmc_rank_tracker.sv
 XCHECK_CASE_FINDING := dfi_wck_en is unknown
+XCHECK_CASE_RTL ?= $(XCHECK_ROOT)/rtl
 
 xcheck-case:
 	@rm -rf $(XCHECK_DIR)/case && mkdir -p $(XCHECK_DIR)/case
-	sed -f $(XCHECK_CASE) $(XCHECK_ROOT)/rtl/$(XCHECK_CASE_FILE) > $(XCHECK_DIR)/case/$(XCHECK_CASE_FILE)
-	@if cmp -s $(XCHECK_ROOT)/rtl/$(XCHECK_CASE_FILE) $(XCHECK_DIR)/case/$(XCHECK_CASE_FILE); then \
+	sed -f $(XCHECK_CASE) $(XCHECK_CASE_RTL)/$(XCHECK_CASE_FILE) > $(XCHECK_DIR)/case/$(XCHECK_CASE_FILE)
+	@if cmp -s $(XCHECK_CASE_RTL)/$(XCHECK_CASE_FILE) $(XCHECK_DIR)/case/$(XCHECK_CASE_FILE); then \
 		echo "the case changed nothing in $(XCHECK_CASE_FILE)"; exit 1; fi
 	@$(POPPY_XCHECK) $(filter-out %/$(XCHECK_CASE_FILE),$(XCHECK_RTL)) $(XCHECK_DIR)/case/$(XCHECK_CASE_FILE) \
 		$(XCHECK_BENCH) > $(XCHECK_DIR)/case/run.log 2>&1; status=$$?; \
