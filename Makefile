@@ -172,7 +172,7 @@ eco-signoff-scripts: $(ECO_GDS)
 	$(MAKE) --no-print-directory scan-flush SCAN_DATABASE=$(abspath $(ECO_RESULTS))/6_final.odb \
 		SCAN_CHAIN_LIST=$(abspath $(ECO_CHAINS)) SCAN_FLUSH_DIR=$(abspath $(BUILD))/scan_flush_eco
 	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_DIR=$(abspath $(BUILD))/xcheck_eco \
-		XCHECK_RTL="$(ECO_RTL)" XCHECK_NETLIST=$(ECO_NETLIST)
+		XCHECK_RTL="$(ECO_RTL)" XCHECK_CASE_RTL=$(abspath $(ECO_SRC))/rtl XCHECK_NETLIST=$(ECO_NETLIST)
 
 # floorplan picture of the release 1.1 layout without its wiring, or of another layout with LAYOUT=
 LAYOUT ?= $(ECO_DEF)
