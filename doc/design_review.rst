@@ -191,8 +191,8 @@ own ``trfcpb``.
 =====  ===========================================================  ========  ===========================================================  ==================================================
 id     failing case                                                 severity  fix or reason                                                test or run
 =====  ===========================================================  ========  ===========================================================  ==================================================
-D1     Both ranks reach 6 owed at one interval end. Within rank 0's serious   A refresh owed 7 times is critical: CAS of both ranks,       test=refresh (critical wait at the reset and the
-       wait, rank 1 issues MRW-1, MRW-2, a CAS-WS and its own                 every MRW and the other rank's commands are held, so the     200 MHz sets against B), models picker_set_*
+D1     Both ranks reach 6 owed at one interval end. Within rank 0's serious   A refresh owed 7 times is critical: CAS of both ranks,       models picker_critical, picker_set_*,
+       wait, rank 1 issues MRW-1, MRW-2, a CAS-WS and its own                 every MRW and the other rank's commands are held, so the     picker_no_critical_hold, test=refresh
        urgent REFpb, which B allowed as 2 slots, so at the reset              REFpb waits for timers alone. B counts each remaining slot
        values the wait reached 99 slots against a trefipb of 97               and is 95 at the reset values
 D2     A rank in power-down with the pair open needs PDX, txp, PRE  minor     The power-down term joins the precharge path in series:      table of B in the specification, recomputed; no
@@ -214,6 +214,9 @@ D7     A read in the cycle that sets a flag, counting while         minor     Th
                                                                               that only a ready CAS goes ahead of an ACT-2
 D8     At the reset values a REFpb at the limit of B falls in the   editorial The text says "at or before", and the same-slot rule keeps   model picker_set_reset
        slot of the next interval end, so "before" was wrong                   the debt unchanged there
+D9     With trefipb 16, below its legal range, the debt stays at   serious   Open. The specification must say what a set below its       test=refresh (directed case with trefipb 16),
+       7 or more, and the critical hold stops every CAS of the                legal range does to traffic, and the hold may end at the     a listed miss
+       channel, so 77 requests of channel 0 never issued                      DRAM's limit or when the flag is set
 =====  ===========================================================  ========  ===========================================================  ==================================================
 
 Findings on release 1.0

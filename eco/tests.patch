@@ -1,5 +1,5 @@
 diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
-index 6018624..ac3f85e 100644
+index 6018624..0e574ff 100644
 --- a/model/dmc_ref_pkg.sv
 +++ b/model/dmc_ref_pkg.sv
 @@ -179,6 +179,31 @@ package dmc_ref_pkg;
@@ -34,7 +34,7 @@ index 6018624..ac3f85e 100644
    endclass
  
    typedef enum int {
-@@ -587,6 +612,180 @@ package dmc_ref_pkg;
+@@ -587,6 +612,179 @@ package dmc_ref_pkg;
      int col = 0;
    } cas_t;
  
@@ -193,10 +193,9 @@ index 6018624..ac3f85e 100644
 +        seen[flag] = 1;
 +      end
 +
-+      // self-refresh clears the debt and stops the interval, and SRX starts a new one
++      // self-refresh keeps the debt and stops the interval, and SRX starts a new one
 +      if (enter) begin
 +        owed_at_sre = debt;
-+        debt = 0;
 +        counting = 0;
 +        held = 0;
 +        urgent_from = -1;
@@ -215,7 +214,7 @@ index 6018624..ac3f85e 100644
    // LPDDR5X device state and protocol rules of one channel
    class dmc_channel_model;
      int channel = 0;
-@@ -649,6 +848,7 @@ package dmc_ref_pkg;
+@@ -649,6 +847,7 @@ package dmc_ref_pkg;
      longint mrw_deadline [2];
      longint mrw_written_slot [2];
      int refresh_limit [2];
@@ -223,7 +222,7 @@ index 6018624..ac3f85e 100644
      bit rank_was_idle [2];
      longint idle_since [2];
      longint channel_cas = 0;
-@@ -701,6 +901,8 @@ package dmc_ref_pkg;
+@@ -701,6 +900,8 @@ package dmc_ref_pkg;
      function new(int channel_index, dmc_scoreboard scoreboard);
        channel = channel_index;
        board = scoreboard;
@@ -232,7 +231,7 @@ index 6018624..ac3f85e 100644
        timing = new();
        now = 0;
        mask_slots = 0;
-@@ -776,6 +978,8 @@ package dmc_ref_pkg;
+@@ -776,6 +977,8 @@ package dmc_ref_pkg;
  
      function void memory_reset();
        in_reset = 1;
@@ -241,7 +240,7 @@ index 6018624..ac3f85e 100644
        mask_slots = 2;
        timing = new();
        dfs_active = 0;
-@@ -1220,6 +1424,12 @@ package dmc_ref_pkg;
+@@ -1220,6 +1423,12 @@ package dmc_ref_pkg;
          end
        end
  
@@ -254,7 +253,7 @@ index 6018624..ac3f85e 100644
        // WCK and clock stop
        for (int r = 0; r < 2; r++) begin
          longint wck_idle_from;
-@@ -1263,13 +1473,18 @@ package dmc_ref_pkg;
+@@ -1263,13 +1472,18 @@ package dmc_ref_pkg;
          if (refresh_enable && refresh_clock_on[r] && power[r] != 2) begin
            longint owed;
            owed = (now - refresh_base[r]) / timing.value[TREFIPB] - refresh_done[r];
@@ -276,7 +275,7 @@ index 6018624..ac3f85e 100644
                idle_since[r] = now;
                refresh_limit[r] = owed < 2 ? 2 : int'(owed) + 1;
 diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
-index 6d159de..3c142ee 100644
+index 6d159de..3ed959f 100644
 --- a/tb/dmc_sched_tb.sv
 +++ b/tb/dmc_sched_tb.sv
 @@ -13,6 +13,7 @@ module dmc_sched_tb;
@@ -305,7 +304,18 @@ index 6d159de..3c142ee 100644
    endtask
  
    function automatic void forget_sets();
-@@ -1978,6 +1982,441 @@ module dmc_sched_tb;
+@@ -1850,8 +1854,8 @@ module dmc_sched_tb;
+     switch_set(1);
+   endtask
+ 
+-  // On idle ranks ordinary refresh takes each REFpb soon after it is owed. A frequency change clears the
+-  // debt at SRE and restarts the interval at SRX, so the k-th REFpb after SRX is owed k intervals later.
++  // On idle ranks ordinary refresh takes each REFpb soon after it is owed. A frequency change keeps the
++  // debt through self-refresh and restarts the interval at SRX, so what was owed at SRE is paid first.
+   // txsr is cut to 20 so that the first intervals end after it, and the interval to 128 to see every
+   // pair twice in a short run.
+   task automatic idle_refresh_case();
+@@ -1978,6 +1982,442 @@ module dmc_sched_tb;
          fail($sformatf("ch%0d no refresh issued", channel));
      end
      fast_refresh_case();
@@ -518,7 +528,8 @@ index 6d159de..3c142ee 100644
 +  endfunction
 +
 +  // A frequency change to the slowest set that begins with 6 REFpb owed on rank 0 of both channels.
-+  // The drain holds refresh until SRE, which clears the debt, and the intervals start again at SRX.
++  // The drain holds refresh until SRE, the debt is kept through self-refresh, and the intervals start
++  // again at SRX.
 +  task automatic swap_debt_case();
 +    write_set(3, slowest_set(), 5.0);
 +    refstat_clear(4'hF);
@@ -618,7 +629,7 @@ index 6d159de..3c142ee 100644
 +    return timing;
 +  endfunction
 +
-+  // Rank 0 enters self-refresh with REFpb owed, which SRE clears, and the intervals start again at
++  // Rank 0 enters self-refresh with REFpb owed, which it keeps, and the intervals start again at
 +  // SRX. tpbr2pbr of 45 keeps an idle rank from paying its debt before the entry, and WCK stops
 +  // 2 slots after the rank falls idle, so self-refresh follows a slot later. B is 58.
 +  task automatic self_refresh_debt_case();
@@ -747,7 +758,7 @@ index 6d159de..3c142ee 100644
    endtask
  
    // Entry thresholds, WCK stop and precharge far below rl and wl, so that a rank is idle and precharged
-@@ -2354,6 +2793,9 @@ module dmc_sched_tb;
+@@ -2354,6 +2794,9 @@ module dmc_sched_tb;
      expect_value(REG_POLICY1, 32'h0040_0100, "POLICY1 reset value");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 reset value");
      expect_value(REG_QSTAT, 32'h0, "QSTAT with empty queues");
@@ -757,7 +768,7 @@ index 6d159de..3c142ee 100644
      reg_write(REG_POLICY0, 32'hFF12_DA07);
      reg_write(REG_POLICY1, 32'hFD55_FEAA);
      reg_write(REG_POLICY2, 32'hFFFF_FB33);
-@@ -2488,6 +2930,7 @@ module dmc_sched_tb;
+@@ -2488,6 +2931,7 @@ module dmc_sched_tb;
      while (value[0]);
      expect_value(REG_CTRL, CTRL_REFRESH, "CTRL after mrst_n");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 after mrst_n");
@@ -765,7 +776,7 @@ index 6d159de..3c142ee 100644
      expect_value(set_address(0, TRTW), param_reset(TRTW), "set 0 trtw after mrst_n");
      expect_value(set_address(2, TRAS), param_reset(TRAS), "set 2 tras after mrst_n");
      check_restart_errors = 1;
-@@ -2642,7 +3085,7 @@ module dmc_sched_tb;
+@@ -2642,7 +3086,7 @@ module dmc_sched_tb;
        error_limit = limit;
      case (test)
        "workload": watchdog_ns = 80000.0;

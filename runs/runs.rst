@@ -8,7 +8,8 @@ placement parasitics and ideal clocks. Routed rows give the sign-off
 command's slack with extracted parasitics, hold at the fast corner, the global
 router's edges short of tracks and the detailed router's violations. Area is
 standard cells without the eight macros, after synthesis or, for routed rows,
-as routed.
+as routed. ECO rows e1 to e5 give the stage's own estimate at global
+routing (e4's setup is sign-off's), and e3 stopped before routing.
 
 =====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
 run                    stage reached   WNS (ps)    TNS (ps)    hold (ps)  overflow  DRC    area um2   record
@@ -39,4 +40,18 @@ s3, clean checkout     routed, GDS     +73.7       0           +12.3      0     
                                                                                                       and release 1.0
 s4, release            routed, GDS     +73.7       0           +12.3      0         0      14,840     Sign-off of the second freeze
                                                                                                       and release 1.0
+e1, ECO random match   ECO, routed     -1,218      n/a         +9         n/a       45,090 n/a        ECO stage on the routed
+                                                                                                      release 1.0
+e2, ECO proved patch   ECO, routed     -617        n/a         +7.6       0         0      n/a        ECO stage on the routed
+                                                                                                      release 1.0
+e3, repair at place    ECO, placed     -103        n/a         +15.1      n/a       n/a    n/a        ECO stage on the routed
+                                                                                                      release 1.0
+e4, repair at route    ECO, routed     -3.7        -3.7        n/a        0         0      n/a        ECO stage on the routed
+                                                                                                      release 1.0
+e5, clocks held        ECO, routed     +22.2       n/a         +14.7      0         0      n/a        ECO stage on the routed
+                                                                                                      release 1.0
+s5, release 1.0        routed, GDS     +73.7       0           +12.3      0         0      14,840     Sign-off of release 1.0 and
+                                                                                                      release 1.1
+s6, release 1.1        ECO, GDS        +66.7       0           +13.2      0         0      15,039     Sign-off of release 1.0 and
+                                                                                                      release 1.1
 =====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
