@@ -16,67 +16,67 @@ configurations of ``make model`` and ``make model-counterexamples``.
 Plan review
 ===========
 
-=====  ===========================================================  ========  ===========================================================  ==================================================
-id     failing case                                                 severity  fix or reason                                                test or run
-=====  ===========================================================  ========  ===========================================================  ==================================================
-O1     A CAS that read its column from the queue SRAM reached DFI   serious   Column in entry flops, every command one edge after its      test=workload (cas_per_kcycle >= 500) with the
-       a cycle late and collided with the next ACT-1, or cost a               pick, timers in DFI slots, ID one cycle behind for the       DRAM protocol checker on every run
-       pick cycle and the CAS rate fell below 500 per 1,000                   completion and descriptor
-O2     An urgent write passed an older write to its address, and    serious   A new urgent entry marks the older entries of its row in     test=ordering (same address, mixed QoS in both
-       an urgent read let a later write pass an older read                    its queue urgent                                             queues), model picker_no_urgent_marks
-O3     A single-bank refresh of bank 0 hit open bank 8, since       serious   Refresh per bank pair, both banks precharged, ACT-1 held     test=refresh with the partner bank open
-       REFpb in bank-group mode refreshes BGx BAy with BGx+2 BAy              for trfcpb, REFpb counted in trrd and tfaw
-O4     Three writes below the high watermark waited as long as a    serious   Write age limit starts a drain. A read-triggered drain       test=starvation (read stream with a few writes),
-       read stream lasted, and a read-triggered drain ended at                lasts until the awaited write issues, with the reads that a  model picker_pipeline (quiet run)
-       once below the low watermark                                           write waits on eligible
-O5     The second of two idle-bank requests one cycle apart had     serious   The 6-cycle limit is stated for an ACT-1 held by nothing     test=latency (idle_act_latency <= 6)
-       its ACT-1 held by tRRD and missed 6 cycles                             but the pipeline, and is met in 4
-L1/B1  A swap copied the new set into stopped bank-state regions,   serious   Swap-pending opens every bank-state gate a cycle before the  test=dfs in both directions with stopped regions
-       so the copy and the 64 timer reloads were lost                         copy until the reload ends                                   and full queues
-L2     A frequency change one cycle after an ACT-1 left its ACT-2   serious   ACT-2 has the highest priority, and a change stops only new  test=dfs with the request in each cycle after an
-       unsent and tAAD expired                                                ACT-1                                                        ACT-1
-L3     After arst_n alone, completions of old requests reached the  serious   Each request carries the fabric epoch and old completions    test=resets_alone (arst_n in mid-traffic)
-       new front end and matched new requests with the same ID                are dropped
-L4     Gates closed during reset kept gated flops (timing sets,     serious   Enable flops reset to 1 and every gate is held open while    test=resets_together (set registers read back),
-       age matrix) at old or unknown values                                   its region is in reset                                       the four-state reset simulation
-L5     mrst_n mid-traffic cleared bank state but not the DRAM, so   serious   mrst_n is a full restart with the DRAM held in reset, ports  test=resets_alone (mrst_n, restart, first access
-       the next ACT hit an open bank and refresh debt was lost                closed until software restarts the memory                    in the cycle after start)
-B2     The picker loop needed about 300 um of wire if spread, and   serious   Loop as one placed cluster per half, LVT loop flops, budget  placed timing at the slow corner, with the loop's
-       the clock derate of 15 ps was half the recomputed 27 ps                restated with 27 ps derate and 150 ps wire                   worst path in runs/
-B3     Enable flops on the ungated trunk arrived 130 to 170 ps      serious   Enable flops clocked at leaf arrival, with no logic to the   the project's insertion and skew script per
-       early on real register paths                                           gate                                                         region, gating checks at both corners
-B4     IR drop was judged at the typical corner, and mclk setup     serious   Power corner SS, mclk setup uncertainty 0.0334 ns            sign-off validation of the limits, IR and power
-       uncertainty was below 3% of the period                                                                                              checks at SS
-B5     56% counted with repair buffers gave 48% at freeze, or 65%   serious   Utilization defined at freeze before the tree, confirmed by  the project's utilization script in CI
-       before repair for a die sized at freeze                                a trial placement, 6 to 8 points of growth budgeted
-=====  ===========================================================  ========  ===========================================================  ==================================================
+=====  ===========================================================  =========  ===========================================================  ==================================================
+id     failing case                                                 severity   fix or reason                                                test or run
+=====  ===========================================================  =========  ===========================================================  ==================================================
+O1     A CAS that read its column from the queue SRAM reached DFI   serious    Column in entry flops, every command one edge after its      test=workload (cas_per_kcycle >= 500) with the
+       a cycle late and collided with the next ACT-1, or cost a                pick, timers in DFI slots, ID one cycle behind for the       DRAM protocol checker on every run
+       pick cycle and the CAS rate fell below 500 per 1,000                    completion and descriptor
+O2     An urgent write passed an older write to its address, and    serious    A new urgent entry marks the older entries of its row in     test=ordering (same address, mixed QoS in both
+       an urgent read let a later write pass an older read                     its queue urgent                                             queues), model picker_no_urgent_marks
+O3     A single-bank refresh of bank 0 hit open bank 8, since       serious    Refresh per bank pair, both banks precharged, ACT-1 held     test=refresh with the partner bank open
+       REFpb in bank-group mode refreshes BGx BAy with BGx+2 BAy               for trfcpb, REFpb counted in trrd and tfaw
+O4     Three writes below the high watermark waited as long as a    serious    Write age limit starts a drain. A read-triggered drain       test=starvation (read stream with a few writes),
+       read stream lasted, and a read-triggered drain ended at                 lasts until the awaited write issues, with the reads that a  model picker_pipeline (quiet run)
+       once below the low watermark                                            write waits on eligible
+O5     The second of two idle-bank requests one cycle apart had     serious    The 6-cycle limit is stated for an ACT-1 held by nothing     test=latency (idle_act_latency <= 6)
+       its ACT-1 held by tRRD and missed 6 cycles                              but the pipeline, and is met in 4
+L1/B1  A swap copied the new set into stopped bank-state regions,   serious    Swap-pending opens every bank-state gate a cycle before the  test=dfs in both directions with stopped regions
+       so the copy and the 64 timer reloads were lost                          copy until the reload ends                                   and full queues
+L2     A frequency change one cycle after an ACT-1 left its ACT-2   serious    ACT-2 has the highest priority, and a change stops only new  test=dfs with the request in each cycle after an
+       unsent and tAAD expired                                                 ACT-1                                                        ACT-1
+L3     After arst_n alone, completions of old requests reached the  serious    Each request carries the fabric epoch and old completions    test=resets_alone (arst_n in mid-traffic)
+       new front end and matched new requests with the same ID                 are dropped
+L4     Gates closed during reset kept gated flops (timing sets,     serious    Enable flops reset to 1 and every gate is held open while    test=resets_together (set registers read back),
+       age matrix) at old or unknown values                                    its region is in reset                                       the four-state reset simulation
+L5     mrst_n mid-traffic cleared bank state but not the DRAM, so   serious    mrst_n is a full restart with the DRAM held in reset, ports  test=resets_alone (mrst_n, restart, first access
+       the next ACT hit an open bank and refresh debt was lost                 closed until software restarts the memory                    in the cycle after start)
+B2     The picker loop needed about 300 um of wire if spread, and   serious    Loop as one placed cluster per half, LVT loop flops, budget  placed timing at the slow corner, with the loop's
+       the clock derate of 15 ps was half the recomputed 27 ps                 restated with 27 ps derate and 150 ps wire                   worst path in runs/
+B3     Enable flops on the ungated trunk arrived 130 to 170 ps      serious    Enable flops clocked at leaf arrival, with no logic to the   the project's insertion and skew script per
+       early on real register paths                                            gate                                                         region, gating checks at both corners
+B4     IR drop was judged at the typical corner, and mclk setup     serious    Power corner SS, mclk setup uncertainty 0.0334 ns            sign-off validation of the limits, IR and power
+       uncertainty was below 3% of the period                                                                                               checks at SS
+B5     56% counted with repair buffers gave 48% at freeze, or 65%   serious    Utilization defined at freeze before the tree, confirmed by  the project's utilization script in CI
+       before repair for a die sized at freeze                                 a trial placement, 6 to 8 points of growth budgeted
+=====  ===========================================================  =========  ===========================================================  ==================================================
 
 Lesser findings adopted
 -----------------------
 
-=====  ===========================================================  ========  ===========================================================  ==================================================
-id     failing case                                                 severity  fix or reason                                                test or run
-=====  ===========================================================  ========  ===========================================================  ==================================================
-M1     Power-down entry raced a request still in the ingress FIFO   minor     A rank is idle only when the FIFO, pipeline and queues hold  test=lowpower
-                                                                              nothing for it
-M2     A port accepted a transfer while the far domain was still    minor     Ports ready only when both domains are out of reset, seen    test=resets_alone, test=reset_crossing
-       in reset                                                               through a synchronized flag
-M3     A timed-out APB access dropped its data while mclk could     minor     Request and data held until the acknowledge falls, no new    test=apb
-       still sample it                                                        access before then, hold registers without reset
-M4     A write to the active or target set during a swap changed    minor     Such writes are refused in mclk with PSLVERR                 test=apb, test=dfs
+=====  ===========================================================  =========  ===========================================================  ==================================================
+id     failing case                                                 severity   fix or reason                                                test or run
+=====  ===========================================================  =========  ===========================================================  ==================================================
+M1     Power-down entry raced a request still in the ingress FIFO   minor      A rank is idle only when the FIFO, pipeline and queues hold  test=lowpower
+                                                                               nothing for it
+M2     A port accepted a transfer while the far domain was still    minor      Ports ready only when both domains are out of reset, seen    test=resets_alone, test=reset_crossing
+       in reset                                                                through a synchronized flag
+M3     A timed-out APB access dropped its data while mclk could     minor      Request and data held until the acknowledge falls, no new    test=apb
+       still sample it                                                         access before then, hold registers without reset
+M4     A write to the active or target set during a swap changed    minor      Such writes are refused in mclk with PSLVERR                 test=apb, test=dfs
        counts in use
-M5     Leaving shift mode through muxes that are not glitch-free    minor     All three resets asserted at every mode change, scan_en      scan shift simulation through every chain
-       left registers corrupt                                                 left free in the constraints so shift hold is repaired
-M6     Reset timing values too short for the top frequency, pops    minor     Reset values safe at every frequency, pop needs three free   test=dfs, test=backpressure, test=refresh
-       that overran a queue, refresh debt lost in a stopped region            entries, debt in the ungated rank tracker
-M7     Ready flags, dependency clearing and slot reuse in the same  minor     Ready flags qualified late by the registered pick,           test=ordering, model picker_no_late_qualify
-       cycle as a pick                                                        dependents cleared from it, no reuse in that cycle
-M8     One rank with ready work waited without limit behind the     minor     Rank-switch age limit                                        test=starvation
+M5     Leaving shift mode through muxes that are not glitch-free    minor      All three resets asserted at every mode change, scan_en      scan shift simulation through every chain
+       left registers corrupt                                                  left free in the constraints so shift hold is repaired
+M6     Reset timing values too short for the top frequency, pops    minor      Reset values safe at every frequency, pop needs three free   test=dfs, test=backpressure, test=refresh
+       that overran a queue, refresh debt lost in a stopped region             entries, debt in the ungated rank tracker
+M7     Ready flags, dependency clearing and slot reuse in the same  minor      Ready flags qualified late by the registered pick,           test=ordering, model picker_no_late_qualify
+       cycle as a pick                                                         dependents cleared from it, no reuse in that cycle
+M8     One rank with ready work waited without limit behind the     minor      Rank-switch age limit                                        test=starvation
        other
-M9     The kit's fakeregfile model does not parse and ORs writes    minor     The project's own macro model with read-during-write stated  every testbench run uses it
-M10    Too few chains, channel 0's skid buffer far from its pins,   minor     At least 22 chains, skid buffer at the south edge, macros    scan shift simulation, the project's floorplan
-       R90 macros, clock cells and age matrix size unstated                   never R90, LVT clock cells, age matrix stated as square      and scan check in CI
-=====  ===========================================================  ========  ===========================================================  ==================================================
+M9     The kit's fakeregfile model does not parse and ORs writes    minor      The project's own macro model with read-during-write stated  every testbench run uses it
+M10    Too few chains, channel 0's skid buffer far from its pins,   minor      At least 22 chains, skid buffer at the south edge, macros    scan shift simulation, the project's floorplan and
+       R90 macros, clock cells and age matrix size unstated                    never R90, LVT clock cells, age matrix stated as square      scan check in CI
+=====  ===========================================================  =========  ===========================================================  ==================================================
 
 Findings not adopted
 --------------------
@@ -95,28 +95,28 @@ N2     Goals on the sign-off clock latency and skew figures         Those figure
 Second review
 =============
 
-=====  ===========================================================  ========  ===========================================================  ==================================================
-id     failing case                                                 severity  fix or reason                                                test or run
-=====  ===========================================================  ========  ===========================================================  ==================================================
-S1     In a drain, only the read that a write waited on was         serious   A write with a read dependency marks every read of its row   test=ordering (two reads and a write to one row,
-       eligible, so it passed an older read of its row and the                held-for-write                                               then a forced drain), model picker_no_held_marks
+=====  ===========================================================  =========  ===========================================================  ==================================================
+id     failing case                                                 severity   fix or reason                                                test or run
+=====  ===========================================================  =========  ===========================================================  ==================================================
+S1     In a drain, only the read that a write waited on was         serious    A write with a read dependency marks every read of its row   test=ordering (two reads and a write to one row,
+       eligible, so it passed an older read of its row and the                 held-for-write                                               then a forced drain), model picker_no_held_marks
        write then passed that read too
-S2     An entry written at the edge after a CAS pick depended on    serious   The registered pick is applied to the entry being written,   test=ordering (arrival swept over the cycles
-       the freed slot, and one written after a PRE pick kept a                in its open-row lookup and its dependency search             around a CAS, a PRE and an ACT-1 to its bank),
-       stale row-hit and never got its ACT-1                                                                                               model picker_no_pick_to_new_entry
-S3     A reset asserted on one side of a two-clock FIFO cleared     serious   Both sides block, acknowledge and then clear their pointers  test=reset_crossing (each reset in each cycle of a
-       its pointer while the other side still transferred, which              by handshake                                                 transfer), test=resets_together
+S2     An entry written at the edge after a CAS pick depended on    serious    The registered pick is applied to the entry being written,   test=ordering (arrival swept over the cycles
+       the freed slot, and one written after a PRE pick kept a                 in its open-row lookup and its dependency search             around a CAS, a PRE and an ACT-1 to its bank),
+       stale row-hit and never got its ACT-1                                                                                                model picker_no_pick_to_new_entry
+S3     A reset asserted on one side of a two-clock FIFO cleared     serious    Both sides block, acknowledge and then clear their pointers  test=reset_crossing (each reset in each cycle of a
+       its pointer while the other side still transferred, which               by handshake                                                 transfer), test=resets_together
        read as a full or non-empty FIFO
-S4     After arst_n, old requests with reused IDs completed into    serious   Stale descriptors, ports closed until old requests are       test=resets_alone (two arst_n while old requests
-       the new front end, and a second arst_n made them current               gone, epoch changed only when none remain                    wait), models protocol_no_epoch_hold and
-       again through the one-bit epoch                                                                                                     protocol_no_port_hold
-S5     A CAS issued while the descriptor skid buffer or the         serious   Four descriptor credits and room for 8 completions are held  test=backpressure (credits withheld, cpl_ready
-       completion FIFO had no room lost its descriptor or                     at the pick                                                  low), models protocol_no_credit and
-       completion                                                                                                                          protocol_no_completion_room
-S6     Row hits kept restarting tWR and tRTP, so a waiting PRE      serious   Urgent refresh blocks ACT-1 and CAS to its pair and          test=starvation, test=refresh (row-hit stream),
-       and an urgent refresh of the pair never got their slot                 precharges it at its own priority. An overdue PRE stops CAS  models picker_waits and picker_no_overdue_block
-                                                                              to its bank
-=====  ===========================================================  ========  ===========================================================  ==================================================
+S4     After arst_n, old requests with reused IDs completed into    serious    Stale descriptors, ports closed until old requests are       test=resets_alone (two arst_n while old requests
+       the new front end, and a second arst_n made them current                gone, epoch changed only when none remain                    wait), models protocol_no_epoch_hold and
+       again through the one-bit epoch                                                                                                      protocol_no_port_hold
+S5     A CAS issued while the descriptor skid buffer or the         serious    Four descriptor credits and room for 8 completions are held  test=backpressure (credits withheld, cpl_ready
+       completion FIFO had no room lost its descriptor or                      at the pick                                                  low), models protocol_no_credit and
+       completion                                                                                                                           protocol_no_completion_room
+S6     Row hits kept restarting tWR and tRTP, so a waiting PRE and  serious    Urgent refresh blocks ACT-1 and CAS to its pair and          test=starvation, test=refresh (row-hit stream),
+       an urgent refresh of the pair never got their slot                      precharges it at its own priority. An overdue PRE stops CAS  models picker_waits and picker_no_overdue_block
+                                                                               to its bank
+=====  ===========================================================  =========  ===========================================================  ==================================================
 
 Refresh priority review
 =======================
@@ -128,26 +128,26 @@ The reviewer worked refresh debt under a CAS stream that never pauses,
 starvation of a pair, same-address order, the idle-bank activate latency and
 the picker loop at the new depth.
 
-=====  ===========================================================  ========  ===========================================================  ==================================================
-id     failing case                                                 severity  fix or reason                                                test or run
-=====  ===========================================================  ========  ===========================================================  ==================================================
-Q1     An idle rank in power-down with an urgent refresh: PDE now   major     No change to the design. The rank tracker already keeps a    test=lowpower and every run with refresh on, by
-       outranks the REFpb, so PDX, PDE, PDX could repeat and the              rank with an urgent refresh out of power-down and sends PDX  the reference model's check that no rank falls
-       debt pass 8                                                            for it. The Low power section now says so                    more than 9 intervals behind
-Q2     An urgent PRE of another pair ready when an idle-bank        major     Stated: a ready urgent refresh command counts as a hold by   test=latency (idle_act_latency), which runs
-       request's ACT-1 could go now costs it two slots, since a               refresh for the activate latency, at up to two slots each    without urgent refresh
+=====  ===========================================================  =========  ===========================================================  ==================================================
+id     failing case                                                 severity   fix or reason                                                test or run
+=====  ===========================================================  =========  ===========================================================  ==================================================
+Q1     An idle rank in power-down with an urgent refresh: PDE now   major      No change to the design. The rank tracker already keeps a    test=lowpower and every run with refresh on, by
+       outranks the REFpb, so PDX, PDE, PDX could repeat and the               rank with an urgent refresh out of power-down and sends PDX  the reference model's check that no rank falls
+       debt pass 8                                                             for it. The Low power section now says so                    more than 9 intervals behind
+Q2     An urgent PRE of another pair ready when an idle-bank        major      Stated: a ready urgent refresh command counts as a hold by   test=latency (idle_act_latency), which runs
+       request's ACT-1 could go now costs it two slots, since a                refresh for the activate latency, at up to two slots each    without urgent refresh
        ready CAS takes the slot first, and the ACT-1 misses 6
-Q3     ACT-1, CAS, ACT-2, CAS ahead of an urgent command makes its  minor     The Picker section gives three slots plus one for each rank  model picker_pipeline (bounded urgent wait with
-       wait three slots, not two, and rank commands add more                  command, with the timers that space rank commands            a CAS stream that never pauses)
-Q4     Rank commands delay an idle-bank ACT-1 past 6 cycles under   note      Not caused by this change. Rank commands come only with      test=latency
-       both orders                                                            power state changes, MRW and rank switches, which the
-                                                                              activate latency rule does not cover
-Q5     The urgent decision now waits for the CAS candidate, the     note      take_urgent feeds only the pick register, and the class      routed timing of the picker loop at the slow
-       deepest input of the class decision                                    decision is a one-hot select, so no level is added. The      corner (run record Second freeze)
-                                                                              late qualification takes a pick copy per quarter queue
-Q6     Nothing states what happens at a ninth owed REFpb            note      The debt saturates at 8, the DRAM's postponement limit. The  model picker_pipeline (debt invariant), and the
-                                                                              model shows that the debt stays within it                    reference model's interval check on every run
-=====  ===========================================================  ========  ===========================================================  ==================================================
+Q3     ACT-1, CAS, ACT-2, CAS ahead of an urgent command makes its  minor      The Picker section gives three slots plus one for each rank  model picker_pipeline (bounded urgent wait with a
+       wait three slots, not two, and rank commands add more                   command, with the timers that space rank commands            CAS stream that never pauses)
+Q4     Rank commands delay an idle-bank ACT-1 past 6 cycles under   note       Not caused by this change. Rank commands come only with      test=latency
+       both orders                                                             power state changes, MRW and rank switches, which the
+                                                                               activate latency rule does not cover
+Q5     The urgent decision now waits for the CAS candidate, the     note       take_urgent feeds only the pick register, and the class      routed timing of the picker loop at the slow
+       deepest input of the class decision                                     decision is a one-hot select, so no level is added. The      corner (run record Second freeze)
+                                                                               late qualification takes a pick copy per quarter queue
+Q6     Nothing states what happens at a ninth owed REFpb            note       The debt saturates at 8, the DRAM's postponement limit. The  model picker_pipeline (debt invariant), and the
+                                                                               model shows that the debt stays within it                    reference model's interval check on every run
+=====  ===========================================================  =========  ===========================================================  ==================================================
 
 The reviewer also worked cases that found nothing: the debt peaked at 7
 under a saturating stream of writes to other banks (worst urgent wait about
@@ -161,17 +161,17 @@ Findings on the first routed layout
 These came from reading the state of the first routed layout and its
 sign-off (run record First routed layout and full sign-off).
 
-=====  ===========================================================  ========  ===========================================================  ==================================================
-id     failing case                                                 severity  fix or reason                                                test or run
-=====  ===========================================================  ========  ===========================================================  ==================================================
-R1     Reset assertion reaches the synchronous resets without a     minor     No change to the design. The interface manual states what    sign-off crossings lists them as not verified
-       synchronizer, so at the asserting edge a port register                 each port may show at that edge and why the PHY and the
-       takes either its next or its reset value                               fabric are safe
-R2     The RTL reset check takes an unknown if or case condition    minor     The same check runs on the synthesized netlist from an      make xcheck-netlist, and a netlist copy with a
-       as false and can hide an unknown control output                        unknown start                                                 flop fed by its own output, which fails it
-R5     Hold slack at FF was +9.1 ps against a 10 ps repair margin   minor     The flow's hold margin is 15 ps, so that sign-off's          sign-off hold at FF and SS in both modes (run
-                                                                              extraction keeps at least 10 ps                              record Second freeze)
-=====  ===========================================================  ========  ===========================================================  ==================================================
+=====  ===========================================================  =========  ===========================================================  ==================================================
+id     failing case                                                 severity   fix or reason                                                test or run
+=====  ===========================================================  =========  ===========================================================  ==================================================
+R1     Reset assertion reaches the synchronous resets without a     minor      No change to the design. The interface manual states what    sign-off crossings lists them as not verified
+       synchronizer, so at the asserting edge a port register                  each port may show at that edge and why the PHY and the
+       takes either its next or its reset value                                fabric are safe
+R2     The RTL reset check takes an unknown if or case condition    minor      The same check runs on the synthesized netlist from an       make xcheck-netlist, and a netlist copy with a
+       as false and can hide an unknown control output                         unknown start                                                flop fed by its own output, which fails it
+R5     Hold slack at FF was +9.1 ps against a 10 ps repair margin   minor      The flow's hold margin is 15 ps, so that sign-off's          sign-off hold at FF and SS in both modes (run
+                                                                               extraction keeps at least 10 ps                              record Second freeze)
+=====  ===========================================================  =========  ===========================================================  ==================================================
 
 Refresh debt review
 ===================
@@ -188,51 +188,56 @@ B was recomputed and found right, and so were the same-slot cases, the flag's
 set against its clear, mrst_n, the drain of a frequency change and the pair's
 own ``trfcpb``.
 
-=====  ===========================================================  ========  ===========================================================  ==================================================
-id     failing case                                                 severity  fix or reason                                                test or run
-=====  ===========================================================  ========  ===========================================================  ==================================================
-D1     Both ranks reach 6 owed at one interval end. Within rank 0's serious   A refresh owed 7 times is critical: CAS of both ranks,       models picker_critical, picker_set_*,
-       wait, rank 1 issues MRW-1, MRW-2, a CAS-WS and its own                 every MRW and the other rank's commands are held, so the     picker_no_critical_hold, test=refresh
-       urgent REFpb, which B allowed as 2 slots, so at the reset              REFpb waits for timers alone. B counts each remaining slot
-       values the wait reached 99 slots against a trefipb of 97               and is 95 at the reset values
-D2     A rank in power-down with the pair open needs PDX, txp, PRE  minor     The power-down term joins the precharge path in series:      table of B in the specification, recomputed; no
-       and trp in series, which B took as running side by side                max(tras, twr, trtp, tcspd + txp + 1) + trp + 2              test drives tcspd and txp to 31
-D3     A CAS at edge 3, a CAS-WS of the other rank at 4 and a CAS   serious   Not fixed in release 1.1. The fix changes the class         listed in the README as a known weakness; the
-       at 5 put an idle-bank ACT-1 on DFI at edge 7, since the                decision of the picker loop, which the functional ECO does   latency run covers only the cases that the
-       activate-latency holds leave out rank commands                         not touch. The case existed in release 1.0                   specification lists
-D4     The plan still ranks urgent refresh above rank commands and  editorial The specification's Picker section holds the order since   none
-       CAS, and its list of rank commands lacks MRW and PREab                 the second freeze, and the plan is not a project document
-D5     An idle rank entered self-refresh with 5 owed. If the DRAM   serious   The debt is kept through self-refresh and paid after SRX,    test=refresh (SRE and SRX with debt owed)
-       carries postponed refreshes across self-refresh, clearing              which is safe whichever the DRAM does. The device rule is
-       the debt at SRE let it reach 11 postponed                              listed among the LPDDR5X facts as not checked
-D6     With trefipb 16 and tpbr2pbr 81, intervals past 15 owed are  editorial The text says that interval ends past 15 owed are not      model picker_set_below_range
-       held, not counted, so "the count never drops an owed REFpb"            counted, which happens only below the legal range, and that
-       was false                                                              the flag is set long before
-D7     A read in the cycle that sets a flag, counting while         minor     The interface manual says a read returns the flags as they   test=refresh (flag read and cleared in the cycle
-       refresh_enable is 0, and the ACT-2 rule could each be read             stand when the access is decided. Counting needs             that sets it)
-       two ways                                                               refresh_enable and start. The frequency change text states
-                                                                              that only a ready CAS goes ahead of an ACT-2
-D8     At the reset values a REFpb at the limit of B falls in the   editorial The text says "at or before", and the same-slot rule keeps   model picker_set_reset
-       slot of the next interval end, so "before" was wrong                   the debt unchanged there
-D9     With trefipb 16, below its legal range, the debt stays at   serious   Open. The specification must say what a set below its       test=refresh (directed case with trefipb 16),
-       7 or more, and the critical hold stops every CAS of the                legal range does to traffic, and the hold may end at the     a listed miss
-       channel, so 77 requests of channel 0 never issued                      DRAM's limit or when the flag is set
-=====  ===========================================================  ========  ===========================================================  ==================================================
+=====  ===========================================================  =========  ===========================================================  ==================================================
+id     failing case                                                 severity   fix or reason                                                test or run
+=====  ===========================================================  =========  ===========================================================  ==================================================
+D1     Both ranks reach 6 owed at one interval end. Within rank     serious    A refresh owed 7 times is critical: CAS of both ranks,       models picker_critical, picker_set_*,
+       0's wait, rank 1 issues MRW-1, MRW-2, a CAS-WS and its own              every MRW and the other rank's commands are held, so the     picker_no_critical_hold, test=refresh
+       urgent REFpb, which B allowed as 2 slots, so at the reset               REFpb waits for timers alone. B counts each remaining slot
+       values the wait reached 99 slots against a trefipb of 97                and is 95 at the reset values
+D2     A rank in power-down with the pair open needs PDX, txp, PRE  minor      The power-down term joins the precharge path in series:      table of B in the specification, recomputed; no
+       and trp in series, which B took as running side by side                 max(tras, twr, trtp, tcspd + txp + 1) + trp + 2              test drives tcspd and txp to 31
+D3     A CAS at edge 3, a CAS-WS of the other rank at 4 and a CAS   serious    Not fixed in release 1.1. The fix changes the class          listed in the README as a known weakness; the
+       at 5 put an idle-bank ACT-1 on DFI at edge 7, since the                 decision of the picker loop, which the functional ECO does   latency run covers only the cases that the
+       activate-latency holds leave out rank commands                          not touch. The case existed in release 1.0                   specification lists
+D4     The plan still ranks urgent refresh above rank commands and  editorial  The specification's Picker section holds the order since     ne
+       CAS, and its list of rank commands lacks MRW and PREab                  no the second freeze, and the plan is not a project
+                                                                               document
+D5     An idle rank entered self-refresh with 5 owed. If the DRAM   serious    The debt is kept through self-refresh and paid after SRX,    test=refresh (SRE and SRX with debt owed)
+       carries postponed refreshes across self-refresh, clearing               which is safe whichever the DRAM does. The device rule is
+       the debt at SRE let it reach 11 postponed                               listed among the LPDDR5X facts as not checked
+D6     With trefipb 16 and tpbr2pbr 81, intervals past 15 owed are  editorial  The text says that interval ends past 15 owed are not        del picker_set_below_range
+       held, not counted, so "the count never drops an owed REFpb"             mo counted, which happens only below the legal range, and
+       was false                                                               that the flag is set long before
+D7     A read in the cycle that sets a flag, counting while         minor      The interface manual says a read returns the flags as they   test=refresh (flag read and cleared in the cycle
+       refresh_enable is 0, and the ACT-2 rule could each be read              stand when the access is decided. Counting needs             that sets it)
+       two ways                                                                refresh_enable and start. The frequency change text states
+                                                                               that only a ready CAS goes ahead of an ACT-2
+D8     At the reset values a REFpb at the limit of B falls in the   editorial  The text says "at or before", and the same-slot rule keeps   model picker_set_reset
+       slot of the next interval end, so "before" was wrong                    the debt unchanged there
+D9     With trefipb 16, below its legal range, the debt stays at 7  serious    By design: refresh goes before traffic, since ending the     test=refresh (trefipb 16 until the flag is set,
+       or more, and the critical hold stops every CAS of the                   holds at the DRAM's limit or at the flag would let traffic   then a frequency change to a legal set; every
+       channel, so 77 requests of channel 0 never issued                       take the slots the refresh needs where the DRAM is already   request completes)
+                                                                               short. The specification (Refresh debt) says so and gives
+                                                                               the way out: a frequency change to a legal set, whose self-
+                                                                               refresh ends the holds and after which the debt is paid and
+                                                                               the requests complete
+=====  ===========================================================  =========  ===========================================================  ==================================================
 
 Findings on release 1.0
 =======================
 
 These came from reading release 1.0 (commit 06d733a) and its records.
 
-=====  ===========================================================  ========  ===========================================================  ==================================================
-id     failing case                                                 severity  fix or reason                                                test or run
-=====  ===========================================================  ========  ===========================================================  ==================================================
-F1     The regional-gate checker, which catches the three clock-    serious   It is an extra bench of both sign-off configurations again,  sign-off mutants of release 1.0 and 1.1
-       gate mutants that survive otherwise, was left out of the               and CI finds its time by running steps side by side
+=====  ===========================================================  =========  ===========================================================  ==================================================
+id     failing case                                                 severity   fix or reason                                                test or run
+=====  ===========================================================  =========  ===========================================================  ==================================================
+F1     The regional-gate checker, which catches the three clock-    serious    It is an extra bench of both sign-off configurations again,  sign-off mutants of release 1.0 and 1.1
+       gate mutants that survive otherwise, was left out of the                and CI finds its time by running steps side by side
        bench to save a minute of CI
-F2     The starvation run swept slots 0 to 15 of the 25 queue       minor     The sweeps cover every slot                                  test=starvation
+F2     The starvation run swept slots 0 to 15 of the 25 queue       minor      The sweeps cover every slot                                  test=starvation
        entries, so a fault in the upper ten slots went unseen
-F4     The clock trunk script named the seven regional gates by     minor     The script finds the gates as the cells of the gate wrapper, make check-floorplan, and its case with a gate
-       instance path, so a renamed instance would leave a gate off            and the placed-design check fails when there are not seven   removed
-       the trunk without an error
-=====  ===========================================================  ========  ===========================================================  ==================================================
+F4     The clock trunk script named the seven regional gates by     minor      The script finds the gates as the cells of the gate          make check-floorplan, and its case with a gate
+       instance path, so a renamed instance would leave a gate off             wrapper, and the placed-design check fails when there are    removed
+       the trunk without an error                                              not seven
+=====  ===========================================================  =========  ===========================================================  ==================================================

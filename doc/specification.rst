@@ -388,7 +388,16 @@ between 7 and the DRAM's limit is left for what the bound does not count.
 
 The legal range of ``trefipb`` is therefore B to 4095 for the set's own
 values. The register accepts values from 16, and a set below its legal range
-can overrun, which the flag reports. B at the reset values is 95, so the reset
+can overrun, which the flag reports. The block puts the DRAM's refresh before
+traffic there too: while 7 or more REFpb are owed, the critical holds stay,
+so below the legal range the CAS of the channel can wait for as long as the
+debt stays at 7 or more. Ending the holds at the DRAM's limit or at the flag
+would let traffic take the slots that the refresh needs at the very point
+where the DRAM is already short of it. Software that sees the flag changes
+frequency to a set whose ``trefipb`` is legal (interface manual, Frequency
+change): the ranks enter self-refresh, which ends the holds, keep their debt
+through it, pay it after SRX under the new set, and the waiting requests
+then complete. B at the reset values is 95, so the reset
 value of 97 lies in the range with 2 slots to spare. The operating points of
 LPDDR5X from 200 to 900 MHz give the following, with every delay rounded up
 from the figures of the interface manual (Timing-set parameters), ``twr``
