@@ -276,12 +276,48 @@ foreach inst [$block getInsts] {
     lappend locked $inst
 }
 
-# every cell of the release is held in place and as it is, while new cells move and change
+# every cell of the release is held in place and as it is, while new cells move and change.
+# Nets between release cells alone are held too: hold repair otherwise pads release paths that
+# sign-off passed but that lie inside the flow's hold margin, which cost 1,311 buffers in run s6.
+set locked_names {}
+foreach inst $locked {
+    dict set locked_names [$inst getName] 1
+}
+set held_nets {}
 proc hold_release {held} {
     foreach inst $::locked {
         $inst setPlacementStatus [expr {$held ? "LOCKED" : "PLACED"}]
         $inst setDoNotTouch $held
     }
+    if {!$held} {
+        foreach net $::held_nets {
+            $net setDoNotTouch 0
+        }
+        set ::held_nets {}
+        return
+    }
+    set free {}
+    foreach name $::touched {
+        dict set free $name 1
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::locked_names [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set free [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $free [$net getName]]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend ::held_nets $net
+    }
+    puts $::report "nets held for repair [llength $::held_nets]"
 }
 
 # The copied cones come sized for the new synthesis, not for where they now sit, so repair
@@ -334,10 +370,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # cells that repair added are new cells too, and some that it removed are gone
-set locked_names {}
-foreach inst $locked {
-    dict set locked_names [$inst getName] 1
-}
 set eco_insts {}
 foreach inst [$block getInsts] {
     if {![dict exists $locked_names [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
@@ -366,6 +398,15 @@ foreach name [lsort -unique $touched] {
     lappend rerouted $name
 }
 puts $report "cells added [llength $eco_insts], removed [llength $removed], nets rerouted [llength $rerouted]"
+
+# the wires that are left, to tell later which of them the repair and global routing took off
+set wire_sizes {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set wire_sizes [$net getName] [[$net getWire] length]
+    }
+}
+
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -380,14 +421,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# the router finishes what global routing laid out, then fill and supplies
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
+# the wires that the route keeps, and the ECO's cells, for the routing stage
+set handle [open $::env(RESULTS_DIR)/5_1_eco_kept.txt w]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL" && [dict exists $wire_sizes [$net getName]]
+        && [dict get $wire_sizes [$net getName]] == [$wire length]} {
+        puts $handle [$net getName]
+    }
+}
+close $handle
+set handle [open $::env(RESULTS_DIR)/5_1_eco_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $locked_names [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+        puts $handle [$inst getName]
+    }
+}
+close $handle
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_1_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_eco_grt.sdc
