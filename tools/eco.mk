@@ -7,6 +7,7 @@ ECO_RTL = $(abspath $(ECO_SRC))/rtl/dmc_pkg.sv $(filter-out %/dmc_pkg.sv,$(sort 
 ECO_PATCH := $(ECO_WORK)/patch.json
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/eco
+ECO_GRT := $(ECO_RESULTS)/5_1_eco_grt.odb
 ECO_ROUTED := $(ECO_RESULTS)/5_route.odb
 ECO_DEF := $(ECO_RESULTS)/6_final.def
 ECO_GDS := $(ECO_RESULTS)/6_final.gds
@@ -44,16 +45,26 @@ $(ECO_PATCH): $(STAMP_DIR)/eco_patch.sum
 $(STAMP_DIR)/eco_layout.sum: $(ECO_PATCH) flow-force
 	@$(call content_stamp,$@,$(ECO_PATCH) $(FLOW_RESULTS)/6_final.odb $(FLOW_CONFIG) $(PROJECT_DIR)/flow/eco.tcl,)
 
+$(STAMP_DIR)/eco_wires.sum: $(ECO_GRT) flow-force
+	@$(call content_stamp,$@,$(STAMP_DIR)/eco_layout.sum $(FLOW_CONFIG) $(PROJECT_DIR)/flow/eco_wires.tcl,)
+
 eco-layout: $(ECO_ROUTED)
 
-# the stage starts from the release's final database and writes the ECO's routed one
-$(ECO_ROUTED): $(STAMP_DIR)/eco_layout.sum
+# the stage starts from the release's final database: patch, placement and repair to global routing
+$(ECO_GRT): $(STAMP_DIR)/eco_layout.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/eco
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_release.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc
 	$(ECO_ORFS) ECO_PATCH=$(ECO_WORK)/patch.tcl ECO_REPORT=$(ECO_REPORTS)/eco.txt RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl run \
 		> $(ECO_WORK)/layout.log 2>&1 || { grep -i "error" $(ECO_WORK)/layout.log | tail -5; exit 1; }
-	grep "^cells added\|^worst slack\|violations are left" $(ECO_WORK)/layout.log $(ECO_REPORTS)/eco.txt || true
+	grep "^cells added\|^worst slack" $(ECO_WORK)/layout.log $(ECO_REPORTS)/eco.txt || true
+
+# detailed routing of the changed nets, with the release's other wires held
+$(ECO_ROUTED): $(STAMP_DIR)/eco_wires.sum
+	cp $(ECO_REPORTS)/eco.txt $(ECO_REPORTS)/eco_wires.txt
+	$(ECO_ORFS) ECO_REPORT=$(ECO_REPORTS)/eco_wires.txt RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_wires.tcl run \
+		> $(ECO_WORK)/wires.log 2>&1 || { grep -i "error" $(ECO_WORK)/wires.log | tail -5; exit 1; }
+	grep "^wires kept\|violations are left" $(ECO_WORK)/wires.log $(ECO_REPORTS)/eco_wires.txt || true
 
 eco-final: $(ECO_GDS)
 
