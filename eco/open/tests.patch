@@ -1,40 +1,39 @@
 diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
-index 6018624..0e574ff 100644
 --- a/model/dmc_ref_pkg.sv
 +++ b/model/dmc_ref_pkg.sv
-@@ -179,6 +179,31 @@ package dmc_ref_pkg;
+@@ -179,6 +179,31 @@
        if (value[TRTW] < value[RL] + 2 - value[WL])
          value[TRTW] = value[RL] + 2 - value[WL];
      endfunction
 +
-+    // longest wait of an urgent REFpb (B), which trefipb must reach for the set to be legal
-+    function int urgent_bound();
++    // bound B on the wait of a critical REFpb, which trefipb must reach for the set to be legal
++    function int refresh_bound();
 +      int precharge;
 +      int window;
 +      int bound;
-+      precharge = value[TRAS];
++      precharge = value[TCSPD] + value[TXP] + 1;
++      if (value[TRAS] > precharge)
++        precharge = value[TRAS];
 +      if (value[TWR] > precharge)
 +        precharge = value[TWR];
 +      if (value[TRTP] > precharge)
 +        precharge = value[TRTP];
 +      bound = value[TPBR2PBR];
-+      if (precharge + value[TRP] + 18 > bound)
-+        bound = precharge + value[TRP] + 18;
-+      if (value[TCSPD] + value[TXP] + 9 > bound)
-+        bound = value[TCSPD] + value[TXP] + 9;
++      if (precharge + value[TRP] + 2 > bound)
++        bound = precharge + value[TRP] + 2;
 +      window = value[TFAW] - 3 * value[TRRD];
 +      if (value[TRRD] > window)
 +        window = value[TRRD];
-+      return bound + window + 11;
++      return bound + window + 9;
 +    endfunction
 +
 +    function bit legal();
-+      return value[TREFIPB] >= urgent_bound();
++      return value[TREFIPB] >= refresh_bound();
 +    endfunction
    endclass
  
    typedef enum int {
-@@ -587,6 +612,179 @@ package dmc_ref_pkg;
+@@ -587,6 +612,212 @@
      int col = 0;
    } cas_t;
  
@@ -47,9 +46,17 @@ index 6018624..0e574ff 100644
 +  // the rank's SRX and ends every trefipb slots, and a REFpb in the slot where an interval ends
 +  // leaves the debt unchanged. The overrun flag is kept as 0, 1 or unknown, because the bench
 +  // knows an APB access only to within the slots that it spans.
++  //
++  // The slot in which CTRL.start takes effect is known only to within its APB write, so the count
++  // is exact only from an SRX whose SRE came before any interval could have ended since the start.
++  // The debt is then 0 at SRE and kept through self-refresh. Software that enters self-refresh
++  // later leaves the debt unknown until the next mrst_n.
 +  class dmc_refresh_debt;
 +    string name;
 +    bit known = 0;
++    bit from_reset = 0;
++    longint first_end = -1;
++    bit zero_at_entry = 0;
 +    bit counting = 0;
 +    int interval = 0;
 +    longint next_end = 0;
@@ -82,7 +89,7 @@ index 6018624..0e574ff 100644
 +      forget();
 +    endfunction
 +
-+    // mrst_n, or refresh with no known start
++    // refresh stopped with no known start, or mrst_n
 +    function void forget();
 +      known = 0;
 +      counting = 0;
@@ -91,6 +98,13 @@ index 6018624..0e574ff 100644
 +      flag = 0;
 +      urgent_from = -1;
 +      watching = 0;
++      zero_at_entry = 0;
++    endfunction
++
++    function void memory_reset();
++      forget();
++      from_reset = 1;
++      first_end = -1;
 +    endfunction
 +
 +    function void clear_figures();
@@ -131,11 +145,29 @@ index 6018624..0e574ff 100644
 +      int owed_before;
 +      bit set;
 +      if (!running) begin
++        if (first_end >= 0)
++          from_reset = 0;
 +        forget();
 +        return;
 +      end
-+      if (leave && !known) begin
++
++      // from CTRL.start up to the first interval end that it allows
++      if (!known && from_reset) begin
++        if (first_end < 0)
++          first_end = now + trefipb;
++        if (now < first_end) begin
++          if (refresh)
++            fail($sformatf("%s slot %0d REFpb before an interval can have ended since CTRL.start, first end in slot %0d",
++                           name, now, first_end));
++          if (enter)
++            zero_at_entry = 1;
++        end else if (!zero_at_entry) begin
++          from_reset = 0;
++        end
++      end
++      if (leave && !known && zero_at_entry) begin
 +        known = 1;
++        from_reset = 0;
 +        flag = 0;
 +        debt = 0;
 +      end
@@ -214,15 +246,17 @@ index 6018624..0e574ff 100644
    // LPDDR5X device state and protocol rules of one channel
    class dmc_channel_model;
      int channel = 0;
-@@ -649,6 +847,7 @@ package dmc_ref_pkg;
+@@ -649,6 +880,9 @@
      longint mrw_deadline [2];
      longint mrw_written_slot [2];
      int refresh_limit [2];
 +    dmc_refresh_debt debt [2];
++    int critical [2][4];
++    int hold_slots = 0;
      bit rank_was_idle [2];
      longint idle_since [2];
      longint channel_cas = 0;
-@@ -701,6 +900,8 @@ package dmc_ref_pkg;
+@@ -701,6 +935,8 @@
      function new(int channel_index, dmc_scoreboard scoreboard);
        channel = channel_index;
        board = scoreboard;
@@ -231,16 +265,61 @@ index 6018624..0e574ff 100644
        timing = new();
        now = 0;
        mask_slots = 0;
-@@ -776,6 +977,8 @@ package dmc_ref_pkg;
+@@ -757,6 +993,8 @@
+         mrw_armed[r] = 0;
+         mrw_blocking[r] = 0;
+         rank_was_idle[r] = 0;
++        for (int k = 0; k < 4; k++)
++          critical[r][k] = FLAG_UNKNOWN;
+         refresh_clock_on[r] = 0;
+         refresh_done[r] = 0;
+         last_clk_disable[r] = 0;
+@@ -776,6 +1014,8 @@
  
      function void memory_reset();
        in_reset = 1;
-+      debt[0].forget();
-+      debt[1].forget();
++      debt[0].memory_reset();
++      debt[1].memory_reset();
        mask_slots = 2;
        timing = new();
        dfs_active = 0;
-@@ -1220,6 +1423,12 @@ package dmc_ref_pkg;
+@@ -1120,6 +1360,35 @@
+       endcase
+     endfunction
+ 
++    // A rank is critical after each slot that leaves it owing 7 or more out of self-refresh. The
++    // flag and the CAS enable are registers, so a command in slot T is held by the state after
++    // slot T - 3. Self-refresh entry ends the holds from a slot that the bench does not know, so
++    // the state is unknown during a frequency change and while idle self-refresh is enabled.
++    function void critical_holds(command_t command);
++      int held_by [2];
++      for (int r = 0; r < 2; r++) begin
++        for (int k = 3; k > 0; k--)
++          critical[r][k] = critical[r][k - 1];
++        if (!debt[r].known || dfs_active || selfrefresh_enable || now < policy_grace_until)
++          critical[r][0] = FLAG_UNKNOWN;
++        else
++          critical[r][0] = debt[r].debt >= 7 && power[r] != 2;
++        held_by[r] = critical[r][3];
++      end
++      if (held_by[0] == 1 || held_by[1] == 1)
++        hold_slots++;
++      case (command.kind)
++        C_RD, C_WR:
++          need(held_by[0] != 1 && held_by[1] != 1, "CAS while a refresh of the channel is critical", command);
++        C_MRW1:
++          need(held_by[0] != 1 && held_by[1] != 1, "MRW while a refresh of the channel is critical", command);
++        C_PREAB, C_CASWS, C_SRE, C_SRX, C_PDE, C_PDX:
++          need(held_by[1 - command.rank] != 1 || held_by[command.rank] != 0,
++               "rank command while a refresh of the other rank is critical", command);
++        default: ;
++      endcase
++    endfunction
++
+     // one DFI slot of this channel, sampled on the falling mclk edge
+     function void slot(bit [1:0] cs, bit [13:0] address, bit reset_n, bit wrdata_en, bit rddata_en,
+                        bit [1:0] wck_en, bit [1:0] clk_disable, bit init_start, bit [1:0] frequency,
+@@ -1220,6 +1489,13 @@
          end
        end
  
@@ -249,11 +328,12 @@ index 6018624..0e574ff 100644
 +        debt[r].slot(now, command.kind == C_REFPB && command.rank == r, command.kind == C_SRE && command.rank == r,
 +                     command.kind == C_SRX && command.rank == r, timing.value[TREFIPB],
 +                     refresh_started && refresh_enable);
++      critical_holds(command);
 +
        // WCK and clock stop
        for (int r = 0; r < 2; r++) begin
          longint wck_idle_from;
-@@ -1263,13 +1472,18 @@ package dmc_ref_pkg;
+@@ -1263,13 +1539,19 @@
          if (refresh_enable && refresh_clock_on[r] && power[r] != 2) begin
            longint owed;
            owed = (now - refresh_base[r]) / timing.value[TREFIPB] - refresh_done[r];
@@ -268,17 +348,17 @@ index 6018624..0e574ff 100644
            // owed less than 2.
 -          if (power[r] == 0 && board.waiting[r] == 0 && now >= usable_slot[r] && !dfs_active) begin
 +          // The rule holds only for a legal set. Below it, traffic to the other rank can hold ordinary
-+          // refresh off an idle rank until its refresh turns urgent.
++          // refresh off an idle rank until its refresh turns urgent. With self-refresh enabled an idle
++          // rank holds its REFpb for the entry, which waits for the other rank's data bursts to end.
 +          if (power[r] == 0 && board.waiting[r] == 0 && now >= usable_slot[r] && !dfs_active &&
-+              (timing.legal() || !debt[r].known)) begin
++              !selfrefresh_enable && (timing.legal() || !debt[r].known)) begin
              if (!rank_was_idle[r]) begin
                idle_since[r] = now;
                refresh_limit[r] = owed < 2 ? 2 : int'(owed) + 1;
 diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
-index 6d159de..3ed959f 100644
 --- a/tb/dmc_sched_tb.sv
 +++ b/tb/dmc_sched_tb.sv
-@@ -13,6 +13,7 @@ module dmc_sched_tb;
+@@ -13,6 +13,7 @@
    localparam logic [11:0] REG_POLICY2 = 12'h01C;
    localparam logic [11:0] REG_MRW = 12'h020;
    localparam logic [11:0] REG_QSTAT = 12'h024;
@@ -286,7 +366,7 @@ index 6d159de..3ed959f 100644
    localparam logic [31:0] ID_VALUE = 32'h444D_4353;
  
    // entries of each queue (QUEUE_DEPTH)
-@@ -344,6 +345,7 @@ module dmc_sched_tb;
+@@ -344,6 +345,7 @@
    bit traffic_on [2];
    bit init_seen [2];
    bit check_restart_errors = 0;
@@ -294,7 +374,7 @@ index 6d159de..3ed959f 100644
  
    function automatic dmc_channel_model model_of(int channel);
      return channel == 0 ? bench0.model : bench1.model;
-@@ -681,7 +683,9 @@ module dmc_sched_tb;
+@@ -681,7 +683,9 @@
      switch_set(1);
      bench0.open_ports();
      bench1.open_ports();
@@ -304,7 +384,7 @@ index 6d159de..3ed959f 100644
    endtask
  
    function automatic void forget_sets();
-@@ -1850,8 +1854,8 @@ module dmc_sched_tb;
+@@ -1850,8 +1854,8 @@
      switch_set(1);
    endtask
  
@@ -315,11 +395,21 @@ index 6d159de..3ed959f 100644
    // txsr is cut to 20 so that the first intervals end after it, and the interval to 128 to see every
    // pair twice in a short run.
    task automatic idle_refresh_case();
-@@ -1978,6 +1982,442 @@ module dmc_sched_tb;
+@@ -1978,6 +1982,577 @@
          fail($sformatf("ch%0d no refresh issued", channel));
      end
      fast_refresh_case();
 +    refresh_debt_cases();
++  endtask
++
++  // The bench knows the slot of CTRL.start only within its APB write, so it counts the debt from a
++  // self-refresh that begins before an interval can have ended since the start. Every test but the
++  // workload run, whose timing sets the power window, changes frequency once right after the start.
++  task automatic track_refresh_debt();
++    switch_set(active_set);
++    for (int flag = 0; flag < 4; flag++)
++      if (!debt_of(flag).known)
++        fail($sformatf("%s refresh debt not known after the first frequency change", debt_of(flag).name));
 +  endtask
 +
 +  // refresh debt trackers in REFSTAT bit order
@@ -431,39 +521,142 @@ index 6d159de..3ed959f 100644
 +    return timing;
 +  endfunction
 +
-+  // REFpb in the slot of an interval end, with 7 and with 8 owed. tfaw of 60 with tpbr2pbr and trrd
-+  // of 1 lets an idle rank refresh in bursts of four every 60 slots, which pays one REFpb in 240
-+  // slots and moves the burst by 4 slots against the 16-slot interval each time, so the bursts meet
-+  // interval ends on the way down. Before that, row hits on rank 0 hold each urgent REFpb for twr
-+  // and raise the debt past 10.
-+  task automatic debt_meet_case();
++  // wait for the model's overrun flag of a rank
++  task automatic wait_overrun(input int flag, input int limit, input string what);
++    for (int cycles = 0; debt_of(flag).flag != 1; cycles++) begin
++      if (cycles > limit) begin
++        fail($sformatf("%s: %s overrun flag not set after %0d cycles, %0d owed", what, debt_of(flag).name, limit,
++                       debt_of(flag).debt));
++        return;
++      end
++      @(posedge mclk);
++    end
++  endtask
++
++  // Below the legal range the critical holds stay while 7 or more REFpb are owed, and the way out is a
++  // frequency change to a legal set. Row hits on both ranks hold each urgent REFpb for twr, and tfaw of
++  // 60 with ACT-1 waiting beside the REFpb lets fewer than one REFpb in 16 slots through, so the debt
++  // stays at 7 or more and the CAS of the channel wait. Self-refresh ends the holds, the debt is kept
++  // through it and paid after SRX, and every request then completes.
++  task automatic below_range_case();
 +    dmc_timing timing;
++    int holds [2];
++    int issued [2];
++    logic [31:0] value;
 +    timing = short_interval_set(60, 10, 8);
 +    timing.value[TPBR2PBR] = 1;
 +    timing.value[TRRD] = 1;
 +    timing.value[TFAW] = 60;
 +    write_set(2, timing, base_period);
 +    switch_set(2);
++    refstat_clear(4'hF);
++    refstat_expect(4'h0, "before the overrun below the legal range");
 +    clear_debt_figures();
 +    traffic_on[0] = 1;
 +    traffic_on[1] = 1;
 +    fork
-+      mixed_traffic(0, 60, 1, 12, 1, 16, 0);
-+      mixed_traffic(1, 60, 1, 12, 1, 16, 0);
++      mixed_traffic(0, 60, 3, 12, 1, 16, 0);
++      mixed_traffic(1, 60, 3, 12, 1, 16, 0);
 +    join_none
-+    wait_debt(0, 10, 15, 5000, "debt before the bursts");
-+    wait_debt(2, 10, 15, 5000, "debt before the bursts");
-+    traffic_stop("debt before the bursts");
-+    wait_debt(0, 0, 0, 20000, "bursts of REFpb");
-+    wait_debt(2, 0, 0, 20000, "bursts of REFpb");
-+    expect_paid("interval 16, four REFpb in 60 slots");
-+    for (int flag = 0; flag < 4; flag += 2) begin
-+      if (debt_of(flag).meets[7] == 0 || debt_of(flag).meets[8] == 0)
-+        fail($sformatf("%s: a REFpb met an interval end with 7 owed %0d times and with 8 owed %0d times, both needed",
-+                       debt_of(flag).name, debt_of(flag).meets[7], debt_of(flag).meets[8]));
++    wait_overrun(0, 10000, "below the legal range");
++    wait_overrun(2, 10000, "below the legal range");
++    traffic_on[0] = 0;
++    traffic_on[1] = 0;
++    refstat_read(value, "overrun below the legal range");
++    if (!value[0] || !value[2])
++      fail($sformatf("REFSTAT reads 0x%0h with rank 0 of both channels owing more than 8", value[3:0]));
++
++    // CAS held while critical
++    for (int channel = 0; channel < 2; channel++) begin
++      holds[channel] = model_of(channel).hold_slots;
++      issued[channel] = model_of(channel).count_cas;
 +    end
++    mclk_cycles(400);
++    for (int channel = 0; channel < 2; channel++) begin
++      $display("ch%0d below the legal range: %0d REFpb owed to rank 0 and %0d to rank 1, %0d requests waiting, %0d CAS and %0d held slots in 400 cycles",
++               channel, model_of(channel).debt[0].debt, model_of(channel).debt[1].debt, board_of(channel).pending(),
++               model_of(channel).count_cas - issued[channel], model_of(channel).hold_slots - holds[channel]);
++      if (board_of(channel).unissued() == 0)
++        fail($sformatf("ch%0d below the legal range: no request waits behind the critical holds", channel));
++      if (model_of(channel).hold_slots - holds[channel] < 300)
++        fail($sformatf("ch%0d below the legal range: only %0d of 400 slots under the critical holds", channel,
++                       model_of(channel).hold_slots - holds[channel]));
++    end
++
++    // the way out
++    write_set(3, quick_legal_set(40, 400), base_period);
++    if (!sets[3].legal())
++      fail($sformatf("set 3: trefipb %0d below its bound %0d", sets[3].value[TREFIPB], sets[3].refresh_bound()));
++    switch_set(3);
++    for (int flag = 0; flag < 4; flag += 2)
++      if (debt_of(flag).owed_at_sre <= DEBT_POSTPONE_MAX)
++        fail($sformatf("%s owed %0d REFpb at the SRE of the frequency change, more than 8 expected",
++                       debt_of(flag).name, debt_of(flag).owed_at_sre));
++    clear_debt_figures();
++    drain_all(20000.0, "after the change to a legal set");
++    mclk_cycles(48 * 8);
++    expect_paid("debt from below the legal range paid under a legal set");
++    refstat_read(value, "debt paid under a legal set");
++    if (!value[0] || !value[2])
++      fail($sformatf("REFSTAT reads 0x%0h after the debt was paid, the overrun flags must stay until cleared",
++                     value[3:0]));
 +    refstat_clear(4'hF);
 +    refstat_expect(4'h0, "flags cleared after the debt was paid");
++    switch_set(1);
++  endtask
++
++  // The reset delays with trefipb 16 on idle channels: each REFpb waits tpbr2pbr of 81 slots while an
++  // interval ends every 16, so the debt of every rank climbs to 15 and is held there, each REFpb taking
++  // one held interval. The flag is set by the interval end that finds 8 owed with no REFpb in its slot,
++  // survives a clear while more than 8 are owed and a frequency change to a legal set, and clears once
++  // the debt is 8 or less.
++  task automatic idle_overrun_case();
++    dmc_timing timing;
++    logic [31:0] value;
++    timing = new();
++    timing.value[TREFIPB] = 16;
++    timing.value[TXSR] = 20;
++    write_set(2, timing, base_period);
++    write_set(3, quick_legal_set(40, 400), base_period);
++    switch_set(2);
++    clear_debt_figures();
++    refstat_clear(4'hF);
++    for (int round = 0; round < 400 && debt_of(0).debt < 11; round++)
++      refstat_read(value, "idle ranks across the first overrun");
++    wait_debt(0, 11, 15, 3000, "idle overrun");
++    refstat_clear(4'hF);
++    for (int flag = 0; flag < 4; flag++)
++      if (debt_of(flag).debt > DEBT_POSTPONE_MAX && debt_of(flag).flag != 1)
++        fail($sformatf("%s: the clear landed with %0d owed", debt_of(flag).name, debt_of(flag).debt));
++    refstat_expect(4'hF, "after a clear with more than 8 owed on every idle rank");
++    for (int cycles = 0; debt_of(0).meets[DEBT_FULL] < 2 || debt_of(3).meets[DEBT_FULL] < 2; cycles++) begin
++      if (cycles > 3000) begin
++        fail($sformatf("idle ranks did not hold at 15 owed, at most %0d and %0d", debt_of(0).max_debt,
++                       debt_of(3).max_debt));
++        break;
++      end
++      @(posedge mclk);
++    end
++    switch_set(3);
++    for (int flag = 0; flag < 4; flag++)
++      if (debt_of(flag).owed_at_sre <= DEBT_POSTPONE_MAX)
++        fail($sformatf("%s owed %0d REFpb at the SRE of the frequency change, more than 8 expected",
++                       debt_of(flag).name, debt_of(flag).owed_at_sre));
++    refstat_expect(4'hF, "after a frequency change to a legal set with more than 8 owed");
++    for (int flag = 0; flag < 4; flag++)
++      wait_debt(flag, 0, DEBT_POSTPONE_MAX, 3000, "idle overrun paid back");
++    refstat_clear(4'hF);
++    refstat_expect(4'h0, "after a clear with 8 or fewer owed");
++    clear_debt_figures();
++    debt_limit(7);
++    background_traffic(1);
++    #2000ns;
++    background_traffic(0);
++    drain_all(10000.0, "after an idle overrun");
++    mclk_cycles(48 * 8);
++    expect_paid("after an idle overrun");
++    refstat_expect(4'h0, "traffic under a legal set after an idle overrun");
++    debt_limit(DEBT_FULL);
 +    switch_set(1);
 +  endtask
 +
@@ -501,7 +694,11 @@ index 6d159de..3ed959f 100644
 +      end
 +      @(posedge mclk);
 +    end
-+    traffic_stop("overrun");
++    traffic_on[0] = 0;
++    traffic_on[1] = 0;
++    write_set(2, quick_legal_set(40, 400), base_period);
++    switch_set(2);
++    drain_all(20000.0, "after an overrun");
 +    wait_debt(0, 0, 8, 3000, "overrun paid back");
 +    refstat_expect(4'h1, "flag stays set with 8 or fewer owed");
 +    wait_debt(0, 0, 2, 3000, "overrun paid back");
@@ -565,15 +762,16 @@ index 6d159de..3ed959f 100644
 +  endtask
 +
 +  // Longest wait from the interval end that makes the debt 6 to its REFpb, under a read stream on
-+  // rank 0 that keeps a CAS ready in every second slot. The set is legal, so the debt never passes 6.
++  // rank 0 that keeps a CAS ready in every second slot. The set is legal, so the debt never passes 7
++  // and an urgent REFpb waits at most one interval and B.
 +  task automatic urgent_wait(input int set, input string name, output int longest);
 +    int bound;
-+    bound = sets[set].urgent_bound();
++    bound = sets[set].refresh_bound();
 +    if (sets[set].value[TREFIPB] < bound)
 +      fail($sformatf("%s set: trefipb %0d below its bound %0d", name, sets[set].value[TREFIPB], bound));
 +    refstat_clear(4'hF);
 +    clear_debt_figures();
-+    debt_limit(DEBT_URGENT);
++    debt_limit(7);
 +    traffic_on[0] = 1;
 +    traffic_on[1] = 1;
 +    fork
@@ -592,8 +790,9 @@ index 6d159de..3ed959f 100644
 +    $display("%s set: urgent REFpb waited at most %0d slots (ch0 %0d in %0d, ch1 %0d in %0d), bound %0d, trefipb %0d",
 +             name, longest, debt_of(0).wait_max, debt_of(0).waits, debt_of(2).wait_max, debt_of(2).waits, bound,
 +             sets[set].value[TREFIPB]);
-+    if (longest > bound)
-+      fail($sformatf("%s set: urgent REFpb waited %0d slots, bound %0d", name, longest, bound));
++    if (longest > sets[set].value[TREFIPB] + bound)
++      fail($sformatf("%s set: urgent REFpb waited %0d slots, trefipb %0d and B %0d", name, longest,
++                     sets[set].value[TREFIPB], bound));
 +    refstat_expect(4'h0, $sformatf("%s set under a CAS stream", name));
 +    debt_limit(DEBT_FULL);
 +  endtask
@@ -602,6 +801,10 @@ index 6d159de..3ed959f 100644
 +    int longest [2];
 +    dmc_timing reset_values;
 +    reset_values = new();
++    if (active_set != 3) begin
++      write_set(3, slowest_set(), 5.0);
++      switch_set(3);
++    end
 +    urgent_wait(3, "slowest", longest[0]);
 +    write_set(2, reset_values, base_period);
 +    switch_set(2);
@@ -610,7 +813,7 @@ index 6d159de..3ed959f 100644
 +    switch_set(1);
 +  endtask
 +
-+  // a legal set (B of 43) on an interval of 48
++  // a legal set (B of 32) on an interval of 48
 +  function automatic dmc_timing quick_legal_set(int twckidle, int tsridle);
 +    dmc_timing timing;
 +    timing = timing_for(base_period);
@@ -631,7 +834,7 @@ index 6d159de..3ed959f 100644
 +
 +  // Rank 0 enters self-refresh with REFpb owed, which it keeps, and the intervals start again at
 +  // SRX. tpbr2pbr of 45 keeps an idle rank from paying its debt before the entry, and WCK stops
-+  // 2 slots after the rank falls idle, so self-refresh follows a slot later. B is 58.
++  // 2 slots after the rank falls idle, so self-refresh follows a slot later. B is 56.
 +  task automatic self_refresh_debt_case();
 +    dmc_timing timing;
 +    timing = quick_legal_set(2, 3);
@@ -680,10 +883,9 @@ index 6d159de..3ed959f 100644
 +    rank0_traffic(2'b10, 60);
 +    wait_debt(2, 10, 15, 3000, "debt before mrst_n");
 +    refstat_expect(4'h4, "before mrst_n");
++    // below the legal range the requests wait behind the critical holds, and mrst_n drops them
 +    traffic_on[0] = 0;
 +    traffic_on[1] = 0;
-+    while (backlog(1) > 0)
-+      @(posedge aclk);
 +    for (int cycles = 0; cycles < 64 && debt_of(2).next_end - model_of(1).now != 8; cycles++)
 +      @(posedge mclk);
 +    memory_reset_pulse(MRST_MIN_NS);
@@ -715,7 +917,7 @@ index 6d159de..3ed959f 100644
 +    refstat_expect(4'h0, "after the restart");
 +  endtask
 +
-+  // Self-refresh enabled on a legal set (B of 43) with tsridle of 2 and twckidle of 255, while rank 0
++  // Self-refresh enabled on a legal set (B of 32) with tsridle of 2 and twckidle of 255, while rank 0
 +  // of each channel takes traffic and rank 1 is idle. Each rank enters self-refresh only after its
 +  // WCK has stopped and the channel's data enables have fallen, and its debt stays at 6 or below
 +  // meanwhile.
@@ -747,18 +949,31 @@ index 6d159de..3ed959f 100644
 +    switch_set(1);
 +  endtask
 +
++  // One case alone with +case=NAME. mrst_n leaves the debt unknown, so its case comes last.
 +  task automatic refresh_debt_cases();
-+    debt_meet_case();
-+    overrun_case();
-+    swap_debt_case();
-+    urgent_wait_case();
-+    self_refresh_debt_case();
-+    mrst_debt_case();
-+    self_refresh_beside_traffic_case();
++    string name;
++    if (!$value$plusargs("case=%s", name))
++      name = "all";
++    if (name == "all" || name == "below_range")
++      below_range_case();
++    if (name == "all" || name == "idle_overrun")
++      idle_overrun_case();
++    if (name == "all" || name == "overrun")
++      overrun_case();
++    if (name == "all" || name == "swap_debt")
++      swap_debt_case();
++    if (name == "all" || name == "urgent_wait")
++      urgent_wait_case();
++    if (name == "all" || name == "self_refresh_debt")
++      self_refresh_debt_case();
++    if (name == "all" || name == "self_refresh_beside_traffic")
++      self_refresh_beside_traffic_case();
++    if (name == "all" || name == "mrst_debt")
++      mrst_debt_case();
    endtask
  
    // Entry thresholds, WCK stop and precharge far below rl and wl, so that a rank is idle and precharged
-@@ -2354,6 +2794,9 @@ module dmc_sched_tb;
+@@ -2354,6 +2929,9 @@
      expect_value(REG_POLICY1, 32'h0040_0100, "POLICY1 reset value");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 reset value");
      expect_value(REG_QSTAT, 32'h0, "QSTAT with empty queues");
@@ -768,7 +983,7 @@ index 6d159de..3ed959f 100644
      reg_write(REG_POLICY0, 32'hFF12_DA07);
      reg_write(REG_POLICY1, 32'hFD55_FEAA);
      reg_write(REG_POLICY2, 32'hFFFF_FB33);
-@@ -2488,6 +2931,7 @@ module dmc_sched_tb;
+@@ -2488,6 +3066,7 @@
      while (value[0]);
      expect_value(REG_CTRL, CTRL_REFRESH, "CTRL after mrst_n");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 after mrst_n");
@@ -776,12 +991,29 @@ index 6d159de..3ed959f 100644
      expect_value(set_address(0, TRTW), param_reset(TRTW), "set 0 trtw after mrst_n");
      expect_value(set_address(2, TRAS), param_reset(TRAS), "set 2 tras after mrst_n");
      check_restart_errors = 1;
-@@ -2642,7 +3086,7 @@ module dmc_sched_tb;
+@@ -2642,7 +3221,7 @@
        error_limit = limit;
      case (test)
        "workload": watchdog_ns = 80000.0;
 -      "dfs", "starvation": watchdog_ns = 150000.0;
-+      "dfs", "starvation", "refresh": watchdog_ns = 150000.0;
++      "dfs", "starvation", "refresh", "refresh_debt": watchdog_ns = 150000.0;
        "reset_crossing", "ordering": watchdog_ns = 200000.0;
        default: watchdog_ns = 60000.0;
      endcase
+@@ -2650,6 +3229,8 @@
+     #1ps;
+ 
+     power_on();
++    if (test != "workload")
++      track_refresh_debt();
+     case (test)
+       "workload": test_workload();
+       "latency": test_latency();
+@@ -2659,6 +3240,7 @@
+       "dfs": test_dfs();
+       "ordering": test_ordering();
+       "refresh": test_refresh();
++      "refresh_debt": refresh_debt_cases();
+       "lowpower": test_lowpower();
+       "starvation": test_starvation();
+       "apb": test_apb();
