@@ -5,7 +5,7 @@ BUILD ?= build
 CONFIG := signoff/dmc_sched.toml
 SIGNOFF_THREADS ?= 14
 
-.PHONY: all ci lock bench eco-bench early signoff signoff-scripts eco-signoff-scripts eco-frozen-check picture macro-views clean eco-src
+.PHONY: all ci lock bench eco-bench eco-directed early signoff signoff-scripts eco-signoff-scripts eco-frozen-check picture macro-views clean eco-src
 
 all: place
 
@@ -56,6 +56,10 @@ ECO_CONFIG := signoff/dmc_sched_eco.toml
 ECO_BENCH_OUT ?= $(BUILD)/signoff/eco_bench
 eco-bench: $(ECO_SRC)/applied $(MACRO_VIEW)
 	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out $(ECO_BENCH_OUT)
+
+# the directed tests of the refresh debt, each alone, on release 1.0's RTL and on release 1.1's copy
+eco-directed:
+	scripts/eco_directed.sh $(BUILD)/eco/directed 3
 
 # constraints and taps of the placed design
 early: $(PLACED_DEF) $(MACRO_VIEW)
