@@ -119,3 +119,145 @@ check unable to run (``ERROR coverage ... run test=dfs of dmc_sched_tb does
 not pass``), which would fail CI. The tests are kept in
 ``eco/open/tests.patch``, which is not applied, until both cases are
 resolved.
+
+Directed tests of the refresh debt (run x4)
+===========================================
+
+Run x4 brought the reference model to the specification's count and
+rewrote the case of ``trefipb`` below its legal range. It then ran each
+directed case alone on release 1.0's RTL and on release 1.1's patched copy
+(``make eco-directed``). Two cases of the patched copy fail on faults of the
+RTL patch, so the tests stay in ``eco/open/tests.patch`` and the patched
+copy's bench, coverage and mutants were not run with them.
+
+The model's fault in test=dfs
+-----------------------------
+
+The model started its exact count at the first SRX with the debt taken as
+0, which held only while SRE cleared the debt. Since the debt is kept through
+self-refresh, the rank still owed what it had counted since CTRL.start, and
+the model failed the first REFpb that paid it::
+
+  ERROR 8605.834 ns ch1 rank 1 slot 7006 REFpb with no REFpb owed (1 intervals, 1 REFpb)
+
+The RTL follows the specification here. The bench knows the slot of
+CTRL.start only within its APB write, so the model now counts from an SRX
+whose SRE came before any interval could have ended since the start, and
+fails a REFpb before that first end. Every test but the workload run
+changes frequency once right after the start for this, since the workload
+run's timing sets the power window. The model also gives B as the
+specification does, and checks in every run that no CAS, no MRW and no rank
+command of a rank that is not critical itself reaches DFI from the third
+slot after the interval end that brings 7 owed to the second slot after the
+REFpb that brings 6. With these changes test=dfs passes.
+
+The case below the legal range
+------------------------------
+
+The case now runs ``trefipb`` 16 with row hits on both ranks until rank 0 of
+each channel has its overrun flag set, checks REFSTAT and that at least 300
+of 400 slots are under the critical holds with requests waiting, then loads
+a legal set (``trefipb`` 48, B 32) and changes frequency to it. It expects
+more than 8 owed at SRE, every request completed, the debt paid, and both
+flags still set until a 1 is written. An idle case does the same with the
+reset delays at ``trefipb`` 16, where the debt reaches 15 and holds there.
+The frequency change did not deadlock. Before it, the 400 slots had no CAS
+on either channel and every one was under the holds, with 76 and 72
+requests waiting and 9 to 11 REFpb owed to rank 0. After it, all 110
+requests of each channel completed and both flags read 1 until cleared. The
+one error of the run is the first fault below::
+
+  ch0 below the legal range: 9 REFpb owed to rank 0 and 9 to rank 1, 76 requests waiting, 0 CAS and 400 held slots in 400 cycles
+  ch1 below the legal range: 11 REFpb owed to rank 0 and 8 to rank 1, 72 requests waiting, 0 CAS and 400 held slots in 400 cycles
+  ERROR 9915.320 ns ch0 rank 0 slot 8925 REFpb with no REFpb owed (10 intervals, 25 REFpb)
+  ch0: 110 accepted, 0 lost in mrst_n, 110 completed, ...
+
+Faults found in the RTL patch
+-----------------------------
+
+A rank that enters self-refresh with 15 owed and its interval held keeps the
+held interval end through self-refresh, and the first REFpb after SRX takes
+it, so the rank pays one REFpb more than it owes and its first interval
+after SRX ends at that REFpb. The specification counts from the start of an
+interval at SRX and counts no interval end past 15 owed. The hold term of
+the rank tracker is not gated by the counting enable. A trace of channel 0
+rank 0 in the idle case (pick 11 is SRE, 12 SRX, 7 REFpb)::
+
+  8897000 pick 11 debt 15 interval 15 interval_due 1 interval_hold 1 counting 1 owed_next 16
+  8933000 pick 12 debt 15 interval 0 interval_due 1 interval_hold 1 counting 0 owed_next 15
+  8955000 pick 7 debt 15 interval 0 interval_due 1 interval_hold 0 counting 1 owed_next 15
+  8966000 pick 7 debt 15 interval 9 interval_due 0 interval_hold 0 counting 1 owed_next 14
+
+The model fails the sixteenth REFpb (``REFpb with no REFpb owed (4
+intervals, 19 REFpb)``, 15 owed at SRE). The extra REFpb is safe for the
+DRAM, but the count is not the specified one. It fails the below-range,
+idle overrun and overrun cases on release 1.1.
+
+With a legal set (``trefipb`` 48, B 32), self-refresh enabled with
+``tsridle`` 2 and ``twckidle`` 255, and traffic on rank 0, channel 0 rank 0
+reached 9 owed and set its overrun flag::
+
+  ERROR 8445.467 ns ch0 rank 0 slot 7602 owes 7 REFpb, at most 6 with this set
+  (263 slots at 7 owed, 58 at 8, 296 at 9)
+  ERROR 8765.370 ns self-refresh entry on a legal set: REFSTAT reads 0x1, expected 0x0
+
+A rank that wants self-refresh takes no REFpb and is never critical, and its
+SRE waits for WCK stop and for the channel's data bursts to end, so under
+traffic that leaves it idle for a few slots at a time the debt grows past
+the bound. The specification states that no flag is set with every set in
+its legal range. The case's own limit of 6 is stricter than the
+specification's 7, but the flag is set all the same.
+
+Results
+-------
+
+Each case ran alone, seed 1, with ``+test=refresh_debt +case=NAME``. A fail
+on release 1.0 is given by its first check beside REFSTAT, which release 1.0
+does not have and which fails first in most cases.
+
+======================================  ================================================  ==============================================
+case                                    release 1.0                                       release 1.1
+======================================  ================================================  ==============================================
+below_range                             fail, CAS in the hold window (RD16, slot 5927)    fail, REFpb with no REFpb owed (held end kept
+                                                                                          through self-refresh)
+idle_overrun                            fail, 15 owed after the change to a legal set     fail, REFpb with no REFpb owed (held end kept
+                                        (the count stopped at 8 and SRE cleared it)       through self-refresh)
+overrun                                 fail, CAS in the hold window (RD16, slot 5926)    fail, REFpb with no REFpb owed (held end kept
+                                                                                          through self-refresh)
+swap_debt                               fail, CAS in the hold window (RD16, slot 8111)    pass
+urgent_wait                             fail only on REFSTAT, which release 1.0 lacks     pass
+self_refresh_debt                       fail, 4 REFpb owed at idle after SRX (SRE         pass
+                                        cleared the debt)
+self_refresh_beside_traffic             fail, 7 owed with a legal set                     fail, 9 owed and the flag set with a legal set
+mrst_debt                               fail, CAS in the hold window (WR16, slot 5782)    pass
+======================================  ================================================  ==============================================
+
+The cases stand for the refresh counterexamples of the picker model as
+follows: below_range for design finding D9, ``picker_no_critical_hold`` and
+``picker_set_one_below``, idle_overrun for ``picker_debt_saturated`` and
+``picker_set_below_range``, overrun for
+``picker_no_critical_hold_saturated``, and urgent_wait for
+``picker_no_cas_gap`` and ``picker_urgent_below_act``.
+
+``urgent_wait`` checks rules that release 1.0 already had (no CAS in the slot
+after a CAS, urgent refresh above ACT-1 and PRE), so it fails there only on
+the register. The counterexamples ``picker_no_cas_gap_quiet`` and
+``picker_urgent_below_act_debt`` have no case of their own. The first is
+release 1.0's rule, covered by the row miss behind row hits in test=refresh,
+and the second needs a set where the debt reaches 7 with outside ACT-1
+ready, which no case drives. The hold window is checked in every run where
+the debt is known, and it is what fails release 1.0 in four cases.
+
+The other tests of the patched copy, with the test patch applied, passed on
+the same build: workload, latency, resets_alone, resets_together,
+reset_crossing, dfs, ordering, lowpower, starvation, apb and backpressure.
+test=refresh fails on the first fault above. ``make eco-directed`` took 9
+minutes 28 seconds, most of it the two testbench builds, and each case ran
+in 1 to 5 seconds. The checks of the model were seen to fail on bad input:
+release 1.0 fails the hold window, the exact count and the idle payment, and
+the model's own fault failed test=dfs before it was fixed.
+
+Not run: the patched copy's bench, coverage and mutants with the new tests
+(``make eco-bench``), since test=refresh fails and the coverage check cannot
+run with a failing run (run x3). The tests stay in ``eco/open/tests.patch``
+until the two faults of the RTL patch are decided.
