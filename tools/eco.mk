@@ -14,7 +14,7 @@ ECO_GDS := $(ECO_RESULTS)/6_final.gds
 ECO_CHAINS := $(ECO_REPORTS)/scan_chains.txt
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
 
-.PHONY: eco-synth eco-patch eco-layout eco-final eco-netlist-check
+.PHONY: eco-synth eco-patch eco-layout eco-final eco-netlist-check eco-directed
 
 $(STAMP_DIR)/eco_synth.sum: $(ECO_SRC)/applied $(SYNTH_NETLIST) flow-force
 	@$(call content_stamp,$@,$(ECO_RTL) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl $(SYNTH_DIR)/choices.txt,gatesyn --version;)
@@ -84,3 +84,7 @@ $(ECO_CHAINS): $(ECO_DEF) $(PROJECT_DIR)/flow/eco_chains.tcl
 eco-netlist-check: $(ECO_DEF)
 	python3 $(PROJECT_DIR)/scripts/eco/netlist_patch.py --check $(ECO_RESULTS)/6_final.v $(ECO_NETLIST) $(SLOW_LIBS) \
 		> $(ECO_WORK)/netlist_check.log 2>&1; status=$$?; tail -3 $(ECO_WORK)/netlist_check.log; exit $$status
+
+# the directed tests of the refresh debt, each alone, on release 1.0's RTL and on release 1.1's copy
+eco-directed:
+	VERILATE="poppy verilate" $(PROJECT_DIR)/scripts/eco_directed.sh $(BUILD)/eco/directed 3
