@@ -329,8 +329,9 @@ MRW, and every rank command of the other rank. Only ACT-2 and MRW-2 of
 commands already picked, the rank's own rank commands (PDX, SRX, SRE, CAS-WS,
 WCK stop), refresh commands of either rank, ACT-1 and PRE can then take a
 slot, and ACT-1 and PRE rank below the urgent refresh, so the REFpb waits
-only for timers. The holds end when a REFpb brings the debt below 7, or when
-the rank is to enter self-refresh.
+only for timers. The holds end when a REFpb brings the debt below 7, when
+the rank enters self-refresh, or when a frequency change starts to drain the
+channel, since the entries of both ranks would otherwise wait on each other.
 
 The debt is kept through self-refresh. Counting stops from SRE, since the
 DRAM refreshes itself, and starts again from the start of an interval at SRX,
@@ -395,7 +396,7 @@ debt stays at 7 or more. Ending the holds at the DRAM's limit or at the flag
 would let traffic take the slots that the refresh needs at the very point
 where the DRAM is already short of it. Software that sees the flag changes
 frequency to a set whose ``trefipb`` is legal (interface manual, Frequency
-change): the ranks enter self-refresh, which ends the holds, keep their debt
+change): the drain ends the holds, the ranks enter self-refresh, keep their debt
 through it, pay it after SRX under the new set, and the waiting requests
 then complete. B at the reset values is 95, so the reset
 value of 97 lies in the range with 2 slots to spare. The operating points of
@@ -430,7 +431,11 @@ rank idle for ``tpdidle`` slots enters power-down (PDE) when enabled, and one
 idle for ``tsridle`` slots enters self-refresh (SRE) with every bank
 precharged when enabled. A rank with an urgent refresh does not enter
 power-down, and one already in power-down exits, so that power-down cannot
-hold off its REFpb. PDX is sent as soon as work for the rank appears, and
+hold off its REFpb. An ordinary REFpb waits while the rank is to enter
+self-refresh, but an urgent one goes ahead, since the entry waits for WCK to
+stop and for the channel's data bursts to end, which the other rank's traffic
+can put off without limit. During the drain of a frequency change no REFpb
+is issued before SRE. PDX is sent as soon as work for the rank appears, and
 the next command follows after ``txp``. Residency is at least ``tcspd`` in
 power-down and ``tsr`` in self-refresh, and ``txsr`` separates SRX from the
 next command. CK is stopped (``dram_clk_disable``) only in power-down or

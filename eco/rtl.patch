@@ -89,7 +89,7 @@ index 9952c2f..122725d 100644
    // data path
    localparam int DP_CREDITS = 4;
 diff --git a/rtl/dmc_rank_tracker.sv b/rtl/dmc_rank_tracker.sv
-index 38c14bc..47da17a 100644
+index 38c14bc..90cb68c 100644
 --- a/rtl/dmc_rank_tracker.sv
 +++ b/rtl/dmc_rank_tracker.sv
 @@ -43,11 +43,16 @@ module dmc_rank_tracker #(
@@ -110,20 +110,21 @@ index 38c14bc..47da17a 100644
    // pick decode
    logic       mine;
    logic       pick_act1;
-@@ -356,22 +361,49 @@ module dmc_rank_tracker #(
+@@ -356,22 +361,50 @@ module dmc_rank_tracker #(
    // the interval end is compared a cycle early against the next count
    logic interval_due;
  
 -  assign interval_tick = counting & interval_due;
 -  assign interval_next = (!counting || interval_tick) ? '0 : interval + 12'd1;
 +  // An interval that ends with the count full waits at its end for the next REFpb, so
-+  // the count never drops an owed REFpb. The overrun flag has been set long before.
++  // the count never drops an owed REFpb. The overrun flag has been set long before. A held
++  // end lapses when counting stops, so that counting starts again from a whole interval.
 +  logic debt_full;
 +  logic interval_hold;
 +  logic refresh_taken;
 +
 +  assign debt_full = debt == 4'(REFRESH_DEBT_FULL);
-+  assign interval_hold = interval_due & debt_full & ~pick_refresh;
++  assign interval_hold = counting & interval_due & debt_full & ~pick_refresh;
 +  assign interval_tick = counting & interval_due & ~interval_hold;
 +  assign interval_next = (!counting || interval_tick) ? '0 : interval_hold ? interval : interval + 12'd1;
 +
@@ -169,7 +170,7 @@ index 38c14bc..47da17a 100644
    assign pointer_next = pointer + 3'(pick_refresh);
  
    // what the rank wants next
-@@ -386,8 +418,9 @@ module dmc_rank_tracker #(
+@@ -386,8 +419,9 @@ module dmc_rank_tracker #(
    logic all_precharged;
    logic rank_ready;
  
@@ -181,22 +182,36 @@ index 38c14bc..47da17a 100644
    assign self_refresh_wanted = dfs_drain
                               | (selfrefresh_enable & ctrl_start & ~has_work & ~mrw_request
                                  & idle_sr_reached);
-@@ -395,6 +428,14 @@ module dmc_rank_tracker #(
+@@ -395,6 +429,15 @@ module dmc_rank_tracker #(
                            & ~self_refresh_wanted & idle_pd_reached;
    assign wck_stop_wanted = wck_on_next & ~known_work & wck_idle_reached;
  
 +  // A critical refresh holds every CAS and MRW of the channel and the rank commands of the other
 +  // rank, so that its wait is bounded by timers. Self-refresh ends it, since the DRAM then
-+  // refreshes itself.
++  // refreshes itself, and so does the drain of a frequency change, whose self-refresh entries
++  // would otherwise wait on each other's rank.
 +  logic refresh_critical_next;
 +
 +  assign refresh_critical_next = refresh_pending & (owed_next >= 5'(REFRESH_DEBT_CRITICAL))
-+                               & ~self_refresh_wanted & ~self_refresh_next;
++                               & ~dfs_drain & ~self_refresh_next;
 +
    always_comb begin
      exit_wanted = 1'b0;
      if (powered_down_next) begin
-@@ -496,8 +537,11 @@ module dmc_rank_tracker #(
+@@ -448,8 +491,10 @@ module dmc_rank_tracker #(
+   command_t   urgent_command_next;
+   logic [3:0] urgent_bank_next;
+ 
+-  // self-refresh takes over, so no new REFpb holds off its entry
+-  assign refresh_ok = refresh_pending & ~self_refresh_wanted & rank_ready & trrd_ready & |faw_ready & pbr_ready
++  // Self-refresh takes over, so no ordinary REFpb holds off its entry. An urgent one still goes
++  // ahead of an idle entry, which can wait for another rank's data bursts without end.
++  assign refresh_ok = refresh_pending & (~self_refresh_wanted | (refresh_urgent & ~dfs_drain))
++                    & rank_ready & trrd_ready & |faw_ready & pbr_ready
+                     & pair_ready[pointer_next]
+                     & bank_precharged_next[{1'b0, pointer_next}] & bank_precharged_next[{1'b1, pointer_next}];
+ 
+@@ -496,8 +541,11 @@ module dmc_rank_tracker #(
      end
    end
  
@@ -209,7 +224,7 @@ index 38c14bc..47da17a 100644
    command_t command_next;
  
    always_comb begin
-@@ -507,12 +551,12 @@ module dmc_rank_tracker #(
+@@ -507,12 +555,12 @@ module dmc_rank_tracker #(
        command_next = CMD_PDX;
      end else if (self_refresh_next && exit_wanted && residency_ready && !clock_disable) begin
        command_next = CMD_SRX;
@@ -224,7 +239,7 @@ index 38c14bc..47da17a 100644
        command_next = CMD_MRW1;
      end else if (rank_ready && !wck_on_next && known_work && ctrl_start && !dfs_drain) begin
        command_next = CMD_CASWS;
-@@ -523,6 +567,9 @@ module dmc_rank_tracker #(
+@@ -523,6 +571,9 @@ module dmc_rank_tracker #(
      end else begin
        command_valid_next = 1'b0;
      end
@@ -234,7 +249,7 @@ index 38c14bc..47da17a 100644
    end
  
    // CK runs again from the cycle that registers an exit, even if the reason for it goes away
-@@ -541,6 +588,8 @@ module dmc_rank_tracker #(
+@@ -541,6 +592,8 @@ module dmc_rank_tracker #(
        interval <= '0;
        interval_due <= (tset.trefipb <= 12'd1);
        debt <= '0;
@@ -243,7 +258,7 @@ index 38c14bc..47da17a 100644
        pointer <= '0;
        clock_disable <= 1'b0;
        bank_quiet <= 1'b0;
-@@ -559,8 +608,10 @@ module dmc_rank_tracker #(
+@@ -559,8 +612,10 @@ module dmc_rank_tracker #(
        dfs_refresh <= dfs_refresh_next;
        idle_count <= idle_count_next;
        interval <= interval_next;
