@@ -57,10 +57,6 @@ ECO_BENCH_OUT ?= $(BUILD)/signoff/eco_bench
 eco-bench: $(ECO_SRC)/applied $(MACRO_VIEW)
 	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out $(ECO_BENCH_OUT)
 
-# the directed tests of the refresh debt, each alone, on release 1.0's RTL and on release 1.1's copy
-eco-directed:
-	scripts/eco_directed.sh $(BUILD)/eco/directed 3
-
 # constraints and taps of the placed design
 early: $(PLACED_DEF) $(MACRO_VIEW)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
@@ -70,7 +66,7 @@ early: $(PLACED_DEF) $(MACRO_VIEW)
 # each step keeps busy: a testbench build asks for four threads and mostly waits on one file, and the
 # equivalence search keeps about two busy whatever it is given.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := macro-views eco-src eco-bench eco-mutants release-design synth floorplan place check-floorplan \
+CI_STEPS := macro-views eco-src eco-bench eco-mutants eco-directed release-design synth floorplan place check-floorplan \
 	place-timing equivalence-place early cts clock-report targets scan-flush xcheck xcheck-netlist
 CI_STEP = scripts/ci_step.sh $(CI_DIR)
 CI_MAKE = $(MAKE) --no-print-directory -j1
@@ -97,6 +93,8 @@ ci-eco-bench: ci-macro-views ci-eco-src
 ci-eco-mutants: ci-macro-views ci-eco-src
 	@$(CI_STEP) eco-mutants $(CI_MAKE) eco-bench BENCH_CHECKS=mutants SIGNOFF_THREADS=12 \
 		ECO_BENCH_OUT=$(BUILD)/signoff/eco_mutants
+ci-eco-directed:
+	@$(CI_STEP) eco-directed $(CI_MAKE) eco-directed
 ci-release-design: ci-macro-views
 	@$(CI_STEP) release-design $(CI_MAKE) bench BENCH_CHECKS=lock,design SIGNOFF_THREADS=1
 

@@ -3,6 +3,7 @@
 set -u
 build=$(readlink -f "$1")
 threads=${2:-3}
+verilate=${VERILATE:?VERILATE names the command that builds the testbench}
 cases="below_range idle_overrun overrun swap_debt urgent_wait self_refresh_debt self_refresh_beside_traffic mrst_debt"
 rtl="dmc_pkg dmc_age_matrix dmc_apb_slave dmc_async_fifo dmc_bank_occupancy dmc_bank_state dmc_channel
   dmc_channel_core dmc_clock_gate dmc_clock_mux dmc_clock_reset dmc_completion_port dmc_dfi_encoder dmc_dfs_ctrl
@@ -12,10 +13,10 @@ rtl="dmc_pkg dmc_age_matrix dmc_apb_slave dmc_async_fifo dmc_bank_occupancy dmc_
 # the test patch over the frozen RTL of release 1.0, and over the patched copy of release 1.1
 rm -rf "$build/release_1_0" && mkdir -p "$build/release_1_0"
 cp -r rtl tb model macros "$build/release_1_0/"
-patch -s -d "$build/release_1_0" -p1 < eco/open/tests.patch || exit 1
+patch -s -d "$build/release_1_0" -p1 < eco/tests.patch || exit 1
 rm -rf "$build/release_1_1" && mkdir -p "$build/release_1_1"
 cp -r rtl tb model macros "$build/release_1_1/"
-for patch in eco/*.patch eco/open/tests.patch; do
+for patch in eco/*.patch; do
     patch -s -d "$build/release_1_1" -p1 < "$patch" || exit 1
 done
 
@@ -26,7 +27,7 @@ for release in release_1_0 release_1_1; do
     files=$(for f in $rtl; do echo "$src/rtl/$f.sv"; done)
     files="$files $src/macros/fakeregfile_32x46.v $src/macros/ICGx1_ASAP7_75t_L.v $src/model/dmc_ref_pkg.sv"
     files="$files $src/tb/dmc_channel_bench.sv $src/tb/dmc_sched_tb.sv"
-    verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    $verilate --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
         -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --prefix Vbench --top-module dmc_sched_tb -o bench \
         --x-initial unique --x-assign unique --output-groups 6 --Mdir "$src/obj" $files > "$src/build.log" 2>&1 \
         && make -s -C "$src/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
