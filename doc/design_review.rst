@@ -203,25 +203,48 @@ D3     A CAS at edge 3, a CAS-WS of the other rank at 4 and a CAS   serious    N
 D4     The plan still ranks urgent refresh above rank commands and  editorial  The specification's Picker section holds the order since     ne
        CAS, and its list of rank commands lacks MRW and PREab                  no the second freeze, and the plan is not a project
                                                                                document
-D5     An idle rank entered self-refresh with 5 owed. If the DRAM   serious    The debt is kept through self-refresh and paid after SRX,    test=refresh (SRE and SRX with debt owed)
-       carries postponed refreshes across self-refresh, clearing               which is safe whichever the DRAM does. The device rule is
+D5     An idle rank entered self-refresh with 5 owed. If the DRAM   serious    The debt is kept through self-refresh and paid after SRX,    test=refresh_debt, case self_refresh_debt (make
+       carries postponed refreshes across self-refresh, clearing               which is safe whichever the DRAM does. The device rule is    eco-directed)
        the debt at SRE let it reach 11 postponed                               listed among the LPDDR5X facts as not checked
 D6     With trefipb 16 and tpbr2pbr 81, intervals past 15 owed are  editorial  The text says that interval ends past 15 owed are not        del picker_set_below_range
        held, not counted, so "the count never drops an owed REFpb"             mo counted, which happens only below the legal range, and
        was false                                                               that the flag is set long before
-D7     A read in the cycle that sets a flag, counting while         minor      The interface manual says a read returns the flags as they   test=refresh (flag read and cleared in the cycle
-       refresh_enable is 0, and the ACT-2 rule could each be read              stand when the access is decided. Counting needs             that sets it)
+D7     A read in the cycle that sets a flag, counting while         minor      The interface manual says a read returns the flags as they   test=refresh_debt, case overrun
+       refresh_enable is 0, and the ACT-2 rule could each be read              stand when the access is decided. Counting needs             (flag read and cleared in the slot that sets it)
        two ways                                                                refresh_enable and start. The frequency change text states
                                                                                that only a ready CAS goes ahead of an ACT-2
 D8     At the reset values a REFpb at the limit of B falls in the   editorial  The text says "at or before", and the same-slot rule keeps   model picker_set_reset
        slot of the next interval end, so "before" was wrong                    the debt unchanged there
-D9     With trefipb 16, below its legal range, the debt stays at 7  serious    By design: refresh goes before traffic, since ending the     test=refresh (trefipb 16 until the flag is set,
-       or more, and the critical hold stops every CAS of the                   holds at the DRAM's limit or at the flag would let traffic   then a frequency change to a legal set; every
-       channel, so 77 requests of channel 0 never issued                       take the slots the refresh needs where the DRAM is already   request completes)
+D9     With trefipb 16, below its legal range, the debt stays at 7  serious    By design: refresh goes before traffic, since ending the     test=refresh_debt, case below_range (trefipb 16
+       or more, and the critical hold stops every CAS of the                   holds at the DRAM's limit or at the flag would let traffic   until the flag is set, then a frequency change to
+       channel, so 77 requests of channel 0 never issued                       take the slots the refresh needs where the DRAM is already   a legal set; every request completes)
                                                                                short. The specification (Refresh debt) says so and gives
                                                                                the way out: a frequency change to a legal set, whose self-
                                                                                refresh ends the holds and after which the debt is paid and
                                                                                the requests complete
+D10    A rank that entered self-refresh with 15 owed and its        minor      A held interval end lapses when counting stops, so counting  test=refresh_debt cases below_range, idle_overrun
+       interval end held kept the held end through self-refresh.               starts again from a whole interval (rank tracker, interval   and overrun (run x5)
+       The first REFpb after SRX paid it, so the rank issued one               hold)
+       REFpb more than it owed and its first interval after SRX
+       was short
+D11    A rank waiting to enter self-refresh took no REFpb and was   serious    An urgent REFpb goes ahead of an idle self-refresh entry,    test=refresh_debt case self_refresh_beside_traffic
+       never critical, while its SRE waited for WCK to stop and                and the critical holds end only at SRE or at the drain of a  (run x5)
+       for the channel's data bursts to end. With traffic on the               frequency change, no longer while an entry is merely wanted
+       other rank it reached 9 owed with trefipb 48 against a B of             (specification, Low power and Refresh)
+       32 and set its overrun flag on a legal set. Release 1.0
+       reached 7 owed in the same case
+D12    With the debt cases run in one sequence and urgent_wait      serious    Open. Not fixed in release 1.1, and not yet checked on       make eco-directed runs each case alone; the
+       left out, rank 1 of channel 1 issued SRE in slot 34,335                 release 1.0, whose entry reads the same signal. Alone, the   sequence is a listed miss (run x5)
+       while a data burst of rank 0 was still due                              case passes
+       (self_refresh_beside_traffic after self_refresh_debt). The
+       entry waits on data_idle, which the DFI encoder registers
+       from its burst schedule, so a CAS picked a slot or two
+       before the SRE may not yet show in it
+D13    In the same sequence, after any earlier case, the            minor      Open. It is not yet known whether the model or the RTL is    a listed miss (run x5)
+       self_refresh_debt case ends with the reference model                    wrong. Alone, the case passes
+       counting one REFpb owed after SRX that the rank tracker
+       does not issue (13 needed against 12 issued over 8
+       intervals)
 =====  ===========================================================  =========  ===========================================================  ==================================================
 
 Findings on release 1.0

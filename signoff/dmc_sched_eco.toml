@@ -15,10 +15,11 @@ files = ["build/eco/src/macros/*.v", "build/eco/src/model/*.sv", "build/eco/src/
 timescale = "1ns/1ps"
 plusargs = ["+test=lowpower", "+test=apb"]
 
-# The patch adds 2,797 logic cells and 12 registers and reconnects 320 register pins (build/eco/patch.log).
-# Repair may add up to one buffer for each of them, no cell of the release may move or change size,
-# the cones that the patch replaces may go, and every net of a patch cell, a removed cell or a
-# reconnected pin may be routed again.
+# The goals were set from the first patch, of 2,797 logic cells and 12 registers with 320 register
+# pins reconnected (build/eco/patch.log). Repair may add up to one buffer for each of them, no cell of
+# the release may move or change size, the cones that the patch replaces may go, and every net of a
+# patch cell, a removed cell or a reconnected pin may be routed again. The final patch is smaller
+# (2,716 logic cells and 12 registers), so the goals stand.
 [[goal]]
 figure = "cells_added"
 max = 5700
