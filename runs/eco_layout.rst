@@ -58,3 +58,74 @@ repair had put on the scan clock's input net.
 Run e5 holds every net of the four clock networks during repair and lets
 repair swap the threshold of new cells. The estimate at global routing is
 +22.2 ps, and 3,234 cells are added.
+
+Held wires and the rerouted-net goal
+------------------------------------
+
+Sign-off of e5's layout (run s6) counted 17,706 rerouted nets against the
+goal of 12,000. A comparison of the two DEF files showed where they came
+from: 11,193 nets whose connections changed, 2,812 nets of removed cells, and
+4,149 nets whose pins were untouched but whose wires differed. Two causes
+made the difference between the patch and the count.
+
+* Hold repair at global routing inserted 1,311 buffers, nearly all on release
+  paths that sign-off had passed but that lay inside the flow's 15 ps hold
+  margin at the stage's estimate (``Found 3 endpoints with hold violations``,
+  then ``Inserted 1311 hold buffers``).
+* The router moves sound wires of other nets to make way
+  (``-around_routed_nets``), and neither dont_touch nor the FIXED wire type
+  stops it: 34 clock nets, held dont_touch, had new wires.
+
+The stage now holds every net between release cells alone during repair, and
+routes in a stage of its own (``flow/eco_wires.tcl``, database
+``5_1_eco_grt.odb`` before it). There every wire that repair and global
+routing left as it was becomes special wiring of its net for the route, so
+the router takes it as fixed metal, and each net gets its own wire back
+afterwards. The stage-level runs:
+
+=====  ==========================================  ===========================  ==============
+run    held wires                                  router                       nets rerouted
+=====  ==========================================  ===========================  ==============
+e6     all 105,588                                 stopped: DRT-0073, 106 ECO   n/a
+                                                   pins without access
+e7     all but 3,720 over ECO cells on M1, V1      279 violations left after 8  n/a
+       and M2, whose wires were removed            rounds
+e8     all but M2 wires over pins left with fewer  0 violations after 3        11,275 (sign-
+       than two free M2 tracks (818 pins); then    rounds                       off frozen)
+       those at each violation, then those within
+       0.2 um of it
+e9     as e8, repair setup margin 60 ps            0 violations                 about 11,800
+=====  ==========================================  ===========================  ==============
+
+Every ECO pin is an M1 shape, and no held wire ran on M1 or V1 over one, so
+leaving those ordinary changed nothing: M2 wires across the pins shut them. Run e7 freed the
+pins but kept too much fixed around them. e8 counts the free M2 tracks
+across each ECO pin; with a threshold of one free track a single pin still
+had no access (DRT-0073 on ``eco__173568_/A3``), so the threshold is two.
+Violations in the first round of e8 named only 24 held nets; the second round
+releases held wires within 0.2 um of each remaining violation (1,083) and the
+third closes. The rerouted-net figures of e6 to e9 are from comparing the
+DEF files, and e8's from sign-off.
+
+Sign-off of e8's layout (``--only frozen,goals`` and ``--only
+slack,electrical``) gave:
+
+=====================  ==========  ==========
+figure                 s6 (e5)     e8
+=====================  ==========  ==========
+nets rerouted          17,706      11,275
+cells added            5,176       3,525
+cells removed          2,812       2,812
+setup SS, func (ps)    +66.7       +32.1
+hold FF (ps)           +13.2       +7.6
+=====================  ==========  ==========
+
+Setup fell because repair can no longer buffer release nets. The worst path
+runs from ``u_ch1.u_core.u_rank0_banks.pick[28]`` through 14 release cells
+and five new ones to ``u_ch1.u_core.u_read_queue.act_flag[13]``. Run e9
+raised the repair's setup margin to 60 ps to win it back, but the stage's
+estimate got worse (+6.1 against +9.6 ps), since the path's release cells
+cannot change, and the rerouted count rose by about 550, so e8 stands. The
+worst hold is in shift mode at FF, from ``u_bridge.response_data[31]`` to
+``u_apb.apb_prdata[31]``, +7.6 ps. Both are closed, with less slack than
+release 1.0 (+73.7 and +12.3 ps).
