@@ -95,6 +95,8 @@ e8     all but M2 wires over pins left with fewer  0 violations after 3        1
        those at each violation, then those within
        0.2 um of it
 e9     as e8, repair setup margin 60 ps            0 violations                 about 11,800
+e10    as e8, on the final RTL patch (2,716        0 violations after 3        10,772 (sign-
+       cells, 12 registers)                        rounds                       off frozen)
 =====  ==========================================  ===========================  ==============
 
 Every ECO pin is an M1 shape, and no held wire ran on M1 or V1 over one, so
@@ -129,3 +131,15 @@ cannot change, and the rerouted count rose by about 550, so e8 stands. The
 worst hold is in shift mode at FF, from ``u_bridge.response_data[31]`` to
 ``u_apb.apb_prdata[31]``, +7.6 ps. Both are closed, with less slack than
 release 1.0 (+73.7 and +12.3 ps).
+
+Run e10 is the stage on the final RTL patch, which the directed tests changed
+(run record Sign-off of release 1.0 and release 1.1, run x5). The patch is
+2,716 cells and 12 registers, 944 ECO pins had too few free tracks, and the
+route closed after releasing 142 held wires. Sign-off's partial runs on it
+(``--only slack,frozen,goals``) gave 10,772 rerouted nets, 3,495 cells added,
+setup +11.8 ps at SS and hold +6.8 ps at FF in shift mode (+11.5 ps in
+functional mode). The worst setup path now runs from
+``u_ch1.u_core.u_write_queue.valid[24]`` to
+``u_ch1.u_core.u_read_queue.cas_flag[15]`` through release buffers and the
+new CAS enable, which the critical level drives. Both are closed, with less
+slack than release 1.0 and than e8.

@@ -261,3 +261,56 @@ Not run: the patched copy's bench, coverage and mutants with the new tests
 (``make eco-bench``), since test=refresh fails and the coverage check cannot
 run with a failing run (run x3). The tests stay in ``eco/open/tests.patch``
 until the two faults of the RTL patch are decided.
+
+Run x5: the RTL patch mended, the cases on both releases
+---------------------------------------------------------
+
+The two faults of run x4 were mended in ``eco/rtl.patch``:
+
+* the interval hold of the rank tracker now needs the counting enable, so a
+  held interval end lapses at SRE and counting starts from a whole interval
+  at SRX (design review, D10);
+* an urgent REFpb goes ahead of an idle self-refresh entry, and the critical
+  holds end at SRE or at the drain of a frequency change rather than while an
+  entry is merely wanted (design review, D11). The specification's Low power
+  and Refresh sections say so.
+
+``make eco-directed`` now builds the two testbenches with the simulator's
+Verilator-compatible build, which took 10 seconds in all where the
+unoptimized Verilator build of x4 took 9 minutes:
+
+======================================  ==============================================  ==============
+case                                    release 1.0                                     release 1.1
+======================================  ==============================================  ==============
+below_range                             fail, CAS while a refresh is critical           pass
+idle_overrun                            fail, still 15 owed after 3,000 cycles          pass
+overrun                                 fail, CAS while a refresh is critical           pass
+swap_debt                               fail, CAS while a refresh is critical           pass
+urgent_wait                             fail only on REFSTAT (pslverr on 0x028)         pass
+self_refresh_debt                       fail, 4 owed at idle after SRX                  pass
+self_refresh_beside_traffic             fail, 7 owed with a legal set                   pass
+mrst_debt                               fail, CAS while a refresh is critical           pass
+======================================  ==============================================  ==============
+
+The test patch is now applied to the patched copy (``eco/tests.patch``), and
+the cases run in CI as their own step. They stay a test of their own
+(``+test=refresh_debt``) and are not one of the bench's runs, since the
+design's limit of 12 bench runs is reached (``bench/runs: 13 runs (at most
+12)``).
+
+Two misses came from running the cases in one sequence, which the runner
+does not do:
+
+* ``+test=refresh_debt`` with every case fails at self_refresh_debt after any
+  earlier case, seeds 1 and 2 and with each of the first five cases left out
+  in turn: ``ch0 rank 0 still owes 1 REFpb after its last REFpb at idle, 8
+  intervals ended and 12 REFpb since SRX`` (design review, D13).
+* Run so with urgent_wait left out, the sequence fails in
+  self_refresh_beside_traffic: ``ch1 slot 34335 rank 1 SRE bank 0: SRE with a
+  data burst still due`` (design review, D12).
+
+Running the cases within test=refresh, to keep the run count, failed too:
+after the refresh test, below_range found 7 owed at the SRE of its frequency
+change where it expects more than 8, and ahead of it the sequence failed as
+above. Neither miss is diagnosed, and whether
+release 1.0 shares D12 was not checked.

@@ -8,50 +8,62 @@ placement parasitics and ideal clocks. Routed rows give the sign-off
 command's slack with extracted parasitics, hold at the fast corner, the global
 router's edges short of tracks and the detailed router's violations. Area is
 standard cells without the eight macros, after synthesis or, for routed rows,
-as routed. ECO rows e1 to e5 give the stage's own estimate at global
-routing (e4's setup is sign-off's), and e3 stopped before routing.
+as routed. ECO rows e1 to e5 and e9 give the stage's own estimate at global
+routing (e4's setup is sign-off's), and e3 stopped before routing. Rows e8
+and e10 give sign-off's slack from partial runs, and their hold is the worst
+of both modes at FF. e6 stopped in the router.
 
-=====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
-run                    stage reached   WNS (ps)    TNS (ps)    hold (ps)  overflow  DRC    area um2   record
-=====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
-depth 24               synthesis       -150        -36,660     n/a        n/a       n/a    10,943     Queue depth from the first
-                                                                                                      synthesis
-depth 16               synthesis       -245        -62,758     n/a        n/a       n/a    8,857      Queue depth from the first
-                                                                                                      synthesis
-core timing pass       synthesis       -37         -2,657      n/a        n/a       n/a    10,065     commit dd3d9dc
-place 1                placement       -2.8        -2.8        +20.5      n/a       n/a    10,065     Trial placements of the full
-                                                                                                      RTL
-place 2                placement       +92.9       0           +20.5      n/a       n/a    10,296     Trial placements of the full
-                                                                                                      RTL
-place 3                placement       -38.7       -93.1       +20.7      n/a       n/a    9,979      Trial placements of the full
-                                                                                                      RTL
-place 4, RVT flops     placement       -100.8      -2,083      +20.5      n/a       n/a    9,979      LVT registers
-place 5, LVT flops     placement       +65.0       0           +18.7      n/a       n/a    9,976      LVT registers
-sign-off 1             routed, GDS     +81.8       0           +9.1       0         0      11,158     First routed layout and full
-                                                                                                      sign-off
-sign-off 2             routed, GDS     +81.8       0           +9.1       0         0      11,158     First routed layout and full
-                                                                                                      sign-off
-depth 25               synthesis       -1          n/a         n/a        n/a       n/a    13,003     Second freeze: refresh
-                                                                                                      priority and queue depth 25
-place 6, half copies   placement       -29.6       -1,241      +18.6      n/a       n/a    13,003     Second freeze
-t25a, half copies      routed          +58.3       0           +7.5       0         0      n/a        Second freeze
-t25b, quarter copies   routed, GDS     +73.7       0           +12.3      0         0      14,840     Second freeze
-s3, clean checkout     routed, GDS     +73.7       0           +12.3      0         0      14,840     Sign-off of the second freeze
-                                                                                                      and release 1.0
-s4, release            routed, GDS     +73.7       0           +12.3      0         0      14,840     Sign-off of the second freeze
-                                                                                                      and release 1.0
-e1, ECO random match   ECO, routed     -1,218      n/a         +9         n/a       45,090 n/a        ECO stage on the routed
-                                                                                                      release 1.0
-e2, ECO proved patch   ECO, routed     -617        n/a         +7.6       0         0      n/a        ECO stage on the routed
-                                                                                                      release 1.0
-e3, repair at place    ECO, placed     -103        n/a         +15.1      n/a       n/a    n/a        ECO stage on the routed
-                                                                                                      release 1.0
-e4, repair at route    ECO, routed     -3.7        -3.7        n/a        0         0      n/a        ECO stage on the routed
-                                                                                                      release 1.0
-e5, clocks held        ECO, routed     +22.2       n/a         +14.7      0         0      n/a        ECO stage on the routed
-                                                                                                      release 1.0
-s5, release 1.0        routed, GDS     +73.7       0           +12.3      0         0      14,840     Sign-off of release 1.0 and
-                                                                                                      release 1.1
-s6, release 1.1        ECO, GDS        +66.7       0           +13.2      0         0      15,039     Sign-off of release 1.0 and
-                                                                                                      release 1.1
-=====================  ==============  ==========  ==========  =========  ========  =====  =========  ==============================
+=====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
+run                    stage reached   WNS (ps)    TNS (ps)    hold (ps)  overflow  DRC     area um2   record
+=====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
+depth 24               synthesis       -150        -36,660     n/a        n/a       n/a     10,943     Queue depth from the first
+                                                                                                       synthesis
+depth 16               synthesis       -245        -62,758     n/a        n/a       n/a     8,857      Queue depth from the first
+                                                                                                       synthesis
+core timing pass       synthesis       -37         -2,657      n/a        n/a       n/a     10,065     commit dd3d9dc
+place 1                placement       -2.8        -2.8        +20.5      n/a       n/a     10,065     Trial placements of the full
+                                                                                                       RTL
+place 2                placement       +92.9       0           +20.5      n/a       n/a     10,296     Trial placements of the full
+                                                                                                       RTL
+place 3                placement       -38.7       -93.1       +20.7      n/a       n/a     9,979      Trial placements of the full
+                                                                                                       RTL
+place 4, RVT flops     placement       -100.8      -2,083      +20.5      n/a       n/a     9,979      LVT registers
+place 5, LVT flops     placement       +65.0       0           +18.7      n/a       n/a     9,976      LVT registers
+sign-off 1             routed, GDS     +81.8       0           +9.1       0         0       11,158     First routed layout and full
+                                                                                                       sign-off
+sign-off 2             routed, GDS     +81.8       0           +9.1       0         0       11,158     First routed layout and full
+                                                                                                       sign-off
+depth 25               synthesis       -1          n/a         n/a        n/a       n/a     13,003     Second freeze: refresh
+                                                                                                       priority and queue depth 25
+place 6, half copies   placement       -29.6       -1,241      +18.6      n/a       n/a     13,003     Second freeze
+t25a, half copies      routed          +58.3       0           +7.5       0         0       n/a        Second freeze
+t25b, quarter copies   routed, GDS     +73.7       0           +12.3      0         0       14,840     Second freeze
+s3, clean checkout     routed, GDS     +73.7       0           +12.3      0         0       14,840     Sign-off of the second freeze
+                                                                                                       and release 1.0
+s4, release            routed, GDS     +73.7       0           +12.3      0         0       14,840     Sign-off of the second freeze
+                                                                                                       and release 1.0
+e1, ECO random match   ECO, routed     -1,218      n/a         +9         n/a       45,090  n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e2, ECO proved patch   ECO, routed     -617        n/a         +7.6       0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e3, repair at place    ECO, placed     -103        n/a         +15.1      n/a       n/a     n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e4, repair at route    ECO, routed     -3.7        -3.7        n/a        0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e5, clocks held        ECO, routed     +22.2       n/a         +14.7      0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+s5, release 1.0        routed, GDS     +73.7       0           +12.3      0         0       14,840     Sign-off of release 1.0 and
+                                                                                                       release 1.1
+s6, release 1.1        ECO, GDS        +66.7       0           +13.2      0         0       15,039     Sign-off of release 1.0 and
+                                                                                                       release 1.1
+e6, all wires held     ECO, routed     n/a         n/a         n/a        0         n/a     n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e7, wires over cells   ECO, routed     n/a         n/a         n/a        0         279     n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e8, track rule         ECO, routed     +32.1       0           +7.6       0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e9, setup margin 60    ECO, routed     +6.1        n/a         +10.2      0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e10, final patch       ECO, routed     +11.8       0           +6.8       0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+=====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
