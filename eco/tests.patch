@@ -1,7 +1,8 @@
 diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
+index 6018624..61bf199 100644
 --- a/model/dmc_ref_pkg.sv
 +++ b/model/dmc_ref_pkg.sv
-@@ -179,6 +179,31 @@
+@@ -179,6 +179,31 @@ package dmc_ref_pkg;
        if (value[TRTW] < value[RL] + 2 - value[WL])
          value[TRTW] = value[RL] + 2 - value[WL];
      endfunction
@@ -33,7 +34,7 @@ diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
    endclass
  
    typedef enum int {
-@@ -587,6 +612,212 @@
+@@ -587,6 +612,212 @@ package dmc_ref_pkg;
      int col = 0;
    } cas_t;
  
@@ -246,7 +247,7 @@ diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
    // LPDDR5X device state and protocol rules of one channel
    class dmc_channel_model;
      int channel = 0;
-@@ -649,6 +880,9 @@
+@@ -649,6 +880,9 @@ package dmc_ref_pkg;
      longint mrw_deadline [2];
      longint mrw_written_slot [2];
      int refresh_limit [2];
@@ -256,7 +257,7 @@ diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
      bit rank_was_idle [2];
      longint idle_since [2];
      longint channel_cas = 0;
-@@ -701,6 +935,8 @@
+@@ -701,6 +935,8 @@ package dmc_ref_pkg;
      function new(int channel_index, dmc_scoreboard scoreboard);
        channel = channel_index;
        board = scoreboard;
@@ -265,7 +266,7 @@ diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
        timing = new();
        now = 0;
        mask_slots = 0;
-@@ -757,6 +993,8 @@
+@@ -757,6 +993,8 @@ package dmc_ref_pkg;
          mrw_armed[r] = 0;
          mrw_blocking[r] = 0;
          rank_was_idle[r] = 0;
@@ -274,7 +275,7 @@ diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
          refresh_clock_on[r] = 0;
          refresh_done[r] = 0;
          last_clk_disable[r] = 0;
-@@ -776,6 +1014,8 @@
+@@ -776,6 +1014,8 @@ package dmc_ref_pkg;
  
      function void memory_reset();
        in_reset = 1;
@@ -283,7 +284,7 @@ diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
        mask_slots = 2;
        timing = new();
        dfs_active = 0;
-@@ -1120,6 +1360,35 @@
+@@ -1120,6 +1360,35 @@ package dmc_ref_pkg;
        endcase
      endfunction
  
@@ -319,7 +320,7 @@ diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
      // one DFI slot of this channel, sampled on the falling mclk edge
      function void slot(bit [1:0] cs, bit [13:0] address, bit reset_n, bit wrdata_en, bit rddata_en,
                         bit [1:0] wck_en, bit [1:0] clk_disable, bit init_start, bit [1:0] frequency,
-@@ -1220,6 +1489,13 @@
+@@ -1220,6 +1489,13 @@ package dmc_ref_pkg;
          end
        end
  
@@ -333,7 +334,7 @@ diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
        // WCK and clock stop
        for (int r = 0; r < 2; r++) begin
          longint wck_idle_from;
-@@ -1263,13 +1539,19 @@
+@@ -1263,13 +1539,19 @@ package dmc_ref_pkg;
          if (refresh_enable && refresh_clock_on[r] && power[r] != 2) begin
            longint owed;
            owed = (now - refresh_base[r]) / timing.value[TREFIPB] - refresh_done[r];
@@ -356,9 +357,10 @@ diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
                idle_since[r] = now;
                refresh_limit[r] = owed < 2 ? 2 : int'(owed) + 1;
 diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
+index 6d159de..57356f7 100644
 --- a/tb/dmc_sched_tb.sv
 +++ b/tb/dmc_sched_tb.sv
-@@ -13,6 +13,7 @@
+@@ -13,6 +13,7 @@ module dmc_sched_tb;
    localparam logic [11:0] REG_POLICY2 = 12'h01C;
    localparam logic [11:0] REG_MRW = 12'h020;
    localparam logic [11:0] REG_QSTAT = 12'h024;
@@ -366,7 +368,7 @@ diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
    localparam logic [31:0] ID_VALUE = 32'h444D_4353;
  
    // entries of each queue (QUEUE_DEPTH)
-@@ -344,6 +345,7 @@
+@@ -344,6 +345,7 @@ module dmc_sched_tb;
    bit traffic_on [2];
    bit init_seen [2];
    bit check_restart_errors = 0;
@@ -374,7 +376,7 @@ diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
  
    function automatic dmc_channel_model model_of(int channel);
      return channel == 0 ? bench0.model : bench1.model;
-@@ -681,7 +683,9 @@
+@@ -681,7 +683,9 @@ module dmc_sched_tb;
      switch_set(1);
      bench0.open_ports();
      bench1.open_ports();
@@ -384,7 +386,7 @@ diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
    endtask
  
    function automatic void forget_sets();
-@@ -1850,8 +1854,8 @@
+@@ -1850,8 +1854,8 @@ module dmc_sched_tb;
      switch_set(1);
    endtask
  
@@ -395,13 +397,10 @@ diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
    // txsr is cut to 20 so that the first intervals end after it, and the interval to 128 to see every
    // pair twice in a short run.
    task automatic idle_refresh_case();
-@@ -1978,6 +1982,577 @@
-         fail($sformatf("ch%0d no refresh issued", channel));
-     end
+@@ -1980,6 +1984,576 @@ module dmc_sched_tb;
      fast_refresh_case();
-+    refresh_debt_cases();
-+  endtask
-+
+   endtask
+ 
 +  // The bench knows the slot of CTRL.start only within its APB write, so it counts the debt from a
 +  // self-refresh that begins before an interval can have ended since the start. Every test but the
 +  // workload run, whose timing sets the power window, changes frequency once right after the start.
@@ -970,10 +969,12 @@ diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
 +      self_refresh_beside_traffic_case();
 +    if (name == "all" || name == "mrst_debt")
 +      mrst_debt_case();
-   endtask
- 
++  endtask
++
    // Entry thresholds, WCK stop and precharge far below rl and wl, so that a rank is idle and precharged
-@@ -2354,6 +2929,9 @@
+   // while its data bursts are still due.
+   task automatic quick_entry_case();
+@@ -2354,6 +2928,9 @@ module dmc_sched_tb;
      expect_value(REG_POLICY1, 32'h0040_0100, "POLICY1 reset value");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 reset value");
      expect_value(REG_QSTAT, 32'h0, "QSTAT with empty queues");
@@ -983,7 +984,7 @@ diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
      reg_write(REG_POLICY0, 32'hFF12_DA07);
      reg_write(REG_POLICY1, 32'hFD55_FEAA);
      reg_write(REG_POLICY2, 32'hFFFF_FB33);
-@@ -2488,6 +3066,7 @@
+@@ -2488,6 +3065,7 @@ module dmc_sched_tb;
      while (value[0]);
      expect_value(REG_CTRL, CTRL_REFRESH, "CTRL after mrst_n");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 after mrst_n");
@@ -991,7 +992,7 @@ diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
      expect_value(set_address(0, TRTW), param_reset(TRTW), "set 0 trtw after mrst_n");
      expect_value(set_address(2, TRAS), param_reset(TRAS), "set 2 tras after mrst_n");
      check_restart_errors = 1;
-@@ -2642,7 +3221,7 @@
+@@ -2642,7 +3220,7 @@ module dmc_sched_tb;
        error_limit = limit;
      case (test)
        "workload": watchdog_ns = 80000.0;
@@ -1000,7 +1001,7 @@ diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
        "reset_crossing", "ordering": watchdog_ns = 200000.0;
        default: watchdog_ns = 60000.0;
      endcase
-@@ -2650,6 +3229,8 @@
+@@ -2650,6 +3228,8 @@ module dmc_sched_tb;
      #1ps;
  
      power_on();
@@ -1009,7 +1010,7 @@ diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
      case (test)
        "workload": test_workload();
        "latency": test_latency();
-@@ -2659,6 +3240,7 @@
+@@ -2659,6 +3239,7 @@ module dmc_sched_tb;
        "dfs": test_dfs();
        "ordering": test_ordering();
        "refresh": test_refresh();
