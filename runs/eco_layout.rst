@@ -83,21 +83,24 @@ routing left as it was becomes special wiring of its net for the route, so
 the router takes it as fixed metal, and each net gets its own wire back
 afterwards. The stage-level runs:
 
-=====  ==========================================  ===========================  ==============
-run    held wires                                  router                       nets rerouted
-=====  ==========================================  ===========================  ==============
-e6     all 105,588                                 stopped: DRT-0073, 106 ECO   n/a
+=====  ==========================================  =============================  ================
+run    held wires                                  router                         nets rerouted
+=====  ==========================================  =============================  ================
+e6     all 105,588                                 stopped: DRT-0073, 106 ECO     n/a
                                                    pins without access
-e7     all but 3,720 over ECO cells on M1, V1      279 violations left after 8  n/a
-       and M2, whose wires were removed            rounds
-e8     all but M2 wires over pins left with fewer  0 violations after 3        11,275 (sign-
-       than two free M2 tracks (818 pins); then    rounds                       off frozen)
+e7     all but 3,720 over ECO cells on M1, V1 and  279 violations left after 8    n/a
+       M2, whose wires were removed                rounds
+e8     all but M2 wires over pins left with fewer  0 violations after 3           11,275 (sign-off
+       than two free M2 tracks (818 pins); then    rounds                         frozen)
        those at each violation, then those within
        0.2 um of it
-e9     as e8, repair setup margin 60 ps            0 violations                 about 11,800
-e10    as e8, on the final RTL patch (2,716        0 violations after 3        10,772 (sign-
-       cells, 12 registers)                        rounds                       off frozen)
-=====  ==========================================  ===========================  ==============
+e9     as e8, repair setup margin 60 ps            0 violations                   about 11,800
+e10    as e8, on the final RTL patch (2,716        0 violations after 3           10,772 (sign-off
+       cells, 12 registers)                        rounds                         frozen)
+e11    as e10, clock wires above the leaves held   23,315 violations in the       not finished
+       a track wider on each side                  first round, 5,069 held wires
+                                                   released
+=====  ==========================================  =============================  ================
 
 Every ECO pin is an M1 shape, and no held wire ran on M1 or V1 over one, so
 leaving those ordinary changed nothing: M2 wires across the pins shut them. Run e7 freed the
@@ -143,3 +146,22 @@ functional mode). The worst setup path now runs from
 ``u_ch1.u_core.u_read_queue.cas_flag[15]`` through release buffers and the
 new CAS enable, which the critical level drives. Both are closed, with less
 slack than release 1.0 and than e8.
+
+The clock report on e10's layout, with the parasitics of sign-off run s7,
+failed by 0.06 ps: the south-west tap's leaves reach 350.06 ps at SS against
+the limit of 350 ps, where s6's layout gave 342.8 ps. The tree and its wires
+are those of release 1.0, but the branch's nets carry more capacitance, from
+new wires of the ECO routed beside them::
+
+  net                                     s6 (fF)   e10 (fF)
+  clknet_0_clock_tap_south_west_clk        26.43     29.16
+  clknet_3_8_0_clock_tap_south_west_clk     4.12      5.02
+  clknet_4_7__f_clock_tap_south_west_clk   17.63     18.28
+  clknet_leaf_39_clock_tap_south_west_clk   7.59      8.22
+
+Run e11 tried to keep new wires a track away from the clock wires above the
+leaves by lending those wires to the route a track wider. The widened shapes
+overlap the neighbours that they already had, and the router counted 23,315
+violations and released 5,069 held wires, which would undo the rerouted-net
+saving, so e11 was dropped and e10 stands with the miss listed in
+``signoff/pending``.
