@@ -314,3 +314,51 @@ after the refresh test, below_range found 7 owed at the SRE of its frequency
 change where it expects more than 8, and ahead of it the sequence failed as
 above. Neither miss is diagnosed, and whether
 release 1.0 shares D12 was not checked.
+
+Run s7: release 1.1 recorded on run e10's layout
+------------------------------------------------
+
+``signoff run signoff/dmc_sched_eco.toml --record`` on the working build of
+run e10 (117 minutes, beside other jobs) ended::
+
+  SIGNOFF FAIL dmc_sched-eco (not signed off): 26 passed; failed: bench, coverage, gatesim
+  fail run/test=refresh: BENCH FAIL, after: ERROR 35495.370 ns ch0 rank 0 owed 8 REFpb
+       at the SRE of the frequency change, more than 8 expected
+  PASS  frozen  7 of 7    PASS  goals  8 of 8    PASS  drc  3 of 3    PASS  lvs  7 of 7
+  PASS  slack  45 of 45   PASS  equiv  6 of 6    PASS  rtl  6 of 6    PASS  ir   2 of 2
+  figures: ... cell_area_um2=14913 power_mw=33.59 setup_slack_ns=0.011837 hold_slack_ns=0.006795
+
+The three failures are one run: the test patch of that time ran the directed
+cases in sequence at the end of test=refresh, where they fail (run x5). The
+patch now leaves them to their own test, and the record's figures, which
+come from the workload run, the layout and timing, are not affected. Its
+mutant check passed (90.0% of all, 90.0% of control mutants), with that
+test patch.
+
+=========================  ==========================
+figure                     s7
+=========================  ==========================
+nets rerouted              10,772 (at most 12,000)
+cells added, removed       3,495 and 2,812
+setup, SS, func            +11.8 ps
+hold, FF, func / shift     +11.5 / +6.8 ps
+hold, SS, func / shift     +27.1 / +27.1 ps
+power, read stream, SS     33.59 mW
+IR drop, VDD / VSS         2.70% / 2.41%
+cells, routed              112,489
+=========================  ==========================
+
+The project's checks of e10's layout: ``make eco-netlist-check`` PASS (15,330
+pins compared, 0 differ); gated share 89.8%, SLVT 4.2%, utilization 59.1%,
+scan flush of 32 chains and 14,173 flops, and the reset checks on the
+patched RTL and netlist, all PASS; the clock report with s7's parasitics
+FAIL, 350.06 ps of insertion on the south-west tap against 350 ps (run record
+ECO stage on the routed release 1.0, e10 and e11). The hand-off views were
+written from s7's parasitics and read back (``views-check PASS``).
+
+Run x6 is ``make eco-bench`` with lock, design, bench, coverage and mutants
+on the patched copy with the final test patch: bench 18 of 18 and coverage
+3 of 3 passed (lines 99.3%, branches 97.5%), X6MUTANTS.
+
+Not run: release 1.1 with ``--release``, which needs s7's record committed
+first, and a ``make signoff`` from a clean checkout of the final commit.

@@ -66,4 +66,6 @@ e9, setup margin 60    ECO, routed     +6.1        n/a         +10.2      0     
                                                                                                        release 1.0
 e10, final patch       ECO, routed     +11.8       0           +6.8       0         0       n/a        ECO stage on the routed
                                                                                                        release 1.0
+s7, release 1.1        ECO, GDS        +11.8       0           +6.8       0         0       14,913     Sign-off of release 1.0 and
+                                                                                                       release 1.1
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
