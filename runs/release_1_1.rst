@@ -319,7 +319,7 @@ Run s7: release 1.1 recorded on run e10's layout
 ------------------------------------------------
 
 ``signoff run signoff/dmc_sched_eco.toml --record`` on the working build of
-run e10 (117 minutes, beside other jobs) ended::
+run e10 (121 minutes, beside other jobs) ended::
 
   SIGNOFF FAIL dmc_sched-eco (not signed off): 26 passed; failed: bench, coverage, gatesim
   fail run/test=refresh: BENCH FAIL, after: ERROR 35495.370 ns ch0 rank 0 owed 8 REFpb
@@ -358,7 +358,13 @@ written from s7's parasitics and read back (``views-check PASS``).
 
 Run x6 is ``make eco-bench`` with lock, design, bench, coverage and mutants
 on the patched copy with the final test patch: bench 18 of 18 and coverage
-3 of 3 passed (lines 99.3%, branches 97.5%), X6MUTANTS.
+3 of 3 passed (lines 99.3%, branches 97.5%), and mutants passed: 90.0% of all and 90.0% of control
+mutants with the regional-gate checker, 86.7% and 80.0% by the design's own
+bench (83.6 minutes with 6 threads beside run s7). Survivor 9 holds
+``refresh_critical`` at 0 in ``hold_for_refresh``. No bench run drives a
+critical refresh, since the directed cases that do run only in their own
+test, so the mutant gets a better test once those cases can run in the
+bench.
 
 Not run: release 1.1 with ``--release``, which needs s7's record committed
 first, and a ``make signoff`` from a clean checkout of the final commit.
