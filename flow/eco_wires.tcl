@@ -60,6 +60,147 @@ proc pins_under {x0 y0 x1 y1} {
     return $pins
 }
 
+# A held wire keeps its shapes but not its net's non-default rule, so the router would put new
+# wires on the track beside a clock wire that the rule kept clear in the release. Those tracks are
+# blocked for the route wherever they are still free, from M4 up, where the tree's trunk runs.
+set strips {}
+set strip_bins {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    set wire [$net getWire]
+    if {$rule eq "NULL" || $wire eq "NULL" || ![dict exists $kept_names [$net getName]]} {
+        continue
+    }
+    set spacings {}
+    foreach layer_rule [$rule getLayerRules] {
+        dict set spacings [[$layer_rule getLayer] getName] [$layer_rule getSpacing]
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set layer [$shape getTechLayer]
+        set layer_name [$layer getName]
+        if {[$layer getRoutingLevel] < 4 || ![dict exists $spacings $layer_name]} {
+            continue
+        }
+        set pitch [$layer getPitch]
+        set width [$layer getWidth]
+        set spacing [$layer getSpacing]
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            lassign [list $x0 $x1 $y0 $y1] low high side0 side1
+        } else {
+            lassign [list $y0 $y1 $x0 $x1] low high side0 side1
+        }
+        if {$high - $low <= $side1 - $side0} {
+            continue
+        }
+        set centre [expr {($side0 + $side1) / 2}]
+        set half [expr {($side1 - $side0) / 2}]
+        foreach sign {-1 1} {
+            for {set step 1} {1} {incr step} {
+                set gap [expr {$step * $pitch - $width / 2 - $half}]
+                if {$gap >= [dict get $spacings $layer_name]} {
+                    break
+                }
+                if {$gap < $spacing} {
+                    continue
+                }
+                set track [expr {$centre + $sign * $step * $pitch}]
+                set strip [llength $strips]
+                lappend strips [list $layer_name [$layer getDirection] $track $low $high $width $spacing]
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    set area [list $low [expr {$track - $width / 2}] $high [expr {$track + $width / 2}]]
+                } else {
+                    set area [list [expr {$track - $width / 2}] $low [expr {$track + $width / 2}] $high]
+                }
+                foreach key [bins {*}$area] {
+                    dict lappend strip_bins $layer_name,$key $strip
+                }
+            }
+        }
+    }
+}
+
+# parts of a strip that other shapes take, with an end-of-line margin
+set strip_taken {}
+proc take_strips {layer_name x0 y0 x1 y1} {
+    foreach key [bins $x0 $y0 $x1 $y1] {
+        if {![dict exists $::strip_bins $layer_name,$key]} {
+            continue
+        }
+        foreach strip [dict get $::strip_bins $layer_name,$key] {
+            lassign [lindex $::strips $strip] name direction track low high width spacing
+            if {$direction eq "HORIZONTAL"} {
+                lassign [list $x0 $x1 $y0 $y1] along0 along1 side0 side1
+            } else {
+                lassign [list $y0 $y1 $x0 $x1] along0 along1 side0 side1
+            }
+            set margin [expr {$width / 2 + $spacing}]
+            if {$side1 <= $track - $margin || $side0 >= $track + $margin} {
+                continue
+            }
+            set end [expr {2 * ($width + $spacing)}]
+            if {$along1 + $end <= $low || $along0 - $end >= $high} {
+                continue
+            }
+            dict lappend ::strip_taken $strip [list [expr {$along0 - $end}] [expr {$along1 + $end}]]
+        }
+    }
+}
+proc take_wire_strips {shape} {
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+        set layers [list [[$shape getTechLayer] getName]]
+    }
+    foreach layer_name $layers {
+        take_strips $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$box getTechLayer] getName]]
+            }
+            foreach layer_name $layers {
+                take_strips $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        take_strips M4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            take_strips [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+}
+
 # The router moves sound neighbouring wires to make way, so every wire that it need not touch
 # is lent to its net as special wiring for the route, and given back after it.
 set held {}
@@ -90,6 +231,7 @@ foreach net [$block getNets] {
         }
         set area [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         lappend areas $area
+        take_wire_strips $shape
         if {$bottom in {M1 M2}} {
             foreach pin [pins_under {*}$area] {
                 dict lappend crossings $pin [list $name [$shape yMin] [$shape yMax]]
@@ -147,13 +289,33 @@ dict for {pin over} $crossings {
 }
 puts $report "wires held through the route [dict size $held], ECO pins with too few tracks $shut"
 
-proc release_wire {name} {
-    set net [[ord::get_db_block] findNet $name]
-    $net destroySWires
-    $net clearSpecial
-    [dict get $::held $name] attach $net
-    dict unset ::held $name
+# the free parts of each strip become blockages for the route
+set blockages {}
+set blocked 0
+for {set strip 0} {$strip < [llength $strips]} {incr strip} {
+    lassign [lindex $strips $strip] layer_name direction track low high width spacing
+    set taken {}
+    if {[dict exists $strip_taken $strip]} {
+        set taken [lsort -integer -index 0 [dict get $strip_taken $strip]]
+    }
+    set start $low
+    foreach part [concat $taken [list [list $high $high]]] {
+        lassign $part taken0 taken1
+        set stop [expr {min($taken0, $high)}]
+        if {$stop - $start >= 2 * ($width + $spacing)} {
+            set layer [[ord::get_db_tech] findLayer $layer_name]
+            if {$direction eq "HORIZONTAL"} {
+                set area [list $start [expr {$track - $width / 2}] $stop [expr {$track + $width / 2}]]
+            } else {
+                set area [list [expr {$track - $width / 2}] $start [expr {$track + $width / 2}] $stop]
+            }
+            lappend blockages [odb::dbObstruction_create $block $layer {*}$area]
+            incr blocked [expr {$stop - $start}]
+        }
+        set start [expr {max($start, $taken1)}]
+    }
 }
+puts $report "tracks beside clock wires blocked [llength $blockages] times, [expr {$blocked / $dbu}] um"
 
 # Where the router leaves violations against held wires, those nets get their wires back as
 # ordinary ones, which it may move, and it routes again. From the second round on, held wires
@@ -219,6 +381,9 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 foreach name [dict keys $held] {
     release_wire $name
+}
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
 }
 file copy -force $drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 
