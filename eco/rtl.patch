@@ -74,6 +74,39 @@ index 45af78c..ed2161a 100644
      end
    end
  
+diff --git a/rtl/dmc_picker.sv b/rtl/dmc_picker.sv
+index 3e407d7..ef0ab79 100644
+--- a/rtl/dmc_picker.sv
++++ b/rtl/dmc_picker.sv
+@@ -152,7 +152,9 @@ module dmc_picker #(
+     .any        (write_pre_any)
+   );
+ 
+-  // rank commands and refresh wait one cycle behind a conflicting command to the same rank
++  // Rank commands and refresh wait one cycle behind a conflicting command to the same rank. A
++  // power-down or self-refresh entry also waits behind a CAS of the other rank, since its rank
++  // tracker decided on data enables that did not yet show that CAS.
+   logic [1:0] urgent_ok;
+   logic [1:0] command_ok;
+   logic [1:0] refresh_ok;
+@@ -160,13 +162,16 @@ module dmc_picker #(
+   always_comb begin
+     for (int r = 0; r < 2; r++) begin
+       logic same;
++      logic entry;
+       same = (class_pick.rank == 1'(r));
++      entry = (command[r] == CMD_SRE) | (command[r] == CMD_PDE);
+       urgent_ok[r] = urgent_valid[r]
+                    & ~(same & (class_pick.is_act1 | class_pick.is_refresh | class_pick.is_rank_command
+                                | ((class_pick.is_cas | class_pick.is_pre) & (class_pick.bank == urgent_bank[r]))));
+       command_ok[r] = command_valid[r]
+                     & ~(same & (class_pick.is_cas | class_pick.is_pre | class_pick.is_act1 | class_pick.is_refresh
+-                                | class_pick.is_rank_command));
++                                | class_pick.is_rank_command))
++                    & ~(entry & class_pick.is_cas);
+       refresh_ok[r] = refresh_valid[r]
+                     & ~(same & (class_pick.is_act1 | class_pick.is_refresh | class_pick.is_rank_command
+                                 | ((class_pick.is_cas | class_pick.is_pre) & (class_pick.bank == refresh_bank[r]))));
 diff --git a/rtl/dmc_pkg.sv b/rtl/dmc_pkg.sv
 index 9952c2f..122725d 100644
 --- a/rtl/dmc_pkg.sv
@@ -89,7 +122,7 @@ index 9952c2f..122725d 100644
    // data path
    localparam int DP_CREDITS = 4;
 diff --git a/rtl/dmc_rank_tracker.sv b/rtl/dmc_rank_tracker.sv
-index 38c14bc..90cb68c 100644
+index 38c14bc..37fedf3 100644
 --- a/rtl/dmc_rank_tracker.sv
 +++ b/rtl/dmc_rank_tracker.sv
 @@ -43,11 +43,16 @@ module dmc_rank_tracker #(
@@ -139,12 +172,12 @@ index 38c14bc..90cb68c 100644
      debt_next = debt;
 -    if (interval_tick && debt != 4'(REFRESH_DEBT_MAX)) begin
 -      debt_next = debt_next + 4'd1;
+-    end
+-    if (pick_refresh && debt_next != '0) begin
+-      debt_next = debt_next - 4'd1;
 +    if (interval_tick && !refresh_taken) begin
 +      debt_next = debt + 4'd1;
      end
--    if (pick_refresh && debt_next != '0) begin
--      debt_next = debt_next - 4'd1;
--    end
 -    if (mine && pick.command == CMD_SRE) begin
 -      debt_next = '0;
 +    if (refresh_taken && !interval_tick) begin
@@ -211,11 +244,17 @@ index 38c14bc..90cb68c 100644
                      & pair_ready[pointer_next]
                      & bank_precharged_next[{1'b0, pointer_next}] & bank_precharged_next[{1'b1, pointer_next}];
  
-@@ -496,8 +541,11 @@ module dmc_rank_tracker #(
+@@ -496,8 +541,17 @@ module dmc_rank_tracker #(
      end
    end
  
 -  // rank commands, most pressing first
++  // The data enables show a CAS only from the cycle after its pick, so an entry also waits
++  // for a CAS of either rank in the pick register.
++  logic data_quiet;
++
++  assign data_quiet = data_idle & ~pick.is_cas;
++
 +  // rank commands, most pressing first. An MRW waits while a refresh of the channel is critical
 +  logic     mrw_wanted;
    logic     command_valid_next;
@@ -224,14 +263,15 @@ index 38c14bc..90cb68c 100644
    command_t command_next;
  
    always_comb begin
-@@ -507,12 +555,12 @@ module dmc_rank_tracker #(
+@@ -507,22 +561,25 @@ module dmc_rank_tracker #(
        command_next = CMD_PDX;
      end else if (self_refresh_next && exit_wanted && residency_ready && !clock_disable) begin
        command_next = CMD_SRX;
 -    end else if (rank_ready && (self_refresh_wanted || powerdown_wanted || mrw_request) && any_open && all_pre_ready) begin
 +    end else if (rank_ready && (self_refresh_wanted || powerdown_wanted || mrw_wanted) && any_open && all_pre_ready) begin
        command_next = CMD_PREAB;
-     end else if (rank_ready && self_refresh_wanted && all_precharged && &pair_ready && data_idle
+-    end else if (rank_ready && self_refresh_wanted && all_precharged && &pair_ready && data_idle
++    end else if (rank_ready && self_refresh_wanted && all_precharged && &pair_ready && data_quiet
                   && (dfs_drain || !wck_on_next)) begin
        command_next = CMD_SRE;
 -    end else if (rank_ready && mrw_request && !any_open) begin
@@ -239,7 +279,11 @@ index 38c14bc..90cb68c 100644
        command_next = CMD_MRW1;
      end else if (rank_ready && !wck_on_next && known_work && ctrl_start && !dfs_drain) begin
        command_next = CMD_CASWS;
-@@ -523,6 +571,9 @@ module dmc_rank_tracker #(
+     end else if (!low_power_next && wck_stop_wanted) begin
+       command_next = CMD_WCKSTOP;
+-    end else if (rank_ready && powerdown_wanted && data_idle && !any_open && !wck_on_next) begin
++    end else if (rank_ready && powerdown_wanted && data_quiet && !any_open && !wck_on_next) begin
+       command_next = CMD_PDE;
      end else begin
        command_valid_next = 1'b0;
      end
@@ -249,7 +293,7 @@ index 38c14bc..90cb68c 100644
    end
  
    // CK runs again from the cycle that registers an exit, even if the reason for it goes away
-@@ -541,6 +592,8 @@ module dmc_rank_tracker #(
+@@ -541,6 +598,8 @@ module dmc_rank_tracker #(
        interval <= '0;
        interval_due <= (tset.trefipb <= 12'd1);
        debt <= '0;
@@ -258,7 +302,7 @@ index 38c14bc..90cb68c 100644
        pointer <= '0;
        clock_disable <= 1'b0;
        bank_quiet <= 1'b0;
-@@ -559,8 +612,10 @@ module dmc_rank_tracker #(
+@@ -559,8 +618,10 @@ module dmc_rank_tracker #(
        dfs_refresh <= dfs_refresh_next;
        idle_count <= idle_count_next;
        interval <= interval_next;

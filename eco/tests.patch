@@ -357,7 +357,7 @@ index 6018624..61bf199 100644
                idle_since[r] = now;
                refresh_limit[r] = owed < 2 ? 2 : int'(owed) + 1;
 diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
-index 6d159de..57356f7 100644
+index 6d159de..b5737f7 100644
 --- a/tb/dmc_sched_tb.sv
 +++ b/tb/dmc_sched_tb.sv
 @@ -13,6 +13,7 @@ module dmc_sched_tb;
@@ -397,7 +397,7 @@ index 6d159de..57356f7 100644
    // txsr is cut to 20 so that the first intervals end after it, and the interval to 128 to see every
    // pair twice in a short run.
    task automatic idle_refresh_case();
-@@ -1980,6 +1984,576 @@ module dmc_sched_tb;
+@@ -1980,6 +1984,611 @@ module dmc_sched_tb;
      fast_refresh_case();
    endtask
  
@@ -836,6 +836,7 @@ index 6d159de..57356f7 100644
 +  // 2 slots after the rank falls idle, so self-refresh follows a slot later. B is 56.
 +  task automatic self_refresh_debt_case();
 +    dmc_timing timing;
++    int slots_per_refresh;
 +    timing = quick_legal_set(2, 3);
 +    timing.value[TREFIPB] = 64;
 +    timing.value[TPBR2PBR] = 45;
@@ -864,7 +865,13 @@ index 6d159de..57356f7 100644
 +      for (int rank = 0; rank < 2; rank++)
 +        void'(send(channel, 1'b0, rank, 3, 16'h1B0, 1));
 +    drain_all(5000.0, "after self-refresh with debt");
-+    mclk_cycles(64 * 8);
++    // The traffic leaves 4 to 6 owed at SRE. After SRX one REFpb goes out every tpbr2pbr while one
++    // more is owed every trefipb, so each REFpb owed takes about 150 slots to pay back.
++    slots_per_refresh = timing.value[TREFIPB] * timing.value[TPBR2PBR]
++                      / (timing.value[TREFIPB] - timing.value[TPBR2PBR]);
++    for (int flag = 0; flag < 4; flag++)
++      wait_debt(flag, 0, 0, (debt_of(flag).owed_at_sre + 1) * slots_per_refresh, "debt after self-refresh");
++    mclk_cycles(64 * 2);
 +    expect_paid("after self-refresh with debt");
 +    refstat_expect(4'h0, "after self-refresh with debt");
 +    debt_limit(DEBT_FULL);
@@ -916,11 +923,39 @@ index 6d159de..57356f7 100644
 +    refstat_expect(4'h0, "after the restart");
 +  endtask
 +
++  // Rank 1 reads once and is then held from self-refresh or power-down entry only by the data
++  // enables of two reads to rank 0. The second read is sent 1 ns later at each step, so that some
++  // step puts its CAS in each of the two slots before the one in which the entry would go out.
++  task automatic entry_after_cas();
++    dmc_timing timing;
++    timing = quick_legal_set(2, 2);
++    timing.value[TREFIPB] = 4000;
++    timing.value[TPDIDLE] = 2;
++    write_set(3, timing, base_period);
++    switch_set(3);
++    for (int mode = 0; mode < 2; mode++) begin
++      write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START | (mode == 0 ? CTRL_SELFREFRESH : CTRL_POWERDOWN));
++      for (int step = 32; step < 80; step++) begin
++        for (int channel = 0; channel < 2; channel++) begin
++          void'(send(channel, 1'b0, 1, 2, 16'h1D0, step % 16));
++          void'(send(channel, 1'b0, 0, 1, 16'h1D0, step % 16));
++        end
++        delay_ns(step);
++        for (int channel = 0; channel < 2; channel++)
++          void'(send(channel, 1'b0, 0, 6, 16'h1D1, step % 16));
++        drain_all(5000.0, "entry after a CAS of the other rank");
++        mclk_cycles(80);
++      end
++    end
++    write_ctrl(CTRL_DRAM_RESET_N | CTRL_REFRESH | CTRL_START);
++  endtask
++
 +  // Self-refresh enabled on a legal set (B of 32) with tsridle of 2 and twckidle of 255, while rank 0
 +  // of each channel takes traffic and rank 1 is idle. Each rank enters self-refresh only after its
 +  // WCK has stopped and the channel's data enables have fallen, and its debt stays at 6 or below
 +  // meanwhile.
 +  task automatic self_refresh_beside_traffic_case();
++    entry_after_cas();
 +    write_set(2, quick_legal_set(255, 2), base_period);
 +    switch_set(2);
 +    refstat_clear(4'hF);
@@ -974,7 +1009,7 @@ index 6d159de..57356f7 100644
    // Entry thresholds, WCK stop and precharge far below rl and wl, so that a rank is idle and precharged
    // while its data bursts are still due.
    task automatic quick_entry_case();
-@@ -2354,6 +2928,9 @@ module dmc_sched_tb;
+@@ -2354,6 +2963,9 @@ module dmc_sched_tb;
      expect_value(REG_POLICY1, 32'h0040_0100, "POLICY1 reset value");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 reset value");
      expect_value(REG_QSTAT, 32'h0, "QSTAT with empty queues");
@@ -984,7 +1019,7 @@ index 6d159de..57356f7 100644
      reg_write(REG_POLICY0, 32'hFF12_DA07);
      reg_write(REG_POLICY1, 32'hFD55_FEAA);
      reg_write(REG_POLICY2, 32'hFFFF_FB33);
-@@ -2488,6 +3065,7 @@ module dmc_sched_tb;
+@@ -2488,6 +3100,7 @@ module dmc_sched_tb;
      while (value[0]);
      expect_value(REG_CTRL, CTRL_REFRESH, "CTRL after mrst_n");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 after mrst_n");
@@ -992,7 +1027,7 @@ index 6d159de..57356f7 100644
      expect_value(set_address(0, TRTW), param_reset(TRTW), "set 0 trtw after mrst_n");
      expect_value(set_address(2, TRAS), param_reset(TRAS), "set 2 tras after mrst_n");
      check_restart_errors = 1;
-@@ -2642,7 +3220,7 @@ module dmc_sched_tb;
+@@ -2642,7 +3255,7 @@ module dmc_sched_tb;
        error_limit = limit;
      case (test)
        "workload": watchdog_ns = 80000.0;
@@ -1001,7 +1036,7 @@ index 6d159de..57356f7 100644
        "reset_crossing", "ordering": watchdog_ns = 200000.0;
        default: watchdog_ns = 60000.0;
      endcase
-@@ -2650,6 +3228,8 @@ module dmc_sched_tb;
+@@ -2650,6 +3263,8 @@ module dmc_sched_tb;
      #1ps;
  
      power_on();
@@ -1010,7 +1045,7 @@ index 6d159de..57356f7 100644
      case (test)
        "workload": test_workload();
        "latency": test_latency();
-@@ -2659,6 +3239,7 @@ module dmc_sched_tb;
+@@ -2659,6 +3274,7 @@ module dmc_sched_tb;
        "dfs": test_dfs();
        "ordering": test_ordering();
        "refresh": test_refresh();
