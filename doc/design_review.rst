@@ -233,18 +233,19 @@ D11    A rank waiting to enter self-refresh took no REFpb and was   serious    A
        other rank it reached 9 owed with trefipb 48 against a B of             (specification, Low power and Refresh)
        32 and set its overrun flag on a legal set. Release 1.0
        reached 7 owed in the same case
-D12    With the debt cases run in one sequence and urgent_wait      serious    Open. Not fixed in release 1.1, and not yet checked on       make eco-directed runs each case alone; the
-       left out, rank 1 of channel 1 issued SRE in slot 34,335                 release 1.0, whose entry reads the same signal. Alone, the   sequence is a listed miss (run x5)
-       while a data burst of rank 0 was still due                              case passes
-       (self_refresh_beside_traffic after self_refresh_debt). The
-       entry waits on data_idle, which the DFI encoder registers
+D12    With the debt cases run in one sequence and urgent_wait      serious    Fixed in release 1.1. The rank tracker also waits for a CAS  test=refresh_debt case self_refresh_beside_traffic
+       left out, rank 1 of channel 1 issued SRE in slot 34,335                 in the pick register, and the picker holds an SRE or PDE     (a rank 0 read swept over the slots before a rank
+       while a data burst of rank 0 was still due                              for one cycle behind a CAS of either rank (specification,    1 entry, in self-refresh and power-down) and
+       (self_refresh_beside_traffic after self_refresh_debt). The              Low power). No flops were added. Release 1.0 has the same    +case=all (make eco-directed)
+       entry waits on data_idle, which the DFI encoder registers               fault and fails the sweep at channel 1, slot 8,380
        from its burst schedule, so a CAS picked a slot or two
-       before the SRE may not yet show in it
-D13    In the same sequence, after any earlier case, the            minor      Open. It is not yet known whether the model or the RTL is    a listed miss (run x5)
-       self_refresh_debt case ends with the reference model                    wrong. Alone, the case passes
-       counting one REFpb owed after SRX that the rank tracker
-       does not issue (13 needed against 12 issued over 8
-       intervals)
+       before the SRE did not yet show in it
+D13    In the same sequence, after any earlier case, the            minor      A testbench fault. The model and the rank tracker count the  test=refresh_debt case self_refresh_debt, alone
+       self_refresh_debt case ended with the reference model                   same debt, but the case allowed 4 to 6 owed at SRE and gave  and in +case=all (make eco-directed)
+       counting one REFpb owed after SRX that the rank tracker                 a fixed 8 intervals to pay them back, too short for 5 owed
+       does not issue (13 needed against 12 issued over 8                      at one REFpb in 45 slots. The case now waits until the debt
+       intervals)                                                              is paid, within a bound taken from the set's timings, and
+                                                                               then checks two intervals
 =====  ===========================================================  =========  ===========================================================  ==================================================
 
 Findings on release 1.0

@@ -434,8 +434,9 @@ power-down, and one already in power-down exits, so that power-down cannot
 hold off its REFpb. An ordinary REFpb waits while the rank is to enter
 self-refresh, but an urgent one goes ahead, since the entry waits for WCK to
 stop and for the channel's data bursts to end, which the other rank's traffic
-can put off without limit. During the drain of a frequency change no REFpb
-is issued before SRE. PDX is sent as soon as work for the rank appears, and
+can put off without limit. PDE and SRE go out only when no data burst of the
+channel is still due, that of a CAS picked in the slot before included.
+During the drain of a frequency change no REFpb is issued before SRE. PDX is sent as soon as work for the rank appears, and
 the next command follows after ``txp``. Residency is at least ``tcspd`` in
 power-down and ``tsr`` in self-refresh, and ``txsr`` separates SRX from the
 next command. CK is stopped (``dram_clk_disable``) only in power-down or
