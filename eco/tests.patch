@@ -357,7 +357,7 @@ index 6018624..61bf199 100644
                idle_since[r] = now;
                refresh_limit[r] = owed < 2 ? 2 : int'(owed) + 1;
 diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
-index 6d159de..b5737f7 100644
+index 6d159de..7be2f7d 100644
 --- a/tb/dmc_sched_tb.sv
 +++ b/tb/dmc_sched_tb.sv
 @@ -13,6 +13,7 @@ module dmc_sched_tb;
@@ -1027,7 +1027,130 @@ index 6d159de..b5737f7 100644
      expect_value(set_address(0, TRTW), param_reset(TRTW), "set 0 trtw after mrst_n");
      expect_value(set_address(2, TRAS), param_reset(TRAS), "set 2 tras after mrst_n");
      check_restart_errors = 1;
-@@ -2642,7 +3255,7 @@ module dmc_sched_tb;
+@@ -2608,6 +3221,122 @@ module dmc_sched_tb;
+     drain_all(10000.0, "after backpressure");
+   endtask
+ 
++  // Tests run in initial blocks of their own, because Verilator writes an initial block out as one
++  // function with every task that it calls, and one function for all the tests took most of the
++  // build. A test's call stays inside an if, since Verilator's split of long functions at their top
++  // statements loses the join of a fork.
++  typedef enum {
++    NO_TEST, TEST_WORKLOAD, TEST_LATENCY, TEST_RESETS_ALONE, TEST_RESETS_TOGETHER,
++    TEST_RESET_CROSSING, TEST_DFS, TEST_ORDERING, TEST_REFRESH, TEST_REFRESH_DEBT, TEST_LOWPOWER,
++    TEST_STARVATION, TEST_APB, TEST_BACKPRESSURE
++  } bench_test;
++  bench_test selected = NO_TEST;
++  bit test_ended = 0;
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_WORKLOAD) begin
++      test_workload();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_LATENCY) begin
++      test_latency();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_RESETS_ALONE) begin
++      test_resets_alone();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_RESETS_TOGETHER) begin
++      test_resets_together();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_RESET_CROSSING) begin
++      test_reset_crossing();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_DFS) begin
++      test_dfs();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_ORDERING) begin
++      test_ordering();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_REFRESH) begin
++      test_refresh();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_REFRESH_DEBT) begin
++      refresh_debt_cases();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_LOWPOWER) begin
++      test_lowpower();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_STARVATION) begin
++      test_starvation();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_APB) begin
++      test_apb();
++      test_ended = 1;
++    end
++  end
++
++  initial begin
++    wait (selected != NO_TEST);
++    if (selected == TEST_BACKPRESSURE) begin
++      test_backpressure();
++      test_ended = 1;
++    end
++  end
++
+   // watchdog
+   initial begin
+     #1ns;
+@@ -2642,7 +3371,7 @@ module dmc_sched_tb;
        error_limit = limit;
      case (test)
        "workload": watchdog_ns = 80000.0;
@@ -1036,20 +1159,42 @@ index 6d159de..b5737f7 100644
        "reset_crossing", "ordering": watchdog_ns = 200000.0;
        default: watchdog_ns = 60000.0;
      endcase
-@@ -2650,6 +3263,8 @@ module dmc_sched_tb;
+@@ -2650,21 +3379,26 @@ module dmc_sched_tb;
      #1ps;
  
      power_on();
 +    if (test != "workload")
 +      track_refresh_debt();
      case (test)
-       "workload": test_workload();
-       "latency": test_latency();
-@@ -2659,6 +3274,7 @@ module dmc_sched_tb;
-       "dfs": test_dfs();
-       "ordering": test_ordering();
-       "refresh": test_refresh();
-+      "refresh_debt": refresh_debt_cases();
-       "lowpower": test_lowpower();
-       "starvation": test_starvation();
-       "apb": test_apb();
+-      "workload": test_workload();
+-      "latency": test_latency();
+-      "resets_alone": test_resets_alone();
+-      "resets_together": test_resets_together();
+-      "reset_crossing": test_reset_crossing();
+-      "dfs": test_dfs();
+-      "ordering": test_ordering();
+-      "refresh": test_refresh();
+-      "lowpower": test_lowpower();
+-      "starvation": test_starvation();
+-      "apb": test_apb();
+-      "backpressure": test_backpressure();
++      "workload": selected = TEST_WORKLOAD;
++      "latency": selected = TEST_LATENCY;
++      "resets_alone": selected = TEST_RESETS_ALONE;
++      "resets_together": selected = TEST_RESETS_TOGETHER;
++      "reset_crossing": selected = TEST_RESET_CROSSING;
++      "dfs": selected = TEST_DFS;
++      "ordering": selected = TEST_ORDERING;
++      "refresh": selected = TEST_REFRESH;
++      "refresh_debt": selected = TEST_REFRESH_DEBT;
++      "lowpower": selected = TEST_LOWPOWER;
++      "starvation": selected = TEST_STARVATION;
++      "apb": selected = TEST_APB;
++      "backpressure": selected = TEST_BACKPRESSURE;
+       default: fail($sformatf("unknown test %s", test));
+     endcase
++    if (selected != NO_TEST)
++      wait (test_ended);
+     mclk_cycles(50);
+     report_counts();
+     if (error_count == 0)
