@@ -20,8 +20,7 @@ for patch in eco/*.patch; do
     patch -s -d "$build/release_1_1" -p1 < "$patch" || exit 1
 done
 
-# The testbench is built without optimization, since its one large file takes several times
-# longer to compile than the simulation runs.
+# built without optimization for these short runs
 for release in release_1_0 release_1_1; do
     src=$build/$release
     files=$(for f in $rtl; do echo "$src/rtl/$f.sv"; done)
@@ -51,16 +50,20 @@ run_case() {
 }
 export -f run_case
 export build
-for name in $cases; do
-    echo "release_1_0 $name"
-    echo "release_1_1 $name"
-done | xargs -P "$threads" -L 1 bash -c 'run_case "$0" "$1"' | sort > "$build/results.txt"
+{
+    for name in $cases; do
+        echo "release_1_0 $name"
+        echo "release_1_1 $name"
+    done
+    echo "release_1_1 all"
+} | xargs -P "$threads" -L 1 bash -c 'run_case "$0" "$1"' | sort > "$build/results.txt"
 cat "$build/results.txt"
 
-# every case must fail on release 1.0 and pass on release 1.1
+# every case must fail on release 1.0 and pass on release 1.1, alone and in one sequence
 status=0
 for name in $cases; do
     grep -q "^release_1_0 $name FAIL" "$build/results.txt" || { echo "$name does not fail on release 1.0"; status=1; }
     grep -q "^release_1_1 $name PASS" "$build/results.txt" || { echo "$name does not pass on release 1.1"; status=1; }
 done
+grep -q "^release_1_1 all PASS" "$build/results.txt" || { echo "the cases in sequence do not pass on release 1.1"; status=1; }
 exit $status
