@@ -15,18 +15,19 @@ files = ["build/eco/src/macros/*.v", "build/eco/src/model/*.sv", "build/eco/src/
 timescale = "1ns/1ps"
 plusargs = ["+test=lowpower", "+test=apb"]
 
-# The goals were set from the first patch, of 2,797 logic cells and 12 registers with 320 register
-# pins reconnected (build/eco/patch.log). Repair may add up to one buffer for each of them, no cell of
-# the release may move or change size, the cones that the patch replaces may go, and every net of a
-# patch cell, a removed cell or a reconnected pin may be routed again. The final patch is smaller
-# (2,716 logic cells and 12 registers), so the goals stand.
+# The goals are set from the patch before the layout is touched (build/eco/patch.log): 3,652 logic
+# cells and 16 registers added, 904 register pins reconnected, 3,775 cells of the release left without
+# loads and 13,233 nets on the added cells, the unloaded cells and the reconnected pins. Repair may add
+# up to one buffer, and one net, for each added cell. No cell of the release may move or change size,
+# the unloaded cells may go, and every net of the patch may be routed again. The first patch (2,797
+# cells, 12 registers, 320 pins) had goals of 5,700 cells added, 3,500 removed and 12,000 nets.
 [[goal]]
 figure = "cells_added"
-max = 5700
+max = 7400
 
 [[goal]]
 figure = "cells_removed"
-max = 3500
+max = 3800
 
 [[goal]]
 figure = "cells_moved"
@@ -38,4 +39,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12000
+max = 17000

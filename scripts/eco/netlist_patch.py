@@ -145,6 +145,44 @@ def apply_patch(routed, patch, functions):
     return Netlist((routed.ports, cells, []), functions)
 
 
+def unloaded_cells(netlist, kept):
+    """Cells of the layout that the patch leaves without loads, swept as the ECO stage sweeps them."""
+    loads = {}
+    readers = {}
+    for name, (cell_type, pins) in netlist.cells.items():
+        for pin, bits in pins.items():
+            if pin not in OUTPUT_PINS:
+                for bit in bits:
+                    net = netlist.net(bit)
+                    loads[net] = loads.get(net, 0) + 1
+                    readers.setdefault(name, []).append(net)
+    for direction, bits in netlist.ports.values():
+        if direction == "output":
+            for bit in bits:
+                net = netlist.net(bit)
+                loads[net] = loads.get(net, 0) + 1
+
+    def outputs(name):
+        return [netlist.net(bit) for pin, bits in netlist.cells[name][1].items() if pin in OUTPUT_PINS for bit in bits]
+
+    removed = set()
+    pending = list(netlist.cells)
+    while pending:
+        name = pending.pop()
+        cell_type = netlist.cells[name][0]
+        if name in removed or name in kept or STATE.match(cell_type):
+            continue
+        nets = outputs(name)
+        if not nets or any(loads.get(net, 0) for net in nets):
+            continue
+        removed.add(name)
+        for net in readers.get(name, []):
+            loads[net] -= 1
+            if loads[net] == 0 and net in netlist.driver and netlist.driver[net][0] == "cell":
+                pending.append(netlist.driver[net][1])
+    return removed
+
+
 def cone_nets(netlist, nets):
     """Every net in the combinational fan-in of NETS, registers and ports excluded."""
     seen = set()
@@ -243,6 +281,20 @@ def main():
           f"{len(missing)} missing")
     if differing or missing:
         sys.exit("netlist_patch: the patched netlist does not compute the new one")
+    kept = {"eco_" + cell["name"] for cell in patch["added_cells"]}
+    kept |= {register["name"] for register in patch["added_registers"]}
+    removed = unloaded_cells(patched, kept)
+    touched = set()
+    for name in kept | removed:
+        for bits in patched.cells[name][1].values():
+            touched |= {patched.net(bit) for bit in bits}
+    for change in patch["changed_pins"]:
+        bits = routed.cells[change["cell"]][1][change["pin"]]
+        touched.add(routed.net(bits[len(bits) - 1 - change["bit"]]))
+        bits = patched.cells[change["cell"]][1][change["pin"]]
+        touched.add(patched.net(bits[len(bits) - 1 - change["bit"]]))
+    touched -= {"1'b0", "1'b1", "1'h0", "1'h1"}
+    print(f"netlist_patch: {len(removed)} cells of the layout left without loads, {len(touched)} nets touched")
 
     patch["changed_sinks"] = [list(key) for key in changed]
     with open(patch_path, "w") as out:
