@@ -236,10 +236,11 @@ D11    A rank waiting to enter self-refresh took no REFpb and was   serious    A
 D12    With the debt cases run in one sequence and urgent_wait      serious    Fixed in release 1.1. The rank tracker also waits for a CAS  test=refresh_debt case self_refresh_beside_traffic
        left out, rank 1 of channel 1 issued SRE in slot 34,335                 in the pick register, and the picker holds an SRE or PDE     (a rank 0 read swept over the slots before a rank
        while a data burst of rank 0 was still due                              for one cycle behind a CAS of either rank (specification,    1 entry, in self-refresh and power-down) and
-       (self_refresh_beside_traffic after self_refresh_debt). The              Low power). No flops were added. Release 1.0 has the same    +case=all (make eco-directed)
-       entry waits on data_idle, which the DFI encoder registers               fault and fails the sweep at channel 1, slot 8,380
-       from its burst schedule, so a CAS picked a slot or two
-       before the SRE did not yet show in it
+       (self_refresh_beside_traffic after self_refresh_debt). The              Low power). The RTL adds no register, but the tracker now    +case=all (make eco-directed)
+       entry waits on data_idle, which the DFI encoder registers               reads the CAS bit of its copy of the pick register, which
+       from its burst schedule, so a CAS picked a slot or two                  synthesis had dropped as unread, so the netlist gains four
+       before the SRE did not yet show in it                                   registers. Release 1.0 has the same fault and fails the
+                                                                               sweep at channel 1, slot 8,380
 D13    In the same sequence, after any earlier case, the            minor      A testbench fault. The model and the rank tracker count the  test=refresh_debt case self_refresh_debt, alone
        self_refresh_debt case ended with the reference model                   same debt, but the case allowed 4 to 6 owed at SRE and gave  and in +case=all (make eco-directed)
        counting one REFpb owed after SRX that the rank tracker                 a fixed 8 intervals to pay them back, too short for 5 owed
