@@ -247,6 +247,20 @@ D13    In the same sequence, after any earlier case, the            minor      A
        does not issue (13 needed against 12 issued over 8                      at one REFpb in 45 slots. The case now waits until the debt
        intervals)                                                              is paid, within a bound taken from the set's timings, and
                                                                                then checks two intervals
+D14    At testbench seed 3 (self_refresh_debt), rank 0 of channel   minor      A fault of the documents. The specification's Picker and     test=refresh_debt, every case alone at seeds 1 to
+       1 had a CAS, ACT or PRE ready in every slot from 5,956 to               Refresh sections give ordinary refresh only slots that       4 and in +case=all (make eco-directed)
+       6,037, so idle rank 1 took no ordinary REFpb and owed 3,                nothing else wants, which the picker does, and the urgent
+       against the interface manual's rule of at most 2 for an                 level still bounds the debt. The interface manual's rule
+       idle rank. Seed 12 (self_refresh_beside_traffic) shows the              now holds only while the other rank has no queued work
+       same on channel 0, and release 1.0 fails the same way at                either and the set is legal, and the reference model checks
+       seed 3                                                                  it so
+D15    Three cases failed at some seeds for faults of their own.    minor      Testbench faults, with the RTL as specified. below_range     test=refresh_debt cases below_range, mrst_debt and
+       below_range (seeds 2 to 8, 11, 12) let 4 REFpb through in               uses tpbr2pbr 20, so fewer REFpb fit than intervals end.     swap_debt, alone at seeds 1 to 4 and in +case=all
+       60 slots against 3.75 interval ends, so the debt fell below             mrst_debt withdraws the unsent requests while the ports are  (make eco-directed)
+       7 once the traffic stopped. mrst_debt (seed 2) left                     closed, which the interface manual allows, and fails if a
+       requests unsent behind the holds, which the front end sent              port is ready. swap_debt waits for an interval in which
+       after the restart. swap_debt in +case=all timed the                     both channels owe 5
+       frequency change from channel 0's debt alone
 =====  ===========================================================  =========  ===========================================================  ==================================================
 
 Findings on release 1.0

@@ -216,7 +216,10 @@ refer to the active timing set (see `Timing-set parameters`_).
   MRW-2, so the MRW-2 reaches DFI within ``tras`` + ``twr`` + 32 slots of the
   end of the APB write to MRW, whatever the traffic.
 * A rank with no queued work, out of power-down and self-refresh, owes at most
-  2 REFpb intervals at any time.
+  2 REFpb intervals at any time while the other rank of the channel has no
+  queued work either and the active set is in its legal range. Ordinary
+  refresh takes only slots that no other command wants, so traffic to the other
+  rank can hold it off until it turns urgent (specification, Refresh).
 * No command is issued while ``chN_dfi_reset_n`` is 0.
 
 Register map

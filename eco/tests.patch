@@ -1,5 +1,5 @@
 diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
-index 6018624..61bf199 100644
+index 6018624..b57e98c 100644
 --- a/model/dmc_ref_pkg.sv
 +++ b/model/dmc_ref_pkg.sv
 @@ -179,6 +179,31 @@ package dmc_ref_pkg;
@@ -334,7 +334,7 @@ index 6018624..61bf199 100644
        // WCK and clock stop
        for (int r = 0; r < 2; r++) begin
          longint wck_idle_from;
-@@ -1263,13 +1539,19 @@ package dmc_ref_pkg;
+@@ -1263,13 +1539,20 @@ package dmc_ref_pkg;
          if (refresh_enable && refresh_clock_on[r] && power[r] != 2) begin
            longint owed;
            owed = (now - refresh_base[r]) / timing.value[TREFIPB] - refresh_done[r];
@@ -348,16 +348,41 @@ index 6018624..61bf199 100644
            // So an idle rank may owe one more than it did when it fell idle, and at most 2 once it has
            // owed less than 2.
 -          if (power[r] == 0 && board.waiting[r] == 0 && now >= usable_slot[r] && !dfs_active) begin
-+          // The rule holds only for a legal set. Below it, traffic to the other rank can hold ordinary
-+          // refresh off an idle rank until its refresh turns urgent. With self-refresh enabled an idle
-+          // rank holds its REFpb for the entry, which waits for the other rank's data bursts to end.
-+          if (power[r] == 0 && board.waiting[r] == 0 && now >= usable_slot[r] && !dfs_active &&
-+              !selfrefresh_enable && (timing.legal() || !debt[r].known)) begin
++          // The rule holds only for a legal set and while the other rank has no queued work either.
++          // Ordinary refresh takes a slot only when nothing else is ready, so traffic to the other rank
++          // can hold it off an idle rank until its refresh turns urgent. With self-refresh enabled an
++          // idle rank holds its REFpb for the entry, which waits for the other rank's data bursts to end.
++          if (power[r] == 0 && board.waiting[r] == 0 && board.waiting[1 - r] == 0 && now >= usable_slot[r] &&
++              !dfs_active && !selfrefresh_enable && (timing.legal() || !debt[r].known)) begin
              if (!rank_was_idle[r]) begin
                idle_since[r] = now;
                refresh_limit[r] = owed < 2 ? 2 : int'(owed) + 1;
+diff --git a/tb/dmc_channel_bench.sv b/tb/dmc_channel_bench.sv
+index 5069335..c893ccf 100644
+--- a/tb/dmc_channel_bench.sv
++++ b/tb/dmc_channel_bench.sv
+@@ -386,6 +386,19 @@ module dmc_channel_bench #(
+     probe_wait = 0;
+   endfunction
+ 
++  // unsent requests are dropped, which the request port allows while it is not ready
++  function void withdraw();
++    if (req_ready || ready_before)
++      fail($sformatf("ch%0d requests withdrawn while the port is ready", CHANNEL));
++    req_valid = 1'b0;
++    if (presented != null)
++      queued_ids.delete(presented.id);
++    presented = null;
++    foreach (send_queue[i])
++      queued_ids.delete(send_queue[i].id);
++    send_queue.delete();
++  endfunction
++
+   function void open_ports();
+     ports_closed = 0;
+     model.start_refresh_clock();
 diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
-index 6d159de..7be2f7d 100644
+index 6d159de..0fdf652 100644
 --- a/tb/dmc_sched_tb.sv
 +++ b/tb/dmc_sched_tb.sv
 @@ -13,6 +13,7 @@ module dmc_sched_tb;
@@ -397,7 +422,7 @@ index 6d159de..7be2f7d 100644
    // txsr is cut to 20 so that the first intervals end after it, and the interval to 128 to see every
    // pair twice in a short run.
    task automatic idle_refresh_case();
-@@ -1980,6 +1984,611 @@ module dmc_sched_tb;
+@@ -1980,6 +1984,624 @@ module dmc_sched_tb;
      fast_refresh_case();
    endtask
  
@@ -533,17 +558,17 @@ index 6d159de..7be2f7d 100644
 +  endtask
 +
 +  // Below the legal range the critical holds stay while 7 or more REFpb are owed, and the way out is a
-+  // frequency change to a legal set. Row hits on both ranks hold each urgent REFpb for twr, and tfaw of
-+  // 60 with ACT-1 waiting beside the REFpb lets fewer than one REFpb in 16 slots through, so the debt
-+  // stays at 7 or more and the CAS of the channel wait. Self-refresh ends the holds, the debt is kept
-+  // through it and paid after SRX, and every request then completes.
++  // frequency change to a legal set. tpbr2pbr of 20 on an interval of 16 lets fewer REFpb through than
++  // intervals end, whatever the traffic, so once the debt reaches 7 it stays there and the CAS of the
++  // channel wait. Row hits on both ranks still hold urgent REFpb for twr. Self-refresh ends the holds,
++  // the debt is kept through it and paid after SRX, and every request then completes.
 +  task automatic below_range_case();
 +    dmc_timing timing;
 +    int holds [2];
 +    int issued [2];
 +    logic [31:0] value;
 +    timing = short_interval_set(60, 10, 8);
-+    timing.value[TPBR2PBR] = 1;
++    timing.value[TPBR2PBR] = 20;
 +    timing.value[TRRD] = 1;
 +    timing.value[TFAW] = 60;
 +    write_set(2, timing, base_period);
@@ -740,9 +765,18 @@ index 6d159de..7be2f7d 100644
 +    join_none
 +    wait_debt(0, 5, 5, 20000, "debt before the frequency change");
 +    // The DFS write takes some 60 slots to reach mclk, so a request 40 slots ahead of the interval
-+    // end starts the drain just after the end that makes the debt 6.
-+    while (debt_of(0).next_end - model_of(0).now > 40)
++    // end starts the drain just after the end that makes the debt 6. The channels find free slots
++    // for ordinary refresh at different times, so the request waits for an interval in which both
++    // owe 5.
++    for (int cycles = 0; debt_of(0).debt != 5 || debt_of(2).debt != 5 || debt_of(2).next_end != debt_of(0).next_end
++                         || debt_of(0).next_end - model_of(0).now != 40; cycles++) begin
++      if (cycles > 20000) begin
++        fail($sformatf("rank 0 owes %0d and %0d REFpb on the two channels, 5 awaited on both", debt_of(0).debt,
++                       debt_of(2).debt));
++        break;
++      end
 +      @(posedge mclk);
++    end
 +    switch_set(3);
 +    traffic_stop("frequency change with debt");
 +    for (int flag = 0; flag < 4; flag += 2)
@@ -896,6 +930,10 @@ index 6d159de..7be2f7d 100644
 +      @(posedge mclk);
 +    memory_reset_pulse(MRST_MIN_NS);
 +    released = model_of(0).now;
++    // Requests left unsent behind the holds would be accepted after the restart and keep rank 0 busy
++    // through the first interval, so the front end takes them back.
++    bench0.withdraw();
++    bench1.withdraw();
 +    do
 +      reg_read(REG_STATUS, value);
 +    while (value[0]);
@@ -1009,7 +1047,7 @@ index 6d159de..7be2f7d 100644
    // Entry thresholds, WCK stop and precharge far below rl and wl, so that a rank is idle and precharged
    // while its data bursts are still due.
    task automatic quick_entry_case();
-@@ -2354,6 +2963,9 @@ module dmc_sched_tb;
+@@ -2354,6 +2976,9 @@ module dmc_sched_tb;
      expect_value(REG_POLICY1, 32'h0040_0100, "POLICY1 reset value");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 reset value");
      expect_value(REG_QSTAT, 32'h0, "QSTAT with empty queues");
@@ -1019,7 +1057,7 @@ index 6d159de..7be2f7d 100644
      reg_write(REG_POLICY0, 32'hFF12_DA07);
      reg_write(REG_POLICY1, 32'hFD55_FEAA);
      reg_write(REG_POLICY2, 32'hFFFF_FB33);
-@@ -2488,6 +3100,7 @@ module dmc_sched_tb;
+@@ -2488,6 +3113,7 @@ module dmc_sched_tb;
      while (value[0]);
      expect_value(REG_CTRL, CTRL_REFRESH, "CTRL after mrst_n");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 after mrst_n");
@@ -1027,7 +1065,7 @@ index 6d159de..7be2f7d 100644
      expect_value(set_address(0, TRTW), param_reset(TRTW), "set 0 trtw after mrst_n");
      expect_value(set_address(2, TRAS), param_reset(TRAS), "set 2 tras after mrst_n");
      check_restart_errors = 1;
-@@ -2608,6 +3221,122 @@ module dmc_sched_tb;
+@@ -2608,6 +3234,122 @@ module dmc_sched_tb;
      drain_all(10000.0, "after backpressure");
    endtask
  
@@ -1150,7 +1188,7 @@ index 6d159de..7be2f7d 100644
    // watchdog
    initial begin
      #1ns;
-@@ -2642,7 +3371,7 @@ module dmc_sched_tb;
+@@ -2642,7 +3384,7 @@ module dmc_sched_tb;
        error_limit = limit;
      case (test)
        "workload": watchdog_ns = 80000.0;
@@ -1159,7 +1197,7 @@ index 6d159de..7be2f7d 100644
        "reset_crossing", "ordering": watchdog_ns = 200000.0;
        default: watchdog_ns = 60000.0;
      endcase
-@@ -2650,21 +3379,26 @@ module dmc_sched_tb;
+@@ -2650,21 +3392,26 @@ module dmc_sched_tb;
      #1ps;
  
      power_on();

@@ -33,37 +33,49 @@ for release in release_1_0 release_1_1; do
         >> "$src/build.log" 2>&1 || { echo "$release: testbench does not build, see $src/build.log"; exit 1; }
 done
 
-# each case alone, on both releases
+# each case alone, on both releases, and on release 1.1 also at further seeds of the testbench
+seeds="1 2 3 4"
 run_case() {
     release=$1
     name=$2
-    log=$build/$release/$name.log
-    "$build/$release/obj/bench" +verilator+seed+1 +test=refresh_debt +case=$name +max_errors=50 > "$log" 2>&1
+    seed=$3
+    log=$build/$release/$name.seed$seed.log
+    "$build/$release/obj/bench" +verilator+seed+1 +seed=$seed +test=refresh_debt +case=$name +max_errors=50 > "$log" 2>&1
     if grep -q "^BENCH PASS" "$log"; then
-        echo "$release $name PASS"
+        echo "$release $name seed $seed PASS"
     elif grep -q "^BENCH FAIL" "$log"; then
-        echo "$release $name FAIL $(grep -m1 ERROR "$log" | cut -c1-160)"
-        echo "$release $name FAIL beside the register: $(grep ERROR "$log" | grep -v '0x028\|REFSTAT' | head -1 | cut -c1-160)"
+        echo "$release $name seed $seed FAIL $(grep -m1 ERROR "$log" | cut -c1-160)"
+        echo "$release $name seed $seed FAIL beside the register: $(grep ERROR "$log" | grep -v '0x028\|REFSTAT' | head -1 | cut -c1-160)"
     else
-        echo "$release $name FAIL no verdict, see $log"
+        echo "$release $name seed $seed FAIL no verdict, see $log"
     fi
 }
 export -f run_case
 export build
 {
     for name in $cases; do
-        echo "release_1_0 $name"
-        echo "release_1_1 $name"
+        echo "release_1_0 $name 1"
+        for seed in $seeds; do
+            echo "release_1_1 $name $seed"
+        done
     done
-    echo "release_1_1 all"
-} | xargs -P "$threads" -L 1 bash -c 'run_case "$0" "$1"' | sort > "$build/results.txt"
+    for seed in $seeds; do
+        echo "release_1_1 all $seed"
+    done
+} | xargs -P "$threads" -L 1 bash -c 'run_case "$0" "$1" "$2"' | sort > "$build/results.txt"
 cat "$build/results.txt"
 
-# every case must fail on release 1.0 and pass on release 1.1, alone and in one sequence
+# every case must fail on release 1.0 and pass on release 1.1 at every seed, alone and in one sequence
 status=0
 for name in $cases; do
-    grep -q "^release_1_0 $name FAIL" "$build/results.txt" || { echo "$name does not fail on release 1.0"; status=1; }
-    grep -q "^release_1_1 $name PASS" "$build/results.txt" || { echo "$name does not pass on release 1.1"; status=1; }
+    grep -q "^release_1_0 $name seed 1 FAIL" "$build/results.txt" || { echo "$name does not fail on release 1.0"; status=1; }
+    for seed in $seeds; do
+        grep -q "^release_1_1 $name seed $seed PASS" "$build/results.txt" \
+            || { echo "$name does not pass on release 1.1 at seed $seed"; status=1; }
+    done
 done
-grep -q "^release_1_1 all PASS" "$build/results.txt" || { echo "the cases in sequence do not pass on release 1.1"; status=1; }
+for seed in $seeds; do
+    grep -q "^release_1_1 all seed $seed PASS" "$build/results.txt" \
+        || { echo "the cases in sequence do not pass on release 1.1 at seed $seed"; status=1; }
+done
 exit $status
