@@ -360,6 +360,11 @@ puts $report "clock nets held [dict size $seen]"
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
+
+# the layout tool's own settings for the repair, where the build gives them
+if {[info exists ::env(ECO_REPAIR_SETTINGS)]} {
+    source $::env(ECO_REPAIR_SETTINGS)
+}
 hold_release 1
 detailed_placement
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional patch of a routed netlist towards a new synthesized netlist of the same design.
 
-Usage: netlist_patch.py ROUTED.v NEW.v PATCH.json LIBERTY...
+Usage: netlist_patch.py [--rewire REWIRE.json] ROUTED.v NEW.v PATCH.json LIBERTY...
        netlist_patch.py --check PATCHED.v NEW.v LIBERTY...
 
 Registers, macros and ports pair by name. A SAT sweep of the two netlists, cut at their
@@ -9,6 +9,10 @@ registers, finds the pins whose functions changed. Their new cones are copied ce
 from NEW, down to nets that equal a net of the layout on weighted random patterns. The patch
 is then applied to the routed netlist in memory and swept again against NEW, and any cone
 that still differs is copied whole. --check sweeps a finished layout's netlist against NEW.
+
+--rewire gives small cells that are placed between a register's output and its loads first, where
+a change of the RTL gates a register that feeds long release logic. The release's logic then keeps
+its cells, and the sweep copies only what still differs.
 """
 import json
 import os
@@ -145,6 +149,54 @@ def apply_patch(routed, patch, functions):
     return Netlist((routed.ports, cells, []), functions)
 
 
+def apply_rewires(routed, rewires, functions):
+    """ROUTED with the cells of each rewire between a register output and its loads."""
+    cells = {name: (cell_type, {pin: list(bits) for pin, bits in pins.items()})
+             for name, (cell_type, pins) in routed.cells.items()}
+    added = []
+    changes = []
+
+    def resolve(source):
+        if "register" in source:
+            name = source["register"]
+            if name not in routed.cells:
+                sys.exit(f"netlist_patch: rewire names {name}, which the layout does not have")
+            return {"routed": routed.net(routed.cells[name][1][source["pin"]][0])}
+        return source
+
+    def label(source):
+        return source["routed"] if "routed" in source else "eco_" + source["new"]
+
+    for rewire in rewires:
+        target = resolve(rewire["net"])["routed"]
+        own = {"eco_" + cell["name"] for cell in rewire["cells"]}
+        outputs = {"eco_" + source["new"] for cell in rewire["cells"] for source in cell["pins"].values()
+                   if "new" in source}
+        if own & outputs or own & set(cells):
+            sys.exit(f"netlist_patch: a rewire cell of {target} takes the name of a net or cell")
+        for cell in rewire["cells"]:
+            pins = {pin: resolve(source) for pin, source in cell["pins"].items()}
+            added.append({"name": cell["name"], "type": cell["type"], "pins": pins})
+            cells["eco_" + cell["name"]] = (cell["type"], {pin: [label(source)] for pin, source in pins.items()})
+        loads = 0
+        for name, (cell_type, pins) in cells.items():
+            if name in own:
+                continue
+            for pin, bits in pins.items():
+                if pin in OUTPUT_PINS or pin in rewire.get("keep_pins", []):
+                    continue
+                for index, bit in enumerate(bits):
+                    if routed.net(bit) == target:
+                        bits[index] = "eco_" + rewire["output"]
+                        changes.append({"cell": name, "pin": pin, "bit": len(bits) - 1 - index, "width": len(bits),
+                                        "source": {"new": rewire["output"]}})
+                        loads += 1
+        if loads == 0:
+            sys.exit(f"netlist_patch: rewire of {target} finds no loads")
+        print(f"netlist_patch: {loads} loads of {target} rewired to eco_{rewire['output']}")
+    return Netlist((routed.ports, cells, []), functions), added, changes
+
+
 def unloaded_cells(netlist, kept):
     """Cells of the layout that the patch leaves without loads, swept as the ECO stage sweeps them."""
     loads = {}
@@ -243,8 +295,17 @@ def main():
               f"{len(differing)} differ, {len(missing)} missing")
         sys.exit(0 if verdict == "PASS" else 1)
 
+    rewires = []
+    if arguments[0] == "--rewire":
+        with open(arguments[1]) as handle:
+            rewires = json.load(handle)["rewires"]
+        arguments = arguments[2:]
     routed_path, new_path, patch_path = arguments
     routed = Netlist(routed_path, functions)
+    rewired_cells = []
+    rewired_pins = []
+    if rewires:
+        routed, rewired_cells, rewired_pins = apply_rewires(routed, rewires, functions)
     new, renamed = align_names(routed, Netlist(new_path, functions), functions)
     for old_name, name in sorted(renamed.items()):
         print(f"netlist_patch: {old_name} is the layout's {name}")
@@ -281,6 +342,14 @@ def main():
           f"{len(missing)} missing")
     if differing or missing:
         sys.exit("netlist_patch: the patched netlist does not compute the new one")
+    patch["added_cells"] = rewired_cells + patch["added_cells"]
+    patch["changed_pins"] = rewired_pins + patch["changed_pins"]
+    if len({(change["cell"], change["pin"], change["bit"]) for change in patch["changed_pins"]}) \
+            != len(patch["changed_pins"]):
+        sys.exit("netlist_patch: a rewired pin is also changed by the patch")
+    if rewires:
+        print(f"netlist_patch: with the rewires, {len(patch['added_cells'])} cells and "
+              f"{len(patch['added_registers'])} registers added, {len(patch['changed_pins'])} pins reconnected")
     kept = {"eco_" + cell["name"] for cell in patch["added_cells"]}
     kept |= {register["name"] for register in patch["added_registers"]}
     removed = unloaded_cells(patched, kept)
