@@ -366,13 +366,20 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$count != [llength [regexp -all -inline {srcs:} $text]]} {
         error "eco: $drc has violations without sources"
     }
+    # The clock tree's wires stay, since a rerouted clock wire moves the skew that hold was
+    # repaired against. The new wires beside them are the ones to move.
     set released 0
     foreach name [dict keys $nearby] {
-        if {[dict exists $held $name]} {
-            release_wire $name
-            puts $report "released $name"
-            incr released
+        if {![dict exists $held $name]} {
+            continue
         }
+        if {[[$block findNet $name] isDoNotTouch]} {
+            puts $report "clock wire kept $name"
+            continue
+        }
+        release_wire $name
+        puts $report "released $name"
+        incr released
     }
     puts $report "route round $round: $count violations, $released held wires released near them"
     if {$count == 0 || $released == 0} {
