@@ -32,18 +32,21 @@ $(ECO_NETLIST): $(STAMP_DIR)/eco_synth.sum
 	grep "FLOW-063\|FLOW-040" $(ECO_SYNTH_DIR)/synth.log || true
 
 $(STAMP_DIR)/eco_patch.sum: $(ECO_NETLIST) $(FINAL_DEF) flow-force
-	@$(call content_stamp,$@,$(ECO_NETLIST) $(FLOW_RESULTS)/6_final.v $(wildcard $(PROJECT_DIR)/scripts/eco/*.py),)
+	@$(call content_stamp,$@,$(ECO_NETLIST) $(FLOW_RESULTS)/6_final.v $(wildcard $(PROJECT_DIR)/scripts/eco/*.py) \
+		$(PROJECT_DIR)/eco/rewire.json,)
 
 eco-patch: $(ECO_PATCH)
 
 $(ECO_PATCH): $(STAMP_DIR)/eco_patch.sum
 	mkdir -p $(ECO_WORK)
-	python3 $(PROJECT_DIR)/scripts/eco/netlist_patch.py $(FLOW_RESULTS)/6_final.v $(ECO_NETLIST) $@ $(SLOW_LIBS) \
+	python3 $(PROJECT_DIR)/scripts/eco/netlist_patch.py --rewire $(PROJECT_DIR)/eco/rewire.json \
+		$(FLOW_RESULTS)/6_final.v $(ECO_NETLIST) $@ $(SLOW_LIBS) \
 		> $(ECO_WORK)/patch.log 2>&1 || { tail -20 $(ECO_WORK)/patch.log; exit 1; }
 	grep -v "is the layout's\|[0-9][0-9]:[0-9][0-9]:[0-9][0-9]" $(ECO_WORK)/patch.log
 
 $(STAMP_DIR)/eco_layout.sum: $(ECO_PATCH) flow-force
-	@$(call content_stamp,$@,$(ECO_PATCH) $(FLOW_RESULTS)/6_final.odb $(FLOW_CONFIG) $(PROJECT_DIR)/flow/eco.tcl,)
+	@$(call content_stamp,$@,$(ECO_PATCH) $(FLOW_RESULTS)/6_final.odb $(FLOW_CONFIG) $(PROJECT_DIR)/flow/eco.tcl \
+		$(PROJECT_DIR)/tools/eco_repair.tcl,)
 
 $(STAMP_DIR)/eco_wires.sum: $(ECO_GRT) flow-force
 	@$(call content_stamp,$@,$(STAMP_DIR)/eco_layout.sum $(FLOW_CONFIG) $(PROJECT_DIR)/flow/eco_wires.tcl,)
@@ -55,7 +58,8 @@ $(ECO_GRT): $(STAMP_DIR)/eco_layout.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/eco
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_release.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc
-	$(ECO_ORFS) ECO_PATCH=$(ECO_WORK)/patch.tcl ECO_REPORT=$(ECO_REPORTS)/eco.txt RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl run \
+	$(ECO_ORFS) ECO_PATCH=$(ECO_WORK)/patch.tcl ECO_REPORT=$(ECO_REPORTS)/eco.txt ECO_REPAIR_SETTINGS=$(PROJECT_DIR)/tools/eco_repair.tcl \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl run \
 		> $(ECO_WORK)/layout.log 2>&1 || { grep -i "error" $(ECO_WORK)/layout.log | tail -5; exit 1; }
 	grep "^cells added\|^worst slack" $(ECO_WORK)/layout.log $(ECO_REPORTS)/eco.txt || true
 
