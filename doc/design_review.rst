@@ -261,6 +261,13 @@ D15    Three cases failed at some seeds for faults of their own.    minor      T
        requests unsent behind the holds, which the front end sent              port is ready. swap_debt waits for an interval in which
        after the restart. swap_debt in +case=all timed the                     both channels owe 5
        frequency change from channel 0's debt alone
+D16    No test issued an MRW while a refresh was critical, so a     minor      The case mrw_hold drives rank 0 of channel 1 past 8 owed     test=refresh_debt case mrw_hold, alone at seeds 1
+       mutant that keeps a rank's own critical level off its MRW               below the legal range and writes an MRW to it. The manual's  to 4 and in +case=all; mutant 9 of the sign-off
+       hold (refresh_critical stuck at 0 in hold_for_refresh)                  bound, and the model, no longer count slots under a          draw
+       survived. A new case that does so at testbench seeds 2 and              critical refresh. A copy of the RTL with the mutant fails
+       3 of +case=all then met the interface manual's bound of                 the case (MRW while a refresh of the channel is critical)
+       tras + twr + 32 slots for MRW-2, which the critical hold
+       breaks
 =====  ===========================================================  =========  ===========================================================  ==================================================
 
 Findings on release 1.0

@@ -214,7 +214,8 @@ refer to the active timing set (see `Timing-set parameters`_).
   precharged. That rank receives no other command for 16 slots after MRW-2.
 * Once an MRW is pending, no RD16, WR16 or ACT-1 goes to its rank until its
   MRW-2, so the MRW-2 reaches DFI within ``tras`` + ``twr`` + 32 slots of the
-  end of the APB write to MRW, whatever the traffic.
+  end of the APB write to MRW, whatever the traffic. Slots in which a refresh
+  of the channel is critical hold the MRW and are not counted.
 * A rank with no queued work, out of power-down and self-refresh, owes at most
   2 REFpb intervals at any time while the other rank of the channel has no
   queued work either and the active set is in its legal range. Ordinary

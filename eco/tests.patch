@@ -1,5 +1,5 @@
 diff --git a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
-index 6018624..b57e98c 100644
+index 6018624..d73c169 100644
 --- a/model/dmc_ref_pkg.sv
 +++ b/model/dmc_ref_pkg.sv
 @@ -179,6 +179,31 @@ package dmc_ref_pkg;
@@ -320,7 +320,17 @@ index 6018624..b57e98c 100644
      // one DFI slot of this channel, sampled on the falling mclk edge
      function void slot(bit [1:0] cs, bit [13:0] address, bit reset_n, bit wrdata_en, bit rddata_en,
                         bit [1:0] wck_en, bit [1:0] clk_disable, bit init_start, bit [1:0] frequency,
-@@ -1220,6 +1489,13 @@ package dmc_ref_pkg;
+@@ -1199,6 +1468,9 @@ package dmc_ref_pkg;
+           mrw_written_slot[r] = now + 1;
+           mrw_deadline[r] = now + timing.value[TRAS] + timing.value[TWR] + 32;
+         end
++        // slots under a critical refresh hold the MRW and do not count
++        if (mrw_blocking[r] && (critical[0][3] == 1 || critical[1][3] == 1))
++          mrw_deadline[r]++;
+         if (mrw_blocking[r] && now > mrw_deadline[r]) begin
+           fail($sformatf("%s rank %0d no MRW-2 within tras + twr + 32 slots of the MRW write in slot %0d", where(),
+                          r, mrw_written_slot[r]));
+@@ -1220,6 +1492,13 @@ package dmc_ref_pkg;
          end
        end
  
@@ -334,7 +344,7 @@ index 6018624..b57e98c 100644
        // WCK and clock stop
        for (int r = 0; r < 2; r++) begin
          longint wck_idle_from;
-@@ -1263,13 +1539,20 @@ package dmc_ref_pkg;
+@@ -1263,13 +1542,20 @@ package dmc_ref_pkg;
          if (refresh_enable && refresh_clock_on[r] && power[r] != 2) begin
            longint owed;
            owed = (now - refresh_base[r]) / timing.value[TREFIPB] - refresh_done[r];
@@ -382,7 +392,7 @@ index 5069335..c893ccf 100644
      ports_closed = 0;
      model.start_refresh_clock();
 diff --git a/tb/dmc_sched_tb.sv b/tb/dmc_sched_tb.sv
-index 6d159de..0fdf652 100644
+index 6d159de..225a616 100644
 --- a/tb/dmc_sched_tb.sv
 +++ b/tb/dmc_sched_tb.sv
 @@ -13,6 +13,7 @@ module dmc_sched_tb;
@@ -422,7 +432,7 @@ index 6d159de..0fdf652 100644
    // txsr is cut to 20 so that the first intervals end after it, and the interval to 128 to see every
    // pair twice in a short run.
    task automatic idle_refresh_case();
-@@ -1980,6 +1984,624 @@ module dmc_sched_tb;
+@@ -1980,6 +1984,644 @@ module dmc_sched_tb;
      fast_refresh_case();
    endtask
  
@@ -961,6 +971,24 @@ index 6d159de..0fdf652 100644
 +    refstat_expect(4'h0, "after the restart");
 +  endtask
 +
++  // An MRW to a rank whose own refresh is critical waits until the debt falls below 7. Rank 0 of
++  // channel 1 is driven past 8 owed below the legal range while rank 1 keeps up, and the reference
++  // model fails an MRW-1 that goes out while the channel's refresh is critical.
++  task automatic mrw_hold_case();
++    write_set(2, short_interval_set(100, 20, 30), base_period);
++    switch_set(2);
++    rank0_traffic(2'b10, 60);
++    wait_debt(2, 8, 15, 3000, "debt before the MRW");
++    mode_register_write(1, 0, 13, 8'h5A);
++    traffic_on[0] = 0;
++    traffic_on[1] = 0;
++    write_set(3, quick_legal_set(40, 400), base_period);
++    switch_set(3);
++    drain_all(20000.0, "after the MRW behind a critical refresh");
++    refstat_clear(4'hF);
++    switch_set(1);
++  endtask
++
 +  // Rank 1 reads once and is then held from self-refresh or power-down entry only by the data
 +  // enables of two reads to rank 0. The second read is sent 1 ns later at each step, so that some
 +  // step puts its CAS in each of the two slots before the one in which the entry would go out.
@@ -1040,6 +1068,8 @@ index 6d159de..0fdf652 100644
 +      self_refresh_debt_case();
 +    if (name == "all" || name == "self_refresh_beside_traffic")
 +      self_refresh_beside_traffic_case();
++    if (name == "all" || name == "mrw_hold")
++      mrw_hold_case();
 +    if (name == "all" || name == "mrst_debt")
 +      mrst_debt_case();
 +  endtask
@@ -1047,7 +1077,7 @@ index 6d159de..0fdf652 100644
    // Entry thresholds, WCK stop and precharge far below rl and wl, so that a rank is idle and precharged
    // while its data bursts are still due.
    task automatic quick_entry_case();
-@@ -2354,6 +2976,9 @@ module dmc_sched_tb;
+@@ -2354,6 +2996,9 @@ module dmc_sched_tb;
      expect_value(REG_POLICY1, 32'h0040_0100, "POLICY1 reset value");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 reset value");
      expect_value(REG_QSTAT, 32'h0, "QSTAT with empty queues");
@@ -1057,7 +1087,7 @@ index 6d159de..0fdf652 100644
      reg_write(REG_POLICY0, 32'hFF12_DA07);
      reg_write(REG_POLICY1, 32'hFD55_FEAA);
      reg_write(REG_POLICY2, 32'hFFFF_FB33);
-@@ -2488,6 +3113,7 @@ module dmc_sched_tb;
+@@ -2488,6 +3133,7 @@ module dmc_sched_tb;
      while (value[0]);
      expect_value(REG_CTRL, CTRL_REFRESH, "CTRL after mrst_n");
      expect_value(REG_POLICY2, 32'h0000_0080, "POLICY2 after mrst_n");
@@ -1065,7 +1095,7 @@ index 6d159de..0fdf652 100644
      expect_value(set_address(0, TRTW), param_reset(TRTW), "set 0 trtw after mrst_n");
      expect_value(set_address(2, TRAS), param_reset(TRAS), "set 2 tras after mrst_n");
      check_restart_errors = 1;
-@@ -2608,6 +3234,122 @@ module dmc_sched_tb;
+@@ -2608,6 +3254,122 @@ module dmc_sched_tb;
      drain_all(10000.0, "after backpressure");
    endtask
  
@@ -1188,7 +1218,7 @@ index 6d159de..0fdf652 100644
    // watchdog
    initial begin
      #1ns;
-@@ -2642,7 +3384,7 @@ module dmc_sched_tb;
+@@ -2642,7 +3404,7 @@ module dmc_sched_tb;
        error_limit = limit;
      case (test)
        "workload": watchdog_ns = 80000.0;
@@ -1197,7 +1227,7 @@ index 6d159de..0fdf652 100644
        "reset_crossing", "ordering": watchdog_ns = 200000.0;
        default: watchdog_ns = 60000.0;
      endcase
-@@ -2650,21 +3392,26 @@ module dmc_sched_tb;
+@@ -2650,21 +3412,26 @@ module dmc_sched_tb;
      #1ps;
  
      power_on();

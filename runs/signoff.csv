@@ -23,13 +23,13 @@ dmc_sched-eco,bench_idle_act_latency,4
 dmc_sched-eco,cell_area_um2,14913.1
 dmc_sched-eco,core_area_um2,26825.2
 dmc_sched-eco,die_area_um2,28289.7
-dmc_sched-eco,excepted_endpoints,18080
+dmc_sched-eco,excepted_endpoints,18088
 dmc_sched-eco,exceptions,19
-dmc_sched-eco,hold_slack_ns,0.006795
+dmc_sched-eco,hold_slack_ns,0.010862
 dmc_sched-eco,max_delays_ns,12.111
 dmc_sched-eco,period_ns,1.111
-dmc_sched-eco,power_mw,33.5896
-dmc_sched-eco,setup_slack_ns,0.011837
-dmc_sched-eco,synth_cells,94436
-dmc_sched-eco,timed_endpoints,57911
-dmc_sched-eco,wire_length_um,970894
+dmc_sched-eco,power_mw,34.042
+dmc_sched-eco,setup_slack_ns,0.020022
+dmc_sched-eco,synth_cells,93865
+dmc_sched-eco,timed_endpoints,57927
+dmc_sched-eco,wire_length_um,1.00021e+06

@@ -4,7 +4,7 @@ set -u
 build=$(readlink -f "$1")
 threads=${2:-3}
 verilate=${VERILATE:?VERILATE names the command that builds the testbench}
-cases="below_range idle_overrun overrun swap_debt urgent_wait self_refresh_debt self_refresh_beside_traffic mrst_debt"
+cases="below_range idle_overrun overrun swap_debt urgent_wait self_refresh_debt self_refresh_beside_traffic mrw_hold mrst_debt"
 rtl="dmc_pkg dmc_age_matrix dmc_apb_slave dmc_async_fifo dmc_bank_occupancy dmc_bank_state dmc_channel
   dmc_channel_core dmc_clock_gate dmc_clock_mux dmc_clock_reset dmc_completion_port dmc_dfi_encoder dmc_dfs_ctrl
   dmc_dp_port dmc_oldest_select dmc_picker dmc_rank_tracker dmc_reg_bridge dmc_request_queue dmc_reset_sync
