@@ -368,3 +368,88 @@ bench.
 
 Not run: release 1.1 with ``--release``, which needs s7's record committed
 first, and a ``make signoff`` from a clean checkout of the final commit.
+
+Testbench build time (run x7)
+-----------------------------
+
+CI's clean-checkout measurement of the landing of run s7 took 1,930 s, and
+its slowest step was ``make eco-bench`` at 2,059 s. The bench build was most
+of it: the simulator compiled ``Vbench_dmc_sched_tb__0.cpp`` (10.6 MB, one
+function of 135,592 lines holding the main initial block with every test
+task written out in it) for about 26 minutes, and the bench, both coverage
+builds and both mutant builds each compile it. The test patch now runs each
+test in an initial block of its own, which the main block starts by an enum
+and waits for. The call stays inside an ``if``, because the simulator's split
+of long functions at their top statements declared a fork's join counter in
+one part and used it in the next (``'__Vfork_1__sync' was not declared in
+this scope``), which a first version with a bare call met. The largest
+function is now about 12,000 lines. ``signoff run --only bench`` on the
+patched copy with 4 threads took 5 minutes 11 seconds for the build and the
+twelve runs, all of which passed with the figures of run s7 (500, 491, 496
+CAS per 1,000 cycles and an activate latency of 4).
+
+Seeds of the directed cases (run x8)
+------------------------------------
+
+The directed cases had run at one seed. Swept alone at seeds 1 to 12 and in
+sequence at seeds 1 to 4 on the patched copy, below_range failed at 9 seeds,
+mrst_debt at seed 2, self_refresh_debt at seed 3 and
+self_refresh_beside_traffic at seed 12, and the sequence at seeds 2 to 4.
+None was an RTL fault (design review D14 and D15): three were faults of the
+cases, and the fourth was a rule of the interface manual that the
+specification's picker does not keep while the other rank has traffic. With
+the cases, the model and the manual corrected, all 96 runs of a case alone at
+seeds 1 to 12 passed, and so did the sequence at seeds 1 to 4. ``make eco-directed`` now runs
+each case alone at seeds 1 to 4 and the sequence at seeds 1 to 4 on release
+1.1, and each case at seed 1 on release 1.0, where all eight fail (24 s)::
+
+  release_1_0 self_refresh_beside_traffic seed 1 FAIL ERROR 9309.825 ns ch1 slot 8380
+      rank 1 SRE bank 0: SRE with a data burst still due
+  release_1_1 all seed 4 PASS
+
+Run s8r: the record from e17's layout
+-------------------------------------
+
+Sign-off's partial run on e17's layout gave a wire length of 1,000,213 um,
+3.0% over run s7's record of 970,894 um and outside the record's 2%, so
+``signoff run signoff/dmc_sched_eco.toml --only
+size,structure,slack,routing,power,constrained,exceptions --record`` wrote
+the figures of those checks again (SIGNOFF PARTIAL, 7 passed)::
+
+  N/A   record  10 figures were written to runs/signoff.csv, not compared
+  figures: synth_cells=93865 wire_length_um=1.0002e+06 power_mw=34.042
+           setup_slack_ns=0.020022 hold_slack_ns=0.010862 timed_endpoints=57927
+
+The bench figures and the areas stay as run s7 recorded them: the bench and
+its figures did not change, and the placement check, which the run left
+out, gives the cell area. That area, summed from e17's database with the
+method that gives 14,942 um2 for release 1.0, is 275 um2 larger, which puts
+it about 1.4% over s7's 14,913 um2.
+
+CI from a clean checkout (run x9)
+---------------------------------
+
+``.ci/run`` on a fresh clone of commit c971485, with an empty HOME, beside run
+s8r (14 threads), passed every step in 1,314 s (21.9 minutes)::
+
+  ci: eco-bench          passed        0      641     2289
+  ci: eco-mutants        passed        0     1172     4047
+  ci: eco-directed       passed        0       35       62
+  ci: place              passed      113      281      376
+  ci: equivalence-place  passed      394      658      940
+  ci: early              passed      394      920     2175
+  ci: wall time 1314 s, load average 8.63 15.10 16.72 at the end
+  19 passed, 0 failed, 0 skipped
+
+The bench step fell from 2,059 s to 641 s (run x7), and the critical path is
+now synthesis, floorplan and placement (394 s) and then ``signoff --early``
+(920 s), which ran beside the other steps and run s8r. Coverage of the
+patched copy was 99.44% of lines and 97.95% of branches. The mutants passed
+at 27 of 30 and 18 of 20 with the regional-gate checker and the directed
+sequence as extra benches. Mutant 9 (``refresh_critical`` stuck at 0 in
+``hold_for_refresh`` of a rank tracker) survived even so, since no case wrote
+an MRW to a rank whose refresh was critical. The case mrw_hold that followed
+(design review D16) fails on a copy of the RTL with that mutant and passes on
+release 1.1 alone at seeds 1 to 4 and in the sequence at seeds 1 to 4. CI was
+not measured again after it, and it adds one case of some 6 seconds to the
+directed step and to the extra bench's sequence.

@@ -9,9 +9,10 @@ command's slack with extracted parasitics, hold at the fast corner, the global
 router's edges short of tracks and the detailed router's violations. Area is
 standard cells without the eight macros, after synthesis or, for routed rows,
 as routed. ECO rows e1 to e5 and e9 give the stage's own estimate at global
-routing (e4's setup is sign-off's), and e3 stopped before routing. Rows e8
-and e10 give sign-off's slack from partial runs, and their hold is the worst
-of both modes at FF. e6 stopped in the router.
+routing (e4's setup is sign-off's), and e3 stopped before routing. Rows e8,
+e10 and e12 to e17 give sign-off's slack from partial runs, and their hold is
+the worst of both modes at FF. e6 stopped in the router. e16 only renamed
+e15's rewire cells and has no row.
 
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
 run                    stage reached   WNS (ps)    TNS (ps)    hold (ps)  overflow  DRC     area um2   record
@@ -68,4 +69,16 @@ e10, final patch       ECO, routed     +11.8       0           +6.8       0     
                                                                                                        release 1.0
 s7, release 1.1        ECO, GDS        +11.8       0           +6.8       0         0       14,913     Sign-off of release 1.0 and
                                                                                                        release 1.1
+e12, clock tracks      ECO, routed     +12.5       n/a         +7.1       0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e13, entry fix         ECO, routed     -3.5        -12.4       +5.2       0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e14, repair price      ECO, routed     -3.8        n/a         +3.9       0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e15, rewire            ECO, routed     +18.7       0           -16.2      0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+e17, clock wires kept  ECO, routed     +20.0       0           +10.9      0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
+s8r, record            ECO, GDS        +20.0       0           +10.9      0         0       n/a        ECO stage on the routed
+                                                                                                       release 1.0
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
