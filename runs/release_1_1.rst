@@ -453,3 +453,28 @@ an MRW to a rank whose refresh was critical. The case mrw_hold that followed
 release 1.1 alone at seeds 1 to 4 and in the sequence at seeds 1 to 4. CI was
 not measured again after it, and it adds one case of some 6 seconds to the
 directed step and to the extra bench's sequence.
+
+Run s9: release 1.1 with the release bars
+-----------------------------------------
+
+A ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+f0e067e rebuilt release 1.0 to GDS and had passed placement, size, design,
+structure, grid and macros of release 1.0's sign-off when it was stopped, so
+that the sign-off of release 1.1 could end within the session. Run s9 is
+``signoff run signoff/dmc_sched_eco.toml --release`` on the working build of
+e17's layout, after ``make eco-src`` had applied the committed patches again
+(58 minutes)::
+
+  PASS  frozen  7 of 7     PASS  slack  45 of 45    PASS  mutants  2 of 2
+  PASS  drc     3 of 3     PASS  lvs    7 of 7      PASS  gatesim 24 of 24
+  PASS  goals   8 of 8     PASS  record 19 of 19
+  figures: synth_cells=93865 cell_area_um2=15115 wire_length_um=1.0002e+06
+           power_mw=34.042 setup_slack_ns=0.020022 hold_slack_ns=0.010862
+  SIGNOFF PASS dmc_sched-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At the release bars the extra benches do not count: the design's own bench
+caught 26 of 30 and 16 of 20 mutants, with survivors 5, 9, 15, 26 and others
+listed in the run's notes, and coverage was 99.28% of lines and 97.49% of
+branches. Not run: the clean-checkout ``make signoff`` to its end, the own
+checks inside it (run on e17's database by hand, all passing) and the
+hand-off views of this layout.

@@ -81,4 +81,6 @@ e17, clock wires kept  ECO, routed     +20.0       0           +10.9      0     
                                                                                                        release 1.0
 s8r, record            ECO, GDS        +20.0       0           +10.9      0         0       n/a        ECO stage on the routed
                                                                                                        release 1.0
+s9, release 1.1        ECO, GDS        +20.0       0           +10.9      0         0       15,115     Sign-off of release 1.0 and
+                                                                                                       release 1.1
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
