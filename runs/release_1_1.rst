@@ -476,5 +476,7 @@ At the release bars the extra benches do not count: the design's own bench
 caught 26 of 30 and 16 of 20 mutants, with survivors 5, 9, 15, 26 and others
 listed in the run's notes, and coverage was 99.28% of lines and 97.49% of
 branches. Not run: the clean-checkout ``make signoff`` to its end, the own
-checks inside it (run on e17's database by hand, all passing) and the
-hand-off views of this layout.
+checks inside it, which were run on e17's database by hand and all passed.
+The hand-off views were written afterwards from s9's parasitics and read
+back (``views-check PASS``, slow model 0.32 ps and fast model 0.08 ps from
+the layout).
