@@ -7,9 +7,10 @@ synth = "build/eco/synth/dmc_sched.v"
 def = "build/flow/results/asap7/dmc_sched/eco/6_final.def"
 gds = "build/flow/results/asap7/dmc_sched/eco/6_final.gds"
 
-# Regional gate checker on the patched copy, and the directed refresh-debt cases, which the design's
-# twelve bench runs leave out. The files are taken by folder, so that bench files which a test patch
-# adds come along.
+# Regional gate checker on the patched copy, and the directed refresh-debt cases. The checker binds to
+# the design's clock gate cells, which the design's own bench may not reach into, and of the cases the
+# twelve bench runs take only mrw_hold (at the end of the refresh run). The files are taken by folder,
+# so that bench files which a test patch adds come along.
 [[extra_bench]]
 top = "dmc_sched_tb"
 files = ["build/eco/src/macros/*.v", "build/eco/src/model/*.sv", "build/eco/src/tb/*.sv"]
