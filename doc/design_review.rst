@@ -268,6 +268,20 @@ D16    No test issued an MRW while a refresh was critical, so a     minor      T
        3 of +case=all then met the interface manual's bound of                 the case (MRW while a refresh of the channel is critical)
        tras + twr + 32 slots for MRW-2, which the critical hold
        breaks
+D17    At the release bars sign-off counts only the design's        minor      test=refresh ends with the case mrw_hold (0.4 s more). The   test=refresh (run x10: mutant 9 caught by the
+       twelve bench runs, and run s9 left mutants 5, 9, 15 and 26              gate mutants change no port and stay survivors of the        design's bench); extra bench with the gate checker
+       of all modules and 92, 94, 98 and 101 of control logic.                 design's bench; the checker catches them in the extra        (mutants 15, 92, 101)
+       Mutant 9 is caught by the case mrw_hold, which ran outside              bench. Read, not proved: 94 loads request_epoch at every
+       the twelve runs. Mutants 15, 92 and 101 hold a regional                 edge instead of at a pop, and request_epoch reaches only
+       gate's enable at 1, which only the gate checker sees, and a             the payload register file's write data, written only in the
+       bench that binds into the design's clock-gate cells fails               edge after a pop, so no port can differ. 5 lets
+       sign-off's design check (the bench reaches inside the                   ingress_epoch follow one edge after the ingress block ends,
+       design)                                                                 and 98 keeps completions of an old fabric epoch, which the
+                                                                               channel core already withholds (cpl_push needs a fresh
+                                                                               payload epoch). 26 changes refresh_bank_next of an ordinary
+                                                                               refresh, and a REFpb names its pair by bank[2:0] on DFI.
+                                                                               Whether any input timing shows 5, 26 or 98 at a port was
+                                                                               not analysed
 =====  ===========================================================  =========  ===========================================================  ==================================================
 
 Findings on release 1.0

@@ -480,3 +480,34 @@ checks inside it, which were run on e17's database by hand and all passed.
 The hand-off views were written afterwards from s9's parasitics and read
 back (``views-check PASS``, slow model 0.32 ps and fast model 0.08 ps from
 the layout).
+
+Mutants of the design's own bench (run x10)
+-------------------------------------------
+
+At a release, sign-off counts only the design's twelve bench runs for the
+mutants, and run s9 left mutants 5, 9, 15 and 26 of all modules and 92, 94,
+98 and 101 of control logic alive (design review, D17). With the mutated
+bench of s9 each survivor was run by hand in test=refresh_debt (+case=all),
+which caught only 9, and in five runs with the regional gate checker bound in,
+which caught 15, 92 and 101. The checker cannot join the design's own bench:
+a first try put ``tb/dmc_gate_check.sv`` into the ECO's bench files, and
+sign-off's design check failed (``bench/inside: 1 places where the bench
+reaches inside the design ... bind ICGx1_ASAP7_75t_L``), so it stays an extra
+bench. The test patch now ends test=refresh with the case mrw_hold (0.4 s).
+
+Run x10 is ``signoff run --only lock,design,bench,coverage,mutants`` with a
+copy of ``signoff/dmc_sched_eco.toml`` without its extra bench (a release
+run refuses ``--only``), on the patched copy of commit 6223c39, with 6
+threads beside the release run s10 (SIGNOFF PARTIAL, 5 passed)::
+
+  PASS  bench     18 of 18 items passed, 328 s
+  PASS  coverage  3 of 3 items passed      lines 99.44%, branches 97.95%
+  PASS  mutants   2 of 2 items passed      27 of 30 (90.0%), 16 of 20 (80.0%)
+        survivors 5, 15, 26 (all) and 92, 94, 98, 101 (control)
+  figures: bench_cas_per_kcycle=500 bench_cas_both_ranks=491
+           bench_cas_pair_avoided=496 bench_idle_act_latency=4 rtl_simulation_s=28.9
+
+Mutant 9 is now caught by the design's bench. The gate mutants 15, 92 and
+101 change only a gate's enable, no port, and the extra bench catches them.
+Mutants 5, 26, 94 and 98 were read in the RTL and not proved: the design
+review gives what each changes, and 94 cannot reach a port.

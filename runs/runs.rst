@@ -84,3 +84,34 @@ s8r, record            ECO, GDS        +20.0       0           +10.9      0     
 s9, release 1.1        ECO, GDS        +20.0       0           +10.9      0         0       15,115     Sign-off of release 1.0 and
                                                                                                        release 1.1
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
+
+Bench, model and CI runs
+------------------------
+
+These runs judged the testbench, the reference model or CI rather than a
+layout. Their records are in the record of release 1.1, under the section
+named.
+
+======  ============================================  ====================================================  ==========================
+run     what ran                                      result                                                record section
+======  ============================================  ====================================================  ==========================
+x1      reset checks of release 1.1 on the patched    pass, and the spoiled case fails                      Sign-off of release 1.0
+        RTL and netlist, with the spoiled case on                                                           and release 1.1 (opening)
+        the patched tracker
+x2      bench of the patched copy with the first      fail in test=dfs (model) and test=refresh (a finding  the same
+        directed tests                                on the design)
+x3      bench and coverage of the same                coverage could not run beside a failing run           the same
+x4      model at the specification's count, each      two cases fail on faults of the RTL patch             Directed tests of the
+        directed case alone on both releases                                                                refresh debt
+x5      mended RTL patch, each case on both releases  every case fails on 1.0 and passes on 1.1             Run x5
+x6      make eco-bench: bench, coverage and mutants   pass; mutants 86.7% and 80.0% by the design's bench,  Run s7
+        of the patched copy                           survivor 9
+x7      bench build and twelve runs with each test    5 min 11 s, against about 26 min of compile           Testbench build time
+        in its own initial block
+x8      directed cases alone at seeds 1 to 12,        case and manual faults found (D14, D15), then all     Seeds of the directed
+        sequence at seeds 1 to 4                      pass                                                  cases
+x9      CI from a clean clone of c971485              19 of 19 steps passed in 1,314 s                      CI from a clean checkout
+x10     lock, design, bench, coverage and mutants of  pass; mutants 90.0% of all and 80.0% of control,      Mutants of the design's
+        the patched copy without the extra bench, as  survivor 9 caught                                     own bench
+        release runs count them
+======  ============================================  ====================================================  ==========================
