@@ -511,3 +511,62 @@ Mutant 9 is now caught by the design's bench. The gate mutants 15, 92 and
 101 change only a gate's enable, no port, and the extra bench catches them.
 Mutants 5, 26, 94 and 98 were read in the RTL and not proved: the design
 review gives what each changes, and 94 cannot reach a port.
+
+Run s10: ``make signoff`` from a clean checkout
+-----------------------------------------------
+
+A first try this session cloned commit 485e14f into a folder with no lock
+beside it, so its release 1.0 sign-off printed ``N/A lock ... nothing was
+compared``. It was stopped after twenty checks of release 1.0 had passed,
+since the test change of run x10 followed. Run s10 is ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit 6223c39 with the
+locked limits beside it, an empty ``build`` and 14 sign-off threads (8 for
+the flow), beside run x10 for its first 16 minutes. It took 2 hours 34
+minutes: synthesis to GDS of release 1.0, its sign-off (73 minutes), its own
+checks, the ECO stage, the sign-off of release 1.1 (67 minutes), its own
+checks and the hand-off views. Both layouts' DEF and netlist are the same
+files as those of runs s5 and e17. The sign-off of release 1.0::
+
+  PASS  lock  2 of 2      PASS  slack  45 of 45    PASS  drc      3 of 3
+  PASS  lvs   7 of 7      PASS  gatesim 24 of 24   PASS  mutants  2 of 2
+  PASS  record 19 of 19   PASS  goals  3 of 3
+  figures: synth_cells=94347 cell_area_um2=14840 wire_length_um=9.0382e+05
+           power_mw=33.241 setup_slack_ns=0.073676 hold_slack_ns=0.012271
+  SIGNOFF PASS dmc_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and of release 1.1, with the release bars::
+
+  PASS  lock  1 of 1      PASS  frozen  7 of 7     PASS  slack  45 of 45
+  PASS  drc   3 of 3      PASS  lvs   7 of 7       PASS  gatesim 24 of 24
+  PASS  mutants 2 of 2    PASS  goals  8 of 8      PASS  record 19 of 19
+  figures: synth_cells=93865 cell_area_um2=15115 wire_length_um=1.0002e+06
+           power_mw=34.042 setup_slack_ns=0.020022 hold_slack_ns=0.010862
+  SIGNOFF PASS dmc_sched-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The design's own bench caught 27 of 30 and 16 of 20 mutants in both
+releases, with the survivors of run x10 in release 1.1. Coverage was 99.43%
+of lines and 97.91% of branches in release 1.0 and 99.44% and 97.95% in
+release 1.1. The IR drop was 2.69% and 2.71% of VDD. The own checks passed
+on both layouts::
+
+  release 1.0  clock_report PASS: 12 groups within 350.0 ps insertion and 80.0 ps skew
+               (all mclk flops 316.7 to 342.4 ps, skew 25.7 ps)
+               gating_share PASS: 12464 of 13869 mclk flops behind a regional gate, 89.9%
+               vt_share PASS: SLVT 3.0% of 111806 cells
+               utilization PASS: 58.8% of the core at stage routed
+               SCAN FLUSH PASS: 32 chains, 14161 flops, 2545 shifts
+               XCHECK PASS on the RTL (three starts, two periods) and the netlist,
+               and the spoiled case fails
+  release 1.1  eco netlist check PASS: 15334 register, macro and output pins compared, 0 differ
+               clock_report PASS (all mclk flops 317.2 to 345.1 ps, skew 27.9 ps)
+               gating_share PASS: 12464 of 13885 mclk flops behind a regional gate, 89.8%
+               vt_share PASS: SLVT 4.6% of 114627 cells
+               utilization PASS: 59.9% of the core at stage routed
+               SCAN FLUSH PASS: 32 chains, 14177 flops, 2575 shifts
+               XCHECK PASS on the patched RTL and netlist, and the spoiled case fails
+               views-check PASS: abstract, dmc_sched_func_slow.lib (0.32 ps from the
+               layout), dmc_sched_func_fast.lib (0.08 ps), SPEF and SDC
+
+The make target ended without an error. The TT and FF parasitics of the
+views are the SS file again, as the integration notes state (Hand-off
+views).

@@ -83,6 +83,8 @@ s8r, record            ECO, GDS        +20.0       0           +10.9      0     
                                                                                                        release 1.0
 s9, release 1.1        ECO, GDS        +20.0       0           +10.9      0         0       15,115     Sign-off of release 1.0 and
                                                                                                        release 1.1
+s10, clean checkout    ECO, GDS        +20.0       0           +10.9      0         0       15,115     Sign-off of release 1.0 and
+                                                                                                       release 1.1
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
 
 Bench, model and CI runs
