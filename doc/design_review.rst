@@ -295,7 +295,8 @@ id     failing case                                                 severity   f
 F1     The regional-gate checker, which catches the three clock-    serious    It is an extra bench of both sign-off configurations again.  sign-off mutants of release 1.0 and 1.1; CI run x9
        gate mutants that survive otherwise, was left out of the                CI finds its time by running steps side by side and by a
        bench to save a minute of CI                                            testbench that builds in under 5 minutes instead of 26, and
-                                                                               took 21.9 minutes from a clean checkout beside another run
+                                                                               took 21.9 minutes from a clean checkout beside another run,
+                                                                               and 14.7 minutes alone (run x11)
 F2     The starvation run swept slots 0 to 15 of the 25 queue       minor      The sweeps cover every slot                                  test=starvation
        entries, so a fault in the upper ten slots went unseen
 F4     The clock trunk script named the seven regional gates by     minor      The script finds the gates as the cells of the gate          make check-floorplan, and its case with a gate

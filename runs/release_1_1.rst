@@ -570,3 +570,25 @@ on both layouts::
 The make target ended without an error. The TT and FF parasitics of the
 views are the SS file again, as the integration notes state (Hand-off
 views).
+
+CI alone from a clean checkout (run x11)
+----------------------------------------
+
+``.ci/run`` on a fresh clone of commit 50d419e, with an empty HOME and no
+other run on the machine, passed every step in 883 s (14 minutes 43
+seconds)::
+
+  ci: step               result    start  seconds      cpu
+  ci: eco-bench          passed        0      389     2033
+  ci: eco-mutants        passed        0      681     3560
+  ci: eco-directed       passed        0       29       71
+  ci: place              passed       67      185      360
+  ci: equivalence-place  passed      253      437      855
+  ci: early              passed      253      630     1706
+  ci: cts                passed      253      190      351
+  ci: wall time 883 s, load average 1.55 7.83 9.13 at the end
+  19 passed, 0 failed, 0 skipped
+
+The mutants of the patched copy (681 s) and ``signoff --early`` on the
+placed DEF (630 s, from second 253) end last, side by side. The aim of 20
+minutes holds with about 5 minutes to spare on this machine.

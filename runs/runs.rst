@@ -116,4 +116,6 @@ x9      CI from a clean clone of c971485              19 of 19 steps passed in 1
 x10     lock, design, bench, coverage and mutants of  pass; mutants 90.0% of all and 80.0% of control,      Mutants of the design's
         the patched copy without the extra bench, as  survivor 9 caught                                     own bench
         release runs count them
+x11     CI from a clean clone of 50d419e, alone       19 of 19 steps passed in 883 s                        CI alone from a clean
+                                                                                                            checkout
 ======  ============================================  ====================================================  ==========================
