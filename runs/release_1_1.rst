@@ -515,7 +515,7 @@ review gives what each changes, and 94 cannot reach a port.
 Run s10: ``make signoff`` from a clean checkout
 -----------------------------------------------
 
-A first try this session cloned commit 485e14f into a folder with no lock
+A first try in this work cloned commit 485e14f into a folder with no lock
 beside it, so its release 1.0 sign-off printed ``N/A lock ... nothing was
 compared``. It was stopped after twenty checks of release 1.0 had passed,
 since the test change of run x10 followed. Run s10 is ``make signoff
