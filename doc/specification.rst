@@ -190,9 +190,14 @@ Every command reaches DFI one edge after its pick, and every timer counts DFI
 slots. A CAS is encoded from entry flops. Its ID is read from the queue SRAM at
 the edge after the pick, the entry's slot is freed at that read, and the ID
 reaches the completion FIFO and the descriptor port two edges after the CAS
-slot. A request to an idle bank of a synced rank whose ACT-1 is held by
-nothing but the pipeline has its ACT-1 on DFI 4 cycles after edge 0, two
-cycles inside the requirement of 6.
+slot.
+
+A request to an idle bank of a synced rank has its ACT-1 on DFI at edge 4
+when the picker takes it at edge 3, and at edge 6 at the latest whatever
+other command the channel picks meanwhile (Picker, Activate deadline). A bank
+is idle when it is precharged and no entry of either queue waits for it, and
+a rank is synced when it is out of power-down, self-refresh and clock stop.
+Only the holds listed in Activate deadline delay it further.
 
 **Pop rule.** The request type is known only after the SRAM read, so a pop is
 made only when each queue has more free entries than there are requests
@@ -253,6 +258,67 @@ An urgent refresh command of the channel that is ready counts as a hold by
 refresh for the activate latency of the Channel pipeline section. Each one
 ahead of an ACT-1 delays it by up to two slots, since a ready CAS may take the
 slot before it.
+
+Activate deadline
+-----------------
+
+An entry whose request found its bank idle is fresh until its bank opens. A
+fresh entry is an ACT-1 candidate outside the drain rules, so that a read
+takes its ACT-1 during a write drain and a write outside one. Its CAS still
+follows the drain rules.
+
+The channel follows each fresh entry through the three cycles after edge 2,
+in which the picks of edges 3, 4 and 5 are made. In each of them in which the
+entry's bank and rank are ready for its ACT-1 and no refresh of the channel
+is critical:
+
+=========  ===========================================================================
+pick       held so that the entry's ACT-1 takes the slot
+=========  ===========================================================================
+edge 3     rank commands of either rank and urgent refresh
+edge 4     the same, and a CAS that would go ahead of the ACT-2 of another entry's
+           ACT-1 picked at edge 3, which would otherwise fall on edge 5
+edge 5     rank commands, urgent refresh and CAS, since this is the last pick that puts
+           the ACT-1 on DFI by edge 6
+=========  ===========================================================================
+
+A CAS is otherwise never held, so the ACT-1 waits at most one slot for it:
+no entry is a CAS candidate in the slot after a CAS. The holds are decided
+from registered state alone (the entry's rank and bank, their readiness
+registered beside the queue flags, and the registered pick), and reach the
+class decision only through the registered valid and enable inputs of rank
+commands, urgent refresh and CAS, so the picker loop gains no logic. In the
+layout of release 1.1 the worst picker loop paths had 42 ps of setup slack at
+the slow corner and the worst queue flag paths 20 to 32 ps, so the change
+adds nothing to the first and one term to the ACT-1 flag of each entry.
+
+These may still put the ACT-1 on DFI after edge 6:
+
+=========================================  ===================================================
+hold                                       bound
+=========================================  ===================================================
+``trp`` of the bank, ``trfcpb`` of a       the DRAM's rule; once it ends after edge 5 the
+REFpb of its pair, ``trrd``, ``tfaw``,     entry is an ordinary ACT-1 candidate (class 5)
+``txp``, ``txsr`` of its rank
+urgent refresh of the entry's own pair     the pair's PRE and REFpb, then ``trfcpb``
+(no ACT-1 to the due pair)
+critical refresh of the channel            the REFpb's wait, bounded by B (Refresh debt)
+ACT-1 of another entry picked first        two slots for each, three when a CAS takes the
+(two fresh entries, or an older entry      slot ahead of its ACT-2
+ready in the same cycle)
+second half of a command picked before     one slot, within the deadline
+edge 3 (ACT-2, MRW-2)
+frequency change                           no ACT-1 from the start of the change; the rank
+                                           enters self-refresh and is no longer synced
+=========================================  ===================================================
+
+The holds of edges 4 and 5 cost the CAS stream a slot, and arise only when
+the slots before them went to a CAS, to the second half of an earlier command
+or to another ACT-1.
+
+Releases 1.0 and 1.1 have neither the fresh entries nor the holds, so a rank
+command picked between two CAS commands can put the ACT-1 on DFI at edge 7
+(design review, D3). Release 1.2 adds them as a functional ECO.
 
 Within a class, urgent entries go before others and then the oldest ready entry
 wins. An entry is urgent when its QoS is at or above POLICY0.urgent_qos, or

@@ -1,0 +1,336 @@
+diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
+--- a/rtl/dmc_activate_deadline.sv
++++ b/rtl/dmc_activate_deadline.sv
+@@ -0,0 +1,104 @@
++module dmc_activate_deadline (
++  input  logic                              clk,
++  input  logic                              rst,
++  input  logic                              request_valid,
++  input  logic                              request_idle,
++  input  logic                              request_rank,
++  input  logic [dmc_pkg::BANK_BITS-1:0]     request_bank,
++  input  logic                              request_write,
++  input  logic [2*dmc_pkg::BANKS-1:0]       act_bank_ok,
++  input  logic [1:0]                        act_rank_ok,
++  input  logic [1:0]                        refresh_block,
++  input  logic [2:0]                        refresh_pair [2],
++  input  dmc_pkg::pick_t                    pick,
++  input  logic                              refresh_critical,
++  input  logic                              drain,
++  output logic                              activate_first,
++  output logic                              cas_hold,
++  output logic                              write_first
++);
++
++  import dmc_pkg::*;
++
++  typedef struct packed {
++    logic                 valid;
++    logic                 rank;
++    logic [BANK_BITS-1:0] bank;
++    logic                 write;
++  } tracked_t;
++
++  // an entry written to an idle bank, in the three cycles after its write
++  tracked_t first;
++  tracked_t second;
++  tracked_t last;
++  logic     first_ready;
++  logic     second_ready;
++  logic     last_ready;
++
++  // readiness for the next pick, as the queues flag a fresh entry
++  function automatic logic act_ok(input logic rank, input logic [BANK_BITS-1:0] bank,
++                                  input logic [2*BANKS-1:0] bank_ok, input logic [1:0] rank_ok,
++                                  input logic [1:0] block, input logic [2:0] pair [2]);
++    act_ok = bank_ok[{rank, bank}] & rank_ok[rank] & ~(block[rank] & (pair[rank] == bank[2:0]));
++  endfunction
++
++  function automatic logic activated(input tracked_t entry, input pick_t now);
++    activated = now.valid & now.is_act1 & (now.rank == entry.rank) & (now.bank == entry.bank);
++  endfunction
++
++  // a pick that keeps the entry's ACT-1 out of the next slot
++  function automatic logic disqualified(input tracked_t entry, input pick_t now);
++    disqualified = now.valid & (now.rank == entry.rank)
++                 & (now.is_rank_command | now.is_refresh | (now.is_pre & (now.bank == entry.bank)));
++  endfunction
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      first <= '0;
++      second <= '0;
++      last <= '0;
++      first_ready <= 1'b0;
++      second_ready <= 1'b0;
++      last_ready <= 1'b0;
++    end else begin
++      first.valid <= request_valid & request_idle;
++      first.rank <= request_rank;
++      first.bank <= request_bank;
++      first.write <= request_write;
++      first_ready <= act_ok(request_rank, request_bank, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++      second <= first;
++      second_ready <= act_ok(first.rank, first.bank, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++      last <= second;
++      last.valid <= second.valid & ~activated(second, pick);
++      last_ready <= act_ok(second.rank, second.bank, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++    end
++  end
++
++  // A ready fresh ACT-1 goes ahead of rank commands and urgent refresh. A CAS still goes first,
++  // except at the pick that puts the ACT-1 on DFI at edge 6, and in the cycle before, when a CAS
++  // would otherwise delay another entry's ACT-2 into that slot.
++  logic first_due;
++  logic second_due;
++  logic last_due;
++
++  assign first_due = first.valid & first_ready & ~disqualified(first, pick);
++  assign second_due = second.valid & second_ready & ~activated(second, pick) & ~disqualified(second, pick);
++  assign last_due = last.valid & last_ready & ~activated(last, pick) & ~disqualified(last, pick);
++
++  assign activate_first = (first_due | second_due | last_due) & ~pick.is_act1 & ~refresh_critical;
++  assign cas_hold = ((second_due & pick.is_act1) | (last_due & ~pick.is_act1)) & ~refresh_critical;
++
++  // the queue of the oldest tracked entry gives the ACT-1
++  always_comb begin
++    if (!activate_first) begin
++      write_first = drain;
++    end else if (last_due) begin
++      write_first = last.write;
++    end else if (second_due) begin
++      write_first = second.write;
++    end else begin
++      write_first = first.write;
++    end
++  end
++
++endmodule
+diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
+--- a/rtl/dmc_channel_core.sv
++++ b/rtl/dmc_channel_core.sv
+@@ -231,6 +231,7 @@
+   logic [BANKS-1:0]    bank_open_next [2];
+   logic [ROW_BITS-1:0] bank_row [2][BANKS];
+   logic                request_open;
++  logic                request_idle;
+   logic                request_hit;
+   logic                request_activated;
+   logic                request_urgent;
+@@ -253,7 +254,14 @@
+                                                          : (request_bank_row == request.row));
+   assign request_urgent = (request.qos >= pol_urgent_qos);
+ 
++  // idle: precharged, and no entry of either queue waits for the bank
++  assign request_idle = ~request_open & ~|(request_slot & (read_has_miss | write_has_miss));
++
+   // queues
++  logic [SLOTS-1:0]       read_has_hit;
++  logic [SLOTS-1:0]       read_has_miss;
++  logic [SLOTS-1:0]       write_has_hit;
++  logic [SLOTS-1:0]       write_has_miss;
+   logic                   read_match_valid;
+   logic [4:0]             read_match_index;
+   logic                   write_match_valid;
+@@ -294,10 +302,6 @@
+   logic [BANK_BITS-1:0]   write_late_bank [QUEUE_DEPTH];
+   logic [ROW_BITS-1:0]    write_row [QUEUE_DEPTH];
+   logic [COL_BITS-1:0]    write_col [QUEUE_DEPTH];
+-  logic [SLOTS-1:0]       read_has_hit;
+-  logic [SLOTS-1:0]       read_has_miss;
+-  logic [SLOTS-1:0]       write_has_hit;
+-  logic [SLOTS-1:0]       write_has_miss;
+   logic [1:0]             read_rank_work;
+   logic [1:0]             write_rank_work;
+   logic [1:0]             read_rank_ready_work;
+@@ -328,6 +332,7 @@
+     .mark_stale        (mark_stale),
+     .request_hit       (request_hit),
+     .request_open      (request_open),
++    .request_idle      (request_idle),
+     .request_urgent    (request_urgent),
+     .other_match_valid (write_match_valid),
+     .other_match_index (write_match_index),
+@@ -342,6 +347,7 @@
+     .cas_group_ok      (read_group_ok),
+     .act_bank_ok       (act_bank_ok),
+     .act_rank_ok       (act_rank_ok),
++    .fresh_rank_ok     (act_rank_ok),
+     .pre_bank_ok       (pre_bank_ok),
+     .pre_rank_ok       (pre_rank_ok),
+     .refresh_block     (refresh_block),
+@@ -386,6 +392,7 @@
+     .mark_stale        (mark_stale),
+     .request_hit       (request_hit),
+     .request_open      (request_open),
++    .request_idle      (request_idle),
+     .request_urgent    (request_urgent),
+     .other_match_valid (read_match_valid),
+     .other_match_index (read_match_index),
+@@ -400,6 +407,7 @@
+     .cas_group_ok      (write_group_ok),
+     .act_bank_ok       (act_bank_ok),
+     .act_rank_ok       (write_act_rank_ok),
++    .fresh_rank_ok     (act_rank_ok),
+     .pre_bank_ok       (pre_bank_ok),
+     .pre_rank_ok       (write_pre_rank_ok),
+     .refresh_block     (refresh_block),
+@@ -774,6 +782,38 @@
+     end
+   end
+ 
++  // fresh activates: the class decision sees them only through registered valid and enable inputs
++  logic       activate_first;
++  logic       cas_hold;
++  logic       picker_write_first;
++  logic [1:0] picker_urgent_valid;
++  logic [1:0] picker_command_valid;
++  logic       picker_cas_enable;
++
++  dmc_activate_deadline u_deadline (
++    .clk              (clk),
++    .rst              (rst),
++    .request_valid    (request_valid),
++    .request_idle     (request_idle),
++    .request_rank     (request.rank),
++    .request_bank     (request.bank),
++    .request_write    (request.write),
++    .act_bank_ok      (act_bank_ok),
++    .act_rank_ok      (act_rank_ok),
++    .refresh_block    (refresh_block),
++    .refresh_pair     (refresh_pair),
++    .pick             (pick),
++    .refresh_critical (|refresh_critical),
++    .drain            (drain),
++    .activate_first   (activate_first),
++    .cas_hold         (cas_hold),
++    .write_first      (picker_write_first)
++  );
++
++  assign picker_urgent_valid = urgent_valid & ~{2{activate_first}};
++  assign picker_command_valid = command_valid & ~{2{activate_first}};
++  assign picker_cas_enable = cas_enable & ~cas_hold;
++
+   // picker
+   dmc_picker #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_picker (
+     .clk            (clk),
+@@ -799,16 +839,16 @@
+     .write_late_bank (write_late_bank),
+     .write_row      (write_row),
+     .write_col      (write_col),
+-    .urgent_valid   (urgent_valid),
++    .urgent_valid   (picker_urgent_valid),
+     .urgent_command (urgent_command),
+     .urgent_bank    (urgent_bank),
+-    .command_valid  (command_valid),
++    .command_valid  (picker_command_valid),
+     .command        (command),
+     .refresh_valid   (refresh_valid),
+     .refresh_command (refresh_command),
+     .refresh_bank    (refresh_bank),
+-    .cas_enable     (cas_enable),
+-    .write_first    (drain),
++    .cas_enable     (picker_cas_enable),
++    .write_first    (picker_write_first),
+     .pick           (pick),
+     .pick_next      (pick_next),
+     .pick_read_cas  (pick_read_cas),
+diff -ruN a/rtl/dmc_request_queue.sv b/rtl/dmc_request_queue.sv
+--- a/rtl/dmc_request_queue.sv
++++ b/rtl/dmc_request_queue.sv
+@@ -15,6 +15,7 @@
+   input  logic                              mark_stale,
+   input  logic                              request_hit,
+   input  logic                              request_open,
++  input  logic                              request_idle,
+   input  logic                              request_urgent,
+   input  logic                              other_match_valid,
+   input  logic [4:0]                        other_match_index,
+@@ -31,6 +32,7 @@
+   input  logic [2*dmc_pkg::BANK_GROUPS-1:0] cas_group_ok,
+   input  logic [2*dmc_pkg::BANKS-1:0]       act_bank_ok,
+   input  logic [1:0]                        act_rank_ok,
++  input  logic [1:0]                        fresh_rank_ok,
+   input  logic [2*dmc_pkg::BANKS-1:0]       pre_bank_ok,
+   input  logic [1:0]                        pre_rank_ok,
+   input  logic [1:0]                        refresh_block,
+@@ -73,6 +75,7 @@
+   logic [4:0]             dependency [QUEUE_DEPTH];
+   logic [QUEUE_DEPTH-1:0] marked;
+   logic [QUEUE_DEPTH-1:0] stale;
++  logic [QUEUE_DEPTH-1:0] fresh;
+   logic [QUEUE_DEPTH-1:0] younger [QUEUE_DEPTH];
+ 
+   function automatic logic [4:0] encode(input logic [QUEUE_DEPTH-1:0] onehot);
+@@ -135,13 +138,16 @@
+   logic [QUEUE_DEPTH-1:0] dependent_next;
+   logic [QUEUE_DEPTH-1:0] marked_next;
+   logic [QUEUE_DEPTH-1:0] stale_next;
++  logic [QUEUE_DEPTH-1:0] fresh_next;
+   logic [QUEUE_DEPTH-1:0] eligible_next;
+   logic [QUEUE_DEPTH-1:0] cas_ready;
+   logic [QUEUE_DEPTH-1:0] act_ready;
++  logic [QUEUE_DEPTH-1:0] fresh_ready;
+   logic [QUEUE_DEPTH-1:0] pre_ready;
+   logic                   request_blocked;
+   logic                   request_cas_ready;
+   logic                   request_act_ready;
++  logic                   request_fresh_ready;
+   logic                   request_pre_ready;
+   logic                   mark_held;
+ 
+@@ -174,6 +180,9 @@
+         hit_next[i] = request_hit;
+       end
+ 
++      // an entry that found its bank idle stays fresh until the bank opens
++      fresh_next[i] = allocate[i] ? request_idle : fresh[i] & ~open_next[i];
++
+       if (allocate[i]) begin
+         urgent_next[i] = request_urgent;
+         dependent_next[i] = other_match_valid;
+@@ -205,6 +214,7 @@
+   assign request_cas_ready = |(request_slot & cas_bank_ok) & cas_group_ok[{request.rank, request.bank[3:2]}]
+                            & ~request_blocked;
+   assign request_act_ready = |(request_slot & act_bank_ok) & act_rank_ok[request.rank] & ~request_blocked;
++  assign request_fresh_ready = |(request_slot & act_bank_ok) & fresh_rank_ok[request.rank] & ~request_blocked;
+   assign request_pre_ready = |(request_slot & pre_bank_ok) & pre_rank_ok[request.rank];
+ 
+   always_comb begin
+@@ -214,11 +224,13 @@
+       if (allocate[i]) begin
+         cas_ready[i] = request_cas_ready;
+         act_ready[i] = request_act_ready;
++        fresh_ready[i] = request_fresh_ready;
+         pre_ready[i] = request_pre_ready;
+       end else begin
+         cas_ready[i] = cas_bank_ok[{entry_rank[i], entry_bank[i]}] & cas_group_ok[{entry_rank[i], entry_bank[i][3:2]}]
+                      & ~blocked;
+         act_ready[i] = act_bank_ok[{entry_rank[i], entry_bank[i]}] & act_rank_ok[entry_rank[i]] & ~blocked;
++        fresh_ready[i] = act_bank_ok[{entry_rank[i], entry_bank[i]}] & fresh_rank_ok[entry_rank[i]] & ~blocked;
+         pre_ready[i] = pre_bank_ok[{entry_rank[i], entry_bank[i]}] & pre_rank_ok[entry_rank[i]];
+       end
+     end
+@@ -234,6 +246,7 @@
+         dependent[i] <= 1'b0;
+         marked[i] <= 1'b0;
+         stale[i] <= 1'b0;
++        fresh[i] <= 1'b0;
+         cas_flag[i] <= 1'b0;
+         act_flag[i] <= 1'b0;
+         pre_flag[i] <= 1'b0;
+@@ -245,9 +258,12 @@
+         dependent[i] <= dependent_next[i];
+         marked[i] <= marked_next[i];
+         stale[i] <= stale_next[i];
++        fresh[i] <= fresh_next[i];
+         cas_flag[i] <= valid_next[i] & hit_next[i] & ~dependent_next[i] & eligible_next[i] & cas_ready[i];
+-        // the write queue takes its drain term in the rank flags, ahead of their fan-out
+-        act_flag[i] <= valid_next[i] & ~open_next[i] & (WRITE_QUEUE | eligible_next[i]) & act_ready[i];
++        // the write queue takes its drain term in the rank flags, ahead of their fan-out, and a
++        // fresh entry takes its ACT-1 outside the drain rules of either queue
++        act_flag[i] <= valid_next[i] & ~open_next[i]
++                     & (((WRITE_QUEUE | eligible_next[i]) & act_ready[i]) | (fresh_next[i] & fresh_ready[i]));
+         pre_flag[i] <= valid_next[i] & open_next[i] & ~hit_next[i] & (WRITE_QUEUE | eligible_next[i]) & pre_ready[i];
+       end
+       if (allocate[i]) begin
