@@ -232,7 +232,7 @@ The picker issues one command per cycle, chosen by class in this order:
 priority  class
 ========  ========================================================================
 1         ACT-2, in the slot after its ACT-1, or one slot later when a ready CAS takes that slot
-2         rank tracker: CAS-WS, PDE, PDX, SRE, SRX, PREab for a frequency change, MRW
+2         rank tracker: CAS-WS, WCK stop, PDE, PDX, SRE, SRX, PREab for a frequency change, MRW
 3         CAS (RD16, WR16)
 4         urgent refresh: REFpb, or PRE of an open bank of the pair that is due
 5         ACT-1
@@ -246,6 +246,7 @@ slot, because ``tccd_s`` is at least 2 and no entry is a CAS candidate while a
 CAS is in the pick register, and no CAS or ACT-1 goes to the due pair. An
 urgent PRE or REFpb that stays ready is therefore picked within three slots
 (CAS, the ACT-2 of an ACT-1 picked just before, CAS), plus one slot for each
+slot that an idle-bank ACT-1 holds it (Activate deadline) and for each
 rank command picked meanwhile. Rank commands of one rank are spaced by their
 own timers (``txp``, ``tcspd``, the MRW pair, one CAS-WS for each rank switch).
 With urgent refresh above CAS, each urgent PRE and REFpb cost the CAS stream a
@@ -254,67 +255,84 @@ slot, and the workload lost 2% of its rate.
 A critical refresh (section Refresh) holds every CAS and MRW of the channel
 and the rank commands of the other rank, so that class 4 takes the slot.
 
-An urgent refresh command of the channel that is ready counts as a hold by
-refresh for the activate latency of the Channel pipeline section. Each one
-ahead of an ACT-1 delays it by up to two slots, since a ready CAS may take the
-slot before it.
-
 Activate deadline
 -----------------
 
 An entry whose request found its bank idle is fresh until its bank opens. A
 fresh entry is an ACT-1 candidate outside the drain rules, so that a read
 takes its ACT-1 during a write drain and a write outside one. Its CAS still
-follows the drain rules.
+follows the drain rules. A later request to the same bank is not an ACT-1
+candidate until the bank has opened, so that an urgent request cannot open
+the bank on its own row first.
 
-The channel follows each fresh entry through the three cycles after edge 2,
-in which the picks of edges 3, 4 and 5 are made. In each of them in which the
-entry's bank and rank are ready for its ACT-1 and no refresh of the channel
-is critical:
+While a request to an idle bank is in the request register (the pick of
+edge 2), no rank command or refresh of its rank is picked, since a REFpb or
+an MRW picked there would hold the ACT-1 through ``trrd`` or the MRW pair. The channel then
+follows the entry through the three cycles after edge 2, in which the picks
+of edges 3, 4 and 5 are made. In each of them in which the entry is an ACT-1
+candidate for that pick (its bank precharged with ``trp`` and ``trfcpb``
+met, its rank within ``trrd`` and ``tfaw``, its pair not due for an urgent
+REFpb, no frequency change under way, and no command in the pick register
+that keeps an ACT-1 of its rank or bank out of the next slot) and no refresh
+of the channel is critical:
 
 =========  ===========================================================================
 pick       held so that the entry's ACT-1 takes the slot
 =========  ===========================================================================
-edge 3     rank commands of either rank and urgent refresh
+edge 3     rank commands of either rank (class 2, WCK stop included) and urgent refresh
 edge 4     the same, and a CAS that would go ahead of the ACT-2 of another entry's
            ACT-1 picked at edge 3, which would otherwise fall on edge 5
 edge 5     rank commands, urgent refresh and CAS, since this is the last pick that puts
            the ACT-1 on DFI by edge 6
+later      rank commands and urgent refresh, for one entry that a rule of the DRAM or
+           a critical refresh kept past edge 5, until its ACT-1 is picked
 =========  ===========================================================================
 
 A CAS is otherwise never held, so the ACT-1 waits at most one slot for it:
-no entry is a CAS candidate in the slot after a CAS. The holds are decided
-from registered state alone (the entry's rank and bank, their readiness
-registered beside the queue flags, and the registered pick), and reach the
-class decision only through the registered valid and enable inputs of rank
-commands, urgent refresh and CAS, so the picker loop gains no logic. In the
-layout of release 1.1 the worst picker loop paths had 42 ps of setup slack at
-the slow corner and the worst queue flag paths 20 to 32 ps, so the change
-adds nothing to the first and one term to the ACT-1 flag of each entry.
+no entry is a CAS candidate in the slot after a CAS. The holds need the
+entry's rank and bank, their readiness registered beside the queue flags, and
+a compare of the entry's rank and bank with the pick register, which tells
+the entry's own ACT-1 from another's. They reach the class decision only
+through the valid and enable inputs of rank commands, urgent refresh and CAS,
+which the picker already takes from registers, so the loop gains a compare
+and two gates on inputs that are needed only after the oldest-entry selects.
+In the layout of release 1.1 the worst picker loop paths had 42 ps of setup
+slack at the slow corner and the worst queue flag paths 20 to 32 ps, and the
+change adds one term to the ACT-1 flag of each entry.
 
 These may still put the ACT-1 on DFI after edge 6:
 
-=========================================  ===================================================
-hold                                       bound
-=========================================  ===================================================
-``trp`` of the bank, ``trfcpb`` of a       the DRAM's rule; once it ends after edge 5 the
-REFpb of its pair, ``trrd``, ``tfaw``,     entry is an ordinary ACT-1 candidate (class 5)
-``txp``, ``txsr`` of its rank
-urgent refresh of the entry's own pair     the pair's PRE and REFpb, then ``trfcpb``
+==========================================  ===================================================
+hold                                        ACT-1 picked at the latest
+==========================================  ===================================================
+``trp`` of the bank, ``trfcpb`` of a REFpb  at the first pick that the rule allows, or the
+of its pair, ``trrd``, ``tfaw``, ``txp``,   pick after, when that slot goes to a CAS or the
+``txsr`` of its rank                        second half of an earlier command
+critical refresh of the channel             as above, once the REFpb brings the debt below 7
+                                            (at most B slots, Refresh debt)
+ACT-1 of another entry picked first         two slots later for each such ACT-1, three when a
+(two or more idle-bank requests within      CAS takes the slot ahead of its ACT-2
+three cycles, or an older entry ready in
+the same cycle)
+REFpb picked at edge 1, before the          as for ``trrd``
+request is decoded
+urgent refresh of the entry's own pair      after the pair's PRE and REFpb and ``trfcpb``
 (no ACT-1 to the due pair)
-critical refresh of the channel            the REFpb's wait, bounded by B (Refresh debt)
-ACT-1 of another entry picked first        two slots for each, three when a CAS takes the
-(two fresh entries, or an older entry      slot ahead of its ACT-2
-ready in the same cycle)
-second half of a command picked before     one slot, within the deadline
-edge 3 (ACT-2, MRW-2)
-frequency change                           no ACT-1 from the start of the change; the rank
-                                           enters self-refresh and is no longer synced
-=========================================  ===================================================
+frequency change                            after the change, when the rank has left
+                                            self-refresh
+==========================================  ===================================================
+
+The last four break the requirement, which allows only the DRAM's own rules
+and the critical refresh to hold such an ACT-1, and are listed misses (design
+review, R4 to R7). Four idle-bank requests in four
+consecutive cycles need four ACT-1 and three ACT-2 in six slots, which no
+order can give, so the requirement cannot hold for every burst.
 
 The holds of edges 4 and 5 cost the CAS stream a slot, and arise only when
 the slots before them went to a CAS, to the second half of an earlier command
-or to another ACT-1.
+or to another ACT-1. Urgent refresh waits behind a ready fresh ACT-1, so while
+idle-bank requests keep arriving its wait is bounded only by the critical
+level, which none of these holds delays.
 
 Releases 1.0 and 1.1 have neither the fresh entries nor the holds, so a rank
 command picked between two CAS commands can put the ACT-1 on DFI at edge 7

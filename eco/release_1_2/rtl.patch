@@ -1,7 +1,7 @@
 diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 --- a/rtl/dmc_activate_deadline.sv
 +++ b/rtl/dmc_activate_deadline.sv
-@@ -0,0 +1,104 @@
+@@ -0,0 +1,143 @@
 +module dmc_activate_deadline (
 +  input  logic                              clk,
 +  input  logic                              rst,
@@ -17,7 +17,9 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +  input  dmc_pkg::pick_t                    pick,
 +  input  logic                              refresh_critical,
 +  input  logic                              drain,
++  output logic                              request_behind,
 +  output logic                              activate_first,
++  output logic [1:0]                        arrival_hold,
 +  output logic                              cas_hold,
 +  output logic                              write_first
 +);
@@ -31,19 +33,23 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +    logic                 write;
 +  } tracked_t;
 +
-+  // an entry written to an idle bank, in the three cycles after its write
++  // an entry written to an idle bank, in the three cycles after its write, and one such entry
++  // that a rule of the DRAM kept from its ACT-1 past them
 +  tracked_t first;
 +  tracked_t second;
 +  tracked_t last;
++  tracked_t held;
 +  logic     first_ready;
 +  logic     second_ready;
 +  logic     last_ready;
++  logic     held_ready;
 +
 +  // readiness for the next pick, as the queues flag a fresh entry
-+  function automatic logic act_ok(input logic rank, input logic [BANK_BITS-1:0] bank,
-+                                  input logic [2*BANKS-1:0] bank_ok, input logic [1:0] rank_ok,
-+                                  input logic [1:0] block, input logic [2:0] pair [2]);
-+    act_ok = bank_ok[{rank, bank}] & rank_ok[rank] & ~(block[rank] & (pair[rank] == bank[2:0]));
++  function automatic logic act_ok(input tracked_t entry, input logic [2*BANKS-1:0] bank_ok,
++                                  input logic [1:0] rank_ok, input logic [1:0] block,
++                                  input logic [2:0] pair [2]);
++    act_ok = bank_ok[{entry.rank, entry.bank}] & rank_ok[entry.rank]
++           & ~(block[entry.rank] & (pair[entry.rank] == entry.bank[2:0]));
 +  endfunction
 +
 +  function automatic logic activated(input tracked_t entry, input pick_t now);
@@ -56,46 +62,79 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +                 & (now.is_rank_command | now.is_refresh | (now.is_pre & (now.bank == entry.bank)));
 +  endfunction
 +
++  function automatic logic same_bank(input tracked_t entry, input logic rank, input logic [BANK_BITS-1:0] bank);
++    same_bank = entry.valid & (entry.rank == rank) & (entry.bank == bank);
++  endfunction
++
++  tracked_t arriving;
++  tracked_t held_next;
++  logic     last_left;
++  logic     held_kept;
++
++  always_comb begin
++    arriving.valid = request_valid & request_idle;
++    arriving.rank = request_rank;
++    arriving.bank = request_bank;
++    arriving.write = request_write;
++    last_left = last.valid & ~activated(last, pick);
++    held_kept = held.valid & ~activated(held, pick);
++    held_next = held_kept ? held : last;
++    held_next.valid = held_kept | last_left;
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      first <= '0;
 +      second <= '0;
 +      last <= '0;
++      held <= '0;
 +      first_ready <= 1'b0;
 +      second_ready <= 1'b0;
 +      last_ready <= 1'b0;
++      held_ready <= 1'b0;
 +    end else begin
-+      first.valid <= request_valid & request_idle;
-+      first.rank <= request_rank;
-+      first.bank <= request_bank;
-+      first.write <= request_write;
-+      first_ready <= act_ok(request_rank, request_bank, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++      first <= arriving;
++      first_ready <= act_ok(arriving, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
 +      second <= first;
-+      second_ready <= act_ok(first.rank, first.bank, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++      second_ready <= act_ok(first, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
 +      last <= second;
 +      last.valid <= second.valid & ~activated(second, pick);
-+      last_ready <= act_ok(second.rank, second.bank, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++      last_ready <= act_ok(second, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++      held <= held_next;
++      held_ready <= act_ok(held_next, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
 +    end
 +  end
 +
++  // A later request to the bank of a tracked entry takes no ACT-1 before it, which an urgent
++  // request otherwise would, and a request in the request register keeps the rank commands and
++  // refresh of its rank out of the pick before its own first one.
++  assign request_behind = same_bank(first, request_rank, request_bank) | same_bank(second, request_rank, request_bank)
++                        | same_bank(last, request_rank, request_bank) | same_bank(held, request_rank, request_bank);
++  assign arrival_hold = {2{arriving.valid & ~refresh_critical}} & {request_rank, ~request_rank};
++
 +  // A ready fresh ACT-1 goes ahead of rank commands and urgent refresh. A CAS still goes first,
 +  // except at the pick that puts the ACT-1 on DFI at edge 6, and in the cycle before, when a CAS
-+  // would otherwise delay another entry's ACT-2 into that slot.
++  // would otherwise delay another entry's ACT-2 into that slot. Past edge 6 a rule of the DRAM
++  // held the entry, and a CAS may go first again, which costs it at most one slot.
 +  logic first_due;
 +  logic second_due;
 +  logic last_due;
++  logic held_due;
 +
 +  assign first_due = first.valid & first_ready & ~disqualified(first, pick);
 +  assign second_due = second.valid & second_ready & ~activated(second, pick) & ~disqualified(second, pick);
 +  assign last_due = last.valid & last_ready & ~activated(last, pick) & ~disqualified(last, pick);
++  assign held_due = held.valid & held_ready & ~activated(held, pick) & ~disqualified(held, pick);
 +
-+  assign activate_first = (first_due | second_due | last_due) & ~pick.is_act1 & ~refresh_critical;
++  assign activate_first = (first_due | second_due | last_due | held_due) & ~pick.is_act1 & ~refresh_critical;
 +  assign cas_hold = ((second_due & pick.is_act1) | (last_due & ~pick.is_act1)) & ~refresh_critical;
 +
 +  // the queue of the oldest tracked entry gives the ACT-1
 +  always_comb begin
 +    if (!activate_first) begin
 +      write_first = drain;
++    end else if (held_due) begin
++      write_first = held.write;
 +    end else if (last_due) begin
 +      write_first = last.write;
 +    end else if (second_due) begin
@@ -109,15 +148,16 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
 --- a/rtl/dmc_channel_core.sv
 +++ b/rtl/dmc_channel_core.sv
-@@ -231,6 +231,7 @@
+@@ -231,6 +231,8 @@
    logic [BANKS-1:0]    bank_open_next [2];
    logic [ROW_BITS-1:0] bank_row [2][BANKS];
    logic                request_open;
 +  logic                request_idle;
++  logic                request_behind;
    logic                request_hit;
    logic                request_activated;
    logic                request_urgent;
-@@ -253,7 +254,14 @@
+@@ -253,7 +255,14 @@
                                                           : (request_bank_row == request.row));
    assign request_urgent = (request.qos >= pol_urgent_qos);
  
@@ -132,7 +172,7 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
    logic                   read_match_valid;
    logic [4:0]             read_match_index;
    logic                   write_match_valid;
-@@ -294,10 +302,6 @@
+@@ -294,10 +303,6 @@
    logic [BANK_BITS-1:0]   write_late_bank [QUEUE_DEPTH];
    logic [ROW_BITS-1:0]    write_row [QUEUE_DEPTH];
    logic [COL_BITS-1:0]    write_col [QUEUE_DEPTH];
@@ -143,15 +183,16 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
    logic [1:0]             read_rank_work;
    logic [1:0]             write_rank_work;
    logic [1:0]             read_rank_ready_work;
-@@ -328,6 +332,7 @@
+@@ -328,6 +333,8 @@
      .mark_stale        (mark_stale),
      .request_hit       (request_hit),
      .request_open      (request_open),
 +    .request_idle      (request_idle),
++    .request_behind    (request_behind),
      .request_urgent    (request_urgent),
      .other_match_valid (write_match_valid),
      .other_match_index (write_match_index),
-@@ -342,6 +347,7 @@
+@@ -342,6 +349,7 @@
      .cas_group_ok      (read_group_ok),
      .act_bank_ok       (act_bank_ok),
      .act_rank_ok       (act_rank_ok),
@@ -159,15 +200,16 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
      .pre_bank_ok       (pre_bank_ok),
      .pre_rank_ok       (pre_rank_ok),
      .refresh_block     (refresh_block),
-@@ -386,6 +392,7 @@
+@@ -386,6 +394,8 @@
      .mark_stale        (mark_stale),
      .request_hit       (request_hit),
      .request_open      (request_open),
 +    .request_idle      (request_idle),
++    .request_behind    (request_behind),
      .request_urgent    (request_urgent),
      .other_match_valid (read_match_valid),
      .other_match_index (read_match_index),
-@@ -400,6 +407,7 @@
+@@ -400,6 +410,7 @@
      .cas_group_ok      (write_group_ok),
      .act_bank_ok       (act_bank_ok),
      .act_rank_ok       (write_act_rank_ok),
@@ -175,13 +217,15 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
      .pre_bank_ok       (pre_bank_ok),
      .pre_rank_ok       (write_pre_rank_ok),
      .refresh_block     (refresh_block),
-@@ -774,6 +782,38 @@
+@@ -774,6 +785,43 @@
      end
    end
  
 +  // fresh activates: the class decision sees them only through registered valid and enable inputs
 +  logic       activate_first;
++  logic [1:0] arrival_hold;
 +  logic       cas_hold;
++  logic [1:0] picker_refresh_valid;
 +  logic       picker_write_first;
 +  logic [1:0] picker_urgent_valid;
 +  logic [1:0] picker_command_valid;
@@ -202,19 +246,22 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
 +    .pick             (pick),
 +    .refresh_critical (|refresh_critical),
 +    .drain            (drain),
++    .request_behind   (request_behind),
 +    .activate_first   (activate_first),
++    .arrival_hold     (arrival_hold),
 +    .cas_hold         (cas_hold),
 +    .write_first      (picker_write_first)
 +  );
 +
-+  assign picker_urgent_valid = urgent_valid & ~{2{activate_first}};
-+  assign picker_command_valid = command_valid & ~{2{activate_first}};
++  assign picker_urgent_valid = urgent_valid & ~{2{activate_first}} & ~arrival_hold;
++  assign picker_command_valid = command_valid & ~{2{activate_first}} & ~arrival_hold;
++  assign picker_refresh_valid = refresh_valid & ~arrival_hold;
 +  assign picker_cas_enable = cas_enable & ~cas_hold;
 +
    // picker
    dmc_picker #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_picker (
      .clk            (clk),
-@@ -799,16 +839,16 @@
+@@ -799,16 +847,16 @@
      .write_late_bank (write_late_bank),
      .write_row      (write_row),
      .write_col      (write_col),
@@ -225,7 +272,8 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
 -    .command_valid  (command_valid),
 +    .command_valid  (picker_command_valid),
      .command        (command),
-     .refresh_valid   (refresh_valid),
+-    .refresh_valid   (refresh_valid),
++    .refresh_valid   (picker_refresh_valid),
      .refresh_command (refresh_command),
      .refresh_bank    (refresh_bank),
 -    .cas_enable     (cas_enable),
@@ -238,15 +286,16 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
 diff -ruN a/rtl/dmc_request_queue.sv b/rtl/dmc_request_queue.sv
 --- a/rtl/dmc_request_queue.sv
 +++ b/rtl/dmc_request_queue.sv
-@@ -15,6 +15,7 @@
+@@ -15,6 +15,8 @@
    input  logic                              mark_stale,
    input  logic                              request_hit,
    input  logic                              request_open,
 +  input  logic                              request_idle,
++  input  logic                              request_behind,
    input  logic                              request_urgent,
    input  logic                              other_match_valid,
    input  logic [4:0]                        other_match_index,
-@@ -31,6 +32,7 @@
+@@ -31,6 +33,7 @@
    input  logic [2*dmc_pkg::BANK_GROUPS-1:0] cas_group_ok,
    input  logic [2*dmc_pkg::BANKS-1:0]       act_bank_ok,
    input  logic [1:0]                        act_rank_ok,
@@ -254,19 +303,21 @@ diff -ruN a/rtl/dmc_request_queue.sv b/rtl/dmc_request_queue.sv
    input  logic [2*dmc_pkg::BANKS-1:0]       pre_bank_ok,
    input  logic [1:0]                        pre_rank_ok,
    input  logic [1:0]                        refresh_block,
-@@ -73,6 +75,7 @@
+@@ -73,6 +76,8 @@
    logic [4:0]             dependency [QUEUE_DEPTH];
    logic [QUEUE_DEPTH-1:0] marked;
    logic [QUEUE_DEPTH-1:0] stale;
 +  logic [QUEUE_DEPTH-1:0] fresh;
++  logic [QUEUE_DEPTH-1:0] behind;
    logic [QUEUE_DEPTH-1:0] younger [QUEUE_DEPTH];
  
    function automatic logic [4:0] encode(input logic [QUEUE_DEPTH-1:0] onehot);
-@@ -135,13 +138,16 @@
+@@ -135,13 +140,17 @@
    logic [QUEUE_DEPTH-1:0] dependent_next;
    logic [QUEUE_DEPTH-1:0] marked_next;
    logic [QUEUE_DEPTH-1:0] stale_next;
 +  logic [QUEUE_DEPTH-1:0] fresh_next;
++  logic [QUEUE_DEPTH-1:0] behind_next;
    logic [QUEUE_DEPTH-1:0] eligible_next;
    logic [QUEUE_DEPTH-1:0] cas_ready;
    logic [QUEUE_DEPTH-1:0] act_ready;
@@ -279,17 +330,19 @@ diff -ruN a/rtl/dmc_request_queue.sv b/rtl/dmc_request_queue.sv
    logic                   request_pre_ready;
    logic                   mark_held;
  
-@@ -174,6 +180,9 @@
+@@ -174,6 +183,11 @@
          hit_next[i] = request_hit;
        end
  
-+      // an entry that found its bank idle stays fresh until the bank opens
++      // an entry that found its bank idle stays fresh until the bank opens, and one that found
++      // such an entry waiting for its bank takes no ACT-1 until then
 +      fresh_next[i] = allocate[i] ? request_idle : fresh[i] & ~open_next[i];
++      behind_next[i] = allocate[i] ? request_behind : behind[i] & ~open_next[i];
 +
        if (allocate[i]) begin
          urgent_next[i] = request_urgent;
          dependent_next[i] = other_match_valid;
-@@ -205,6 +214,7 @@
+@@ -205,6 +219,7 @@
    assign request_cas_ready = |(request_slot & cas_bank_ok) & cas_group_ok[{request.rank, request.bank[3:2]}]
                             & ~request_blocked;
    assign request_act_ready = |(request_slot & act_bank_ok) & act_rank_ok[request.rank] & ~request_blocked;
@@ -297,7 +350,7 @@ diff -ruN a/rtl/dmc_request_queue.sv b/rtl/dmc_request_queue.sv
    assign request_pre_ready = |(request_slot & pre_bank_ok) & pre_rank_ok[request.rank];
  
    always_comb begin
-@@ -214,11 +224,13 @@
+@@ -214,11 +229,13 @@
        if (allocate[i]) begin
          cas_ready[i] = request_cas_ready;
          act_ready[i] = request_act_ready;
@@ -311,25 +364,27 @@ diff -ruN a/rtl/dmc_request_queue.sv b/rtl/dmc_request_queue.sv
          pre_ready[i] = pre_bank_ok[{entry_rank[i], entry_bank[i]}] & pre_rank_ok[entry_rank[i]];
        end
      end
-@@ -234,6 +246,7 @@
+@@ -234,6 +251,8 @@
          dependent[i] <= 1'b0;
          marked[i] <= 1'b0;
          stale[i] <= 1'b0;
 +        fresh[i] <= 1'b0;
++        behind[i] <= 1'b0;
          cas_flag[i] <= 1'b0;
          act_flag[i] <= 1'b0;
          pre_flag[i] <= 1'b0;
-@@ -245,9 +258,12 @@
+@@ -245,9 +264,13 @@
          dependent[i] <= dependent_next[i];
          marked[i] <= marked_next[i];
          stale[i] <= stale_next[i];
 +        fresh[i] <= fresh_next[i];
++        behind[i] <= behind_next[i];
          cas_flag[i] <= valid_next[i] & hit_next[i] & ~dependent_next[i] & eligible_next[i] & cas_ready[i];
 -        // the write queue takes its drain term in the rank flags, ahead of their fan-out
 -        act_flag[i] <= valid_next[i] & ~open_next[i] & (WRITE_QUEUE | eligible_next[i]) & act_ready[i];
 +        // the write queue takes its drain term in the rank flags, ahead of their fan-out, and a
 +        // fresh entry takes its ACT-1 outside the drain rules of either queue
-+        act_flag[i] <= valid_next[i] & ~open_next[i]
++        act_flag[i] <= valid_next[i] & ~open_next[i] & ~behind_next[i]
 +                     & (((WRITE_QUEUE | eligible_next[i]) & act_ready[i]) | (fresh_next[i] & fresh_ready[i]));
          pre_flag[i] <= valid_next[i] & open_next[i] & ~hit_next[i] & (WRITE_QUEUE | eligible_next[i]) & pre_ready[i];
        end
