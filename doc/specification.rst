@@ -50,7 +50,9 @@ first synthesis). At 16 the workload reached only 483 CAS per 1,000 cycles,
 because the requests that wait through an urgent refresh of their pair fill
 the queue. QUEUE_DEPTH is now 25, the smallest depth that gives 500 with the
 refresh priority of the Picker section (run record Second freeze). The
-workload run of the testbench measures the throughput at that depth.
+workload run of the testbench measures the throughput at that depth. With the
+ordinary refresh of release 1.2, which waits for an empty ingress pipeline,
+depths 23 and 24 also give 500 (run record Release 1.2).
 
 Clocks, resets and modes
 ========================
@@ -401,7 +403,12 @@ BGx+2 BAy, so each rank has 8 pairs. The rank tracker adds one owed REFpb
 every ``trefipb`` slots and refreshes the pairs in order 0 to 7. A REFpb needs
 both banks of its pair precharged, holds ACT-1 to both for ``trfcpb``, and
 counts as an activate for ``trrd`` and ``tfaw``. Ordinary refresh takes a slot
-only when nothing else is ready. At 6 owed REFpb the refresh becomes urgent:
+only when nothing else is ready, and from release 1.2 only while the ingress
+FIFO and the request pipeline are empty too. Behind full queues a pair looks
+idle while another pair's refresh holds the waiting entries, and a second
+refresh then stacks its backlog on the first and costs the CAS stream slots
+(run record Release 1.2). Under sustained traffic every REFpb is therefore
+urgent, spaced by ``trefipb``. At 6 owed REFpb the refresh becomes urgent:
 no ACT-1 or CAS goes to the banks of the due pair, its open banks are
 precharged with the priority of urgent refresh, and the REFpb follows. The
 debt lives in the ungated rank tracker, so it keeps counting while bank state

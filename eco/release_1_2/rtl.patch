@@ -217,7 +217,39 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
      .pre_bank_ok       (pre_bank_ok),
      .pre_rank_ok       (write_pre_rank_ok),
      .refresh_block     (refresh_block),
-@@ -774,6 +785,43 @@
+@@ -559,6 +570,7 @@
+   // work of unknown rank in the ingress FIFO and the pipeline counts for both ranks, except for
+   // WCK sync and stop, which follow only the requests known to be for the rank
+   logic rank_known_work [2];
++  logic ingress_work;
+ 
+   always_ff @(posedge clk) begin
+     for (int r = 0; r < 2; r++) begin
+@@ -573,6 +585,15 @@
+     end
+   end
+ 
++  // requests in the ingress FIFO or the pipeline, which no bank work flag shows yet
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      ingress_work <= 1'b0;
++    end else begin
++      ingress_work <= ing_not_empty | popped | request_valid;
++    end
++  end
++
+   for (genvar r = 0; r < 2; r++) begin : g_rank
+     dmc_rank_tracker #(.RANK(1'(r))) u_tracker (
+       .clk                  (clk),
+@@ -587,6 +608,7 @@
+       .clockstop_enable     (pol_clockstop_enable),
+       .dfs_drain            (dfs_drain),
+       .has_work             (rank_has_work[r]),
++      .ingress_work         (ingress_work),
+       .known_work           (rank_known_work[r]),
+       .data_idle            (data_idle),
+       .mrw_request          (mrw_pending & (mrw_target == 1'(r)) & ~mrw_in_flight),
+@@ -774,6 +796,43 @@
      end
    end
  
@@ -261,7 +293,7 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
    // picker
    dmc_picker #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_picker (
      .clk            (clk),
-@@ -799,16 +847,16 @@
+@@ -799,16 +858,16 @@
      .write_late_bank (write_late_bank),
      .write_row      (write_row),
      .write_col      (write_col),
@@ -283,6 +315,51 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
      .pick           (pick),
      .pick_next      (pick_next),
      .pick_read_cas  (pick_read_cas),
+diff -ruN a/rtl/dmc_rank_tracker.sv b/rtl/dmc_rank_tracker.sv
+--- a/rtl/dmc_rank_tracker.sv
++++ b/rtl/dmc_rank_tracker.sv
+@@ -17,6 +17,7 @@
+   input  logic                              clockstop_enable,
+   input  logic                              dfs_drain,
+   input  logic                              has_work,
++  input  logic                              ingress_work,
+   input  logic                              known_work,
+   input  logic                              data_idle,
+   input  logic                              mrw_request,
+@@ -476,7 +477,7 @@
+     if (rst) begin
+       refresh_armed <= 1'b0;
+     end else begin
+-      refresh_armed <= refresh_pending & pbr_ready & pair_ready[pointer_next]
++      refresh_armed <= refresh_pending & ~ingress_work & pbr_ready & pair_ready[pointer_next]
+                      & ~bank_open_next[{1'b0, pointer_next}] & ~bank_open_next[{1'b1, pointer_next}];
+     end
+   end
+@@ -515,8 +516,10 @@
+     end
+   end
+ 
+-  // an ordinary refresh closes its pair only when no request waits for either bank and the
+-  // REFpb may follow
++  // An ordinary refresh closes its pair only when no request waits for either bank, the REFpb
++  // may follow, and nothing waits in the ingress FIFO or the pipeline. Behind full queues a pair
++  // looks idle while another pair's refresh backlog holds the entries, and a second backlog would
++  // stack on the first.
+   logic       refresh_valid_next;
+   command_t   refresh_command_next;
+   logic [3:0] refresh_bank_next;
+@@ -525,9 +528,9 @@
+     refresh_valid_next = 1'b0;
+     refresh_command_next = CMD_REFPB;
+     refresh_bank_next = {1'b0, pointer_next};
+-    if (!refresh_urgent && refresh_ok) begin
++    if (!refresh_urgent && !ingress_work && refresh_ok) begin
+       refresh_valid_next = 1'b1;
+-    end else if (!refresh_urgent && refresh_pending && !self_refresh_wanted && rank_ready && pbr_ready
++    end else if (!refresh_urgent && !ingress_work && refresh_pending && !self_refresh_wanted && rank_ready && pbr_ready
+                  && pair_ready[pointer_next]
+                  && !bank_has_work[{1'b0, pointer_next}] && !bank_has_work[{1'b1, pointer_next}]) begin
+       refresh_command_next = CMD_PREPB;
 diff -ruN a/rtl/dmc_request_queue.sv b/rtl/dmc_request_queue.sv
 --- a/rtl/dmc_request_queue.sv
 +++ b/rtl/dmc_request_queue.sv
