@@ -157,13 +157,9 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
    logic                request_hit;
    logic                request_activated;
    logic                request_urgent;
-@@ -253,7 +255,14 @@
-                                                          : (request_bank_row == request.row));
+@@ -254,6 +256,10 @@
    assign request_urgent = (request.qos >= pol_urgent_qos);
  
-+  // idle: precharged, and no entry of either queue waits for the bank
-+  assign request_idle = ~request_open & ~|(request_slot & (read_has_miss | write_has_miss));
-+
    // queues
 +  logic [SLOTS-1:0]       read_has_hit;
 +  logic [SLOTS-1:0]       read_has_miss;
@@ -172,7 +168,7 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
    logic                   read_match_valid;
    logic [4:0]             read_match_index;
    logic                   write_match_valid;
-@@ -294,10 +303,6 @@
+@@ -294,10 +300,6 @@
    logic [BANK_BITS-1:0]   write_late_bank [QUEUE_DEPTH];
    logic [ROW_BITS-1:0]    write_row [QUEUE_DEPTH];
    logic [COL_BITS-1:0]    write_col [QUEUE_DEPTH];
@@ -183,7 +179,7 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
    logic [1:0]             read_rank_work;
    logic [1:0]             write_rank_work;
    logic [1:0]             read_rank_ready_work;
-@@ -328,6 +333,8 @@
+@@ -328,6 +330,8 @@
      .mark_stale        (mark_stale),
      .request_hit       (request_hit),
      .request_open      (request_open),
@@ -192,7 +188,7 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
      .request_urgent    (request_urgent),
      .other_match_valid (write_match_valid),
      .other_match_index (write_match_index),
-@@ -342,6 +349,7 @@
+@@ -342,6 +346,7 @@
      .cas_group_ok      (read_group_ok),
      .act_bank_ok       (act_bank_ok),
      .act_rank_ok       (act_rank_ok),
@@ -200,7 +196,7 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
      .pre_bank_ok       (pre_bank_ok),
      .pre_rank_ok       (pre_rank_ok),
      .refresh_block     (refresh_block),
-@@ -386,6 +394,8 @@
+@@ -386,6 +391,8 @@
      .mark_stale        (mark_stale),
      .request_hit       (request_hit),
      .request_open      (request_open),
@@ -209,7 +205,7 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
      .request_urgent    (request_urgent),
      .other_match_valid (read_match_valid),
      .other_match_index (read_match_index),
-@@ -400,6 +410,7 @@
+@@ -400,6 +407,7 @@
      .cas_group_ok      (write_group_ok),
      .act_bank_ok       (act_bank_ok),
      .act_rank_ok       (write_act_rank_ok),
@@ -217,6 +213,16 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
      .pre_bank_ok       (pre_bank_ok),
      .pre_rank_ok       (write_pre_rank_ok),
      .refresh_block     (refresh_block),
+@@ -458,6 +466,9 @@
+   // precharge. A read held for a write is always matched by that younger write on its row and
+   // bank, so the write queue alone tells both
+   assign has_miss = drain ? write_has_miss : read_has_miss | write_has_miss;
++
++  // an idle bank is precharged with no entry of either queue waiting for it
++  assign request_idle = ~request_open & ~|(request_slot & (read_has_miss | write_has_miss));
+   assign hit_holds_row = drain_next ? write_has_hit : read_has_hit | write_has_hit;
+   assign bank_has_work = read_has_hit | read_has_miss | write_has_hit | write_has_miss;
+ 
 @@ -559,6 +570,7 @@
    // work of unknown rank in the ingress FIFO and the pipeline counts for both ranks, except for
    // WCK sync and stop, which follow only the requests known to be for the rank
