@@ -267,9 +267,10 @@ follows the drain rules. A later request to the same bank is not an ACT-1
 candidate until the bank has opened, so that an urgent request cannot open
 the bank on its own row first.
 
-While a request to an idle bank is in the request register (the pick of
-edge 2), no rank command or refresh of its rank is picked, since a REFpb or
-an MRW picked there would hold the ACT-1 through ``trrd`` or the MRW pair. The channel then
+From the pick of edge 2, while a request to an idle bank is in the request
+register, to the pick of edge 5 or its ACT-1, no rank command or refresh of
+its rank is picked, ready or not, since a REFpb would start ``trrd`` and a
+rank command of its rank keeps an ACT-1 of that rank out of the next slot. The channel then
 follows the entry through the three cycles after edge 2, in which the picks
 of edges 3, 4 and 5 are made. In each of them in which the entry is an ACT-1
 candidate for that pick (its bank precharged with ``trp`` and ``trfcpb``
@@ -307,9 +308,10 @@ These may still put the ACT-1 on DFI after edge 6:
 ==========================================  ===================================================
 hold                                        ACT-1 picked at the latest
 ==========================================  ===================================================
-``trp`` of the bank, ``trfcpb`` of a REFpb  at the first pick that the rule allows, or the
-of its pair, ``trrd``, ``tfaw``, ``txp``,   pick after, when that slot goes to a CAS or the
-``txsr`` of its rank                        second half of an earlier command
+``trp`` of the bank, ``trfcpb`` of a REFpb  at the first pick that the rule allows, or up to
+of its pair, ``trrd``, ``tfaw``, ``txp``,   two picks after, when those slots go to a CAS, the
+``txsr`` of its rank                        second half of an earlier command or a rank
+                                            command of its rank picked before the rule ended
 critical refresh of the channel             as above, once the REFpb brings the debt below 7
                                             (at most B slots, Refresh debt)
 ACT-1 of another entry picked first         two slots later for each such ACT-1, three when a

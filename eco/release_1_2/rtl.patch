@@ -1,7 +1,7 @@
 diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 --- a/rtl/dmc_activate_deadline.sv
 +++ b/rtl/dmc_activate_deadline.sv
-@@ -0,0 +1,143 @@
+@@ -0,0 +1,154 @@
 +module dmc_activate_deadline (
 +  input  logic                              clk,
 +  input  logic                              rst,
@@ -106,11 +106,22 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +  end
 +
 +  // A later request to the bank of a tracked entry takes no ACT-1 before it, which an urgent
-+  // request otherwise would, and a request in the request register keeps the rank commands and
-+  // refresh of its rank out of the pick before its own first one.
++  // request otherwise would. From the request register to the pick of edge 5 no rank command or
++  // refresh of the entry's rank is picked, ready or not, since each would keep its ACT-1 out of
++  // the next slot or start trrd.
 +  assign request_behind = same_bank(first, request_rank, request_bank) | same_bank(second, request_rank, request_bank)
 +                        | same_bank(last, request_rank, request_bank) | same_bank(held, request_rank, request_bank);
-+  assign arrival_hold = {2{arriving.valid & ~refresh_critical}} & {request_rank, ~request_rank};
++  logic [1:0] window_rank;
++
++  always_comb begin
++    window_rank = '0;
++    window_rank[request_rank] = arriving.valid;
++    window_rank[first.rank] = window_rank[first.rank] | first.valid;
++    window_rank[second.rank] = window_rank[second.rank] | (second.valid & ~activated(second, pick));
++    window_rank[last.rank] = window_rank[last.rank] | (last.valid & ~activated(last, pick));
++  end
++
++  assign arrival_hold = window_rank & ~{2{refresh_critical}};
 +
 +  // A ready fresh ACT-1 goes ahead of rank commands and urgent refresh. A CAS still goes first,
 +  // except at the pick that puts the ACT-1 on DFI at edge 6, and in the cycle before, when a CAS
@@ -332,6 +343,21 @@ diff -ruN a/rtl/dmc_rank_tracker.sv b/rtl/dmc_rank_tracker.sv
    input  logic                              known_work,
    input  logic                              data_idle,
    input  logic                              mrw_request,
+@@ -284,10 +285,10 @@
+   // verilator lint_on PINCONNECTEMPTY
+ 
+   // spacing timers sit in the bank-state region, which stops only once every count is zero.
+-  // The pair refresh timers sit there too but may stop with a count left, which only delays
+-  // the next REFpb or ACT-1 of that pair, so that refresh in power-down does not keep the
+-  // region running. The refresh interval and debt stay on the free-running clock
+-  assign timers_busy = trrd_running | read_rank_running | write_rank_running
++  // The pair refresh timers keep the region running too, since a count left in a stopped timer
++  // would hold the pair's next ACT-1 after power-down beyond trfcpb. The refresh interval and
++  // debt stay on the free-running clock
++  assign timers_busy = ~&pair_ready | trrd_running | read_rank_running | write_rank_running
+                      | |read_group_running | |write_group_running | sync_running
+                      | (faw_count[0] != '0) | (faw_count[1] != '0) | (faw_count[2] != '0) | (faw_count[3] != '0);
+ 
 @@ -476,7 +477,7 @@
      if (rst) begin
        refresh_armed <= 1'b0;
