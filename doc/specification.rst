@@ -267,10 +267,12 @@ follows the drain rules. A later request to the same bank is not an ACT-1
 candidate until the bank has opened, so that an urgent request cannot open
 the bank on its own row first.
 
-From the pick of edge 2, while a request to an idle bank is in the request
-register, to the pick of edge 5 or its ACT-1, no rank command or refresh of
-its rank is picked, ready or not, since a REFpb would start ``trrd`` and a
-rank command of its rank keeps an ACT-1 of that rank out of the next slot. The channel then
+From the pick of edge 3 to the pick of edge 5 or its ACT-1, no rank command
+or refresh of the entry's rank is picked, ready or not, since a REFpb would
+start ``trrd`` and a rank command of its rank keeps an ACT-1 of that rank out
+of the next slot. The pick of edge 2 is not held: whether the bank is idle is
+known only at the end of that cycle, and holding every request's rank there
+cost the read stream 75 CAS per 1,000 cycles (run record Release 1.2). The channel then
 follows the entry through the three cycles after edge 2, in which the picks
 of edges 3, 4 and 5 are made. In each of them in which the entry is an ACT-1
 candidate for that pick (its bank precharged with ``trp`` and ``trfcpb``
@@ -318,8 +320,8 @@ ACT-1 of another entry picked first         two slots later for each such ACT-1,
 (two or more idle-bank requests within      CAS takes the slot ahead of its ACT-2
 three cycles, or an older entry ready in
 the same cycle)
-REFpb picked at edge 1, before the          as for ``trrd``
-request is decoded
+REFpb picked at edge 1 or 2, before the     as for ``trrd``
+request is an entry
 urgent refresh of the entry's own pair      after the pair's PRE and REFpb and ``trfcpb``
 (no ACT-1 to the due pair)
 frequency change                            after the change, when the rank has left

@@ -101,22 +101,22 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +      last.valid <= second.valid & ~activated(second, pick);
 +      last_ready <= act_ok(second, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
 +      held <= held_next;
-+      held_ready <= act_ok(held_next, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++      held_ready <= held_kept ? act_ok(held, act_bank_ok, act_rank_ok, refresh_block, refresh_pair)
++                              : act_ok(last, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
 +    end
 +  end
 +
 +  // A later request to the bank of a tracked entry takes no ACT-1 before it, which an urgent
-+  // request otherwise would. From the request register to the pick of edge 5 no rank command or
-+  // refresh of the entry's rank is picked, ready or not, since each would keep its ACT-1 out of
-+  // the next slot or start trrd.
++  // request otherwise would. From the pick of edge 3 to that of edge 5 no rank command or refresh
++  // of the entry's rank is picked, ready or not, since each would keep its ACT-1 out of the next
++  // slot or start trrd.
 +  assign request_behind = same_bank(first, request_rank, request_bank) | same_bank(second, request_rank, request_bank)
 +                        | same_bank(last, request_rank, request_bank) | same_bank(held, request_rank, request_bank);
 +  logic [1:0] window_rank;
 +
 +  always_comb begin
 +    window_rank = '0;
-+    window_rank[request_rank] = arriving.valid;
-+    window_rank[first.rank] = window_rank[first.rank] | first.valid;
++    window_rank[first.rank] = first.valid;
 +    window_rank[second.rank] = window_rank[second.rank] | (second.valid & ~activated(second, pick));
 +    window_rank[last.rank] = window_rank[last.rank] | (last.valid & ~activated(last, pick));
 +  end
