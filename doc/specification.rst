@@ -263,9 +263,10 @@ Activate deadline
 An entry whose request found its bank idle is fresh until its bank opens. A
 fresh entry is an ACT-1 candidate outside the drain rules, so that a read
 takes its ACT-1 during a write drain and a write outside one. Its CAS still
-follows the drain rules. A later request to the same bank is not an ACT-1
-candidate until the bank has opened, so that an urgent request cannot open
-the bank on its own row first.
+follows the drain rules. The channel marks the bank of each fresh entry
+until an ACT-1 to it is picked, and a later request to a marked bank is not
+an ACT-1 candidate until the bank has opened, so that an urgent request
+cannot open the bank on its own row first.
 
 From the pick of edge 3 to the pick of edge 5 or its ACT-1, no rank command
 or refresh of the entry's rank is picked, ready or not, since a REFpb would
@@ -408,7 +409,8 @@ every ``trefipb`` slots and refreshes the pairs in order 0 to 7. A REFpb needs
 both banks of its pair precharged, holds ACT-1 to both for ``trfcpb``, and
 counts as an activate for ``trrd`` and ``tfaw``. Ordinary refresh takes a slot
 only when nothing else is ready, and from release 1.2 only while the ingress
-FIFO and the request pipeline are empty too. Behind full queues a pair looks
+FIFO and the request pipeline are empty and no entry waits for either bank of
+its pair. Behind full queues a pair looks
 idle while another pair's refresh holds the waiting entries, and a second
 refresh then stacks its backlog on the first and costs the CAS stream slots
 (run record Release 1.2). Under sustained traffic every REFpb is therefore

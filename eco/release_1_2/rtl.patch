@@ -1,7 +1,7 @@
 diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 --- a/rtl/dmc_activate_deadline.sv
 +++ b/rtl/dmc_activate_deadline.sv
-@@ -0,0 +1,154 @@
+@@ -0,0 +1,168 @@
 +module dmc_activate_deadline (
 +  input  logic                              clk,
 +  input  logic                              rst,
@@ -56,19 +56,9 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +    activated = now.valid & now.is_act1 & (now.rank == entry.rank) & (now.bank == entry.bank);
 +  endfunction
 +
-+  // a pick that keeps the entry's ACT-1 out of the next slot
-+  function automatic logic disqualified(input tracked_t entry, input pick_t now);
-+    disqualified = now.valid & (now.rank == entry.rank)
-+                 & (now.is_rank_command | now.is_refresh | (now.is_pre & (now.bank == entry.bank)));
-+  endfunction
-+
-+  function automatic logic same_bank(input tracked_t entry, input logic rank, input logic [BANK_BITS-1:0] bank);
-+    same_bank = entry.valid & (entry.rank == rank) & (entry.bank == bank);
-+  endfunction
-+
 +  tracked_t arriving;
++  tracked_t last_next;
 +  tracked_t held_next;
-+  logic     last_left;
 +  logic     held_kept;
 +
 +  always_comb begin
@@ -76,11 +66,21 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +    arriving.rank = request_rank;
 +    arriving.bank = request_bank;
 +    arriving.write = request_write;
-+    last_left = last.valid & ~activated(last, pick);
++    last_next = second;
++    last_next.valid = second.valid & ~activated(second, pick);
 +    held_kept = held.valid & ~activated(held, pick);
 +    held_next = held_kept ? held : last;
-+    held_next.valid = held_kept | last_left;
++    held_next.valid = held_kept | (last.valid & ~activated(last, pick));
 +  end
++
++  // the decode that the pick cycle needs is registered with the stages: each stage's rank as a
++  // one-hot valid, the ranks in the window, and the queue of the oldest entry
++  logic [1:0] first_rank;
++  logic [1:0] second_rank;
++  logic [1:0] last_rank;
++  logic [1:0] held_rank;
++  logic [1:0] window_rank;
++  logic       oldest_write;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -92,68 +92,82 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +      second_ready <= 1'b0;
 +      last_ready <= 1'b0;
 +      held_ready <= 1'b0;
++      first_rank <= '0;
++      second_rank <= '0;
++      last_rank <= '0;
++      held_rank <= '0;
++      window_rank <= '0;
++      oldest_write <= 1'b0;
 +    end else begin
 +      first <= arriving;
 +      first_ready <= act_ok(arriving, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++      first_rank <= {arriving.valid & arriving.rank, arriving.valid & ~arriving.rank};
 +      second <= first;
 +      second_ready <= act_ok(first, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
-+      last <= second;
-+      last.valid <= second.valid & ~activated(second, pick);
++      second_rank <= {first.valid & first.rank, first.valid & ~first.rank};
++      last <= last_next;
 +      last_ready <= act_ok(second, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++      last_rank <= {last_next.valid & last_next.rank, last_next.valid & ~last_next.rank};
 +      held <= held_next;
 +      held_ready <= held_kept ? act_ok(held, act_bank_ok, act_rank_ok, refresh_block, refresh_pair)
 +                              : act_ok(last, act_bank_ok, act_rank_ok, refresh_block, refresh_pair);
++      held_rank <= {held_next.valid & held_next.rank, held_next.valid & ~held_next.rank};
++      window_rank <= {arriving.valid & arriving.rank, arriving.valid & ~arriving.rank}
++                   | {first.valid & first.rank, first.valid & ~first.rank}
++                   | {last_next.valid & last_next.rank, last_next.valid & ~last_next.rank};
++      if (held_next.valid) begin
++        oldest_write <= held_next.write;
++      end else if (last_next.valid) begin
++        oldest_write <= last_next.write;
++      end else if (first.valid) begin
++        oldest_write <= first.write;
++      end else begin
++        oldest_write <= arriving.write;
++      end
 +    end
 +  end
 +
-+  // A later request to the bank of a tracked entry takes no ACT-1 before it, which an urgent
++  // A later request to the bank of a fresh entry takes no ACT-1 before it, which an urgent
 +  // request otherwise would. From the pick of edge 3 to that of edge 5 no rank command or refresh
 +  // of the entry's rank is picked, ready or not, since each would keep its ACT-1 out of the next
 +  // slot or start trrd.
-+  assign request_behind = same_bank(first, request_rank, request_bank) | same_bank(second, request_rank, request_bank)
-+                        | same_bank(last, request_rank, request_bank) | same_bank(held, request_rank, request_bank);
-+  logic [1:0] window_rank;
++  logic [2*BANKS-1:0] fresh_bank;
 +
-+  always_comb begin
-+    window_rank = '0;
-+    window_rank[first.rank] = first.valid;
-+    window_rank[second.rank] = window_rank[second.rank] | (second.valid & ~activated(second, pick));
-+    window_rank[last.rank] = window_rank[last.rank] | (last.valid & ~activated(last, pick));
++  always_ff @(posedge clk) begin
++    for (int slot = 0; slot < 2 * BANKS; slot++) begin
++      if (rst) begin
++        fresh_bank[slot] <= 1'b0;
++      end else if (pick.valid && pick.is_act1 && {pick.rank, pick.bank} == 5'(slot)) begin
++        fresh_bank[slot] <= 1'b0;
++      end else if (arriving.valid && {arriving.rank, arriving.bank} == 5'(slot)) begin
++        fresh_bank[slot] <= 1'b1;
++      end
++    end
 +  end
 +
++  assign request_behind = fresh_bank[{request_rank, request_bank}];
 +  assign arrival_hold = window_rank & ~{2{refresh_critical}};
 +
 +  // A ready fresh ACT-1 goes ahead of rank commands and urgent refresh. A CAS still goes first,
 +  // except at the pick that puts the ACT-1 on DFI at edge 6, and in the cycle before, when a CAS
 +  // would otherwise delay another entry's ACT-2 into that slot. Past edge 6 a rule of the DRAM
-+  // held the entry, and a CAS may go first again, which costs it at most one slot.
-+  logic first_due;
-+  logic second_due;
-+  logic last_due;
-+  logic held_due;
++  // held the entry, and a CAS may go first again, which costs it at most one slot. An ACT-1 in
++  // the pick register ends every hold but the one for the ACT-2, so the compare with the entry's
++  // bank is needed there alone.
++  logic [1:0] ready_rank;
++  logic [1:0] kept_out;
++  logic       second_hold;
++  logic       last_hold;
 +
-+  assign first_due = first.valid & first_ready & ~disqualified(first, pick);
-+  assign second_due = second.valid & second_ready & ~activated(second, pick) & ~disqualified(second, pick);
-+  assign last_due = last.valid & last_ready & ~activated(last, pick) & ~disqualified(last, pick);
-+  assign held_due = held.valid & held_ready & ~activated(held, pick) & ~disqualified(held, pick);
++  assign ready_rank = (first_rank & {2{first_ready}}) | (second_rank & {2{second_ready}})
++                    | (last_rank & {2{last_ready}}) | (held_rank & {2{held_ready}});
++  assign kept_out = {2{pick.valid & (pick.is_rank_command | pick.is_refresh)}} & {pick.rank, ~pick.rank};
++  assign activate_first = |(ready_rank & ~kept_out) & ~pick.is_act1 & ~refresh_critical;
 +
-+  assign activate_first = (first_due | second_due | last_due | held_due) & ~pick.is_act1 & ~refresh_critical;
-+  assign cas_hold = ((second_due & pick.is_act1) | (last_due & ~pick.is_act1)) & ~refresh_critical;
-+
-+  // the queue of the oldest tracked entry gives the ACT-1
-+  always_comb begin
-+    if (!activate_first) begin
-+      write_first = drain;
-+    end else if (held_due) begin
-+      write_first = held.write;
-+    end else if (last_due) begin
-+      write_first = last.write;
-+    end else if (second_due) begin
-+      write_first = second.write;
-+    end else begin
-+      write_first = first.write;
-+    end
-+  end
++  assign second_hold = second.valid & second_ready & pick.is_act1 & ~activated(second, pick);
++  assign last_hold = |(last_rank & ~kept_out) & last_ready & ~pick.is_act1;
++  assign cas_hold = (second_hold | last_hold) & ~refresh_critical;
++  assign write_first = activate_first ? oldest_write : drain;
 +
 +endmodule
 diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
@@ -380,12 +394,13 @@ diff -ruN a/rtl/dmc_rank_tracker.sv b/rtl/dmc_rank_tracker.sv
    logic       refresh_valid_next;
    command_t   refresh_command_next;
    logic [3:0] refresh_bank_next;
-@@ -525,9 +528,9 @@
+@@ -525,9 +528,10 @@
      refresh_valid_next = 1'b0;
      refresh_command_next = CMD_REFPB;
      refresh_bank_next = {1'b0, pointer_next};
 -    if (!refresh_urgent && refresh_ok) begin
-+    if (!refresh_urgent && !ingress_work && refresh_ok) begin
++    if (!refresh_urgent && !ingress_work && refresh_ok
++        && !bank_has_work[{1'b0, pointer_next}] && !bank_has_work[{1'b1, pointer_next}]) begin
        refresh_valid_next = 1'b1;
 -    end else if (!refresh_urgent && refresh_pending && !self_refresh_wanted && rank_ready && pbr_ready
 +    end else if (!refresh_urgent && !ingress_work && refresh_pending && !self_refresh_wanted && rank_ready && pbr_ready
