@@ -282,6 +282,85 @@ D17    At the release bars sign-off counts only the design's        minor      t
                                                                                refresh, and a REFpb names its pair by bank[2:0] on DFI.
                                                                                Whether any input timing shows 5, 26 or 98 at a port was
                                                                                not analysed
+D18    Mutant 94 of the sign-off draw loads ``request_epoch`` at    minor      No change needed. The payload register file takes            scripts/mutants/prove.sh request_epoch
+       every edge instead of at a pop, and survives the twelve                 ``request_epoch`` only with a request in the request         (k-induction at depth 6 on the whole channel core,
+       runs                                                                    register, and at that edge both versions hold the epoch of   39 s on release 1.1 and 64 s on 1.2); it fails on
+                                                                               the pop. Proved                                              a copy with the epoch inverted
+D19    Mutant 26 sets bank bit 3 of an ordinary REFpb candidate     minor      Still a survivor. A REFpb names its pair by bank[2:0], and   twelve runs on a mutated copy pass; induction (25
+       and survives. The sign-off report names the constant of                 bit 3 reaches only the picker's check against a CAS or PRE   min) and property-directed search (40 min)
+       ``refresh_valid_next``, but its model changes the bank                  of that rank in the pick register, which cannot name a bank  undecided
+                                                                               of a pair whose REFpb is a candidate. Not proved
+D20    Mutant 5 lets ``ingress_epoch`` follow the synchronized      minor      Still a survivor. The register changes only when a second    twelve runs on a mutated copy pass; a monitor saw
+       epoch one edge after the ingress block ends, and survives               ``arst_n`` reaches mclk just as the first block ends. The    no such edge in them
+                                                                               FIFO is then empty and blocked again and every request in
+                                                                               the channel is already stale. Not proved
+D21    Mutant 98 keeps completion words of an old fabric epoch,     minor      Still a survivor. In RTL no word of another epoch reaches    twelve runs on a mutated copy pass; the assertion
+       and survives                                                            the aclk side, since the core pushes only completions of     on the pushed epoch undecided after 40 min; the
+                                                                               the epoch it saw and a fabric reset blocks and clears the    monitors silent
+                                                                               completion FIFO before ``ingress_epoch`` moves. The compare
+                                                                               covers synchronizers that resolve a cycle apart. Not proved
+=====  ===========================================================  =========  ===========================================================  ==================================================
+
+Activate deadline review
+========================
+
+Release 1.2 changes the class decision so that a request to an idle bank of
+a synced rank has its ACT-1 on DFI by edge 6. The change was reviewed once
+by a reviewer who had only the requirements, the plan and the changed
+Channel pipeline and Picker sections, with Refresh, Low power and Frequency
+change for reference. The reviewer worked the D3 sequence at every offset,
+two to four idle-bank requests one cycle apart, an ACT-1 at its deadline
+against a CAS stream, a CAS-WS of the other rank, urgent and critical
+refresh and a power-down exit, a frequency change in the window, an entry
+picked at its deadline, and reads and writes against the drain. The rows
+below give each finding as it stood and what release 1.2 does about it.
+
+=====  ===========================================================  =========  ===========================================================  ==================================================
+id     failing case                                                 severity   fix or reason                                                test or run
+=====  ===========================================================  =========  ===========================================================  ==================================================
+A1     Past the pick of edge 5 the entry lost its priority, so a    serious    One entry that a rule of the DRAM or a critical refresh      test=latency case back_to_back; case trrd_switch
+       second request to the same rank, held by ``trrd``, waited               kept past edge 5 keeps rank commands and urgent refresh      fails on both releases (run y13); the measure's
+       behind CAS-WS, urgent REFpb and CAS for five more slots                 held until its ACT-1, but not CAS, which cost the read       bounds in every run (run y12)
+                                                                               stream a slot a time (run y7). A second such entry is an
+                                                                               ordinary ACT-1 candidate, and a slot that a CAS takes after
+                                                                               the rule ends stays a miss
+A2     The holds need the pick made at the edge before them, so     serious    The specification now states the compare with the pick       picker loop paths of release 1.2's layout,
+       the claim that the picker loop gains no logic was wrong                 register and the two gates, which act on inputs needed only  LOOP_RUN
+                                                                               after the oldest-entry selects. The layout's loop paths are
+                                                                               reported against release 1.1's
+A3     A younger urgent request to the bank of an idle-bank         serious    The channel marks the bank of each fresh entry until its     test=latency case urgent_younger (run y13)
+       request, on another row, took the ACT-1 first, and the                  ACT-1, and a request to a marked bank is not an ACT-1
+       older waited ``tras`` and a PRE                                         candidate until the bank has opened
+A4     An urgent refresh of the entry's own pair blocks its ACT-1   serious    Not fixed. Activating a bank of the due pair puts the REFpb  listed miss, reported apart by the measure in
+       until the pair's PRE, REFpb and ``trfcpb``                              behind ``tras`` and a PRE while the entry's CAS stays held   every run (test=latency case urgent_refresh)
+                                                                               by the urgent block. The specification lists it as a miss
+                                                                               with its bound
+A5     A frequency change that starts inside the window holds the   serious    Not fixed. The change stops every new ACT-1 and sends the    listed miss (test=latency case frequency_change)
+       ACT-1 until after self-refresh                                          ranks to self-refresh, and an ACT-1 let through would be
+                                                                               precharged again before its CAS. Listed with its bound
+A6     A REFpb picked at edges 1 or 2, before the request is an     serious    Fixed from edge 3: no rank command or refresh of the         test=latency case refresh_edges (run y13)
+       entry, holds it through ``trrd``                                        entry's rank is picked from edge 3 to its ACT-1 or edge 5.
+                                                                               At edges 1 and 2 the request's bank is not yet known to be
+                                                                               idle, and holding every request's rank at edge 2 cost the
+                                                                               read stream 75 CAS per 1,000 cycles (run y9), so a REFpb
+                                                                               there stays a listed miss
+A7     Four idle-bank requests in four consecutive cycles need      serious    No order meets it. The ACT-1 of another entry picked first   listed miss; test=latency case back_to_back, case
+       four ACT-1 and three ACT-2 in six slots                                 is a listed miss with its bound of two slots each            three_requests (run y13)
+A8     The urgent-refresh bound of the Picker section no longer     minor      Restated: each slot that an idle-bank ACT-1 holds it adds    make model, activate deadline configurations
+       held while idle-bank requests keep arriving                             one, and the critical level bounds the rest
+A9     The rate cost of the holds was not quantified                minor      Measured: the read stream keeps 500 at the sign-off          test=workload, runs y6 to y8
+                                                                               configuration and seeds 1 to 21 once the ordinary refresh
+                                                                               waits for an empty ingress pipeline, and loses a slot a
+                                                                               time when an entry past edge 5 holds CAS
+A10    "Bank and rank ready" could be read as timers only           minor      The specification lists the full ACT-1 candidate condition,  test=latency cases urgent_refresh and
+                                                                               which the RTL uses, the due-pair block and the frequency     frequency_change
+                                                                               change included
+A11    A Picker paragraph still counted each urgent refresh as a    minor      Deleted. The plan is not a project document and keeps its    the specification
+       hold of two slots, against the new rule                                 old text
+A12    A PDE or SRE picked at edge 0 races the pop of a request     minor      The measure judges edge 0 with the commands on DFI up to     the measure in every run
+       for that rank, which then waits ``tcspd``, PDX and ``txp``              slot 1, so a PDE picked at edge 0 makes the rank unsynced.
+                                                                               The RTL is unchanged
+A13    WCK stop was missing from class 2 of the class table         editorial  Added                                                        the specification
 =====  ===========================================================  =========  ===========================================================  ==================================================
 
 Findings on release 1.0

@@ -412,16 +412,30 @@ a first synchronizer stage that captures the new write pointer at the first
 mclk edge after Ta. When that capture slips by one edge, every later edge
 slips with it.
 
-``idle_act_latency`` is the number of mclk edges from edge 0 to the edge
-that loads the request's ACT-1 into the DFI output registers. It is measured
-only for a request whose ACT-1 is not held by anything but the pipeline: the
-target bank is precharged with ``trp`` and ``trfcpb`` met, its rank is out of
-power-down, self-refresh and clock stop, no ACT-1 or REFpb has gone to that
-rank within ``trrd`` slots or four within ``tfaw`` slots, no refresh of the
-rank is due, and no older request of the channel is waiting for its
-activate. Such a rank is what the requirement calls synced, since the WCK
-state does not delay an ACT-1. The requirement is at most 6 cycles, and the
-pipeline gives 4.
+``idle_act_latency`` is the number of mclk edges from a request's edge 0 to
+the edge that loads its ACT-1 into the DFI output registers, taken over every
+request of a run on both channels, whatever the traffic. Edge 0 is the read
+of the ingress FIFO. It comes four mclk edges after edge Ta at the earliest,
+requests are read in order and one an edge, and a read needs each queue to
+hold at most 24 entries counting the reads of that edge and the two before
+it. An entry is written two edges after its read and freed by its RD16 or
+WR16 on DFI. A request is counted when, with the commands on DFI up to slot
+1, its rank is out of power-down and self-refresh, its bank is precharged and
+not being activated, and no request of the channel read before it to that
+bank is still without its CAS.
+
+A counted request whose ACT-1 is on DFI after edge 6 is held when one of the
+holds of the specification (Picker, Activate deadline) accounts for it within
+the bound given there: a rule of the DRAM on that activate (``trp``,
+``trfcpb`` after a REFpb of its pair, ``trrd``, ``tfaw``, ``txp``,
+``txsr``) or a critical refresh of the channel. The listed misses of that
+section (the ACT-1 of another entry picked first, a REFpb picked at edge 1 or 2,
+an urgent refresh of the request's own pair, a frequency change) are reported
+apart by name and left out of the figure. Each run prints the worst latency
+over every other counted request as ``idle_act_latency``, the number of
+counted requests, the count and worst latency of each hold and listed miss,
+and every request beyond its bound. The requirement is at most 6, and the
+pipeline gives 4 when nothing else is picked.
 
 ``cas_per_kcycle`` is the number of RD16 and WR16 commands on the DFI of a
 channel per 1,000 mclk cycles, taken over a window that starts 1,000 cycles

@@ -327,11 +327,15 @@ urgent refresh of the entry's own pair      after the pair's PRE and REFpb and `
 (no ACT-1 to the due pair)
 frequency change                            after the change, when the rank has left
                                             self-refresh
+MRW requested for the entry's rank          after MRW-2, since the MRW needs the rank's banks
+                                            precharged and holds its ACT-1 until it is sent
+PDE of the entry's rank picked at edge 0    after ``tcspd``, PDX and ``txp``
+or 1, before its rank shows work
 ==========================================  ===================================================
 
-The last four break the requirement, which allows only the DRAM's own rules
+The last six break the requirement, which allows only the DRAM's own rules
 and the critical refresh to hold such an ACT-1, and are listed misses (design
-review, R4 to R7). Four idle-bank requests in four
+review, A4 to A7, M4 and M6). Four idle-bank requests in four
 consecutive cycles need four ACT-1 and three ACT-2 in six slots, which no
 order can give, so the requirement cannot hold for every burst.
 

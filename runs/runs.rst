@@ -119,3 +119,36 @@ x10     lock, design, bench, coverage and mutants of  pass; mutants 90.0% of all
 x11     CI from a clean clone of 50d419e, alone       19 of 19 steps passed in 883 s                        CI alone from a clean
                                                                                                             checkout
 ======  ============================================  ====================================================  ==========================
+
+Release 1.2 runs
+----------------
+
+These runs decided release 1.2. Their records are in the record of release
+1.2, under the section named. Rates are test=workload's read stream on the
+slower channel.
+
+======  ============================================  ====================================================  ==========================
+run     what ran                                      result                                                record section
+======  ============================================  ====================================================  ==========================
+y1      timing of release 1.1's layout at SS to the   picker loop +42.4 ps, queue flags +20.0 to +31.2 ps   Paths before the patch
+        picker, its replicas and the queue flags
+y2      twelve runs, fresh ACT-1 ahead of CAS         pass; rate 486                                        The first rule and the
+                                                                                                            rate
+y3      the same, fresh only for an idle bank         pass; rate 499                                        the same
+y4      the deadline rule, seeds 1 to 5               pass; rate 499 at sign-off's configuration, 500 at    the same
+                                                      seeds 2 to 5
+y5      release 1.1, seeds 1 to 8                     rate 499 at seeds 3, 5 and 7                          the same
+y6      ordinary refresh only with an empty ingress   rate 500 at sign-off's configuration and seeds 1 to   the same
+        pipeline, seeds 1 to 21                       21; depths 23 and 24 also 500
+y7      one held entry past edge 5, CAS held for it   rate 499, 499, 498, 498, 499 at seeds 1 to 5          Holds past edge 5 and the
+                                                                                                            rate
+y8      the same without the CAS hold                 rate 500 at seeds 1 to 8 and sign-off's               the same
+y9      the request register's rank held at edge 2    rate 425                                              the same
+y10     the ingress read model against the design's   700,733 reads agree, 46 differ only at an mrst_n      The measure
+        pop, twelve runs, both releases, four seeds   edge
+y11     release 1.1 with release 1.2's test patch     latency run fails; 559 requests beyond every bound    the same
+y12     release 1.2, twelve runs, four seeds          pass; 63 to 85 requests beyond their bounds a seed,   the same
+                                                      worst figure 250; rate 500
+y13     directed cases on both releases               every fault case fails on 1.1 and passes on 1.2;      Directed cases
+                                                      trrd_switch and three_requests are listed misses
+======  ============================================  ====================================================  ==========================

@@ -1,0 +1,134 @@
+==================================
+Release 1.2: the activate deadline
+==================================
+
+Release 1.2 changes the class decision so that a request to an idle bank of a
+synced rank has its ACT-1 on DFI by edge 6 (specification, Activate deadline),
+and the ordinary refresh so that it waits for an empty ingress pipeline. Its
+RTL and test changes are ``eco/release_1_2/rtl.patch`` and
+``eco/release_1_2/tests.patch``, applied on top of release 1.1's patched copy.
+These runs decided the change. Bench runs use ``+period_ns=1.111`` with the
+simulator's seed 1, as sign-off runs them, and name the bench's ``+seed``
+where it was set.
+
+Paths before the patch (run y1)
+===============================
+
+Before the RTL was written, release 1.1's layout was timed at SS with
+sign-off's parasitics of run e17 (``report_checks`` to the picker's and the
+pick replicas' registers and to the queue flags). The worst picker loop
+endpoint, a pick replica, had 42.4 ps of slack, the picker's own replicas
+45.8 ps and the class pick 47.8 ps. The worst mclk paths of the block are
+queue flag D paths through release 1.1's ECO cells:
+
+::
+
+    u_ch1.u_core.u_read_queue.cas_flag[11]$_SDFF_PP0_/D     19.99 (MET)
+    u_ch1.u_core.u_read_queue.cas_flag[10]$_SDFF_PP0_/D     31.05 (MET)
+    u_ch1.u_core.u_write_queue.act_flag[1]$_SDFF_PP0_/D     31.10 (MET)
+    u_ch0.u_core.u_write_queue.act_flag[22]$_SDFF_PP0_/D    31.22 (MET)
+
+So the change was kept out of the flag D paths except for one term of each
+ACT-1 flag, and out of the picker, whose inputs it gates.
+
+The first rule and the rate (runs y2 to y4)
+===========================================
+
+The first RTL (y2) let a ready ACT-1 of any entry that found its bank
+precharged go ahead of CAS at every pick. The read stream of test=workload
+fell from 500 to 486 CAS per 1,000 cycles, because every such ACT-1 in a CAS
+slot moves the CAS stream by half a slot. Limiting the entries to those whose
+bank no other entry waits for (y3) gave 499: the stream's queue holds those
+requests long before their turn, so few of them are idle, but some were. The
+rule then became the deadline of the specification (y4): a CAS is held only at
+the pick of edge 5, and at edge 4 only against the ACT-2 of another entry.
+That gave 500 at seeds 2 to 5 and 499 at sign-off's configuration. Release
+1.1 itself gives 499 at seeds 3, 5 and 7 (y5).
+
+The lost slots of y4 and y5 were traced (y6) to refresh, not to the deadline:
+no hold of the deadline acted inside the window. Behind full queues an
+ordinary refresh started on a pair that looked idle only because an urgent
+refresh's backlog held the waiting entries, so two backlogs stacked. In 17
+events of 13 runs of both releases an urgent REFpb (6 owed) was followed 118
+to 158 cycles later by an ordinary REFpb of the next pair. The ordinary
+refresh now waits until the ingress FIFO and the pipeline are empty, and skips
+a pair with waiting entries:
+
+==============================  =========================  =========================
+configuration                   release 1.2 before y6      release 1.2 after y6
+==============================  =========================  =========================
+sign-off, cas_per_kcycle        499                        500
+seeds 1 to 12                   499 at 5, 12               500 at every seed
+cas_both_ranks                  491                        490 and 491
+cas_pair_avoided                497 to 500                 499 and 500
+==============================  =========================  =========================
+
+Depths 23 and 24 give 500 at nine configurations with the change, and 22
+gives 499 (y6).
+
+Holds past edge 5 and the rate (runs y7 and y8)
+===============================================
+
+The review (design review, A1) showed that an entry kept past edge 5 by a
+rule of the DRAM lost its priority. With one such entry held and its holds
+including CAS (y7), the read stream gave 499, 499, 498, 498 and 499 at seeds
+1 to 5: every slot taken from a CAS moves the stream. Without the CAS hold
+(y8) it gives 500 at every seed from 1 to 8 and at the sign-off
+configuration. So the latency of an entry held by the DRAM and the rate
+cannot both be kept: release 1.2 keeps the rate, and such an entry waits up
+to one slot for a CAS after its rule ends.
+
+A hold of the request register's rank at the pick of edge 2 (y9) needed the
+idle-bank lookup inside the picker loop (run e2 below) and, made unconditional,
+held the rank's urgent refresh behind every request: the read stream fell to
+425. It was taken out, and a REFpb picked at edges 1 and 2 is a listed miss.
+
+The measure (runs y10 to y12)
+=============================
+
+The latency figure now follows every request to an idle bank of a synced rank
+in every run, from its ingress FIFO read, which the reference model derives
+from the ports. A scratch copy compared that read with the design's own pop
+over the twelve runs of both releases at four seeds (y10): 700,733 reads
+agreed, and the 46 that did not were reads at an mclk edge followed within
+453 ps by ``mrst_n``, which the bench sees only after the reset. Each late
+ACT-1 is classified by the holds of the specification's table and their
+bounds.
+
+The twelve runs at the sign-off configuration, release 1.1 and release 1.2
+with the same test patch (y11, y12):
+
+=======================================  ===============  ===============
+counted requests of the twelve runs      release 1.1      release 1.2
+=======================================  ===============  ===============
+counted                                  3,715            4,859
+ACT-1 by edge 6                          936              2,079
+held by a rule of the DRAM or critical   568              889
+listed misses                            1,644            1,821
+beyond every bound                       559              69
+worst figure of a run                    2,958            250
+=======================================  ===============  ===============
+
+Release 1.1's latency run fails its own probes. Release 1.2 at seeds 2 to 4
+has 85, 73 and 63 requests beyond their bounds. Of the 290 over the four
+seeds, 280 come one to three slots after the bound of a rule of the DRAM,
+where more than one entry waits past edge 5 and only one keeps its priority,
+or where a CAS takes the slot after the rule ends. Two are a REFpb of the
+rank picked in a slot that nothing held, and one an MRW. The listed misses
+are mostly ACT-1 commands of other entries in bursts of idle-bank requests
+(after self-refresh exit, a frequency change, or the random streams), which
+no order of the command bus can serve within six cycles each.
+
+Directed cases (run y13)
+========================
+
+``scripts/deadline_directed.sh`` builds release 1.1 and release 1.2 with the
+test patch and runs each case of the activate deadline alone, on release 1.1
+at seed 1 and on release 1.2 at seeds 1 to 4, and the sequence. Every fault
+case fails on release 1.1 (``rank_command``, ``wck_sync``, ``back_to_back``,
+``urgent_refresh``, ``ready_at_deadline``, ``urgent_younger``,
+``refresh_edges``, ``powerdown_refresh``) and passes on release 1.2, and the
+checks (``cas_stream``, ``powerdown_exit``, ``frequency_change``,
+``critical_refresh``) pass on both. ``trrd_switch`` and ``three_requests``
+fail on both releases and are listed misses of release 1.2 (design review,
+A1 and A7). The script took 19 s on four threads.
