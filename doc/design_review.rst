@@ -361,6 +361,28 @@ A12    A PDE or SRE picked at edge 0 races the pop of a request     minor      T
        for that rank, which then waits ``tcspd``, PDX and ``txp``              slot 1, so a PDE picked at edge 0 makes the rank unsynced.
                                                                                The RTL is unchanged
 A13    WCK stop was missing from class 2 of the class table         editorial  Added                                                        the specification
+M1     Murphi: a WCK stop of rank 1 at edge 4, a RD16 of rank 0 at  serious    The D3 case in another order. Release 1.2 puts it at edge 4  make model-counterexamples, deadline_release_1_1;
+       5 and a CAS-WS of rank 1 at 6 put release 1.1's ACT-1 at                                                                             test=latency cases rank_command and wck_sync
+       edge 7
+M2     Murphi: a CAS-WS of the entry's rank picked while a timer    serious    The window holds rank commands and refresh of the entry's    deadline_late_command (still reports edge 11
+       still held the entry kept its ACT-1 out of the pick of edge             rank from edge 3 to 5, ready or not. After the window such   against 10, after the window); test=latency case
+       5 (edge 7)                                                              a CAS-WS still costs a slot, which the bound allows, and a   ready_at_deadline
+                                                                               later MRW pair one more, which it does not
+M3     Murphi: after another entry's ACT-1 at edge 6 a RD16 takes   minor      The held entry holds no CAS, since that costs the read       deadline_other_act_bound; test=latency case
+       edge 8, and the ACT-1 lands at edge 9 against the table's 8             stream slots (run y7). Listed as a miss                      trrd_switch (listed miss)
+M4     Murphi: an MRW requested for the entry's rank clears its     minor      Not fixed: the MRW needs the rank's banks precharged.        deadline_own_mrw
+       ACT-1 flag until MRW-2 has gone                                         Listed miss in the specification
+M5     Murphi: an ordinary refresh armed on a pair with a waiting   serious    The arming checks for waiting entries as the REFpb does      picker_armed_refresh_wait (run y14)
+       entry blocked its ACT-1 until the refresh turned urgent,
+       about 2,190 slots at 900 MHz, once ordinary REFpb skipped
+       pairs with waiting entries
+M6     Murphi: a PDE picked at edge 0 or 1, before the rank shows   minor      Not fixed. Listed miss in the specification; the measure     deadline_late_pde
+       the request as work, holds the ACT-1 for ``tcspd``, PDX and             counts a PDE picked by edge 0 as leaving the rank unsynced
+       ``txp``
+M7     Murphi: a CAS every second slot and an idle-bank request     minor      The critical level bounds it, and the Picker section says    picker_fresh_urgent_wait (no verdict in 300 s,
+       every third slot hold an urgent REFpb without a fixed bound             so. The window no longer holds an urgent refresh of the      counted as failing)
+                                                                               entry's own pair, which had made picker_stream_quiet exceed
+                                                                               its urgent limit
 =====  ===========================================================  =========  ===========================================================  ==================================================
 
 Findings on release 1.0

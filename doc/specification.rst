@@ -248,8 +248,11 @@ slot, because ``tccd_s`` is at least 2 and no entry is a CAS candidate while a
 CAS is in the pick register, and no CAS or ACT-1 goes to the due pair. An
 urgent PRE or REFpb that stays ready is therefore picked within three slots
 (CAS, the ACT-2 of an ACT-1 picked just before, CAS), plus one slot for each
-slot that an idle-bank ACT-1 holds it (Activate deadline) and for each
-rank command picked meanwhile. Rank commands of one rank are spaced by their
+rank command picked meanwhile. From release 1.2 an idle-bank request also
+holds it (Activate deadline): three picks for each request of its rank to a
+bank outside the due pair, and one for each slot that a ready idle-bank ACT-1
+takes. While such requests keep arriving only the critical level bounds the
+wait. Rank commands of one rank are spaced by their
 own timers (``txp``, ``tcspd``, the MRW pair, one CAS-WS for each rank switch).
 With urgent refresh above CAS, each urgent PRE and REFpb cost the CAS stream a
 slot, and the workload lost 2% of its rate.
@@ -271,7 +274,9 @@ cannot open the bank on its own row first.
 From the pick of edge 3 to the pick of edge 5 or its ACT-1, no rank command
 or refresh of the entry's rank is picked, ready or not, since a REFpb would
 start ``trrd`` and a rank command of its rank keeps an ACT-1 of that rank out
-of the next slot. The pick of edge 2 is not held: whether the bank is idle is
+of the next slot. An urgent refresh of the entry's own pair is not held,
+since it blocks the entry anyway. An ordinary refresh arms its pair, which
+blocks ACT-1 to it, only when no entry waits for either bank of the pair. The pick of edge 2 is not held: whether the bank is idle is
 known only at the end of that cycle, and holding every request's rank there
 cost the read stream 75 CAS per 1,000 cycles (run record Release 1.2). The channel then
 follows the entry through the three cycles after edge 2, in which the picks

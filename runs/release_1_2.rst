@@ -101,20 +101,20 @@ with the same test patch (y11, y12):
 =======================================  ===============  ===============
 counted requests of the twelve runs      release 1.1      release 1.2
 =======================================  ===============  ===============
-counted                                  3,715            4,859
-ACT-1 by edge 6                          936              2,079
-held by a rule of the DRAM or critical   568              889
-listed misses                            1,644            1,821
-beyond every bound                       559              69
-worst figure of a run                    2,958            250
+counted                                  3,715            4,142
+ACT-1 by edge 6                          936              1,897
+held by a rule of the DRAM or critical   568              724
+listed misses                            1,644            1,452
+beyond every bound                       559              67
+worst figure of a run                    2,958            264
 =======================================  ===============  ===============
 
 Release 1.1's latency run fails its own probes. Release 1.2 at seeds 2 to 4
-has 85, 73 and 63 requests beyond their bounds. Of the 290 over the four
-seeds, 280 come one to three slots after the bound of a rule of the DRAM,
+has 82, 62 and 73 requests beyond their bounds. Of the 284 over the four
+seeds, 274 come one to three slots after the bound of a rule of the DRAM,
 where more than one entry waits past edge 5 and only one keeps its priority,
-or where a CAS takes the slot after the rule ends. Two are a REFpb of the
-rank picked in a slot that nothing held, and one an MRW. The listed misses
+or where a CAS takes the slot after the rule ends, and 10 are a REFpb of the
+rank picked in a slot that nothing held. The listed misses
 are mostly ACT-1 commands of other entries in bursts of idle-bank requests
 (after self-refresh exit, a frequency change, or the random streams), which
 no order of the command bus can serve within six cycles each.
@@ -132,3 +132,20 @@ checks (``cas_stream``, ``powerdown_exit``, ``frequency_change``,
 ``critical_refresh``) pass on both. ``trrd_switch`` and ``three_requests``
 fail on both releases and are listed misses of release 1.2 (design review,
 A1 and A7). The script took 19 s on four threads.
+
+Model check against the final RTL (run y14)
+===========================================
+
+The Murphi models of the activate deadline were brought to the final RTL.
+Every deadline configuration passes at each set's timings (39,243 states in
+4 s at the reset values, two fresh entries in 241 s), and release 1.1's
+picker fails them with the D3 sequence in another order (WCK stop of rank 1,
+RD16 of rank 0, CAS-WS of rank 1, ACT-1 at edge 7). The checker found that an
+ordinary refresh armed on a pair with a waiting entry blocked that entry's
+ACT-1 until the refresh turned urgent, about 2,190 slots at 900 MHz, since
+the arming did not check for waiting entries while the REFpb did. The arming
+now checks them too (design review, M5). ``picker_stream_quiet`` failed its
+urgent-refresh limit of 6, since the window held an urgent REFpb of the
+entry's own pair, which blocked the entry anyway; that hold was taken out.
+The picker pipeline configurations were stopped before they finished and are
+not counted as passes (model notes).

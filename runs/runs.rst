@@ -147,8 +147,11 @@ y9      the request register's rank held at edge 2    rate 425                  
 y10     the ingress read model against the design's   700,733 reads agree, 46 differ only at an mrst_n      The measure
         pop, twelve runs, both releases, four seeds   edge
 y11     release 1.1 with release 1.2's test patch     latency run fails; 559 requests beyond every bound    the same
-y12     release 1.2, twelve runs, four seeds          pass; 63 to 85 requests beyond their bounds a seed,   the same
-                                                      worst figure 250; rate 500
+y12     release 1.2, twelve runs, four seeds          pass; 62 to 82 requests beyond their bounds a seed,   the same
+                                                      worst figure 266; rate 500
 y13     directed cases on both releases               every fault case fails on 1.1 and passes on 1.2;      Directed cases
                                                       trrd_switch and three_requests are listed misses
+y14     Murphi models of the deadline on the final    deadline configurations pass, release 1.1 fails; an   Model check against the
+        RTL                                           armed refresh blocked a waiting entry (mended);       final RTL
+                                                      picker configurations stopped unfinished
 ======  ============================================  ====================================================  ==========================

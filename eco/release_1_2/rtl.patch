@@ -1,7 +1,7 @@
 diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 --- a/rtl/dmc_activate_deadline.sv
 +++ b/rtl/dmc_activate_deadline.sv
-@@ -0,0 +1,168 @@
+@@ -0,0 +1,181 @@
 +module dmc_activate_deadline (
 +  input  logic                              clk,
 +  input  logic                              rst,
@@ -20,6 +20,7 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +  output logic                              request_behind,
 +  output logic                              activate_first,
 +  output logic [1:0]                        arrival_hold,
++  output logic [1:0]                        arrival_urgent_hold,
 +  output logic                              cas_hold,
 +  output logic                              write_first
 +);
@@ -56,6 +57,13 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +    activated = now.valid & now.is_act1 & (now.rank == entry.rank) & (now.bank == entry.bank);
 +  endfunction
 +
++  // the rank of an entry whose bank is not in the pair that the rank's refresh is due for; an
++  // urgent refresh of its own pair blocks the entry anyway, and holding it would only delay both
++  function automatic logic [1:0] other_pair(input tracked_t entry, input logic [2:0] pair [2]);
++    other_pair = '0;
++    other_pair[entry.rank] = entry.valid & (entry.bank[2:0] != pair[entry.rank]);
++  endfunction
++
 +  tracked_t arriving;
 +  tracked_t last_next;
 +  tracked_t held_next;
@@ -80,6 +88,7 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +  logic [1:0] last_rank;
 +  logic [1:0] held_rank;
 +  logic [1:0] window_rank;
++  logic [1:0] window_urgent;
 +  logic       oldest_write;
 +
 +  always_ff @(posedge clk) begin
@@ -97,6 +106,7 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +      last_rank <= '0;
 +      held_rank <= '0;
 +      window_rank <= '0;
++      window_urgent <= '0;
 +      oldest_write <= 1'b0;
 +    end else begin
 +      first <= arriving;
@@ -115,6 +125,8 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +      window_rank <= {arriving.valid & arriving.rank, arriving.valid & ~arriving.rank}
 +                   | {first.valid & first.rank, first.valid & ~first.rank}
 +                   | {last_next.valid & last_next.rank, last_next.valid & ~last_next.rank};
++      window_urgent <= other_pair(arriving, refresh_pair) | other_pair(first, refresh_pair)
++                     | other_pair(last_next, refresh_pair);
 +      if (held_next.valid) begin
 +        oldest_write <= held_next.write;
 +      end else if (last_next.valid) begin
@@ -147,6 +159,7 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +
 +  assign request_behind = fresh_bank[{request_rank, request_bank}];
 +  assign arrival_hold = window_rank & ~{2{refresh_critical}};
++  assign arrival_urgent_hold = window_urgent & ~{2{refresh_critical}};
 +
 +  // A ready fresh ACT-1 goes ahead of rank commands and urgent refresh. A CAS still goes first,
 +  // except at the pick that puts the ACT-1 on DFI at edge 6, and in the cycle before, when a CAS
@@ -280,13 +293,14 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
        .known_work           (rank_known_work[r]),
        .data_idle            (data_idle),
        .mrw_request          (mrw_pending & (mrw_target == 1'(r)) & ~mrw_in_flight),
-@@ -774,6 +796,43 @@
+@@ -774,6 +796,45 @@
      end
    end
  
 +  // fresh activates: the class decision sees them only through registered valid and enable inputs
 +  logic       activate_first;
 +  logic [1:0] arrival_hold;
++  logic [1:0] arrival_urgent_hold;
 +  logic       cas_hold;
 +  logic [1:0] picker_refresh_valid;
 +  logic       picker_write_first;
@@ -312,11 +326,12 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
 +    .request_behind   (request_behind),
 +    .activate_first   (activate_first),
 +    .arrival_hold     (arrival_hold),
++    .arrival_urgent_hold (arrival_urgent_hold),
 +    .cas_hold         (cas_hold),
 +    .write_first      (picker_write_first)
 +  );
 +
-+  assign picker_urgent_valid = urgent_valid & ~{2{activate_first}} & ~arrival_hold;
++  assign picker_urgent_valid = urgent_valid & ~{2{activate_first}} & ~arrival_urgent_hold;
 +  assign picker_command_valid = command_valid & ~{2{activate_first}} & ~arrival_hold;
 +  assign picker_refresh_valid = refresh_valid & ~arrival_hold;
 +  assign picker_cas_enable = cas_enable & ~cas_hold;
@@ -324,7 +339,7 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
    // picker
    dmc_picker #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_picker (
      .clk            (clk),
-@@ -799,16 +858,16 @@
+@@ -799,16 +860,16 @@
      .write_late_bank (write_late_bank),
      .write_row      (write_row),
      .write_col      (write_col),
@@ -372,16 +387,19 @@ diff -ruN a/rtl/dmc_rank_tracker.sv b/rtl/dmc_rank_tracker.sv
                       | |read_group_running | |write_group_running | sync_running
                       | (faw_count[0] != '0) | (faw_count[1] != '0) | (faw_count[2] != '0) | (faw_count[3] != '0);
  
-@@ -476,7 +477,7 @@
+@@ -476,8 +477,9 @@
      if (rst) begin
        refresh_armed <= 1'b0;
      end else begin
 -      refresh_armed <= refresh_pending & pbr_ready & pair_ready[pointer_next]
+-                     & ~bank_open_next[{1'b0, pointer_next}] & ~bank_open_next[{1'b1, pointer_next}];
 +      refresh_armed <= refresh_pending & ~ingress_work & pbr_ready & pair_ready[pointer_next]
-                      & ~bank_open_next[{1'b0, pointer_next}] & ~bank_open_next[{1'b1, pointer_next}];
++                     & ~bank_open_next[{1'b0, pointer_next}] & ~bank_open_next[{1'b1, pointer_next}]
++                     & ~bank_has_work[{1'b0, pointer_next}] & ~bank_has_work[{1'b1, pointer_next}];
      end
    end
-@@ -515,8 +516,10 @@
+ 
+@@ -515,8 +517,10 @@
      end
    end
  
@@ -394,7 +412,7 @@ diff -ruN a/rtl/dmc_rank_tracker.sv b/rtl/dmc_rank_tracker.sv
    logic       refresh_valid_next;
    command_t   refresh_command_next;
    logic [3:0] refresh_bank_next;
-@@ -525,9 +528,10 @@
+@@ -525,9 +529,10 @@
      refresh_valid_next = 1'b0;
      refresh_command_next = CMD_REFPB;
      refresh_bank_next = {1'b0, pointer_next};

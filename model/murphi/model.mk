@@ -15,14 +15,20 @@ set_200 := TREFIPB=97 TPBR2PBR=18 TRAS=9 TRP=5 TWR=20 TRTP=4 TRRD=1 TFAW=4 TCSPD
 set_reset := TREFIPB=97 TPBR2PBR=81 TRAS=38 TRP=19 TWR=44 TRTP=9 TRRD=5 TFAW=18 TCSPD=7 TXP=7
 
 # checked configurations, each a model with some of its constants changed
-model_configs := request_protocol picker_pipeline picker_depth3 picker_debt picker_waits picker_stream \
+model_configs := request_protocol picker_pipeline picker_pipeline_dfs picker_depth3 picker_debt picker_waits picker_stream \
   picker_stream_two_banks picker_stream_quiet picker_critical picker_critical_two_banks \
   $(addprefix picker_set_,$(model_sets)) picker_set_reset_two_banks picker_set_reset_saturated \
-  picker_set_bound picker_set_model_bound
+  picker_set_bound picker_set_model_bound \
+  deadline deadline_two_entries $(addprefix deadline_set_,$(model_sets))
 
 request_protocol_source := request_protocol
 picker_pipeline_source := picker_pipeline
-picker_pipeline_settings := DEBT_URGENT=2 DEBT_CRITICAL=3 DEBT_LIMIT=3 DEBT_FULL=3 QUIET_LIMIT=19
+picker_pipeline_whole_source := picker_pipeline
+picker_pipeline_whole_settings := DEBT_URGENT=2 DEBT_CRITICAL=3 DEBT_LIMIT=3 DEBT_FULL=3 QUIET_LIMIT=24
+picker_pipeline_whole_timeout := 900
+picker_pipeline_settings := $(picker_pipeline_whole_settings) ALLOW_DFS=false QUIET_LIMIT=23
+picker_pipeline_dfs_source := picker_pipeline
+picker_pipeline_dfs_settings := $(picker_pipeline_whole_settings) ALLOW_URGENT=false QUIET_LIMIT=23
 picker_depth3_source := picker_pipeline
 picker_depth3_settings := DEPTH=3 ALLOW_DFS=false ALLOW_REFRESH=false ALLOW_URGENT=false
 picker_debt_source := picker_pipeline
@@ -34,17 +40,19 @@ picker_stream_source := picker_pipeline
 picker_stream_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
   SPACED_INTERVALS=true SPACED_LEVEL=6 CHECK_DEBT=true CHECK_OVERRUN=true STREAM=true STREAM_ROWS=true WRITE_DEPTH=1 \
   WAIT_LIMIT=10
+# the two-bank configurations keep the picker of release 1.1, since with the holds they run past
+# five minutes
 picker_stream_two_banks_source := picker_pipeline
-picker_stream_two_banks_settings := $(picker_stream_settings) BANKS=2 DEPTH=1
+picker_stream_two_banks_settings := $(picker_stream_settings) BANKS=2 DEPTH=1 ACTIVATE_DEADLINE=false
 picker_stream_quiet_source := picker_pipeline
 picker_stream_quiet_settings := CHECK_WAITS=true CHECK_PROGRESS=true ALLOW_DFS=false ALLOW_URGENT=false \
-  STREAM=true WRITE_DEPTH=1 WAIT_LIMIT=6 QUIET_LIMIT=19 CRITICAL_LIMIT=4 DEBT_FULL=7
+  STREAM=true WRITE_DEPTH=1 WAIT_LIMIT=6 QUIET_LIMIT=24 CRITICAL_LIMIT=4 DEBT_FULL=7
 
 # the wait of a critical refresh under the stream, intervals spaced from the critical level
 picker_critical_source := picker_pipeline
 picker_critical_settings := $(picker_stream_settings) SPACED_LEVEL=7 CRITICAL_LIMIT=6
 picker_critical_two_banks_source := picker_pipeline
-picker_critical_two_banks_settings := $(picker_critical_settings) BANKS=2 DEPTH=1 CRITICAL_LIMIT=6
+picker_critical_two_banks_settings := $(picker_critical_settings) BANKS=2 DEPTH=1 CRITICAL_LIMIT=6 ACTIVATE_DEADLINE=false
 
 # each set against a CAS stream with outside ACT-1 and PRE, the debt checked directly
 picker_set_settings := CHECK_WAITS=false CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
@@ -52,7 +60,7 @@ picker_set_settings := CHECK_WAITS=false CHECK_PROGRESS=false ALLOW_DFS=false AL
 $(foreach s,$(model_sets),$(eval picker_set_$(s)_source := picker_pipeline))
 $(foreach s,$(model_sets),$(eval picker_set_$(s)_settings := $(picker_set_settings) $(set_$(s))))
 picker_set_reset_two_banks_source := picker_pipeline
-picker_set_reset_two_banks_settings := $(picker_set_settings) $(set_reset) BANKS=2 DEPTH=1
+picker_set_reset_two_banks_settings := $(picker_set_settings) $(set_reset) BANKS=2 DEPTH=1 ACTIVATE_DEADLINE=false
 picker_set_reset_saturated_source := picker_pipeline
 picker_set_reset_saturated_settings := $(picker_set_settings) $(set_reset) CAS_GAP=false
 
@@ -61,6 +69,14 @@ picker_set_bound_source := picker_pipeline
 picker_set_bound_settings := $(picker_set_settings) $(set_reset) TREFIPB=95
 picker_set_model_bound_source := picker_pipeline
 picker_set_model_bound_settings := $(picker_set_settings) $(set_reset) TREFIPB=91
+
+# the activate deadline of an idle-bank request, at the reset delays, with two fresh entries, and
+# at the trrd of each set
+deadline_source := activate_deadline
+deadline_two_entries_source := activate_deadline
+deadline_two_entries_settings := FRESH=2 ALLOW_CRITICAL=false ALLOW_DFS=false ALLOW_OWN_PAIR=false
+$(foreach s,$(model_sets),$(eval deadline_set_$(s)_source := activate_deadline))
+$(foreach s,$(model_sets),$(eval deadline_set_$(s)_settings := $(set_$(s))))
 
 # longer run, outside make model: the precharge of one bank against commands to the other
 picker_waits_two_banks_source := picker_pipeline
@@ -78,7 +94,9 @@ model_faults := \
   picker_no_cas_gap picker_no_cas_gap_quiet \
   picker_urgent_below_act picker_urgent_below_act_debt \
   picker_no_critical_hold picker_no_critical_hold_saturated \
-  picker_debt_saturated picker_set_one_below picker_set_below_range
+  picker_debt_saturated picker_set_one_below picker_set_below_range \
+  deadline_release_1_1 deadline_late_command deadline_other_act_bound deadline_own_mrw \
+  deadline_armed_refresh deadline_late_pde picker_fresh_urgent_wait picker_armed_refresh_wait
 
 protocol_no_dependency_source := request_protocol
 protocol_no_dependency_settings := ROW_DEPENDENCY=false
@@ -157,10 +175,47 @@ picker_set_below_range_source := picker_pipeline
 picker_set_below_range_settings := $(picker_set_settings) $(set_reset) TREFIPB=16 CHECK_DEBT=false
 picker_set_below_range_expect := refresh overrun flag set
 
+picker_fresh_urgent_wait_source := picker_pipeline
+picker_fresh_urgent_wait_settings := $(picker_stream_settings) OUTSIDE_FRESH=true DEPTH=1 WAIT_LIMIT=16
+picker_fresh_urgent_wait_expect := urgent refresh waits a bounded time
+
+picker_armed_refresh_wait_source := picker_pipeline
+picker_armed_refresh_wait_settings := CHECK_WAITS=false CHECK_PROGRESS=true ALLOW_DFS=false ALLOW_URGENT=false \
+  ARMED_REFRESH=true DEPTH=1 WRITE_DEPTH=1
+picker_armed_refresh_wait_expect := a request waits without end in a quiet run
+
+deadline_miss := ACT-1 of an idle-bank request misses its deadline
+
+deadline_release_1_1_source := activate_deadline
+deadline_release_1_1_settings := DEADLINE_HOLDS=false ALLOW_WRITES=false ALLOW_URGENT=false ALLOW_OTHER_ACT=false \
+  ALLOW_CRITICAL=false ALLOW_DFS=false ALLOW_MRW=false ALLOW_OWN_PAIR=false ALLOW_TIMERS=false \
+  ALLOW_OWN_RANK_COMMANDS=false TRRD=1
+deadline_release_1_1_expect := $(deadline_miss)
+
+deadline_late_command_source := activate_deadline
+deadline_late_command_settings := EXEMPT_LATE_COMMAND=false
+deadline_late_command_expect := $(deadline_miss)
+
+deadline_other_act_bound_source := activate_deadline
+deadline_other_act_bound_settings := OTHER_ACT_BOUND=true
+deadline_other_act_bound_expect := $(deadline_miss)
+
+deadline_own_mrw_source := activate_deadline
+deadline_own_mrw_settings := ALLOW_OWN_MRW=true
+deadline_own_mrw_expect := $(deadline_miss)
+
+deadline_armed_refresh_source := activate_deadline
+deadline_armed_refresh_settings := ALLOW_ARMED_REFRESH=true
+deadline_armed_refresh_expect := $(deadline_miss)
+
+deadline_late_pde_source := activate_deadline
+deadline_late_pde_settings := ALLOW_LATE_PDE=true
+deadline_late_pde_expect := $(deadline_miss)
+
 model_setting = -e 's/^  $(word 1,$(subst =, ,$(1))): .*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
 
 define model_build
-$(MODEL_BUILD)/$(1).m: $(MODEL_DIR)/$($(1)_source).m
+$(MODEL_BUILD)/$(1).m: $(MODEL_DIR)/$($(1)_source).m $(MODEL_DIR)/model.mk
 	mkdir -p $(MODEL_BUILD)
 	sed -e '' $(foreach s,$($(1)_settings),$(call model_setting,$(s))) $$< > $$@
 
@@ -181,7 +236,7 @@ model-$(1): $(MODEL_BUILD)/$(1)
 	fi
 endef
 
-$(foreach c,$(model_configs) $(model_faults) picker_waits_two_banks,$(eval $(call model_build,$(c))))
+$(foreach c,$(model_configs) $(model_faults) picker_waits_two_banks picker_pipeline_whole,$(eval $(call model_build,$(c))))
 
 .PHONY: model model-counterexamples
 model: $(addprefix model-,$(model_configs))

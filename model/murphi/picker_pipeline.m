@@ -60,6 +60,11 @@ const
   CAS_GAP: true;
   EXACT_DEBT: true;
   CRITICAL_HOLDS: true;
+  ACTIVATE_DEADLINE: true;
+  OUTSIDE_FRESH: false;
+
+  -- an ordinary refresh armed on the closed pair blocks its ACT-1 once the ingress is empty
+  ARMED_REFRESH: false;
 
 type
   Queue: 0..1;
@@ -76,7 +81,7 @@ type
   IntervalCount: 0..INTERVAL;
   AheadCount: 0..STREAM_AHEAD;
   StreamOffer: 0..(STREAM ? 1 : 0);
-  RowOffer: 0..(STREAM_ROWS ? 2 : 0);
+  RowOffer: 0..(STREAM_ROWS ? (OUTSIDE_FRESH ? 3 : 2) : 0);
 
   Entry: record
     valid: boolean;
@@ -89,6 +94,8 @@ type
     dep_valid: boolean;
     dep_slot: Slot;
     stream_ahead: AheadCount;
+    fresh: boolean;
+    behind: boolean;
   end;
 
   Request: record
@@ -124,6 +131,17 @@ type
 
   RowCommand: enum { NO_ROW_COMMAND, OUTSIDE_ACT, OUTSIDE_PRE };
 
+  -- an entry written to an idle bank, in the deadline's first, second, last or held register
+  Tracked: record
+    valid: boolean;
+    outside: boolean;
+    queue: Queue;
+    slot: Slot;
+  end;
+
+  TrackIndex: 0..3;
+  ArrivalAge: 0..4;
+
 const
   READS: 0;
   WRITES: 1;
@@ -152,6 +170,14 @@ var
   urgent_wait: WaitCount;
   critical_wait: CriticalCount;
   overdue_wait: array [Bank] of WaitCount;
+  tracked: array [TrackIndex] of Tracked;
+  staged_outside: boolean;
+  since_arrival: ArrivalAge;
+
+  -- the deadline's holds for the pick being made, derived in each edge and undefined between
+  activate_first: boolean;
+  deadline_cas_hold: boolean;
+  first_queue: Queue;
 
 function index(q: Queue; s: Slot): EntryIndex;
 begin
@@ -255,6 +281,21 @@ begin
   return older[index(q, s)][index(bq, bs)];
 end;
 
+function all_empty(): boolean;
+begin
+  if staged.valid then
+    return false;
+  end;
+  for q: Queue do
+    for s: Slot do
+      if queue[q][s].valid then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 -- candidates
 
 -- during a drain only writes and held reads may take a CAS, an ACT-1 or a PRE
@@ -272,7 +313,7 @@ begin
     return false;
   end;
   b := queue[q][s].bank;
-  if (CAS_GAP & pick.command = CAS) | dfs != RUN | (CRITICAL_HOLDS & cas_hold) then
+  if (CAS_GAP & pick.command = CAS) | dfs != RUN | (CRITICAL_HOLDS & cas_hold) | deadline_cas_hold then
     return false;
   end;
   if LATE_QUALIFY & picked(q, s) then
@@ -293,6 +334,23 @@ begin
   return drain_eligible(q, s);
 end;
 
+-- The ingress keeps the arming off from the pick two edges after a request reaches the request
+-- register to the pick four edges after, so it never blocks the picks 3 to 5 of that request.
+-- An ordinary REFpb is offered only with no entry on the pair, so an entry that the arming
+-- blocks waits for the urgent level
+function refresh_armed(timer_ready: array [Bank] of boolean): boolean;
+begin
+  if !ARMED_REFRESH | !refresh_due() | (since_arrival >= 1 & since_arrival <= 3) then
+    return false;
+  end;
+  for b: Bank do
+    if effective_state(b) != IDLE | !timer_ready[b] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 function act_ready(q: Queue; s: Slot; timer_ready: array [Bank] of boolean): boolean;
 var
   b: Bank;
@@ -307,10 +365,61 @@ begin
   if effective_state(b) != IDLE | !timer_ready[b] then
     return false;
   end;
-  if REFRESH_BLOCKS_PAIR & refresh_urgent() then
+  if (REFRESH_BLOCKS_PAIR & refresh_urgent()) | queue[q][s].behind | refresh_armed(timer_ready) then
     return false;
   end;
-  return drain_eligible(q, s);
+  return drain_eligible(q, s) | queue[q][s].fresh;
+end;
+
+-- readiness of a tracked entry for its ACT-1, as registered beside the queue flags, without the
+-- ACT-1 in the pick register that only the class decision reads
+
+function deadline_due(k: TrackIndex; timer_ready: array [Bank] of boolean; row_command: RowCommand): boolean;
+var
+  q: Queue;
+  s: Slot;
+  b: Bank;
+begin
+  if !tracked[k].valid then
+    return false;
+  end;
+  -- a request of the stream to an idle bank outside the pair, ready when the stream offers
+  -- its ACT-1
+  if tracked[k].outside then
+    return row_command = OUTSIDE_ACT & dfs = RUN & !(pick.outside & pick.command = ACT1);
+  end;
+  q := tracked[k].queue;
+  s := tracked[k].slot;
+  if !queue[q][s].valid | !queue[q][s].fresh | queue[q][s].row_hit then
+    return false;
+  end;
+  b := queue[q][s].bank;
+  if !pick.outside & pick.command = ACT1 & pick.bank = b then
+    return false;
+  end;
+  if effective_state(b) != IDLE | !timer_ready[b] | dfs != RUN | refresh_armed(timer_ready) then
+    return false;
+  end;
+  return !(REFRESH_BLOCKS_PAIR & refresh_urgent());
+end;
+
+-- the first, second and last registers hold refresh and rank commands, ready or not
+function window(): boolean;
+begin
+  if !ACTIVATE_DEADLINE | critical then
+    return false;
+  end;
+  return tracked[0].valid | tracked[1].valid | tracked[2].valid;
+end;
+
+function queue_has_act(q: Queue; timer_ready: array [Bank] of boolean): boolean;
+begin
+  for s: Slot do
+    if act_ready(q, s, timer_ready) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- a miss waits for its PRE only while it could take its CAS, so a read held back by a drain
@@ -408,7 +517,8 @@ begin
     end;
   end;
 
-  stream_ready := STREAM & stream_cas & dfs = RUN & !(CAS_GAP & pick.command = CAS) & !(CRITICAL_HOLDS & cas_hold);
+  stream_ready := STREAM & stream_cas & dfs = RUN & !(CAS_GAP & pick.command = CAS) & !(CRITICAL_HOLDS & cas_hold)
+                  & !deadline_cas_hold;
   if stream_ready then
     if !found then
       found := true;
@@ -436,7 +546,7 @@ end;
 
 procedure choose_urgent(var next: Pick; timer_ready: array [Bank] of boolean; all_idle: boolean; all_ready: boolean);
 begin
-  if refresh_urgent() & (dfs = RUN | dfs = DRAIN) then
+  if refresh_urgent() & (dfs = RUN | dfs = DRAIN) & !activate_first & !window() then
     if all_idle & all_ready then
       next.command := REF;
       return;
@@ -501,7 +611,7 @@ begin
   end;
 
   -- frequency change
-  if dfs = DRAIN & !any_activating then
+  if dfs = DRAIN & !any_activating & !activate_first & !window() then
     if any_open & all_ready then
       next.command := PREAB;
       return;
@@ -511,7 +621,7 @@ begin
       return;
     end;
   end;
-  if dfs = RESUME & pick.command != SRX then
+  if dfs = RESUME & pick.command != SRX & !activate_first & !window() then
     next.command := SRX;
     return;
   end;
@@ -536,7 +646,7 @@ begin
   end;
   for q: Queue do
     for s: Slot do
-      if act_ready(q, s, timer_ready) then
+      if act_ready(q, s, timer_ready) & (!activate_first | q = first_queue | !queue_has_act(first_queue, timer_ready)) then
         if !found then
           found := true;
           best_queue := q;
@@ -599,8 +709,8 @@ begin
     end;
   end;
 
-  -- ordinary refresh
-  if refresh_due() & dfs = RUN & all_idle & all_ready then
+  -- ordinary refresh, only with the ingress empty and no entry on the pair
+  if refresh_due() & dfs = RUN & all_idle & all_ready & !window() & since_arrival >= 3 & all_empty() then
     next.command := REF;
   end;
 end;
@@ -648,6 +758,16 @@ begin
     bank[b].state := ACTIVATING;
     bank[b].row := pick.row;
     set_row_hits(b, true, pick.row);
+    for oq: Queue do
+      for os: Slot do
+        if queue[oq][os].valid then
+          if queue[oq][os].bank = b then
+            queue[oq][os].fresh := false;
+            queue[oq][os].behind := false;
+          end;
+        end;
+      end;
+    end;
   elsif pick.command = ACT2 then
     b := pick.bank;
     assert bank[b].state = ACTIVATING "ACT-2 without its ACT-1";
@@ -760,6 +880,28 @@ begin
   end;
 end;
 
+-- idle: no entry of either queue waits for the bank
+
+function bank_has_waiting_miss(b: Bank): boolean;
+begin
+  for q: Queue do
+    for s: Slot do
+      if queue[q][s].valid then
+        if queue[q][s].bank = b & !queue[q][s].row_hit then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure clear_tracked(k: TrackIndex);
+begin
+  undefine tracked[k];
+  tracked[k].valid := false;
+end;
+
 -- request register written into its queue at edge 2
 
 procedure write_entry(saved_bank: array [Bank] of BankRecord; saved_pick: Pick; saved_valid: array [Queue] of array [Slot] of boolean);
@@ -772,6 +914,8 @@ var
   dep: Slot;
   youngest: boolean;
   lookup: BankRecord;
+  idle: boolean;
+  behind: boolean;
 begin
   if staged.write then
     q := WRITES;
@@ -830,6 +974,20 @@ begin
     end;
   end;
 
+  idle := ACTIVATE_DEADLINE & (lookup.state = IDLE | lookup.state = REFRESHING) & !bank_has_waiting_miss(staged.bank);
+
+  -- a request to the bank of a fresh entry takes no ACT-1 until that bank opens
+  behind := false;
+  for oq: Queue do
+    for s: Slot do
+      if queue[oq][s].valid then
+        if queue[oq][s].bank = staged.bank & queue[oq][s].fresh then
+          behind := true;
+        end;
+      end;
+    end;
+  end;
+
   undefine queue[q][n];
   queue[q][n].valid := true;
   queue[q][n].bank := staged.bank;
@@ -839,6 +997,14 @@ begin
   queue[q][n].held := false;
   queue[q][n].awaited := STREAM & quiet & q = WRITES;
   queue[q][n].dep_valid := dep_found;
+  queue[q][n].fresh := idle;
+  queue[q][n].behind := behind;
+  if idle then
+    tracked[0].valid := true;
+    tracked[0].outside := false;
+    tracked[0].queue := q;
+    tracked[0].slot := n;
+  end;
   if dep_found then
     queue[q][n].dep_slot := dep;
   end;
@@ -917,21 +1083,6 @@ begin
     in_flight := 1;
   end;
   return free >= in_flight + 1;
-end;
-
-function all_empty(): boolean;
-begin
-  if staged.valid then
-    return false;
-  end;
-  for q: Queue do
-    for s: Slot do
-      if queue[q][s].valid then
-        return false;
-      end;
-    end;
-  end;
-  return true;
 end;
 
 -- refresh debt, with an interval end and a REFpb reaching the DFI in the same edge
@@ -1015,6 +1166,14 @@ begin
   dfs := RUN;
   urgent_wait := 0;
   critical_wait := 0;
+  for k: TrackIndex do
+    clear_tracked(k);
+  end;
+  staged_outside := false;
+  since_arrival := 4;
+  undefine activate_first;
+  undefine deadline_cas_hold;
+  undefine first_queue;
 end;
 
 -- events
@@ -1099,6 +1258,7 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
     event_possible(event, event_bank) &
     (!quiet | (!arrive & expire = BANKS & (event = DFS_DONE | (event = NO_EVENT & dfs != PARKED)))) &
     (!quiet | (stream_offer = (STREAM ? 1 : 0) & row_offer = 0)) &
+    (row_offer != 3 | !arrive) &
     (!overrun_clear | overrun | (debt >= DEBT_LIMIT & debt < DEBT_FULL))
   ==>
   var
@@ -1160,6 +1320,33 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
       end;
     end;
 
+    -- holds of the activate deadline, from the tracked entries and the registered pick
+    activate_first := false;
+    deadline_cas_hold := false;
+    first_queue := READS;
+    if ACTIVATE_DEADLINE & !critical then
+      for k: TrackIndex do
+        if deadline_due(k, timer_ready, row_command) then
+          if pick.command != ACT1 then
+            activate_first := true;
+          end;
+          if (k = 1 & pick.command = ACT1) | (k = 2 & pick.command != ACT1) then
+            deadline_cas_hold := true;
+          end;
+        end;
+      end;
+      -- the oldest tracked entry, due or not, names the queue
+      for k: TrackIndex do
+        if tracked[k].valid then
+          if tracked[k].outside then
+            first_queue := (draining ? WRITES : READS);
+          else
+            first_queue := tracked[k].queue;
+          end;
+        end;
+      end;
+    end;
+
     if late.command = ACT2 then
       next := late;
       clear_pick(late);
@@ -1170,6 +1357,60 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
         late.command := ACT2;
       end;
     end;
+
+    -- the deadline follows each tracked entry until the pick of edge 5 or its own ACT-1, and
+    -- one entry past it in the held register until its ACT-1
+    if tracked[3].valid & tracked[3].outside & pick.outside & pick.command = ACT1 then
+      clear_tracked(3);
+    elsif tracked[3].valid & !tracked[3].outside & !pick.outside & pick.command = ACT1 then
+      if !queue[tracked[3].queue][tracked[3].slot].valid then
+        clear_tracked(3);
+      elsif queue[tracked[3].queue][tracked[3].slot].bank = pick.bank then
+        clear_tracked(3);
+      end;
+    end;
+    if !tracked[3].valid & tracked[2].valid then
+      tracked[3] := tracked[2];
+      if tracked[3].outside then
+        if pick.outside & pick.command = ACT1 then
+          clear_tracked(3);
+        end;
+      elsif !pick.outside & pick.command = ACT1 then
+        if queue[tracked[3].queue][tracked[3].slot].valid then
+          if queue[tracked[3].queue][tracked[3].slot].bank = pick.bank then
+            clear_tracked(3);
+          end;
+        end;
+      end;
+    end;
+    tracked[2] := tracked[1];
+    if tracked[2].valid & tracked[2].outside & pick.outside & pick.command = ACT1 then
+      clear_tracked(2);
+    end;
+    if tracked[2].valid & !tracked[2].outside & !pick.outside & pick.command = ACT1 then
+      if queue[tracked[2].queue][tracked[2].slot].valid then
+        if queue[tracked[2].queue][tracked[2].slot].bank = pick.bank then
+          clear_tracked(2);
+        end;
+      end;
+    end;
+    tracked[1] := tracked[0];
+    clear_tracked(0);
+    if staged_outside then
+      tracked[0].valid := true;
+      tracked[0].outside := true;
+      undefine tracked[0].queue;
+      undefine tracked[0].slot;
+    end;
+    staged_outside := row_offer = 3;
+    if arrive | row_offer = 3 then
+      since_arrival := 0;
+    elsif since_arrival < 4 then
+      since_arrival := since_arrival + 1;
+    end;
+    undefine activate_first;
+    undefine deadline_cas_hold;
+    undefine first_queue;
 
     saved_bank := bank;
     saved_pick := pick;
