@@ -5,7 +5,8 @@ BUILD ?= build
 CONFIG := signoff/dmc_sched.toml
 SIGNOFF_THREADS ?= 14
 
-.PHONY: all ci lock bench eco-bench eco-directed early signoff signoff-scripts eco-signoff-scripts eco-frozen-check picture macro-views clean eco-src
+.PHONY: all ci lock bench eco-bench eco-directed early signoff signoff-scripts eco-signoff-scripts eco-frozen-check picture macro-views clean eco-src \
+	eco-1-2-src eco-1-2-frozen-check eco-1-2-signoff-scripts
 
 all: place
 
@@ -26,12 +27,30 @@ $(ECO_SRC)/applied: $(BUILD)/eco/src.sum
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
+# release 1.2: release 1.1's patched copy with the patches of eco/release_1_2/ applied on top
+ECO_1_2_SRC := $(BUILD)/eco_1_2/src
+ECO_1_2_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch))
+
+eco-1-2-src: $(ECO_1_2_SRC)/applied
+
+$(BUILD)/eco_1_2/src.sum: $(ECO_SRC)/applied flow-force
+	@mkdir -p $(dir $@) && { cd $(ECO_SRC) && find $(ECO_COPIED) -type f | sort | xargs sha256sum; cd $(CURDIR); \
+		sha256sum $(ECO_1_2_PATCHES); } > $@.$$$$.new && \
+		if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
+
+$(ECO_1_2_SRC)/applied: $(BUILD)/eco_1_2/src.sum
+	rm -rf $(ECO_1_2_SRC) && mkdir -p $(ECO_1_2_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(ECO_1_2_SRC)/
+	for patch in $(ECO_1_2_PATCHES); do patch -s -d $(ECO_1_2_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/scan_flush.mk
 include tools/targets.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/deadline.mk
 -include model/murphi/model.mk
 
 lock:
@@ -57,6 +76,23 @@ ECO_BENCH_OUT ?= $(BUILD)/signoff/eco_bench
 eco-bench: $(ECO_SRC)/applied $(MACRO_VIEW)
 	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out $(ECO_BENCH_OUT)
 
+# the same on release 1.2's patched copy, beside release 1.1's
+ECO_1_2_BENCH_OUT ?= $(BUILD)/signoff/eco_1_2_bench
+eco-1-2-bench: $(ECO_1_2_SRC)/applied $(MACRO_VIEW)
+	signoff run signoff/dmc_sched_eco_1_2.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out $(ECO_1_2_BENCH_OUT)
+
+# Mutant 94 of the sign-off draw changes no port: k-induction on release 1.2's channel core, and the
+# same proof on a copy whose request register takes the inverted epoch, which must end in a
+# counterexample. The base case reaches a pop only at depth 16, so that copy is run there.
+MUTANT_PROOFS := $(BUILD)/mutants
+mutant-proofs: $(ECO_1_2_SRC)/applied
+	scripts/mutants/prove.sh request_epoch $(ECO_1_2_SRC) $(MUTANT_PROOFS)/request_epoch
+	rm -rf $(MUTANT_PROOFS)/inverted_src && cp -r $(ECO_1_2_SRC) $(MUTANT_PROOFS)/inverted_src
+	sed -i 's/request_epoch <= ing_epoch;/request_epoch <= ~ing_epoch;/' $(MUTANT_PROOFS)/inverted_src/rtl/dmc_channel_core.sv
+	grep -q 'request_epoch <= ~ing_epoch;' $(MUTANT_PROOFS)/inverted_src/rtl/dmc_channel_core.sv
+	PROOF_DEPTH=16 scripts/mutants/prove.sh request_epoch $(MUTANT_PROOFS)/inverted_src $(MUTANT_PROOFS)/inverted \
+		> $(MUTANT_PROOFS)/inverted.log 2>&1; test $$? -ne 0 && grep -q "returned FAIL for basecase" $(MUTANT_PROOFS)/inverted.log
+
 # constraints and taps of the placed design
 early: $(PLACED_DEF) $(MACRO_VIEW)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
@@ -66,8 +102,9 @@ early: $(PLACED_DEF) $(MACRO_VIEW)
 # each step keeps busy: a testbench build asks for four threads and mostly waits on one file, and the
 # equivalence search keeps about two busy whatever it is given.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := macro-views eco-src eco-bench eco-mutants eco-directed release-design synth floorplan place check-floorplan \
-	place-timing equivalence-place early cts clock-report targets scan-flush xcheck xcheck-netlist
+CI_STEPS := macro-views eco-src eco-bench eco-mutants eco-directed eco-1-2-src eco-1-2-bench deadline-directed \
+	mutant-proofs release-design synth floorplan place check-floorplan place-timing equivalence-place early cts \
+	clock-report targets scan-flush xcheck xcheck-netlist
 CI_STEP = scripts/ci_step.sh $(CI_DIR)
 CI_MAKE = $(MAKE) --no-print-directory -j1
 CI_FLOW_THREADS ?= 4
@@ -95,6 +132,18 @@ ci-eco-mutants: ci-macro-views ci-eco-src
 		ECO_BENCH_OUT=$(BUILD)/signoff/eco_mutants
 ci-eco-directed:
 	@$(CI_STEP) eco-directed $(CI_MAKE) eco-directed
+
+# Release 1.2 is not yet signed off, so its copy gets the lock, design, testbench and coverage checks
+# (the regional-gate checker runs as its extra bench), its directed deadline cases and the proof of
+# mutant 94, beside release 1.1's full set.
+ci-eco-1-2-src: ci-eco-src
+	@$(CI_STEP) eco-1-2-src $(CI_MAKE) eco-1-2-src
+ci-eco-1-2-bench: ci-macro-views ci-eco-1-2-src
+	@$(CI_STEP) eco-1-2-bench $(CI_MAKE) eco-1-2-bench BENCH_CHECKS=lock,design,bench,coverage SIGNOFF_THREADS=4
+ci-deadline-directed:
+	@$(CI_STEP) deadline-directed $(CI_MAKE) deadline-directed
+ci-mutant-proofs: ci-eco-1-2-src
+	@$(CI_STEP) mutant-proofs $(CI_MAKE) mutant-proofs
 ci-release-design: ci-macro-views
 	@$(CI_STEP) release-design $(CI_MAKE) bench BENCH_CHECKS=lock,design SIGNOFF_THREADS=1
 
@@ -135,8 +184,9 @@ ci-xcheck-netlist: ci-synth
 clean:
 	rm -rf $(BUILD)/*
 
-# The whole sign-off of release 1.0 on its routed layout and of release 1.1, the ECO laid on it,
-# each followed by the project's own checks of that layout, then the hand-off views of release 1.1
+# The whole sign-off of release 1.0 on its routed layout, of release 1.1, the ECO laid on it, and of
+# release 1.2, laid on release 1.1, each followed by the project's own checks of that layout, then the
+# hand-off views of release 1.2
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
 SIGNOFF_FLAGS ?=
@@ -149,8 +199,12 @@ signoff: $(FINAL_GDS) $(MACRO_VIEW)
 		signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) 2>&1 \
 			| tee $(BUILD)/signoff_eco_run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 		$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \
-		$(MAKE) --no-print-directory views FLOW_RESULTS=$(abspath $(ECO_RESULTS)) VIEWS_CHAIN_LIST=$(abspath $(ECO_CHAINS)) \
-			VIEWS_SIGNOFF=$(abspath $(ECO_SIGNOFF_OUT)) || status=1; exit $$status
+		$(MAKE) --no-print-directory eco-1-2-final eco-1-2-netlist-check eco-1-2-frozen-check || status=1; \
+		signoff run $(ECO_1_2_CONFIG) $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_1_2_SIGNOFF_OUT) 2>&1 \
+			| tee $(BUILD)/signoff_eco_1_2_run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+		$(MAKE) --no-print-directory eco-1-2-signoff-scripts || status=1; \
+		$(MAKE) --no-print-directory views FLOW_RESULTS=$(abspath $(ECO_1_2_RESULTS)) VIEWS_CHAIN_LIST=$(abspath $(ECO_1_2_CHAINS)) \
+			VIEWS_SIGNOFF=$(abspath $(ECO_1_2_SIGNOFF_OUT)) || status=1; exit $$status
 
 signoff-scripts: $(FINAL_GDS)
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(abspath $(FINAL_ODB)) CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
@@ -165,6 +219,17 @@ eco-frozen-check: $(ECO_GDS)
 	python3 scripts/eco/frozen_table.py $(ECO_REPORTS)/eco.txt $(ECO_PATCH) $(BUILD)/eco/frozen.toml
 	cmp $(BUILD)/eco/frozen.toml $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from the one this layout gives"; exit 1; }
 
+# Release 1.2's table starts from release 1.1's routed DEF and keeps what release 1.1's keeps
+ECO_1_2_FROZEN := signoff/dmc_sched_eco_1_2_frozen.toml
+ECO_1_2_FROZEN_REASON := release 1.2 adds the fresh-activate deadline and its queue bits to release 1.1 on \
+	its routed layout, which keeps its ports, pins, outline, placement and clock tree. The cells that the patch \
+	leaves without loads are removed, and the new registers join the clock tree at the leaf nets of registers \
+	beside them in the logic.
+eco-1-2-frozen-check: $(ECO_1_2_GDS)
+	python3 scripts/eco/frozen_table.py $(ECO_1_2_REPORTS)/eco.txt $(ECO_1_2_PATCH) $(BUILD)/eco_1_2/frozen.toml \
+		build/flow/results/asap7/dmc_sched/eco/6_final.def "$(ECO_1_2_FROZEN_REASON)"
+	cmp $(BUILD)/eco_1_2/frozen.toml $(ECO_1_2_FROZEN) || { echo "$(ECO_1_2_FROZEN) differs from the one this layout gives"; exit 1; }
+
 # the same checks of the ECO layout, its patched RTL and its synthesized netlist
 ECO_TARGET_ENV = TARGETS_WORK=$(abspath $(BUILD))/targets_eco
 eco-signoff-scripts: $(ECO_GDS)
@@ -175,6 +240,20 @@ eco-signoff-scripts: $(ECO_GDS)
 		SCAN_CHAIN_LIST=$(abspath $(ECO_CHAINS)) SCAN_FLUSH_DIR=$(abspath $(BUILD))/scan_flush_eco
 	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_DIR=$(abspath $(BUILD))/xcheck_eco \
 		XCHECK_RTL="$(ECO_RTL)" XCHECK_CASE_RTL=$(abspath $(ECO_SRC))/rtl XCHECK_NETLIST=$(ECO_NETLIST)
+
+# the same checks of release 1.2's layout, its patched RTL and its synthesized netlist
+ECO_1_2_CONFIG := signoff/dmc_sched_eco_1_2.toml
+ECO_1_2_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_1_2
+ECO_1_2_TARGET_ENV = TARGETS_WORK=$(abspath $(BUILD))/targets_eco_1_2
+eco-1-2-signoff-scripts: $(ECO_1_2_GDS)
+	$(MAKE) --no-print-directory clock-report $(ECO_1_2_TARGET_ENV) CLOCK_DB=$(abspath $(ECO_1_2_RESULTS))/6_final.odb \
+		CLOCK_SPEF=$(abspath $(ECO_1_2_SIGNOFF_OUT))/parasitics/SS.spef
+	$(MAKE) --no-print-directory gating-share vt-share utilization $(ECO_1_2_TARGET_ENV) \
+		TARGET_DB=$(abspath $(ECO_1_2_RESULTS))/6_final.odb
+	$(MAKE) --no-print-directory scan-flush SCAN_DATABASE=$(abspath $(ECO_1_2_RESULTS))/6_final.odb \
+		SCAN_CHAIN_LIST=$(abspath $(ECO_1_2_CHAINS)) SCAN_FLUSH_DIR=$(abspath $(BUILD))/scan_flush_eco_1_2
+	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_DIR=$(abspath $(BUILD))/xcheck_eco_1_2 \
+		XCHECK_RTL="$(ECO_1_2_RTL)" XCHECK_CASE_RTL=$(abspath $(ECO_1_2_SRC))/rtl XCHECK_NETLIST=$(ECO_1_2_NETLIST)
 
 # floorplan picture of the release 1.1 layout without its wiring, or of another layout with LAYOUT=
 LAYOUT ?= $(ECO_DEF)

@@ -366,6 +366,14 @@ if {[info exists ::env(ECO_REPAIR_SETTINGS)]} {
     source $::env(ECO_REPAIR_SETTINGS)
 }
 hold_release 1
+
+# A patch of thousands of cells piles up where many of them share inputs, since each starts at the
+# mean place of its neighbours. Where the build asks for it, the new cells are spread among the
+# locked release cells first, with room kept beside each.
+if {[info exists ::env(ECO_PLACE_DENSITY)]} {
+    global_placement -incremental -skip_io -routability_driven -density $::env(ECO_PLACE_DENSITY) \
+        -pad_left $::env(ECO_PLACE_PADDING) -pad_right $::env(ECO_PLACE_PADDING)
+}
 detailed_placement
 estimate_parasitics -placement
 repair_new_cells
@@ -412,7 +420,12 @@ foreach net [$block getNets] {
     }
 }
 
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -congestion_iterations 30 -verbose
+# the router may take the few crowded edges that global routing leaves, where the build allows it
+set congestion {}
+if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
+    set congestion -allow_congestion
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -congestion_iterations 30 -verbose {*}$congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

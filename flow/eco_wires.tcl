@@ -320,7 +320,11 @@ puts $report "tracks beside clock wires blocked [llength $blockages] times, [exp
 # Where the router leaves violations against held wires, those nets get their wires back as
 # ordinary ones, which it may move, and it routes again. From the second round on, held wires
 # near a violation between other nets go back too.
-for {set round 1} {$round <= 5} {incr round} {
+set rounds 5
+if {[info exists ::env(ECO_ROUTE_ROUNDS)]} {
+    set rounds $::env(ECO_ROUTE_ROUNDS)
+}
+for {set round 1} {$round <= $rounds} {incr round} {
     set drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
     detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
     set handle [open $drc]

@@ -145,11 +145,18 @@ class Builder:
         return self.literal[net]
 
 
-def differing_sinks(first, second, trees, abc="yosys-abc"):
+def bridge(one, two, bridges):
+    # a net of FIRST that stands for a net of SECOND until the patch drives it
+    for net, other in (bridges or {}).items():
+        one.literal[net] = two.net(other)
+
+
+def differing_sinks(first, second, trees, abc="yosys-abc", bridges=None):
     """Sinks of both netlists whose functions a SAT sweep does not prove equal."""
     graph = Graph()
     one = Builder(graph, first, trees)
     two = Builder(graph, second, trees)
+    bridge(one, two, bridges)
     first_sinks = sinks(first)
     second_sinks = sinks(second)
     names = [key for key in first_sinks if key in second_sinks]
@@ -192,11 +199,12 @@ def sweep(graph, outputs, abc="yosys-abc"):
     return [int(line) for line in lines]
 
 
-def equal_nets(first, second, trees, wanted, offered):
+def equal_nets(first, second, trees, wanted, offered, bridges=None):
     """Nets among OFFERED of FIRST proved equal to each of the WANTED nets of SECOND, or a constant."""
     graph = Graph()
     one = Builder(graph, first, trees)
     two = Builder(graph, second, trees)
+    bridge(one, two, bridges)
     first_nets = sorted(offered)
     outputs = [one.net(net) for net in first_nets] + [two.net(net) for net in wanted]
     swept = sweep(graph, outputs)
