@@ -324,10 +324,12 @@ A1     Past the pick of edge 5 the entry lost its priority, so a    serious    O
                                                                                stream a slot a time (run y7). A second such entry is an
                                                                                ordinary ACT-1 candidate, and a slot that a CAS takes after
                                                                                the rule ends stays a miss
-A2     The holds need the pick made at the edge before them, so     serious    The specification now states the compare with the pick       picker loop paths of release 1.2's layout,
-       the claim that the picker loop gains no logic was wrong                 register and the two gates, which act on inputs needed only  LOOP_RUN
-                                                                               after the oldest-entry selects. The layout's loop paths are
-                                                                               reported against release 1.1's
+A2     The holds need the pick made at the edge before them, so     serious    The specification now states the compare with the pick       release 1.2's layout stage, runs e2 to e4 of
+       the claim that the picker loop gains no logic was wrong                 register and the gates on the picker's registered inputs.    release 1.2 (run record Release 1.2, Layout)
+                                                                               The decode is registered with the stages, which took the
+                                                                               first layout estimate from -388.6 ps (the idle-bank lookup
+                                                                               in the loop) to -22.6 ps, from a stage's ready flag through
+                                                                               the hold into the pick register
 A3     A younger urgent request to the bank of an idle-bank         serious    The channel marks the bank of each fresh entry until its     test=latency case urgent_younger (run y13)
        request, on another row, took the ACT-1 first, and the                  ACT-1, and a request to a marked bank is not an ACT-1
        older waited ``tras`` and a PRE                                         candidate until the bank has opened

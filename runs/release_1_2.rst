@@ -149,3 +149,46 @@ urgent-refresh limit of 6, since the window held an urgent REFpb of the
 entry's own pair, which blocked the entry anyway; that hold was taken out.
 The picker pipeline configurations were stopped before they finished and are
 not counted as passes (model notes).
+
+Layout
+======
+
+The stage of release 1.1 was made to stack: release 1.2's copy is synthesized
+with the release's operator choices and with the new module kept whole at its
+ports, so that its outputs are nets of the flat netlist, and the netlist
+patch places gates on the picker's registered inputs first
+(``eco/release_1_2/rewire.json``). The SAT sweep then finds no picker register
+changed: only the 100 ACT-1 flag D pins of the queues and the ranks' refresh
+pins differ, and the picker keeps release 1.1's cells. Release 1.1's patch,
+rerun with the changed scripts, is byte-identical to its own. The new
+registers join leaf clock nets of registers of their own module, at most two
+to a net, and the scan chains of their peers. The runs of the stage are
+numbered apart from release 1.1's:
+
+=====  ===============================================  ==========================================================
+run    what ran                                         result
+=====  ===============================================  ==========================================================
+e1     first patch (3,087 cells, 266 registers)         global routing stopped at 22,087 tracks of overflow: the
+                                                        new cells sat at the mean place of their inputs, 178 in
+                                                        one 10 um bin over the write queue
+d1-d6  copies of the stage spreading the new cells      densities 0.60 to 0.70 and padding of 2 to 4 sites took
+                                                        overflow to 2,920 to 4,180 tracks; no release cell
+                                                        moved. Setup -267 to -278 ps at placement, through the
+                                                        idle-bank lookup that the hold at edge 2 put in front
+                                                        of the picker
+e2     stage and route, hold at edge 2                  -388.6 ps at global routing; routed with 2,383
+                                                        violations and 645 shorts, not usable
+e3     hold from edge 3 only                            -72.1 ps at global routing, through the compare of the
+                                                        pick register in the picker's cycle; route stopped
+e4     decode registered with the stages (4,196         -22.6 ps and hold +0.70 ps at global routing, 3,346
+       cells, 354 registers)                            tracks of overflow; detailed routing left 4,357
+                                                        violations after five rounds
+=====  ===============================================  ==========================================================
+
+Release 1.2 has 354 new registers against release 1.1's 16: a fresh and a
+behind bit per queue entry (200), a mark per bank (64) and the deadline's
+stages (86). With them the longest scan chain holds 506 flops against 499.
+The congestion is the per-entry readiness of the fresh entries in the write
+queue, which cannot use the release's drain-qualified rank readiness. No
+layout of release 1.2 is clean yet, so none was signed off, and the clock
+insertion per tap after the ECO was not measured.
