@@ -15,21 +15,21 @@ files = ["build/eco_1_2/src/macros/*.v", "build/eco_1_2/src/model/*.sv", "build/
 timescale = "1ns/1ps"
 plusargs = ["+test=lowpower", "+test=apb", "+test=refresh_debt +case=all"]
 
-# The goals are set from the patch before the layout is touched (build/eco_1_2/patch.log): 4,196
-# logic cells (16 of them the gates of the picker's inputs in eco/release_1_2/rewire.json) and 354
-# registers added, 157 pins reconnected, 1,584 cells of release 1.1 left without loads and 10,035
+# The goals are set from the patch before the layout is touched (build/eco_1_2/patch.log): 4,097
+# logic cells (16 of them the gates of the picker's inputs in eco/release_1_2/rewire.json) and 358
+# registers added, 157 pins reconnected, 1,446 cells of release 1.1 left without loads and 9,753
 # nets on the added cells, the unloaded cells and the reconnected pins. As for release 1.1, repair
-# may add up to one buffer, and one net, for each added cell or register: 2 x 4,550 is 9,100 cells
-# added and 10,035 + 4,550 is 14,585 nets. No cell of release 1.1 may move. The failing paths of the
-# stage's first estimate run through the new logic in front of the picker's inputs, which no resizing
-# of release cells closes, so none is resized.
+# may add up to one buffer, and one net, for each added cell or register: 2 x 4,455 is 8,910 cells
+# added and 9,753 + 4,455 is 14,208 nets. No cell of release 1.1 may move. The stage's first
+# estimate at global routing missed setup by 11.3 ps, and 46 release cells on the failing paths can
+# take a faster threshold in place (flow/eco_resize.tcl), so at most 46 are resized.
 [[goal]]
 figure = "cells_added"
-max = 9100
+max = 9000
 
 [[goal]]
 figure = "cells_removed"
-max = 1600
+max = 1500
 
 [[goal]]
 figure = "cells_moved"
@@ -37,8 +37,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 46
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14600
+max = 14300

@@ -55,7 +55,7 @@
        "module_output": "u_ch0.u_core.u_deadline/activate_first"
       },
       "C": {
-       "module_output": "u_ch0.u_core.u_deadline/arrival_hold[0]"
+       "module_output": "u_ch0.u_core.u_deadline/arrival_urgent_hold[0]"
       },
       "Y": {
        "new": "picker_urgent_valid_ch0_rank0"
@@ -89,7 +89,7 @@
        "module_output": "u_ch0.u_core.u_deadline/activate_first"
       },
       "C": {
-       "module_output": "u_ch0.u_core.u_deadline/arrival_hold[1]"
+       "module_output": "u_ch0.u_core.u_deadline/arrival_urgent_hold[1]"
       },
       "Y": {
        "new": "picker_urgent_valid_ch0_rank1"
@@ -307,7 +307,7 @@
        "module_output": "u_ch1.u_core.u_deadline/activate_first"
       },
       "C": {
-       "module_output": "u_ch1.u_core.u_deadline/arrival_hold[0]"
+       "module_output": "u_ch1.u_core.u_deadline/arrival_urgent_hold[0]"
       },
       "Y": {
        "new": "picker_urgent_valid_ch1_rank0"
@@ -341,7 +341,7 @@
        "module_output": "u_ch1.u_core.u_deadline/activate_first"
       },
       "C": {
-       "module_output": "u_ch1.u_core.u_deadline/arrival_hold[1]"
+       "module_output": "u_ch1.u_core.u_deadline/arrival_urgent_hold[1]"
       },
       "Y": {
        "new": "picker_urgent_valid_ch1_rank1"
