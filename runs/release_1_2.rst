@@ -182,13 +182,30 @@ e3     hold from edge 3 only                            -72.1 ps at global routi
                                                         pick register in the picker's cycle; route stopped
 e4     decode registered with the stages (4,196         -22.6 ps and hold +0.70 ps at global routing, 3,346
        cells, 354 registers)                            tracks of overflow; detailed routing left 4,357
-                                                        violations after five rounds
+                                                        violations and 827 shorts after eight rounds
+e5     final RTL (4,097 cells, 358 registers)           +13.6 ps at placement; -11.3 ps setup and -0.6 ps hold
+                                                        at global routing, on a queue flag path
+                                                        (``write_queue.valid[7]`` to ``read_queue.cas_flag[18]``);
+                                                        46 release cells on failing paths may take a faster
+                                                        threshold; not routed
 =====  ===============================================  ==========================================================
 
-Release 1.2 has 354 new registers against release 1.1's 16: a fresh and a
-behind bit per queue entry (200), a mark per bank (64) and the deadline's
-stages (86). With them the longest scan chain holds 506 flops against 499.
-The congestion is the per-entry readiness of the fresh entries in the write
-queue, which cannot use the release's drain-qualified rank readiness. No
-layout of release 1.2 is clean yet, so none was signed off, and the clock
-insertion per tap after the ECO was not measured.
+With the final RTL the patch changes 120 register pins (100 ACT-1 flag D
+pins and the ranks' refresh pins) with 4,097 logic cells, 16 of them the
+gates of the picker's inputs, against release 1.1's 320 pins and 4,169 cells,
+and leaves 1,446 release cells without loads. It adds 358 registers against
+release 1.1's 16: a fresh and a behind bit per queue entry (200), a mark per
+bank (64), the ingress work flags (2), a request bit that synthesis had
+dropped (2) and the deadline's stages (90). The write queue's ACT-1 flag cone
+is copied whole for each entry, about 1,400 cells: a fresh write takes the
+rank readiness without the drain term, so no net of the release computes its
+per-entry term. Those cells also make the congestion.
+
+With them the longest scan chain holds 507 flops against 499, since the 28
+mclk chains cannot hold about 14,170 flops at 500 each. The clock insertion
+per tap, measured by the clock report with the flow's own parasitics on e4's
+routed database (not sign-off's), rose at the north-west ungated tap from
+333.8 to 365.3 ps and at the south-west from 338.0 to 357.5 ps, against the
+limit of 350 ps, and skew over all mclk flops from 23.0 to 50.3 ps: the
+spreading of the new cells moved registers away from their peers' leaf nets.
+No layout of release 1.2 is clean yet, so none was signed off.
