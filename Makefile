@@ -102,7 +102,7 @@ early: $(PLACED_DEF) $(MACRO_VIEW)
 # each step keeps busy: a testbench build asks for four threads and mostly waits on one file, and the
 # equivalence search keeps about two busy whatever it is given.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := macro-views eco-src eco-bench eco-mutants eco-directed eco-1-2-src eco-1-2-bench deadline-directed \
+CI_STEPS := macro-views eco-src eco-bench eco-mutants eco-directed eco-1-2-src eco-1-2-bench eco-1-2-coverage deadline-directed \
 	mutant-proofs release-design synth floorplan place check-floorplan place-timing equivalence-place early cts \
 	clock-report targets scan-flush xcheck xcheck-netlist
 CI_STEP = scripts/ci_step.sh $(CI_DIR)
@@ -135,11 +135,15 @@ ci-eco-directed:
 
 # Release 1.2 is not yet signed off, so its copy gets the lock, design, testbench and coverage checks
 # (the regional-gate checker runs as its extra bench), its directed deadline cases and the proof of
-# mutant 94, beside release 1.1's full set.
+# mutant 94, beside release 1.1's full set. Its testbench and coverage run as two sign-off runs side
+# by side, since their builds each keep few threads busy and one run of both took 27 minutes.
 ci-eco-1-2-src: ci-eco-src
 	@$(CI_STEP) eco-1-2-src $(CI_MAKE) eco-1-2-src
 ci-eco-1-2-bench: ci-macro-views ci-eco-1-2-src
-	@$(CI_STEP) eco-1-2-bench $(CI_MAKE) eco-1-2-bench BENCH_CHECKS=lock,design,bench,coverage SIGNOFF_THREADS=4
+	@$(CI_STEP) eco-1-2-bench $(CI_MAKE) eco-1-2-bench BENCH_CHECKS=lock,design,bench SIGNOFF_THREADS=5
+ci-eco-1-2-coverage: ci-macro-views ci-eco-1-2-src
+	@$(CI_STEP) eco-1-2-coverage $(CI_MAKE) eco-1-2-bench BENCH_CHECKS=coverage SIGNOFF_THREADS=5 \
+		ECO_1_2_BENCH_OUT=$(BUILD)/signoff/eco_1_2_coverage
 ci-deadline-directed:
 	@$(CI_STEP) deadline-directed $(CI_MAKE) deadline-directed
 ci-mutant-proofs: ci-eco-1-2-src
