@@ -299,6 +299,13 @@ D21    Mutant 98 keeps completion words of an old fabric epoch,     minor      S
                                                                                the epoch it saw and a fabric reset blocks and clears the    monitors silent
                                                                                completion FIFO before ``ingress_epoch`` moves. The compare
                                                                                covers synchronizers that resolve a cycle apart. Not proved
+D22    In a sign-off draw on an early release 1.2 copy, mutant 96   minor      A proof of the module against its mutant found them equal:   yosys equivalence of the module and its mutant;
+       inverted the rank compare of the deadline's own-ACT-1 test              that test mattered only with no ACT-1 in the pick register,  the final RTL
+       for the last stage, and survived                                        where it is always false. The final RTL drops the test
+                                                                               there
+D23    In the same draw, mutant 97 inverted the critical-refresh    minor      Killed: test=latency case rank_command needs a hold with no  a copy with the mutant fails test=latency
+       input of the deadline logic, and survived                               refresh critical, and case critical_refresh now checks that
+                                                                               a critical REFpb takes the first slot that its rules allow
 =====  ===========================================================  =========  ===========================================================  ==================================================
 
 Activate deadline review
