@@ -209,3 +209,27 @@ routed database (not sign-off's), rose at the north-west ungated tap from
 limit of 350 ps, and skew over all mclk flops from 23.0 to 50.3 ps: the
 spreading of the new cells moved registers away from their peers' leaf nets.
 No layout of release 1.2 is clean yet, so none was signed off.
+
+CI (runs x12 and x13)
+=====================
+
+CI took release 1.2's copy in beside release 1.1's: lock, design, testbench
+and coverage with the regional-gate checker as its extra bench, the directed
+deadline cases and the proof of mutant 94. From a clean clone of db4bbc3 with
+an empty HOME and nothing else running, 23 of 23 steps passed in 1,641 s
+(x12): release 1.2's testbench and coverage, in one sign-off run at four
+threads, took 1,639 s and 4,160 processor-seconds, most of it in the two
+builds. As two runs side by side at five threads each, from a clean clone of
+b463acb, 24 of 24 steps passed in 1,306 s (x13):
+
+::
+
+    ci: eco-1-2-bench      passed        1      939     1459
+    ci: eco-1-2-coverage   passed        1     1070     3296
+    ci: eco-mutants        passed        1     1070     3926
+    ci: early              passed      373      933     2098
+    ci: wall time 1306 s, load average 1.58 10.03 14.91 at the end
+    24 passed, 0 failed, 0 skipped
+
+That is over the aim of 20 minutes: the steps took 252 processor-minutes on 15
+cores, and no test was dropped.
