@@ -118,8 +118,8 @@ x10     lock, design, bench, coverage and mutants of  pass; mutants 90.0% of all
         release runs count them
 x11     CI from a clean clone of 50d419e, alone       19 of 19 steps passed in 883 s                        CI alone from a clean
                                                                                                             checkout
-x12     CI from a clean clone of db4bbc3, alone, with 23 of 23 steps passed in 1,641 s; release 1.2's       record of release 1.2,
-        release 1.2's steps                           testbench and coverage in one run took 1,639 s        CI
+x12     CI from a clean clone of db4bbc3, alone,      23 of 23 steps passed in 1,641 s; release 1.2's       record of release 1.2,
+        with release 1.2's steps                      testbench and coverage in one run took 1,639 s        CI
 x13     CI from a clean clone of b463acb, alone       24 of 24 steps passed in 1,306 s                      the same
 ======  ============================================  ====================================================  ==========================
 
