@@ -187,7 +187,11 @@ e5     final RTL (4,097 cells, 358 registers)           +13.6 ps at placement; -
                                                         at global routing, on a queue flag path
                                                         (``write_queue.valid[7]`` to ``read_queue.cas_flag[18]``);
                                                         46 release cells on failing paths may take a faster
-                                                        threshold; not routed
+                                                        threshold
+e5r    routing of e5 in eight rounds                    19,645, 13,067, 8,025, 5,551, 4,359, 2,332, 2,024 and
+                                                        1,720 violations, releasing 12,270 held wires; the
+                                                        resizing stage stopped at extraction on 430 faults of
+                                                        the layout (RCX-0577)
 =====  ===============================================  ==========================================================
 
 With the final RTL the patch changes 120 register pins (100 ACT-1 flag D

@@ -128,7 +128,7 @@ Release 1.2 runs
 
 These runs decided release 1.2. Their records are in the record of release
 1.2, under the section named. Rates are test=workload's read stream on the
-slower channel. The runs of release 1.2's layout stage, e1 to e4 and the
+slower channel. The runs of release 1.2's layout stage, e1 to e5r and the
 copies d1 to d6, have their own table in that record (section Layout), since
 none reached a layout that sign-off could judge.
 
