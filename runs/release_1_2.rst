@@ -89,9 +89,9 @@ The measure (runs y10 to y12)
 The latency figure now follows every request to an idle bank of a synced rank
 in every run, from its ingress FIFO read, which the reference model derives
 from the ports. A scratch copy compared that read with the design's own pop
-over the twelve runs of both releases at four seeds (y10): 700,733 reads
-agreed, and the 46 that did not were reads at an mclk edge followed within
-453 ps by ``mrst_n``, which the bench sees only after the reset. Each late
+over the twelve runs of both releases at four seeds (y10): of 700,733
+reads all but 46 agreed, and those 46 were reads at an mclk edge followed
+within 453 ps by ``mrst_n``, which the bench sees only after the reset. Each late
 ACT-1 is classified by the holds of the specification's table and their
 bounds.
 

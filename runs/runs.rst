@@ -149,8 +149,8 @@ y7      one held entry past edge 5, CAS held for it   rate 499, 499, 498, 498, 4
                                                                                                             rate
 y8      the same without the CAS hold                 rate 500 at seeds 1 to 8 and sign-off's               the same
 y9      the request register's rank held at edge 2    rate 425                                              the same
-y10     the ingress read model against the design's   700,733 reads agree, 46 differ only at an mrst_n      The measure
-        pop, twelve runs, both releases, four seeds   edge
+y10     the ingress read model against the design's   all but 46 of 700,733 reads agree, those 46 at an     The measure
+        pop, twelve runs, both releases, four seeds   mrst_n edge
 y11     release 1.1 with release 1.2's test patch     latency run fails; 559 requests beyond every bound    the same
 y12     release 1.2, twelve runs, four seeds          pass; 62 to 82 requests beyond their bounds a seed,   the same
                                                       worst figure 266; rate 500
