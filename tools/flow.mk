@@ -5,11 +5,16 @@ FLOW_THREADS ?= 8
 DESIGN_NAME := dmc_sched
 FLOW_CONFIG := $(PROJECT_DIR)/flow/config.mk
 FLOW_WORK := $(PROJECT_DIR)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/base
-SYNTH_DIR := $(FLOW_WORK)/synth
-EQCHECK_DIR := $(FLOW_WORK)/eqcheck
-STAMP_DIR := $(FLOW_WORK)/stamps
+
+# A variant lays out other sources with the same scripts, in folders of its own.
+FLOW_VARIANT ?= base
+variant_suffix := $(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+SYNTH_DIR := $(FLOW_WORK)/synth$(variant_suffix)
+EQCHECK_DIR := $(FLOW_WORK)/eqcheck$(variant_suffix)
+STAMP_DIR := $(FLOW_WORK)/stamps$(variant_suffix)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES ?= $(PROJECT_DIR)/rtl/dmc_pkg.sv $(filter-out %/dmc_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
@@ -20,8 +25,10 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 GATE_CASE := $(PROJECT_DIR)/tests/cases/swapped_gate_input.tcl
 
 LAYPNR := /usr/local/bin/laypnr
+FLOW_SETTINGS ?=
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR)
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) FLOW_VARIANT=$(FLOW_VARIANT) \
+	SYNCHRONIZER_LIST=$(SYNTH_DIR)/synchronizers.txt $(FLOW_SETTINGS)
 
 # A stage reruns when the checksum of its inputs changes, whatever their dates.
 # $(call content_stamp,STAMP,FILES) rewrites STAMP only when the checksums differ. The new sum goes
@@ -50,7 +57,7 @@ $(STAMP_DIR)/synth.sum: flow-force
 	@$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl,gatesyn --version;)
 
 $(STAMP_DIR)/floorplan.sum: $(SYNTH_NETLIST) flow-force
-	@$(call content_stamp,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/synchronizers.txt $(FLOORPLAN_INPUTS),$(LAYPNR) -version;)
+	@$(call content_stamp,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/synchronizers.txt $(FLOORPLAN_INPUTS),$(LAYPNR) -version; echo $(FLOW_SETTINGS);)
 
 $(STAMP_DIR)/place.sum: $(FLOW_RESULTS)/2_floorplan.odb flow-force
 	@$(call content_stamp,$@,$(STAMP_DIR)/floorplan.sum $(PLACE_INPUTS),)
@@ -96,7 +103,7 @@ $(PLACED_DEF): $(STAMP_DIR)/place.sum
 	$(LAYPNR) -exit $(FLOW_WORK)/write_def.tcl > $(FLOW_LOGS)/3_write_def.log 2>&1
 
 # databases that later targets name, made with their stage's DEF
-$(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/base/3_scan_chains.txt: $(PLACED_DEF)
+$(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_scan_chains.txt: $(PLACED_DEF)
 $(FLOW_RESULTS)/6_final.odb: $(FINAL_DEF)
 
 # clock tree and timing repair against it

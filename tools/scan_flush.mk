@@ -3,7 +3,7 @@ SCAN_FLUSH_THREADS ?= 3
 SCAN_FLUSH_TIMEOUT ?= 180
 SCAN_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
 SCAN_NETLIST ?= $(SCAN_FLUSH_DIR)/$(basename $(notdir $(SCAN_DATABASE))).v
-SCAN_CHAIN_LIST ?= $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/base/3_scan_chains.txt
+SCAN_CHAIN_LIST ?= $(FLOW_REPORTS)/3_scan_chains.txt
 SCAN_BROKEN_CASE := $(PROJECT_DIR)/tests/cases/broken_scan_chain.tcl
 SCAN_REMOVED_CELLS := TAPCELL* FILLER* DECAP*
 
