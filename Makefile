@@ -6,7 +6,7 @@ CONFIG := signoff/dmc_sched.toml
 SIGNOFF_THREADS ?= 14
 
 .PHONY: all ci lock bench eco-bench eco-directed early signoff signoff-scripts eco-signoff-scripts eco-frozen-check picture macro-views clean eco-src \
-	eco-1-2-src eco-1-2-frozen-check eco-1-2-signoff-scripts
+	eco-1-2-src release-1-2-signoff-scripts
 
 all: place
 
@@ -52,6 +52,17 @@ include tools/views.mk
 include tools/eco.mk
 include tools/deadline.mk
 -include model/murphi/model.mk
+
+# release 1.2 laid out anew: its patched copy through the release's flow, on the same outline and with
+# the same scripts. The new registers need a 29th mclk chain, so aclk and pclk keep one chain each,
+# and the clock balance pads no tap past the latest one.
+RELEASE_1_2_FLOW = FLOW_VARIANT=release_1_2 RTL_FILES="$(ECO_1_2_RTL)" FLOW_SETTINGS='SCAN_CHAINS="mclk 30 aclk 1 pclk 1" CLOCK_PAD_BELOW_LATEST=1'
+
+.PHONY: release-1-2-place release-1-2-final
+release-1-2-place: $(ECO_1_2_SRC)/applied
+	$(MAKE) --no-print-directory place $(RELEASE_1_2_FLOW)
+release-1-2-final: $(ECO_1_2_SRC)/applied
+	$(MAKE) --no-print-directory final $(RELEASE_1_2_FLOW)
 
 lock:
 	signoff lock
@@ -189,12 +200,13 @@ clean:
 	rm -rf $(BUILD)/*
 
 # The whole sign-off of release 1.0 on its routed layout, of release 1.1, the ECO laid on it, and of
-# release 1.2, laid on release 1.1, each followed by the project's own checks of that layout, then the
-# hand-off views of release 1.2
+# release 1.2, laid out anew on the same outline, each followed by the project's own checks of that
+# layout, then the hand-off views of release 1.2
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+ECO_1_2_SIGNOFF_FLAGS ?= $(ECO_SIGNOFF_FLAGS)
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 signoff: $(FINAL_GDS) $(MACRO_VIEW)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_run.log; \
@@ -203,12 +215,12 @@ signoff: $(FINAL_GDS) $(MACRO_VIEW)
 		signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) 2>&1 \
 			| tee $(BUILD)/signoff_eco_run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 		$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \
-		$(MAKE) --no-print-directory eco-1-2-final eco-1-2-netlist-check eco-1-2-frozen-check || status=1; \
-		signoff run $(ECO_1_2_CONFIG) $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_1_2_SIGNOFF_OUT) 2>&1 \
+		$(MAKE) --no-print-directory release-1-2-final || status=1; \
+		signoff run $(ECO_1_2_CONFIG) $(ECO_1_2_SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_1_2_SIGNOFF_OUT) 2>&1 \
 			| tee $(BUILD)/signoff_eco_1_2_run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-		$(MAKE) --no-print-directory eco-1-2-signoff-scripts || status=1; \
-		$(MAKE) --no-print-directory views FLOW_RESULTS=$(abspath $(ECO_1_2_RESULTS)) VIEWS_CHAIN_LIST=$(abspath $(ECO_1_2_CHAINS)) \
-			VIEWS_SIGNOFF=$(abspath $(ECO_1_2_SIGNOFF_OUT)) || status=1; exit $$status
+		$(MAKE) --no-print-directory release-1-2-signoff-scripts || status=1; \
+		$(MAKE) --no-print-directory views $(RELEASE_1_2_FLOW) VIEWS_SIGNOFF=$(abspath $(ECO_1_2_SIGNOFF_OUT)) || status=1; \
+		exit $$status
 
 signoff-scripts: $(FINAL_GDS)
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(abspath $(FINAL_ODB)) CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
@@ -222,17 +234,6 @@ ECO_FROZEN := signoff/dmc_sched_eco_frozen.toml
 eco-frozen-check: $(ECO_GDS)
 	python3 scripts/eco/frozen_table.py $(ECO_REPORTS)/eco.txt $(ECO_PATCH) $(BUILD)/eco/frozen.toml
 	cmp $(BUILD)/eco/frozen.toml $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from the one this layout gives"; exit 1; }
-
-# Release 1.2's table starts from release 1.1's routed DEF and keeps what release 1.1's keeps
-ECO_1_2_FROZEN := signoff/dmc_sched_eco_1_2_frozen.toml
-ECO_1_2_FROZEN_REASON := release 1.2 adds the fresh-activate deadline and its queue bits to release 1.1 on \
-	its routed layout, which keeps its ports, pins, outline, placement and clock tree. The cells that the patch \
-	leaves without loads are removed, and the new registers join the clock tree at the leaf nets of registers \
-	beside them in the logic.
-eco-1-2-frozen-check: $(ECO_1_2_GDS)
-	python3 scripts/eco/frozen_table.py $(ECO_1_2_REPORTS)/eco.txt $(ECO_1_2_PATCH) $(BUILD)/eco_1_2/frozen.toml \
-		build/flow/results/asap7/dmc_sched/eco/6_final.def "$(ECO_1_2_FROZEN_REASON)"
-	cmp $(BUILD)/eco_1_2/frozen.toml $(ECO_1_2_FROZEN) || { echo "$(ECO_1_2_FROZEN) differs from the one this layout gives"; exit 1; }
 
 # the same checks of the ECO layout, its patched RTL and its synthesized netlist
 ECO_TARGET_ENV = TARGETS_WORK=$(abspath $(BUILD))/targets_eco
@@ -248,16 +249,16 @@ eco-signoff-scripts: $(ECO_GDS)
 # the same checks of release 1.2's layout, its patched RTL and its synthesized netlist
 ECO_1_2_CONFIG := signoff/dmc_sched_eco_1_2.toml
 ECO_1_2_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_1_2
-ECO_1_2_TARGET_ENV = TARGETS_WORK=$(abspath $(BUILD))/targets_eco_1_2
-eco-1-2-signoff-scripts: $(ECO_1_2_GDS)
-	$(MAKE) --no-print-directory clock-report $(ECO_1_2_TARGET_ENV) CLOCK_DB=$(abspath $(ECO_1_2_RESULTS))/6_final.odb \
+RELEASE_1_2_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/release_1_2
+RELEASE_1_2_CHECKS = $(RELEASE_1_2_FLOW) TARGETS_WORK=$(abspath $(BUILD))/targets_release_1_2
+release-1-2-signoff-scripts: release-1-2-final
+	$(MAKE) --no-print-directory clock-report $(RELEASE_1_2_CHECKS) CLOCK_DB=$(RELEASE_1_2_RESULTS)/6_final.odb \
 		CLOCK_SPEF=$(abspath $(ECO_1_2_SIGNOFF_OUT))/parasitics/SS.spef
-	$(MAKE) --no-print-directory gating-share vt-share utilization $(ECO_1_2_TARGET_ENV) \
-		TARGET_DB=$(abspath $(ECO_1_2_RESULTS))/6_final.odb
-	$(MAKE) --no-print-directory scan-flush SCAN_DATABASE=$(abspath $(ECO_1_2_RESULTS))/6_final.odb \
-		SCAN_CHAIN_LIST=$(abspath $(ECO_1_2_CHAINS)) SCAN_FLUSH_DIR=$(abspath $(BUILD))/scan_flush_eco_1_2
-	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_DIR=$(abspath $(BUILD))/xcheck_eco_1_2 \
-		XCHECK_RTL="$(ECO_1_2_RTL)" XCHECK_CASE_RTL=$(abspath $(ECO_1_2_SRC))/rtl XCHECK_NETLIST=$(ECO_1_2_NETLIST)
+	$(MAKE) --no-print-directory gating-share vt-share utilization $(RELEASE_1_2_CHECKS) TARGET_DB=$(RELEASE_1_2_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory scan-flush $(RELEASE_1_2_FLOW) SCAN_DATABASE=$(RELEASE_1_2_RESULTS)/6_final.odb \
+		SCAN_FLUSH_DIR=$(abspath $(BUILD))/scan_flush_release_1_2
+	$(MAKE) --no-print-directory xcheck xcheck-netlist $(RELEASE_1_2_FLOW) XCHECK_DIR=$(abspath $(BUILD))/xcheck_release_1_2 \
+		XCHECK_RTL="$(ECO_1_2_RTL)" XCHECK_CASE_RTL=$(abspath $(ECO_1_2_SRC))/rtl
 
 # floorplan picture of the release 1.1 layout without its wiring, or of another layout with LAYOUT=
 LAYOUT ?= $(ECO_DEF)

@@ -79,6 +79,14 @@ foreach tap $taps {
 
 # pad the early taps to the latest one, a buffer a round, until each lies within half a buffer of it
 set step 18.0
+set pad_above [expr {$step / 2}]
+
+# With CLOCK_PAD_BELOW_LATEST a tap is padded only while a whole buffer still leaves it early. A tap
+# padded past the latest one raises the highest insertion, which crossed the limit of 350 ps in
+# release 1.2's first layout.
+if {[info exists ::env(CLOCK_PAD_BELOW_LATEST)] && $::env(CLOCK_PAD_BELOW_LATEST)} {
+    set pad_above $step
+}
 for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     set means {}
@@ -95,7 +103,7 @@ for {set round 0} {$round < 12} {incr round} {
         set name [$inst getName]
         set short [expr {$latest - [dict get $means $name]}]
         puts [format "clock balance round %d: %-36s mean %6.1f ps, %5.1f ps early" $round $name [dict get $means $name] $short]
-        if {$short > $step / 2} {
+        if {$short > $pad_above} {
             pad_tap $inst $pin $round
             incr padded
         }
