@@ -214,6 +214,72 @@ limit of 350 ps, and skew over all mclk flops from 23.0 to 50.3 ps: the
 spreading of the new cells moved registers away from their peers' leaf nets.
 No layout of release 1.2 is clean yet, so none was signed off.
 
+Laid out anew (runs n1 and n2)
+==============================
+
+Two attempts of the stage, each read from its paths, missed setup at SS with
+the release's cells held: e4 by 22.6 ps and e5 by 11.3 ps at global routing.
+Neither could be routed either, since the new cells fill the write queues'
+rows that the release had already filled. Release 1.2's patched copy was
+therefore laid out anew (``make release-1-2-final``) by the release's own
+synthesis, floorplan, pin, grid, scan and clock scripts on the same outline,
+as the flow variant ``release_1_2``. Two settings differ from release 1.0.
+The 14,243 mclk flops need more than the 28 chains of 500 that release 1.0
+gave them, so aclk and pclk now take one chain each and mclk takes 30
+(``SCAN_CHAINS``). The clock balance pads no tap past the latest one
+(``CLOCK_PAD_BELOW_LATEST``, run n2). Its sign-off configuration keeps
+release 1.1's ports, pin shapes, pin order and outline frozen.
+
+Run n1 took 5 minutes 35 seconds at 8 threads from synthesis to GDS.
+Synthesis gave 96,632 cells and 14,693 registers (release 1.0: 94,355 and
+14,319) and an estimate of -87.6 ps against release 1.0's -47.0 ps, on an
+ACT-1 flag path from a bank's pick register. Repair met setup after the tree
+and at global routing, where 339 gcell edges stood over their adjusted
+capacity by 343 tracks, all with free tracks (release 1.0: 195). Detailed
+routing ended with no violation. Sign-off's slack and electrical checks
+passed (setup +81.2 ps, hold +13.8 ps), but the clock report failed::
+
+    region u_ch0.u_core.u_queue_gate.u_icg flops 3919 min_ps 338.2 mean_ps 343.3 max_ps 352.1 skew_ps 13.9 gate_ps 156.2 FAIL
+    clock_report FAIL: 2 of 12 groups over 350.0 ps insertion or 80.0 ps skew
+
+The balance had found that gate 9.8 ps earlier than the latest tap, more
+than half a buffer, and padded it to 7.7 ps later than that tap, so its
+region became the latest by a buffer's delay. In run n2 a tap is padded only
+while a whole buffer still leaves it early. Release 1.0's flow does not set
+this, and is unchanged.
+
+=================================  ====================  ====================
+figure                             n1                    n2
+=================================  ====================  ====================
+setup, SS (sign-off)               +81.2 ps              +82.3 ps
+hold, FF, both modes (sign-off)    +13.8 ps              +14.2 ps
+highest mclk insertion, SS         352.1 ps (fail)       340.8 ps
+skew over all mclk flops           25.0 ps               25.4 ps
+clock report                       fail                  pass
+=================================  ====================  ====================
+
+The own checks on n2's routed layout all passed::
+
+    clock_report PASS: 12 groups within 350.0 ps insertion and 80.0 ps skew
+    gating_share PASS: 12666 of 14243 mclk flops behind a regional gate, 88.9% (at least 85%)
+    vt_share PASS: SLVT 4.3% of 114605 cells (at most 32%)
+    utilization PASS: 60.0% of the core at stage routed (55 to 64 after the clock tree)
+    SCAN FLUSH PASS: 32 chains, 14535 flops, 2445 shifts
+
+The longest chain holds 473 flops. The reset check passed on the patched RTL
+from the three starts at both periods and on the synthesized netlist, and its
+spoiled case failed. The highest insertion below each ungated tap, with
+sign-off's SS parasitics of each layout:
+
+==================  ===============================  ===========================
+ungated tap         release 1.1 (run s10's layout)   release 1.2 (n2)
+==================  ===============================  ===========================
+north-east          335.4 ps                         326.9 ps
+north-west          338.0 ps                         337.8 ps
+south-east          334.0 ps                         325.8 ps
+south-west          345.1 ps                         323.4 ps
+==================  ===============================  ===========================
+
 CI (runs x12 and x13)
 =====================
 
