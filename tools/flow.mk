@@ -136,7 +136,7 @@ $(FINAL_GDS): $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 # own check of the placed design against the floorplan and scan targets
-CHECK_FLOORPLAN = PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
+CHECK_FLOORPLAN = $(FLOW_SETTINGS) PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNCHRONIZER_LIST=$(SYNTH_DIR)/synchronizers.txt \
 	$(LAYPNR) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
