@@ -309,8 +309,13 @@ verdict [expr {$longest <= 500}] scan_chain_length "longest chain $longest flops
 verdict [expr {$chained == $scan_flops}] scan_coverage "$chained of $scan_flops scan flops in a chain"
 verdict [expr {[llength $faults] == 0}] scan_chain_shape "[llength $faults] broken or mixed chains[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : ""}]"
 
-# chains by clock tree, as the specification shares them out, and even within each tree
-foreach {clock expected} {mclk 28 aclk 2 pclk 2} {
+# chains by clock tree, as the flow's setting shares them out, and even within each tree
+if {[info exists ::env(SCAN_CHAINS)]} {
+    set shares $::env(SCAN_CHAINS)
+} else {
+    set shares [dict get $settings SCAN_CHAINS]
+}
+foreach {clock expected} $shares {
     set clock_lengths [expr {[dict exists $lengths $clock] ? [dict get $lengths $clock] : {}}]
     set count [llength $clock_lengths]
     if {$count == 0} {
