@@ -173,8 +173,9 @@ scan_out    out  32     chain outputs
 ==========  ===  =====  ======================================================
 
 The 32 chains hold at most 500 flops each, and each chain stays on one
-functional clock tree: 28 on mclk, 2 on aclk and 2 on pclk. The exact lengths
-come with the scan netlist. In shift mode every root mux selects scan_clk,
+functional clock tree: 28 on mclk, 2 on aclk and 2 on pclk in releases 1.0
+and 1.1, and 30 on mclk, 1 on aclk and 1 on pclk in release 1.2, whose 358
+new registers are mclk flops. The exact lengths come with the scan netlist. In shift mode every root mux selects scan_clk,
 every regional clock gate is forced open and every reset synchronizer is
 bypassed to its port. Synchronizer stages are not in the chains. The scan
 ports have a budget of 5 ns of the scan_clk period, and ``scan_en`` is

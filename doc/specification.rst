@@ -804,7 +804,10 @@ Synchronizer and reset-synchronizer stages stay out of the chains. At about
 needed. The top has 32 ``scan_in`` and ``scan_out`` pins, and all 32 are
 used: 28 chains on mclk, 2 on aclk and 2 on pclk. The trial placement has
 11,569 scan flops in chains of 400 to 401 flops on mclk, 118 on aclk and 65 on
-pclk. A scan shift simulation through every chain is still to be written.
+pclk. Release 1.2 has 14,169 mclk flops in chains, more than 28 chains of 500
+can hold, so its chains are 30 on mclk (at most 473 flops), one on aclk (236)
+and one on pclk (130), in run n2 of its layout. Every chain is shifted
+through in simulation on each routed layout (``make scan-flush``).
 
 Power grid and IR budget
 ========================
