@@ -280,6 +280,24 @@ south-east          334.0 ps                         325.8 ps
 south-west          345.1 ps                         323.4 ps
 ==================  ===============================  ===========================
 
+What the stage's smaller cut and the resizing gained is therefore only what
+the stage attempts show. The SAT sweep cut release 1.2's patch at 120
+register pins against release 1.1's 320, but its 4,097 logic cells were
+about as many as release 1.1's 4,169, because the write queue's fresh-entry
+cone had to be copied whole. The threshold swap of 46 release cells on the
+failing paths was never applied, since no attempt routed clean. Laid out
+anew, release 1.2 has +82.3 ps of setup at SS against release 1.1's
++20.0 ps and release 1.0's +73.7 ps.
+
+.. image:: images/release_1_2_floorplan.png
+   :width: 240
+   :alt: release 1.2 laid out anew, run n2
+
+The picture shows run n2's DEF without its wiring, drawn by ``make picture
+LAYOUT=build/flow/results/asap7/dmc_sched/release_1_2/6_final.def``, in
+the colours of the README's picture. No cell is orange, since no cell was
+added by a patch.
+
 CI (runs x12 and x13)
 =====================
 
