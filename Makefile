@@ -64,6 +64,12 @@ release-1-2-place: $(ECO_1_2_SRC)/applied
 release-1-2-final: $(ECO_1_2_SRC)/applied
 	$(MAKE) --no-print-directory final $(RELEASE_1_2_FLOW)
 
+# The file list names the patched copy, so it is read only once a target's prerequisites have made
+# that copy: each use sits in a recipe of its own.
+.PHONY: release-1-2-views
+release-1-2-views: release-1-2-final
+	$(MAKE) --no-print-directory views $(RELEASE_1_2_FLOW) VIEWS_SIGNOFF=$(abspath $(ECO_1_2_SIGNOFF_OUT))
+
 lock:
 	signoff lock
 
@@ -219,8 +225,7 @@ signoff: $(FINAL_GDS) $(MACRO_VIEW)
 		signoff run $(ECO_1_2_CONFIG) $(ECO_1_2_SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_1_2_SIGNOFF_OUT) 2>&1 \
 			| tee $(BUILD)/signoff_eco_1_2_run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 		$(MAKE) --no-print-directory release-1-2-signoff-scripts || status=1; \
-		$(MAKE) --no-print-directory views $(RELEASE_1_2_FLOW) VIEWS_SIGNOFF=$(abspath $(ECO_1_2_SIGNOFF_OUT)) || status=1; \
-		exit $$status
+		$(MAKE) --no-print-directory release-1-2-views || status=1; exit $$status
 
 signoff-scripts: $(FINAL_GDS)
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(abspath $(FINAL_ODB)) CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef

@@ -326,11 +326,13 @@ below give each finding as it stood and what release 1.2 does about it.
 id     failing case                                                 severity   fix or reason                                                test or run
 =====  ===========================================================  =========  ===========================================================  ==================================================
 A1     Past the pick of edge 5 the entry lost its priority, so a    serious    One entry that a rule of the DRAM or a critical refresh      test=latency case back_to_back; case trrd_switch
-       second request to the same rank, held by ``trrd``, waited               kept past edge 5 keeps rank commands and urgent refresh      fails on both releases (run y13); the measure's
-       behind CAS-WS, urgent REFpb and CAS for five more slots                 held until its ACT-1, but not CAS, which cost the read       bounds in every run (run y12)
-                                                                               stream a slot a time (run y7). A second such entry is an
-                                                                               ordinary ACT-1 candidate, and a slot that a CAS takes after
-                                                                               the rule ends stays a miss
+       second request to the same rank, held by ``trrd``, waited               kept past edge 5 keeps rank commands and urgent refresh      fails on both releases (runs y13, y15); the
+       behind CAS-WS, urgent REFpb and CAS for five more slots                 held until its ACT-1, but not CAS, which cost the read       measure's bounds in every run (runs y12, y15)
+                                                                               stream a slot a time (run y7). Every other fresh entry
+                                                                               whose ACT-1 is ready holds rank commands of its own rank
+                                                                               and urgent refresh of either rank (run y15). A slot that a
+                                                                               CAS takes after the rule ends stays a miss, and so does a
+                                                                               rank command of the other rank
 A2     The holds need the pick made at the edge before them, so     serious    The specification now states the compare with the pick       release 1.2's layout stage, runs e2 to e4 of
        the claim that the picker loop gains no logic was wrong                 register and the gates on the picker's registered inputs.    release 1.2 (run record Release 1.2, Layout)
                                                                                The decode is registered with the stages, which took the
@@ -370,6 +372,19 @@ A12    A PDE or SRE picked at edge 0 races the pop of a request     minor      T
        for that rank, which then waits ``tcspd``, PDX and ``txp``              slot 1, so a PDE picked at edge 0 makes the rank unsynced.
                                                                                The RTL is unchanged
 A13    WCK stop was missing from class 2 of the class table         editorial  Added                                                        the specification
+A14    A fresh entry that the window and the held register had      serious    Every fresh entry whose ACT-1 is ready holds rank commands   the measure in every run (run y15); test=latency
+       dropped lost its slot to a CAS-WS of its own rank after a               of its own rank and urgent refresh of either rank,
+       self-refresh exit or a frequency change, or to an urgent                registered beside the queue flags. Beyond their bounds 67,
+       REFpb of its rank that restarted ``trrd``: 78 of 284                    82, 62 and 73 became 48, 51, 60 and 59, the worst 264
+       requests beyond their bounds over four seeds, the worst of              became 205, and the rate stays 500 at seeds 1 to 8
+       each run among them (run y15)
+A15    With another command order a CAS goes out with only 7        serious    Not fixed. The logic is release 1.0's, and releases 1.0 to   test=backpressure catches it on the candidate; no
+       completion words free, against the interface manual's 8:                1.2 stay within the limit in test=backpressure only by the   test or proof that the releases cannot reach it
+       the room flag reaches the pick through three registers, so              order of their commands. Whether other traffic reaches it
+       the CASes of the last slots are not yet counted. A                      was not checked, and that candidate was dropped
+       candidate that held the other rank's CAS-WS for fresh
+       entries (run y15) failed test=backpressure at every seed
+       with 29 CAS against 28
 M1     Murphi: a WCK stop of rank 1 at edge 4, a RD16 of rank 0 at  serious    The D3 case in another order. Release 1.2 puts it at edge 4  make model-counterexamples, deadline_release_1_1;
        5 and a CAS-WS of rank 1 at 6 put release 1.1's ACT-1 at                                                                             test=latency cases rank_command and wck_sync
        edge 7

@@ -297,7 +297,18 @@ edge 5     rank commands, urgent refresh and CAS, since this is the last pick th
            the ACT-1 on DFI by edge 6
 later      rank commands and urgent refresh, for one entry that a rule of the DRAM or
            a critical refresh kept past edge 5, until its ACT-1 is picked
+any        for every fresh entry whose ACT-1 is ready, in or past its window: rank
+           commands of its own rank and urgent refresh of either rank
 =========  ===========================================================================
+
+The last row serves the other entries of a burst, which the window and the
+held entry do not follow. Without it such an entry lost its slot to a CAS-WS
+of its rank after a self-refresh exit or a frequency change, or to a REFpb
+that restarted ``trrd`` (run y15). Readiness is registered with the queue
+flags, one bit for each rank, and it counts an entry only while its pair is
+not blocked by a refresh. Nothing is held while the entry's ACT-1 is not
+ready (a frequency change, an MRW, low power, its own pair's urgent refresh
+or a rule of the DRAM), so nothing that it waits for waits behind it.
 
 A CAS is otherwise never held, so the ACT-1 waits at most one slot for it:
 no entry is a CAS candidate in the slot after a CAS. The holds need the

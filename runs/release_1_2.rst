@@ -119,6 +119,79 @@ are mostly ACT-1 commands of other entries in bursts of idle-bank requests
 (after self-refresh exit, a frequency change, or the random streams), which
 no order of the command bus can serve within six cycles each.
 
+Holds for the other entries of a burst (runs y15 and y16)
+========================================================
+
+Each of the 284 requests beyond their bounds at the sign-off configuration
+and seeds 2 to 4 was traced in a scratch copy that adds only prints: the
+measure's record of each slot after the request's rule ended, joined with a
+trace of the deadline's stages (y15). The bound recomputed from the trace
+equals the measure's in all 284. They split by what took their slots:
+
+=====================================================  =====  =====  =====  =====  =====  =====
+cause                                                  sign.  s2     s3     s4     all    worst
+=====================================================  =====  =====  =====  =====  =====  =====
+entry not followed, slot to a CAS-WS or urgent         15     18     17     18     68     266
+refresh of its own rank
+entry not followed, slot to a command of the other     3      3      2      2      10     27
+rank
+held entry, ready, slot to a CAS                       23     21     8      17     69     169
+entry not followed, slots to CAS and ACT-2 only        24     36     33     34     127    244
+REFpb of its rank after its window                     2      4      2      2      10     43
+=====================================================  =====  =====  =====  =====  =====  =====
+
+In every case but those of the held entry, the entry had left the last
+stage while the held register was busy, and such an entry is followed no
+further. Of the first kind, 60 of 68 are the burst after a self-refresh
+exit, a reset or a frequency change (CAS-WS of rank 0, then of rank 1), and
+each run's worst figure is one of them. The REFpb cases were urgent refresh
+of another pair of the entry's rank.
+
+Six changes were tried, none in the picker, each measured on the twelve runs
+at the four configurations and on test=workload at seeds 1 to 8:
+
+===================================================  ============  =====  ==================  =================
+change                                               beyond        worst  tests               rate
+===================================================  ============  =====  ==================  =================
+release 1.2 before y15                               67/82/62/73   266    12 of 12            500
+a second held entry                                  54/79/64/59   292    12 of 12            500
+every ready fresh entry holds rank commands of both  44/47/46/42   220    test=backpressure   500
+ranks and urgent refresh                                                  fails at every seed
+fresh entries hold rank commands of their own rank   53/52/62/63   209    12 of 12            500
+the same and urgent refresh of both ranks (kept)     48/51/60/59   209    12 of 12            500
+the kept change with a second held entry             35/64/61/57   280    12 of 12            500
+the kept change, held whether ready or not           52/49/62/57   283    12 of 12            500
+===================================================  ============  =====  ==================  =================
+
+"beyond" is the count of requests beyond their bounds at the sign-off
+configuration and seeds 2 to 4, and "worst" the highest of the four worst
+figures. A second held entry only moves the miss to the third entry of a
+burst. Holding the other rank's rank commands removes every case of the
+first, second and fifth kinds, but then test=backpressure sends 29 CAS with
+the completion port stalled, one more than its limit: the last CAS goes out
+with 7 completion words free, against the 8 that the interface manual
+requires. The room flag reaches the pick through three registers, and the
+releases keep 8 free there only by the order of their commands (design
+review, A15). The kept change removes every case of the first and fifth
+kinds but the 8 of that test's completion-room case, which a CAS-WS of the
+other rank takes, and the directed cases give the same results as in y13.
+At seeds 5 to 8 it leaves 54, 49, 46 and 54 against release 1.2's 79, 67,
+75 and 77, with one REFpb case, of an entry waiting for ``trfcpb`` of its
+own pair, and one MRW inside a window (design review, M4). It adds two
+registers and about 124 gates to each channel's deadline module (a
+synthesis estimate of the module alone).
+
+The rest are CAS slots: 196 of the 284, 176 of them one slot late, most as
+CAS, ACT-2, CAS after the rule ends. The read stream puts exactly 5,000 CAS
+a channel into the 10,000-cycle window of test=workload, one every second
+slot, so each CAS that is held moves the rest of the stream by a slot, and
+there is no idle slot to win it back. With the kept change and the held
+entry also holding CAS past edge 5 (y16), 0 to 5 CAS a channel were held in
+the window, and the rate fell to 499 at the sign-off configuration and at
+seeds 1, 6 and 8, while the requests beyond their bounds fell to 21, 25,
+23 and 19, not to none, and test=latency failed at all four. Release 1.2
+keeps the rate, and these stay misses.
+
 Directed cases (run y13)
 ========================
 

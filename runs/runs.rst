@@ -159,4 +159,10 @@ y13     directed cases on both releases               every fault case fails on 
 y14     Murphi models of the deadline on the final    deadline configurations pass, release 1.1 fails; an   Model check against the
         RTL                                           armed refresh blocked a waiting entry (mended);       final RTL
                                                       picker configurations stopped unfinished
+y15     each request beyond its bound traced at four  284 cases split by cause; kept: every ready fresh     Holds for the other
+        configurations; six changes of the holds      entry holds its rank's rank commands and urgent       entries of a burst
+                                                      refresh of either rank, 48 to 60 beyond their bounds
+                                                      a seed, worst 209, rate 500
+y16     the kept change with CAS held for the held    rate 499 at sign-off's configuration and seeds 1, 6,  the same
+        entry past edge 5                             8; 19 to 25 beyond; test=latency fails
 ======  ============================================  ====================================================  ==========================

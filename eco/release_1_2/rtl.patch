@@ -1,7 +1,7 @@
 diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 --- a/rtl/dmc_activate_deadline.sv
 +++ b/rtl/dmc_activate_deadline.sv
-@@ -0,0 +1,181 @@
+@@ -0,0 +1,205 @@
 +module dmc_activate_deadline (
 +  input  logic                              clk,
 +  input  logic                              rst,
@@ -19,6 +19,7 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +  input  logic                              drain,
 +  output logic                              request_behind,
 +  output logic                              activate_first,
++  output logic [1:0]                        rank_first,
 +  output logic [1:0]                        arrival_hold,
 +  output logic [1:0]                        arrival_urgent_hold,
 +  output logic                              cas_hold,
@@ -157,6 +158,28 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +    end
 +  end
 +
++  // Every fresh entry, past its window too, holds urgent refresh and the rank commands of its own
++  // rank while its ACT-1 is ready. Held keeps only one entry, and the others of a burst would
++  // otherwise lose their slot to a CAS-WS, or to a REFpb that restarts trrd.
++  logic [2*BANKS-1:0] marked_ok;
++  logic [1:0]         marked_ready;
++
++  always_comb begin
++    for (int slot = 0; slot < 2 * BANKS; slot++) begin
++      marked_ok[slot] = fresh_bank[slot] & act_bank_ok[slot]
++                      & ~(refresh_block[slot / BANKS] & (refresh_pair[slot / BANKS] == 3'(slot % PAIRS)));
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      marked_ready <= '0;
++    end else begin
++      marked_ready[0] <= act_rank_ok[0] & |marked_ok[BANKS-1:0];
++      marked_ready[1] <= act_rank_ok[1] & |marked_ok[2*BANKS-1:BANKS];
++    end
++  end
++
 +  assign request_behind = fresh_bank[{request_rank, request_bank}];
 +  assign arrival_hold = window_rank & ~{2{refresh_critical}};
 +  assign arrival_urgent_hold = window_urgent & ~{2{refresh_critical}};
@@ -176,6 +199,7 @@ diff -ruN a/rtl/dmc_activate_deadline.sv b/rtl/dmc_activate_deadline.sv
 +                    | (last_rank & {2{last_ready}}) | (held_rank & {2{held_ready}});
 +  assign kept_out = {2{pick.valid & (pick.is_rank_command | pick.is_refresh)}} & {pick.rank, ~pick.rank};
 +  assign activate_first = |(ready_rank & ~kept_out) & ~pick.is_act1 & ~refresh_critical;
++  assign rank_first = marked_ready & ~kept_out & ~{2{pick.is_act1 | refresh_critical}};
 +
 +  assign second_hold = second.valid & second_ready & pick.is_act1 & ~activated(second, pick);
 +  assign last_hold = |(last_rank & ~kept_out) & last_ready & ~pick.is_act1;
@@ -293,12 +317,13 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
        .known_work           (rank_known_work[r]),
        .data_idle            (data_idle),
        .mrw_request          (mrw_pending & (mrw_target == 1'(r)) & ~mrw_in_flight),
-@@ -774,6 +796,45 @@
+@@ -774,6 +796,47 @@
      end
    end
  
 +  // fresh activates: the class decision sees them only through registered valid and enable inputs
 +  logic       activate_first;
++  logic [1:0] rank_first;
 +  logic [1:0] arrival_hold;
 +  logic [1:0] arrival_urgent_hold;
 +  logic       cas_hold;
@@ -325,21 +350,22 @@ diff -ruN a/rtl/dmc_channel_core.sv b/rtl/dmc_channel_core.sv
 +    .drain            (drain),
 +    .request_behind   (request_behind),
 +    .activate_first   (activate_first),
++    .rank_first       (rank_first),
 +    .arrival_hold     (arrival_hold),
 +    .arrival_urgent_hold (arrival_urgent_hold),
 +    .cas_hold         (cas_hold),
 +    .write_first      (picker_write_first)
 +  );
 +
-+  assign picker_urgent_valid = urgent_valid & ~{2{activate_first}} & ~arrival_urgent_hold;
-+  assign picker_command_valid = command_valid & ~{2{activate_first}} & ~arrival_hold;
++  assign picker_urgent_valid = urgent_valid & ~{2{activate_first | |rank_first}} & ~arrival_urgent_hold;
++  assign picker_command_valid = command_valid & ~{2{activate_first}} & ~rank_first & ~arrival_hold;
 +  assign picker_refresh_valid = refresh_valid & ~arrival_hold;
 +  assign picker_cas_enable = cas_enable & ~cas_hold;
 +
    // picker
    dmc_picker #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_picker (
      .clk            (clk),
-@@ -799,16 +860,16 @@
+@@ -799,16 +862,16 @@
      .write_late_bank (write_late_bank),
      .write_row      (write_row),
      .write_col      (write_col),
