@@ -181,6 +181,13 @@ own pair, and one MRW inside a window (design review, M4). It adds two
 registers and about 124 gates to each channel's deadline module (a
 synthesis estimate of the module alone).
 
+Sign-off's own testbench run of the kept change, in its own simulator build,
+gives 53 requests beyond their bounds at the sign-off configuration, the
+worst at 205 cycles, with 1,451 listed misses and 1,904 of 4,131 requests on
+time, where the scratch build gave 48. Its rate figures are 500 for the read
+stream, 490 over both ranks and 500 avoiding one pair, and every test and
+coverage item passed.
+
 The rest are CAS slots: 196 of the 284, 176 of them one slot late, most as
 CAS, ACT-2, CAS after the rule ends. The read stream puts exactly 5,000 CAS
 a channel into the 10,000-cycle window of test=workload, one every second
@@ -287,8 +294,8 @@ limit of 350 ps, and skew over all mclk flops from 23.0 to 50.3 ps: the
 spreading of the new cells moved registers away from their peers' leaf nets.
 No layout of release 1.2 is clean yet, so none was signed off.
 
-Laid out anew (runs n1 and n2)
-==============================
+Laid out anew (runs n1 to n3)
+=============================
 
 Two attempts of the stage, each read from its paths, missed setup at SS with
 the release's cells held: e4 by 22.6 ps and e5 by 11.3 ps at global routing.
@@ -341,17 +348,34 @@ The own checks on n2's routed layout all passed::
 
 The longest chain holds 473 flops. The reset check passed on the patched RTL
 from the three starts at both periods and on the synthesized netlist, and its
-spoiled case failed. The highest insertion below each ungated tap, with
-sign-off's SS parasitics of each layout:
+spoiled case failed. The floorplan check passes every item on n2's placed
+design but utilization, 57.2% against 56 +- 1, since the outline is release
+1.1's.
 
-==================  ===============================  ===========================
-ungated tap         release 1.1 (run s10's layout)   release 1.2 (n2)
-==================  ===============================  ===========================
-north-east          335.4 ps                         326.9 ps
-north-west          338.0 ps                         337.8 ps
-south-east          334.0 ps                         325.8 ps
-south-west          345.1 ps                         323.4 ps
-==================  ===============================  ===========================
+Run n3 is the same flow on the RTL of run y15, in 5 minutes 32 seconds:
+94,613 cells and 14,697 registers after synthesis, 191 gcell edges over
+their adjusted capacity by 191 tracks at global routing, no violation after
+detailed routing. Sign-off's slack, electrical and frozen checks passed with
++69.7 ps of setup at SS and +11.7 ps of hold at FF, and every own check
+passed again::
+
+    all mclk flops 14247 min_ps 310.3 mean_ps 320.5 max_ps 331.8 skew_ps 21.5 PASS
+    gating_share PASS: 12666 of 14247 mclk flops behind a regional gate, 88.9% (at least 85%)
+    vt_share PASS: SLVT 3.0% of 111526 cells (at most 32%)
+    utilization PASS: 59.2% of the core at stage routed (55 to 64 after the clock tree)
+    SCAN FLUSH PASS: 32 chains, 14539 flops, 2445 shifts
+
+The highest insertion below each ungated tap, with sign-off's SS parasitics
+of each layout:
+
+==================  ===============================  ==========  ==========
+ungated tap         release 1.1 (run s10's layout)   n2          n3
+==================  ===============================  ==========  ==========
+north-east          335.4 ps                         326.9 ps    324.0 ps
+north-west          338.0 ps                         337.8 ps    321.1 ps
+south-east          334.0 ps                         325.8 ps    315.2 ps
+south-west          345.1 ps                         323.4 ps    324.2 ps
+==================  ===============================  ==========  ==========
 
 What the stage's smaller cut and the resizing gained is therefore only what
 the stage attempts show. The SAT sweep cut release 1.2's patch at 120
@@ -359,8 +383,8 @@ register pins against release 1.1's 320, but its 4,097 logic cells were
 about as many as release 1.1's 4,169, because the write queue's fresh-entry
 cone had to be copied whole. The threshold swap of 46 release cells on the
 failing paths was never applied, since no attempt routed clean. Laid out
-anew, release 1.2 has +82.3 ps of setup at SS against release 1.1's
-+20.0 ps and release 1.0's +73.7 ps.
+anew (run n3), release 1.2 has +69.7 ps of setup at SS against release
+1.1's +20.0 ps and release 1.0's +73.7 ps.
 
 .. image:: images/release_1_2_floorplan.png
    :width: 240
