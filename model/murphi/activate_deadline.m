@@ -154,6 +154,23 @@ begin
   return false;
 end;
 
+-- the ranks of the first, second and last registers whose entry is outside the pair that the
+-- rank's refresh is due for. An entry that the refresh of its own pair blocks, urgent or armed,
+-- holds no urgent refresh, since that refresh could only be to its own pair
+function window_urgent(r: Rank): boolean;
+begin
+  if !DEADLINE_HOLDS | critical then
+    return false;
+  end;
+  for i: FreshIndex do
+    if fresh[i].valid & fresh[i].rank = r & fresh[i].edge >= 2 & fresh[i].edge <= 4
+       & fresh[i].reason != OWN_PAIR & fresh[i].reason != ARMED then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function due(i: FreshIndex): boolean;
 begin
   return tracked(i) & fresh[i].ready & !activated(i) & !disqualified(fresh[i].rank);
@@ -331,7 +348,7 @@ begin
     end;
     return !(rank_command(pick) & pick.rank = r);
   case C_URGENT_PRE, C_URGENT_REF:
-    if !ALLOW_URGENT | hold_commands | window(r) | q != 0 | i != 0 then
+    if !ALLOW_URGENT | hold_commands | window_urgent(r) | q != 0 | i != 0 then
       return false;
     end;
     if (refresh_command(pick) | rank_command(pick)) & pick.rank = r then

@@ -1,6 +1,6 @@
 MODEL_DIR := model/murphi
 MODEL_BUILD ?= build/model
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 3
 MODEL_TIMEOUT ?= 300
 
 # timing sets in slots, from the operating points of the specification and the reset values
@@ -40,10 +40,14 @@ picker_stream_source := picker_pipeline
 picker_stream_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
   SPACED_INTERVALS=true SPACED_LEVEL=6 CHECK_DEBT=true CHECK_OVERRUN=true STREAM=true STREAM_ROWS=true WRITE_DEPTH=1 \
   WAIT_LIMIT=10
-# the two-bank configurations keep the picker of release 1.1, since with the holds they run past
-# five minutes
+# the two-bank configurations keep the picker of release 1.1, and even so run past five minutes
+# whole, so make model takes their debt levels as 2, 3 and 4
+two_bank_levels := DEBT_URGENT=2 DEBT_CRITICAL=3 DEBT_LIMIT=4 DEBT_FULL=4
+picker_stream_two_banks_whole_source := picker_pipeline
+picker_stream_two_banks_whole_settings := $(picker_stream_settings) BANKS=2 DEPTH=1 ACTIVATE_DEADLINE=false
+picker_stream_two_banks_whole_timeout := 1800
 picker_stream_two_banks_source := picker_pipeline
-picker_stream_two_banks_settings := $(picker_stream_settings) BANKS=2 DEPTH=1 ACTIVATE_DEADLINE=false
+picker_stream_two_banks_settings := $(picker_stream_two_banks_whole_settings) $(two_bank_levels) SPACED_LEVEL=2
 picker_stream_quiet_source := picker_pipeline
 picker_stream_quiet_settings := CHECK_WAITS=true CHECK_PROGRESS=true ALLOW_DFS=false ALLOW_URGENT=false \
   STREAM=true WRITE_DEPTH=1 WAIT_LIMIT=6 QUIET_LIMIT=24 CRITICAL_LIMIT=4 DEBT_FULL=7
@@ -51,16 +55,22 @@ picker_stream_quiet_settings := CHECK_WAITS=true CHECK_PROGRESS=true ALLOW_DFS=f
 # the wait of a critical refresh under the stream, intervals spaced from the critical level
 picker_critical_source := picker_pipeline
 picker_critical_settings := $(picker_stream_settings) SPACED_LEVEL=7 CRITICAL_LIMIT=6
+picker_critical_two_banks_whole_source := picker_pipeline
+picker_critical_two_banks_whole_settings := $(picker_critical_settings) BANKS=2 DEPTH=1 CRITICAL_LIMIT=6 ACTIVATE_DEADLINE=false
+picker_critical_two_banks_whole_timeout := 1800
 picker_critical_two_banks_source := picker_pipeline
-picker_critical_two_banks_settings := $(picker_critical_settings) BANKS=2 DEPTH=1 CRITICAL_LIMIT=6 ACTIVATE_DEADLINE=false
+picker_critical_two_banks_settings := $(picker_critical_two_banks_whole_settings) $(two_bank_levels) SPACED_LEVEL=3
 
 # each set against a CAS stream with outside ACT-1 and PRE, the debt checked directly
 picker_set_settings := CHECK_WAITS=false CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
   SPACED_INTERVALS=true CHECK_DEBT=true CHECK_OVERRUN=true STREAM=true STREAM_ROWS=true WRITE_DEPTH=1
 $(foreach s,$(model_sets),$(eval picker_set_$(s)_source := picker_pipeline))
 $(foreach s,$(model_sets),$(eval picker_set_$(s)_settings := $(picker_set_settings) $(set_$(s))))
+picker_set_reset_two_banks_whole_source := picker_pipeline
+picker_set_reset_two_banks_whole_settings := $(picker_set_settings) $(set_reset) BANKS=2 DEPTH=1 ACTIVATE_DEADLINE=false
+picker_set_reset_two_banks_whole_timeout := 1800
 picker_set_reset_two_banks_source := picker_pipeline
-picker_set_reset_two_banks_settings := $(picker_set_settings) $(set_reset) BANKS=2 DEPTH=1 ACTIVATE_DEADLINE=false
+picker_set_reset_two_banks_settings := $(picker_set_reset_two_banks_whole_settings) $(two_bank_levels)
 picker_set_reset_saturated_source := picker_pipeline
 picker_set_reset_saturated_settings := $(picker_set_settings) $(set_reset) CAS_GAP=false
 
@@ -236,7 +246,10 @@ model-$(1): $(MODEL_BUILD)/$(1)
 	fi
 endef
 
-$(foreach c,$(model_configs) $(model_faults) picker_waits_two_banks picker_pipeline_whole,$(eval $(call model_build,$(c))))
+model_whole := picker_pipeline_whole picker_stream_two_banks_whole picker_critical_two_banks_whole \
+  picker_set_reset_two_banks_whole
+
+$(foreach c,$(model_configs) $(model_faults) picker_waits_two_banks $(model_whole),$(eval $(call model_build,$(c))))
 
 .PHONY: model model-counterexamples
 model: $(addprefix model-,$(model_configs))

@@ -412,6 +412,21 @@ begin
   return tracked[0].valid | tracked[1].valid | tracked[2].valid;
 end;
 
+-- of these, only a request outside the pair holds the pair's urgent refresh, which blocks the
+-- pair's own entries anyway
+function window_urgent(): boolean;
+begin
+  if !ACTIVATE_DEADLINE | critical then
+    return false;
+  end;
+  for k: TrackIndex do
+    if k <= 2 & tracked[k].valid & tracked[k].outside then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function queue_has_act(q: Queue; timer_ready: array [Bank] of boolean): boolean;
 begin
   for s: Slot do
@@ -546,7 +561,7 @@ end;
 
 procedure choose_urgent(var next: Pick; timer_ready: array [Bank] of boolean; all_idle: boolean; all_ready: boolean);
 begin
-  if refresh_urgent() & (dfs = RUN | dfs = DRAIN) & !activate_first & !window() then
+  if refresh_urgent() & (dfs = RUN | dfs = DRAIN) & !activate_first & !window_urgent() then
     if all_idle & all_ready then
       next.command := REF;
       return;
