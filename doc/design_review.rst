@@ -306,6 +306,23 @@ D22    In a sign-off draw on an early release 1.2 copy, mutant 96   minor      A
 D23    In the same draw, mutant 97 inverted the critical-refresh    minor      Killed: test=latency case rank_command needs a hold with no  a copy with the mutant fails test=latency
        input of the deadline logic, and survived                               refresh critical, and case critical_refresh now checks that
                                                                                a critical REFpb takes the first slot that its rules allow
+D24    In the sign-off draw on the final release 1.2 copy (run      minor      Still a survivor. It differs only when a second ``arst_n``   a sweep of the gap between two fabric resets in a
+       y15), mutant 6 lets ``ingress_epoch`` load one edge after               comes 3.6 to 5.6 ns after the first is released. The FIFO    scratch copy of test=reset_crossing reaches that
+       an ingress block ends, as mutant 5 did, and survives                    is then empty and blocked again, and every request is        edge 20 times in 160 rounds, with the mutant's
+                                                                               already stale. Not proved                                    port trace equal to the design's; the twelve runs
+                                                                                                                                            never reach it
+D25    In the same draw, mutant 92 holds ``timers_busy`` of one     minor      No change. The enable decides only whether a stopped region  extra bench: test=lowpower and test=refresh_debt
+       rank at 1, so its bank-state gate never closes, and                     is clocked. The regional gate checker catches it, but as an  +case=all fail on the mutated copy and pass on the
+       survives the twelve runs                                                extra bench, which release runs do not count                 design
+D26    In the same draw, mutant 95 loads every request register at  minor      No change expected, since every reader takes these           scripts/mutants/relational.sh request_registers; a
+       every edge instead of at a pop, and survives                            registers only with ``request_valid`` or through a deadline  copy that reads ``request.rank`` without
+                                                                               stage that is read only while valid. Not proved: the         ``request_valid`` fails its base case at step 3
+                                                                               relational induction's base case passes at depth 4 and its
+                                                                               step was not closed
+D27    In the same draw, mutant 100 keeps completion words of       minor      Still a survivor, as D21. No such word reached the aclk      twelve runs on a mutated copy pass; a scratch
+       another fabric epoch, as mutant 98 did, and survives                    side in the reset, workload and backpressure runs, and a     monitor saw no such word
+                                                                               proof of the channel with any core and resets of the
+                                                                               minimum length was undecided after 10 minutes
 =====  ===========================================================  =========  ===========================================================  ==================================================
 
 Activate deadline review
