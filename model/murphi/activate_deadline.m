@@ -29,6 +29,18 @@ const
   -- late misses that release 1.2 leaves, taken as holds so that the rest is checked
   EXEMPT_LATE_COMMAND: true;
 
+  -- every ready fresh entry holds rank commands of its rank and urgent refresh of both ranks,
+  -- and stays in the model until its ACT-1. False drops an entry once it is released from the
+  -- check, as the deadline registers alone allow
+  RANK_FIRST: true;
+
+  -- a waiting rank command (1) or urgent REFpb (2) of rank WAIT_RANK, and the open picks that the
+  -- deadline's holds may take from it
+  WAIT_CHECK: 0;
+  WAIT_RANK: 0;
+  WAIT_LIMIT: 12;
+  WAIT_ARRIVALS: true;
+
 type
   Rank: 0..1;
   Queue: 0..1;
@@ -36,6 +48,7 @@ type
   Edge: 0..5;
   Left: 0..LEFT_CAP;
   RrdWait: 0..(TRRD > 2 ? TRRD - 2 : 0);
+  WaitCount: 0..WAIT_LIMIT;
 
   -- what the registered pick holds, as far as the picker's late qualification and the
   -- deadline's tracking read it
@@ -70,9 +83,9 @@ type
   Choice: enum { C_NONE, C_RANK, C_ENTRY, C_MRW, C_CAS, C_URGENT_PRE, C_URGENT_REF, C_OTHER_ACT, C_FRESH_ACT,
                  C_REF };
 
-  EntryEvent: enum { E_NONE, E_TIMER_END, E_TIMER_START, E_OWN_PAIR, E_ARMED, E_ARMED_END };
+  EntryEvent: enum { E_NONE, E_TIMER_END, E_TIMER_START, E_OWN_PAIR, E_OWN_PAIR_END, E_ARMED, E_ARMED_END };
 
-  Misc: enum { M_NONE, M_CRITICAL_SET, M_CRITICAL_CLEAR, M_DFS, M_MRW_SET, M_MRW_CLEAR };
+  Misc: enum { M_NONE, M_CRITICAL_SET, M_CRITICAL_CLEAR, M_DFS, M_MRW_SET, M_MRW_CLEAR, M_WAIT };
 
   Phase: 0..2;
 
@@ -87,6 +100,8 @@ var
   critical: boolean;
   phase: Phase;
   event_index: FreshIndex;
+  waiting: boolean;
+  wait_picks: WaitCount;
 
   -- inputs of the next edge, chosen one group per phase
   arriving: boolean;
@@ -180,6 +195,21 @@ function any_due(): boolean;
 begin
   for i: FreshIndex do
     if due(i) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- the registered mark of a rank with a fresh entry whose ACT-1 is ready, from the pick after its
+-- first register on
+function rank_first(r: Rank): boolean;
+begin
+  if !DEADLINE_HOLDS | !RANK_FIRST | critical | pick.command = ACT1 | disqualified(r) then
+    return false;
+  end;
+  for i: FreshIndex do
+    if fresh[i].valid & fresh[i].rank = r & fresh[i].edge >= 3 & fresh[i].ready then
       return true;
     end;
   end;
@@ -321,7 +351,7 @@ begin
   case C_REF:
     return !any_fresh & rrd_wait[r] = 0 & !disqualified(r) & !window(r) & q = 0 & i = 0;
   case C_RANK, C_ENTRY, C_MRW:
-    if !ALLOW_RANK_COMMANDS | hold_commands | window(r) | q != 0 | i != 0 then
+    if !ALLOW_RANK_COMMANDS | hold_commands | window(r) | rank_first(r) | q != 0 | i != 0 then
       return false;
     end;
     if !ALLOW_OWN_RANK_COMMANDS & rank_has_fresh(r) then
@@ -348,7 +378,7 @@ begin
     end;
     return !(rank_command(pick) & pick.rank = r);
   case C_URGENT_PRE, C_URGENT_REF:
-    if !ALLOW_URGENT | hold_commands | window_urgent(r) | q != 0 | i != 0 then
+    if !ALLOW_URGENT | hold_commands | window_urgent(r) | rank_first(0) | rank_first(1) | q != 0 | i != 0 then
       return false;
     end;
     if (refresh_command(pick) | rank_command(pick)) & pick.rank = r then
@@ -434,6 +464,32 @@ begin
   end;
 end;
 
+-- a waiting command takes the first slot that its class wins. No other rank command is offered
+-- meanwhile, and no other urgent command of its rank
+function wait_legal(choice: Choice; r: Rank; q: Queue; i: FreshIndex; cas: boolean): boolean;
+begin
+  if WAIT_CHECK = 0 | !waiting then
+    return true;
+  end;
+  if WAIT_CHECK = 1 then
+    if (choice = C_RANK | choice = C_ENTRY | choice = C_MRW) & !(choice = C_RANK & r = WAIT_RANK) then
+      return false;
+    end;
+    if choice_legal(C_RANK, WAIT_RANK, 0, 0, false) then
+      return choice = C_RANK & r = WAIT_RANK;
+    end;
+    return true;
+  end;
+  if (choice = C_URGENT_PRE | choice = C_URGENT_REF) & r = WAIT_RANK & choice != C_URGENT_REF then
+    return false;
+  end;
+  if choice_legal(C_URGENT_REF, WAIT_RANK, 0, 0, false) then
+    return choice = C_CAS | choice = C_RANK | choice = C_ENTRY | choice = C_MRW
+           | (choice = C_URGENT_REF & r = WAIT_RANK);
+  end;
+  return true;
+end;
+
 startstate
 begin
   for i: FreshIndex do
@@ -450,6 +506,8 @@ begin
   critical := false;
   phase := 0;
   event_index := 0;
+  waiting := false;
+  wait_picks := 0;
   arriving := false;
   undefine arrive_rank;
   undefine arrive_write;
@@ -479,6 +537,9 @@ begin
                                                    & pick.rank = fresh[i].rank));
   case E_OWN_PAIR:
     return ALLOW_OWN_PAIR & !fresh[i].exempt;
+  case E_OWN_PAIR_END:
+    -- the REFpb of the entry's pair is done, once the entry is past the deadline's window
+    return fresh[i].reason = OWN_PAIR & fresh[i].edge = 5;
   case E_ARMED:
     -- the request keeps the ingress busy, so the arming reaches the pick of edge 6 at the earliest
     return ALLOW_ARMED_REFRESH & fresh[i].edge >= 4 & fresh[i].reason != ARMED & fresh[i].reason != OWN_PAIR;
@@ -511,6 +572,7 @@ ruleset arrive: boolean; r: Rank; write: boolean; urgent: boolean; m: Misc; mr: 
   rule "inputs"
     phase = 0 &
     (arrive -> exists i: FreshIndex do !fresh[i].valid end & (ALLOW_WRITES | !write) &
+               (WAIT_ARRIVALS | !waiting) &
                (FRESH > 1 | (r = 0 & !urgent))) &
     (!arrive -> r = 0 & !write & !urgent) &
     (m = M_NONE -> mr = 0) &
@@ -518,7 +580,8 @@ ruleset arrive: boolean; r: Rank; write: boolean; urgent: boolean; m: Misc; mr: 
     (m = M_CRITICAL_CLEAR -> critical & mr = 0) &
     (m = M_DFS -> ALLOW_DFS & mr = 0) &
     (m = M_MRW_SET -> ALLOW_OWN_MRW & !mrw_wait[mr] & rank_has_fresh(mr)) &
-    (m = M_MRW_CLEAR -> mrw_wait[mr])
+    (m = M_MRW_CLEAR -> mrw_wait[mr]) &
+    (m = M_WAIT -> WAIT_CHECK != 0 & !waiting & mr = 0)
   ==>
   begin
     arriving := arrive;
@@ -532,6 +595,9 @@ ruleset arrive: boolean; r: Rank; write: boolean; urgent: boolean; m: Misc; mr: 
       mrw_wait[mr] := true;
     elsif m = M_MRW_CLEAR then
       mrw_wait[mr] := false;
+    elsif m = M_WAIT then
+      waiting := true;
+      wait_picks := 0;
     end;
     phase := 1;
   end;
@@ -541,13 +607,24 @@ end;
 
 ruleset choice: Choice; r: Rank; q: Queue; i: FreshIndex; cas: boolean do
   rule "clock"
-    phase = 2 & choice_legal(choice, r, q, i, cas) & (FRESH > 1 | i = 0)
+    phase = 2 & choice_legal(choice, r, q, i, cas) & wait_legal(choice, r, q, i, cas) & (FRESH > 1 | i = 0)
   ==>
   var
     next: Pick;
     defer: boolean;
     was_due: array [FreshIndex] of boolean;
+    wait_held: boolean;
   begin
+    -- the waiting command loses an open slot to the deadline's holds
+    wait_held := false;
+    if waiting & open_slot() then
+      if WAIT_CHECK = 1 then
+        wait_held := activate_first() | window(WAIT_RANK) | rank_first(WAIT_RANK);
+      else
+        wait_held := activate_first() | window_urgent(WAIT_RANK) | rank_first(0) | rank_first(1);
+      end;
+    end;
+
     defer := pick.command = ACT1 & cas;
     for j: FreshIndex do
       was_due[j] := due(j);
@@ -600,6 +677,8 @@ ruleset choice: Choice; r: Rank; q: Queue; i: FreshIndex; cas: boolean do
         elsif event[j] = E_OWN_PAIR then
           fresh[j].exempt := true;
           fresh[j].reason := OWN_PAIR;
+        elsif event[j] = E_OWN_PAIR_END then
+          fresh[j].reason := READY;
         elsif event[j] = E_ARMED then
           fresh[j].reason := ARMED;
         elsif event[j] = E_ARMED_END then
@@ -670,7 +749,11 @@ ruleset choice: Choice; r: Rank; q: Queue; i: FreshIndex; cas: boolean do
             end;
           end;
           if fresh[j].exempt & fresh[j].edge > 4 then
-            clear_fresh(j);
+            if RANK_FIRST then
+              fresh[j].left := 0;
+            else
+              clear_fresh(j);
+            end;
           end;
         end;
       end;
@@ -720,6 +803,17 @@ ruleset choice: Choice; r: Rank; q: Queue; i: FreshIndex; cas: boolean do
       end;
     end;
 
+    -- a waiting command counts the picks that the holds take from it
+    if waiting then
+      if (WAIT_CHECK = 1 & next.command = RANK_COMMAND & next.rank = WAIT_RANK)
+         | (WAIT_CHECK = 2 & next.command = URGENT_REF & next.rank = WAIT_RANK) then
+        waiting := false;
+        wait_picks := 0;
+      elsif wait_held & wait_picks < WAIT_LIMIT then
+        wait_picks := wait_picks + 1;
+      end;
+    end;
+
     forced := next.command = MRW1;
     act2_late := defer;
     pick := next;
@@ -735,3 +829,6 @@ ruleset choice: Choice; r: Rank; q: Queue; i: FreshIndex; cas: boolean do
     phase := 0;
   end;
 end;
+
+invariant "a waiting command gets a slot within the limit"
+  wait_picks < WAIT_LIMIT;

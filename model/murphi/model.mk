@@ -19,7 +19,7 @@ model_configs := request_protocol picker_pipeline picker_pipeline_dfs picker_dep
   picker_stream_two_banks picker_stream_quiet picker_critical picker_critical_two_banks \
   $(addprefix picker_set_,$(model_sets)) picker_set_reset_two_banks picker_set_reset_saturated \
   picker_set_bound picker_set_model_bound \
-  deadline deadline_two_entries $(addprefix deadline_set_,$(model_sets))
+  deadline deadline_two_entries $(addprefix deadline_set_,$(model_sets)) deadline_command_wait deadline_urgent_wait
 
 request_protocol_source := request_protocol
 picker_pipeline_source := picker_pipeline
@@ -88,6 +88,16 @@ deadline_two_entries_settings := FRESH=2 ALLOW_CRITICAL=false ALLOW_DFS=false AL
 $(foreach s,$(model_sets),$(eval deadline_set_$(s)_source := activate_deadline))
 $(foreach s,$(model_sets),$(eval deadline_set_$(s)_settings := $(set_$(s))))
 
+# the open picks that the holds take from a waiting rank command of the entries' rank, or from an
+# urgent REFpb of the other rank, with no request arriving meanwhile
+wait_quiet := ALLOW_OTHER_ACT=false ALLOW_CRITICAL=false ALLOW_DFS=false WAIT_ARRIVALS=false
+command_wait_settings := WAIT_CHECK=1 ALLOW_URGENT=false
+urgent_wait_settings := WAIT_CHECK=2 WAIT_RANK=1 ALLOW_RANK_COMMANDS=false
+deadline_command_wait_source := activate_deadline
+deadline_command_wait_settings := $(command_wait_settings) $(wait_quiet) WAIT_LIMIT=7
+deadline_urgent_wait_source := activate_deadline
+deadline_urgent_wait_settings := $(urgent_wait_settings) $(wait_quiet) WAIT_LIMIT=3
+
 # longer run, outside make model: the precharge of one bank against commands to the other
 picker_waits_two_banks_source := picker_pipeline
 picker_waits_two_banks_settings := $(picker_waits_settings) SPACED_INTERVALS=false CHECK_DEBT=false CHECK_OVERRUN=false \
@@ -106,7 +116,8 @@ model_faults := \
   picker_no_critical_hold picker_no_critical_hold_saturated \
   picker_debt_saturated picker_set_one_below picker_set_below_range \
   deadline_release_1_1 deadline_late_command deadline_other_act_bound deadline_own_mrw \
-  deadline_armed_refresh deadline_late_pde picker_fresh_urgent_wait picker_armed_refresh_wait
+  deadline_armed_refresh deadline_late_pde picker_fresh_urgent_wait picker_armed_refresh_wait \
+  deadline_fresh_command_wait deadline_fresh_urgent_wait
 
 protocol_no_dependency_source := request_protocol
 protocol_no_dependency_settings := ROW_DEPENDENCY=false
@@ -186,7 +197,7 @@ picker_set_below_range_settings := $(picker_set_settings) $(set_reset) TREFIPB=1
 picker_set_below_range_expect := refresh overrun flag set
 
 picker_fresh_urgent_wait_source := picker_pipeline
-picker_fresh_urgent_wait_settings := $(picker_stream_settings) OUTSIDE_FRESH=true DEPTH=1 WAIT_LIMIT=16
+picker_fresh_urgent_wait_settings := $(picker_stream_settings) OUTSIDE_FRESH=true OUTSIDE_LIMIT=1 DEPTH=1 WAIT_LIMIT=16
 picker_fresh_urgent_wait_expect := urgent refresh waits a bounded time
 
 picker_armed_refresh_wait_source := picker_pipeline
@@ -221,6 +232,16 @@ deadline_armed_refresh_expect := $(deadline_miss)
 deadline_late_pde_source := activate_deadline
 deadline_late_pde_settings := ALLOW_LATE_PDE=true
 deadline_late_pde_expect := $(deadline_miss)
+
+deadline_wait := a waiting command gets a slot within the limit
+
+deadline_fresh_command_wait_source := activate_deadline
+deadline_fresh_command_wait_settings := $(command_wait_settings) $(subst WAIT_ARRIVALS=false,,$(wait_quiet)) WAIT_LIMIT=12
+deadline_fresh_command_wait_expect := $(deadline_wait)
+
+deadline_fresh_urgent_wait_source := activate_deadline
+deadline_fresh_urgent_wait_settings := $(urgent_wait_settings) $(subst WAIT_ARRIVALS=false,,$(wait_quiet)) WAIT_LIMIT=12
+deadline_fresh_urgent_wait_expect := $(deadline_wait)
 
 model_setting = -e 's/^  $(word 1,$(subst =, ,$(1))): .*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
 

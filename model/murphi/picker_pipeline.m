@@ -62,6 +62,10 @@ const
   CRITICAL_HOLDS: true;
   ACTIVATE_DEADLINE: true;
   OUTSIDE_FRESH: false;
+  OUTSIDE_LIMIT: 3;
+
+  -- every ready fresh entry holds urgent refresh and rank commands, past its window too
+  RANK_FIRST: true;
 
   -- an ordinary refresh armed on the closed pair blocks its ACT-1 once the ingress is empty
   ARMED_REFRESH: false;
@@ -142,6 +146,9 @@ type
   TrackIndex: 0..3;
   ArrivalAge: 0..4;
 
+  -- fresh requests of the stream outside the pair whose ACT-1 is not yet picked
+  OutsideCount: 0..((OUTSIDE_FRESH & RANK_FIRST) ? OUTSIDE_LIMIT : 0);
+
 const
   READS: 0;
   WRITES: 1;
@@ -173,9 +180,11 @@ var
   tracked: array [TrackIndex] of Tracked;
   staged_outside: boolean;
   since_arrival: ArrivalAge;
+  outside_fresh: OutsideCount;
 
   -- the deadline's holds for the pick being made, derived in each edge and undefined between
   activate_first: boolean;
+  rank_first: boolean;
   deadline_cas_hold: boolean;
   first_queue: Queue;
 
@@ -371,6 +380,22 @@ begin
   return drain_eligible(q, s) | queue[q][s].fresh;
 end;
 
+-- the bank and rank of a fresh entry allow its ACT-1 in the next pick, and no urgent or armed
+-- refresh blocks its pair
+function fresh_act_ok(q: Queue; s: Slot; timer_ready: array [Bank] of boolean): boolean;
+var
+  b: Bank;
+begin
+  if !queue[q][s].valid | !queue[q][s].fresh | queue[q][s].row_hit then
+    return false;
+  end;
+  b := queue[q][s].bank;
+  if effective_state(b) != IDLE | !timer_ready[b] | dfs != RUN | refresh_armed(timer_ready) then
+    return false;
+  end;
+  return !(REFRESH_BLOCKS_PAIR & refresh_urgent());
+end;
+
 -- readiness of a tracked entry for its ACT-1, as registered beside the queue flags, without the
 -- ACT-1 in the pick register that only the class decision reads
 
@@ -390,17 +415,33 @@ begin
   end;
   q := tracked[k].queue;
   s := tracked[k].slot;
-  if !queue[q][s].valid | !queue[q][s].fresh | queue[q][s].row_hit then
+  if !queue[q][s].valid then
     return false;
   end;
   b := queue[q][s].bank;
   if !pick.outside & pick.command = ACT1 & pick.bank = b then
     return false;
   end;
-  if effective_state(b) != IDLE | !timer_ready[b] | dfs != RUN | refresh_armed(timer_ready) then
-    return false;
+  return fresh_act_ok(q, s, timer_ready);
+end;
+
+-- the registered mark of a fresh entry whose ACT-1 is ready, one pick after its first register.
+-- A stream request outside the pair is ready when the stream offers its ACT-1
+function marked_ready(timer_ready: array [Bank] of boolean; row_command: RowCommand): boolean;
+var
+  newest_outside: 0..1;
+begin
+  for q: Queue do
+    for s: Slot do
+      if fresh_act_ok(q, s, timer_ready) then
+        if !(tracked[0].valid & !tracked[0].outside & tracked[0].queue = q & tracked[0].slot = s) then
+          return true;
+        end;
+      end;
+    end;
   end;
-  return !(REFRESH_BLOCKS_PAIR & refresh_urgent());
+  newest_outside := (tracked[0].valid & tracked[0].outside) ? 1 : 0;
+  return outside_fresh > newest_outside & row_command = OUTSIDE_ACT & dfs = RUN;
 end;
 
 -- the first, second and last registers hold refresh and rank commands, ready or not
@@ -561,7 +602,7 @@ end;
 
 procedure choose_urgent(var next: Pick; timer_ready: array [Bank] of boolean; all_idle: boolean; all_ready: boolean);
 begin
-  if refresh_urgent() & (dfs = RUN | dfs = DRAIN) & !activate_first & !window_urgent() then
+  if refresh_urgent() & (dfs = RUN | dfs = DRAIN) & !activate_first & !rank_first & !window_urgent() then
     if all_idle & all_ready then
       next.command := REF;
       return;
@@ -626,7 +667,7 @@ begin
   end;
 
   -- frequency change
-  if dfs = DRAIN & !any_activating & !activate_first & !window() then
+  if dfs = DRAIN & !any_activating & !activate_first & !rank_first & !window() then
     if any_open & all_ready then
       next.command := PREAB;
       return;
@@ -636,7 +677,7 @@ begin
       return;
     end;
   end;
-  if dfs = RESUME & pick.command != SRX & !activate_first & !window() then
+  if dfs = RESUME & pick.command != SRX & !activate_first & !rank_first & !window() then
     next.command := SRX;
     return;
   end;
@@ -1186,7 +1227,9 @@ begin
   end;
   staged_outside := false;
   since_arrival := 4;
+  outside_fresh := 0;
   undefine activate_first;
+  undefine rank_first;
   undefine deadline_cas_hold;
   undefine first_queue;
 end;
@@ -1274,6 +1317,7 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
     (!quiet | (!arrive & expire = BANKS & (event = DFS_DONE | (event = NO_EVENT & dfs != PARKED)))) &
     (!quiet | (stream_offer = (STREAM ? 1 : 0) & row_offer = 0)) &
     (row_offer != 3 | !arrive) &
+    (row_offer != 3 | !RANK_FIRST | outside_fresh + (staged_outside ? 1 : 0) < ((OUTSIDE_FRESH & RANK_FIRST) ? OUTSIDE_LIMIT : 0)) &
     (!overrun_clear | overrun | (debt >= DEBT_LIMIT & debt < DEBT_FULL))
   ==>
   var
@@ -1362,6 +1406,15 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
       end;
     end;
 
+    -- any ready fresh entry holds urgent refresh and rank commands, except while the pick
+    -- register holds an ACT-1, or a rank command or REFpb that keeps the rank's ACT-1 out
+    rank_first := false;
+    if ACTIVATE_DEADLINE & RANK_FIRST & !critical & pick.command != ACT1 then
+      if pick.command != REF & pick.command != PREAB & pick.command != SRE & pick.command != SRX then
+        rank_first := marked_ready(timer_ready, row_command);
+      end;
+    end;
+
     if late.command = ACT2 then
       next := late;
       clear_pick(late);
@@ -1411,11 +1464,17 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
     end;
     tracked[1] := tracked[0];
     clear_tracked(0);
+    if RANK_FIRST & OUTSIDE_FRESH & pick.outside & pick.command = ACT1 & outside_fresh > 0 then
+      outside_fresh := outside_fresh - 1;
+    end;
     if staged_outside then
       tracked[0].valid := true;
       tracked[0].outside := true;
       undefine tracked[0].queue;
       undefine tracked[0].slot;
+      if RANK_FIRST then
+        outside_fresh := outside_fresh + 1;
+      end;
     end;
     staged_outside := row_offer = 3;
     if arrive | row_offer = 3 then
@@ -1424,6 +1483,7 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
       since_arrival := since_arrival + 1;
     end;
     undefine activate_first;
+    undefine rank_first;
     undefine deadline_cas_hold;
     undefine first_queue;
 
