@@ -424,6 +424,14 @@ M7     Murphi: a CAS every second slot and an idle-bank request     minor      T
        every third slot hold an urgent REFpb without a fixed bound             so. The window no longer holds an urgent refresh of the      counted as failing)
                                                                                entry's own pair, which had made picker_stream_quiet exceed
                                                                                its urgent limit
+M8     Murphi: fresh requests of one rank, each arriving as the     serious    Not fixed. Rank commands have no critical-level release, so  deadline_fresh_command_wait (counterexample);
+       last one's ACT-1 is picked, hold that rank's commands                   an MRW of that rank waits for as long as such requests keep  deadline_command_wait passes at 7 with arrivals
+       without end, since the window holds rank commands at edges              coming, bounded only by the rank's idle banks; CAS-WS, PDX   bounded
+       3 to 5 whether the entry is ready or not (wait limit 12                 and SRX wait at most until the queue is full. Listed
+       fails, with or without the mark of A14)
+M9     Murphi: at ``trrd`` of 2 or less (400 MHz and below) the     minor      The critical level ends it, which none of the holds delays.  deadline_fresh_urgent_wait (counterexample);
+       due registers hold the other rank's urgent REFpb under a                Listed                                                       deadline_urgent_wait passes at 3
+       stream of fresh requests
 =====  ===========================================================  =========  ===========================================================  ==================================================
 
 Findings on release 1.0

@@ -309,6 +309,11 @@ flags, one bit for each rank, and it counts an entry only while its pair is
 not blocked by a refresh. Nothing is held while the entry's ACT-1 is not
 ready (a frequency change, an MRW, low power, its own pair's urgent refresh
 or a rule of the DRAM), so nothing that it waits for waits behind it.
+The window itself holds rank commands at edges 3 to 5 whether the entry is
+ready or not, so fresh requests of one rank that keep arriving as each ACT-1
+is picked can hold an MRW of that rank for as long as they last. CAS-WS, PDX
+and SRX wait at most until the queue is full. This is a listed weakness
+(design review, M8).
 
 A CAS is otherwise never held, so the ACT-1 waits at most one slot for it:
 no entry is a CAS candidate in the slot after a CAS. The holds need the
