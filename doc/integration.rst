@@ -51,7 +51,9 @@ own wire corners, or a margin for them, to the nets inside the block as well
 as to its own.
 
 The views are those of release 1.1, the ECO on the routed layout of release
-1.0.
+1.0. Release 1.2 is laid out anew on the outline, pins and pin order of
+release 1.1, which it keeps, and ``make signoff`` writes its views once its
+sign-off has run, which has not yet completed (Sign-off status).
 
 Clocks
 ======
@@ -298,3 +300,11 @@ estimates from the typical-only fakeregfile_32x46 view, and the LPDDR5X
 facts and CA encoding await the device datasheet (specification, LPDDR5X
 facts). The reset-assertion crossings are listed and reasoned but not
 verified by the crossing check (interface manual, Resets).
+
+Release 1.1 (commit 6223c39) passed the whole sign-off with its release bars
+(run s10), and again beside release 1.0 from one clean checkout (run s11).
+Release 1.2 is not signed off. Its idle-bank activate latency goal is a
+pending item, 205 cycles at the worst against at most 6, with the rate of 500
+CAS per 1,000 cycles kept (specification, Activate deadline), and run s11 was
+lost after 18 of its sign-off checks had passed, before its power, IR drop
+and gate-level checks.

@@ -120,7 +120,7 @@ are mostly ACT-1 commands of other entries in bursts of idle-bank requests
 no order of the command bus can serve within six cycles each.
 
 Holds for the other entries of a burst (runs y15 and y16)
-========================================================
+=========================================================
 
 Each of the 284 requests beyond their bounds at the sign-off configuration
 and seeds 2 to 4 was traced in a scratch copy that adds only prints: the
@@ -150,18 +150,18 @@ of another pair of the entry's rank.
 Six changes were tried, none in the picker, each measured on the twelve runs
 at the four configurations and on test=workload at seeds 1 to 8:
 
-===================================================  ============  =====  ==================  =================
-change                                               beyond        worst  tests               rate
-===================================================  ============  =====  ==================  =================
-release 1.2 before y15                               67/82/62/73   266    12 of 12            500
-a second held entry                                  54/79/64/59   292    12 of 12            500
-every ready fresh entry holds rank commands of both  44/47/46/42   220    test=backpressure   500
+===================================================  ============  =====  ===================  =================
+change                                               beyond        worst  tests                rate
+===================================================  ============  =====  ===================  =================
+release 1.2 before y15                               67/82/62/73   266    12 of 12             500
+a second held entry                                  54/79/64/59   292    12 of 12             500
+every ready fresh entry holds rank commands of both  44/47/46/42   220    test=backpressure    500
 ranks and urgent refresh                                                  fails at every seed
-fresh entries hold rank commands of their own rank   53/52/62/63   209    12 of 12            500
-the same and urgent refresh of both ranks (kept)     48/51/60/59   209    12 of 12            500
-the kept change with a second held entry             35/64/61/57   280    12 of 12            500
-the kept change, held whether ready or not           52/49/62/57   283    12 of 12            500
-===================================================  ============  =====  ==================  =================
+fresh entries hold rank commands of their own rank   53/52/62/63   209    12 of 12             500
+the same and urgent refresh of both ranks (kept)     48/51/60/59   209    12 of 12             500
+the kept change with a second held entry             35/64/61/57   280    12 of 12             500
+the kept change, held whether ready or not           52/49/62/57   283    12 of 12             500
+===================================================  ============  =====  ===================  =================
 
 "beyond" is the count of requests beyond their bounds at the sign-off
 configuration and seeds 2 to 4, and "worst" the highest of the four worst
@@ -394,6 +394,39 @@ The picture shows run n2's DEF without its wiring, drawn by ``make picture
 LAYOUT=build/flow/results/asap7/dmc_sched/release_1_2/6_final.def``, in
 the colours of the README's picture. No cell is orange, since no cell was
 added by a patch.
+
+Run s11: ``make signoff`` from a clean checkout
+===============================================
+
+Run s11 is ``make signoff SIGNOFF_FLAGS=--release ECO_1_2_SIGNOFF_FLAGS=--record``
+on a fresh clone of commit d1ddedc with the locked limits beside it and an
+empty ``build``, at 14 sign-off threads and 8 flow threads, beside other
+jobs. It rebuilt release 1.0 from synthesis to GDS and signed it off, laid
+release 1.1's ECO on it and signed that off, both with their release bars,
+and ran the own checks of both, which all passed::
+
+  SIGNOFF PASS dmc_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dmc_sched-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  eco netlist check PASS: 15334 register, macro and output pins compared, 0 differ, 0 missing
+
+Every figure of both equals runs s4 and s10, and release 1.1's frozen table
+equals the committed one, so the changed ECO scripts and the flow variants
+left both layouts as they were. It then laid out release 1.2 (the same
+netlist as run n3) and ran its sign-off. These checks passed before the run
+was lost, about 56 minutes into that sign-off, when the machine ran short of
+memory with a CI run started beside it and the session's shell, which held
+the run, was restarted::
+
+  PASS  lock  placement  design  size  grid  structure  macros  crossings  equiv
+  PASS  bench  coverage  frozen  lvs  electrical  parasitics  slack  corners  drc
+
+Release 1.2's rtl, gatesim, mutants, power, ir, routing, exceptions,
+clocks, constrained, sdc, goals and record checks, its own checks and its
+views did not run in s11. The own checks had passed on n3's identical
+layout (Laid out anew), and its mutants, bench and coverage in the
+sign-off run of y15. The goals would fail on the pending latency item. Its
+figures were therefore not recorded, and the views of release 1.2 were
+not written.
 
 CI (runs x12 and x13)
 =====================

@@ -12,7 +12,9 @@ as routed. ECO rows e1 to e5 and e9 give the stage's own estimate at global
 routing (e4's setup is sign-off's), and e3 stopped before routing. Rows e8,
 e10 and e12 to e17 give sign-off's slack from partial runs, and their hold is
 the worst of both modes at FF. e6 stopped in the router. e16 only renamed
-e15's rewire cells and has no row.
+e15's rewire cells and has no row. Rows n1 to n3 of release 1.2 give
+sign-off's slack from partial runs, and s11 gives releases 1.0 and 1.1, whose
+sign-off completed in it.
 
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
 run                    stage reached   WNS (ps)    TNS (ps)    hold (ps)  overflow  DRC     area um2   record
@@ -85,6 +87,11 @@ s9, release 1.1        ECO, GDS        +20.0       0           +10.9      0     
                                                                                                        release 1.1
 s10, clean checkout    ECO, GDS        +20.0       0           +10.9      0         0       15,115     Sign-off of release 1.0 and
                                                                                                        release 1.1
+n1, release 1.2 anew   routed, GDS     +81.2       0           +13.8      0         0       n/a        Release 1.2, Laid out anew
+n2, clock pads         routed, GDS     +82.3       0           +14.2      0         0       n/a        Release 1.2, Laid out anew
+n3, final RTL          routed, GDS     +69.7       0           +11.7      0         0       n/a        Release 1.2, Laid out anew
+s11, clean checkout    routed, GDS     +73.7,      0           +12.3,     0         0       14,840,    Release 1.2, run s11
+                                       +20.0                   +10.9                        15,115
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
 
 Bench, model and CI runs
