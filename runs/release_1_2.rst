@@ -451,3 +451,11 @@ b463acb, 24 of 24 steps passed in 1,306 s (x13):
 
 That is over the aim of 20 minutes: the steps took 252 processor-minutes on 15
 cores, and no test was dropped.
+
+With the kept change of y15 and the flow variants, CI from a clean clone of
+bcf4dad with an empty HOME passed 24 of 24 steps in 1,195 s (x15), beside a
+sign-off run of release 1.2's power and IR drop at four threads. Its longest
+steps were the mutants of release 1.1's copy (1,081 s), release 1.2's
+coverage (982 s) and testbench (893 s) and ``signoff --early`` (844 s). An
+earlier CI run from the same commit (x14) was lost with run s11 after 9 steps
+had passed, since the two together ran the machine short of memory.

@@ -128,6 +128,10 @@ x11     CI from a clean clone of 50d419e, alone       19 of 19 steps passed in 8
 x12     CI from a clean clone of db4bbc3, alone,      23 of 23 steps passed in 1,641 s; release 1.2's       record of release 1.2,
         with release 1.2's steps                      testbench and coverage in one run took 1,639 s        CI
 x13     CI from a clean clone of b463acb, alone       24 of 24 steps passed in 1,306 s                      the same
+x14     CI from a clean clone of bcf4dad, beside run  lost with s11 when the machine ran short of memory,   record of release 1.2, CI
+        s11's sign-off of release 1.2                 after 9 steps had passed
+x15     CI from a clean clone of bcf4dad, beside a    24 of 24 steps passed in 1,195 s                      the same
+        sign-off power run
 ======  ============================================  ====================================================  ==========================
 
 Release 1.2 runs
