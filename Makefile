@@ -6,7 +6,7 @@ CONFIG := signoff/dmc_sched.toml
 SIGNOFF_THREADS ?= 14
 
 .PHONY: all ci lock bench eco-bench eco-directed early signoff signoff-scripts eco-signoff-scripts eco-frozen-check picture macro-views clean eco-src \
-	eco-1-2-src release-1-2-signoff-scripts
+	eco-1-2-src release-1-2-signoff-scripts eco-1-3-src eco-1-3-bench release-1-3-signoff-scripts repair-directed
 
 all: place
 
@@ -44,6 +44,25 @@ $(ECO_1_2_SRC)/applied: $(BUILD)/eco_1_2/src.sum
 	for patch in $(ECO_1_2_PATCHES); do patch -s -d $(ECO_1_2_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
+# release 1.3: release 1.1's patched copy with the repairs of eco/release_1_3/ applied on top.
+# Release 1.2's patches are not part of it.
+ECO_1_3_SRC := $(BUILD)/eco_1_3/src
+ECO_1_3_PATCHES := $(sort $(wildcard eco/release_1_3/*.patch))
+ECO_1_3_RTL = $(abspath $(ECO_1_3_SRC))/rtl/dmc_pkg.sv $(filter-out %/dmc_pkg.sv,$(sort $(wildcard $(abspath $(ECO_1_3_SRC))/rtl/*.sv)))
+
+eco-1-3-src: $(ECO_1_3_SRC)/applied
+
+$(BUILD)/eco_1_3/src.sum: $(ECO_SRC)/applied flow-force
+	@mkdir -p $(dir $@) && { cd $(ECO_SRC) && find $(ECO_COPIED) -type f | sort | xargs sha256sum; cd $(CURDIR); \
+		sha256sum $(ECO_1_3_PATCHES); } > $@.$$$$.new && \
+		if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
+
+$(ECO_1_3_SRC)/applied: $(BUILD)/eco_1_3/src.sum
+	rm -rf $(ECO_1_3_SRC) && mkdir -p $(ECO_1_3_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(ECO_1_3_SRC)/
+	for patch in $(ECO_1_3_PATCHES); do patch -s -d $(ECO_1_3_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/scan_flush.mk
@@ -51,6 +70,7 @@ include tools/targets.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/deadline.mk
+include tools/repair.mk
 -include model/murphi/model.mk
 
 # release 1.2 laid out anew: its patched copy through the release's flow, on the same outline and with
@@ -69,6 +89,18 @@ release-1-2-final: $(ECO_1_2_SRC)/applied
 .PHONY: release-1-2-views
 release-1-2-views: release-1-2-final
 	$(MAKE) --no-print-directory views $(RELEASE_1_2_FLOW) VIEWS_SIGNOFF=$(abspath $(ECO_1_2_SIGNOFF_OUT))
+
+# release 1.3 laid out anew on release 1.1's outline by the release's flow, with release 1.2's chain
+# split and clock balance setting
+RELEASE_1_3_FLOW = FLOW_VARIANT=release_1_3 RTL_FILES="$(ECO_1_3_RTL)" FLOW_SETTINGS='SCAN_CHAINS="mclk 30 aclk 1 pclk 1" CLOCK_PAD_BELOW_LATEST=1'
+
+.PHONY: release-1-3-place release-1-3-final release-1-3-views
+release-1-3-place: $(ECO_1_3_SRC)/applied
+	$(MAKE) --no-print-directory place $(RELEASE_1_3_FLOW)
+release-1-3-final: $(ECO_1_3_SRC)/applied
+	$(MAKE) --no-print-directory final $(RELEASE_1_3_FLOW)
+release-1-3-views: release-1-3-final
+	$(MAKE) --no-print-directory views $(RELEASE_1_3_FLOW) VIEWS_SIGNOFF=$(abspath $(ECO_1_3_SIGNOFF_OUT))
 
 lock:
 	signoff lock
@@ -98,6 +130,11 @@ ECO_1_2_BENCH_OUT ?= $(BUILD)/signoff/eco_1_2_bench
 eco-1-2-bench: $(ECO_1_2_SRC)/applied $(MACRO_VIEW)
 	signoff run signoff/dmc_sched_eco_1_2.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out $(ECO_1_2_BENCH_OUT)
 
+# the same on release 1.3's patched copy
+ECO_1_3_BENCH_OUT ?= $(BUILD)/signoff/eco_1_3_bench
+eco-1-3-bench: $(ECO_1_3_SRC)/applied $(MACRO_VIEW)
+	signoff run signoff/dmc_sched_eco_1_3.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out $(ECO_1_3_BENCH_OUT)
+
 # Mutant 94 of the sign-off draw changes no port: k-induction on release 1.2's channel core, and the
 # same proof on a copy whose request register takes the inverted epoch, which must end in a
 # counterexample. The base case reaches a pop only at depth 16, so that copy is run there.
@@ -119,8 +156,8 @@ early: $(PLACED_DEF) $(MACRO_VIEW)
 # each step keeps busy: a testbench build asks for four threads and mostly waits on one file, and the
 # equivalence search keeps about two busy whatever it is given.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := macro-views eco-src eco-bench eco-mutants eco-directed eco-1-2-src eco-1-2-bench eco-1-2-coverage deadline-directed \
-	mutant-proofs release-design synth floorplan place check-floorplan place-timing equivalence-place early cts \
+CI_STEPS := macro-views eco-src eco-1-3-src eco-1-3-bench eco-1-3-coverage eco-1-3-mutants eco-directed repair-directed \
+	release-design eco-design synth floorplan place check-floorplan place-timing equivalence-place early cts \
 	clock-report targets scan-flush xcheck xcheck-netlist
 CI_STEP = scripts/ci_step.sh $(CI_DIR)
 CI_MAKE = $(MAKE) --no-print-directory -j1
@@ -134,37 +171,32 @@ ci:
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
-# Release 1.1 ships next, so its patched copy gets the testbench, coverage and mutants, in two runs
-# that build their benches at once. The mutants get the most threads, because their simulations come
-# last, when the other steps have ended. Release 1.0's sources and bench are frozen and its whole
-# sign-off passed, so it keeps only the lock and design checks here, and make signoff runs the rest.
+# Release 1.3 ships next, so its patched copy gets the testbench, coverage and mutants, in three runs
+# that build their benches at once, and the directed cases of its repairs. The mutants get the most
+# threads, because their simulations come last, when the other steps have ended. The sources and
+# benches of releases 1.0 and 1.1 are frozen and their whole sign-offs passed, so they keep the lock
+# and design checks here, with release 1.1's directed refresh-debt cases, and make signoff runs the rest.
 ci-macro-views:
 	@$(CI_STEP) macro-views $(CI_MAKE) macro-views
 ci-eco-src:
 	@$(CI_STEP) eco-src $(CI_MAKE) eco-src
-ci-eco-bench: ci-macro-views ci-eco-src
-	@$(CI_STEP) eco-bench $(CI_MAKE) eco-bench BENCH_CHECKS=lock,design,bench,coverage SIGNOFF_THREADS=9
-ci-eco-mutants: ci-macro-views ci-eco-src
-	@$(CI_STEP) eco-mutants $(CI_MAKE) eco-bench BENCH_CHECKS=mutants SIGNOFF_THREADS=12 \
-		ECO_BENCH_OUT=$(BUILD)/signoff/eco_mutants
+ci-eco-1-3-src: ci-eco-src
+	@$(CI_STEP) eco-1-3-src $(CI_MAKE) eco-1-3-src
+ci-eco-1-3-bench: ci-macro-views ci-eco-1-3-src
+	@$(CI_STEP) eco-1-3-bench $(CI_MAKE) eco-1-3-bench BENCH_CHECKS=lock,design,bench SIGNOFF_THREADS=5
+ci-eco-1-3-coverage: ci-macro-views ci-eco-1-3-src
+	@$(CI_STEP) eco-1-3-coverage $(CI_MAKE) eco-1-3-bench BENCH_CHECKS=coverage SIGNOFF_THREADS=5 \
+		ECO_1_3_BENCH_OUT=$(BUILD)/signoff/eco_1_3_coverage
+ci-eco-1-3-mutants: ci-macro-views ci-eco-1-3-src
+	@$(CI_STEP) eco-1-3-mutants $(CI_MAKE) eco-1-3-bench BENCH_CHECKS=mutants SIGNOFF_THREADS=12 \
+		ECO_1_3_BENCH_OUT=$(BUILD)/signoff/eco_1_3_mutants
 ci-eco-directed:
 	@$(CI_STEP) eco-directed $(CI_MAKE) eco-directed
-
-# Release 1.2 is not yet signed off, so its copy gets the lock, design, testbench and coverage checks
-# (the regional-gate checker runs as its extra bench), its directed deadline cases and the proof of
-# mutant 94, beside release 1.1's full set. Its testbench and coverage run as two sign-off runs side
-# by side, since their builds each keep few threads busy and one run of both took 27 minutes.
-ci-eco-1-2-src: ci-eco-src
-	@$(CI_STEP) eco-1-2-src $(CI_MAKE) eco-1-2-src
-ci-eco-1-2-bench: ci-macro-views ci-eco-1-2-src
-	@$(CI_STEP) eco-1-2-bench $(CI_MAKE) eco-1-2-bench BENCH_CHECKS=lock,design,bench SIGNOFF_THREADS=5
-ci-eco-1-2-coverage: ci-macro-views ci-eco-1-2-src
-	@$(CI_STEP) eco-1-2-coverage $(CI_MAKE) eco-1-2-bench BENCH_CHECKS=coverage SIGNOFF_THREADS=5 \
-		ECO_1_2_BENCH_OUT=$(BUILD)/signoff/eco_1_2_coverage
-ci-deadline-directed:
-	@$(CI_STEP) deadline-directed $(CI_MAKE) deadline-directed
-ci-mutant-proofs: ci-eco-1-2-src
-	@$(CI_STEP) mutant-proofs $(CI_MAKE) mutant-proofs
+ci-repair-directed: ci-eco-1-3-src
+	@$(CI_STEP) repair-directed $(CI_MAKE) repair-directed
+ci-eco-design: ci-macro-views ci-eco-src
+	@$(CI_STEP) eco-design $(CI_MAKE) eco-bench BENCH_CHECKS=lock,design SIGNOFF_THREADS=1 \
+		ECO_BENCH_OUT=$(BUILD)/signoff/eco_design
 ci-release-design: ci-macro-views
 	@$(CI_STEP) release-design $(CI_MAKE) bench BENCH_CHECKS=lock,design SIGNOFF_THREADS=1
 
@@ -206,13 +238,13 @@ clean:
 	rm -rf $(BUILD)/*
 
 # The whole sign-off of release 1.0 on its routed layout, of release 1.1, the ECO laid on it, and of
-# release 1.2, laid out anew on the same outline, each followed by the project's own checks of that
-# layout, then the hand-off views of release 1.2
+# release 1.3, laid out anew on the same outline, each followed by the project's own checks of that
+# layout, then the hand-off views of release 1.3
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-ECO_1_2_SIGNOFF_FLAGS ?= $(ECO_SIGNOFF_FLAGS)
+ECO_1_3_SIGNOFF_FLAGS ?= $(ECO_SIGNOFF_FLAGS)
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 signoff: $(FINAL_GDS) $(MACRO_VIEW)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_run.log; \
@@ -221,11 +253,11 @@ signoff: $(FINAL_GDS) $(MACRO_VIEW)
 		signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) 2>&1 \
 			| tee $(BUILD)/signoff_eco_run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 		$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \
-		$(MAKE) --no-print-directory release-1-2-final || status=1; \
-		signoff run $(ECO_1_2_CONFIG) $(ECO_1_2_SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_1_2_SIGNOFF_OUT) 2>&1 \
-			| tee $(BUILD)/signoff_eco_1_2_run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-		$(MAKE) --no-print-directory release-1-2-signoff-scripts || status=1; \
-		$(MAKE) --no-print-directory release-1-2-views || status=1; exit $$status
+		$(MAKE) --no-print-directory release-1-3-final || status=1; \
+		signoff run $(ECO_1_3_CONFIG) $(ECO_1_3_SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO_1_3_SIGNOFF_OUT) 2>&1 \
+			| tee $(BUILD)/signoff_eco_1_3_run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+		$(MAKE) --no-print-directory release-1-3-signoff-scripts || status=1; \
+		$(MAKE) --no-print-directory release-1-3-views || status=1; exit $$status
 
 signoff-scripts: $(FINAL_GDS)
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(abspath $(FINAL_ODB)) CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
@@ -264,6 +296,20 @@ release-1-2-signoff-scripts: release-1-2-final
 		SCAN_FLUSH_DIR=$(abspath $(BUILD))/scan_flush_release_1_2
 	$(MAKE) --no-print-directory xcheck xcheck-netlist $(RELEASE_1_2_FLOW) XCHECK_DIR=$(abspath $(BUILD))/xcheck_release_1_2 \
 		XCHECK_RTL="$(ECO_1_2_RTL)" XCHECK_CASE_RTL=$(abspath $(ECO_1_2_SRC))/rtl
+
+# the same checks of release 1.3's layout, its patched RTL and its synthesized netlist
+ECO_1_3_CONFIG := signoff/dmc_sched_eco_1_3.toml
+ECO_1_3_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_1_3
+RELEASE_1_3_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/release_1_3
+RELEASE_1_3_CHECKS = $(RELEASE_1_3_FLOW) TARGETS_WORK=$(abspath $(BUILD))/targets_release_1_3
+release-1-3-signoff-scripts: release-1-3-final
+	$(MAKE) --no-print-directory clock-report $(RELEASE_1_3_CHECKS) CLOCK_DB=$(RELEASE_1_3_RESULTS)/6_final.odb \
+		CLOCK_SPEF=$(abspath $(ECO_1_3_SIGNOFF_OUT))/parasitics/SS.spef
+	$(MAKE) --no-print-directory gating-share vt-share utilization $(RELEASE_1_3_CHECKS) TARGET_DB=$(RELEASE_1_3_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory scan-flush $(RELEASE_1_3_FLOW) SCAN_DATABASE=$(RELEASE_1_3_RESULTS)/6_final.odb \
+		SCAN_FLUSH_DIR=$(abspath $(BUILD))/scan_flush_release_1_3
+	$(MAKE) --no-print-directory xcheck xcheck-netlist $(RELEASE_1_3_FLOW) XCHECK_DIR=$(abspath $(BUILD))/xcheck_release_1_3 \
+		XCHECK_RTL="$(ECO_1_3_RTL)" XCHECK_CASE_RTL=$(abspath $(ECO_1_3_SRC))/rtl
 
 # floorplan picture of the release 1.1 layout without its wiring, or of another layout with LAYOUT=
 LAYOUT ?= $(ECO_DEF)
