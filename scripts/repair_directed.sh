@@ -26,8 +26,8 @@ build_bench() {
     src=$build/$1
     files=$(for f in $rtl; do echo "$src/rtl/$f.sv"; done)
     files="$files $src/macros/fakeregfile_32x46.v $src/macros/ICGx1_ASAP7_75t_L.v $src/model/dmc_ref_pkg.sv"
-    files="$files $src/tb/dmc_channel_bench.sv $src/tb/dmc_sched_tb.sv"
-    $verilate --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    files="$files $src/tb/dmc_channel_bench.sv $src/tb/dmc_epoch_force.sv $src/tb/dmc_sched_tb.sv"
+    $verilate --timing --timescale 1ns/1ps -DEPOCH_FORCE -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
         -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --prefix Vbench --top-module dmc_sched_tb -o bench \
         --x-initial unique --x-assign unique --output-groups 6 --Mdir "$src/obj" $files > "$src/build.log" 2>&1 \
         && make -s -C "$src/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE= \

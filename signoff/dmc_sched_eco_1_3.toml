@@ -9,10 +9,12 @@ gds = "build/flow/results/asap7/dmc_sched/release_1_3/6_final.gds"
 
 # Regional gate checker on release 1.3's copy, the directed refresh-debt cases as for release 1.1, and
 # the directed case of each repair. The files are taken by folder, so that bench files which a test
-# patch adds come along.
+# patch adds come along. The split capture of the epoch forces registers inside the design, which the
+# design's own bench may not, so those forces come with this bench (EPOCH_FORCE).
 [[extra_bench]]
 top = "dmc_sched_tb"
 files = ["build/eco_1_3/src/macros/*.v", "build/eco_1_3/src/model/*.sv", "build/eco_1_3/src/tb/*.sv"]
+defines = ["EPOCH_FORCE"]
 timescale = "1ns/1ps"
 plusargs = ["+test=lowpower", "+test=apb", "+test=refresh_debt +case=all",
     "+test=repairs +case=dfs_handshake", "+test=repairs +case=write_act_slot", "+test=repairs +case=completion_room",
