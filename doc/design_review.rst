@@ -7,7 +7,8 @@ only the requirements and the plan, in three passes: ordinary operation (O),
 limits, errors and mode changes (L), and budgets (B). A second review worked
 six cases of the ordering and reset rules through the pipeline (S). Release
 1.1 changed the refresh debt, and its change was reviewed in the same way (D),
-together with findings on release 1.0 (F). Each row
+together with findings on release 1.0 (F), and release 1.3 repairs the faults
+of release 1.1 (E). Each row
 gives the failing case, its severity, the fix now in the dmc_sched
 specification or the reason for none, and the test or run that covers it.
 Tests are runs of the testbench (``test=NAME``), and models are the
@@ -395,10 +396,10 @@ A14    A fresh entry that the window and the held register had      serious    E
        REFpb of its rank that restarted ``trrd``: 78 of 284                    82, 62 and 73 became 48, 51, 60 and 59, the worst 264
        requests beyond their bounds over four seeds, the worst of              became 205, and the rate stays 500 at seeds 1 to 8
        each run among them (run y15)
-A15    With another command order a CAS goes out with only 7        serious    Not fixed. The logic is release 1.0's, and releases 1.0 to   test=backpressure catches it on the candidate; no
-       completion words free, against the interface manual's 8:                1.2 stay within the limit in test=backpressure only by the   test or proof that the releases cannot reach it
-       the room flag reaches the pick through three registers, so              order of their commands. Whether other traffic reaches it
-       the CASes of the last slots are not yet counted. A                      was not checked, and that candidate was dropped
+A15    With another command order a CAS goes out with only 7        serious    Not fixed in releases 1.0 to 1.2, whose logic is release     test=backpressure catches it on the candidate;
+       completion words free, against the interface manual's 8:                1.0's. Release 1.1 reaches it with cpl_ready held at 0       test=repairs case completion_room (E3)
+       the room flag reaches the pick through three registers, so              (E3). Fixed in release 1.3, whose room flag counts the CAS
+       the CASes of the last slots are not yet counted. A                      commands already picked
        candidate that held the other rank's CAS-WS for fresh
        entries (run y15) failed test=backpressure at every seed
        with 29 CAS against 28
@@ -453,3 +454,70 @@ F4     The clock trunk script named the seven regional gates by     minor      T
        instance path, so a renamed instance would leave a gate off             wrapper, and the placed-design check fails when there are    removed
        the trunk without an error                                              not seven
 =====  ===========================================================  =========  ===========================================================  ==================================================
+
+Faults of release 1.1
+=====================
+
+A fault report on release 1.1 gave ten faults, each with its rule, its input
+and its cause as far as it was traced. Release 1.3 repairs all ten on release
+1.1's patched copy, with a directed case for each that fails on release 1.1
+and passes on release 1.3 (``make repair-directed``), and restores two checks
+of the reference model (E11). E12 to E14 were found while the repairs were
+tested.
+
+=====  ===========================================================  =========  ===========================================================  ==================================================
+id     failing case                                                 severity   fix or reason                                                test or run
+=====  ===========================================================  =========  ===========================================================  ==================================================
+E1     A PHY that keeps to the documented handshake hangs every     serious    Fixed in release 1.3. Each channel lowers its own            test=repairs case dfs_handshake; the PHY model in
+       frequency change and the PHY initialization of                          init_start at the first low of its own init_complete, on     every run
+       CTRL.phy_init_start: init_start fell only after                         both paths. The testbench's PHY lowers init_complete 2 to
+       init_complete had risen again, and one init_start served                20 slots after init_start rises and holds it low until
+       both channels                                                           init_start falls
+E2     A lone write to an idle bank has its ACT-1 in slot 5 from    minor      Fixed in release 1.3. The drain terms are registered one     test=repairs case write_act_slot
+       edge 0, a read in slot 4, because the drain terms read the              edge ahead and count the request written at edge 2, also
+       registered write count, which does not yet hold the entry               for the empty read queue and the high watermark
+       written at edge 2
+E3     With chN_cpl_ready held at 0, the 29th RD16 leaves with at   serious    Fixed in release 1.3. The room flag counts the CAS commands  test=repairs case completion_room;
+       most 6 of 32 completion words free, since the room flag                 picked whose completion is not yet written and asks for 9    test=backpressure
+       counts no CAS already picked (the form of A15 seen on the               free words, so at every pick at least 8 of 31 are free; 26
+       RTL)                                                                    CAS go out where 29 did
+E4     POLICY2.pre_age of 10 or less livelocks a bank: a younger    serious    Fixed in release 1.3. A miss waits for its PRE only once     test=repairs case pre_age_livelock;
+       miss ages out before trcd, stops the CAS that the row was               the open row has taken a CAS since its ACT-1, so every       test=starvation
+       opened for, and the next ACT-1 opens the same row again                 activate serves a CAS. The overdue-precharge check of
+       (457 PREpb in 30 us)                                                    test=starvation follows the rule
+E5     After a frequency change or a self-refresh exit under        serious    Fixed in release 1.3. A rank pays its debt off before SRE,   test=repairs case debt_after_exit;
+       traffic the debt reaches 8 to 11 with a legal set and                   idle or in the drain, and enters owing at most 4. B gains    test=refresh_debt case swap_debt
+       REFSTAT flags are set: a rank enters self-refresh owing 6               ceil(trfcpb/2) and ceil(txsr/3), below its first term at
+       and two or three intervals end in txsr                                  every operating point
+E6     With power-down and self-refresh both enabled an idle rank   serious    Fixed in release 1.3 by the payment before SRE. An idle      test=repairs case idle_self_refresh; the reference
+       never enters self-refresh: a powered-down rank takes only               rank enters within tsridle + tcspd + txp + k (tpbr2pbr + 2)  model's idle-rank check
+       urgent REFpb, and SRE waits for every pair's trfcpb, which              + trfcpb + 48 slots of its last CAS
+       a REFpb each interval keeps from ending
+E7     With CTRL.start cleared no REFpb is issued and no interval   serious    Fixed in release 1.3. Refresh, power-down and self-refresh   test=repairs case refresh_without_start
+       is counted, so the DRAM goes unrefreshed without a flag                 run from the first CTRL.start after mrst_n until the next
+                                                                               mrst_n
+E8     An arst_n asserted in the setup window of an aclk edge can   serious    Fixed in release 1.3. The edge detector reads the reset      test=repairs case epoch_split_capture, which
+       leave the epoch unchanged, since the asynchronously                     through a two-flop synchronizer                              forces the split capture
+       asserted reset fed the epoch and its edge detector as data
+E9     Two arst_n pulses while mclk is stopped for a retune cancel  serious    Fixed in release 1.3. The mclk copy of the epoch returns to  test=repairs case epoch_double_pulse
+       in the one-bit epoch, and 60 to 66 old requests issue with              aclk, a reset toggles the epoch only when the copy has
+       dp_stale = 0                                                            taken the last toggle, and the ports take no request until
+                                                                               then
+E10    prst_n while mclk is stopped under an mclk access lets the   serious    Fixed in release 1.3. A request raised to mclk outlives      test=repairs case prst_cut_access
+       next access run under the cut access's decode: a read of                prst_n alone, and the hold registers load only with a new
+       CTRL wrote it                                                           request
+E11    The reference model left out the idle-rank rule and the      serious    Fixed in release 1.3's test patch. Only the wait for an SRE  every run with self-refresh enabled
+       critical holds in every slot while self-refresh was                     is left out of the idle-rank rule, and the critical holds    (test=lowpower, dfs, refresh_debt)
+       enabled, so no run could see E6                                         are checked in every slot
+E12    The pair timers keep the old set's trfcpb through a          minor      Not fixed, found while the repairs were tested. Every        reference model trfcpb check; case debt_after_exit
+       frequency change, so with txsr below trfcpb an ACT-1 can                device has txsr above trfcpb, and the random sets of         draws txsr >= trfcpb
+       reach a pair inside the new set's trfcpb of a REFpb issued              debt_after_exit draw it so
+       before the change
+E13    During a write drain held by writes above wr_low, a read to  minor      Not fixed. Existing behaviour of the drain rules, part of    none
+       an idle bank is not an ACT-1 candidate although nothing                 the activate latency miss (D3)
+       else can be picked
+E14    A request raised in the two pclk cycles after mrst_n ends,   minor      Not fixed. The pclk view of the mclk reset lags its          none
+       cut by prst_n in the same cycles, while mclk then stops,                release; no retune can run that soon after mrst_n
+       would bring E10 back
+=====  ===========================================================  =========  ===========================================================  ==================================================
+

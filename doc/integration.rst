@@ -50,10 +50,9 @@ therefore varies the cells and not the wires. The chip's timing must apply its
 own wire corners, or a margin for them, to the nets inside the block as well
 as to its own.
 
-The views are those of release 1.1, the ECO on the routed layout of release
-1.0. Release 1.2 is laid out anew on the outline, pins and pin order of
-release 1.1, which it keeps, and ``make signoff`` writes its views once its
-sign-off has run, which has not yet completed (Sign-off status).
+The views are those of release 1.3, which repairs ten faults of release 1.1
+and is laid out anew on release 1.1's outline, pins and pin order, which it
+keeps.
 
 Clocks
 ======
@@ -142,7 +141,7 @@ reset    pin edge   minimum length  clears
 =======  =========  ==============  ================================================
 mrst_n   east       80 ns           the mclk domain and the DRAM (full restart)
 arst_n   west       40 ns           the aclk domain and both FIFOs of each channel
-prst_n   north      80 ns           the APB slave
+prst_n   north      80 ns           the APB slave, but a request already raised to mclk
 =======  =========  ==============  ================================================
 
 The lengths hold with mclk at its lowest frequency of 200 MHz. The resets may
@@ -175,9 +174,9 @@ scan_out    out  32     chain outputs
 ==========  ===  =====  ======================================================
 
 The 32 chains hold at most 500 flops each, and each chain stays on one
-functional clock tree: 28 on mclk, 2 on aclk and 2 on pclk in releases 1.0
-and 1.1, and 30 on mclk, 1 on aclk and 1 on pclk in release 1.2, whose 358
-new registers are mclk flops. The exact lengths come with the scan netlist. In shift mode every root mux selects scan_clk,
+functional clock tree: 30 on mclk, 1 on aclk and 1 on pclk in release 1.3,
+and 28, 2 and 2 in releases 1.0 and 1.1. The exact lengths come with the
+scan netlist. In shift mode every root mux selects scan_clk,
 every regional clock gate is forced open and every reset synchronizer is
 bypassed to its port. Synchronizer stages are not in the chains. The scan
 ports have a budget of 5 ns of the scan_clk period, and ``scan_en`` is
@@ -225,8 +224,9 @@ restarts the memory as follows:
 
 #. Read STATUS until mclk_in_reset is 0.
 #. Write CTRL.phy_init_start = 1. Both channels raise dfi_init_start with
-   dfi_frequency 0. Read PHY until both init_complete bits are 1, then write
-   CTRL.phy_init_start = 0.
+   dfi_frequency 0, and each lowers it once it has seen its PHY's
+   dfi_init_complete low. Read PHY until both init_complete bits are 1, then
+   write CTRL.phy_init_start = 0.
 #. Write CTRL.dram_reset_n = 1 and wait for the DRAM's reset exit time.
 #. Send each mode register write of the DRAM's initialization through MRW
    (address, data, rank, channel, go), reading MRW until busy is 0 before the
@@ -250,8 +250,9 @@ Frequency change
 #. Both channels stop new activates, finish their issued work, precharge all
    banks and enter self-refresh. Each channel then raises dfi_init_start with
    dfi_frequency = target set.
-#. The PHY lowers dfi_init_complete, and mclk is retuned to the new frequency
-   while it is low. The scheduler lowers dfi_init_start.
+#. Each PHY lowers dfi_init_complete, and mclk is retuned to the new
+   frequency while it is low on both channels. Each channel lowers its own
+   dfi_init_start as soon as it has seen its PHY's init_complete low.
 #. The PHY raises dfi_init_complete. The new set is copied into both
    channels, the ranks leave self-refresh, and queued requests resume. DFS.busy
    falls.
@@ -300,11 +301,3 @@ estimates from the typical-only fakeregfile_32x46 view, and the LPDDR5X
 facts and CA encoding await the device datasheet (specification, LPDDR5X
 facts). The reset-assertion crossings are listed and reasoned but not
 verified by the crossing check (interface manual, Resets).
-
-Release 1.1 (commit 6223c39) passed the whole sign-off with its release bars
-(run s10), and again beside release 1.0 from one clean checkout (run s11).
-Release 1.2 is not signed off. Its idle-bank activate latency goal is a
-pending item, 205 cycles at the worst against at most 6, with the rate of 500
-CAS per 1,000 cycles kept (specification, Activate deadline), and run s11 was
-lost after 18 of its sign-off checks had passed, before its power, IR drop
-and gate-level checks.

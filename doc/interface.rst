@@ -42,6 +42,7 @@ mclk enters at the middle of the east edge, aclk on the west edge, and pclk
 and scan_clk on the north edge. mrst_n is on the east edge, arst_n on the
 west edge, and prst_n, scan_mode and scan_en on the north edge. The scan
 ports have a budget of 5 ns of the 10 ns scan_clk period in shift mode.
+scan_en is 0 in functional mode. scan_clk may run there and has no effect.
 ``scan_mode`` may change only while all three resets are asserted, and all
 three resets must be asserted when the block leaves shift mode.
 
@@ -195,11 +196,16 @@ refer to the active timing set (see `Timing-set parameters`_).
   it is issued, and neither is activated for ``trfcpb`` slots afterwards.
 * Pairs of a rank are refreshed in the order 0 to 7, then 0 again.
 * REFpb counts as an activate for ``trrd`` and ``tfaw``.
+* A REFpb goes out only while its rank owes one, an interval that ends in its
+  slot included.
 * ``chN_dfi_wrdata_en`` is 1 in slots T + wl and T + wl + 1 for a WR16 in
   slot T, and ``chN_dfi_rddata_en`` in slots T + rl and T + rl + 1 for a
   RD16 in slot T.
-* A rank's ``chN_dfi_wck_en`` rises in the slot of its CAS-WS and falls
-  after ``twckidle`` slots without a CAS to that rank. No RD16 or WR16 goes
+* A rank's ``chN_dfi_wck_en`` rises in the slot of its CAS-WS. It falls
+  after ``twckidle`` slots without a CAS or CAS-WS to that rank once no
+  request for it waits in the queues, or in the slot of its SRE in a
+  frequency change. Whether a request still in the ingress FIFO or the
+  request pipeline keeps it running is free. No RD16 or WR16 goes
   to a rank earlier than ``twcksync`` slots after its CAS-WS, and none while
   its wck_en is 0.
 * CAS-WS is the fast-sync form, so it serves reads and writes alike.
@@ -207,20 +213,27 @@ refer to the active timing set (see `Timing-set parameters`_).
   only SRX. PDE and SRE are issued only to a rank with every bank precharged.
 * ``chN_dfi_dram_clk_disable`` is 1 for a rank only between its PDE or SRE
   and its PDX or SRX, never in the slot of either command or the slot before
-  the exit command.
+  the exit command. With CTRL.clockstop_enable set it rises in the slot after
+  a PDE or SRE, unless the rank is then due to leave again.
 * PDE and SRE go out only after the data enables of every earlier RD16 and
   WR16 of the channel have fallen.
 * MRW-2 follows MRW-1 in the next slot to the same rank, which has every bank
   precharged. That rank receives no other command for 16 slots after MRW-2.
 * Once an MRW is pending, no RD16, WR16 or ACT-1 goes to its rank until its
   MRW-2, so the MRW-2 reaches DFI within ``tras`` + ``twr`` + 32 slots of the
-  end of the APB write to MRW, whatever the traffic. Slots in which a refresh
-  of the channel is critical hold the MRW and are not counted.
+  end of the APB write to MRW, or within ``tsr`` + ``txsr`` + 32 slots when
+  its rank is in self-refresh or left it less than ``txsr`` earlier, whatever
+  the traffic. Slots in which a refresh of the channel is critical, or a
+  frequency change is in progress, hold the MRW and are not counted.
 * A rank with no queued work, out of power-down and self-refresh, owes at most
-  2 REFpb intervals at any time while the other rank of the channel has no
-  queued work either and the active set is in its legal range. Ordinary
+  one REFpb interval more than when it became idle, and at most 2 once it has
+  owed fewer than 2, while the other rank of the channel has no queued work
+  either and the active set is in its legal range. Ordinary
   refresh takes only slots that no other command wants, so traffic to the other
-  rank can hold it off until it turns urgent (specification, Refresh).
+  rank can hold it off until it turns urgent (specification, Refresh). With
+  CTRL.selfrefresh_enable set, the rule does not hold from ``tsridle`` slots
+  after the rank's last request until its SRE, while the rank waits for the
+  entry (specification, Low power).
 * No command is issued while ``chN_dfi_reset_n`` is 0.
 
 Register map
@@ -262,7 +275,7 @@ STATUS    [2]      access_pending       RO      0           an mclk access has n
 STATUS    [5:4]    active_set           RO      0           active timing set
 CTRL      [0]      start                RW      0           open the request ports
 CTRL      [1]      dram_reset_n         RW      0           drives chN_dfi_reset_n of both channels
-CTRL      [2]      phy_init_start       RW      0           drives chN_dfi_init_start for PHY initialization
+CTRL      [2]      phy_init_start       RW      0           drives chN_dfi_init_start for PHY initialization, with chN_dfi_frequency = the active set
 CTRL      [3]      refresh_enable       RW      1           per-bank refresh
 CTRL      [4]      powerdown_enable     RW      0           power-down entry when idle
 CTRL      [5]      selfrefresh_enable   RW      0           self-refresh entry when idle
@@ -278,7 +291,7 @@ POLICY0   [13:8]   wr_high              RW      16          write count that sta
 POLICY0   [21:16]  wr_low               RW      8           write count that ends a drain
 POLICY1   [9:0]    wr_age               RW      256         write wait in cycles that starts a drain
 POLICY1   [25:16]  rank_age             RW      64          wait in cycles before a rank with ready work wins
-POLICY2   [9:0]    pre_age              RW      128         wait in cycles for a PRE before CAS to the bank stops
+POLICY2   [9:0]    pre_age              RW      128         wait in cycles for a PRE, counted from the first CAS to the open row, before CAS to the bank stops
 MRW       [6:0]    addr                 RW      0           mode register address
 MRW       [15:8]   data                 RW      0           mode register data
 MRW       [16]     rank                 RW      0           target rank
@@ -294,6 +307,9 @@ REFSTAT   [2]      ch1_rank0_overrun    W1C     0           more than 8 REFpb ow
 REFSTAT   [3]      ch1_rank1_overrun    W1C     0           more than 8 REFpb owed to channel 1 rank 1
 TSET      [11:0]   value                RW      see below   timing parameter ``index`` of set ``set``
 ========  =======  ===================  ======  ==========  ====================================================
+
+Clearing CTRL.start closes the request ports. Requests already accepted still
+complete, and refresh, power-down and self-refresh go on.
 
 A REFSTAT flag is set in the cycle in which an interval ends with 8 REFpb
 already owed to its rank and no REFpb is picked, and again in every cycle in
@@ -412,37 +428,27 @@ a first synchronizer stage that captures the new write pointer at the first
 mclk edge after Ta. When that capture slips by one edge, every later edge
 slips with it.
 
-``idle_act_latency`` is the number of mclk edges from a request's edge 0 to
-the edge that loads its ACT-1 into the DFI output registers, taken over every
-request of a run on both channels, whatever the traffic. Edge 0 is the read
-of the ingress FIFO. It comes four mclk edges after edge Ta at the earliest,
-requests are read in order and one an edge, and a read needs each queue to
-hold at most 24 entries counting the reads of that edge and the two before
-it. An entry is written two edges after its read and freed by its RD16 or
-WR16 on DFI. A request is counted when, with the commands on DFI up to slot
-1, its rank is out of power-down and self-refresh, its bank is precharged and
-not being activated, and no request of the channel read before it to that
-bank is still without its CAS.
-
-A counted request whose ACT-1 is on DFI after edge 6 is held when one of the
-holds of the specification (Picker, Activate deadline) accounts for it within
-the bound given there: a rule of the DRAM on that activate (``trp``,
-``trfcpb`` after a REFpb of its pair, ``trrd``, ``tfaw``, ``txp``,
-``txsr``) or a critical refresh of the channel. The listed misses of that
-section (the ACT-1 of another entry picked first, a REFpb picked at edge 1 or 2,
-an urgent refresh of the request's own pair, a frequency change) are reported
-apart by name and left out of the figure. Each run prints the worst latency
-over every other counted request as ``idle_act_latency``, the number of
-counted requests, the count and worst latency of each hold and listed miss,
-and every request beyond its bound. The requirement is at most 6, and the
-pipeline gives 4 when nothing else is picked.
+``idle_act_latency`` is the number of mclk edges from edge 0 to the edge
+that loads the request's ACT-1 into the DFI output registers. It is measured
+only for a request whose ACT-1 is not held by anything but the pipeline: the
+target bank is precharged with ``trp`` and ``trfcpb`` met, its rank is out of
+power-down, self-refresh and clock stop, no ACT-1 or REFpb has gone to that
+rank within ``trrd`` slots or four within ``tfaw`` slots, no refresh of the
+rank is due, and no older request of the channel is waiting for its
+activate. Such a rank is what the requirement calls synced, since the WCK
+state does not delay an ACT-1. The requirement is at most 6 cycles, and the
+pipeline gives 4 when nothing else is picked. A request whose ACT-1 waits
+behind another command of the channel is not measured, and its latency can
+exceed 6 (specification, Channel pipeline).
 
 ``cas_per_kcycle`` is the number of RD16 and WR16 commands on the DFI of a
 channel per 1,000 mclk cycles, taken over a window that starts 1,000 cycles
 after the first request and ends with the last request sent, while the
 testbench keeps the request port valid whenever it is ready. The figure is
 that of the slower channel and must be at least 500 (one CAS every second
-cycle).
+cycle). The workload is a read stream to one rank in which the bank group
+changes with every request and each bank moves to another row on every eighth
+visit.
 
 Completions of a channel leave in the order of their RD16 and WR16 commands
 on its DFI, one per request accepted in the current fabric epoch.
@@ -463,8 +469,9 @@ case                                   outcome
 read and write to one row              arrival order, across the two queues
 same address, mixed QoS                arrival order. An urgent request never passes an older one on its
                                        row, because it makes those older entries urgent too
-same bank, other row                   free. A PRE that waits past ``pre_age`` stops further CAS to the bank
-                                       until it has issued
+same bank, other row                   free. Once the open row has taken a CAS, a PRE that waits past
+                                       ``pre_age`` stops further CAS to the bank until it has issued. Every
+                                       activate serves at least one CAS, whatever ``pre_age`` is
 refresh against an open partner bank   the REFpb waits until both banks of the pair are precharged. Once
                                        6 refreshes of a rank are owed, no further ACT-1 or CAS goes to the
                                        banks of the pair that is due, they are precharged, and the REFpb
@@ -480,7 +487,9 @@ MRW against traffic                    the MRW stops new ACT-1 to its rank, its 
                                        and MRW-2 go out, and traffic resumes. Its place among queued work
                                        is free
 descriptor credits exhausted           no RD16 or WR16 until a credit returns. ACT, PRE and refresh go on
-completion FIFO nearly full            no RD16 or WR16 while fewer than 8 completion words are free
+completion FIFO nearly full            no RD16 or WR16 while fewer than 8 completion FIFO words are free, counting
+                                       the completions of CAS commands already picked. Beyond the FIFO the
+                                       aclk side holds at most 2 completions
 =====================================  =====================================================================
 
 Frequency change
@@ -495,14 +504,17 @@ sequence on each channel is:
    A rank already in self-refresh stays there.
 #. ``chN_dfi_init_start`` rises with ``chN_dfi_frequency`` = target set.
 #. The PHY lowers ``chN_dfi_init_complete``. mclk is retuned while it is low.
-#. ``chN_dfi_init_start`` falls when init_complete has been seen low.
+#. Each channel lowers its ``chN_dfi_init_start`` once it has seen its own
+   init_complete low, whether or not the other channel's PHY has answered.
+   mclk may stop while init_complete is low.
 #. The PHY raises ``chN_dfi_init_complete``.
 #. When both channels have seen init_complete rise, the target set is copied
    into both channels and becomes the active set, and the ranks leave
    self-refresh with the new ``txsr``.
 
-There is no time-out on the PHY. Refresh debt is kept through self-refresh and
-paid after SRX.
+There is no time-out on the PHY. Each rank pays its refresh debt off before
+its SRE, which lengthens the change by the time that takes. The debt left is
+kept through self-refresh and paid after SRX.
 
 Resets
 ======
@@ -517,7 +529,7 @@ reset    clocks reached       slowest clock   minimum length
 =======  ===================  ==============  ==============
 mrst_n   mclk, aclk, pclk     pclk, 10 ns     80 ns
 arst_n   aclk, mclk           mclk, 5 ns      40 ns
-prst_n   pclk, mclk           pclk, 10 ns     80 ns
+prst_n   pclk                 pclk, 10 ns     80 ns
 =======  ===================  ==============  ==============
 
 The resets may be asserted and released in any order and at any time. A
@@ -568,8 +580,9 @@ software has restarted the memory:
   was still due are not issued.
 * ``chN_dp_valid`` is 0, and the credit count returns to 4.
 * Within 4 aclk edges of the assertion, ``chN_req_ready`` and
-  ``chN_cpl_valid`` fall, even with a completion still offered. Requests
-  accepted before that edge, and requests still queued, get no completion
+  ``chN_cpl_valid`` fall, even with a completion still offered. A completion
+  taken before ``chN_cpl_valid`` falls is valid. Every other request accepted
+  before mrst_n asserted, and every request still queued, gets no completion
   and no further command.
 * An APB access to an mclk register ends with PSLVERR and no effect, and
   STATUS.mclk_in_reset reads 1. ID and STATUS work.
@@ -587,17 +600,23 @@ arst_n alone
   FIFO are lost.
 * The fabric epoch changes. Requests already read from the ingress FIFO
   still issue, with ``chN_dp_stale`` = 1 on their descriptors, and their
-  completions are dropped.
+  completions are dropped. A RD16 or WR16 in the first 8 slots after arst_n
+  asserts may still carry ``chN_dp_stale`` = 0.
 * The request ports stay not ready until every request of the old epoch has
   issued its CAS.
+* These rules hold however many times arst_n is asserted before the mclk
+  domain runs again, also while mclk is stopped for a frequency change.
 * DFI traffic, refresh and the registers are not disturbed.
 
 prst_n alone
 ------------
 
 * ``apb_pready`` and ``apb_pslverr`` are 0 while prst_n is asserted.
-* A write in flight to an mclk register takes effect whole or not at all.
-  mclk registers keep their values.
+* An mclk access whose request was raised before prst_n is performed whole
+  when mclk runs, and a write whose request was not yet raised has no effect.
+  mclk registers otherwise keep their values.
+* STATUS.access_pending reads 1 until the handshake of such an access has
+  returned to idle.
 * Traffic on every other port is not disturbed.
 
 An access in the first cycle after a reset ends
@@ -612,18 +631,22 @@ mrst_n   an APB access to an mclk register either ends with PSLVERR and no
          completes normally. A request waits, as the ports are closed
 arst_n   a request held valid from the first cycle is accepted when
          ``chN_req_ready`` rises, and it completes normally in the new epoch
-prst_n   an access started in the first cycle waits for the slave and then
-         completes normally
+prst_n   an access to ID or STATUS completes after one wait state. An access to
+         an mclk register waits until the handshake of an access cut by prst_n
+         has returned to idle and then completes normally. While mclk is
+         stopped it ends with PSLVERR and no effect if the APB timeout comes
+         first
 =======  ======================================================================
 
 APB timeout
 -----------
 
-An mclk access whose acknowledge has not returned 256 pclk cycles after its
-access phase began ends with PSLVERR. Its request, address and data stay
+An mclk access whose acknowledge has not returned ends with PSLVERR after 257
+wait states. Its request, address and data stay
 held until the handshake has returned to idle, so a timed-out write may
 still take effect later, and STATUS.access_pending reads 1 until then. A new
-mclk access is held with ``apb_pready`` = 0 until the handshake is idle. A
+mclk access, the first after prst_n included, is held with ``apb_pready`` = 0
+until the handshake is idle, and if it times out while held it has no effect. A
 request that is still raised when the mclk domain leaves reset is not
 performed.
 
@@ -631,7 +654,10 @@ Restart after mrst_n
 --------------------
 
 #. Set CTRL.phy_init_start and wait for both PHY init_complete bits, then
-   clear CTRL.phy_init_start. The PHY is initialized at set 0.
+   clear CTRL.phy_init_start. The PHY is initialized at set 0. Each
+   ``chN_dfi_init_start`` falls once its init_complete has been seen low, so
+   it lasts a single slot when init_complete is already low, and it rises
+   again only after the bit has been cleared and set again.
 #. Set CTRL.dram_reset_n and wait for the DRAM's reset exit time.
 #. Send the DRAM's mode register writes through MRW, polling MRW.busy.
 #. Write the operating values into a set other than 0 and request a

@@ -50,9 +50,7 @@ first synthesis). At 16 the workload reached only 483 CAS per 1,000 cycles,
 because the requests that wait through an urgent refresh of their pair fill
 the queue. QUEUE_DEPTH is now 25, the smallest depth that gives 500 with the
 refresh priority of the Picker section (run record Second freeze). The
-workload run of the testbench measures the throughput at that depth. With the
-ordinary refresh of release 1.2, which waits for an empty ingress pipeline,
-depths 23 and 24 also give 500 (run record Release 1.2).
+workload run of the testbench measures the throughput at that depth.
 
 Clocks, resets and modes
 ========================
@@ -100,9 +98,12 @@ mrst_n    full memory restart. The mclk domain, timing sets included, returns to
 arst_n    the aclk domain returns to its reset state and both FIFOs of each channel
           are emptied on both sides. Requests already in the queues still issue. Their
           descriptors are marked stale and their completions are dropped
-prst_n    the APB slave returns to its reset state. A write in flight to an mclk
-          register completes whole or not at all, because the handshake's address
-          and data hold registers have no reset and stay stable while mclk samples them
+prst_n    the APB slave returns to its reset state, except for a request already
+          raised to mclk. That request stays raised until its acknowledge is
+          seen, and the hold registers, which have no reset, keep the access's
+          address and data until the handshake is idle again. A write in flight to
+          an mclk register therefore completes whole once mclk runs, or not at all
+          if its request was not yet raised
 ========  ===========================================================================
 
 The port-level outcome of each reset alone, and of an access in the first cycle
@@ -119,7 +120,7 @@ reset    reaches                                             slowest   minimum
 =======  ==================================================  ========  =======
 mrst_n   mclk, aclk (FIFO sides), pclk (register bridge)     10 ns     80 ns
 arst_n   aclk, mclk (FIFO sides, epoch, old-request flag)    5 ns      40 ns
-prst_n   pclk, mclk (request line of the register bridge)    10 ns     80 ns
+prst_n   pclk                                                10 ns     80 ns
 =======  ==================================================  ========  =======
 
 The FIFO reset handshake below completes on its own after a reset of this
@@ -144,10 +145,17 @@ sides in this order:
 A request port opens only when both sides have finished this sequence and the
 other conditions of the interface manual hold.
 
-**Fabric epoch.** The aclk side toggles a one-bit fabric epoch at each
-arst_n, and the mclk side sees it through a synchronizer, changing its copy
-only while the ingress FIFO is blocked and at least two cycles after the block
-began. Every change of the mclk copy sets a sticky stale mark on every request
+**Fabric epoch.** The aclk side keeps a one-bit fabric epoch and detects each
+arst_n on a copy of its reset taken through a two-flop synchronizer, because
+the reset asserts asynchronously. The mclk side sees the epoch through a
+synchronizer, changing its copy only while the ingress FIFO is blocked and at
+least two cycles after the block began, and its copy returns to aclk through
+another synchronizer. An arst_n toggles the epoch only when the returned copy
+equals it, and the request ports take no request while the two differ. An
+arst_n that comes while a toggle is still on its way to mclk therefore needs no
+toggle of its own, and the epoch is never more than one toggle ahead of the
+mclk copy, so no number of arst_n pulses, also while mclk is stopped, cancels a
+change. Every change of the mclk copy sets a sticky stale mark on every request
 then in the channel, from the pop stage to the completion stage. A stale
 request still issues, in its place among the others, with ``dp_stale`` set on
 its descriptor, and it pushes no completion. A mark is never cleared, so a
@@ -160,6 +168,13 @@ the change. The request ports stay closed while any stale request remains.
 takes a request only on a rising edge of its synchronized request line seen
 after its reset has ended, with the previous value reset to 1. A request still
 raised when mrst_n ends is therefore never performed.
+
+**Register bridge after prst_n.** The request to mclk is cleared only while
+the mclk domain is also in reset, as seen in pclk. prst_n alone leaves a
+raised request in place. The mclk side performs that access whenever mclk
+runs, and the APB slave lowers the request when the acknowledge arrives, as
+after a timeout. The hold registers take no new address or data before the
+acknowledge has fallen, because the mclk side may sample them until then.
 
 Modes
 -----
@@ -192,14 +207,11 @@ Every command reaches DFI one edge after its pick, and every timer counts DFI
 slots. A CAS is encoded from entry flops. Its ID is read from the queue SRAM at
 the edge after the pick, the entry's slot is freed at that read, and the ID
 reaches the completion FIFO and the descriptor port two edges after the CAS
-slot.
-
-A request to an idle bank of a synced rank has its ACT-1 on DFI at edge 4
-when the picker takes it at edge 3, and at edge 6 at the latest whatever
-other command the channel picks meanwhile (Picker, Activate deadline). A bank
-is idle when it is precharged and no entry of either queue waits for it, and
-a rank is synced when it is out of power-down, self-refresh and clock stop.
-Only the holds listed in Activate deadline delay it further.
+slot. A request to an idle bank of a synced rank has its ACT-1 on DFI 4
+cycles after edge 0 when nothing else is picked meanwhile. A CAS, a rank
+command or an urgent refresh that the picker takes first can delay it beyond
+the requirement of 6 cycles (design review, D3), and this miss is listed in
+the README.
 
 **Pop rule.** The request type is known only after the SRAM read, so a pop is
 made only when each queue has more free entries than there are requests
@@ -210,6 +222,13 @@ picker loop needs, the check is at least three free entries in each queue.
 its bank one cycle after its pick, with the DFI slot. The bits are briefly
 stale, which is harmless because readiness is also gated by the bank's own
 state and timers, and ``trcd`` and ``tras`` are at least 3 in every set.
+
+**Drain terms.** The write count, its watermarks and the empty read queue that
+decide a write drain are registered one edge ahead and count the request that
+is written at edge 2. A write to an idle bank therefore starts or joins a
+drain in the cycle in which its flags are formed and takes its ACT-1 at edge
+3, as a read does, and a read written at edge 2 removes the empty-read-queue
+term at once.
 
 **Registered pick.** The picker's inputs are registered. Each bank and rank
 timer produces its ready flags for the next cycle, and every ready flag is
@@ -234,7 +253,7 @@ The picker issues one command per cycle, chosen by class in this order:
 priority  class
 ========  ========================================================================
 1         ACT-2, in the slot after its ACT-1, or one slot later when a ready CAS takes that slot
-2         rank tracker: CAS-WS, WCK stop, PDE, PDX, SRE, SRX, PREab for a frequency change, MRW
+2         rank tracker: CAS-WS, PDE, PDX, SRE, SRX, PREab for a frequency change, MRW
 3         CAS (RD16, WR16)
 4         urgent refresh: REFpb, or PRE of an open bank of the pair that is due
 5         ACT-1
@@ -248,11 +267,7 @@ slot, because ``tccd_s`` is at least 2 and no entry is a CAS candidate while a
 CAS is in the pick register, and no CAS or ACT-1 goes to the due pair. An
 urgent PRE or REFpb that stays ready is therefore picked within three slots
 (CAS, the ACT-2 of an ACT-1 picked just before, CAS), plus one slot for each
-rank command picked meanwhile. From release 1.2 an idle-bank request also
-holds it (Activate deadline): three picks for each request of its rank to a
-bank outside the due pair, and one for each slot that a ready idle-bank ACT-1
-takes. While such requests keep arriving only the critical level bounds the
-wait. Rank commands of one rank are spaced by their
+rank command picked meanwhile. Rank commands of one rank are spaced by their
 own timers (``txp``, ``tcspd``, the MRW pair, one CAS-WS for each rank switch).
 With urgent refresh above CAS, each urgent PRE and REFpb cost the CAS stream a
 slot, and the workload lost 2% of its rate.
@@ -260,115 +275,10 @@ slot, and the workload lost 2% of its rate.
 A critical refresh (section Refresh) holds every CAS and MRW of the channel
 and the rank commands of the other rank, so that class 4 takes the slot.
 
-Activate deadline
------------------
-
-An entry whose request found its bank idle is fresh until its bank opens. A
-fresh entry is an ACT-1 candidate outside the drain rules, so that a read
-takes its ACT-1 during a write drain and a write outside one. Its CAS still
-follows the drain rules. The channel marks the bank of each fresh entry
-until an ACT-1 to it is picked, and a later request to a marked bank is not
-an ACT-1 candidate until the bank has opened, so that an urgent request
-cannot open the bank on its own row first.
-
-From the pick of edge 3 to the pick of edge 5 or its ACT-1, no rank command
-or refresh of the entry's rank is picked, ready or not, since a REFpb would
-start ``trrd`` and a rank command of its rank keeps an ACT-1 of that rank out
-of the next slot. An urgent refresh of the entry's own pair is not held,
-since it blocks the entry anyway. An ordinary refresh arms its pair, which
-blocks ACT-1 to it, only when no entry waits for either bank of the pair. The pick of edge 2 is not held: whether the bank is idle is
-known only at the end of that cycle, and holding every request's rank there
-cost the read stream 75 CAS per 1,000 cycles (run record Release 1.2). The channel then
-follows the entry through the three cycles after edge 2, in which the picks
-of edges 3, 4 and 5 are made. In each of them in which the entry is an ACT-1
-candidate for that pick (its bank precharged with ``trp`` and ``trfcpb``
-met, its rank within ``trrd`` and ``tfaw``, its pair not due for an urgent
-REFpb, no frequency change under way, and no command in the pick register
-that keeps an ACT-1 of its rank or bank out of the next slot) and no refresh
-of the channel is critical:
-
-=========  ===========================================================================
-pick       held so that the entry's ACT-1 takes the slot
-=========  ===========================================================================
-edge 3     rank commands of either rank (class 2, WCK stop included) and urgent refresh
-edge 4     the same, and a CAS that would go ahead of the ACT-2 of another entry's
-           ACT-1 picked at edge 3, which would otherwise fall on edge 5
-edge 5     rank commands, urgent refresh and CAS, since this is the last pick that puts
-           the ACT-1 on DFI by edge 6
-later      rank commands and urgent refresh, for one entry that a rule of the DRAM or
-           a critical refresh kept past edge 5, until its ACT-1 is picked
-any        for every fresh entry whose ACT-1 is ready, in or past its window: rank
-           commands of its own rank and urgent refresh of either rank
-=========  ===========================================================================
-
-The last row serves the other entries of a burst, which the window and the
-held entry do not follow. Without it such an entry lost its slot to a CAS-WS
-of its rank after a self-refresh exit or a frequency change, or to a REFpb
-that restarted ``trrd`` (run y15). Readiness is registered with the queue
-flags, one bit for each rank, and it counts an entry only while its pair is
-not blocked by a refresh. Nothing is held while the entry's ACT-1 is not
-ready (a frequency change, an MRW, low power, its own pair's urgent refresh
-or a rule of the DRAM), so nothing that it waits for waits behind it.
-The window itself holds rank commands at edges 3 to 5 whether the entry is
-ready or not, so fresh requests of one rank that keep arriving as each ACT-1
-is picked can hold an MRW of that rank for as long as they last. CAS-WS, PDX
-and SRX wait at most until the queue is full. This is a listed weakness
-(design review, M8).
-
-A CAS is otherwise never held, so the ACT-1 waits at most one slot for it:
-no entry is a CAS candidate in the slot after a CAS. The holds need the
-entry's rank and bank, their readiness registered beside the queue flags, and
-a compare of the entry's rank and bank with the pick register, which tells
-the entry's own ACT-1 from another's. They reach the class decision only
-through the valid and enable inputs of rank commands, urgent refresh and CAS,
-which the picker already takes from registers, so the loop gains a compare
-and two gates on inputs that are needed only after the oldest-entry selects.
-In the layout of release 1.1 the worst picker loop paths had 42 ps of setup
-slack at the slow corner and the worst queue flag paths 20 to 32 ps, and the
-change adds one term to the ACT-1 flag of each entry.
-
-These may still put the ACT-1 on DFI after edge 6:
-
-==========================================  ===================================================
-hold                                        ACT-1 picked at the latest
-==========================================  ===================================================
-``trp`` of the bank, ``trfcpb`` of a REFpb  at the first pick that the rule allows, or up to
-of its pair, ``trrd``, ``tfaw``, ``txp``,   two picks after, when those slots go to a CAS, the
-``txsr`` of its rank                        second half of an earlier command or a rank
-                                            command of its rank picked before the rule ended
-critical refresh of the channel             as above, once the REFpb brings the debt below 7
-                                            (at most B slots, Refresh debt)
-ACT-1 of another entry picked first         two slots later for each such ACT-1, three when a
-(two or more idle-bank requests within      CAS takes the slot ahead of its ACT-2
-three cycles, or an older entry ready in
-the same cycle)
-REFpb picked at edge 1 or 2, before the     as for ``trrd``
-request is an entry
-urgent refresh of the entry's own pair      after the pair's PRE and REFpb and ``trfcpb``
-(no ACT-1 to the due pair)
-frequency change                            after the change, when the rank has left
-                                            self-refresh
-MRW requested for the entry's rank          after MRW-2, since the MRW needs the rank's banks
-                                            precharged and holds its ACT-1 until it is sent
-PDE of the entry's rank picked at edge 0    after ``tcspd``, PDX and ``txp``
-or 1, before its rank shows work
-==========================================  ===================================================
-
-The last six break the requirement, which allows only the DRAM's own rules
-and the critical refresh to hold such an ACT-1, and are listed misses (design
-review, A4 to A7, M4 and M6). Four idle-bank requests in four
-consecutive cycles need four ACT-1 and three ACT-2 in six slots, which no
-order can give, so the requirement cannot hold for every burst.
-
-The holds of edges 4 and 5 cost the CAS stream a slot, and arise only when
-the slots before them went to a CAS, to the second half of an earlier command
-or to another ACT-1. Urgent refresh waits behind a ready fresh ACT-1, so while
-idle-bank requests keep arriving its wait is bounded only by the critical
-level, which none of these holds delays.
-
-Releases 1.0 and 1.1 have neither the fresh entries nor the holds, so a rank
-command picked between two CAS commands can put the ACT-1 on DFI at edge 7
-(design review, D3). Release 1.2 adds them as a functional ECO.
+An urgent refresh command of the channel that is ready counts as a hold by
+refresh for the activate latency of the Channel pipeline section. Each one
+ahead of an ACT-1 delays it by up to two slots, since a ready CAS may take the
+slot before it.
 
 Within a class, urgent entries go before others and then the oldest ready entry
 wins. An entry is urgent when its QoS is at or above POLICY0.urgent_qos, or
@@ -378,8 +288,9 @@ hold back non-urgent ones. The age limits below hold among requests of equal
 urgency.
 
 A CAS candidate must have its row-hit bit set, its bank open with ``trcd``
-met, no dependency, a descriptor credit, room for 8 completion words, and the
-tCCD, turnaround and rank-switch gaps met. Outside a write drain reads go
+met, no dependency, a descriptor credit, 8 free completion words after those
+owed to CAS commands already picked, and the tCCD, turnaround and rank-switch
+gaps met. Outside a write drain reads go
 before writes, and a write is chosen only when no read is ready. During a
 drain a read is eligible only when it is marked held-for-write, and such
 reads go before writes, since the writes of their rows wait for them. A CAS to a rank other than the last one waits for ``trank``,
@@ -394,10 +305,18 @@ and PRE serve only the entries that may take their CAS in the drain, because
 activating for a read that the drain holds back would be precharged again for
 the write and activated again for the read without end. For the same reason a
 row hit holds its row open against a miss only while it could issue, and a
-miss counts as waiting for its PRE only while it could issue. Once a miss has
-waited ``pre_age`` cycles for its PRE, no further CAS goes to its bank until
-the PRE has issued, because every CAS to the bank restarts its ``twr`` or
-``trtp`` and row hits could otherwise hold the PRE back for ever.
+miss counts as waiting for its PRE only while it could issue, and only once
+the open row has taken a CAS since its ACT-1. Once a miss has waited
+``pre_age`` cycles for its PRE, no further CAS goes to its bank until the PRE
+has issued, because every CAS to the bank restarts its ``twr`` or ``trtp``
+and row hits could otherwise hold the PRE back for ever. The wait starts at
+the first CAS because the ACT-1 goes to the oldest waiting miss. Counted from
+the ACT-1, a younger miss to the same bank could reach a small ``pre_age``
+before the row can take a CAS, stop the CAS that the row was opened for, and
+the next ACT-1 would open the same row for the same entry again. Every
+activate therefore serves at least one CAS. A miss behind a row whose first
+CAS is held by the descriptor credits or a rank switch waits for that CAS,
+whatever ``pre_age`` is.
 
 Writes are drained in three cases: the write count reaches ``wr_high`` (the
 drain ends at ``wr_low``), the oldest write has waited ``wr_age`` cycles (the
@@ -421,9 +340,12 @@ arrival order, across both queues and whatever their QoS. Four rules keep it:
   row stay eligible together and in order.
 
 Completions carry ID and write flag, one per request of the current epoch, in
-CAS order. A CAS is picked only with a descriptor credit in hand and room for
-8 words in the completion FIFO, which covers every CAS between the pick and
-the FIFO write.
+CAS order. A CAS is picked only with a descriptor credit in hand and at least
+8 of the completion FIFO's 31 words free, counting the completions of every
+CAS already picked. A completion is written two edges after its CAS slot, so
+the FIFO's room flag counts the CAS commands picked in the last three cycles
+as written and asks for 9 free words, since the flag reaches the picker
+through two registers and one more CAS can be picked in that time.
 
 Refresh
 =======
@@ -433,31 +355,33 @@ BGx+2 BAy, so each rank has 8 pairs. The rank tracker adds one owed REFpb
 every ``trefipb`` slots and refreshes the pairs in order 0 to 7. A REFpb needs
 both banks of its pair precharged, holds ACT-1 to both for ``trfcpb``, and
 counts as an activate for ``trrd`` and ``tfaw``. Ordinary refresh takes a slot
-only when nothing else is ready, and from release 1.2 only while the ingress
-FIFO and the request pipeline are empty and no entry waits for either bank of
-its pair. Behind full queues a pair looks
-idle while another pair's refresh holds the waiting entries, and a second
-refresh then stacks its backlog on the first and costs the CAS stream slots
-(run record Release 1.2). Under sustained traffic every REFpb is therefore
-urgent, spaced by ``trefipb``. At 6 owed REFpb the refresh becomes urgent:
+only when nothing else is ready. At 6 owed REFpb the refresh becomes urgent:
 no ACT-1 or CAS goes to the banks of the due pair, its open banks are
 precharged with the priority of urgent refresh, and the REFpb follows. The
 debt lives in the ungated rank tracker, so it keeps counting while bank state
-is stopped. Refresh starts with the first setting of CTRL.start after mrst_n.
+is stopped. Refresh starts with the first setting of CTRL.start after mrst_n
+and runs until the next mrst_n, whatever CTRL.start reads in between.
 
 At 7 owed the refresh becomes critical. The channel then holds every CAS of
 both ranks, through the same enable that waits for descriptor credits, every
-MRW, and every rank command of the other rank. Only ACT-2 and MRW-2 of
+MRW, and every rank command of the other rank. When both ranks of a channel are
+critical, neither holds the other's rank commands. Only ACT-2 and MRW-2 of
 commands already picked, the rank's own rank commands (PDX, SRX, SRE, CAS-WS,
-WCK stop), refresh commands of either rank, ACT-1 and PRE can then take a
-slot, and ACT-1 and PRE rank below the urgent refresh, so the REFpb waits
-only for timers. The holds end when a REFpb brings the debt below 7, when
-the rank enters self-refresh, or when a frequency change starts to drain the
+WCK stop), refresh commands of either rank, ACT-1 and PRE can then take a slot,
+and ACT-1 and PRE rank below the urgent refresh, so the REFpb waits only for
+timers. The holds end when a REFpb brings the debt below 7, when the rank
+enters self-refresh (the critical flag falls in the slot of the SRE, so the
+holds end two cycles after it), or when a frequency change starts to drain the
 channel, since the entries of both ranks would otherwise wait on each other.
 
 The debt is kept through self-refresh. Counting stops from SRE, since the
 DRAM refreshes itself, and starts again from the start of an interval at SRX,
-when the REFpb still owed are issued as ordinary or urgent refresh. Whether
+when the REFpb still owed are issued as ordinary or urgent refresh. A rank
+that is to enter self-refresh first pays its debt off with the priority of
+urgent refresh, and issues SRE only while it owes at most 3, so it enters
+self-refresh owing at most 4. If it owes more than 3 while it waits for SRE,
+it pays again. At most three intervals end from SRX to the first slot that
+can take a REFpb, so the debt is at most 7 when that slot comes. Whether
 the DRAM carries postponed refreshes across self-refresh could not be checked
 here (LPDDR5X facts), and a REFpb issued after SRX is safe either way, as a
 pulled-in refresh.
@@ -466,25 +390,25 @@ Refresh debt
 ------------
 
 The debt is counted exactly. An interval that ends in the slot of a REFpb
-leaves it unchanged, and the count runs up to 15. Intervals are counted only
-while CTRL.refresh_enable and CTRL.start are both 1 and the rank is out of
-self-refresh. Software that clears refresh_enable takes over the DRAM's
-refresh. The DRAM may postpone at
-most 8 REFpb, so an interval that ends with 8 already owed, and without a
-REFpb in its slot, sets the rank's overrun flag in REFSTAT (interface manual,
-Register map). The flag stays set until software writes 1 to it, and it is
-set again at once while more than 8 are still owed. When the flag is set and
-cleared in the same cycle, it stays set. At 15 owed the interval is held at
-its end until the next REFpb, so the count does not wrap. Interval ends past
-15 owed are then not counted, which can happen only with ``trefipb`` below its
-legal range, and the flag is set long before. An overrun means that the DRAM
-has gone without refreshes that it needed, and software must treat the rank's
-contents as lost.
+leaves it unchanged, and the count runs up to 15. Intervals are counted from
+the first setting of CTRL.start after mrst_n while CTRL.refresh_enable is 1 and
+the rank is out of self-refresh. Clearing CTRL.start closes the request ports
+and stops neither refresh nor low-power entry. Software that clears
+refresh_enable takes over the DRAM's refresh. The DRAM may postpone at most 8
+REFpb, so an interval that ends with 8 already owed, and without a REFpb in its
+slot, sets the rank's overrun flag in REFSTAT (interface manual, Register map).
+The flag stays set until software writes 1 to it, and it is set again at once
+while more than 8 are still owed. When the flag is set and cleared in the same
+cycle, it stays set. At 15 owed the interval is held at its end until the next
+REFpb, so the count does not wrap. Interval ends past 15 owed are then not
+counted, which can happen only with ``trefipb`` below its legal range, and the
+flag is set long before. An overrun means that the DRAM has gone without
+refreshes that it needed, and software must treat the rank's contents as lost.
 
 The wait of a critical refresh is bounded by the timing set. Count from the
-interval end that makes the debt 7. The holds act two cycles later, since the
-critical flag and the CAS enable are registers. The REFpb of the due pair
-then waits for the longer of
+interval end that makes the debt 7. The holds start and end two cycles after
+the debt crosses 7, since the critical flag and the CAS enable are registers.
+The REFpb of the due pair then waits for the longer of
 
 * ``tpbr2pbr`` from the rank's previous REFpb,
 * the precharge of each open bank of the pair, after ``tras``, ``twr`` or
@@ -500,14 +424,17 @@ REFpb, which go first only when that rank is 0, and two for the rank's own
 CAS-WS and WCK stop. With the two cycles before the holds act, the wait is at
 most
 
-  B = max(tpbr2pbr, max(tras, twr, trtp, tcspd + txp + 1) + trp + 2)
-  + max(trrd, tfaw - 3 trrd) + 9
+  B = max(max(tpbr2pbr, max(tras, twr, trtp, tcspd + txp + 1) + trp + 2)
+  + max(trrd, tfaw - 3 trrd) + 9, ceil(trfcpb / 2), ceil(txsr / 3))
 
-slots. When ``trefipb`` is at least B, each critical REFpb issues at or before
-the next interval end, so the debt never passes 7 and the overrun flag is
-never set, whatever the traffic. The debt reaches 7 only when an urgent
-refresh, which ranks below CAS, has waited a whole interval. The interval
-between 7 and the DRAM's limit is left for what the bound does not count.
+slots. The last two terms keep the intervals that end in the ``trfcpb`` before
+SRE and in the ``txsr`` after SRX within the bound. They are below the first
+term at the reset values and at every operating point of the table below. When
+``trefipb`` is at least B, each critical REFpb issues at or before the next
+interval end, so the debt never passes 7 and the overrun flag is never set,
+whatever the traffic. The debt reaches 7 only when an urgent refresh, which
+ranks below CAS, has waited a whole interval. The interval between 7 and the
+DRAM's limit is left for what the bound does not count.
 
 The legal range of ``trefipb`` is therefore B to 4095 for the set's own
 values. The register accepts values from 16, and a set below its legal range
@@ -548,22 +475,36 @@ Low power
 =========
 
 A rank counts as idle only when the ingress FIFO, the pipeline and both queues
-hold nothing for it. A synced rank idle for ``twckidle`` slots stops WCK. A
-rank idle for ``tpdidle`` slots enters power-down (PDE) when enabled, and one
-idle for ``tsridle`` slots enters self-refresh (SRE) with every bank
-precharged when enabled. A rank with an urgent refresh does not enter
-power-down, and one already in power-down exits, so that power-down cannot
-hold off its REFpb. An ordinary REFpb waits while the rank is to enter
-self-refresh, but an urgent one goes ahead, since the entry waits for WCK to
-stop and for the channel's data bursts to end, which the other rank's traffic
-can put off without limit. PDE and SRE go out only when no data burst of the
-channel is still due, that of a CAS picked in the slot before included.
-During the drain of a frequency change no REFpb is issued before SRE. PDX is sent as soon as work for the rank appears, and
-the next command follows after ``txp``. Residency is at least ``tcspd`` in
-power-down and ``tsr`` in self-refresh, and ``txsr`` separates SRX from the
-next command. CK is stopped (``dram_clk_disable``) only in power-down or
-self-refresh and only when enabled. A request that arrives while a PDE or SRE
-is already picked is served after the exit.
+hold nothing for it. A synced rank stops WCK by the wck_en rule of the
+interface manual (DFI commands). A rank idle for ``tpdidle`` slots enters
+power-down (PDE) when enabled, and one idle for ``tsridle`` slots enters
+self-refresh (SRE) with every bank precharged when enabled. A rank with an
+urgent refresh does not enter power-down, and one already in power-down exits,
+so that power-down cannot hold off its REFpb. A rank in power-down takes no
+REFpb, and it leaves power-down when its refresh turns urgent or when it is to
+enter self-refresh. A rank that is to enter self-refresh, idle or in the drain
+of a frequency change, pays its debt before SRE as section Refresh states.
+After that it takes no ordinary REFpb until SRE, but an urgent one goes ahead,
+since the entry waits for WCK to stop and for the channel's data bursts to end,
+which the other rank's traffic can put off without limit. SRE waits for every
+bank to be precharged and for ``trfcpb`` after the rank's last REFpb. PDE and
+SRE go out only when no data burst of the channel is still due, that of a CAS
+picked in the slot before included. PDX is sent as soon as work for the rank
+appears, and the next command follows after ``txp``. Residency is at least
+``tcspd`` in power-down and ``tsr`` in self-refresh, and ``txsr`` separates SRX
+from the next command. CK is stopped (``dram_clk_disable``) only in power-down
+or self-refresh and only when enabled. A request that arrives while a PDE or
+SRE is already picked is served after the exit.
+
+The payment before SRE needs REFpb to gain on the interval: ``trfcpb`` at most
+2 ``trefipb``, and ``tpbr2pbr``, ``trrd`` and ``tfaw`` / 4 rounded up each at
+least 10 below ``trefipb``, which every set in its legal range meets. With any
+other set a rank enters self-refresh without paying and no REFpb is issued in
+the drain, so that a frequency change always completes. With a legal set and
+no data burst of the other rank due, an idle rank enters self-refresh within
+``tsridle`` + ``tcspd`` + ``txp`` + k (``tpbr2pbr`` + 2) + ``trfcpb`` + 48
+slots of its last CAS, with k = ceil(6 ``trefipb`` / (``trefipb`` -
+``tpbr2pbr`` - 2)).
 
 Frequency change
 ================
@@ -576,7 +517,8 @@ follows, and the queues keep their contents throughout:
 #. Both channels stop issuing new ACT-1, finish every started activate and
    issued CAS, precharge all banks and enter self-refresh. ACT-2 ranks above
    every class, and only a ready CAS may take the slot ahead of it, so a change
-   requested in the cycle after an ACT-1 still sends its ACT-2.
+   requested in the cycle after an ACT-1 still sends its ACT-2. Each rank pays
+   its refresh debt off before its SRE (section Low power).
 #. The DFI initialization handshake retunes mclk (interface manual, section
    Frequency change).
 #. A swap-pending flag opens every bank-state gate one cycle before the new
@@ -820,10 +762,7 @@ Synchronizer and reset-synchronizer stages stay out of the chains. At about
 needed. The top has 32 ``scan_in`` and ``scan_out`` pins, and all 32 are
 used: 28 chains on mclk, 2 on aclk and 2 on pclk. The trial placement has
 11,569 scan flops in chains of 400 to 401 flops on mclk, 118 on aclk and 65 on
-pclk. Release 1.2 has 14,169 mclk flops in chains, more than 28 chains of 500
-can hold, so its chains are 30 on mclk (at most 473 flops), one on aclk (236)
-and one on pclk (130), in run n2 of its layout. Every chain is shifted
-through in simulation on each routed layout (``make scan-flush``).
+pclk. A scan shift simulation through every chain is still to be written.
 
 Power grid and IR budget
 ========================
@@ -885,7 +824,11 @@ rising-edge half in the low 7 bits and the falling-edge half in the high 7
 bits. A frequency change uses the initialization handshake: the controller
 raises ``dfi_init_start`` with ``dfi_frequency``, the PHY lowers
 ``dfi_init_complete``, the controller lowers ``dfi_init_start``, and the PHY
-raises ``dfi_init_complete`` when it is ready at the new frequency. These
+raises ``dfi_init_complete`` when it is ready at the new frequency. Each
+channel lowers its own ``dfi_init_start`` once it has seen its own
+``dfi_init_complete`` low. A PHY initialization started through
+CTRL.phy_init_start uses the same handshake, and a ``dfi_init_complete`` that
+is already low when ``dfi_init_start`` rises counts as seen low. These
 statements follow public descriptions of DFI 4.0 and 5.1 and were not checked
 against the DFI specification's own text or section numbers.
 
