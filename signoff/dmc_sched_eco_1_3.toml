@@ -8,19 +8,18 @@ def = "build/flow/results/asap7/dmc_sched/release_1_3/6_final.def"
 gds = "build/flow/results/asap7/dmc_sched/release_1_3/6_final.gds"
 
 # Regional gate checker on release 1.3's copy, the directed refresh-debt cases as for release 1.1, and
-# the directed case of each repair. The files are taken by folder, so that bench files which a test
-# patch adds come along. The split capture of the epoch forces registers inside the design, which the
-# design's own bench may not, so those forces come with this bench (EPOCH_FORCE).
+# the directed cases of the repairs. The files are taken by folder, so that bench files which a test
+# patch adds come along. The split capture of the epoch forces registers by their RTL names, which
+# the mutants' flattened netlists do not have, so that case runs only in make repair-directed.
 [[extra_bench]]
 top = "dmc_sched_tb"
 files = ["build/eco_1_3/src/macros/*.v", "build/eco_1_3/src/model/*.sv", "build/eco_1_3/src/tb/*.sv"]
-defines = ["EPOCH_FORCE"]
 timescale = "1ns/1ps"
 plusargs = ["+test=lowpower", "+test=apb", "+test=refresh_debt +case=all",
     "+test=repairs +case=dfs_handshake", "+test=repairs +case=write_act_slot", "+test=repairs +case=completion_room",
     "+test=repairs +case=pre_age_livelock", "+test=repairs +case=debt_after_exit", "+test=repairs +case=idle_self_refresh",
-    "+test=repairs +case=refresh_without_start", "+test=repairs +case=epoch_split_capture",
-    "+test=repairs +case=epoch_double_pulse", "+test=repairs +case=prst_cut_access"]
+    "+test=repairs +case=refresh_without_start", "+test=repairs +case=epoch_double_pulse",
+    "+test=repairs +case=prst_cut_access"]
 
 # The goals are set from the synthesis of the patched copy before the sign-off run. Synthesis gives
 # 95,887 cells and 14,425 registers against release 1.1's 93,873 and 14,335, and sign-off counted
