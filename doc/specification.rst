@@ -865,6 +865,12 @@ each written into the sections above:
   let one bank's precharge wait behind the other bank's traffic.
 * An overdue precharge must stop further CAS to its bank, or row hits delay it
   without bound.
+* A miss must count toward ``pre_age`` only once the open row has taken a
+  CAS. Counted from the ACT-1, a small ``pre_age`` stopped the CAS that the
+  row had been opened for, and the same row was activated and precharged
+  again without end.
+* A rank must pay its refresh debt before SRE in the drain of a frequency
+  change, or it enters self-refresh owing more than 4.
 * Old requests must not become current again after a second arst_n, and the
   ports stay closed until they have issued. The model holds the epoch while
   old requests remain. The RTL marks every old request stale instead, which

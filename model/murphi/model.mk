@@ -3,6 +3,9 @@ MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 3
 MODEL_TIMEOUT ?= 300
 
+# address space of one checker in KiB, so that a run fails rather than take the machine's memory
+MODEL_MEMORY ?= 5500000
+
 # timing sets in slots, from the operating points of the specification and the reset values
 model_sets := 900 800 688 533 400 267 200 reset
 set_900 := TREFIPB=438 TPBR2PBR=81 TRAS=38 TRP=19 TWR=44 TRTP=9 TRRD=5 TFAW=18 TCSPD=7 TXP=7
@@ -14,12 +17,12 @@ set_267 := TREFIPB=130 TPBR2PBR=25 TRAS=12 TRP=6 TWR=23 TRTP=5 TRRD=2 TFAW=6 TCS
 set_200 := TREFIPB=97 TPBR2PBR=18 TRAS=9 TRP=5 TWR=20 TRTP=4 TRRD=1 TFAW=4 TCSPD=2 TXP=2
 set_reset := TREFIPB=97 TPBR2PBR=81 TRAS=38 TRP=19 TWR=44 TRTP=9 TRRD=5 TFAW=18 TCSPD=7 TXP=7
 
-# checked configurations, each a model with some of its constants changed
-model_configs := request_protocol picker_pipeline picker_pipeline_dfs picker_depth3 picker_debt picker_waits picker_stream \
+# checked configurations of release 1.3, each a model with some of its constants changed
+picker_configs := picker_pipeline picker_pipeline_dfs picker_depth3 picker_debt picker_waits picker_stream \
   picker_stream_two_banks picker_stream_quiet picker_critical picker_critical_two_banks \
   $(addprefix picker_set_,$(model_sets)) picker_set_reset_two_banks picker_set_reset_saturated \
-  picker_set_bound picker_set_model_bound \
-  deadline deadline_two_entries $(addprefix deadline_set_,$(model_sets)) deadline_command_wait deadline_urgent_wait
+  picker_set_bound picker_set_model_bound
+model_configs := request_protocol $(picker_configs) picker_pre_age
 
 request_protocol_source := request_protocol
 picker_pipeline_source := picker_pipeline
@@ -40,8 +43,9 @@ picker_stream_source := picker_pipeline
 picker_stream_settings := CHECK_WAITS=true CHECK_PROGRESS=false ALLOW_DFS=false ALLOW_URGENT=false \
   SPACED_INTERVALS=true SPACED_LEVEL=6 CHECK_DEBT=true CHECK_OVERRUN=true STREAM=true STREAM_ROWS=true WRITE_DEPTH=1 \
   WAIT_LIMIT=10
-# the two-bank configurations keep the picker of release 1.1, and even so run past five minutes
-# whole, so make model takes their debt levels as 2, 3 and 4
+# make model takes the debt levels of the two-bank configurations as 2, 3 and 4, which release 1.2's
+# list needs to stay within five minutes. They name ACTIVATE_DEADLINE because that list runs them
+# without it as well
 two_bank_levels := DEBT_URGENT=2 DEBT_CRITICAL=3 DEBT_LIMIT=4 DEBT_FULL=4
 picker_stream_two_banks_whole_source := picker_pipeline
 picker_stream_two_banks_whole_settings := $(picker_stream_settings) BANKS=2 DEPTH=1 ACTIVATE_DEADLINE=false
@@ -80,6 +84,10 @@ picker_set_bound_settings := $(picker_set_settings) $(set_reset) TREFIPB=95
 picker_set_model_bound_source := picker_pipeline
 picker_set_model_bound_settings := $(picker_set_settings) $(set_reset) TREFIPB=91
 
+# a small pre_age, with the age limit free to run out in the quiet run
+picker_pre_age_source := picker_pipeline
+picker_pre_age_settings := $(picker_pipeline_settings) QUIET_OVERDUE=true
+
 # the activate deadline of an idle-bank request, at the reset delays, with two fresh entries, and
 # at the trrd of each set
 deadline_source := activate_deadline
@@ -106,18 +114,15 @@ picker_waits_two_banks_timeout := 1800
 
 # each rule of the specification taken out, or a set below its range, with the error that the
 # checker must report
-model_faults := \
-  protocol_no_dependency protocol_no_credit protocol_no_completion_room \
-  protocol_no_epoch_hold protocol_no_port_hold \
-  picker_no_late_qualify picker_no_pick_to_new_entry picker_no_urgent_marks \
+protocol_faults := protocol_no_dependency protocol_no_credit protocol_no_completion_room \
+  protocol_no_epoch_hold protocol_no_port_hold
+picker_faults := picker_no_late_qualify picker_no_pick_to_new_entry picker_no_urgent_marks \
   picker_no_held_marks picker_no_overdue_block \
   picker_no_cas_gap picker_no_cas_gap_quiet \
   picker_urgent_below_act picker_urgent_below_act_debt \
   picker_no_critical_hold picker_no_critical_hold_saturated \
-  picker_debt_saturated picker_set_one_below picker_set_below_range \
-  deadline_release_1_1 deadline_late_command deadline_other_act_bound deadline_own_mrw \
-  deadline_armed_refresh deadline_late_pde picker_fresh_urgent_wait picker_armed_refresh_wait \
-  deadline_fresh_command_wait deadline_fresh_urgent_wait
+  picker_debt_saturated picker_set_one_below picker_set_below_range
+model_faults := $(protocol_faults) $(picker_faults) picker_age_from_activate picker_entry_unpaid
 
 protocol_no_dependency_source := request_protocol
 protocol_no_dependency_settings := ROW_DEPENDENCY=false
@@ -196,6 +201,14 @@ picker_set_below_range_source := picker_pipeline
 picker_set_below_range_settings := $(picker_set_settings) $(set_reset) TREFIPB=16 CHECK_DEBT=false
 picker_set_below_range_expect := refresh overrun flag set
 
+picker_age_from_activate_source := picker_pipeline
+picker_age_from_activate_settings := $(picker_pre_age_settings) AGE_AFTER_CAS=false
+picker_age_from_activate_expect := a request waits without end in a quiet run
+
+picker_entry_unpaid_source := picker_pipeline
+picker_entry_unpaid_settings := $(picker_debt_settings) ENTRY_PAYMENT=false
+picker_entry_unpaid_expect := self-refresh entered owing more than 4
+
 picker_fresh_urgent_wait_source := picker_pipeline
 picker_fresh_urgent_wait_settings := $(picker_stream_settings) OUTSIDE_FRESH=true OUTSIDE_LIMIT=1 DEPTH=1 WAIT_LIMIT=16
 picker_fresh_urgent_wait_expect := urgent refresh waits a bounded time
@@ -243,6 +256,29 @@ deadline_fresh_urgent_wait_source := activate_deadline
 deadline_fresh_urgent_wait_settings := $(urgent_wait_settings) $(subst WAIT_ARRIVALS=false,,$(wait_quiet)) WAIT_LIMIT=12
 deadline_fresh_urgent_wait_expect := $(deadline_wait)
 
+# whole models, outside make model
+model_whole := picker_pipeline_whole picker_stream_two_banks_whole picker_critical_two_banks_whole \
+  picker_set_reset_two_banks_whole
+
+# release 1.2, outside make model: the activate deadline and its own model. The picker configurations
+# run under the prefix release_1_2_ with the rules of release 1.1 that release 1.3 repaired, as they
+# ran before release 1.3
+release_1_2 := ACTIVATE_DEADLINE=true REFRESH_WHEN_EMPTY=true AGE_AFTER_CAS=false ENTRY_PAYMENT=false CHECK_ENTRY=false
+deadline_configs := deadline deadline_two_entries $(addprefix deadline_set_,$(model_sets)) deadline_command_wait \
+  deadline_urgent_wait
+deadline_faults := deadline_release_1_1 deadline_late_command deadline_other_act_bound deadline_own_mrw \
+  deadline_armed_refresh deadline_late_pde deadline_fresh_command_wait deadline_fresh_urgent_wait
+picker_release_1_2 := $(picker_configs) $(picker_faults) picker_fresh_urgent_wait picker_armed_refresh_wait
+model_configs_1_2 := request_protocol $(addprefix release_1_2_,$(picker_configs)) $(deadline_configs)
+model_faults_1_2 := $(protocol_faults) $(addprefix release_1_2_,$(picker_faults)) $(deadline_faults) \
+  release_1_2_picker_fresh_urgent_wait release_1_2_picker_armed_refresh_wait
+
+$(foreach c,$(picker_release_1_2) $(model_whole) picker_waits_two_banks, \
+  $(eval release_1_2_$(c)_source := picker_pipeline) \
+  $(eval release_1_2_$(c)_settings := $(release_1_2) $($(c)_settings)) \
+  $(eval release_1_2_$(c)_expect := $($(c)_expect)) \
+  $(eval release_1_2_$(c)_timeout := $($(c)_timeout)))
+
 model_setting = -e 's/^  $(word 1,$(subst =, ,$(1))): .*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
 
 define model_build
@@ -256,7 +292,7 @@ $(MODEL_BUILD)/$(1): $(MODEL_BUILD)/$(1).m
 
 .PHONY: model-$(1)
 model-$(1): $(MODEL_BUILD)/$(1)
-	timeout $(or $($(1)_timeout),$(MODEL_TIMEOUT)) $$< > $(MODEL_BUILD)/$(1).log 2>&1; \
+	ulimit -v $(MODEL_MEMORY); timeout $(or $($(1)_timeout),$(MODEL_TIMEOUT)) $$< > $(MODEL_BUILD)/$(1).log 2>&1; \
 	status=$$$$?; \
 	tail -n 3 $(MODEL_BUILD)/$(1).log; \
 	if [ -n "$($(1)_expect)" ]; then \
@@ -267,12 +303,15 @@ model-$(1): $(MODEL_BUILD)/$(1)
 	fi
 endef
 
-model_whole := picker_pipeline_whole picker_stream_two_banks_whole picker_critical_two_banks_whole \
-  picker_set_reset_two_banks_whole
+model_runs := $(model_configs) $(model_faults) picker_waits_two_banks $(model_whole) \
+  $(model_configs_1_2) $(model_faults_1_2) $(addprefix release_1_2_,picker_waits_two_banks $(model_whole))
+$(foreach c,$(sort $(model_runs)),$(eval $(call model_build,$(c))))
 
-$(foreach c,$(model_configs) $(model_faults) picker_waits_two_banks $(model_whole),$(eval $(call model_build,$(c))))
-
-.PHONY: model model-counterexamples
+.PHONY: model model-counterexamples model-release-1-2 model-counterexamples-release-1-2
 model: $(addprefix model-,$(model_configs))
 
 model-counterexamples: $(addprefix model-,$(model_faults))
+
+model-release-1-2: $(addprefix model-,$(model_configs_1_2))
+
+model-counterexamples-release-1-2: $(addprefix model-,$(model_faults_1_2))

@@ -60,7 +60,23 @@ const
   CAS_GAP: true;
   EXACT_DEBT: true;
   CRITICAL_HOLDS: true;
-  ACTIVATE_DEADLINE: true;
+
+  -- a miss counts toward pre_age only once its bank's open row has taken a CAS since its ACT-1
+  AGE_AFTER_CAS: true;
+
+  -- a rank to enter self-refresh pays its debt off first, at the priority of urgent refresh, and
+  -- issues SRE only while it owes at most ENTRY_LIMIT
+  ENTRY_PAYMENT: true;
+  ENTRY_PAID: 0;
+  ENTRY_LIMIT: 3;
+  CHECK_ENTRY: true;
+
+  -- the precharge age limit may also run out in a quiet run, which stands for a small pre_age
+  QUIET_OVERDUE: false;
+
+  -- release 1.2: the activate deadline, and ordinary refresh only with the ingress and queues empty
+  ACTIVATE_DEADLINE: false;
+  REFRESH_WHEN_EMPTY: false;
   OUTSIDE_FRESH: false;
   OUTSIDE_LIMIT: 3;
 
@@ -173,7 +189,9 @@ var
   cas_hold: boolean;
   interval_edges: IntervalCount;
   pre_overdue: array [Bank] of boolean;
+  served: array [Bank] of boolean;
   dfs: DfsState;
+  entry_paid: boolean;
   urgent_wait: WaitCount;
   critical_wait: CriticalCount;
   overdue_wait: array [Bank] of WaitCount;
@@ -241,6 +259,24 @@ end;
 function refresh_urgent(): boolean;
 begin
   return debt >= DEBT_URGENT;
+end;
+
+-- the entry is paid for at ENTRY_PAID owed and stays so up to ENTRY_LIMIT
+
+function entry_ready(): boolean;
+begin
+  if !ENTRY_PAYMENT then
+    return true;
+  end;
+  if entry_paid then
+    return debt <= ENTRY_LIMIT;
+  end;
+  return debt <= ENTRY_PAID;
+end;
+
+function refresh_pressing(): boolean;
+begin
+  return refresh_urgent() | (dfs = DRAIN & refresh_due() & !entry_ready());
 end;
 
 -- bank state as the DFI will see it once the registered pick is out
@@ -598,11 +634,11 @@ begin
   end;
 end;
 
--- urgent refresh: REFpb, or PRE of an open bank of the pair
+-- urgent refresh, and the payment before SRE: REFpb, or PRE of an open bank of the pair
 
 procedure choose_urgent(var next: Pick; timer_ready: array [Bank] of boolean; all_idle: boolean; all_ready: boolean);
 begin
-  if refresh_urgent() & (dfs = RUN | dfs = DRAIN) & !activate_first & !rank_first & !window_urgent() then
+  if refresh_pressing() & (dfs = RUN | dfs = DRAIN) & !activate_first & !rank_first & !window_urgent() then
     if all_idle & all_ready then
       next.command := REF;
       return;
@@ -672,7 +708,7 @@ begin
       next.command := PREAB;
       return;
     end;
-    if all_idle & all_ready then
+    if all_idle & all_ready & entry_ready() then
       next.command := SRE;
       return;
     end;
@@ -765,8 +801,9 @@ begin
     end;
   end;
 
-  -- ordinary refresh, only with the ingress empty and no entry on the pair
-  if refresh_due() & dfs = RUN & all_idle & all_ready & !window() & since_arrival >= 3 & all_empty() then
+  -- ordinary refresh
+  if refresh_due() & dfs = RUN & all_idle & all_ready & !window()
+     & (!REFRESH_WHEN_EMPTY | (since_arrival >= 3 & all_empty())) then
     next.command := REF;
   end;
 end;
@@ -813,6 +850,7 @@ begin
     assert bank[b].state = IDLE "ACT-1 to a bank that is not idle";
     bank[b].state := ACTIVATING;
     bank[b].row := pick.row;
+    served[b] := false;
     set_row_hits(b, true, pick.row);
     for oq: Queue do
       for os: Slot do
@@ -836,6 +874,7 @@ begin
     assert bank[b].state = OPEN "CAS to a bank that is not open";
     assert bank[b].row = queue[q][s].row "CAS to a bank open on another row";
     assert !queue[q][s].dep_valid "CAS before the entry it depends on";
+    served[b] := AGE_AFTER_CAS;
     for oq: Queue do
       for os: Slot do
         if queue[oq][os].valid & !(oq = q & os = s) then
@@ -861,6 +900,7 @@ begin
     assert bank[b].state = OPEN "PRE to a bank that is not open";
     bank[b].state := IDLE;
     undefine bank[b].row;
+    served[b] := false;
     pre_overdue[b] := false;
     overdue_wait[b] := 0;
     set_row_hits(b, false, 0);
@@ -869,6 +909,7 @@ begin
       assert bank[ob].state = IDLE | bank[ob].state = OPEN "PREAB during an activate or refresh";
       bank[ob].state := IDLE;
       undefine bank[ob].row;
+      served[ob] := false;
       pre_overdue[ob] := false;
       overdue_wait[ob] := 0;
       set_row_hits(ob, false, 0);
@@ -884,6 +925,7 @@ begin
     for ob: Bank do
       assert bank[ob].state = IDLE "SRE with a bank not precharged";
     end;
+    assert !CHECK_ENTRY | owed <= ENTRY_LIMIT + 1 "self-refresh entered owing more than 4";
     dfs := PARKED;
     urgent_wait := 0;
     critical_wait := 0;
@@ -1207,6 +1249,7 @@ begin
     undefine bank[b];
     bank[b].state := IDLE;
     timer_done[b] := true;
+    served[b] := false;
     pre_overdue[b] := false;
     overdue_wait[b] := 0;
   end;
@@ -1220,6 +1263,7 @@ begin
   cas_hold := false;
   undefine interval_edges;
   dfs := RUN;
+  entry_paid := false;
   urgent_wait := 0;
   critical_wait := 0;
   for k: TrackIndex do
@@ -1269,7 +1313,8 @@ begin
     end;
     return interval_edges = INTERVAL;
   elsif event = PRE_OVERDUE then
-    return !pre_overdue[event_bank] & bank[event_bank].state = OPEN & bank_has_miss(event_bank);
+    return !pre_overdue[event_bank] & bank[event_bank].state = OPEN & bank_has_miss(event_bank)
+           & (served[event_bank] | !AGE_AFTER_CAS);
   elsif event = WRITE_AGE then
     return oldest_write_not_awaited(slot);
   elsif event = DFS_REQUEST then
@@ -1314,7 +1359,8 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
     (!arrive | (free_after_pipeline(READS) & free_after_pipeline(WRITES))) &
     (event = PRE_OVERDUE | event_bank = 0) &
     event_possible(event, event_bank) &
-    (!quiet | (!arrive & expire = BANKS & (event = DFS_DONE | (event = NO_EVENT & dfs != PARKED)))) &
+    (!quiet | (!arrive & expire = BANKS &
+               (event = DFS_DONE | (event = NO_EVENT & dfs != PARKED) | (QUIET_OVERDUE & event = PRE_OVERDUE)))) &
     (!quiet | (stream_offer = (STREAM ? 1 : 0) & row_offer = 0)) &
     (row_offer != 3 | !arrive) &
     (row_offer != 3 | !RANK_FIRST | outside_fresh + (staged_outside ? 1 : 0) < ((OUTSIDE_FRESH & RANK_FIRST) ? OUTSIDE_LIMIT : 0)) &
@@ -1425,6 +1471,7 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
         late.command := ACT2;
       end;
     end;
+    entry_paid := ENTRY_PAYMENT & dfs = DRAIN & entry_ready();
 
     -- the deadline follows each tracked entry until the pick of edge 5 or its own ACT-1, and
     -- one entry past it in the held register until its ACT-1
@@ -1477,7 +1524,9 @@ ruleset arrive: boolean; write: boolean; b: Bank; r: Row; urgent: boolean; expir
       end;
     end;
     staged_outside := row_offer = 3;
-    if arrive | row_offer = 3 then
+    if !(REFRESH_WHEN_EMPTY | ARMED_REFRESH) then
+      since_arrival := 4;
+    elsif arrive | row_offer = 3 then
       since_arrival := 0;
     elsif since_arrival < 4 then
       since_arrival := since_arrival + 1;
