@@ -311,8 +311,8 @@ release-1-3-signoff-scripts: release-1-3-final
 	$(MAKE) --no-print-directory xcheck xcheck-netlist $(RELEASE_1_3_FLOW) XCHECK_DIR=$(abspath $(BUILD))/xcheck_release_1_3 \
 		XCHECK_RTL="$(ECO_1_3_RTL)" XCHECK_CASE_RTL=$(abspath $(ECO_1_3_SRC))/rtl
 
-# floorplan picture of the release 1.1 layout without its wiring, or of another layout with LAYOUT=
-LAYOUT ?= $(ECO_DEF)
+# floorplan picture of the release 1.3 layout without its wiring, or of another layout with LAYOUT=
+LAYOUT ?= $(RELEASE_1_3_RESULTS)/6_final.def
 PICTURE ?= $(BUILD)/pictures/dmc_sched_floorplan.png
 picture: $(LAYOUT)
 	mkdir -p $(dir $(PICTURE))
