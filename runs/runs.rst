@@ -14,7 +14,8 @@ e10 and e12 to e17 give sign-off's slack from partial runs, and their hold is
 the worst of both modes at FF. e6 stopped in the router. e16 only renamed
 e15's rewire cells and has no row. Rows n1 to n3 of release 1.2 give
 sign-off's slack from partial runs, and s11 gives releases 1.0 and 1.1, whose
-sign-off completed in it.
+sign-off completed in it. Row n4 of release 1.3 gives sign-off's partial run
+on the layout, which s14 then signed off.
 
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
 run                    stage reached   WNS (ps)    TNS (ps)    hold (ps)  overflow  DRC     area um2   record
@@ -92,6 +93,10 @@ n2, clock pads         routed, GDS     +82.3       0           +14.2      0     
 n3, final RTL          routed, GDS     +69.7       0           +11.7      0         0       n/a        Release 1.2, Laid out anew
 s11, clean checkout    routed, GDS     +73.7,      0           +12.3,     0         0       14,840,    Release 1.2, run s11
                                        +20.0                   +10.9                        15,115
+n4, release 1.3 anew   routed, GDS     +86.6       0           +10.3      0         0       n/a        Release 1.3, Layout
+s12, record            routed, GDS     +86.6       0           +10.3      0         0       14,892     Release 1.3, Sign-off
+s13, release bars      routed, GDS     +86.6       0           +10.3      0         0       14,892     Release 1.3, Sign-off
+s14, release bars      routed, GDS     +86.6       0           +10.3      0         0       14,892     Release 1.3, Sign-off
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
 
 Bench, model and CI runs
@@ -176,4 +181,23 @@ y15     each request beyond its bound traced at four  284 cases split by cause; 
                                                       a seed, worst 209, rate 500
 y16     the kept change with CAS held for the held    rate 499 at sign-off's configuration and seeds 1, 6,  the same
         entry past edge 5                             8; 19 to 25 beyond; test=latency fails
+======  ============================================  ====================================================  ==========================
+
+Release 1.3 runs
+----------------
+
+These runs decided release 1.3. Their records are in the record of release
+1.3, under the section named.
+
+======  ============================================  ====================================================  ==========================
+run     what ran                                      result                                                record section
+======  ============================================  ====================================================  ==========================
+y17     the ten directed cases, each alone, on        every case fails on release 1.1 at its own fault and  Directed cases
+        release 1.1 and at four seeds on release 1.3  passes on release 1.3; the script fails on a spoiled
+                                                      release 1.1 copy
+y18     the twelve runs, the refresh-debt cases and   92 of 92 pass; rate 500 at sign-off's configuration,  Regression
+        the directed cases at seeds 0 to 3, and the   499 at seeds 2, 4 and 7
+        workload at seeds 0 to 8
+x16     CI from a clean clone of d7d571e, with an     23 of 23 steps passed in 577 s                        CI (run x16)
+        empty HOME, alone
 ======  ============================================  ====================================================  ==========================
