@@ -6,7 +6,7 @@ CONFIG := signoff/dmc_sched.toml
 SIGNOFF_THREADS ?= 14
 
 .PHONY: all ci lock bench eco-bench eco-directed early signoff signoff-scripts eco-signoff-scripts eco-frozen-check picture macro-views clean eco-src \
-	eco-1-2-src release-1-2-signoff-scripts eco-1-3-src eco-1-3-bench release-1-3-signoff-scripts repair-directed
+	eco-1-2-src release-1-2-signoff-scripts eco-1-3-src eco-1-3-bench release-1-3-signoff-scripts repair-directed release-1-3-proofs
 
 all: place
 
@@ -147,6 +147,17 @@ mutant-proofs: $(ECO_1_2_SRC)/applied
 	PROOF_DEPTH=16 scripts/mutants/prove.sh request_epoch $(MUTANT_PROOFS)/inverted_src $(MUTANT_PROOFS)/inverted \
 		> $(MUTANT_PROOFS)/inverted.log 2>&1; test $$? -ne 0 && grep -q "returned FAIL for basecase" $(MUTANT_PROOFS)/inverted.log
 
+# Mutant 95 of release 1.3's draw loads the request register's epoch at every edge, the edit of
+# release 1.2's mutant 94, so the same proof and its inverted copy run on release 1.3's channel core.
+MUTANT_PROOFS_1_3 := $(BUILD)/mutants_1_3
+release-1-3-proofs: $(ECO_1_3_SRC)/applied
+	scripts/mutants/prove.sh request_epoch $(ECO_1_3_SRC) $(MUTANT_PROOFS_1_3)/request_epoch
+	rm -rf $(MUTANT_PROOFS_1_3)/inverted_src && cp -r $(ECO_1_3_SRC) $(MUTANT_PROOFS_1_3)/inverted_src
+	sed -i 's/request_epoch <= ing_epoch;/request_epoch <= ~ing_epoch;/' $(MUTANT_PROOFS_1_3)/inverted_src/rtl/dmc_channel_core.sv
+	grep -q 'request_epoch <= ~ing_epoch;' $(MUTANT_PROOFS_1_3)/inverted_src/rtl/dmc_channel_core.sv
+	PROOF_DEPTH=16 scripts/mutants/prove.sh request_epoch $(MUTANT_PROOFS_1_3)/inverted_src $(MUTANT_PROOFS_1_3)/inverted \
+		> $(MUTANT_PROOFS_1_3)/inverted.log 2>&1; test $$? -ne 0 && grep -q "returned FAIL for basecase" $(MUTANT_PROOFS_1_3)/inverted.log
+
 # constraints and taps of the placed design
 early: $(PLACED_DEF) $(MACRO_VIEW)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
@@ -157,6 +168,7 @@ early: $(PLACED_DEF) $(MACRO_VIEW)
 # equivalence search keeps about two busy whatever it is given.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := macro-views eco-src eco-1-3-src eco-1-3-bench eco-1-3-coverage eco-1-3-mutants eco-directed repair-directed \
+	release-1-3-proofs \
 	release-design eco-design synth floorplan place check-floorplan place-timing equivalence-place early cts \
 	clock-report targets scan-flush xcheck xcheck-netlist
 CI_STEP = scripts/ci_step.sh $(CI_DIR)
@@ -172,7 +184,7 @@ ci:
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 # Release 1.3 ships next, so its patched copy gets the testbench, coverage and mutants, in three runs
-# that build their benches at once, and the directed cases of its repairs. The mutants get the most
+# that build their benches at once, the directed cases of its repairs and the proof of its mutant 95. The mutants get the most
 # threads, because their simulations come last, when the other steps have ended. The sources and
 # benches of releases 1.0 and 1.1 are frozen and their whole sign-offs passed, so they keep the lock
 # and design checks here, with release 1.1's directed refresh-debt cases, and make signoff runs the rest.
@@ -194,6 +206,8 @@ ci-eco-directed:
 	@$(CI_STEP) eco-directed $(CI_MAKE) eco-directed
 ci-repair-directed: ci-eco-1-3-src
 	@$(CI_STEP) repair-directed $(CI_MAKE) repair-directed
+ci-release-1-3-proofs: ci-eco-1-3-src
+	@$(CI_STEP) release-1-3-proofs $(CI_MAKE) release-1-3-proofs
 ci-eco-design: ci-macro-views ci-eco-src
 	@$(CI_STEP) eco-design $(CI_MAKE) eco-bench BENCH_CHECKS=lock,design SIGNOFF_THREADS=1 \
 		ECO_BENCH_OUT=$(BUILD)/signoff/eco_design
