@@ -224,12 +224,18 @@ coverage, lines / branches      99.5% /     99.5% /     99.5% /
                                 98.0%       98.0%       98.0%
 ==============================  ==========  ==========  ==========
 
+Mutant 95 loads the request register's epoch at every edge. The k-induction
+proof that release 1.2 wrote for the same edit passes on release 1.3's
+channel core in 18 s, and fails as it should on a copy with the epoch
+inverted (``make release-1-3-proofs``). Mutants 93, 99 and 103 were not
+proved.
+
 The whole ``make signoff`` of releases 1.0, 1.1 and 1.3 from one clean
 checkout was not run. Releases 1.0 and 1.1 were last signed off that way in
 run s11, and neither their sources nor their scripts have changed since.
 
-CI (run x16)
-============
+CI (runs x16 and x17)
+=====================
 
 ``.ci/run`` on a clean clone of commit d7d571e with an empty HOME, alone on
 the machine:
@@ -244,9 +250,12 @@ the machine:
     ci: wall time 577 s, load average 4.70 10.70 10.50 at the end
     23 passed, 0 failed, 0 skipped
 
+Run x17, on a clean clone of commit 5808a7c with the proof of mutant 95 as a
+step of its own, passed 24 of 24 steps in 491 s.
+
 Release 1.3's testbench, coverage and mutants replace release 1.1's and
-release 1.2's in CI, and the directed cases of the repairs join release 1.1's
-refresh-debt cases. CI still runs the flow through placement on release 1.0's
+release 1.2's in CI, and the directed cases of the repairs and the proof of
+mutant 95 join release 1.1's refresh-debt cases. CI still runs the flow through placement on release 1.0's
 sources.
 
 Views
