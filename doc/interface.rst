@@ -631,9 +631,10 @@ mrst_n   an APB access to an mclk register either ends with PSLVERR and no
          completes normally. A request waits, as the ports are closed
 arst_n   a request held valid from the first cycle is accepted when
          ``chN_req_ready`` rises, and it completes normally in the new epoch
-prst_n   an access to ID or STATUS completes after one wait state. An access to
-         an mclk register waits until the handshake of an access cut by prst_n
-         has returned to idle and then completes normally. While mclk is
+prst_n   an access to ID or STATUS completes after two wait states, or three
+         when prst_n rises close to a pclk edge. An access to an mclk
+         register waits until the handshake of an access cut by prst_n has
+         returned to idle and then completes normally. While mclk is
          stopped it ends with PSLVERR and no effect if the APB timeout comes
          first
 =======  ======================================================================
