@@ -214,39 +214,43 @@ ci-eco-design: ci-macro-views ci-eco-src
 ci-release-design: ci-macro-views
 	@$(CI_STEP) release-design $(CI_MAKE) bench BENCH_CHECKS=lock,design SIGNOFF_THREADS=1
 
-# release 1.0 through global placement
-ci-synth:
-	@$(CI_STEP) synth $(CI_MAKE) synth FLOW_THREADS=$(CI_FLOW_THREADS)
+# Release 1.3, the release that ships, through global placement by its own flow variant and settings,
+# and the checks of its placed design. The variant's file list names the patched copy, so these steps
+# wait for it.
+CI_FLOW = $(RELEASE_1_3_FLOW)
+ci-synth: ci-eco-1-3-src
+	@$(CI_STEP) synth $(CI_MAKE) synth FLOW_THREADS=$(CI_FLOW_THREADS) $(CI_FLOW)
 ci-floorplan: ci-synth
-	@$(CI_STEP) floorplan $(CI_MAKE) floorplan FLOW_THREADS=$(CI_FLOW_THREADS)
+	@$(CI_STEP) floorplan $(CI_MAKE) floorplan FLOW_THREADS=$(CI_FLOW_THREADS) $(CI_FLOW)
 ci-place: ci-floorplan
-	@$(CI_STEP) place $(CI_MAKE) place FLOW_THREADS=$(CI_FLOW_THREADS)
+	@$(CI_STEP) place $(CI_MAKE) place FLOW_THREADS=$(CI_FLOW_THREADS) $(CI_FLOW)
 
 # checks of the placed design
 ci-check-floorplan: ci-place
-	@$(CI_STEP) check-floorplan $(CI_MAKE) check-floorplan
+	@$(CI_STEP) check-floorplan $(CI_MAKE) check-floorplan $(CI_FLOW)
 ci-place-timing: ci-place
-	@$(CI_STEP) place-timing $(CI_MAKE) place-timing FLOW_THREADS=2
+	@$(CI_STEP) place-timing $(CI_MAKE) place-timing FLOW_THREADS=2 $(CI_FLOW)
 ci-equivalence-place: ci-place
-	@$(CI_STEP) equivalence-place $(CI_MAKE) equivalence-place FLOW_THREADS=8 EQUIVALENCE_BUDGET=1200
+	@$(CI_STEP) equivalence-place $(CI_MAKE) equivalence-place FLOW_THREADS=8 EQUIVALENCE_BUDGET=1200 $(CI_FLOW)
 ci-early: ci-place ci-macro-views
-	@$(CI_STEP) early $(CI_MAKE) early FLOW_THREADS=6
+	@$(CI_STEP) early $(CI_MAKE) early FLOW_THREADS=6 CONFIG=$(ECO_1_3_CONFIG) $(CI_FLOW)
 ci-targets: ci-place
-	@$(CI_STEP) targets $(CI_MAKE) gating-share vt-share utilization target-cases FLOW_THREADS=1
+	@$(CI_STEP) targets $(CI_MAKE) gating-share vt-share utilization target-cases FLOW_THREADS=1 $(CI_FLOW)
 ci-scan-flush: ci-place
-	@$(CI_STEP) scan-flush $(CI_MAKE) scan-flush scan-flush-broken SCAN_FLUSH_THREADS=2
+	@$(CI_STEP) scan-flush $(CI_MAKE) scan-flush scan-flush-broken SCAN_FLUSH_THREADS=2 $(CI_FLOW)
 
 # the clock tree, for the insertion and skew report
 ci-cts: ci-place
-	@$(CI_STEP) cts $(CI_MAKE) cts FLOW_THREADS=$(CI_FLOW_THREADS)
+	@$(CI_STEP) cts $(CI_MAKE) cts FLOW_THREADS=$(CI_FLOW_THREADS) $(CI_FLOW)
 ci-clock-report: ci-cts
-	@$(CI_STEP) clock-report $(CI_MAKE) clock-report clock-cases FLOW_THREADS=2
+	@$(CI_STEP) clock-report $(CI_MAKE) clock-report clock-cases FLOW_THREADS=2 $(CI_FLOW)
 
-# reset checks on the RTL and the synthesized netlist
-ci-xcheck:
-	@$(CI_STEP) xcheck $(CI_MAKE) xcheck XCHECK_THREADS=1
+# reset checks on the patched RTL and its synthesized netlist
+ci-xcheck: ci-eco-1-3-src
+	@$(CI_STEP) xcheck $(CI_MAKE) xcheck XCHECK_THREADS=1 $(CI_FLOW) XCHECK_RTL="$(ECO_1_3_RTL)" \
+		XCHECK_CASE_RTL=$(abspath $(ECO_1_3_SRC))/rtl
 ci-xcheck-netlist: ci-synth
-	@$(CI_STEP) xcheck-netlist $(CI_MAKE) xcheck-netlist XCHECK_THREADS=1
+	@$(CI_STEP) xcheck-netlist $(CI_MAKE) xcheck-netlist XCHECK_THREADS=1 $(CI_FLOW)
 
 clean:
 	rm -rf $(BUILD)/*
