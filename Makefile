@@ -71,6 +71,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/deadline.mk
 include tools/repair.mk
+include tools/measure.mk
 -include model/murphi/model.mk
 
 # release 1.2 laid out anew: its patched copy through the release's flow, on the same outline and with

@@ -118,6 +118,68 @@ The lost slots follow REFpb commands to the stream's pairs, and the repairs
 move the phase of the refresh against the stream through the PHY's timing
 and the drain terms before the measured window.
 
+Frequency change with the payment (run y19)
+============================================
+
+Release 1.3 pays each rank's refresh debt off before the SRE of a frequency
+change, and release 1.1 entered self-refresh owing. ``make dfs-payment``
+times every change on both releases under release 1.3's testbench with the
+patch of ``tests/measure/``, which adds ``+test=dfs_payment``. A change is
+timed from the pclk edge that samples the setup phase of its DFS write to the
+edge that ends the first DFS read showing the new set with busy clear, in
+mclk cycles of the set that it leaves. Each run makes 24 changes round the
+900 MHz, 200 MHz and reset sets, so each set is left 8 times, at seeds 1 to
+8, in three scenarios: idle ranks with power-down enabled and self-refresh
+disabled, the bench's background traffic on both channels, and writes to rank
+0 that keep its ordinary refresh off, with the change requested 1 to 48 slots
+before the interval end that brings it to 6 owed. Release 1.1 runs with the
+PHY that ignores the fall of init_start (design review E1), release 1.3 with
+both PHYs. All 72 runs passed in 104 s.
+
+========  ======  ========================  ========================  ====================
+scenario  set     release 1.3, mean / max   release 1.1, mean / max   lengthening,
+                  (cycles)                  (cycles)                  mean / max
+========  ======  ========================  ========================  ====================
+idle      200     139 / 208                 74 / 90                   66 / 136
+idle      900     690 / 882                 292 / 387                 398 / 576
+idle      reset   1,736 / 2,646             225 / 342                 1,511 / 2,448
+traffic   200     142 / 208                 71 / 88                   70 / 124
+traffic   900     495 / 810                 319 / 378                 176 / 504
+traffic   reset   1,531 / 2,574             225 / 342                 1,306 / 2,376
+urgent    200     191 / 210                 72 / 90                   119 / 140
+urgent    900     872 / 882                 324 / 387                 548 / 576
+urgent    reset   2,588 / 2,790             228 / 270                 2,359 / 2,592
+========  ======  ========================  ========================  ====================
+
+The lengthening pairs each change of release 1.3 with the same scenario, seed
+and change on release 1.1 (64 pairs a row). The two releases carry different
+debts into a change (release 1.1 up to 8, release 1.3 up to 6), so a pair's
+difference holds that too. The longest change was urgent, seed 1, change 11,
+from the reset values to 900 MHz, 21 slots before the interval end::
+
+    Longest change on release 1.3: urgent, seed 1, change 11 from the reset set to the 900 set,
+      moment 21: 2790 cycles, 2643 to the last SRE, debt at the request 5,1,3,0
+    reset  bound  4074, without tsridle  3674, longest to_sre  2645
+    900    bound  2652, without tsridle   852, longest to_sre   701
+    200    bound   640, without tsridle   240, longest to_sre   163
+
+Channel 0's rank 0 issued 31 REFpb before its SRE there, since at the reset
+values each REFpb gains only 16 slots on the interval. Release 1.3 never
+entered self-refresh owing more than 2, and no debt at a request passed 6.
+The wait for the last SRE stayed within the idle-rank bound of the
+specification (Low power) less ``tsridle``, which a drain does not wait for,
+at every set. The PHY option moved the mean lengthening by at most 50 cycles,
+within the spread between seeds.
+
+The script fails when a run does not end with BENCH PASS, when a line does not
+parse or when a run makes no change. It was seen to fail on a copy of the patch
+that printed a malformed line (every run passed, the script exited 1 naming
+the unparsable lines) and on a copy that cut each run short (48 of 72 without
+a verdict). Not measured: the 800, 688, 533, 400 and 267 MHz points, a debt of
+7 at a request, changes with self-refresh enabled or a rank already in
+self-refresh, back-to-back changes, and the retune time of a real PHY, which
+adds alike to both releases.
+
 Layout (run n4)
 ===============
 
