@@ -260,6 +260,14 @@ Frequency change
 Requests may arrive during the change and wait in the queues. There is no
 time-out on the PHY handshake.
 
+Step 3 includes each rank's payment of its refresh debt before SRE, which is
+slow with the reset values, whose ``tpbr2pbr`` lies close to ``trefipb``. In
+the testbench a change left the reset values after up to 2,790 mclk cycles
+(3.1 us, with 31 REFpb to one rank) and the 900 MHz and 200 MHz sets after up
+to 882 and 210 cycles, counted from the DFS write to the read of DFS that shows
+busy = 0 (run y19), with a PHY model that retunes in a few slots. A software
+time-out on DFS.busy must allow for this on top of the PHY's retune time.
+
 Port budgets
 ============
 
