@@ -305,7 +305,9 @@ Release 1.0 (commit 4601625) passed the whole sign-off with its release bars
 from a clean checkout (run s4), with no pending item, and release 1.1 (commit
 6223c39) did too (runs s10 and s11). Release 1.3 (commit d7d571e), the
 release that ships, passed the whole sign-off with its release bars (run s14)
-on its layout (run n4), and every own check passed on that layout. What rests on models that the
+on its layout (run n4), and every own check passed on that layout. ``make
+signoff`` from one clean checkout then rebuilt releases 1.0, 1.1 and 1.3 and
+signed each off again with the same figures (run s15). What rests on models that the
 kit does not make final is not signed off in substance: every path through a
 register file, the register files' power and the IR drop are estimates from
 the typical-only fakeregfile_32x46 view, and the LPDDR5X facts and CA encoding

@@ -292,9 +292,45 @@ channel core in 18 s, and fails as it should on a copy with the epoch
 inverted (``make release-1-3-proofs``). Mutants 93, 99 and 103 were not
 proved.
 
-The whole ``make signoff`` of releases 1.0, 1.1 and 1.3 from one clean
-checkout was not run. Releases 1.0 and 1.1 were last signed off that way in
-run s11, and neither their sources nor their scripts have changed since.
+Whole sign-off from a clean checkout (run s15)
+==============================================
+
+``make signoff`` ran on a clean clone of commit 47c6cf6 with an empty build
+folder, placed beside the project's lock so that each run compared it. It
+built release 1.0 from synthesis to GDS and signed it off, laid release 1.1's
+ECO on that layout and signed it off, laid release 1.3 out anew and signed it
+off, ran the project's own checks on each layout and wrote and read back
+release 1.3's views. Every step passed, and make ended with status 0 after
+7,013 s (1 hour 57 minutes)::
+
+    SIGNOFF PASS dmc_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dmc_sched-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dmc_sched-eco-1-3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    all mclk flops 13967 min_ps 303.8 mean_ps 320.6 max_ps 332.7 skew_ps 28.9 PASS
+    SCAN FLUSH PASS: 32 chains, 14259 flops, 2400 shifts
+    views-check PASS: abstract and dmc_sched_func_slow.lib agree with the layout
+
+===========================  ==============  ==============  ==============
+figure                       release 1.0     release 1.1     release 1.3
+===========================  ==============  ==============  ==============
+setup, SS, func              +73.7 ps        +20.0 ps        +86.6 ps
+hold, FF                     +12.3 ps        +10.9 ps        +10.3 ps
+power, read stream, SS       33.2 mW         34.0 mW         33.2 mW
+IR drop, VDD / VSS           2.69% / 2.39%   2.71% / 2.43%   2.75% / 2.38%
+cells after synthesis        94,347          93,865          95,879
+mutants, design's own bench  90.0% / 80.0%   90.0% / 80.0%   90.0% / 80.0%
+clock skew, all mclk flops   25.7 ps         27.9 ps         28.9 ps
+gated share                  89.9%           89.8%           89.7%
+utilization, routed          58.8%           59.9%           59.0%
+scan flush                   32 chains,      32 chains,      32 chains,
+                             14,161 flops    14,177 flops    14,259 flops
+===========================  ==============  ==============  ==============
+
+These equal runs s11 (releases 1.0 and 1.1) and s14 (release 1.3). Release
+1.3's routed DEF equals n4's, and its views equal those that n4's layout gave
+except for the creation dates in the GDS records. The run used the default
+bars, not ``--release``, since the release bars of each release were met in
+runs s4, s10 and s14.
 
 CI (runs x16 and x17)
 =====================

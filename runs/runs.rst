@@ -15,7 +15,8 @@ the worst of both modes at FF. e6 stopped in the router. e16 only renamed
 e15's rewire cells and has no row. Rows n1 to n3 of release 1.2 give
 sign-off's slack from partial runs, and s11 gives releases 1.0 and 1.1, whose
 sign-off completed in it. Row n4 of release 1.3 gives sign-off's partial run
-on the layout, which s14 then signed off.
+on the layout, which s14 then signed off. s15 gives releases 1.0, 1.1 and
+1.3 from one ``make signoff``.
 
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
 run                    stage reached   WNS (ps)    TNS (ps)    hold (ps)  overflow  DRC     area um2   record
@@ -97,6 +98,9 @@ n4, release 1.3 anew   routed, GDS     +86.6       0           +10.3      0     
 s12, record            routed, GDS     +86.6       0           +10.3      0         0       14,892     Release 1.3, Sign-off
 s13, release bars      routed, GDS     +86.6       0           +10.3      0         0       14,892     Release 1.3, Sign-off
 s14, release bars      routed, GDS     +86.6       0           +10.3      0         0       14,892     Release 1.3, Sign-off
+s15, clean checkout    routed, GDS     +73.7,      0           +12.3,     0         0       14,840,    Release 1.3, Whole sign-off
+                                       +20.0,                  +10.9,                       15,115,    from a clean checkout
+                                       +86.6                   +10.3                        14,892
 =====================  ==============  ==========  ==========  =========  ========  ======  =========  ==============================
 
 Bench, model and CI runs
