@@ -332,8 +332,8 @@ except for the creation dates in the GDS records. The run used the default
 bars, not ``--release``, since the release bars of each release were met in
 runs s4, s10 and s14.
 
-CI (runs x16 and x17)
-=====================
+CI (runs x16 to x18)
+====================
 
 ``.ci/run`` on a clean clone of commit d7d571e with an empty HOME, alone on
 the machine:
@@ -353,8 +353,25 @@ step of its own, passed 24 of 24 steps in 491 s.
 
 Release 1.3's testbench, coverage and mutants replace release 1.1's and
 release 1.2's in CI, and the directed cases of the repairs and the proof of
-mutant 95 join release 1.1's refresh-debt cases. CI still runs the flow through placement on release 1.0's
-sources.
+mutant 95 join release 1.1's refresh-debt cases.
+
+CI's layout steps then moved from release 1.0's sources to release 1.3's flow
+variant: synthesis, floorplan, placement and the tree, and the placed-design
+check, placed timing, equivalence of the placed netlist, ``signoff --early``
+with release 1.3's configuration, the target reports, scan flush, clock report
+and reset checks, each with its spoiled case. A trial from a clean clone,
+beside the first minutes of another run, passed 24 of 24 steps in 617 s. Run
+x18, on a clean clone of commit 47c098c with an empty HOME, alone::
+
+    ci: place              passed       42      126      203
+    ci: equivalence-place  passed      168      275      567
+    ci: early              passed      168      298      881
+    ci: eco-1-3-mutants    passed        0      514     2497
+    ci: wall time 514 s, load average 5.20 10.41 9.45 at the end
+    24 passed, 0 failed, 0 skipped
+
+The placed release 1.3 gave +20.9 ps of setup at placement with ideal clocks,
+56.3% utilization and 32 chains of 14,259 flops in the scan flush.
 
 Views
 =====

@@ -205,8 +205,10 @@ y18     the twelve runs, the refresh-debt cases and   92 of 92 pass; rate 500 at
 y19     every frequency change timed on release 1.1   72 of 72 pass; from the reset values up to 2,790      Frequency change with the
         and release 1.3 in three scenarios at seeds   cycles on 1.3 against 342 on 1.1, from the 900 and    payment
         1 to 8 (make dfs-payment)                     200 MHz sets up to 576 and 140 cycles longer
-x16     CI from a clean clone of d7d571e, with an     23 of 23 steps passed in 577 s                        CI (runs x16 and x17)
+x16     CI from a clean clone of d7d571e, with an     23 of 23 steps passed in 577 s                        CI (runs x16 to x18)
         empty HOME, alone
 x17     CI from a clean clone of 5808a7c, with the    24 of 24 steps passed in 491 s                        the same
         proof of mutant 95
+x18     CI from a clean clone of 47c098c, with the    24 of 24 steps passed in 514 s                        the same
+        flow on release 1.3, alone
 ======  ============================================  ====================================================  ==========================
